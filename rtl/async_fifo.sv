@@ -19,4 +19,191 @@ module async_fifo #(
   output logic [WIDTH-1:0]      read_data,
   output logic                  read_empty
 );
+
+  localparam int                DEPTH      = 1 << DEPTH_BITS;
+  localparam logic [DEPTH_BITS:0] DEPTH_WORDS = (DEPTH_BITS + 1)'(DEPTH);
+
+  // --------------------------------------------------------------------------
+  // write pointer
+  // --------------------------------------------------------------------------
+  logic                  write_pointer_clk;
+  logic                  write_accept;
+  logic [DEPTH_BITS:0]   write_binary;
+  logic [DEPTH_BITS:0]   write_gray;
+  logic [DEPTH_BITS:0]   write_binary_next;
+  logic [DEPTH_BITS:0]   read_gray_synced;
+  logic [DEPTH_BITS:0]   read_binary_seen;
+  logic [DEPTH_BITS:0]   write_used;
+
+  assign write_accept      = write_enable & ~write_clear & (write_space != '0);
+  assign write_binary_next = write_binary + (DEPTH_BITS + 1)'(1);
+
+  clock_gate u_write_pointer_gate (
+    .clk         (write_clk),
+    .enable      (write_accept | write_clear),
+    .test_enable (write_test_enable),
+    .gated_clk   (write_pointer_clk)
+  );
+
+  always_ff @(posedge write_pointer_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_binary <= '0;
+      write_gray   <= '0;
+    end else if (write_clear) begin
+      write_binary <= '0;
+      write_gray   <= '0;
+    end else begin
+      write_binary <= write_binary_next;
+      write_gray   <= write_binary_next ^ (write_binary_next >> 1);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // storage, written on the write clock
+  // --------------------------------------------------------------------------
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry;
+
+    clock_gate u_entry_gate (
+      .clk         (write_clk),
+      .enable      (write_accept & (write_binary[DEPTH_BITS-1:0] == DEPTH_BITS'(i))),
+      .test_enable (write_test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= write_data;
+    end
+
+    assign storage[i] = entry;
+  end
+
+  // --------------------------------------------------------------------------
+  // read pointer into the write clock
+  // --------------------------------------------------------------------------
+  logic [DEPTH_BITS:0] read_gray;
+
+  for (genvar i = 0; i <= DEPTH_BITS; i++) begin : g_read_sync
+    sync_cell u_sync (
+      .clk   (write_clk),
+      .rst_n (write_rst_n),
+      .d     (read_gray[i]),
+      .q     (read_gray_synced[i])
+    );
+  end
+
+  always_comb begin
+    for (int i = 0; i <= DEPTH_BITS; i++) begin
+      read_binary_seen[i] = ^(read_gray_synced >> i);
+    end
+  end
+
+  // A pointer seen more than a FIFO ahead can only come from a reset of the
+  // read side, so it leaves no space until the clear arrives.
+  assign write_used  = write_binary - read_binary_seen;
+  assign write_space = (write_used > DEPTH_WORDS) ? '0 : DEPTH_WORDS - write_used;
+
+  // --------------------------------------------------------------------------
+  // read pointer
+  // --------------------------------------------------------------------------
+  logic                read_pointer_clk;
+  logic                read_accept;
+  logic [DEPTH_BITS:0] read_binary;
+  logic [DEPTH_BITS:0] read_binary_next;
+  logic [DEPTH_BITS:0] write_gray_synced;
+  logic [DEPTH_BITS:0] write_binary_seen;
+  logic [DEPTH_BITS:0] read_available;
+
+  assign read_accept      = read_enable & ~read_clear & ~read_empty;
+  assign read_binary_next = read_binary + (DEPTH_BITS + 1)'(1);
+
+  clock_gate u_read_pointer_gate (
+    .clk         (read_clk),
+    .enable      (read_accept | read_clear),
+    .test_enable (write_test_enable),
+    .gated_clk   (read_pointer_clk)
+  );
+
+  always_ff @(posedge read_pointer_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_binary <= '0;
+    end else if (read_clear) begin
+      read_binary <= '0;
+    end else begin
+      read_binary <= read_binary_next;
+    end
+  end
+
+  // The pointer sent to the write side keeps its value for the first two
+  // link edges of a read-side reset. A read just before a link reset then
+  // reaches the write side ahead of the pointer's return to zero, so the
+  // core can tell whether the last word of a frame left before the reset.
+  logic                read_running;
+  logic                reset_edge_one;
+  logic                reset_edge_two;
+  logic                read_gray_hold;
+  logic [DEPTH_BITS:0] read_binary_after;
+
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_running <= 1'b0;
+    end else begin
+      read_running <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    reset_edge_one <= ~read_running;
+    reset_edge_two <= reset_edge_one;
+  end
+
+  assign read_gray_hold = ~read_running & ~reset_edge_two;
+
+  always_comb begin
+    if (read_clear) begin
+      read_binary_after = '0;
+    end else if (read_accept) begin
+      read_binary_after = read_binary_next;
+    end else begin
+      read_binary_after = read_binary;
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (!read_gray_hold) begin
+      read_gray <= read_binary_after ^ (read_binary_after >> 1);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // write pointer into the read clock
+  // --------------------------------------------------------------------------
+  for (genvar i = 0; i <= DEPTH_BITS; i++) begin : g_write_sync
+    sync_cell u_sync (
+      .clk   (read_clk),
+      .rst_n (read_rst_n),
+      .d     (write_gray[i]),
+      .q     (write_gray_synced[i])
+    );
+  end
+
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      write_binary_seen <= '0;
+    end else begin
+      for (int i = 0; i <= DEPTH_BITS; i++) begin
+        write_binary_seen[i] <= ^(write_gray_synced >> i);
+      end
+    end
+  end
+
+  // A pointer more than a FIFO ahead comes from a reset of the write side
+  // and reads as empty, so no stale entry is ever read.
+  assign read_available = write_binary_seen - read_binary;
+  assign read_empty     = (read_available == '0) | (read_available > DEPTH_WORDS);
+  assign read_data      = storage[read_binary[DEPTH_BITS-1:0]];
+
 endmodule

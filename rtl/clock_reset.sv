@@ -16,4 +16,73 @@ module clock_reset (
   output logic link_reset_in_core,
   output logic core_reset_in_link
 );
+
+  // --------------------------------------------------------------------------
+  // link test clock mux
+  // --------------------------------------------------------------------------
+  // In scan the link domain shifts on the core clock pad.
+  assign link_clk_muxed = test_mode ? core_clk : link_clk;
+
+  // --------------------------------------------------------------------------
+  // reset synchronizers
+  // --------------------------------------------------------------------------
+  // Each reset is asserted at once and released on the second edge of its
+  // own clock. In test mode the pins drive the resets directly, since the
+  // synchronizer flops are not on a scan chain.
+  logic core_release;
+  logic link_release;
+  logic tck_release;
+
+  sync_cell u_core_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (1'b1),
+    .q     (core_release)
+  );
+
+  sync_cell u_link_sync (
+    .clk   (link_clk_muxed),
+    .rst_n (link_rst_n),
+    .d     (1'b1),
+    .q     (link_release)
+  );
+
+  sync_cell u_tck_sync (
+    .clk   (tck),
+    .rst_n (trst_n),
+    .d     (1'b1),
+    .q     (tck_release)
+  );
+
+  assign core_rst_sync_n = test_mode ? core_rst_n : core_release;
+  assign link_rst_sync_n = test_mode ? link_rst_n : link_release;
+  assign tck_rst_n       = test_mode ? trst_n : tck_release;
+
+  // --------------------------------------------------------------------------
+  // resets seen across the crossing
+  // --------------------------------------------------------------------------
+  // Each domain sees the other domain's synchronized reset through two flops
+  // of its own clock, assertion and release alike. The flops reset to the
+  // asserted state, so a domain leaving reset treats the other side as in
+  // reset until it has seen it running.
+  logic link_running_in_core;
+  logic core_running_in_link;
+
+  sync_cell u_link_in_core_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_sync_n),
+    .d     (link_release),
+    .q     (link_running_in_core)
+  );
+
+  sync_cell u_core_in_link_sync (
+    .clk   (link_clk_muxed),
+    .rst_n (link_rst_sync_n),
+    .d     (core_release),
+    .q     (core_running_in_link)
+  );
+
+  assign link_reset_in_core = test_mode ? ~link_rst_n : ~link_running_in_core;
+  assign core_reset_in_link = test_mode ? ~core_rst_n : ~core_running_in_link;
+
 endmodule

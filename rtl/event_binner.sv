@@ -20,4 +20,318 @@ module event_binner (
   output logic [15:0]     drop_range_count,
   output logic [15:0]     event_count
 );
+
+  // --------------------------------------------------------------------------
+  // shot history
+  // --------------------------------------------------------------------------
+  // shot_elapsed[i] counts the cycles since the start of the i-th latest
+  // shot, saturated at 255, far beyond the last coarse time. The registered
+  // result is seen six cycles after the start cycle and a shot lasts at
+  // least eight cycles, so the shot that holds the edge is always one of
+  // the last three. Before the first shot every counter reads 255.
+  logic [2:0][7:0] shot_elapsed;
+  logic            shot_clk;
+
+  clock_gate u_shot_gate (
+    .clk         (clk),
+    .enable      (shot_start | ~(&shot_elapsed[0])),
+    .test_enable (test_enable),
+    .gated_clk   (shot_clk)
+  );
+
+  logic [2:0][7:0] shot_next;
+
+  always_comb begin
+    for (int i = 0; i < 3; i++) begin
+      shot_next[i] = (&shot_elapsed[i]) ? 8'hFF : shot_elapsed[i] + 8'd1;
+    end
+  end
+
+  always_ff @(posedge shot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shot_elapsed <= {3{8'hFF}};
+    end else if (shot_start) begin
+      shot_elapsed <= {shot_next[1], shot_next[0], 8'd1};
+    end else begin
+      shot_elapsed <= shot_next;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // converter results
+  // --------------------------------------------------------------------------
+  logic [5:0]      done;
+  logic [5:0][1:0] code;
+  logic [5:0][2:0] age;
+  logic            done_clk;
+
+  clock_gate u_done_gate (
+    .clk         (clk),
+    .enable      ((|tdc_done) | (|done)),
+    .test_enable (test_enable),
+    .gated_clk   (done_clk)
+  );
+
+  always_ff @(posedge done_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done <= 6'd0;
+    end else begin
+      done <= tdc_done;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // start records and event checks per converter
+  // --------------------------------------------------------------------------
+  logic [5:0]      event_found;
+  logic [5:0]      age_failed;
+  logic [5:0]      range_failed;
+  logic [5:0]      next_group;
+  logic [5:0][8:0] bin;
+
+  for (genvar k = 0; k < 6; k++) begin : g_converter
+    // only the quarter of the cycle reaches the bin
+    logic       result_clk;
+    logic [1:0] result_code;
+    logic [2:0] result_age;
+
+    clock_gate u_result_gate (
+      .clk         (clk),
+      .enable      (tdc_done[k]),
+      .test_enable (test_enable),
+      .gated_clk   (result_clk)
+    );
+
+    always_ff @(posedge result_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        result_code <= 2'd0;
+        result_age  <= 3'd0;
+      end else begin
+        result_code <= tdc_code[k][5:4];
+        result_age  <= tdc_age[k];
+      end
+    end
+
+    assign code[k] = result_code;
+    assign age[k]  = result_age;
+
+    // Two records per converter, since a start four cycles after the last
+    // one is recorded before the last result arrives.
+    logic            write_slot;
+    logic            read_slot;
+    logic            slot_pointer_clk;
+    logic [1:0]      slot_clk;
+    logic [1:0]      slot_group;
+    logic [1:0][3:0] slot_spacing;
+    logic [3:0]      spacing;
+
+    // start edge less detection cycle, modulo 16
+    assign spacing = cycle_count[3:0] + 4'd1 - grant_stamp[k];
+
+    clock_gate u_slot_pointer_gate (
+      .clk         (clk),
+      .enable      (tdc_start[k] | done[k]),
+      .test_enable (test_enable),
+      .gated_clk   (slot_pointer_clk)
+    );
+
+    always_ff @(posedge slot_pointer_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_slot <= 1'b0;
+        read_slot  <= 1'b0;
+      end else begin
+        write_slot <= write_slot ^ tdc_start[k];
+        read_slot  <= read_slot ^ done[k];
+      end
+    end
+
+    for (genvar s = 0; s < 2; s++) begin : g_slot
+      logic       group;
+      logic [3:0] slot_space;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (tdc_start[k] & (write_slot == 1'(s))),
+        .test_enable (test_enable),
+        .gated_clk   (slot_clk[s])
+      );
+
+      always_ff @(posedge slot_clk[s] or negedge rst_n) begin
+        if (!rst_n) begin
+          group      <= 1'b0;
+          slot_space <= 4'd0;
+        end else begin
+          group      <= tdc_select[k] >= 4'd6;
+          slot_space <= spacing;
+        end
+      end
+
+      assign slot_group[s]   = group;
+      assign slot_spacing[s] = slot_space;
+    end
+
+    // age check
+    logic [4:0] nominal_age;
+    logic [4:0] late_age;
+    logic       age_match;
+
+    assign nominal_age = {1'b0, slot_spacing[read_slot]} + 5'd1;
+    assign late_age    = {1'b0, slot_spacing[read_slot]} + 5'd2;
+    assign age_match   = (age[k] != 3'd7) & (({2'b0, age[k]} == nominal_age) | ({2'b0, age[k]} == late_age));
+
+    // coarse time against the latest shot that starts before the edge
+    logic [2:0][8:0] offset;
+    logic [7:0]      coarse;
+
+    always_comb begin
+      for (int i = 0; i < 3; i++) begin
+        offset[i] = {1'b0, shot_elapsed[i]} - 9'd6 - {6'd0, age[k]};
+      end
+      if (!offset[0][8]) begin
+        coarse = offset[0][7:0];
+      end else if (!offset[1][8]) begin
+        coarse = offset[1][7:0];
+      end else begin
+        coarse = offset[2][7:0];
+      end
+    end
+
+    assign event_found[k]  = done[k] & age_match & ~coarse[7];
+    assign age_failed[k]   = done[k] & ~age_match;
+    assign range_failed[k] = done[k] & age_match & coarse[7];
+    assign next_group[k]   = slot_group[read_slot];
+    assign bin[k]          = {coarse[6:0], code[k]};
+  end
+
+  // --------------------------------------------------------------------------
+  // events per group
+  // --------------------------------------------------------------------------
+  // Group g takes converter g on its first six hit inputs and converter g-1
+  // on its last six. Both never finish in the same cycle, since a group is
+  // granted at most one converter per cycle.
+  logic [5:0] valid_next;
+  logic [5:0] from_own;
+  logic       valid_clk;
+
+  always_comb begin
+    for (int g = 0; g < 6; g++) begin
+      from_own[g]   = event_found[g] & ~next_group[g];
+      valid_next[g] = from_own[g] | (event_found[(g+5)%6] & next_group[(g+5)%6]);
+    end
+  end
+
+  clock_gate u_valid_gate (
+    .clk         (clk),
+    .enable      ((|valid_next) | (|event_valid)),
+    .test_enable (test_enable),
+    .gated_clk   (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_valid <= 6'd0;
+    end else begin
+      event_valid <= valid_next;
+    end
+  end
+
+  for (genvar g = 0; g < 6; g++) begin : g_group
+    logic       bin_clk;
+    logic [8:0] group_bin;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (valid_next[g]),
+      .test_enable (test_enable),
+      .gated_clk   (bin_clk)
+    );
+
+    always_ff @(posedge bin_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        group_bin <= 9'd0;
+      end else if (from_own[g]) begin
+        group_bin <= bin[g];
+      end else begin
+        group_bin <= bin[(g+5)%6];
+      end
+    end
+
+    assign event_bin[g] = group_bin;
+  end
+
+  // --------------------------------------------------------------------------
+  // drop flags
+  // --------------------------------------------------------------------------
+  logic [5:0] age_dropped;
+  logic [5:0] range_dropped;
+  logic       dropped_clk;
+
+  clock_gate u_dropped_gate (
+    .clk         (clk),
+    .enable      ((|done) | (|age_dropped) | (|range_dropped)),
+    .test_enable (test_enable),
+    .gated_clk   (dropped_clk)
+  );
+
+  always_ff @(posedge dropped_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      age_dropped   <= 6'd0;
+      range_dropped <= 6'd0;
+    end else begin
+      age_dropped   <= age_failed;
+      range_dropped <= range_failed;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // saturating counters
+  // --------------------------------------------------------------------------
+  logic [2:0][5:0]  count_flags;
+  logic [2:0][15:0] count_value;
+
+  assign count_flags[0] = age_dropped;
+  assign count_flags[1] = range_dropped;
+  assign count_flags[2] = event_valid;
+
+  for (genvar c = 0; c < 3; c++) begin : g_count
+    logic [2:0]  total;
+    logic [16:0] sum;
+    logic        count_clk;
+    logic [15:0] count;
+
+    always_comb begin
+      total = 3'd0;
+      for (int i = 0; i < 6; i++) begin
+        total = total + 3'(count_flags[c][i]);
+      end
+    end
+
+    assign sum = {1'b0, count} + 17'(total);
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (counters_clear | (|count_flags[c])),
+      .test_enable (test_enable),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= 16'd0;
+      end else if (counters_clear) begin
+        count <= 16'd0;
+      end else if (sum[16]) begin
+        count <= 16'hFFFF;
+      end else begin
+        count <= sum[15:0];
+      end
+    end
+
+    assign count_value[c] = count;
+  end
+
+  assign drop_age_count   = count_value[0];
+  assign drop_range_count = count_value[1];
+  assign event_count      = count_value[2];
+
 endmodule

@@ -6,6 +6,7 @@ module frame_controller (
   input  logic        rst_n,
   input  logic        test_enable,
   input  logic        test_mode,
+  input  logic        link_rst_n,
   input  logic        link_reset_in_core,
   input  logic        run,
   input  logic [15:0] shot_period,
@@ -30,4 +31,327 @@ module frame_controller (
   output logic        running,
   output logic        clearing
 );
+
+  localparam logic [15:0] MIN_PERIOD = 16'd8;
+  localparam logic [15:0] GUARD_LAST = 16'd143;
+
+  // --------------------------------------------------------------------------
+  // free-running cycle count
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_count <= 16'd0;
+    end else begin
+      cycle_count <= cycle_count + 16'd1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // end of an MBIST run
+  // --------------------------------------------------------------------------
+  logic mbist_active_last;
+  logic mbist_seen;
+  logic mbist_start;
+  logic mbist_end;
+
+  assign mbist_start = mbist_active & ~mbist_active_last;
+  assign mbist_end   = mbist_seen & (mbist_done | ~mbist_active);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mbist_active_last <= 1'b0;
+      mbist_seen        <= 1'b0;
+    end else begin
+      mbist_active_last <= mbist_active;
+      mbist_seen        <= mbist_start | (mbist_seen & ~mbist_end);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // bank clear after reset and after MBIST
+  // --------------------------------------------------------------------------
+  logic clear_request;
+  logic clear_issue;
+  logic clear_running;
+  logic hold;
+
+  assign clear_running = |clear_busy;
+  assign clear_issue   = clear_request & ~mbist_active & ~clear_start & ~clear_running;
+  assign clearing      = clear_request | clear_start | clear_running;
+  assign hold          = clearing | mbist_active;
+
+  // The request is set by reset, so every bank is cleared before the first
+  // shot after the core reset is released.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_request <= 1'b1;
+      clear_start   <= 1'b0;
+    end else begin
+      clear_request <= (clear_request & ~clear_issue) | mbist_end;
+      clear_start   <= clear_issue;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // frame settings, taken at each frame start
+  // --------------------------------------------------------------------------
+  logic        frame_running;
+  logic        frame_start;
+  logic        frame_done;
+  logic        shot_due;
+  logic        shot_begin;
+  logic [15:0] shot_timer;
+  logic [15:0] shots_started;
+  logic        settings_clk;
+  logic [15:0] period_clamped;
+  logic [3:0]  width_clamped;
+  logic [15:0] period_last;
+  logic [15:0] guard_last;
+  logic [15:0] shots_in_frame;
+  logic [3:0]  width_last;
+  logic        frame_strobe_enable;
+
+  assign period_clamped = (shot_period < MIN_PERIOD) ? MIN_PERIOD : shot_period;
+
+  always_comb begin
+    if (strobe_width < 4'd2) begin
+      width_clamped = 4'd2;
+    end else begin
+      width_clamped = strobe_width;
+    end
+    if ((period_clamped[15:4] == 12'd0) && (period_clamped[3:0] <= width_clamped)) begin
+      width_clamped = period_clamped[3:0] - 4'd1;
+    end
+  end
+
+  clock_gate u_settings_gate (
+    .clk         (clk),
+    .enable      (frame_start),
+    .test_enable (test_enable),
+    .gated_clk   (settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      period_last         <= MIN_PERIOD - 16'd1;
+      guard_last          <= GUARD_LAST;
+      shots_in_frame      <= 16'd1;
+      width_last          <= 4'd1;
+      frame_strobe_enable <= 1'b0;
+    end else begin
+      period_last         <= period_clamped - 16'd1;
+      guard_last          <= (period_clamped > GUARD_LAST + 16'd1) ? period_clamped - 16'd1 : GUARD_LAST;
+      shots_in_frame      <= (frame_shots == 16'd0) ? 16'd1 : frame_shots;
+      width_last          <= width_clamped - 4'd1;
+      frame_strobe_enable <= strobe_enable;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // shots and frame boundary
+  // --------------------------------------------------------------------------
+  logic last_shot_started;
+  logic timer_clk;
+
+  // A frame ends once its last shot has run a full period and the guard has
+  // passed, so that no event of the frame is still in flight, and only when
+  // the previous drain and any clear are over.
+  assign last_shot_started = (shots_started == shots_in_frame);
+  assign shot_due    = frame_running & ~last_shot_started & (shot_timer >= period_last) & ~hold;
+  assign frame_done  = frame_running & last_shot_started & (shot_timer >= guard_last) & ~drain_busy & ~drain_start & ~hold;
+  assign frame_start = run & ~hold & (frame_done | ~frame_running);
+  assign shot_begin  = shot_due | frame_start;
+
+  clock_gate u_timer_gate (
+    .clk         (clk),
+    .enable      (frame_running | frame_start),
+    .test_enable (test_enable),
+    .gated_clk   (timer_clk)
+  );
+
+  always_ff @(posedge timer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shot_timer    <= 16'd0;
+      shots_started <= 16'd0;
+    end else begin
+      if (shot_begin) begin
+        shot_timer <= 16'd0;
+      end else if (shot_timer != 16'hFFFF) begin
+        shot_timer <= shot_timer + 16'd1;
+      end
+      if (frame_start) begin
+        shots_started <= 16'd1;
+      end else if (shot_due) begin
+        shots_started <= shots_started + 16'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_running <= 1'b0;
+    end else if (frame_start) begin
+      frame_running <= 1'b1;
+    end else if (frame_done) begin
+      frame_running <= 1'b0;
+    end
+  end
+
+  assign running = frame_running;
+
+  // --------------------------------------------------------------------------
+  // laser strobe and shot start
+  // --------------------------------------------------------------------------
+  logic strobe;
+  logic strobe_hold;
+
+  assign strobe_hold = (shot_timer[15:4] == 12'd0) && (shot_timer[3:0] < width_last);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strobe     <= 1'b0;
+      shot_start <= 1'b0;
+    end else begin
+      if (frame_start) begin
+        strobe <= strobe_enable;
+      end else if (shot_due) begin
+        strobe <= frame_strobe_enable;
+      end else begin
+        strobe <= strobe & strobe_hold;
+      end
+      shot_start <= shot_begin;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // laser block, kept out of the scan chains
+  // --------------------------------------------------------------------------
+  logic laser_blocked;
+  logic seen_core_reset;
+  logic seen_link_reset;
+  logic core_released;
+  logic link_released;
+
+  // The link reset pin is synchronized here, since the crossing's own view
+  // of the link reset is also asserted by every core reset.
+  sync_cell u_link_pin_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (link_rst_n),
+    .q     (link_released)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_released <= 1'b0;
+    end else begin
+      core_released <= 1'b1;
+    end
+  end
+
+  // Test mode sets the block at once. It clears only after both resets have
+  // been asserted with test mode low and released, so a scan load can never
+  // fire the laser.
+  always_ff @(posedge clk or posedge test_mode) begin
+    if (test_mode) begin
+      laser_blocked   <= 1'b1;
+      seen_core_reset <= 1'b0;
+      seen_link_reset <= 1'b0;
+    end else begin
+      if (!core_released) begin
+        seen_core_reset <= 1'b1;
+      end
+      if (!link_released) begin
+        seen_link_reset <= 1'b1;
+      end
+      if (seen_core_reset && seen_link_reset && core_released && link_released && !link_reset_in_core) begin
+        laser_blocked <= 1'b0;
+      end
+    end
+  end
+
+  assign laser_strobe = strobe & ~laser_blocked;
+
+  // --------------------------------------------------------------------------
+  // bank swap
+  // --------------------------------------------------------------------------
+  logic       swap_clk;
+  logic [7:0] frame_count;
+
+  clock_gate u_swap_gate (
+    .clk         (clk),
+    .enable      (frame_done),
+    .test_enable (test_enable),
+    .gated_clk   (swap_clk)
+  );
+
+  always_ff @(posedge swap_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accumulate_bank <= 1'b0;
+      drain_mask      <= 6'd0;
+      frame_number    <= 8'd0;
+      frame_count     <= 8'd0;
+    end else begin
+      accumulate_bank <= ~accumulate_bank;
+      drain_mask      <= group_enable;
+      frame_number    <= frame_count;
+      frame_count     <= frame_count + 8'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_start <= 1'b0;
+    end else begin
+      drain_start <= frame_done;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // group enables and group clocks
+  // --------------------------------------------------------------------------
+  logic       enable_clk;
+  logic [5:0] group_enable_next;
+  logic [5:0] drain_mask_next;
+  logic       drain_pending;
+
+  // Groups are enabled only while frames run, so an idle chip parks them.
+  always_comb begin
+    if (frame_start) begin
+      group_enable_next = group_enable_request;
+    end else if (frame_done) begin
+      group_enable_next = 6'd0;
+    end else begin
+      group_enable_next = group_enable;
+    end
+  end
+
+  clock_gate u_enable_gate (
+    .clk         (clk),
+    .enable      (frame_start | frame_done),
+    .test_enable (test_enable),
+    .gated_clk   (enable_clk)
+  );
+
+  always_ff @(posedge enable_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_enable <= 6'd0;
+    end else begin
+      group_enable <= group_enable_next;
+    end
+  end
+
+  // A group keeps its clock until its last bank is drained and cleared, and
+  // every group is clocked while the banks are cleared.
+  assign drain_mask_next = frame_done ? group_enable : drain_mask;
+  assign drain_pending   = frame_done | drain_start | drain_busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      group_active <= 6'h3F;
+    end else begin
+      group_active <= group_enable_next | (drain_mask_next & {6{drain_pending}}) | {6{clearing}};
+    end
+  end
+
 endmodule

@@ -11,4 +11,84 @@ module pixel_capture (
   input  logic [5:0]  ambient_select,
   output logic [23:0] ambient_count
 );
+
+  logic [35:0]       pixel_sync;
+  logic [35:0][23:0] counter;
+
+  for (genvar i = 0; i < 36; i++) begin : g_pixel
+
+    // ------------------------------------------------------------------------
+    // synchronizer and edge detect
+    // ------------------------------------------------------------------------
+    logic last;
+
+    sync_cell u_sync (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .d     (pixel[i]),
+      .q     (pixel_sync[i])
+    );
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        last <= 1'b0;
+      end else begin
+        last <= pixel_sync[i];
+      end
+    end
+
+    assign pixel_edge[i] = pixel_sync[i] & ~last;
+
+    // ------------------------------------------------------------------------
+    // ambient counter
+    // ------------------------------------------------------------------------
+    // A clear wins over an edge in the same cycle.
+    logic [23:0] count;
+    logic        count_full;
+    logic        count_clk;
+
+    assign count_full = &count;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((pixel_edge[i] & ~count_full) | ambient_clear),
+      .test_enable (test_enable),
+      .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= 24'd0;
+      end else if (ambient_clear) begin
+        count <= 24'd0;
+      end else begin
+        count <= count + 24'd1;
+      end
+    end
+
+    assign counter[i] = count;
+  end
+
+  // --------------------------------------------------------------------------
+  // selected counter
+  // --------------------------------------------------------------------------
+  logic [23:0] selected;
+
+  always_comb begin
+    selected = 24'd0;
+    for (int i = 0; i < 36; i++) begin
+      if (ambient_select == 6'(i)) begin
+        selected = counter[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ambient_count <= 24'd0;
+    end else begin
+      ambient_count <= selected;
+    end
+  end
+
 endmodule

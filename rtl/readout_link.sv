@@ -13,4 +13,57 @@ module readout_link (
   output logic        readout_valid,
   output logic        readout_clk
 );
+
+  // --------------------------------------------------------------------------
+  // word pop and packet framing
+  // --------------------------------------------------------------------------
+  logic first_word;
+  logic last_word;
+  logic in_packet;
+  logic send;
+  logic data_clk;
+
+  assign fifo_read  = ~fifo_empty & ~core_reset_in_link;
+  assign first_word = fifo_data[16];
+  assign last_word  = fifo_data[17];
+
+  // Words are dropped after a reset until a header starts a packet, and
+  // between the end of a packet and the next header.
+  assign send = fifo_read & (in_packet | first_word);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_packet     <= 1'b0;
+      readout_valid <= 1'b0;
+    end else if (core_reset_in_link) begin
+      in_packet     <= 1'b0;
+      readout_valid <= 1'b0;
+    end else begin
+      if (send) begin
+        in_packet <= ~last_word;
+      end
+      readout_valid <= send;
+    end
+  end
+
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (send),
+    .test_enable (test_enable),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      readout_data <= 16'd0;
+    end else begin
+      readout_data <= fifo_data[15:0];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // forwarded clock
+  // --------------------------------------------------------------------------
+  assign readout_clk = clk;
+
 endmodule

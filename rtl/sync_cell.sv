@@ -10,13 +10,20 @@ module sync_cell (
 
   logic first;
 
+  // The first stage is a kit flop that nothing else maps to, so the flow can
+  // keep it untouched and the bench can swap in a late-resolving model.
+  sg13g2_dfrbpq_2 u_first (
+    .CLK     (clk),
+    .D       (d),
+    .RESET_B (rst_n),
+    .Q       (first)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      first <= 1'b0;
-      q     <= 1'b0;
+      q <= 1'b0;
     end else begin
-      first <= d;
-      q     <= first;
+      q <= first;
     end
   end
 

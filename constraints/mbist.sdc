@@ -1,0 +1,16 @@
+# ============================================================================
+# mbist.sdc : memory BIST mode constraints
+# ============================================================================
+set constraints [file dirname [info script]]
+
+source $constraints/clocks_func.tcl
+
+# MBIST runs at the functional clocks, entered by a JTAG instruction: the
+# test clock mux passes link_clk and every clock gate follows its enable.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_enable]
+
+source $constraints/environment.tcl
+source $constraints/ports_func.tcl
+source $constraints/crossings_link.tcl
+source $constraints/crossings_jtag.tcl

@@ -1,0 +1,291 @@
+.. ============================================================================
+.. design_review.rst : faults found in the plan and what covers them
+.. ============================================================================
+
+=========================
+Erding-LRC design review
+=========================
+
+.. sectnum::
+
+Review of the plan
+==================
+
+The plan was reviewed against the requirements before design work began, by
+reviewers who had no part in it and saw only the requirements and the plan.
+Each fault below was shown with a failing case and is fixed in the
+specification. The last column names the testbench run (``test=NAME``) or the
+project script that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With two groups firing every cycle, partial load reaches three
+       converters and half the full-load events, and SRAM power alone passes
+       40%. A fixed 3,072-word frame would also read the four parked banks,
+       whose clocks are stopped, and return stale words or never finish.
+     - high
+     - Partial load is two adjacent groups at 0.25 events per cycle each. A
+       frame packet carries 512 words per enabled group and the mask in its
+       header. Enables change only at a frame boundary, and a group parks only
+       after its last bank is drained and cleared.
+     - ``partial``, power script (partial over full), parking case in
+       ``config``
+   * - 2
+     - After power-up, a core reset alone or an MBIST run, the banks keep
+       their old contents, since a bank is otherwise cleared only behind its
+       drain. The first frame adds to them, and in four-state simulation every
+       bin is unknown.
+     - high
+     - All banks are cleared in parallel (512 cycles) after the core reset and
+       after every MBIST run, before the first shot.
+     - ``resets``, ``mbist``, four-state simulation
+   * - 3
+     - Threshold 2, window 8: pixels 0 and 3 fire at cycle 0, pixel 0 again at
+       cycle 3. The converter holds only the newer edge, which is binned for
+       the first coincidence and fires the group again, so one edge is counted
+       twice and the coincident one is lost.
+     - high
+     - Each grant carries its detection cycle, and ``event_binner`` keeps an
+       event only when the returned age matches it within the
+       synchronizer's one cycle. Others are dropped and counted.
+     - ``review`` (second edge on the firing pixel inside the hold)
+   * - 4
+     - An edge just before a clock edge resolves late in the first
+       synchronizer stage. With a separate start register it reaches the
+       converter at age 7, after the 6-cycle hold, so uncontended edges in
+       the top quarter of the fine code are lost.
+     - medium
+     - The converter samples ``start`` and ``select`` from the grant flops,
+       giving age 4, or 5 when late, and one cycle to wait for a busy
+       converter.
+     - bench assertion that every uncontended start has age 5 at most, with a
+       random extra cycle in the synchronizer model
+   * - 5
+     - Converter 5 serves both ends of the pixel row. Pixel 0 reaches
+       converter 0 over about 630 um and converter 5 over about 1,400 um, 0.3
+       to 0.4 ns apart at the slow corner, so groups 0 and 5 get an offset
+       that depends on the converter.
+     - medium
+     - The two hit paths of every pixel match within one fine-code step
+       (136 ps) at the typical corner, by splitting the hit nets of groups 0
+       and 5 at an equidistant point or balancing them with delay cells.
+     - hit-path skew script on the extracted layout at every corner, with a
+       run record
+   * - 6
+     - Shot period 100: an edge at cycle 98 of a shot is started at cycle 4 of
+       the next. The count since the shot start less the age is negative, read
+       as 126, and the event lands in bins 504 to 507.
+     - medium
+     - The edge cycle is a free-running count less the age, and the coarse
+       time is taken against the shot that contains the edge. Coarse times
+       outside 0 to 127 are dropped and counted.
+     - ``review`` (short shot period, edges in the last six cycles of a shot)
+   * - 7
+     - A link reset alone at word 1,000 empties the FIFO, but the drain goes
+       on at word 1,017 and the reset link sends bin words with no header. A
+       core reset alone leaves the link mid-packet, and the next header comes
+       where a bin word is expected.
+     - medium
+     - A reset of either side ends the packet on both sides. The core reads
+       and clears the rest of the bank without writing the FIFO and counts a
+       lost frame, and the link keeps ``readout_valid`` low until the next
+       header.
+     - ``resets`` (each reset alone in mid-drain, in every cycle of a
+       transfer, frame check after it)
+   * - 8
+     - A scan load leaves the strobe flop and shot counter in the strobe-on
+       state. When ``test_mode`` falls, ``laser_strobe`` rises at once for up
+       to a shot period.
+     - medium (eye safety)
+     - An unscanned flop set by ``test_mode`` blocks the strobe until reset,
+       and the strobe enable resets to 0. Extended by case 12.
+     - ``review`` (leave test mode with the strobe flop set), scan shift
+       simulation
+   * - 9
+     - In ``mbist`` the read data of a west-column macro leaves at 6.42 ns and
+       must cross about 1 mm to an east-side comparator in the same cycle:
+       1.3 to 1.9 ns against about 1.36 ns left.
+     - medium
+     - Read data of both ports is captured at the macro pins and compared in
+       the pair's channel, one sticky fail bit per macro and port.
+     - setup slack in mode ``mbist``, ``mbist`` on RTL and the final netlist
+   * - 10
+     - The area derivation left out the 300 x 300 um keep-out. At the upper
+       cell estimate an 1,800 um core is at 54% of its usable area, above
+       52%.
+     - medium
+     - The keep-out is added back: the first floorplan is a 1,840 um core in a
+       2,600 um die, derived again at RTL freeze.
+     - floorplan script (utilization of the core less the keep-out), die-area
+       goal at RTL freeze
+
+Further review cases
+====================
+
+Five further cases were worked through the specification. Each holds for the
+plan as first written and is fixed by a rule of the specification or the
+interface description.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 11
+     - Group 0's hit nets run to converter 5 at mid-height and may gain delay
+       cells, while its synchronizers sit by the pads. With the hit path 1 ns
+       longer, an edge 0.5 ns before clock edge 0 is sampled by the
+       synchronizer at edge 0 but held by the converter after it, so the
+       converter returns age 3 against the 4 or 5 expected and the event is
+       dropped. Every edge in the first 1 ns of a converter cycle is lost.
+     - high
+     - At every corner and with clock skew, each pixel's edge must reach both
+       converters no later than its synchronizer, and earlier by less than
+       the bound of the specification (section 2.4). The bound is half a
+       cycle, not a whole one, so that a late-resolving edge never meets an
+       early converter.
+     - hit-path skew script and its constraint on the extracted layout
+   * - 12
+     - A scan load leaves ``command_link`` holding a complete write that sets
+       the strobe enable. Only ``core_rst_n`` is asserted before
+       ``test_mode`` falls, and after its release the stale write is
+       accepted and the laser is enabled.
+     - high (eye safety)
+     - Both resets must be asserted before ``test_mode`` falls and released
+       after it. The laser block holds until both have been asserted with
+       ``test_mode`` low and released, and a command completed while either
+       side of the crossing is in reset is discarded.
+     - ``review`` (scan exit with a stale LASER write, each reset alone)
+   * - 13
+     - A link reset just before a core edge asynchronously clears the FIFO
+       write pointer and full flag while ``readout_drain`` samples them, so
+       the core side can go metastable or lose words.
+     - medium
+     - In the domain that keeps running, the other domain's reset is
+       synchronized on assertion and release and applied as a synchronous
+       clear. The minimum reset lengths cover that synchronizer and clear.
+     - ``reset_length`` (each reset at its minimum, alone and together, in
+       every cycle of a transfer)
+   * - 14
+     - A group has a waiting request when a new one arrives, and both are
+       granted on its two converters in one cycle. Four cycles later two
+       events reach an engine that takes one per cycle.
+     - medium
+     - The allocator grants each group at most one converter per cycle, oldest
+       request first. The newer request may wait while its edge is held.
+     - ``review``, bench assertion of one event per group per cycle
+   * - 15
+     - A register read accepted before a link reset waits in the core for the
+       end of a frame. After the reset the host sends a new read and receives
+       the old answer.
+     - medium
+     - A reset of either side cancels every register read accepted but not
+       fully answered, including one waiting in the core.
+     - ``review``
+
+Model and specification findings
+================================
+
+The protocol models and the work on the specification found the faults
+below in the plan or in its first unit contract. Each is fixed in the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - Bank model: with the frame guard equal to the longest event latency,
+       the last event of a frame is written at the swap edge and lands in the
+       next frame's bank. The plan allowed any fixed extra latency in the
+       binner, which makes this reachable.
+     - high
+     - The binner latency is one or two cycles, so the last write of a frame
+       comes at least one edge before the swap.
+     - ``review`` (edge at coarse time 127 of the last shot, started after a
+       wait)
+   * - 17
+     - Bank model: a drain that reports done before the clear behind its last
+       read lets the swap make that bank accumulate with one stale bin.
+     - high
+     - ``drain_busy`` falls only after the clear write of the last bin.
+     - ``review`` (shortest frame, bin 511 hit in the first shot after a
+       swap)
+   * - 18
+     - Bank model: ``drain_start`` pulses while a register response is being
+       written. The pulse is missed, the drain never runs, and the swap
+       waits for ever.
+     - high
+     - ``readout_drain`` holds a ``drain_start`` and serves it after the
+       response.
+     - ``review`` (register read timed to a frame end)
+   * - 19
+     - Bank model: a link reset flushes a frame packet that was already
+       written into the FIFO, and LOST_FRAMES does not count it, so the count
+       and the gaps in frame numbers disagree.
+     - low
+     - LOST_FRAMES counts packets cut or discarded while being written. A
+       flushed header is shown only by the gap in frame numbers.
+     - ``resets``
+   * - 20
+     - Pipeline model: without forwarding, with the newest write only, or
+       with the oldest write first, one bin hit on consecutive cycles, two
+       cycles apart, or three times in a row is undercounted.
+     - high
+     - Writes of the last two edges are forwarded, newest first.
+     - ``saturation`` (the three sequences, up to 0xFFFF)
+   * - 21
+     - Shot period 8: two shots start between an edge and its ``done``, and
+       with only two shot starts kept the edge is binned against the wrong
+       shot.
+     - medium
+     - SHOT_PERIOD has a floor above the conversion time (interface,
+       register map).
+     - ``config`` (SHOT_PERIOD written 8)
+   * - 22
+     - Writes sent back to back arrive every 70 ns, but the command handshake
+       can take 75 ns, so a long burst overflows the one held command.
+     - medium
+     - Commands keep a minimum spacing longer than the handshake (interface,
+       command link).
+     - ``config`` (commands at the minimum spacing)
+   * - 23
+     - A start toggle from the TAP that a TAP reset clears looks like a new
+       start to the core, so a TAP reset after a run starts another one.
+     - medium
+     - The MBIST request is a short pulse that returns to 0, and the core
+       starts only on its rising edge, once out of reset.
+     - ``jtag`` (TAP reset after a run, no new run)
+   * - 24
+     - A pixel held high through the core reset rises at the synchronizer
+       output after release and counts a false edge.
+     - low
+     - Edge detection starts three cycles after release, and a pixel high then
+       counts no edge until it rises again.
+     - ``resets`` (pixel held high through a reset)
+   * - 25
+     - The first words of a packet enter the FIFO at 115 MHz, but the link
+       side sees them through a two-flop synchronizer, so it can find the FIFO
+       empty right after the header and leave a gap inside the packet.
+     - medium
+     - The drain writes a packet on consecutive core cycles, and the link
+       waits a fixed number of cycles after a header reaches it before
+       sending (interface, readout link).
+     - ``workload`` (``FIGURE drain_link_cycles``)

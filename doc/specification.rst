@@ -1,0 +1,564 @@
+.. ============================================================================
+.. specification.rst : Erding-LRC design specification and derivations
+.. ============================================================================
+
+===========================
+Erding-LRC specification
+===========================
+
+.. sectnum::
+
+.. contents::
+   :local:
+   :depth: 1
+
+Design
+======
+
+Erding-LRC is the readout chip of a 36-pixel SPAD line-array lidar receiver,
+built in IHP SG13G2 for a 115 MHz core clock. It sits beside the sensor die
+and receives one asynchronous pulse line per pixel. The pulses are
+synchronized and counted, the pixels are grouped in six coincidence groups of
+six, and every coincidence is timed by one of six shared time-to-digital
+converters. Each timed event increments one of 512 bins of its group's
+histogram. Each group owns two 512 x 16 two-port SRAMs used as ping-pong
+banks, so one frame accumulates while the previous one is drained to the host
+over a 16-bit readout link. A 4-bit command link carries register writes and
+reads. Memory BIST covers all twelve macros and is started from a JTAG TAP.
+
+The chip is one sign-off level, ``erding_lrc``, implemented flat inside its
+pad ring. The converters (``erding_tdc``) are black boxes with views written
+by the project. What is seen at the pins and registers is given in the
+interface description, and the board-level connection in the integration
+notes.
+
+Units and data path
+===================
+
+The units below are listed in the order of the data flow. Each is one module
+of the same name.
+
+=======================  =========  ========  ==============================================
+Unit                     Instances  Clock     Function
+=======================  =========  ========  ==============================================
+``pixel_capture``        1          core      36 synchronizers, edge detect, ambient counters
+``coincidence_group``    6          core      sliding edge count, threshold, pixel select
+``converter_allocator``  1          core      rotating-priority ring over six converters
+``erding_tdc``           6          core      holds each input's last edge, 4-cycle conversion
+``event_binner``         1          core      age check, shot-relative coarse time, bin
+``histogram_engine``     6          core      saturating increments, drain and clear
+``sram_512x16_2p``       12         core      wrapper of the two-port macro
+``frame_controller``     1          core      shots, laser strobe, frames, bank swap, laser block
+``readout_drain``        1          core      bank drain and register responses into the FIFO
+``async_fifo``           1          both      16-word Gray-pointer FIFO, core to link
+``readout_link``         1          link      packet framing on the readout pins
+``command_link``         1          both      command parser and handshake into the core
+``register_file``        1          core      configuration, status, register responses
+``mbist_controller``     1          core      March C- sequencer for all macros
+``mbist_compare``        6          core      read capture and compare beside each pair
+``jtag_tap``             1          tck       IEEE 1149.1 TAP with MBIST request and status
+``clock_reset``          1          all       reset synchronizers, link test clock mux
+=======================  =========  ========  ==============================================
+
+Cycle n is the interval between ``core_clk`` rising edges n and n+1. The
+free-running ``cycle_count`` holds n modulo 2\ :sup:`16` during cycle n.
+
+Pixel to converter start
+------------------------
+
+A pixel edge at time t is first sampled at edge E, the first ``core_clk``
+edge at or after t. The pipeline below gives every stage with no contention.
+The "late" column applies when the first synchronizer stage resolves late,
+which the testbench's synchronizer model applies at random.
+
+=====================================  ===============  ==============  ============
+Stage                                  Edge or cycle    Late            Unit
+=====================================  ===============  ==============  ============
+first synchronizer stage samples       edge E           edge E          sync_cell
+``pixel_edge`` high (detection D)      cycle E+1        cycle E+2       pixel_capture
+count update and threshold compare     cycle D          cycle D         coincidence_group
+``request``, ``request_stamp`` valid   cycle D+1        cycle D+1       coincidence_group
+grant flops (``tdc_start``)            cycle D+2        cycle D+2       converter_allocator
+converter samples ``start``            edge S = D+3     edge S = D+3    erding_tdc
+age S - E                              4                5
+=====================================  ===============  ==============  ============
+
+``request_stamp`` is ``cycle_count[3:0]`` of cycle D. The converter samples
+``start`` and ``select`` straight from the grant flops, and no stage may be
+added between the pixel pad and the converter start. A request that waits one
+cycle for a converter starts at S = D+4 with age 5 or 6.
+
+Coincidence rule
+----------------
+
+A group fires in a cycle in which at least one of its pixels has a new edge
+and the number of edges over the last W cycles, that cycle included, reaches
+the threshold T. Several pixels with an edge in one cycle count one each. The
+group then requests conversion of the lowest-numbered pixel with an edge in
+that cycle, so a group makes at most one request per cycle. A disabled group
+never fires and its history is cleared. The window is kept in a history of
+``HISTORY_DEPTH`` cycles (8, settable from 4 to 16 after trial synthesis).
+
+Converter allocator
+-------------------
+
+Converter k serves groups k and k+1 modulo 6, so each group g can use its own
+converter g (``select`` = pixel) and converter g-1 modulo 6 (``select`` = 6 +
+pixel). Converter 5 closes the ring between groups 5 and 0.
+
+Each cycle, every group has at most one candidate. The candidate is the
+group's waiting request if it has one, since the oldest request goes first,
+and otherwise its new request. A new request that arrives while the group has
+a waiting request becomes the waiting request of the next cycle, and a
+waiting request that is not granted in its second cycle is dropped and
+counted (``DROP_BUSY``). A converter is free when it has had no start in the
+last three cycles.
+
+A pointer P, reset to 0, sets the priority. Groups are visited in the order
+P, P+1, ... P+5 modulo 6. Each visited group with a candidate takes its own
+converter if free, else its other converter if free, else nothing. After a
+cycle with at least one grant, P becomes the last granted group plus one,
+modulo 6, and is otherwise unchanged. A group receives at most one grant per
+cycle and a converter at most one start per cycle. Because every conversion
+takes exactly four cycles, each group's histogram then receives at most one
+event per cycle.
+
+Converters and the age check
+----------------------------
+
+A converter started at edge S returns ``done``, ``code`` and ``age`` in cycle
+S+4, for exactly one cycle. ``age`` is S - E\ :sub:`h`, where E\ :sub:`h` is
+the first edge at or after the selected input's last rising edge, when that
+is 0 to 6, and is 7 with ``code`` = 0 when no edge is held. ``code`` is
+floor(64 (t\ :sub:`h` - t(E\ :sub:`h` - 1)) / T), the position of the edge
+inside its cycle.
+
+Since the converter keeps only the last edge of each input, a newer edge on
+the firing pixel can replace the one that fired the group. ``event_binner``
+therefore keeps an event only when ``age`` equals S - D + 1 or S - D + 2 and is
+not 7, where D follows from ``grant_stamp``. Every other result is dropped
+and counted (``DROP_AGE``).
+
+The two accepted ages cover a synchronizer that resolves late and a converter
+that sees the edge one cycle earlier than its synchronizer, but not both at
+once, and not a converter that sees the edge later. This sets a placement
+rule: for every pixel, at every corner and including clock skew, the edge
+must arrive at both of its converters' hit pins no later than at its
+synchronizer's first flop, and less than half a cycle (4.3 ns) earlier. The
+two hit paths of a pixel must also match within one fine-code step (136 ps)
+at the typical corner, so the hit nets of groups 0 and 5 are split at a point
+equally far from converters 0, 4 and 5 or balanced with delay cells. The
+project's hit-path skew script checks both on the extracted layout.
+
+Event binner
+------------
+
+The bin is taken from the converter's own view of time and does not depend on
+the synchronizer. ``frame_controller`` pulses ``shot_start`` in cycle L, the
+first cycle in which ``laser_strobe`` is high (the shot timing runs with the
+strobe disabled too). The binner keeps the start cycle of the current and of
+the previous shot. At ``done`` it forms the edge cycle E\ :sub:`h` = S -
+``age`` from a free-running count and the coarse time E\ :sub:`h` - L - 1
+against the shot that contains the edge, the previous shot when the current
+one started after the edge. An edge outside coarse times 0 to 127 is dropped
+and counted (``DROP_RANGE``). The bin is {coarse[6:0], code[5:4]}, which in
+time is
+
+    bin = floor(4 (t\ :sub:`h` - t(L)) / T),   0 <= t\ :sub:`h` - t(L) < 128 T,
+
+with t(L) the ``core_clk`` edge at which the strobe flop rises and
+t\ :sub:`h` the edge's arrival at the converter. ``event_valid`` and
+``event_bin`` reach the group's engine one or two cycles after ``done``, a
+fixed latency chosen by the RTL. More is not allowed, since the frame guard
+of section 3 is sized for two.
+
+Only two shot starts are kept, so at most one shot may start between an edge
+and its ``done``. ``done`` comes at most 10 cycles after E\ :sub:`h` (age 6
+and 4 cycles of conversion), and the binner acts one cycle later, so the shot
+period must exceed 11 cycles. ``SHOT_PERIOD`` therefore has a floor (see the
+register map of the interface description).
+
+Histogram engine
+----------------
+
+Port B reads and port A writes. The read-modify-write pipeline of an
+increment is fixed as follows.
+
+=============  =================================================================
+Edge           Action
+=============  =================================================================
+R              macro latches the bin address on port B (event presented in R-1)
+R+1            data flop at the macro pins captures ``B_DOUT``
+cycle R+1      add one with saturation at 0xFFFF to the forwarded value
+R+2            port A writes the result, and the write is kept for forwarding
+=============  =================================================================
+
+The macro has no conflict handling between its ports, and a read and a write
+of one address at the same edge return an undefined value. The increment in
+cycle R+1 therefore builds on the data flop unless the write made at edge R+1
+or at edge R went to the same bin. The newest matching write is used first
+(edge R+1, then edge R). This makes every bin equal to its number of
+increments, saturated, for any sequence of one event per cycle.
+
+Each increment uses the bank that ``accumulate_bank`` selects at its edge R
+and carries that choice to its write. The draining bank is read on port B,
+``drain_read`` in cycle n giving ``drain_valid`` and ``drain_data`` in cycle
+n+2, and each address is cleared to zero on port A at the edge after its read.
+A clear (``clear_start``) writes zero to every address of both banks in 512
+cycles, all groups in parallel, with ``clear_busy`` high meanwhile.
+
+Frames, swap, drain and parking
+===============================
+
+Shots and frames
+----------------
+
+With ``run`` set and no clear in progress, the frame controller runs shots
+back to back. Shot k of a frame starts k ``SHOT_PERIOD`` cycles after the
+first, and a frame holds ``FRAME_SHOTS`` shots. ``laser_strobe`` rises at the
+start of every shot when the strobe is enabled and stays high for the
+programmed width. The configuration registers are taken at the start of each
+frame (interface, register map), so a frame runs with one setting throughout.
+
+The frame ends when its last shot has run ``SHOT_PERIOD`` cycles and at least
+144 cycles have passed since that shot started. The guard covers the latest
+event of the frame: an edge at coarse time 127 lies at E\ :sub:`h` = L+128, is
+started by S = L+134 at the latest (age 6), returns ``done`` in cycle L+138,
+reaches the engine in cycle L+140, and is written at edge L+143. The bank
+handoff model showed that a guard equal to the longest latency is not enough,
+since the last write and the swap would share an edge, so the swap must come
+at least one edge after the last write. It does, at edge L+144 or later.
+
+Swap and drain
+--------------
+
+At the end of a frame the controller swaps banks as soon as the previous
+drain has finished (``drain_busy`` low) and no clear is running. Until then no
+shot starts and ``laser_strobe`` stays low. At the swap edge X:
+
+* ``accumulate_bank`` toggles,
+* ``drain_start`` pulses with ``drain_mask`` set to the enable mask of the
+  frame that ended and ``frame_number`` still holding that frame's number,
+* the group enables and the rest of the configuration are taken for the next
+  frame, and ``frame_number`` advances at edge X+1,
+* the first shot of the next frame starts at edge X+1 if ``run`` is still
+  set. Otherwise the controller stops after the swap.
+
+Writing ``run`` = 0 lets the current frame run all its shots, and it is
+swapped and drained as usual. Setting ``run`` again starts a new frame on the
+current accumulating bank, which is clean because the swap that made it the
+accumulating bank waited for its drain.
+
+``readout_drain`` writes the header word at ``drain_start`` and then, for each
+group in the mask in order 0 to 5, bins 0 to 511. It reads two bins ahead so
+that the words of a packet enter the FIFO on consecutive core cycles whenever
+the FIFO has space. ``drain_busy`` rises with ``drain_start`` and falls only
+after the clear write of the last bin, so that a swap never makes a bank
+accumulate before its clear is complete. A ``drain_start`` that arrives while
+a register response is being written is held and served right after it.
+
+A register-read response is written only between frame packets. A reset of
+either side of the readout crossing ends the packet in progress on both
+sides, and the interface description gives what the host then sees.
+
+Group enable and parking
+------------------------
+
+Group enables take effect only at a frame boundary. A group is clocked
+(``group_active``) while it is enabled, while its last accumulated bank is
+still to be drained, and while a clear or MBIST run is in progress. Otherwise
+it is parked, with its clock gate off and both its macros disabled. Since a
+group is parked only after its last bank has been drained and cleared, it
+comes back with both banks at zero.
+
+Clears
+------
+
+All banks are cleared after the core reset is released and after every MBIST
+run, before the first shot. ``run`` is ignored while the clear is running.
+
+Clocks, modes and resets
+========================
+
+The clock names below are used in the RTL, the constraints and the limits.
+
+===============  ====================  =================================  ==============================
+Clock            Source                Period                             Domain
+===============  ====================  =================================  ==============================
+``core_clk``     pad, south            8.695 ns (func, mbist), 40 ns      core logic, SRAMs, converters
+                                       (scan)
+``link_clk``     pad, south            10.0 ns                            command parser, FIFO read side,
+                                                                          readout link
+``readout_clk``  output, from          10.0 ns                            forwarded with the readout data
+                 ``link_clk``
+``tck``          pad, north            50 ns                              JTAG TAP
+===============  ====================  =================================  ==============================
+
+Setup uncertainty is 0.26 ns on ``core_clk`` and ``tck`` and 0.30 ns on the
+link clocks. Hold uncertainty is 0.05 ns, and derates are 5% early and late.
+
+The modes are ``func``, ``scan`` and ``mbist``. In ``scan`` (``test_mode`` and
+``scan_enable`` high) ``core_clk`` runs at 25 MHz, the link domain is clocked
+from ``core_clk`` through the test clock mux in ``clock_reset``, and every
+clock gate is held open by its test enable. Sixteen scan chains enter on
+``pixel[15:0]`` and leave on ``readout_data[15:0]``. The ``tck`` domain, the
+synchronizers and the laser block are not scanned. ``mbist`` is the
+functional setup at 115 MHz with the MBIST controller driving the macros'
+BIST ports.
+
+The three resets ``core_rst_n``, ``link_rst_n`` and ``trst_n`` are asserted
+asynchronously and released through a two-flop synchronizer in their own
+domain. Each crossing (the readout FIFO and the command handshake) is cleared
+on both sides when either side's reset is asserted. In the domain that keeps
+running, the other domain's reset is taken through a two-flop synchronizer
+on assertion as well as release (``link_reset_in_core``,
+``core_reset_in_link``) and applied as a synchronous clear, so no flop is
+ever cleared asynchronously by the other domain's reset. These synchronizers
+reset to the asserted state with their own domain, so a domain leaving reset
+treats the other side as in reset until it has seen it running. The
+interface description gives each reset's effect and minimum length.
+
+``laser_strobe`` is blocked by an unscanned flop that ``test_mode`` sets.
+Two unscanned flags record that ``core_rst_n`` and ``link_rst_n`` have each
+been asserted while ``test_mode`` was low, and ``test_mode`` clears both.
+The link flag takes the ``link_rst_n`` pin through a free-running
+synchronizer of its own, because the crossing's view of the link reset is
+also asserted by every core reset. The block is released at the first ``core_clk`` edge at which both flags are set
+and neither reset is in effect. A scan load can leave ``command_link`` holding
+a complete or partial write to the LASER register, and only a link reset
+clears the parser, which is why both resets are required.
+
+Memories
+========
+
+Each group has two ``RM_IHPSG13_2P_512x16_c2_bm_bist`` macros of 402.61 x
+219.77 um (88,482 um\ :sup:`2` each, 1.062 mm\ :sup:`2` for twelve). Their pins
+are on the bottom edge on Metal2, and they block Metal1 to Metal4. At the
+slow corner the clock-to-data-out is 6.42 ns, the address hold 0.85 ns and the
+minimum clock pulse 0.4 ns. ``A_DLY`` and ``B_DLY`` are tied to 1 and the bit
+masks are tied high. The ``*_BIST_*`` pins are driven only by the MBIST
+controller, and ``*_BIST_EN`` changes only with both ports idle for a cycle
+on each side. In ``mbist`` the read data of both ports are captured in flops
+at the macro pins and compared in the pair's channel, one sticky fail bit per
+macro and port.
+
+The MBIST run is March C- on all twelve macros in parallel, first through
+port A and then through port B, with all-zero and all-one words. It takes
+10 x 512 cycles per port, 10,240 cycles (89 us) in all, followed by the
+512-cycle clear.
+
+Pads and ports
+==============
+
+The die has 22 pad sites per edge, 70 signal pads and 18 supply pads. Pixels
+take the west edge and the west ends of the north and south edges in the
+sensor die's bond order. The readout link is on the east edge, the command
+link, clocks and resets on the south, and test, JTAG and laser strobe on the
+north. Core supply comes in on two VDD and VSS pairs on each of the north and
+south edges and one pair on the east, none on the west. The pad order of
+each edge is given in the integration notes, and the ports in the interface
+description.
+
+Floorplan
+=========
+
+The first floorplan uses a core of 1,840 x 1,840 um in a die of 2,600 x 2,600
+um. On each side the ring holds a 70 um seal-ring offset, a 70 um bond pad
+and a 180 um IO cell, and 60 um separate it from the core. A 300 x 300 um
+keep-out in the core's northeast corner holds no cell, wire or via of the core
+on any layer. The outline is fixed at RTL freeze from 52% utilization of the
+core less the keep-out, or by the pad ring if that is larger.
+
+The core is divided in three bands that follow the data flow from west to
+east.
+
+=====================  ============================  ==================================================
+Band                   Place                         Contents
+=====================  ============================  ==================================================
+Capture strip          west, about 350 um wide       ``pixel_capture``, six ``coincidence_group``,
+                                                     ``converter_allocator``, the six converters
+                                                     stacked south to north, converter 5 at mid-height
+Histogram array        middle, 2 columns x 3 rows    one SRAM pair per group, macros facing each other
+                       of SRAM pairs                 across a 90 um channel holding the group's engine
+                                                     and ``mbist_compare``, groups 0 and 1 in the
+                                                     south row, 4 and 5 in the north row
+Readout and control    east, below the keep-out      ``readout_drain``, ``async_fifo``,
+                                                     ``readout_link``, ``command_link``,
+                                                     ``register_file``, ``frame_controller``,
+                                                     ``mbist_controller``, ``jtag_tap``
+=====================  ============================  ==================================================
+
+A pair is 219.77 x 2 + 90 = 529.5 um high and 402.61 um wide. Three rows with
+40 um channels need 1,669 um of the 1,840 um height, and two columns need
+845 um, which leaves about 565 um for the east band after the capture strip
+and two 40 um channels. The keep-out therefore falls inside the east band and
+clears every macro. Macros are placed only in R0 and MX, so that the upper
+macro of a pair faces its pins down into the channel and the lower one up.
+
+The power grid uses Metal5, TopMetal1 and TopMetal2, with Metal5 stripes
+crossing the macros' Metal4 supply pins. Signals route on Metal1 to Metal5
+and TopMetal1.
+
+Budgets and derivations
+=======================
+
+Age budget
+----------
+
+The converter holds an edge for six cycles. With no contention the start
+comes at age 4, or 5 with late resolution (section 2.1), which leaves one
+cycle in which a request can wait for a busy converter and still start at
+age 6 at most. A separate start register would add a cycle and push a late
+edge to age 7, past the hold, so the converter samples the grant flops
+directly. This is also why capture, coincidence, allocator and converters
+sit together at the west edge beside the pixel pads. Latency after the
+converter is pipelined freely toward the SRAMs, within the two cycles of
+section 2.5.
+
+Throughput
+----------
+
+A converter can be started again four cycles after its previous start, with
+no idle cycle between conversions, so six converters give 6 / 4 = 1.5 events
+per cycle. At full load every group takes 0.25 events per cycle. Partial load
+is two adjacent groups at that same rate, which carries a third of the
+events and a third of the drain.
+
+Drain time against frame time
+-----------------------------
+
+A frame of six groups is 1 header and 3,072 bin words, sent on consecutive
+link cycles, which takes 3,073 x 10 ns = 30.7 us at 100 MHz. A frame at the
+reset settings (16 shots of 256 cycles) lasts 4,096 x 8.695 ns = 35.6 us, so
+the drain of one frame ends before the next swap and no shot waits. A frame
+shorter than about 3,560 cycles (30.9 us, with the FIFO and crossing latency)
+makes the swap wait for the drain, and the shot rate drops accordingly.
+
+Area and utilization
+--------------------
+
+The twelve macros take 1.062 mm\ :sup:`2` and the keep-out 0.09 mm\ :sup:`2`.
+Standard cells are estimated at 0.45 to 0.65 mm\ :sup:`2` (about 5,000 scan
+flops at 64 um\ :sup:`2` and 20,000 other cells). At 52% utilization of the
+core less the keep-out, the core area is (1.062 + 0.45) / 0.52 + 0.09 =
+3.00 mm\ :sup:`2` to (1.062 + 0.65) / 0.52 + 0.09 = 3.38 mm\ :sup:`2`, a square
+of 1,732 to 1,839 um. The 1,840 um core holds the upper estimate at
+1.712 / (3.386 - 0.09) = 51.9%. A 1,800 um core would be at 54% there.
+
+Die from the pad ring
+---------------------
+
+Each edge holds 22 sites of 80 um, 1,760 um, between two corner cells of
+70 + 70 + 180 = 320 um. The pad ring alone would allow a die of 1,760 + 2 x
+320 = 2,400 um with a core of 2,400 - 2 x 380 = 1,640 um. Utilization needs
+more, so the core sets the die at 1,840 + 2 x 380 = 2,600 um, and each edge
+has 200 um of filler among its sites.
+
+IR drop
+-------
+
+Static drop must stay within 2% of 1.2 V, 24 mV, at 1.25 times full-load
+power. Static drop is proportional to current, so at full-load power the
+limit is 2% / 1.25 = 1.6%, 19.2 mV per rail. The grid is fed only at the ten
+core supply pads, none on the west edge, so the capture strip is fed across
+the histogram array from the north and south pairs placed next to the last
+pixel pads.
+
+SRAM read path
+--------------
+
+A core cycle at the slow corner is 8.695 ns less 0.26 ns uncertainty, 8.435
+ns. The macro's clock-to-out of 6.42 ns with a 5% late derate is 6.74 ns,
+which leaves 1.69 ns for the wire and the capturing flop's setup. The data
+flop therefore sits within about 100 um of the macro pins with no logic in
+front of it. The increment logic then has a full cycle from that flop to the
+port A pins: the forwarding select (address compares done a cycle earlier
+and registered) and a 16-bit saturating incrementer, about 1.2 ns plus
+2.5 ns. The macro clock pins may be advanced against the engine's flops to
+relieve the read path and the 0.85 ns address hold. Long paths are fixed in
+the RTL until placed slack at the slow corner is within 5% of the period.
+
+Power and clock gating
+----------------------
+
+At least 90% of flops sit behind clock gates. Free-running flops are the
+synchronizers, the cycle counter and the edge-detect stage. Parked groups
+stop their clocks and leave their macros disabled, and idle operation (clock
+running, no shots, links idle) must stay within 15% of full-load
+standard-cell power. Partial load must stay within 40% of full-load core
+power with SRAMs. Two groups firing every cycle would reach three converters
+and half the full-load events, and SRAM power alone would then pass 40%,
+which is why partial load is defined at the full-load rate per group.
+
+Protocol models
+===============
+
+Two Murphi models, run by ``make model`` outside CI with Rumur, check the
+protocols before their RTL. Each is kept at the smallest size at which
+requests collide. ``make model`` also runs a broken variant for each main
+rule, and each must give a counterexample, so the checks are shown to be able
+to fail.
+
+Bank handoff
+------------
+
+``model/murphi/bank_handoff.m`` holds two banks of one group, the frame
+controller, ``readout_drain``, the FIFO and a host that checks every packet.
+Units exchange messages through two-entry mailboxes. A message that a state
+does not expect, and a mailbox overflow, are errors. Host writes of ``run``
+and of the group enable, register reads, link resets, core resets and MBIST
+runs may come at any point. It checks:
+
+* ownership: a bank is never accumulated and drained at once, never
+  accumulated before it is cleared, and a parked group has both banks clean,
+* data: every event lands in its own frame's bank, and every bin the host
+  receives equals the events of that frame,
+* order: frame packets arrive in frame order (a gap only where a reset
+  removed a header), no packet interleaves another, and a register response
+  answers the read outstanding at the host,
+* deadlock: from every state a frame can start again and every drain can
+  finish (Rumur liveness).
+
+It is cut to two bins, one event per frame with two in flight, frame numbers
+modulo four and two read tags. The clear behind a drain read is taken as done
+with the read, which the rule that ``drain_busy`` falls after the last clear
+write justifies. Resets are instantaneous, and their length is argued in the
+interface description. The last result was 1,557,608 states and 11,190,268
+rules fired in 16 s, with no error.
+
+The model settled four rules that are now part of this specification: the
+frame guard must exceed the longest event latency (section 3.1), a header
+flushed from the FIFO by a link reset shows only as a gap in frame numbers
+(interface, readout link), a ``drain_start`` during a register response is
+held, and a register read is cancelled by a reset of either side.
+
+Read-modify-write pipeline
+--------------------------
+
+``model/murphi/rmw_pipeline.m`` runs the pipeline of section 2.6 cycle by
+cycle on one bank of three bins with a 2-bit counter that saturates at 3, an
+event or none in every cycle, and any value returned by a read that meets a
+write of its address. It asserts that every write equals the number of
+increments of its bin, saturated, and that every bin equals its increments
+when the pipeline is empty. The last result was 27,568 states and 235,032
+rules fired in under 1 s, with no error. The draining bank, the clear and the
+swap are left out because they use the other macro.
+
+Counterexamples and bench cases
+-------------------------------
+
+Each broken variant gives a counterexample, and each is a directed case of
+the testbench's ``test=review`` or ``test=saturation`` run.
+
+===============================  ===================================================  ===================
+Variant                          Counterexample                                       Bench case
+===============================  ===================================================  ===================
+no forwarding                    one bin on two consecutive cycles                    saturation
+newest write only                one bin two cycles apart, other or no event between  saturation
+oldest write first               one bin on three consecutive cycles                  saturation
+guard equal to latency           event of the last shot written at the swap edge      review
+swap during drain                bank accumulated before its clear                    review
+enable applied mid-frame         event to a group whose banks are parked              review
+no clear after MBIST             first frame after MBIST accumulates on stale data    mbist
+response kept across reset       register response answers a read sent before reset   review
+===============================  ===================================================  ===================
