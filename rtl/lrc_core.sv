@@ -165,6 +165,7 @@ module lrc_core #(
     .rst_n                (core_rst_sync_n),
     .test_enable          (scan_enable),
     .test_mode            (test_mode),
+    .link_rst_n           (link_rst_n),
     .link_reset_in_core   (link_reset_in_core),
     .run                  (run),
     .shot_period          (shot_period),
