@@ -14,11 +14,9 @@ create_clock -name tck      -period 50.0 [get_ports tck]
 # forwarded readout clock
 # ----------------------------------------------------------------------------
 # The readout clock is the link domain's clock forwarded to its pad, so it
-# counts from the output of the test clock mux. The mux is found as the
-# cell that the link clock pad drives, since synthesis names it freely.
-set link_pad_net   [get_nets -of_objects [get_pins u_pad_link_clk/p2c]]
-set link_mux_input [get_pins -of_objects $link_pad_net -filter "direction == input"]
-set link_clock_mux [get_pins -of_objects [get_cells -of_objects $link_mux_input] -filter "direction == output"]
+# counts from the output of the test clock mux, a kit cell instantiated in
+# clock_reset under a fixed name.
+set link_clock_mux [get_pins -hierarchical *u_link_clock_mux/X]
 
 create_generated_clock -name readout_clk -divide_by 1 \
   -source $link_clock_mux -master_clock core_clk [get_ports readout_clk]

@@ -14,8 +14,9 @@ Review of the plan
 The plan was reviewed against the requirements before design work began, by
 reviewers who had no part in it and saw only the requirements and the plan.
 Each fault below was shown with a failing case and is fixed in the
-specification. The last column names the testbench run (``test=NAME``) or the
-project script that covers it.
+specification. The last column names the testbench run (``test=NAME``), the
+flow step or the project script that covers it, and says where a script is
+not yet written or a run not yet made.
 
 .. list-table::
    :header-rows: 1
@@ -36,8 +37,9 @@ project script that covers it.
        frame packet carries 512 words per enabled group and the mask in its
        header. Enables change only at a frame boundary, and a group parks only
        after its last bank is drained and cleared.
-     - ``partial``, power script (partial over full), parking case in
-       ``config``
+     - ``test=partial`` (prints its events per cycle), ``test=config``
+       (group enables changed mid-frame), power script for partial over full
+       load (not yet written, not yet run)
    * - 2
      - After power-up, a core reset alone or an MBIST run, the banks keep
        their old contents, since a bank is otherwise cleared only behind its
@@ -46,7 +48,9 @@ project script that covers it.
      - high
      - All banks are cleared in parallel (512 cycles) after the core reset and
        after every MBIST run, before the first shot.
-     - ``resets``, ``mbist``, four-state simulation
+     - ``test=resets`` and ``test=mbist`` (first frames after a reset and
+       after a run are exact), four-state simulation (not yet written, not
+       yet run)
    * - 3
      - Threshold 2, window 8: pixels 0 and 3 fire at cycle 0, pixel 0 again at
        cycle 3. The converter holds only the newer edge, which is binned for
@@ -56,7 +60,7 @@ project script that covers it.
      - Each grant carries its detection cycle, and ``event_binner`` keeps an
        event only when the returned age matches it within the
        synchronizer's one cycle. Others are dropped and counted.
-     - ``review`` (second edge on the firing pixel inside the hold)
+     - ``test=review`` (second edge on the firing pixel inside the hold)
    * - 4
      - An edge just before a clock edge resolves late in the first
        synchronizer stage. With a separate start register it reaches the
@@ -66,8 +70,9 @@ project script that covers it.
      - The converter samples ``start`` and ``select`` from the grant flops,
        giving age 4, or 5 when late, and one cycle to wait for a busy
        converter.
-     - bench assertion that every uncontended start has age 5 at most, with a
-       random extra cycle in the synchronizer model
+     - ``test=review`` (late-resolving edges, uncontended) and the bench's
+       DROP_AGE check against the model, with the late-resolving first stage
+       of case 27
    * - 5
      - Converter 5 serves both ends of the pixel row. Pixel 0 reaches
        converter 0 over about 630 um and converter 5 over about 1,400 um, 0.3
@@ -77,8 +82,8 @@ project script that covers it.
      - The two hit paths of every pixel match within one fine-code step
        (136 ps) at the typical corner, by splitting the hit nets of groups 0
        and 5 at an equidistant point or balancing them with delay cells.
-     - hit-path skew script on the extracted layout at every corner, with a
-       run record
+     - hit-path skew script on the extracted layout at every corner (not yet
+       written, not yet run)
    * - 6
      - Shot period 100: an edge at cycle 98 of a shot is started at cycle 4 of
        the next. The count since the shot start less the age is negative, read
@@ -87,7 +92,7 @@ project script that covers it.
      - The edge cycle is a free-running count less the age, and the coarse
        time is taken against the shot that contains the edge. Coarse times
        outside 0 to 127 are dropped and counted.
-     - ``review`` (short shot period, edges in the last six cycles of a shot)
+     - ``test=review`` (edges in the last cycles of a short shot)
    * - 7
      - A link reset alone at word 1,000 empties the FIFO, but the drain goes
        on at word 1,017 and the reset link sends bin words with no header. A
@@ -98,8 +103,8 @@ project script that covers it.
        and clears the rest of the bank without writing the FIFO and counts a
        lost frame, and the link keeps ``readout_valid`` low until the next
        header.
-     - ``resets`` (each reset alone in mid-drain, in every cycle of a
-       transfer, frame check after it)
+     - ``test=resets`` (each reset alone in mid-drain, frame check after it),
+       ``test=reset_length`` (each reset in every cycle of a transfer)
    * - 8
      - A scan load leaves the strobe flop and shot counter in the strobe-on
        state. When ``test_mode`` falls, ``laser_strobe`` rises at once for up
@@ -107,8 +112,8 @@ project script that covers it.
      - medium (eye safety)
      - An unscanned flop set by ``test_mode`` blocks the strobe until reset,
        and the strobe enable resets to 0. Extended by case 12.
-     - ``review`` (leave test mode with the strobe flop set), scan shift
-       simulation
+     - ``test=review`` (leaving scan with one reset alone keeps the strobe
+       low), scan shift simulation (not yet written, not yet run)
    * - 9
      - In ``mbist`` the read data of a west-column macro leaves at 6.42 ns and
        must cross about 1 mm to an east-side comparator in the same cycle:
@@ -116,7 +121,8 @@ project script that covers it.
      - medium
      - Read data of both ports is captured at the macro pins and compared in
        the pair's channel, one sticky fail bit per macro and port.
-     - setup slack in mode ``mbist``, ``mbist`` on RTL and the final netlist
+     - ``make place reports`` (setup slack in mode ``mbist``), ``test=mbist``
+       on RTL. The run on the final netlist is not yet made.
    * - 10
      - The area derivation left out the 300 x 300 um keep-out. At the upper
        cell estimate an 1,800 um core is at 54% of its usable area, above
@@ -124,8 +130,8 @@ project script that covers it.
      - medium
      - The keep-out is added back: the first floorplan is a 1,840 um core in a
        2,600 um die, derived again at RTL freeze.
-     - floorplan script (utilization of the core less the keep-out), die-area
-       goal at RTL freeze
+     - ``make check-floorplan`` (utilization of the core less the keep-out).
+       The die-area goal is added at RTL freeze and is not yet set.
 
 Further review cases
 ====================
@@ -156,7 +162,8 @@ interface description.
        the bound of the specification (section 2.4). The bound is half a
        cycle, not a whole one, so that a late-resolving edge never meets an
        early converter.
-     - hit-path skew script and its constraint on the extracted layout
+     - hit-path skew script on the extracted layout (not yet written, not
+       yet run)
    * - 12
      - A scan load leaves ``command_link`` holding a complete write that sets
        the strobe enable. Only ``core_rst_n`` is asserted before
@@ -167,7 +174,8 @@ interface description.
        after it. The laser block holds until both have been asserted with
        ``test_mode`` low and released, and a command completed while either
        side of the crossing is in reset is discarded.
-     - ``review`` (scan exit with a stale LASER write, each reset alone)
+     - ``test=review`` (scan exit with each reset alone, whatever the scan
+       load left in the parser)
    * - 13
      - A link reset just before a core edge asynchronously clears the FIFO
        write pointer and full flag while ``readout_drain`` samples them, so
@@ -176,8 +184,8 @@ interface description.
      - In the domain that keeps running, the other domain's reset is
        synchronized on assertion and release and applied as a synchronous
        clear. The minimum reset lengths cover that synchronizer and clear.
-     - ``reset_length`` (each reset at its minimum, alone and together, in
-       every cycle of a transfer)
+     - ``test=reset_length`` (each reset at its minimum, alone and together,
+       in every cycle of a transfer)
    * - 14
      - A group has a waiting request when a new one arrives, and both are
        granted on its two converters in one cycle. Four cycles later two
@@ -185,7 +193,8 @@ interface description.
      - medium
      - The allocator grants each group at most one converter per cycle, oldest
        request first. The newer request may wait while its edge is held.
-     - ``review``, bench assertion of one event per group per cycle
+     - ``test=review`` (waiting and new request in one cycle),
+       ``test=contention``, the bench's check of EVENTS against the bins
    * - 15
      - A register read accepted before a link reset waits in the core for the
        end of a frame. After the reset the host sends a new read and receives
@@ -193,7 +202,8 @@ interface description.
      - medium
      - A reset of either side cancels every register read accepted but not
        fully answered, including one waiting in the core.
-     - ``review``
+     - ``test=review`` (a read pending across a link reset, then across a
+       core reset)
 
 Model and specification findings
 ================================
@@ -217,17 +227,17 @@ specification.
        next frame's bank. The plan allowed any fixed extra latency in the
        binner, which makes this reachable.
      - high
-     - The binner latency is one or two cycles, so the last write of a frame
-       comes at least one edge before the swap.
-     - ``review`` (edge at coarse time 127 of the last shot, started after a
-       wait)
+     - Each increment chooses its bank when it reaches the engine, two
+       cycles after ``done``, and carries it to its write. The swap comes four
+       edges after the latest event of a frame has chosen its bank.
+     - ``test=review`` (edge at coarse time 127 of the last shot, started
+       after a wait)
    * - 17
      - Bank model: a drain that reports done before the clear behind its last
        read lets the swap make that bank accumulate with one stale bin.
      - high
      - ``drain_busy`` falls only after the clear write of the last bin.
-     - ``review`` (shortest frame, bin 511 hit in the first shot after a
-       swap)
+     - ``test=review`` (shortest frames, bin 511 hit in every shot)
    * - 18
      - Bank model: ``drain_start`` pulses while a register response is being
        written. The pulse is missed, the drain never runs, and the swap
@@ -235,51 +245,57 @@ specification.
      - high
      - ``readout_drain`` holds a ``drain_start`` and serves it after the
        response.
-     - ``review`` (register read timed to a frame end)
+     - ``test=review`` (a register read timed to each cycle around a swap)
    * - 19
      - Bank model: a link reset flushes a frame packet that was already
        written into the FIFO, and LOST_FRAMES does not count it, so the count
        and the gaps in frame numbers disagree.
      - low
-     - LOST_FRAMES counts packets cut or discarded while being written. A
-       flushed header is shown only by the gap in frame numbers.
-     - ``resets``
+     - LOST_FRAMES counts every frame packet cut by a link reset, both a
+       frame being drained and a finished frame whose last word is still in
+       the FIFO, so one reset can add 2.
+     - ``test=resets`` and ``test=reset_length`` (LOST_FRAMES against the
+       gaps in frame numbers)
    * - 20
      - Pipeline model: without forwarding, with the newest write only, or
        with the oldest write first, one bin hit on consecutive cycles, two
        cycles apart, or three times in a row is undercounted.
      - high
      - Writes of the last two edges are forwarded, newest first.
-     - ``saturation`` (the three sequences, up to 0xFFFF)
+     - ``test=saturation`` (one bin hit on consecutive cycles and two cycles
+       apart)
    * - 21
      - Shot period 8: two shots start between an edge and its ``done``, and
        with only two shot starts kept the edge is binned against the wrong
        shot.
      - medium
-     - SHOT_PERIOD has a floor above the conversion time (interface,
-       register map).
-     - ``config`` (SHOT_PERIOD written 8)
+     - SHOT_PERIOD has a floor of 16 cycles, and the binner keeps the last
+       three shot starts.
+     - ``test=config`` (SHOT_PERIOD written 8)
    * - 22
      - Writes sent back to back arrive every 70 ns, but the command handshake
        can take 75 ns, so a long burst overflows the one held command.
      - medium
-     - Commands keep a minimum spacing longer than the handshake (interface,
-       command link).
-     - ``config`` (commands at the minimum spacing)
+     - The command link holds three slots, used in turn, each with its own
+       request and acknowledge toggle, so commands may come back to back at
+       the full link rate.
+     - ``test=config`` (commands back to back with no idle nibble)
    * - 23
      - A start toggle from the TAP that a TAP reset clears looks like a new
        start to the core, so a TAP reset after a run starts another one.
      - medium
      - The MBIST request is a short pulse that returns to 0, and the core
        starts only on its rising edge, once out of reset.
-     - ``jtag`` (TAP reset after a run, no new run)
+     - ``test=jtag`` (a run started by the request pulse), ``test=resets``
+       (TAP reset alone in mid-traffic). A TAP reset after a run is not yet
+       in a run.
    * - 24
      - A pixel held high through the core reset rises at the synchronizer
        output after release and counts a false edge.
      - low
-     - Edge detection starts three cycles after release, and a pixel high then
-       counts no edge until it rises again.
-     - ``resets`` (pixel held high through a reset)
+     - Accepted. Edge detection starts from a low level, so a pixel high
+       through the release counts exactly one edge (case 31).
+     - ``test=resets`` (pixels across a core reset)
    * - 25
      - The first words of a packet enter the FIFO at 115 MHz, but the link
        side sees them through a two-flop synchronizer, so it can find the FIFO
@@ -288,4 +304,85 @@ specification.
      - The drain writes a packet on consecutive core cycles, and the link
        waits a fixed number of cycles after a header reaches it before
        sending (interface, readout link).
-     - ``workload`` (``FIGURE drain_link_cycles``)
+     - ``test=workload`` (``FIGURE drain_link_cycles``)
+
+Findings from the RTL and the testbench
+=======================================
+
+The first RTL, its testbench and the first flow runs found the cases below.
+Each is fixed in the RTL, the testbench or the flow, and the specification
+states the rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 26
+     - The testbench held the resets asserted from time zero. An
+       asynchronously reset flop behind a closed clock gate then sees neither
+       a clock edge nor a falling reset edge in simulation and keeps its
+       power-up value, so GROUP_ENABLE, SHOT_PERIOD, FRAME_SHOTS, LASER and
+       GROUP_CONFIG read 0x0000 after reset. The silicon is not affected,
+       since its reset acts on the level.
+     - medium
+     - The testbench starts with the resets released for a few cycles of
+       every clock and then asserts them, so every reset has a falling edge.
+     - start of every bench run, ``test=config`` (reset values)
+   * - 27
+     - The sign-off bench compiles a model only for a cell that the sources
+       use and do not define. ``sync_cell`` was written from plain flops, so
+       the late-resolving synchronizer model was never compiled. No pixel
+       resolved late, the age-5 path went unexercised, and ``test=saturation``
+       saw no same-bin pair.
+     - medium
+     - The first stage of every ``sync_cell`` is the kit flop
+       ``sg13g2_dfrbpq_2``, which nothing else maps to. The flow marks it
+       dont_touch and keeps it off the scan chains, and the bench's model of
+       that cell resolves late at random.
+     - ``test=saturation`` (``FIGURE same_bin_pairs``), ``test=review``
+       (``FIGURE review_late_pairs``)
+   * - 28
+     - GROUP_CONFIG written in the middle of a frame took effect at once,
+       while the frame's other settings hold until its end. In
+       ``test=config`` 8 bins of group 2 differ in frame 1, and in
+       ``test=random`` (seed 7) EVENTS reads 46 against 57.
+     - medium
+     - Window, threshold and group enable are latched in
+       ``coincidence_group`` at each ``frame_start`` pulse.
+     - ``test=config`` (settings changed mid-frame), ``test=random``
+   * - 29
+     - ``laser_strobe`` has a two-cycle setup path. With SHOT_PERIOD at its
+       former floor of 8 and the width clipped to the period less 1, a width
+       of 15 gives a strobe high for 7 cycles and low for 1, so the next
+       rising edge comes one cycle after the fall.
+     - medium
+     - SHOT_PERIOD has a floor of 16, the width is clipped to the period less
+       2, and the bench asserts that both phases last at least two cycles.
+     - ``test=config`` (strobe widths against the shot period), the bench's
+       strobe assertion in every run
+   * - 30
+     - A read of AMBIENT_LO runs from the select flop in ``register_file``
+       through the 36-way counter multiplexer in ``pixel_capture`` within one
+       cycle. After placement this path misses setup at the slow corner by
+       0.254 ns in mode ``func``.
+     - medium
+     - The ambient read path has one more pipeline stage, and every register
+       read is sampled one cycle later, at edge C+4.
+     - ``make place reports`` (setup slack in mode ``func``), ``test=resets``
+       (ambient counters read after a reset)
+   * - 31
+     - Case 24 required that a pixel high when edge detection starts counts
+       no edge, but the capture RTL starts edge detection from a low level.
+       A pixel held high through the core reset counts one edge, and a pulse
+       seen only at the 3rd edge after the release is counted when the reset
+       synchronizer resolves in time. The bench, which expected no edge for
+       that pulse, read 1 from AMBIENT_LO of pixel 7.
+     - low
+     - The RTL's behaviour is the rule (interface, first access after a
+       reset).
+     - ``test=resets`` (pixels across a core reset)

@@ -135,29 +135,25 @@ scan shift. ``link_clk`` is the host's 100 MHz link clock, asynchronous to the
 core. The chip forwards it as ``readout_clk`` in phase with the readout data,
 and the host captures ``readout_data`` and ``readout_valid`` on the next rising
 edge of ``readout_clk``. ``tck`` runs at 20 MHz at most. The board must route
-``readout_clk`` with the readout data, matched in length, so that the 5.0 ns
+``readout_clk`` with the readout data, matched in length, so that the readout
 output budget holds at the host.
 
 Board loads and budgets
 =======================
 
-The chip's timing is closed for the loads and budgets below.
+The chip's timing is closed for the loads and budgets given with the ports in
+the interface description, each counted at the pad pin. The output pads are
+the kit's output cells listed below.
 
-=======================  ==========  ==================================================
-Pin                      Load        Budget at the pin
-=======================  ==========  ==================================================
-``laser_strobe``         10 pF       4.5 ns after ``core_clk``, two-cycle path
-``readout_data``,        5 pF        valid 5.0 ns before the next ``readout_clk`` edge
-``readout_valid``
-``readout_clk``          5 pF        30 mA driver
-``tdo``                  5 pF        30% of the ``tck`` period
-``cmd_data``             input       valid at most 4.5 ns after ``link_clk``
-``tms``, ``tdi``         input       valid at most 30% of the ``tck`` period after it
-=======================  ==========  ==================================================
+=====================================================  ==================
+Pins                                                   Pad driver
+=====================================================  ==================
+``laser_strobe``, ``readout_clk``                      30 mA
+``readout_data``, ``readout_valid``, ``tdo``           16 mA
+=====================================================  ==================
 
-Pixel pulses must stay high and low for at least 10 ns each. The laser strobe
-is held high for at least two core cycles, so the laser driver may use either
-edge.
+Both phases of the laser strobe last at least two core cycles, so the laser
+driver may use either edge.
 
 Power-up and reset
 ==================
@@ -170,11 +166,12 @@ The sequence below brings the chip into operation.
    ``cmd_data`` at 0x0, and keep each reset low for at least its minimum
    length (interface description, resets), with both fast clocks running.
 3. Release the resets in any order.
-4. Send the first command no earlier than the 8th ``link_clk`` edge after the
-   last reset rises. The chip clears all banks meanwhile, and STATUS shows
-   clearing until it is done.
-5. Write the configuration, then ``run`` in CONTROL, and enable the strobe in
-   LASER last.
+4. Send the first command no earlier than the first-command edge given in
+   the interface description (resets). The chip clears all banks meanwhile,
+   and STATUS shows clearing until it is done.
+5. Write the configuration, LASER with the strobe enable included, and then
+   ``run`` in CONTROL. Every setting is taken at the start of a frame, so a
+   strobe enable written after ``run`` acts only from the next frame.
 
 A reset of one domain alone may be applied at any time with the same minimum
 length. Its effect on packets in flight is given in the interface
@@ -206,10 +203,8 @@ MBIST is run from JTAG with the functional side stopped.
 2. Reset the TAP (``trst_n``, or five ``tck`` cycles with ``tms`` high).
 3. Load the instruction MBIST_CTRL (1000), shift a 1 into its data register
    and pass through Update-DR. The run starts within a few core cycles.
-4. Load MBIST_STATUS (1001) and capture it until bit 0 (done) is set. A run
-   takes 10,240 core cycles (89 us), and all banks are cleared after it.
+4. Load MBIST_STATUS (1001) and capture it until bit 0 (done) is set. All
+   banks are cleared after the run.
 5. Read the fail bits from the same data register, or from MBIST_STATUS,
    MBIST_FAIL_LO and MBIST_FAIL_HI over the command link. Bit 4 x group + 2 x
    macro + port is set for a failing macro port.
-
-The IDCODE register reads 0x0E1D0001 after a TAP reset.

@@ -28,7 +28,7 @@ Ports
 =====
 
 Every port of ``erding_lrc`` is listed below. Input and output delays are
-measured at the pin against the named clock.
+measured at the pad pin against the named clock's edge at its own pin.
 
 =========================  ===  ===============  ==========================================================
 Port                       Dir  Timing           Function
@@ -56,16 +56,15 @@ the 40 ns period in scan shift, where the scan chains enter on
 ``pixel[15:0]`` and leave on ``readout_data[15:0]``.
 
 A pixel pulse must stay high for at least 10 ns and low for at least 10 ns
-between pulses, so that its synchronizer samples both levels. Each rising
-edge counts once in the pixel's ambient counter, whether or not its group is
-enabled or running.
+between pulses, so that its synchronizer samples both levels.
 
 Command link
 ============
 
-``cmd_data`` is sampled at every rising edge of ``link_clk``, one nibble per
-cycle. The idle nibble is 0x0. A command is sent on consecutive cycles in one
-of the two formats below, most significant nibble first.
+``cmd_data`` is sampled into an input flop at every rising edge of
+``link_clk``, one nibble per cycle. The idle nibble is 0x0. A command is sent
+on consecutive cycles in one of the two formats below, most significant
+nibble first.
 
 =========  =======  ================================================================
 Command    Nibbles  Sequence
@@ -76,12 +75,18 @@ read       3        0xA, addr[7:4], addr[3:0]
 =========  =======  ================================================================
 
 Between commands the parser ignores every nibble other than 0x5 and 0xA,
-without counting it. The first nibble of a command must come at least 8 link
-cycles after the first nibble of the previous one. The parser holds one
-complete command while the previous one crosses into the core, and a command
-that arrives closer may be lost. With that spacing a write takes effect, and
-a read samples its register, within 8 ``core_clk`` cycles after its last
-nibble. Commands take effect in the order in which they arrive.
+without counting it. Commands may follow each other back to back at the full
+link rate, with no idle nibble between them. The command link holds three
+slots, used in turn, and each crosses into the core with its own request and
+acknowledge toggle, so no command is lost and every command takes effect in
+the order in which it arrives.
+
+A command is complete at the ``link_clk`` edge after its last nibble has been
+sampled. The core receives it as a one-cycle ``command_valid`` in core cycle
+C, which begins at the third ``core_clk`` edge after that link edge, or at the
+fourth when a synchronizer resolves late. A write takes effect at edge C+1. A
+read is accepted in cycle C, and its value and response header are sampled
+at edge C+4.
 
 Readout link
 ============
@@ -91,9 +96,9 @@ Readout link
 ``readout_clk``. Every packet begins with one header word, and its words
 follow on consecutive link cycles with ``readout_valid`` high. Between
 packets ``readout_valid`` is low for any number of cycles, possibly none.
-``readout_link`` begins sending a packet 3 link cycles after its header word
-reaches the read side of the FIFO, so that the words that follow are already
-there.
+When a header word reaches the read side of the FIFO, ``readout_link`` holds
+it for 3 link cycles before sending it, so that the words that follow are
+already there. Words outside a packet are dropped.
 
 The header word has three fields.
 
@@ -101,11 +106,11 @@ The header word has three fields.
 Bits      Field           Value
 ========  ==============  =========================================================
 [15:14]   type            01 frame packet, 10 register packet
-[13:6]    frame number    its own frame in a frame packet, and the frame being
-                          accumulated (or the next one while stopped) in a
-                          register packet
-[5:0]     group mask      the groups enabled in that frame in a frame packet,
-                          and the group enables in force in a register packet
+[13:6]    frame number    its own frame in a frame packet, and the last frame that
+                          ended (0 before the first) in a register packet
+[5:0]     group mask      the groups enabled in that frame in a frame packet, and
+                          the groups enabled in the frame in progress (0 while
+                          stopped) in a register packet
 ========  ==============  =========================================================
 
 A frame packet holds the header and then 512 bin words for each group in its
@@ -113,57 +118,74 @@ mask, in group order 0 to 5 and bin order 0 to 511. A frame of all six groups
 is 3,073 words. Parked groups' banks are never read, and a frame with an
 empty mask is a header alone. A register packet holds the header and the
 16-bit register value. Frames are numbered from 0 after the core reset,
-modulo 256, and a frame number that is skipped marks a lost frame.
+modulo 256. A frame number that is skipped marks a frame packet that a link
+reset discarded whole, and LOST_FRAMES counts it with every other cut packet.
 
 Register map
 ============
 
 All registers are 16 bits. Unused bits read 0, read-write registers read back
 what was written, and a value outside a field's range acts as the nearest
-limit given. Configuration is taken at the start of each frame, so a write
-during a frame applies from the next frame on, except where the table says
-otherwise.
+limit given. The settings at 0x02 to 0x05 and 0x10 to 0x15 are taken at the
+start of each frame, so a write during a frame applies from the next frame
+on. ``run`` is looked at only when a frame can start.
 
 =========  ==============  ======  =========  ================================================================
 Address    Name            Access  Reset      Fields
 =========  ==============  ======  =========  ================================================================
 0x00       ID              RO      0xE1D0     chip identifier
-0x01       CONTROL         RW      0x0000     [0] run (at once), [1] ambient_clear, [2] counters_clear. Bits 1
-                                              and 2 act in the cycle of the write and read 0
+0x01       CONTROL         RW      0x0000     [0] run, [1] ambient_clear, [2] counters_clear. Bits 1 and 2
+                                              act in the cycle after the write and read 0
 0x02       GROUP_ENABLE    RW      0x003F     [5:0] group enables
 0x03       SHOT_PERIOD     RW      256        shot period in core cycles, values below 16 act as 16
 0x04       FRAME_SHOTS     RW      16         shots per frame, 0 acts as 1
 0x05       LASER           RW      0x0040     [0] strobe_enable, [7:4] strobe_width in cycles, below 2 acts
-                                              as 2, at or above the shot period acts as the period less 1.
-                                              A write of strobe_enable = 0 ends a strobe at once, and other
-                                              fields apply from the next shot
-0x10+g     GROUP_CONFIG g  RW      0x0208     [4:0] window W, 0 acts as 1, above ``HISTORY_DEPTH`` as
-                                              ``HISTORY_DEPTH``. [10:8] threshold T, 0 and 1 act as 2, 7 as 6.
-                                              The window resets to 8, or ``HISTORY_DEPTH`` if smaller
-0x20       STATUS          RO      0x0000     [0] running (a frame in progress), [1] clearing, [2] draining,
+                                              as 2, above the shot period less 2 acts as the period less 2
+0x10+g     GROUP_CONFIG g  RW      0x0208     [4:0] window W, 0 acts as 1, above ``HISTORY_DEPTH`` (16) as
+                                              16. [10:8] threshold T, 0 and 1 act as 2, 7 as 6
+0x20       STATUS          RO      0x0002     [0] running (a frame in progress), [1] clearing, [2] draining,
                                               [3] mbist_active, [15:8] frame number as in a register packet
-0x21       LOST_FRAMES     RO      0          frame packets cut or discarded by a reset, saturating
-0x22       DROP_AGE        RO      0          events dropped by the age check, saturating
-0x23       DROP_RANGE      RO      0          events outside coarse times 0 to 127, saturating
-0x24       DROP_BUSY       RO      0          requests dropped after waiting one cycle, saturating
-0x25       EVENTS          RO      0          histogram increments, saturating
+0x21       LOST_FRAMES     RO      0          frame packets cut by a link reset
+0x22       DROP_AGE        RO      0          events dropped by the age check
+0x23       DROP_RANGE      RO      0          events outside coarse times 0 to 127, or with no shot since
+                                              the core reset
+0x24       DROP_BUSY       RO      0          requests dropped after waiting one cycle
+0x25       EVENTS          RO      0          events binned
 0x26       BAD_COMMANDS    RO      0          reads dropped while one is outstanding, writes to unknown
-                                              addresses, saturating
-0x28       MBIST_STATUS    RO      0          [0] done, [1] fail (any macro or port), [2] active
+                                              addresses
+0x28       MBIST_STATUS    RO      0          [0] done, [1] fail (OR of the fail bits), [2] active
 0x29       MBIST_FAIL_LO   RO      0          fail bits [15:0]
 0x2A       MBIST_FAIL_HI   RO      0          fail bits [23:16] in [7:0]
-0x40+2p    AMBIENT_LO p    RO      0          ambient counter of pixel p, bits [15:0]. The read also takes a
-                                              snapshot of bits [23:16]
-0x41+2p    AMBIENT_HI p    RO      0          [7:0] snapshot taken by the last AMBIENT_LO read, of any pixel
+0x40+2p    AMBIENT_LO p    RO      0          ambient counter of pixel p, bits [15:0]. The read also copies
+                                              bits [23:16] into the snapshot of pixel p
+0x41+2p    AMBIENT_HI p    RO      0          [7:0] snapshot of pixel p, changed only by a read of its
+                                              AMBIENT_LO
 =========  ==============  ======  =========  ================================================================
 
-Unknown addresses read 0, and writes to read-only registers are ignored.
-``counters_clear`` sets DROP_AGE, DROP_RANGE, DROP_BUSY, EVENTS and
-BAD_COMMANDS to 0, and only the core reset clears LOST_FRAMES. The ambient
-counters are 24 bits, saturate at 0xFFFFFF, and are cleared by
-``ambient_clear``. Fail bit index is 4 x group + 2 x macro + port, with port
-0 for A and 1 for B. MBIST_STATUS and the fail bits hold until the next MBIST
-run or core reset.
+The known addresses are 0x00 to 0x05, 0x10 to 0x15, 0x20 to 0x26, 0x28 to
+0x2A and 0x40 to 0x87. Any other address reads 0, and a write to it is
+counted in BAD_COMMANDS. Writes to read-only registers are ignored and not
+counted. The clearing bit of STATUS is set from the core reset until the
+clear that follows it ends. The LASER fields apply from the next frame,
+except that clearing strobe_enable stops the strobe from the next shot on.
+A pulse already started runs its full width, so that both phases of the
+strobe last at least two cycles.
+
+The counters at 0x21 to 0x26 saturate at 0xFFFF. ``counters_clear`` sets
+DROP_AGE, DROP_RANGE, DROP_BUSY and EVENTS to 0, and only the core reset
+clears LOST_FRAMES and BAD_COMMANDS. LOST_FRAMES counts every frame packet
+cut by a link reset, both a frame being drained and a finished frame whose
+last word is still in the FIFO, so one reset can add 2. A packet cut by a
+core reset is not counted, since the core reset clears the counter. An event
+that fails the age check is counted in DROP_AGE alone.
+
+The ambient counters are 24 bits, saturate at 0xFFFFFF, and count every
+rising edge of their pixel, whether or not its group is enabled or a frame
+is running. ``ambient_clear`` sets them to 0. The read of an ambient counter
+includes every edge detected up to cycle C of the read command and none
+detected after cycle C+1. The fail bit index is 4 x group + 2 x macro + port,
+with port 0 for A and 1 for B. MBIST_STATUS and the fail bits hold until the
+next MBIST run or core reset.
 
 Requests that meet
 ==================
@@ -182,26 +204,30 @@ two groups asking for one converter             the group first in ring order fr
 waiting and new request of one group            the waiting (older) request is the candidate. A group gets at
                                                 most one converter per cycle, so its histogram receives at
                                                 most one event per cycle
-register write and read                         commands are serial, at most one per core cycle, and act in
-                                                arrival order. A read after a write of the same register
-                                                returns the new value
-register read and a hardware update             the read returns the value before an update in the same cycle
-counter increment and ``counters_clear``        the clear wins, and the increment of that cycle is lost
+register write and read                         commands act in arrival order, at most one per core cycle. A
+                                                read after a write of the same register returns the new value
+register read and a hardware update             the read returns the value held in cycle C+3, and an update at
+                                                edge C+4 is not seen
+counter increment and ``counters_clear``        the clear wins, and the increments of that cycle are lost
+pixel edge and ``ambient_clear``                the clear wins, and the edge of that cycle is not counted
 second read while one is outstanding            dropped and counted in BAD_COMMANDS. A read is outstanding from
-                                                the cycle it is accepted until its value is written into the
-                                                FIFO, so a read sent after the previous response has arrived
-                                                is always accepted
+                                                the cycle it is accepted until the cycle in which its value
+                                                word is written toward the FIFO, that cycle included, so a read
+                                                sent after the previous response has arrived is always accepted
 register read during a frame packet             its response follows the end of the frame packet
+``drain_start`` and a new response in one       the frame packet goes first
+cycle
+``drain_start`` during a register response      held, and the frame packet follows the response
 command during a drain                          accepted as at any other time
 command during a reset                          discarded, see section 7
-group enable changed mid-frame                  applied at the next frame boundary. The header of each frame
-                                                packet carries the mask in force for that frame
+setting changed mid-frame                       applied from the next frame. The header of each frame packet
+                                                carries the mask of that frame
+``run`` written 0 mid-frame                     the frame runs all its shots and is drained
 frame end while the previous drain runs         the swap waits, and no shot starts until it
-``drain_start`` during a register response      held, and the frame packet follows the response
 MBIST start                                     allowed only while STATUS reads running, clearing and draining
                                                 as 0 (``run`` written 0 and the last frame packet received).
-                                                Otherwise the frame in progress is lost and the fail bits are
-                                                not valid
+                                                Otherwise the histograms in flight and the fail bits are not
+                                                valid
 ==============================================  ================================================================
 
 Resets
@@ -222,19 +248,21 @@ effects apply.
 ================  ==========================================================================================
 Reset             Effect
 ================  ==========================================================================================
-``core_rst_n``    All core logic returns to its reset state, ``laser_strobe`` goes low, an MBIST run is
-                  aborted, and the core side of the FIFO and of the command handshake are cleared. The link
-                  side sees the reset through its synchronizer, ends the packet in progress, keeps
-                  ``readout_valid`` low until it sends the next header, and discards every command completed
-                  while it sees the core in reset. After release all banks are cleared before the first
-                  shot, and ``run`` is 0.
+``core_rst_n``    All core logic returns to its reset state, every register and counter included,
+                  ``laser_strobe`` goes low, an MBIST run is aborted, and the core side of the FIFO and of
+                  the command handshake are cleared. The link side sees the reset through its synchronizer,
+                  ends the packet in progress, keeps ``readout_valid`` low until it sends the next header,
+                  withdraws every command waiting to cross and discards every command completed while it
+                  sees the core in reset. The command parser keeps its framing, so the rest of a command
+                  cut by the reset is never taken for an opcode. After release all banks are cleared before
+                  the first shot, and ``run`` is 0.
 ``link_rst_n``    The command parser, the link side of both crossings and ``readout_link`` return to their
                   reset state, and ``readout_valid`` goes low. ``readout_clk`` keeps running. The core sees
-                  the reset through its synchronizer: it ends the packet in progress, reads and clears the
-                  rest of the bank without writing the FIFO, counts the frame in LOST_FRAMES, and cancels
-                  every register read accepted but not yet written into the FIFO, including one waiting
-                  in the core. Every frame packet that starts while the core sees the link in reset is
-                  discarded whole and counted. Shots and accumulation go on.
+                  the reset through its synchronizer. It ends the frame packet in progress, reads and clears
+                  the rest of the bank without writing the FIFO, counts the frame in LOST_FRAMES together
+                  with a finished frame whose last word is still in the FIFO, and cancels every register
+                  read accepted but not fully answered. Every frame packet that starts while the core sees
+                  the link in reset is discarded whole and counted. Shots and accumulation go on.
 ``trst_n``        The TAP returns to Test-Logic-Reset with IDCODE selected, and an MBIST request pulse in
                   progress is cut short and may be missed. A run in progress goes on, and the core is not
                   affected.
@@ -242,9 +270,8 @@ Reset             Effect
 
 No port accepts a transfer while the logic behind it is in reset: nibbles are
 ignored, ``readout_valid`` is low, pixel edges are not counted and the strobe
-is low. A header flushed from the FIFO by a reset is lost with its packet,
-and only the gap in frame numbers shows it. A packet that was being written
-when the reset came is counted in LOST_FRAMES.
+is low. Nothing sent before a reset is delivered once both sides are out of
+reset.
 
 Minimum lengths
 ---------------
@@ -277,15 +304,20 @@ Reset           ``core_clk`` cycles    ``link_clk`` cycles    ``tck`` cycles    
 First access after a reset
 --------------------------
 
-The host must hold ``cmd_data`` at 0x0 from the assertion of a core or link
-reset until the first command. A command is accepted when its first nibble is
-sampled at the 8th ``link_clk`` rising edge after the later of ``core_rst_n``
-and ``link_rst_n`` rises, or at any later edge, since both sides have then
-left reset and seen each other's release. A pixel edge first sampled at the
-5th ``core_clk`` edge after ``core_rst_n`` rises, or later, is counted. An
-edge sampled at the 3rd edge or earlier is never counted, and a pixel that is
-high when edge detection starts counts no edge until it rises again. The TAP
-accepts TMS from the 3rd ``tck`` rising edge after ``trst_n`` rises.
+A command is accepted when its first nibble is sampled at the 8th
+``link_clk`` rising edge after the later of ``core_rst_n`` and ``link_rst_n``
+rises, or at any later edge, since both sides have then left reset and seen
+each other's release. After a link reset the host must start with an idle
+nibble or an opcode, and never with the rest of a command that the reset cut.
+
+After ``core_rst_n`` rises, the pixel synchronizers sample from the 3rd
+``core_clk`` edge on, or from the 4th when the reset synchronizer resolves
+late. Edge detection starts from a low level, so a pixel that is high at the
+4th edge, or rises after it, counts one edge for that pulse, including a
+pixel held high through the reset. A pulse that ends before the 4th edge is
+counted when it is high at the 3rd edge and the reset synchronizer resolves
+in time, and is never counted otherwise. The TAP accepts TMS from the 3rd
+``tck`` rising edge after ``trst_n`` rises.
 
 Test mode and laser block
 =========================
@@ -310,22 +342,26 @@ state.
 JTAG and MBIST
 ==============
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, and ``tdo``
-changes on the falling edge of ``tck``. The instructions are listed below.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures
+0001 and is updated on leaving Update-IR. ``tdo`` changes on the falling edge of
+``tck`` and is 0 outside the Shift states. The instructions are listed below.
 Data registers shift least significant bit first.
 
 ============  ======  ======  ===================================================================
 Instruction   Code    Length  Data register
 ============  ======  ======  ===================================================================
 IDCODE        0001    32      0x0E1D0001 (version 0, part 0xE1D0, manufacturer 0), after reset
-MBIST_CTRL    1000    1       a 1 in Update-DR requests an MBIST run
-MBIST_STATUS  1001    26      captured: [0] done, [1] running, [25:2] fail bits [23:0]
-BYPASS        1111    1       and every other code
+MBIST_CTRL    1000    1       captures 0, and a 1 in Update-DR requests an MBIST run
+MBIST_STATUS  1001    26      captured: [0] done, [1] running, [25:2] fail bits [23:0], which
+                              read 0 until done is seen
+BYPASS        1111    1       captures 0, and serves every other code
 ============  ======  ======  ===================================================================
 
 The MBIST request is a pulse of two ``tck`` cycles that starts in Update-DR
-and returns to 0. The core starts a run on its rising edge when no run is
-active and the core has been out of reset for at least three cycles. A
-request made while the core is in reset or a run is active is ignored, and
-neither a TAP reset nor a core reset starts a run. A run covers all twelve
-macros and is followed by a clear of all banks.
+and returns to 0. The core starts a run on its synchronized rising edge when
+no run is active and the core has been out of reset for at least three
+cycles. A request made while the core is in reset or a run is active is
+ignored, and neither a TAP reset nor a core reset starts a run. MBIST may be
+started only with the chip stopped, as given under "Requests that meet". A
+run covers all twelve macros, takes about 93.8 us from Update-DR until the
+TAP captures done, and is followed by a clear of all banks.

@@ -69,7 +69,7 @@ Pixel to converter start
 A pixel edge at time t is first sampled at edge E, the first ``core_clk``
 edge at or after t. The pipeline below gives every stage with no contention.
 The "late" column applies when the first synchronizer stage resolves late,
-which the testbench's synchronizer model applies at random.
+which the testbench's model of that stage does at random.
 
 =====================================  ===============  ==============  ============
 Stage                                  Edge or cycle    Late            Unit
@@ -88,6 +88,10 @@ age S - E                              4                5
 added between the pixel pad and the converter start. A request that waits one
 cycle for a converter starts at S = D+4 with age 5 or 6.
 
+Edge detection starts from a low level after the core reset, so a pixel that
+is high when its synchronizer leaves reset, including one held high through
+the reset, counts as one edge.
+
 Coincidence rule
 ----------------
 
@@ -95,9 +99,15 @@ A group fires in a cycle in which at least one of its pixels has a new edge
 and the number of edges over the last W cycles, that cycle included, reaches
 the threshold T. Several pixels with an edge in one cycle count one each. The
 group then requests conversion of the lowest-numbered pixel with an edge in
-that cycle, so a group makes at most one request per cycle. A disabled group
-never fires and its history is cleared. The window is kept in a history of
-``HISTORY_DEPTH`` cycles (8, settable from 4 to 16 after trial synthesis).
+that cycle, so a group makes at most one request per cycle.
+
+The window, the threshold and the group enable are taken at the start of
+each frame, when ``frame_controller`` pulses ``frame_start``, and hold for the
+whole frame. A disabled group never fires, and its history is cleared at
+once. The history keeps, for every k below ``HISTORY_DEPTH``, the number of
+edges of the last k cycles saturated at 7. Each sum is exact below the
+largest threshold, so a change of window needs no rebuild of the history.
+``HISTORY_DEPTH`` is 16 (section 8), and W can be set from 1 to 16.
 
 Converter allocator
 -------------------
@@ -135,9 +145,9 @@ inside its cycle.
 
 Since the converter keeps only the last edge of each input, a newer edge on
 the firing pixel can replace the one that fired the group. ``event_binner``
-therefore keeps an event only when ``age`` equals S - D + 1 or S - D + 2 and is
-not 7, where D follows from ``grant_stamp``. Every other result is dropped
-and counted (``DROP_AGE``).
+therefore keeps an event only when ``age`` is not 7 and equals ((S - D)
+modulo 16) + 1 or + 2, where D follows from ``grant_stamp``. The age check
+comes first, and an event that fails it is counted only in ``DROP_AGE``.
 
 The two accepted ages cover a synchronizer that resolves late and a converter
 that sees the edge one cycle earlier than its synchronizer, but not both at
@@ -147,8 +157,9 @@ must arrive at both of its converters' hit pins no later than at its
 synchronizer's first flop, and less than half a cycle (4.3 ns) earlier. The
 two hit paths of a pixel must also match within one fine-code step (136 ps)
 at the typical corner, so the hit nets of groups 0 and 5 are split at a point
-equally far from converters 0, 4 and 5 or balanced with delay cells. The
-project's hit-path skew script checks both on the extracted layout.
+equally far from converters 0, 4 and 5 or balanced with delay cells. A
+hit-path skew script is to check both on the extracted layout. It is not yet
+written.
 
 Event binner
 ------------
@@ -156,27 +167,25 @@ Event binner
 The bin is taken from the converter's own view of time and does not depend on
 the synchronizer. ``frame_controller`` pulses ``shot_start`` in cycle L, the
 first cycle in which ``laser_strobe`` is high (the shot timing runs with the
-strobe disabled too). The binner keeps the start cycle of the current and of
-the previous shot. At ``done`` it forms the edge cycle E\ :sub:`h` = S -
-``age`` from a free-running count and the coarse time E\ :sub:`h` - L - 1
-against the shot that contains the edge, the previous shot when the current
-one started after the edge. An edge outside coarse times 0 to 127 is dropped
-and counted (``DROP_RANGE``). The bin is {coarse[6:0], code[5:4]}, which in
-time is
+strobe disabled too). The binner keeps the number of cycles since each of the
+last three shot starts, saturated at 255. One cycle after ``done`` it forms
+the edge cycle E\ :sub:`h` = S - ``age`` and the coarse time E\ :sub:`h` - L -
+1, where L is the latest shot start with L < E\ :sub:`h`. An event with no
+shot since the core reset, or with a coarse time above 127, is dropped and
+counted (``DROP_RANGE``). The bin is {coarse[6:0], code[5:4]}, which in time
+is
 
     bin = floor(4 (t\ :sub:`h` - t(L)) / T),   0 <= t\ :sub:`h` - t(L) < 128 T,
 
 with t(L) the ``core_clk`` edge at which the strobe flop rises and
 t\ :sub:`h` the edge's arrival at the converter. ``event_valid`` and
-``event_bin`` reach the group's engine one or two cycles after ``done``, a
-fixed latency chosen by the RTL. More is not allowed, since the frame guard
-of section 3 is sized for two.
+``event_bin`` reach the group's engine two cycles after ``done``. The frame
+guard of section 3.1 is sized for this latency.
 
-Only two shot starts are kept, so at most one shot may start between an edge
-and its ``done``. ``done`` comes at most 10 cycles after E\ :sub:`h` (age 6
-and 4 cycles of conversion), and the binner acts one cycle later, so the shot
-period must exceed 11 cycles. ``SHOT_PERIOD`` therefore has a floor (see the
-register map of the interface description).
+``done`` comes at most 10 cycles after E\ :sub:`h` (age 6 and 4 cycles of
+conversion), and the binner acts one cycle later. With the 16-cycle floor of
+``SHOT_PERIOD`` (interface, register map) at most one shot starts in between,
+so the three shot starts kept always include the one that holds the edge.
 
 Histogram engine
 ----------------
@@ -185,27 +194,33 @@ Port B reads and port A writes. The read-modify-write pipeline of an
 increment is fixed as follows.
 
 =============  =================================================================
-Edge           Action
+Edge or cycle  Action
 =============  =================================================================
-R              macro latches the bin address on port B (event presented in R-1)
-R+1            data flop at the macro pins captures ``B_DOUT``
+cycle n        ``event_valid`` and ``event_bin`` at the engine, bank chosen
+edge n+1       bin address loaded into the flops at the port B pins
+edge R = n+2   macro latches the bin address on port B
+edge R+1       data flop at the macro pins captures ``B_DOUT``
 cycle R+1      add one with saturation at 0xFFFF to the forwarded value
-R+2            port A writes the result, and the write is kept for forwarding
+edge R+2       port A writes the result, and the write is kept for forwarding
 =============  =================================================================
 
 The macro has no conflict handling between its ports, and a read and a write
-of one address at the same edge return an undefined value. The increment in
-cycle R+1 therefore builds on the data flop unless the write made at edge R+1
-or at edge R went to the same bin. The newest matching write is used first
-(edge R+1, then edge R). This makes every bin equal to its number of
-increments, saturated, for any sequence of one event per cycle.
+of one address at the same edge return an undefined value. A read of the bin
+that the increment two steps ahead writes at edge R is therefore not issued.
+The increment in cycle R+1 builds on the data flop unless the write made at
+edge R+1 or at edge R went to the same bin, and the newest matching write is
+used first (edge R+1, then edge R). This makes every bin equal to its number
+of increments, saturated, for any sequence of one event per cycle.
 
-Each increment uses the bank that ``accumulate_bank`` selects at its edge R
-and carries that choice to its write. The draining bank is read on port B,
-``drain_read`` in cycle n giving ``drain_valid`` and ``drain_data`` in cycle
-n+2, and each address is cleared to zero on port A at the edge after its read.
-A clear (``clear_start``) writes zero to every address of both banks in 512
-cycles, all groups in parallel, with ``clear_busy`` high meanwhile.
+Each increment uses the bank that ``accumulate_bank`` selects in its cycle n
+and carries that choice to its write. The draining bank is read on port B.
+``drain_read`` and ``drain_addr`` are flops in ``readout_drain``, and
+``drain_read`` in cycle n gives ``drain_valid`` and ``drain_data`` in cycle
+n+2, exactly. The engine writes zero to that address on port A at edge n+2.
+A clear (``clear_start`` in cycle n) writes zero to every address of both
+banks, all groups in parallel, with ``clear_busy`` high in cycles n+1 to
+n+512. The clear overrides every other port A write. Both ports' enables are
+gated with ``group_active`` at the macro pins.
 
 Frames, swap, drain and parking
 ===============================
@@ -213,72 +228,109 @@ Frames, swap, drain and parking
 Shots and frames
 ----------------
 
-With ``run`` set and no clear in progress, the frame controller runs shots
-back to back. Shot k of a frame starts k ``SHOT_PERIOD`` cycles after the
-first, and a frame holds ``FRAME_SHOTS`` shots. ``laser_strobe`` rises at the
-start of every shot when the strobe is enabled and stays high for the
-programmed width. The configuration registers are taken at the start of each
-frame (interface, register map), so a frame runs with one setting throughout.
+A frame starts from idle in the first cycle F in which ``run`` is set, no
+clear is pending or running and no MBIST run is active. The strobe flop rises
+at edge L = F+1, and ``shot_start`` is high in cycle L. The later shots of the
+frame start at L + ``SHOT_PERIOD``, L + 2 ``SHOT_PERIOD`` and so on, and a
+frame holds ``FRAME_SHOTS`` shots. A shot that falls due during a clear or an
+MBIST run waits for its end. ``laser_strobe`` rises at the start of every shot
+when the strobe is enabled and stays high for the programmed width. The width
+is clipped so that the strobe is also low for at least two cycles before the
+next shot, so both phases last at least two core cycles.
 
-The frame ends when its last shot has run ``SHOT_PERIOD`` cycles and at least
-144 cycles have passed since that shot started. The guard covers the latest
-event of the frame: an edge at coarse time 127 lies at E\ :sub:`h` = L+128, is
-started by S = L+134 at the latest (age 6), returns ``done`` in cycle L+138,
-reaches the engine in cycle L+140, and is written at edge L+143. The bank
-handoff model showed that a guard equal to the longest latency is not enough,
-since the last write and the swap would share an edge, so the swap must come
-at least one edge after the last write. It does, at edge L+144 or later.
+Every setting (``SHOT_PERIOD``, ``FRAME_SHOTS``, ``LASER``, ``GROUP_ENABLE``
+and each ``GROUP_CONFIG``) is taken from its register in the cycle before the
+frame's first shot starts, so a frame runs with one setting throughout. The
+one exception is a disable of the strobe, which takes effect at the next shot.
+A started frame always runs all its shots and is drained, and ``run`` is looked
+at only for the next frame.
+
+The frame ends at the swap edge W = L\ :sub:`last` + max(``SHOT_PERIOD``,
+144), where L\ :sub:`last` is the start of its last shot. The swap comes
+later while the previous drain, a clear or an MBIST run is in progress, and no
+shot starts before it. The 144 cycles cover the latest event of the frame.
+An edge at coarse time 127 lies at
+E\ :sub:`h` = L\ :sub:`last` + 128, is started by S = L\ :sub:`last` + 134 at
+the latest (age 6), returns ``done`` in cycle L\ :sub:`last` + 138 and reaches
+the engine in cycle L\ :sub:`last` + 140, where it chooses its bank. The bank
+handoff model showed that the swap must come after the latest event has
+chosen its bank, since a swap on that edge sends the event to the next
+frame's bank. The swap comes four edges later. The event's write at edge
+L\ :sub:`last` + 144 may share the swap edge, which is harmless because it
+carries its bank.
 
 Swap and drain
 --------------
 
-At the end of a frame the controller swaps banks as soon as the previous
-drain has finished (``drain_busy`` low) and no clear is running. Until then no
-shot starts and ``laser_strobe`` stays low. At the swap edge X:
+The following happens at the swap edge W:
 
 * ``accumulate_bank`` toggles,
-* ``drain_start`` pulses with ``drain_mask`` set to the enable mask of the
-  frame that ended and ``frame_number`` still holding that frame's number,
-* the group enables and the rest of the configuration are taken for the next
-  frame, and ``frame_number`` advances at edge X+1,
-* the first shot of the next frame starts at edge X+1 if ``run`` is still
-  set. Otherwise the controller stops after the swap.
+* ``drain_start`` is high in cycle W, with ``drain_mask`` and ``frame_number``
+  set to the mask and the number of the frame that ended,
+* if ``run`` is set, the next frame's first shot starts on the same edge, so
+  its L is W,
+* otherwise ``group_enable`` goes to 0, so an idle chip parks every group once
+  its drain is done.
+
+Frame numbers start at 0 after the core reset and wrap at 8 bits.
+``frame_number`` therefore holds the number of the last frame that ended, and
+0 before the first frame ends.
 
 Writing ``run`` = 0 lets the current frame run all its shots, and it is
 swapped and drained as usual. Setting ``run`` again starts a new frame on the
 current accumulating bank, which is clean because the swap that made it the
 accumulating bank waited for its drain.
 
-``readout_drain`` writes the header word at ``drain_start`` and then, for each
-group in the mask in order 0 to 5, bins 0 to 511. It reads two bins ahead so
-that the words of a packet enter the FIFO on consecutive core cycles whenever
-the FIFO has space. ``drain_busy`` rises with ``drain_start`` and falls only
-after the clear write of the last bin, so that a swap never makes a bank
-accumulate before its clear is complete. A ``drain_start`` that arrives while
-a register response is being written is held and served right after it.
+``readout_drain`` writes the header word and then, for each group in the
+mask in order 0 to 5, bins 0 to 511. FIFO words are 18 bits, with the data in
+[15:0], the first word of a packet marked in [16] and the last in [17]. An
+empty mask gives a packet of the header alone, marked as both first and last
+word. Every word passes a pipeline of four stages (request, macro read, read
+data, FIFO write), and a word is issued only while the FIFO's free space
+exceeds the words in that pipeline, so the words of a packet enter the FIFO
+on consecutive core cycles whenever the FIFO has space. After the last
+``drain_read`` in cycle n, ``drain_busy`` falls in cycle n+3, one cycle after
+the clear write of the last bin, so a swap never makes a bank accumulate
+before its clear is complete.
 
-A register-read response is written only between frame packets. A reset of
-either side of the readout crossing ends the packet in progress on both
-sides, and the interface description gives what the host then sees.
+A register-read response is written only between frame packets. When
+``drain_start`` and a new response meet in one cycle, the frame goes first,
+and a response whose header has been written finishes first, with the
+``drain_start`` held until then. A reset of either side of the readout
+crossing ends the packet in progress on both sides, and the interface
+description gives what the host then sees. A link reset also cuts a finished
+frame whose last word the core still sees in the FIFO. The read pointer seen
+by the core keeps its value for two link edges into a link reset, so a last
+word read just before the reset counts as delivered.
 
 Group enable and parking
 ------------------------
 
-Group enables take effect only at a frame boundary. A group is clocked
-(``group_active``) while it is enabled, while its last accumulated bank is
-still to be drained, and while a clear or MBIST run is in progress. Otherwise
-it is parked, with its clock gate off and both its macros disabled. Since a
-group is parked only after its last bank has been drained and cleared, it
-comes back with both banks at zero.
+``group_active`` is a flop for each group. It is set while the group is
+enabled, while the group is in the mask of a drain still running, and while a
+clear is pending or running. It resets to all ones, and the first clear
+starts only once the group clocks are on. A group whose ``group_active`` is
+low is parked, with its clock gate off and both its macros disabled. The gate
+also opens for every group during an MBIST run, and for one edge at every
+frame start, so that a parked group takes the new frame's window and
+threshold; its macros stay disabled on that edge. Since a group is parked only
+after its last bank has been drained and cleared, it comes back with both
+banks at zero.
 
 Clears
 ------
 
 All banks are cleared after the core reset is released and after every MBIST
-run, before the first shot. ``run`` is ignored while the clear is running.
+run, before the first shot. ``clear_start`` is high in cycle 1 after the
+release (cycle 0 being the first cycle out of reset), and once per MBIST run
+after ``mbist_active`` has fallen. A frame starts only once no clear is
+pending or running, so ``run`` set during a clear takes effect at its end.
 
 Clocks, modes and resets
 ========================
+
+Clocks
+------
 
 The clock names below are used in the RTL, the constraints and the limits.
 
@@ -297,36 +349,90 @@ Clock            Source                Period                             Domain
 Setup uncertainty is 0.26 ns on ``core_clk`` and ``tck`` and 0.30 ns on the
 link clocks. Hold uncertainty is 0.05 ns, and derates are 5% early and late.
 
+The link domain is clocked through the link test clock mux, the kit cell
+instance ``u_link_clock_mux`` (``sg13g2_mux2_2``) in ``clock_reset``, which
+selects ``core_clk`` in test mode. ``readout_clk`` is generated at the output
+of that mux and forwarded to its pad.
+
+Modes, clock gating and scan
+----------------------------
+
 The modes are ``func``, ``scan`` and ``mbist``. In ``scan`` (``test_mode`` and
-``scan_enable`` high) ``core_clk`` runs at 25 MHz, the link domain is clocked
-from ``core_clk`` through the test clock mux in ``clock_reset``, and every
-clock gate is held open by its test enable. Sixteen scan chains enter on
-``pixel[15:0]`` and leave on ``readout_data[15:0]``. The ``tck`` domain, the
-synchronizers and the laser block are not scanned. ``mbist`` is the
+``scan_enable`` high) ``core_clk`` runs at 25 MHz and the link domain is
+clocked from ``core_clk`` through the test clock mux. ``mbist`` is the
 functional setup at 115 MHz with the MBIST controller driving the macros'
 BIST ports.
 
+Every register with a load enable is clocked through a ``clock_gate``
+instance, the wrapper of the kit's latch-based gate ``sg13g2_slgcp_1``. Its
+test enable is ``scan_enable``, so every gate is held open in scan shift,
+except in the unscanned ``jtag_tap``, where it is tied low. Synthesis infers
+no gate of its own, since both kit gates are on its don't-use list.
+Registers that load in every cycle are clocked directly, such as the
+synchronizers, the cycle counter, the edge-detect stage and the valid flags
+of the pipelines. In ``lrc_core`` each group's logic and macros
+are clocked through one more gate, which is open while ``group_active`` is set
+or an MBIST run is active. At least 90% of flops sit behind clock gates.
+
+The flow replaces every flop by its scan twin, except the flops below,
+which stay plain and are on no scan chain.
+
+====================  ===============================================  ==========================================
+Excluded flops        Instances                                        Reason
+====================  ===============================================  ==========================================
+synchronizers         both stages of every ``sync_cell``               the first stage must stay the kit cell,
+                                                                       and a scan mux would sit in the
+                                                                       resolution path
+``tck`` domain        every flop of ``jtag_tap``                       clocked by ``tck``, which does not shift
+                                                                       on the ``core_clk`` pad
+laser block           ``laser_blocked``, ``core_released``,            a scan load must never release the laser
+                      ``seen_core_reset``, ``seen_link_reset`` in
+                      ``frame_controller``
+====================  ===============================================  ==========================================
+
+Sixteen scan chains enter on ``pixel[15:0]`` and leave on
+``readout_data[15:0]``.
+
+Synchronizers
+-------------
+
+Every synchronizer is a ``sync_cell`` of two flops. Its first stage is the
+kit flop ``sg13g2_dfrbpq_2``, instantiated by name in the wrapper. Nothing
+else maps to that cell, since it is on the synthesis don't-use list, and the
+flow marks every instance of it dont_touch, so repair never resizes or
+replaces it. The scan step leaves it plain (section 4.2). The testbench
+compiles its own model of that cell, which resolves one cycle late at
+random, so that the late column of section 2.1 is exercised.
+
+Resets
+------
+
 The three resets ``core_rst_n``, ``link_rst_n`` and ``trst_n`` are asserted
-asynchronously and released through a two-flop synchronizer in their own
-domain. Each crossing (the readout FIFO and the command handshake) is cleared
-on both sides when either side's reset is asserted. In the domain that keeps
-running, the other domain's reset is taken through a two-flop synchronizer
-on assertion as well as release (``link_reset_in_core``,
-``core_reset_in_link``) and applied as a synchronous clear, so no flop is
-ever cleared asynchronously by the other domain's reset. These synchronizers
-reset to the asserted state with their own domain, so a domain leaving reset
-treats the other side as in reset until it has seen it running. The
+asynchronously and released through a ``sync_cell`` in their own domain. In
+test mode the pins act directly on the flops. Each crossing (the readout
+FIFO and the command handshake) is cleared on both sides when either side's
+reset is asserted. In the domain that keeps running, the other domain's
+reset is taken through a ``sync_cell`` on assertion as well as release
+(``link_reset_in_core``, ``core_reset_in_link``) and applied as a synchronous
+clear, so no flop is ever cleared asynchronously by the other domain's reset.
+These synchronizers reset to the asserted state with their own domain, so a
+domain leaving reset treats the other side as in reset until it has seen it
+running. In test mode both signals come straight from the pins. The
 interface description gives each reset's effect and minimum length.
+
+Laser block
+-----------
 
 ``laser_strobe`` is blocked by an unscanned flop that ``test_mode`` sets.
 Two unscanned flags record that ``core_rst_n`` and ``link_rst_n`` have each
 been asserted while ``test_mode`` was low, and ``test_mode`` clears both.
-The link flag takes the ``link_rst_n`` pin through a free-running
-synchronizer of its own, because the crossing's view of the link reset is
-also asserted by every core reset. The block is released at the first ``core_clk`` edge at which both flags are set
-and neither reset is in effect. A scan load can leave ``command_link`` holding
-a complete or partial write to the LASER register, and only a link reset
-clears the parser, which is why both resets are required.
+The link flag takes the ``link_rst_n`` pin through a ``sync_cell`` of its
+own, because the crossing's view of the link reset is also asserted by every
+core reset. The block is released at the first ``core_clk`` edge at which
+both flags are set and neither reset is in effect. A scan load can leave
+``command_link`` holding a complete or partial write to the LASER register,
+and only a link reset clears the parser, which is why both resets are
+required.
 
 Memories
 ========
@@ -342,10 +448,29 @@ on each side. In ``mbist`` the read data of both ports are captured in flops
 at the macro pins and compared in the pair's channel, one sticky fail bit per
 macro and port.
 
-The MBIST run is March C- on all twelve macros in parallel, first through
-port A and then through port B, with all-zero and all-one words. It takes
-10 x 512 cycles per port, 10,240 cycles (89 us) in all, followed by the
-512-cycle clear.
+The MBIST run is March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0,
+up r0) on all twelve macros in parallel, first through port A and then
+through port B, with all-zero and all-one words. That is 10 x 512 accesses
+per port, 10,240 in all. The run follows the TAP's request as below, with the
+request's synchronized rising edge seen in cycle S and the last access in
+cycle M.
+
+==============  ==============================================================
+Edge or cycle   Action
+==============  ==============================================================
+cycle S+1       ``mbist_active`` high and ``mbist_done`` low, functional ports
+                idle
+cycle S+32      ``compare_clear``, which clears the fail bits
+edge S+33       ``*_BIST_EN`` rises
+cycle S+34      first access
+edge M+2        ``*_BIST_EN`` falls
+edge M+4        ``mbist_active`` falls and ``mbist_done`` rises
+==============  ==============================================================
+
+``mbist_active`` is high for 10,276 cycles, and the 512-cycle clear follows.
+``mbist_done`` stays set until the next run starts. A request is ignored in
+the first three cycles after the core reset and while a run is active. MBIST
+may be started only with the chip stopped (interface, JTAG and MBIST).
 
 Pads and ports
 ==============
@@ -358,6 +483,18 @@ north. Core supply comes in on two VDD and VSS pairs on each of the north and
 south edges and one pair on the east, none on the west. The pad order of
 each edge is given in the integration notes, and the ports in the interface
 description.
+
+Every port passes a pad cell, so each port budget is set against the named
+clock's edge at its own pad pin. The constraints name the clock alone and
+add no mean arrival of the clock tree. The budgets are given with the ports
+in the interface description. Pixel and reset inputs have no clock, and each
+has a written maximum delay of 8.0 ns from its pad and no hold check. The
+``laser_strobe`` output has a two-cycle setup path, which holds because both
+phases of the strobe last at least two core cycles (section 3.1), as a
+testbench assertion checks on every pulse. The output pads' Liberty
+capacitance limits (2.1 pF at 16 mA, 2.6 pF at 30 mA) lie below the board
+loads, while their delay tables reach 15 pF and 30 pF, and the sign-off
+configuration records this as the reason for those pins.
 
 Floorplan
 =========
@@ -399,6 +536,32 @@ The power grid uses Metal5, TopMetal1 and TopMetal2, with Metal5 stripes
 crossing the macros' Metal4 supply pins. Signals route on Metal1 to Metal5
 and TopMetal1.
 
+Sizing
+======
+
+``HISTORY_DEPTH`` may be set from 4 to 16 and was chosen from the first
+synthesis, made at a depth of 8. Its counts are given below, from the flow's
+synthesis report and placement report. The record of both runs is kept in
+runs/.
+
+======================================================  ==========
+Count                                                   Cells
+======================================================  ==========
+logic cells                                             17,553
+flip-flops, included in the logic cells                 4,176
+clock gates, included in the logic cells                279
+buffers                                                 0
+tie cells                                               2
+pads                                                    88
+macros (12 SRAMs, 6 converters)                         18
+total after synthesis                                   17,661
+total after placement, with scan flops and repair       22,025
+======================================================  ==========
+
+The plan counts on about 30,000 cells. A depth of 16 adds about 900 cells
+and comes nearest to that count, so ``HISTORY_DEPTH`` is set to 16, the
+largest value. No logic is added to reach a size.
+
 Budgets and derivations
 =======================
 
@@ -412,8 +575,8 @@ age 6 at most. A separate start register would add a cycle and push a late
 edge to age 7, past the hold, so the converter samples the grant flops
 directly. This is also why capture, coincidence, allocator and converters
 sit together at the west edge beside the pixel pads. Latency after the
-converter is pipelined freely toward the SRAMs, within the two cycles of
-section 2.5.
+converter is pipelined freely toward the SRAMs, within the frame guard of
+section 3.1.
 
 Throughput
 ----------
@@ -478,17 +641,16 @@ and registered) and a 16-bit saturating incrementer, about 1.2 ns plus
 relieve the read path and the 0.85 ns address hold. Long paths are fixed in
 the RTL until placed slack at the slow corner is within 5% of the period.
 
-Power and clock gating
-----------------------
+Power
+-----
 
-At least 90% of flops sit behind clock gates. Free-running flops are the
-synchronizers, the cycle counter and the edge-detect stage. Parked groups
-stop their clocks and leave their macros disabled, and idle operation (clock
-running, no shots, links idle) must stay within 15% of full-load
-standard-cell power. Partial load must stay within 40% of full-load core
-power with SRAMs. Two groups firing every cycle would reach three converters
-and half the full-load events, and SRAM power alone would then pass 40%,
-which is why partial load is defined at the full-load rate per group.
+Parked groups stop their clocks and leave their macros disabled, and idle
+operation (clock running, no shots, links idle) must stay within 15% of
+full-load standard-cell power. Partial load must stay within 40% of
+full-load core power with SRAMs. Two groups firing every cycle would reach
+three converters and half the full-load events, and SRAM power alone would
+then pass 40%, which is why partial load is defined at the full-load rate per
+group. The clock-gating rules are given in section 4.2.
 
 Protocol models
 ===============
@@ -523,14 +685,14 @@ It is cut to two bins, one event per frame with two in flight, frame numbers
 modulo four and two read tags. The clear behind a drain read is taken as done
 with the read, which the rule that ``drain_busy`` falls after the last clear
 write justifies. Resets are instantaneous, and their length is argued in the
-interface description. The last result was 1,557,608 states and 11,190,268
+interface description. The model checks the gaps in frame numbers but not
+the LOST_FRAMES count. The last result was 1,557,608 states and 11,190,268
 rules fired in 16 s, with no error.
 
-The model settled four rules that are now part of this specification: the
-frame guard must exceed the longest event latency (section 3.1), a header
-flushed from the FIFO by a link reset shows only as a gap in frame numbers
-(interface, readout link), a ``drain_start`` during a register response is
-held, and a register read is cancelled by a reset of either side.
+The model settled three rules that are now part of this specification: the
+swap must come after the latest event of the frame has chosen its bank
+(section 3.1), a ``drain_start`` during a register response is held, and a
+register read is cancelled by a reset of either side.
 
 Read-modify-write pipeline
 --------------------------
@@ -548,7 +710,7 @@ Counterexamples and bench cases
 -------------------------------
 
 Each broken variant gives a counterexample, and each is a directed case of
-the testbench's ``test=review`` or ``test=saturation`` run.
+the testbench's ``test=review``, ``test=saturation`` or ``test=mbist`` run.
 
 ===============================  ===================================================  ===================
 Variant                          Counterexample                                       Bench case
@@ -556,7 +718,8 @@ Variant                          Counterexample                                 
 no forwarding                    one bin on two consecutive cycles                    saturation
 newest write only                one bin two cycles apart, other or no event between  saturation
 oldest write first               one bin on three consecutive cycles                  saturation
-guard equal to latency           event of the last shot written at the swap edge      review
+guard equal to latency           event of the last shot reaches the engine at the     review
+                                 swap edge
 swap during drain                bank accumulated before its clear                    review
 enable applied mid-frame         event to a group whose banks are parked              review
 no clear after MBIST             first frame after MBIST accumulates on stale data    mbist

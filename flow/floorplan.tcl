@@ -11,14 +11,6 @@ link_design $design
 
 read_mode_sdc $::env(FLOW_SDC)
 
-# The synchronizers' first stages keep their own cell, which nothing else
-# maps to, so that repair never resizes or moves them off it.
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] eq "sg13g2_dfrbpq_2"} {
-    $inst setDoNotTouch 1
-  }
-}
-
 # ----------------------------------------------------------------------------
 # die and core
 # ----------------------------------------------------------------------------

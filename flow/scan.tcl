@@ -14,7 +14,6 @@ set scan_twin {
   sg13g2_dfrbp_1  sg13g2_sdfrbp_1
   sg13g2_dfrbp_2  sg13g2_sdfrbp_2
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
-  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 
 set scan_enable_net [[[$block findInst u_pad_scan_enable] findITerm p2c] getNet]
@@ -38,7 +37,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  if {[scan_excluded $name]} {
+  if {[$inst isDoNotTouch] || [scan_excluded $name]} {
     incr excluded
     continue
   }

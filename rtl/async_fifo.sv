@@ -172,10 +172,17 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge read_clk) begin
-    if (!read_gray_hold) begin
-      read_gray <= read_binary_after ^ (read_binary_after >> 1);
-    end
+  logic read_gray_clk;
+
+  clock_gate u_read_gray_gate (
+    .clk         (read_clk),
+    .enable      (~read_gray_hold),
+    .test_enable (write_test_enable),
+    .gated_clk   (read_gray_clk)
+  );
+
+  always_ff @(posedge read_gray_clk) begin
+    read_gray <= read_binary_after ^ (read_binary_after >> 1);
   end
 
   // --------------------------------------------------------------------------

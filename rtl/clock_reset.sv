@@ -20,8 +20,15 @@ module clock_reset (
   // --------------------------------------------------------------------------
   // link test clock mux
   // --------------------------------------------------------------------------
-  // In scan the link domain shifts on the core clock pad.
-  assign link_clk_muxed = test_mode ? core_clk : link_clk;
+  // In scan the link domain shifts on the core clock pad. The mux is a kit
+  // cell with a fixed instance name, so that the constraints can take the
+  // forwarded readout clock from its output.
+  sg13g2_mux2_2 u_link_clock_mux (
+    .A0 (link_clk),
+    .A1 (core_clk),
+    .S  (test_mode),
+    .X  (link_clk_muxed)
+  );
 
   // --------------------------------------------------------------------------
   // reset synchronizers

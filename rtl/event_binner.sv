@@ -208,14 +208,18 @@ module event_binner (
   // --------------------------------------------------------------------------
   // Group g takes converter g on its first six hit inputs and converter g-1
   // on its last six. Both never finish in the same cycle, since a group is
-  // granted at most one converter per cycle.
+  // granted at most one converter per cycle. The bin is therefore selected
+  // by the finishing converter alone, which keeps the age and range checks
+  // out of the select path.
   logic [5:0] valid_next;
   logic [5:0] from_own;
+  logic [5:0] own_done;
   logic       valid_clk;
 
   always_comb begin
     for (int g = 0; g < 6; g++) begin
       from_own[g]   = event_found[g] & ~next_group[g];
+      own_done[g]   = done[g] & ~next_group[g];
       valid_next[g] = from_own[g] | (event_found[(g+5)%6] & next_group[(g+5)%6]);
     end
   end
@@ -249,7 +253,7 @@ module event_binner (
     always_ff @(posedge bin_clk or negedge rst_n) begin
       if (!rst_n) begin
         group_bin <= 9'd0;
-      end else if (from_own[g]) begin
+      end else if (own_done[g]) begin
         group_bin <= bin[g];
       end else begin
         group_bin <= bin[(g+5)%6];

@@ -20,6 +20,7 @@ module frame_controller (
   input  logic        drain_busy,
   output logic [15:0] cycle_count,
   output logic        shot_start,
+  output logic        frame_start,
   output logic        laser_strobe,
   output logic [5:0]  group_enable,
   output logic [5:0]  group_active,
@@ -32,7 +33,7 @@ module frame_controller (
   output logic        clearing
 );
 
-  localparam logic [15:0] MIN_PERIOD = 16'd8;
+  localparam logic [15:0] MIN_PERIOD = 16'd16;
   localparam logic [15:0] GUARD_LAST = 16'd143;
 
   // --------------------------------------------------------------------------
@@ -96,7 +97,6 @@ module frame_controller (
   // frame settings, taken at each frame start
   // --------------------------------------------------------------------------
   logic        frame_running;
-  logic        frame_start;
   logic        frame_done;
   logic        shot_due;
   logic        shot_begin;
@@ -113,14 +113,16 @@ module frame_controller (
 
   assign period_clamped = (shot_period < MIN_PERIOD) ? MIN_PERIOD : shot_period;
 
+  // The width is clipped to the period less 2, so that the strobe is also
+  // low for at least two cycles of its two-cycle output path.
   always_comb begin
     if (strobe_width < 4'd2) begin
       width_clamped = 4'd2;
     end else begin
       width_clamped = strobe_width;
     end
-    if ((period_clamped[15:4] == 12'd0) && (period_clamped[3:0] <= width_clamped)) begin
-      width_clamped = period_clamped[3:0] - 4'd1;
+    if ({12'd0, width_clamped} > period_clamped - 16'd2) begin
+      width_clamped = 4'(period_clamped - 16'd2);
     end
   end
 
@@ -207,6 +209,10 @@ module frame_controller (
 
   assign strobe_hold = (shot_timer[15:4] == 12'd0) && (shot_timer[3:0] < width_last);
 
+  // An enable takes effect at the next frame, a disable at the next shot. A
+  // pulse already started always runs its full width, so that the strobe
+  // keeps its two-cycle output path.
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       strobe     <= 1'b0;
@@ -215,7 +221,7 @@ module frame_controller (
       if (frame_start) begin
         strobe <= strobe_enable;
       end else if (shot_due) begin
-        strobe <= frame_strobe_enable;
+        strobe <= frame_strobe_enable & strobe_enable;
       end else begin
         strobe <= strobe & strobe_hold;
       end

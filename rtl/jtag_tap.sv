@@ -7,7 +7,7 @@ module jtag_tap (
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
-  output logic        mbist_start_toggle,
+  output logic        mbist_start_request,
   input  logic        mbist_active,
   input  logic        mbist_done,
   input  logic [23:0] mbist_fail
@@ -218,7 +218,7 @@ module jtag_tap (
     end
   end
 
-  assign mbist_start_toggle = start_request[0];
+  assign mbist_start_request = start_request[0];
 
   // --------------------------------------------------------------------------
   // TDO

@@ -2,7 +2,7 @@
 // lrc_core.sv : readout core, every unit of the data path
 // ============================================================================
 module lrc_core #(
-  parameter int HISTORY_DEPTH = 8
+  parameter int HISTORY_DEPTH = 16
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -71,10 +71,12 @@ module lrc_core #(
   logic [5:0][4:0] window;
   logic [5:0][2:0] threshold;
   logic [5:0]      ambient_select;
+  logic            ambient_load;
   logic [23:0]     ambient_count;
 
   logic [15:0]     cycle_count;
   logic            shot_start;
+  logic            frame_start;
   logic [5:0]      group_enable;
   logic [5:0]      group_active;
   logic            accumulate_bank;
@@ -87,7 +89,7 @@ module lrc_core #(
   logic            drain_busy;
   logic [15:0]     lost_frames;
 
-  logic            mbist_start_toggle;
+  logic            mbist_start_request;
   logic            mbist_active;
   logic            mbist_done;
   logic [23:0]     mbist_fail;
@@ -152,6 +154,7 @@ module lrc_core #(
     .drop_busy_count      (drop_busy_count),
     .event_count          (event_count),
     .ambient_select       (ambient_select),
+    .ambient_load         (ambient_load),
     .ambient_count        (ambient_count)
   );
 
@@ -179,6 +182,7 @@ module lrc_core #(
     .drain_busy           (drain_busy),
     .cycle_count          (cycle_count),
     .shot_start           (shot_start),
+    .frame_start          (frame_start),
     .laser_strobe         (laser_strobe),
     .group_enable         (group_enable),
     .group_active         (group_active),
@@ -214,15 +218,18 @@ module lrc_core #(
     .ambient_clear  (ambient_clear),
     .pixel_edge     (pixel_edge),
     .ambient_select (ambient_select),
+    .ambient_load   (ambient_load),
     .ambient_count  (ambient_count)
   );
 
   // A group keeps its clock while it accumulates, drains or clears, and
-  // during MBIST, which reaches every macro.
+  // during MBIST, which reaches every macro. A parked group also takes the
+  // frame start edge, so that its window and threshold are loaded before
+  // it is enabled.
   for (genvar g = 0; g < 6; g++) begin : g_group
     clock_gate u_group_gate (
       .clk         (core_clk),
-      .enable      (group_active[g] | mbist_active),
+      .enable      (group_active[g] | mbist_active | frame_start),
       .test_enable (scan_enable),
       .gated_clk   (group_clk[g])
     );
@@ -234,6 +241,7 @@ module lrc_core #(
       .rst_n         (core_rst_sync_n),
       .test_enable   (scan_enable),
       .enable        (group_enable[g]),
+      .frame_start   (frame_start),
       .pixel_edge    (pixel_edge[6*g +: 6]),
       .window        (window[g]),
       .threshold     (threshold[g]),
@@ -397,7 +405,7 @@ module lrc_core #(
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
     .test_enable   (scan_enable),
-    .start_toggle  (mbist_start_toggle),
+    .start_request (mbist_start_request),
     .active        (mbist_active),
     .done          (mbist_done),
     .bist_enable   (bist_enable),
@@ -419,15 +427,15 @@ module lrc_core #(
   );
 
   jtag_tap u_jtag_tap (
-    .tck                (tck),
-    .trst_n             (tck_rst_n),
-    .tms                (tms),
-    .tdi                (tdi),
-    .tdo                (tdo),
-    .mbist_start_toggle (mbist_start_toggle),
-    .mbist_active       (mbist_active),
-    .mbist_done         (mbist_done),
-    .mbist_fail         (mbist_fail)
+    .tck                 (tck),
+    .trst_n              (tck_rst_n),
+    .tms                 (tms),
+    .tdi                 (tdi),
+    .tdo                 (tdo),
+    .mbist_start_request (mbist_start_request),
+    .mbist_active        (mbist_active),
+    .mbist_done          (mbist_done),
+    .mbist_fail          (mbist_fail)
   );
 
   // --------------------------------------------------------------------------

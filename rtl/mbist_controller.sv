@@ -5,7 +5,7 @@ module mbist_controller (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_enable,
-  input  logic        start_toggle,
+  input  logic        start_request,
   output logic        active,
   output logic        done,
   output logic        bist_enable,
@@ -53,7 +53,7 @@ module mbist_controller (
   sync_cell u_start_sync (
     .clk   (clk),
     .rst_n (rst_n),
-    .d     (start_toggle),
+    .d     (start_request),
     .q     (start_seen)
   );
 

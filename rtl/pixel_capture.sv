@@ -9,6 +9,7 @@ module pixel_capture (
   input  logic        ambient_clear,
   output logic [35:0] pixel_edge,
   input  logic [5:0]  ambient_select,
+  input  logic        ambient_load,
   output logic [23:0] ambient_count
 );
 
@@ -72,21 +73,50 @@ module pixel_capture (
   // --------------------------------------------------------------------------
   // selected counter
   // --------------------------------------------------------------------------
-  logic [23:0] selected;
+  // The 36:1 select is registered twice, six groups of six and then the
+  // group, because the select arrives from across the die.
+  logic [5:0][23:0] group_selected;
+  logic [5:0]       group_hit;
+  logic [5:0][23:0] group_count;
+  logic [5:0]       group_chosen;
+  logic [23:0]      selected;
+  logic             select_clk;
 
   always_comb begin
-    selected = 24'd0;
-    for (int i = 0; i < 36; i++) begin
-      if (ambient_select == 6'(i)) begin
-        selected = counter[i];
+    for (int g = 0; g < 6; g++) begin
+      group_selected[g] = 24'd0;
+      group_hit[g]      = 1'b0;
+      for (int i = 0; i < 6; i++) begin
+        if (ambient_select == 6'(6 * g + i)) begin
+          group_selected[g] = counter[6 * g + i];
+          group_hit[g]      = 1'b1;
+        end
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    selected = 24'd0;
+    for (int g = 0; g < 6; g++) begin
+      selected = selected | (group_count[g] & {24{group_chosen[g]}});
+    end
+  end
+
+  clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (ambient_load),
+    .test_enable (test_enable),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk or negedge rst_n) begin
     if (!rst_n) begin
+      group_count   <= '0;
+      group_chosen  <= 6'd0;
       ambient_count <= 24'd0;
     end else begin
+      group_count   <= group_selected;
+      group_chosen  <= group_hit;
       ambient_count <= selected;
     end
   end

@@ -17,13 +17,15 @@ module readout_link (
   // --------------------------------------------------------------------------
   // word pop and packet framing
   // --------------------------------------------------------------------------
-  logic first_word;
-  logic last_word;
-  logic in_packet;
-  logic send;
-  logic data_clk;
+  logic       first_word;
+  logic       last_word;
+  logic       in_packet;
+  logic       send;
+  logic       header_send;
+  logic [1:0] header_hold;
+  logic       data_clk;
 
-  assign fifo_read  = ~fifo_empty & ~core_reset_in_link;
+  assign fifo_read  = ~fifo_empty & ~core_reset_in_link & (header_hold == 2'd0);
   assign first_word = fifo_data[16];
   assign last_word  = fifo_data[17];
 
@@ -31,18 +33,30 @@ module readout_link (
   // between the end of a packet and the next header.
   assign send = fifo_read & (in_packet | first_word);
 
+  // A popped header waits in the data flops for 3 cycles before it is sent,
+  // so that a write pointer that resolves late in its synchronizer can
+  // never leave a gap inside the packet.
+  assign header_send = (header_hold == 2'd1);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_packet     <= 1'b0;
+      header_hold   <= 2'd0;
       readout_valid <= 1'b0;
     end else if (core_reset_in_link) begin
       in_packet     <= 1'b0;
+      header_hold   <= 2'd0;
       readout_valid <= 1'b0;
     end else begin
       if (send) begin
         in_packet <= ~last_word;
       end
-      readout_valid <= send;
+      if (send && first_word) begin
+        header_hold <= 2'd3;
+      end else if (header_hold != 2'd0) begin
+        header_hold <= header_hold - 2'd1;
+      end
+      readout_valid <= (send & ~first_word) | header_send;
     end
   end
 

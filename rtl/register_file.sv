@@ -2,7 +2,7 @@
 // register_file.sv : configuration and status registers
 // ============================================================================
 module register_file #(
-  parameter int HISTORY_DEPTH = 8
+  parameter int HISTORY_DEPTH = 16
 ) (
   input  logic            clk,
   input  logic            rst_n,
@@ -40,6 +40,7 @@ module register_file #(
   input  logic [15:0]     drop_busy_count,
   input  logic [15:0]     event_count,
   output logic [5:0]      ambient_select,
+  output logic            ambient_load,
   input  logic [23:0]     ambient_count
 );
 
@@ -218,27 +219,28 @@ module register_file #(
   // read requests
   // --------------------------------------------------------------------------
   // A read is accepted in cycle C when none is outstanding. The ambient
-  // counter is selected from cycle C+1, so pixel_capture may register its
-  // multiplexer once, and the value and header are sampled at edge C+3.
-  // A reset of the link side cancels the read at any stage.
+  // counter is selected from cycle C+1 and pixel_capture registers its
+  // multiplexer in two stages, at edges C+2 and C+3, so the value and
+  // header are sampled at edge C+4. A reset of the link side cancels the
+  // read at any stage.
   logic       read_busy;
   logic       read_accept;
   logic       read_drop;
-  logic [1:0] read_stage;
+  logic [2:0] read_stage;
   logic       read_clk;
   logic [7:0] read_addr;
 
-  assign read_busy   = (read_stage != 2'b00) | response_valid;
+  assign read_busy   = (read_stage != 3'b000) | response_valid;
   assign read_accept = read_command & ~read_busy;
   assign read_drop   = read_command & read_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_stage <= 2'b00;
+      read_stage <= 3'b000;
     end else if (link_reset_in_core) begin
-      read_stage <= 2'b00;
+      read_stage <= 3'b000;
     end else begin
-      read_stage <= {read_stage[0], read_accept};
+      read_stage <= {read_stage[1:0], read_accept};
     end
   end
 
@@ -286,9 +288,10 @@ module register_file #(
   logic [NUM_PIXELS-1:0][7:0] snapshot;
   logic [7:0]                 snapshot_selected;
 
-  assign read_sample  = read_stage[1] & ~link_reset_in_core;
+  assign read_sample  = read_stage[2] & ~link_reset_in_core;
   assign read_ambient = (read_addr >= REG_AMBIENT) & (read_addr < REG_AMBIENT + 8'(2 * NUM_PIXELS));
   assign read_group   = (read_addr[7:3] == 5'b00010) & (read_addr[2:0] < 3'd6);
+  assign ambient_load = read_ambient & (read_stage[0] | read_stage[1]);
 
   for (genvar p = 0; p < NUM_PIXELS; p++) begin : g_snapshot
     logic       snapshot_clk;
@@ -417,7 +420,7 @@ module register_file #(
       response_valid <= 1'b0;
     end else if (link_reset_in_core) begin
       response_valid <= 1'b0;
-    end else if (read_stage[1]) begin
+    end else if (read_stage[2]) begin
       response_valid <= 1'b1;
     end else if (response_taken) begin
       response_valid <= 1'b0;

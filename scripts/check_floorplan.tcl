@@ -175,31 +175,85 @@ foreach net [$block getNets] {
   }
 }
 
-# Signal wires appear only after routing, and their layers are held to the
-# settings' range by the router, so here the check counts routed nets.
-set routed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    incr routed
-  }
-}
-puts "routed signal nets $routed"
 if {$grid_top != [[$tech findLayer TopMetal2] getRoutingLevel]} {
   lappend problems "grid tops out at routing level $grid_top"
 }
 verdict layers $problems
 
 # ----------------------------------------------------------------------------
+# routed wires
+# ----------------------------------------------------------------------------
+# Every signal wire and via of a routed database must lie on Metal1 to
+# TopMetal1 and outside the keep-out. A placed database has no wires, and
+# CHECK_ROUTED=1 makes that a failure.
+set top_signal [[$tech findLayer TopMetal1] getRoutingLevel]
+set problems   {}
+set routed     0
+set segments   0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  incr routed
+  set decoder  [odb::dbWireDecoder]
+  set previous ""
+  $decoder begin $wire
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $::odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_signal} {
+      lappend problems "[$net getName] on [$layer getName]"
+    }
+    if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION \
+                         $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+      set previous ""
+    } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+      lassign [$decoder getPoint] x y
+      if {$previous eq ""} {
+        set previous [list $x $y]
+      }
+      lassign $previous px py
+      incr segments
+      if {min($x, $px) < $kx1 && max($x, $px) > $kx0 && min($y, $py) < $ky1 && max($y, $py) > $ky0} {
+        lappend problems "[$net getName] wire in the keep-out at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
+      }
+      set previous [list $x $y]
+    } elseif {$opcode in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
+      if {$previous ne ""} {
+        lassign $previous x y
+        if {$x > $kx0 && $x < $kx1 && $y > $ky0 && $y < $ky1} {
+          lappend problems "[$net getName] via in the keep-out at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
+        }
+      }
+    }
+  }
+}
+puts "routed signal nets $routed, $segments wire points"
+if {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED) && $routed == 0} {
+  lappend problems "no routed signal net"
+}
+verdict wires $problems
+
+# ----------------------------------------------------------------------------
 # synchronizers
 # ----------------------------------------------------------------------------
-# The synchronizer wrapper holds two registers, first and q, and its
-# instances are named u_*sync, so its flops are found by name. None may be a
-# scan flop, and the check fails when it finds no synchronizer at all.
+# The synchronizer wrapper holds two registers, the kit flop u_first and q,
+# and its instances are named u_*sync, so its flops are found by name. None
+# may be a scan flop, every first stage must still be sg13g2_dfrbpq_2 (the
+# cell the bench's late-resolving model replaces), and the check fails when
+# it finds no synchronizer at all.
 set problems     {}
 set synchronizer 0
 foreach inst [$block getInsts] {
   set name [string map {\\ ""} [$inst getName]]
-  if {![regexp {(^|\.)u_\w*sync\.(first|q)(\$|\[|$)} $name]} {
+  if {![regexp {(^|\.)u_\w*sync\.(u_first|first|q)(\$|\[|$)} $name all lead stage]} {
     continue
   }
   set master [[$inst getMaster] getName]
@@ -209,6 +263,9 @@ foreach inst [$block getInsts] {
   incr synchronizer
   if {[string match sg13g2_sdf* $master]} {
     lappend problems "$name is $master"
+  }
+  if {$stage eq "u_first" && $master ne "sg13g2_dfrbpq_2"} {
+    lappend problems "$name is $master, not the first-stage cell sg13g2_dfrbpq_2"
   }
 }
 if {$synchronizer == 0} {
