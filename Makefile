@@ -1,5 +1,5 @@
 # ============================================================================
-# Makefile : chip flow from synthesis to placement
+# Makefile : chip flow from synthesis to GDS and hand-off views
 # ============================================================================
 SHELL := /bin/bash
 
@@ -17,13 +17,21 @@ FLOW_LIB  := $(wildcard flow/lib/*.tcl)
 SYNTH_DIR     := $(BUILD_DIR)/synth
 FLOORPLAN_DIR := $(BUILD_DIR)/floorplan
 PLACE_DIR     := $(BUILD_DIR)/place
+CTS_DIR       := $(BUILD_DIR)/cts
+ROUTE_DIR     := $(BUILD_DIR)/route
+FINAL_DIR     := $(BUILD_DIR)/final
 
 FLOORPLAN_ODB    := $(FLOORPLAN_DIR)/floorplan.odb
 GLOBAL_PLACE_ODB := $(PLACE_DIR)/global_place.odb
 PLACE_ODB        := $(PLACE_DIR)/place.odb
+CTS_ODB          := $(CTS_DIR)/cts.odb
+GLOBAL_ROUTE_ODB := $(ROUTE_DIR)/global_route.odb
+ROUTE_ODB        := $(ROUTE_DIR)/final.odb
+FINAL_GDS        := $(FINAL_DIR)/$(DESIGN).gds
 
-.PHONY: all synth floorplan global_place place reports ci ci-flow check-floorplan \
-        test-checks picture clean-flow FORCE
+.PHONY: all synth floorplan global_place place cts global_route route final views reports \
+        reports-cts reports-route ci ci-flow check-floorplan check-route test-checks picture \
+        picture-route clean-flow FORCE
 .DEFAULT_GOAL := place
 
 # ----------------------------------------------------------------------------
@@ -53,6 +61,17 @@ FLOORPLAN_VARS := DIE_SIZE CORE_SIZE IO_SEALRING_OFFSET IO_BONDPAD_SIZE IO_LENGT
 GLOBAL_VARS    := PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY GRT_ADJUST_METAL2 \
                   GRT_ADJUST_METAL3 GRT_ADJUST_UPPER FLOW_SDC
 PLACE_VARS     := SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN FLOW_SDC
+CTS_VARS       := CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUF_LIST CTS_ROOT_BUF \
+                  CLOCK_GATE_CELLS CTS_GATE_PASSES CTS_GATE_TOLERANCE FORWARDED_DATA_DELAY_CELLS \
+                  SRAM_CLOCK_ADVANCE SRAM_CLOCK_BUFFER REPAIR_CASE_PORTS HOLD_MAX_BUFFER_PERCENT \
+                  SETUP_SLACK_MARGIN CTS_HOLD_MARGIN FLOW_SDC
+GROUTE_VARS    := ANTENNA_DIODE ANTENNA_GUARD_MACROS ANTENNA_ITERATIONS ANTENNA_MARGIN \
+                  MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER GRT_ADJUST_METAL2 GRT_ADJUST_METAL3 \
+                  GRT_ADJUST_UPPER SETUP_SLACK_MARGIN CTS_HOLD_MARGIN HOLD_MAX_BUFFER_PERCENT FLOW_SDC
+ROUTE_VARS     := FILL_CELLS DETAILED_ROUTE_END_ITERATION ANTENNA_DIODE ANTENNA_MARGIN \
+                  ANTENNA_ROUTE_ITERATIONS MIN_ROUTING_LAYER MAX_ROUTING_LAYER RCX_RULES FLOW_SDC
+FINAL_VARS     := RCX_RULES KLAYOUT_TECH KLAYOUT_MAP GDS_FILES GDS_EMPTY_CELLS FILL_FREE_CELLS UPPER_FILL_CELLS GDS_FILL \
+                  DIE_SIZE FLOW_SDC SLOW_LIB_FILES FAST_LIB_FILES
 
 SDC_FILES := $(wildcard constraints/*.sdc constraints/*.tcl) $(FLOW_SDC)
 
@@ -71,8 +90,24 @@ $(PLACE_DIR)/global_place.key: FORCE
 	  --vars $(foreach v,$(GLOBAL_VARS),"$(v)=$($(v))")
 
 $(PLACE_DIR)/place.key: FORCE
-	@$(STAGE_KEY) $@ --files $(PLACE_DIR)/global_place.key flow/place.tcl $(FLOW_LIB) $(SDC_FILES) \
-	  --vars $(foreach v,$(PLACE_VARS),"$(v)=$($(v))")
+	@$(STAGE_KEY) $@ --files $(PLACE_DIR)/global_place.key flow/place.tcl flow/hit_balance.tcl $(FLOW_LIB) \
+	  $(SDC_FILES) --vars $(foreach v,$(PLACE_VARS),"$(v)=$($(v))")
+
+$(CTS_DIR)/cts.key: FORCE
+	@$(STAGE_KEY) $@ --files $(PLACE_DIR)/place.key flow/cts.tcl scripts/clock_skew.tcl $(FLOW_LIB) $(SDC_FILES) \
+	  --vars $(foreach v,$(CTS_VARS),"$(v)=$($(v))")
+
+$(ROUTE_DIR)/global_route.key: FORCE
+	@$(STAGE_KEY) $@ --files $(CTS_DIR)/cts.key flow/global_route.tcl scripts/clock_skew.tcl $(FLOW_LIB) \
+	  $(SDC_FILES) --vars $(foreach v,$(GROUTE_VARS),"$(v)=$($(v))")
+
+$(ROUTE_DIR)/route.key: FORCE
+	@$(STAGE_KEY) $@ --files $(ROUTE_DIR)/global_route.key flow/route.tcl flow/parasitics.tcl \
+	  $(FLOW_LIB) $(SDC_FILES) --vars $(foreach v,$(ROUTE_VARS),"$(v)=$($(v))")
+
+$(FINAL_DIR)/final.key: FORCE
+	@$(STAGE_KEY) $@ --files $(ROUTE_DIR)/route.key flow/final.tcl flow/timing_model.tcl flow/parasitics.tcl \
+	  scripts/stream_gds.py $(FLOW_LIB) $(SDC_FILES) --vars $(foreach v,$(FINAL_VARS),"$(v)=$($(v))")
 
 # ----------------------------------------------------------------------------
 # stages
@@ -93,6 +128,57 @@ place: $(PLACE_ODB)
 $(PLACE_ODB): $(PLACE_DIR)/place.key $(GLOBAL_PLACE_ODB)
 	$(call run_stage,$(PLACE_DIR),$(OPENROAD) flow/place.tcl,place)
 
+cts: $(CTS_ODB)
+$(CTS_ODB): $(CTS_DIR)/cts.key $(PLACE_ODB)
+	$(call run_stage,$(CTS_DIR),$(OPENROAD) flow/cts.tcl,cts)
+
+# Global routing stops on overflow, so detailed routing starts only from a
+# clean global route.
+global_route: $(GLOBAL_ROUTE_ODB)
+$(GLOBAL_ROUTE_ODB): $(ROUTE_DIR)/global_route.key $(CTS_ODB)
+	$(call run_stage,$(ROUTE_DIR),$(OPENROAD) flow/global_route.tcl,global_route)
+
+route: $(ROUTE_ODB)
+$(ROUTE_ODB): $(ROUTE_DIR)/route.key $(GLOBAL_ROUTE_ODB)
+	$(call run_stage,$(ROUTE_DIR),$(OPENROAD) flow/route.tcl,route)
+
+# ----------------------------------------------------------------------------
+# final views
+# ----------------------------------------------------------------------------
+FINAL_DEF   := $(FINAL_DIR)/$(DESIGN).def
+FINAL_LIBS  := $(FINAL_DIR)/$(DESIGN)_slow.lib $(FINAL_DIR)/$(DESIGN)_fast.lib
+FINAL_SDC   := $(addprefix $(FINAL_DIR)/sdc/,$(notdir $(wildcard constraints/*.sdc constraints/*.tcl)))
+SEALRING    := $(FINAL_DIR)/sealring.gds
+
+final: $(FINAL_GDS) views
+views: $(FINAL_DEF) $(FINAL_LIBS) $(FINAL_SDC)
+
+# Netlist, DEF, abstract LEF and SPEF come from one session.
+$(FINAL_DEF): $(FINAL_DIR)/final.key $(ROUTE_ODB)
+	$(call run_stage,$(FINAL_DIR),$(OPENROAD) flow/final.tcl,final)
+
+# One corner a session, since a second loaded corner leaks its delays into
+# the other's view.
+$(FINAL_DIR)/$(DESIGN)_%.lib: $(FINAL_DEF) flow/timing_model.tcl
+	$(call run_stage,$(FINAL_DIR),MODEL_CORNER=$* $(OPENROAD) flow/timing_model.tcl,timing_model_$*)
+
+$(FINAL_DIR)/sdc/%: constraints/% $(FINAL_DIR)/final.key
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(SEALRING): $(FINAL_DIR)/final.key
+	$(call run_stage,$(FINAL_DIR),PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz \
+	  -r $(SEALRING_SCRIPT) -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) -rd output=$@,sealring)
+
+$(FINAL_GDS): $(FINAL_DEF) $(SEALRING) scripts/stream_gds.py
+	$(call run_stage,$(FINAL_DIR),klayout -zz -r scripts/stream_gds.py \
+	  -rd def_file=$(FINAL_DEF) -rd tech_file=$(KLAYOUT_TECH) -rd map_file=$(KLAYOUT_MAP) \
+	  -rd lef_files="$(TECH_LEF) $(SC_LEF) $(IO_LEF) $(BONDPAD_LEF) $(SRAM_LEF) $(TDC_LEF)" \
+	  -rd gds_files="$(GDS_FILES)" -rd seal_file=$(SEALRING) -rd out_file=$@ -rd top=$(DESIGN) \
+	  -rd keepout="$$(cat $(FINAL_DIR)/keepout.txt)" -rd empty_cells="$(GDS_EMPTY_CELLS)" \
+	  -rd macro_cells="$(FILL_FREE_CELLS)" -rd upper_fill_cells="$(UPPER_FILL_CELLS)" \
+	  -rd fill=$(GDS_FILL),stream_gds)
+
 # ----------------------------------------------------------------------------
 # reports
 # ----------------------------------------------------------------------------
@@ -107,10 +193,30 @@ $(PLACE_DIR)/place_timing_%.rpt: $(PLACE_ODB) flow/report.tcl flow/lib/reports.t
 	$(call run_stage,$(PLACE_DIR),REPORT_STAGE=place REPORT_MODE=$* REPORT_SDC=$(MODE_SDC_$*) \
 	  $(OPENROAD) flow/report.tcl,report_$*)
 
+# Each mode is timed with both corners, then at each corner alone for the
+# forwarded clock. The stem is MODE or MODE_CORNER.
+REPORT_RUNS = $(foreach m,$(REPORT_MODES),$(m) $(m)_slow $(m)_fast)
+report_env  = REPORT_MODE=$(word 1,$(subst _, ,$(1))) REPORT_CORNER=$(word 2,$(subst _, ,$(1))) \
+              REPORT_SDC=$(MODE_SDC_$(word 1,$(subst _, ,$(1)))) REPORT_CONGESTION=0
+
+reports-cts: $(foreach r,$(REPORT_RUNS),$(CTS_DIR)/cts_timing_$(r).rpt)
+$(CTS_DIR)/cts_timing_%.rpt: $(CTS_ODB) flow/report.tcl flow/lib/reports.tcl scripts/clock_skew.tcl $(SDC_FILES)
+	$(call run_stage,$(CTS_DIR),REPORT_STAGE=cts $(call report_env,$*) $(OPENROAD) flow/report.tcl,report_$*)
+
+reports-route: $(foreach r,$(REPORT_RUNS),$(ROUTE_DIR)/route_timing_$(r).rpt)
+$(ROUTE_DIR)/route_timing_%.rpt: $(ROUTE_ODB) flow/report.tcl flow/lib/reports.tcl scripts/clock_skew.tcl $(SDC_FILES)
+	$(call run_stage,$(ROUTE_DIR),REPORT_STAGE=route REPORT_DB=final $(call report_env,$*) \
+	  $(OPENROAD) flow/report.tcl,report_$*)
+
 picture: build/$(DESIGN)_placed.png
 build/$(DESIGN)_placed.png: $(PLACE_ODB) scripts/picture.py
 	$(call run_stage,$(PLACE_DIR),klayout -zz -r scripts/picture.py -rd outline=$(PLACE_DIR)/place_outline.txt \
 	  -rd out=$@,picture)
+
+picture-route: build/$(DESIGN)_routed.png
+build/$(DESIGN)_routed.png: $(FINAL_GDS) scripts/picture_routed.py
+	$(call run_stage,$(FINAL_DIR),klayout -zz -r scripts/picture_routed.py -rd gds=$(FINAL_GDS) \
+	  -rd out=$@ -rd size=800,picture_routed)
 
 # ----------------------------------------------------------------------------
 # checks
@@ -130,11 +236,25 @@ CHECK_SETTINGS ?= flow/settings.mk
 check-floorplan: $(CHECK_ODB)
 	CHECK_ODB=$(CHECK_ODB) CHECK_SETTINGS="$(CHECK_SETTINGS)" $(OPENROAD) scripts/check_floorplan.tcl
 
+# The same checks on the routed database, which must hold wires.
+check-route: $(ROUTE_ODB)
+	CHECK_ODB=$(ROUTE_ODB) CHECK_SETTINGS="$(CHECK_SETTINGS)" CHECK_ROUTED=1 $(OPENROAD) scripts/check_floorplan.tcl
+
 # Every case must make its check fail, and only through that check.
 test-checks: $(PLACE_ODB)
 	@bash tests/run_check_cases.sh
 
+# Hit paths of every pixel against its synchronizer, at each corner, on the
+# latest placed or routed database.
+SKEW_ODB ?= $(PLACE_ODB)
+hit-skew: $(SKEW_ODB)
+	@status=0; for corner in slow typical fast; do \
+	  SKEW_CORNER=$$corner SKEW_ODB=$(SKEW_ODB) SKEW_REPORT=$(BUILD_DIR)/hit_skew_$$corner.rpt \
+	    $(OPENROAD) scripts/hit_skew.tcl > $(BUILD_DIR)/hit_skew_$$corner.log 2>&1 || status=1; \
+	  tail -1 $(BUILD_DIR)/hit_skew_$$corner.log; \
+	done; exit $$status
+
 clean-flow:
-	rm -rf $(FLOORPLAN_DIR) $(PLACE_DIR)
+	rm -rf $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR)
 
 FORCE:

@@ -28,6 +28,11 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 # ----------------------------------------------------------------------------
 set_placement_padding -global -left 1 -right 1
 detailed_placement
+
+# Pixel hit paths are rebuilt on the legal placement, and their new cells
+# legalized in turn.
+source flow/hit_balance.tcl
+detailed_placement
 set_placement_padding -global -left 0 -right 0
 optimize_mirroring
 check_placement -verbose

@@ -27,6 +27,11 @@ FAST_LIB_FILES      ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                        $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_fast_1p32V_m55C.lib \
                        views/erding_tdc/erding_tdc_fast.lib
 
+TYP_LIB_FILES       ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+                       $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_2P_512x16_c2_bm_bist_typ_1p20V_25C.lib \
+                       views/erding_tdc/erding_tdc_typ.lib
+
 SRAM_MASTER         ?= RM_IHPSG13_2P_512x16_c2_bm_bist
 TDC_MASTER          ?= erding_tdc
 
@@ -107,6 +112,43 @@ MAX_UTILIZATION_PCT ?= 60
 MIN_UTILIZATION_PCT ?= 30
 
 # ----------------------------------------------------------------------------
+# clock tree
+# ----------------------------------------------------------------------------
+# Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters take
+# at most 8 sinks and the trunk is buffered every CTS_BUF_DISTANCE um.
+CTS_CLUSTER_SIZE        ?= 8
+CTS_CLUSTER_DIAMETER    ?= 60
+CTS_BUF_DISTANCE        ?= 200
+CTS_BUF_LIST            ?= sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+CTS_ROOT_BUF            ?= sg13g2_buf_16
+CLOCK_GATE_CELLS        ?= sg13g2_slgcp_1 sg13g2_lgcp_1
+
+# Clock gates whose registers arrive more than the tolerance after the
+# clock's median are moved up their trunk, in up to this many passes.
+CTS_GATE_PASSES         ?= 4
+CTS_GATE_TOLERANCE      ?= 0.1
+
+# The SRAMs' clock pins may lead their flops by this much at the slow
+# corner, for their 0.85 ns input hold and their 6.42 ns read. Moving the
+# pins up the trunk loaded it and delayed more registers than it helped, so
+# the advance is off and hold repair pads the SRAM inputs instead.
+SRAM_CLOCK_ADVANCE      ?= 0
+SRAM_CLOCK_BUFFER       ?= sg13g2_buf_4
+
+# Outputs timed against a forwarded clock leave through faster pads than
+# the clock, so each gets this chain of delay cells ahead of its pad.
+FORWARDED_DATA_DELAY_CELLS ?= sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
+
+# Ports held by case analysis in some mode whose nets still need a buffer
+# tree: the scan enable reaches every scan flop and clock gate.
+REPAIR_CASE_PORTS       ?= scan_enable test_mode
+
+# Hold repair of the tree and global route stages. Routing took up to
+# 0.11 ns of hold from paths repaired with a margin of 0.03 ns.
+CTS_HOLD_MARGIN         ?= 0.1
+HOLD_MAX_BUFFER_PERCENT ?= 20
+
+# ----------------------------------------------------------------------------
 # routing
 # ----------------------------------------------------------------------------
 MIN_ROUTING_LAYER   ?= Metal2
@@ -115,3 +157,35 @@ MIN_CLOCK_LAYER     ?= Metal3
 GRT_ADJUST_METAL2   ?= 0.65
 GRT_ADJUST_METAL3   ?= 0.5
 GRT_ADJUST_UPPER    ?= 0.15
+
+# Diodes: the converters' abstract has no antenna areas, so their pins get
+# guards before global routing, and the router's leftovers get repair.
+ANTENNA_DIODE           ?= sg13g2_antennanp
+ANTENNA_GUARD_MACROS    ?= $(TDC_MASTER)
+ANTENNA_ITERATIONS      ?= 5
+ANTENNA_MARGIN          ?= 10
+ANTENNA_ROUTE_ITERATIONS ?= 3
+
+# Plain fillers only: the kit's decap cells break Metal1 spacing.
+FILL_CELLS              ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+DETAILED_ROUTE_END_ITERATION ?= 64
+
+# ----------------------------------------------------------------------------
+# final views
+# ----------------------------------------------------------------------------
+RCX_RULES               ?= $(PLATFORM_DIR)/rcx_patterns.rules
+KLAYOUT_TECH            ?= $(PLATFORM_DIR)/sg13g2.lyt
+KLAYOUT_MAP             ?= $(PLATFORM_DIR)/sg13g2.map
+GDS_FILES               ?= $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+                           $(PLATFORM_DIR)/gds/sg13g2_io.gds \
+                           $(PLATFORM_DIR)/gds/bondpad_70x70.gds \
+                           $(KIT_REF)/sg13g2_sram/gds/$(SRAM_MASTER).gds
+KLAYOUT_KIT             ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+SEALRING_SCRIPT         ?= $(KLAYOUT_KIT)/tech/scripts/sealring.py
+
+# Black boxes without layout, and cells kept free of fill.
+GDS_EMPTY_CELLS         ?= $(TDC_MASTER)
+FILL_FREE_CELLS         ?= $(SRAM_MASTER) $(TDC_MASTER) sg13g2_IOPad* bondpad_*
+UPPER_FILL_CELLS        ?= $(SRAM_MASTER)
+GDS_FILL                ?= 1
+

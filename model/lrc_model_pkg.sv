@@ -9,8 +9,10 @@ package lrc_model_pkg;
   localparam int NUM_PIXELS    = 36;
   localparam int NUM_GROUPS    = 6;
   localparam int NUM_BINS      = 512;
-  localparam int HISTORY_DEPTH = 8;
+  localparam int HISTORY_DEPTH = 16;
   localparam int COARSE_RANGE  = 128;
+  localparam int SHOT_FLOOR    = 16;
+  localparam int FRAME_GUARD   = 144;
 
   localparam logic [1:0] PACKET_FRAME    = 2'b01;
   localparam logic [1:0] PACKET_REGISTER = 2'b10;
@@ -89,13 +91,13 @@ package lrc_model_pkg;
   endfunction
 
   function automatic int effective_shot_period(int period);
-    return (period < 8) ? 8 : period;
+    return (period < SHOT_FLOOR) ? SHOT_FLOOR : period;
   endfunction
 
   function automatic int effective_strobe_width(int width, int period);
     int result;
     result = (width < 2) ? 2 : width;
-    if (result >= effective_shot_period(period)) result = effective_shot_period(period) - 1;
+    if (result > effective_shot_period(period) - 2) result = effective_shot_period(period) - 2;
     return result;
   endfunction
 
@@ -128,6 +130,8 @@ package lrc_model_pkg;
     logic [5:0]  mask;
     int          window[NUM_GROUPS];
     int          threshold[NUM_GROUPS];
+    int          period;
+    int          frame_shots;
     int          shots;
     int unsigned low[NUM_GROUPS][NUM_BINS];
     int unsigned extra[NUM_GROUPS][NUM_BINS];
@@ -451,6 +455,8 @@ package lrc_model_pkg;
         shots_in_frame  = 0;
         frame_shots_now = (reg_frame_shots == 0) ? 1 : reg_frame_shots;
         record          = new(frame_index, reg_enable);
+        record.period      = effective_shot_period(reg_shot_period);
+        record.frame_shots = frame_shots_now;
         for (int g = 0; g < NUM_GROUPS; g++) begin
           record.window[g]    = effective_window(reg_window[g]);
           record.threshold[g] = effective_threshold(reg_threshold[g]);

@@ -190,6 +190,7 @@ set top_signal [[$tech findLayer TopMetal1] getRoutingLevel]
 set problems   {}
 set routed     0
 set segments   0
+set decoder    [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
@@ -199,7 +200,6 @@ foreach net [$block getNets] {
     continue
   }
   incr routed
-  set decoder  [odb::dbWireDecoder]
   set previous ""
   $decoder begin $wire
   while {1} {

@@ -55,16 +55,15 @@ module erding_lrc_tb;
   localparam longint LINK_PERIOD_PS = 10000;
   localparam longint TCK_PERIOD_PS  = 50000;
 
-  // Minimum reset lengths: 16 cycles of the slower clock of the domain. The
-  // core and link resets both clear the readout and command crossings.
-  localparam longint CORE_RESET_PS  = 16 * LINK_PERIOD_PS;
-  localparam longint LINK_RESET_PS  = 16 * LINK_PERIOD_PS;
-  localparam longint TCK_RESET_PS   = 16 * TCK_PERIOD_PS;
+  // Every reset in the runs lasts exactly its minimum length.
+  localparam longint CORE_RESET_PS  = 43_500;
+  localparam longint LINK_RESET_PS  = 40_000;
+  localparam longint TCK_RESET_PS   = 100_000;
 
-  // Cycles after a reset pin rises before its port accepts a transfer.
-  localparam int     LINK_READY_CYCLES = 3;
-  localparam int     CORE_READY_CYCLES = 8;
-  localparam int     TCK_READY_CYCLES  = 3;
+  // First accepted transfer, counted in rising edges after the reset pin rises
+  localparam int     FIRST_COMMAND_EDGE = 8;
+  localparam int     FIRST_TMS_EDGE     = 3;
+  localparam int     FIRST_PIXEL_EDGE   = 5;
 
   string       test_name;
   int unsigned seed;
@@ -136,12 +135,39 @@ module erding_lrc_tb;
     end
   end
 
+  // rising edges since each reset pin last rose
+  int core_edges_since_release;
+  int link_edges_since_release;
+  int tck_edges_since_release;
+
+  initial begin
+    core_edges_since_release = 1000;
+    link_edges_since_release = 1000;
+    tck_edges_since_release  = 1000;
+  end
+
+  always @(posedge core_clk) core_edges_since_release++;
+  always @(posedge link_clk) link_edges_since_release++;
+  always @(posedge tck) tck_edges_since_release++;
+
+  // The first nibble goes out at the next falling edge and is sampled at the
+  // earliest edge at which the interface accepts a command.
+  task automatic wait_first_command();
+    while (link_edges_since_release < FIRST_COMMAND_EDGE - 1) @(posedge link_clk);
+  endtask
+
   // --------------------------------------------------------------------------
   // checking
   // --------------------------------------------------------------------------
   function automatic void fail(string message);
     errors++;
     if (errors <= 40) $display("ERROR at %0.3f ns: %s", real'(now_ps()) / 1000.0, message);
+  endfunction
+
+  // assertions of the specification's hard rules
+  function automatic void assertion_failed(string message);
+    errors++;
+    $error("%s", message);
   endfunction
 
   function automatic void expect_equal(string what, longint seen, longint expected);
@@ -207,6 +233,7 @@ module erding_lrc_tb;
   localparam int PATTERN_FULL     = 1;
   localparam int PATTERN_RANDOM   = 2;
   localparam int PATTERN_BURST    = 3;
+  localparam int PATTERN_BURST_WAIT = 4;
 
   typedef struct {
     int     shot;
@@ -245,8 +272,9 @@ module erding_lrc_tb;
   function automatic void generate_shot(longint shot_start);
     int shot_number;
     int limit;
+    int active_pattern;
     shot_number = model.shot_edge.size() - 1;
-    limit       = effective_shot_period(model.reg_shot_period);
+    limit       = model.frames[model.frame_index].period;
     if (limit > COARSE_RANGE) limit = COARSE_RANGE;
 
     // directed edges of this shot
@@ -258,7 +286,9 @@ module erding_lrc_tb;
       end
     end
 
-    case (pattern)
+    active_pattern = pattern;
+    if (pattern == PATTERN_BURST && model.frame_index % 2 == 1) active_pattern = PATTERN_BURST_WAIT;
+    case (active_pattern)
       PATTERN_FULL: begin
         // every group fires once per 4 cycles, which is its converter limit
         for (int g = 0; g < NUM_GROUPS; g++) begin
@@ -314,7 +344,9 @@ module erding_lrc_tb;
       end
 
       PATTERN_BURST: begin
-        // four pixels in the late window: one or two events in one bin
+        // Four pixels in the late window give one or two events in one bin.
+        // Pixels that resolve late are granted the group's second converter
+        // one cycle after the first.
         for (int g = 0; g < NUM_GROUPS; g++) begin
           int c;
           longint where;
@@ -322,6 +354,26 @@ module erding_lrc_tb;
           c     = 8 * g + 1;
           where = late_position();
           for (int k = 0; k < 4; k++) void'(shot_edge(shot_start, g * 6 + k, c, where - 10 * k));
+          model.allow_extra(model.frame_index, g, 4 * c + 3, 1);
+          bursts++;
+        end
+      end
+
+      PATTERN_BURST_WAIT: begin
+        // Six pixels of group g in the late window, while group g-1 takes
+        // converter g-1 three cycles before the late pixels ask for it. The
+        // late request waits one cycle and its event follows the first by
+        // two cycles, in the same bin.
+        for (int g = 0; g < NUM_GROUPS; g += 2) begin
+          int     c;
+          int     helper;
+          longint where;
+          c      = 12 + 8 * g;
+          helper = (g + NUM_GROUPS - 1) % NUM_GROUPS;
+          where  = late_position();
+          for (int k = 0; k < 6; k++) void'(shot_edge(shot_start, g * 6 + k, c, where - 10 * k));
+          void'(shot_edge(shot_start, helper * 6 + 4, c - 2, 3000));
+          void'(shot_edge(shot_start, helper * 6 + 5, c - 2, 3100));
           model.allow_extra(model.frame_index, g, 4 * c + 3, 1);
           bursts++;
         end
@@ -336,6 +388,9 @@ module erding_lrc_tb;
   // laser strobe: shots, and the two-cycle hold of the output path
   // --------------------------------------------------------------------------
   longint strobe_rise_edge;
+  longint strobe_fall_edge;
+  bit     exact_frame_gap;
+  bit     frame_gap_reported;
   int     strobe_pulses;
   int     strobe_last_width;
   bit     strobe_forbidden;
@@ -343,6 +398,9 @@ module erding_lrc_tb;
 
   initial begin
     strobe_pulses    = 0;
+    strobe_fall_edge = -1000;
+    exact_frame_gap  = 0;
+    frame_gap_reported = 0;
     strobe_forbidden = 0;
     shots_followed   = 1;
   end
@@ -363,8 +421,12 @@ module erding_lrc_tb;
       if (test_mode) fail("laser_strobe rose in test mode");
       strobe_rise_edge = (t - CORE_ORIGIN_PS) / period_ps;
       strobe_pulses++;
+      if (!test_mode && core_rst_n && strobe_rise_edge - strobe_fall_edge < 2) begin
+        assertion_failed($sformatf("laser_strobe low %0d core cycles, the output path needs at least 2", strobe_rise_edge - strobe_fall_edge));
+      end
       if (shots_followed) begin
         model.shot(strobe_rise_edge);
+        check_shot_spacing(strobe_rise_edge);
         generate_shot(strobe_rise_edge);
       end
     end
@@ -374,12 +436,43 @@ module erding_lrc_tb;
   // while every pulse lasts at least two core cycles.
   always @(negedge laser_strobe) begin
     longint width;
-    width = (now_ps() - CORE_ORIGIN_PS) / period_ps - strobe_rise_edge;
+    strobe_fall_edge  = (now_ps() - CORE_ORIGIN_PS) / period_ps;
+    width             = strobe_fall_edge - strobe_rise_edge;
     strobe_last_width = int'(width);
-    if (monitors_on && !test_mode && core_rst_n) begin
-      assert (width >= 2) else $error("laser_strobe held %0d core cycles, the output path needs at least 2", width);
+    if (monitors_on && !test_mode && core_rst_n && width < 2) begin
+      assertion_failed($sformatf("laser_strobe held %0d core cycles, the output path needs at least 2", width));
     end
   end
+
+  // Shots of a frame are one period apart. The swap comes once the last
+  // shot has run its period and the guard of 144 cycles has passed, or
+  // later while a drain runs, and the next frame's first shot starts on it.
+  function automatic void check_shot_spacing(longint rise_edge);
+    int     count;
+    int     previous_frame;
+    int     this_frame;
+    longint spacing;
+    longint earliest;
+    count = model.shot_edge.size();
+    if (count < 2) return;
+    previous_frame = model.shot_frame[count - 2];
+    this_frame     = model.shot_frame[count - 1];
+    spacing        = rise_edge - model.shot_edge[count - 2];
+    if (previous_frame == this_frame) begin
+      expect_equal($sformatf("shot spacing in frame %0d", this_frame), spacing, model.frames[this_frame].period);
+      return;
+    end
+    earliest = model.frames[previous_frame].period;
+    if (earliest < FRAME_GUARD) earliest = FRAME_GUARD;
+    checks++;
+    if (frame_gap_reported && (spacing < earliest || (exact_frame_gap && spacing != earliest))) begin
+      errors++;
+      return;
+    end
+    if (spacing < earliest || (exact_frame_gap && spacing != earliest)) frame_gap_reported = 1;
+    if (spacing < earliest) fail($sformatf("frame %0d started %0d cycles after the last shot of frame %0d, at least %0d expected", this_frame, spacing, previous_frame, earliest));
+    if (exact_frame_gap && spacing != earliest) fail($sformatf("frame %0d started %0d cycles after the last shot of frame %0d with no drain to wait for, %0d expected", this_frame, spacing, previous_frame, earliest));
+  endfunction
 
   // --------------------------------------------------------------------------
   // command link
@@ -408,6 +501,7 @@ module erding_lrc_tb;
     encode_write(addr, data, nibbles);
     send_nibbles(nibbles);
     model.write_register(addr, data);
+    if (addr == REG_CONTROL && data[2]) binned_complete = 0;
   endtask
 
   // --------------------------------------------------------------------------
@@ -419,6 +513,7 @@ module erding_lrc_tb;
   int          packet_frame;
   int          next_frame;
   int          missing_frames;
+  bit          link_reset_seen;
   bit          unknown_frames_allowed;
   int          frame_sum[int];
   longint      frame_first_cycle[int];
@@ -432,15 +527,54 @@ module erding_lrc_tb;
     link_cycle             = 0;
     next_frame             = 0;
     missing_frames         = 0;
+    link_reset_seen        = 0;
     unknown_frames_allowed = 0;
   end
 
+  // LOST_FRAMES counts every frame packet that a link reset cut or
+  // discarded, so every gap in frame numbers and every cut packet. The link
+  // may have read the last word of a packet from the FIFO, which then counts
+  // as delivered, while the host has not yet seen it.
+  int lost_certain;
+  int lost_possible;
+
+  // histogram increments in the frames received whole since EVENTS was cleared
+  longint events_binned;
+  bit     binned_complete;
+
+  initial begin
+    lost_certain    = 0;
+    lost_possible   = 0;
+    events_binned   = 0;
+    binned_complete = 1;
+  end
+
   int words_received;
+  int headers_received;
   bit readout_ignored;
 
   initial begin
-    words_received  = 0;
-    readout_ignored = 0;
+    words_received   = 0;
+    headers_received = 0;
+    readout_ignored  = 0;
+  end
+
+  // The link side sees a core reset at its third edge at the latest, and
+  // then sends nothing while it sees the core in reset.
+  int     link_edges_since_core_assert;
+  longint core_quiet_until_ps;
+
+  initial begin
+    link_edges_since_core_assert = 1000;
+    core_quiet_until_ps          = -1;
+  end
+
+  always @(posedge link_clk) link_edges_since_core_assert++;
+
+  always @(negedge readout_clk) begin
+    if (monitors_on && !readout_ignored && link_edges_since_core_assert >= 4 && (!core_rst_n || now_ps() < core_quiet_until_ps) && readout_valid !== 1'b0) begin
+      fail($sformatf("readout_valid high %0d link edges after a core reset", link_edges_since_core_assert));
+    end
   end
 
   always @(negedge readout_clk) begin
@@ -449,6 +583,11 @@ module erding_lrc_tb;
       decoder.abandon();
     end else if (readout_valid === 1'bx) begin
       fail("readout_valid is unknown");
+    end else if (readout_valid === 1'b0) begin
+      if (decoder.in_packet() && !core_reset_grace) begin
+        fail($sformatf("readout_valid low inside a packet after word %0d", decoder.index));
+        decoder.abandon();
+      end
     end else if (readout_valid === 1'b1) begin
       words_received++;
       if (!link_rst_n) fail("readout_valid high while link_rst_n is asserted");
@@ -485,8 +624,15 @@ module erding_lrc_tb;
     number = next_frame;
     while ((number % 256) != word[13:6] && number < next_frame + 256) number++;
     if (number > next_frame) begin
-      missing_frames += number - next_frame;
+      if (!link_reset_seen && !core_reset_grace) fail($sformatf("frame %0d skipped without a reset (header of frame %0d)", next_frame, number));
+      for (int n = next_frame; n < number; n++) begin
+        missing_frames++;
+        lost_certain++;
+      end
+      binned_complete = 0;
     end
+    link_reset_seen   = 0;
+    headers_received++;
     packet_frame      = number;
     next_frame        = number + 1;
     packet_mismatches = 0;
@@ -538,6 +684,7 @@ module erding_lrc_tb;
 
   function automatic void frame_done();
     frame_received[packet_frame] = 1;
+    if (model.frame_known(packet_frame) && !core_reset_grace) events_binned += frame_sum[packet_frame];
   endfunction
 
   // the link side ends a packet cut by a reset; a frame cut by a link reset
@@ -549,10 +696,25 @@ module erding_lrc_tb;
   function automatic void cut_packet(bit lost);
     if (decoder.in_packet() && decoder.header[15:14] == PACKET_FRAME) begin
       $display("at %0.3f ns the packet of frame %0d was cut after %0d words", real'(now_ps()) / 1000.0, packet_frame, decoder.index + 1);
-      if (lost) cut_frames++;
+      binned_complete = 0;
+      if (lost) begin
+        cut_frames++;
+        if (decoder.remaining > 2) lost_certain++;
+        else lost_possible++;
+      end
     end
     decoder.abandon();
   endfunction
+
+  // the next frame packet whose header arrives from now on, received whole
+  task automatic wait_next_frame(longint timeout_ns);
+    int     seen;
+    longint limit;
+    seen  = headers_received;
+    limit = now_ps() + timeout_ns * 1000;
+    while ((headers_received == seen || decoder.in_packet()) && now_ps() < limit) @(posedge link_clk);
+    if (headers_received == seen) fail($sformatf("no frame packet within %0d ns", timeout_ns));
+  endtask
 
   task automatic wait_frame(int number, longint timeout_ns);
     longint limit;
@@ -598,11 +760,29 @@ module erding_lrc_tb;
     check_register(addr, expected);
   endtask
 
+  // The model drops by age only what a newer edge replaced, so any other
+  // drop is an uncontended or waited start that was not binned. A group
+  // takes at most one event per cycle, so EVENTS equals the increments
+  // found in the bins of the frames received whole.
   task automatic check_counters();
-    check_model_register(REG_DROP_AGE);
+    logic [15:0] value;
+    bit          ok;
+    read_register(REG_DROP_AGE, value, ok);
+    checks++;
+    if (!ok) fail("no answer to the read of DROP_AGE");
+    else if (value != model.drop_age[15:0]) assertion_failed($sformatf("DROP_AGE %0d, model %0d: a start the model bins was dropped by the age check", value, model.drop_age));
     check_model_register(REG_DROP_RANGE);
     check_model_register(REG_DROP_BUSY);
-    check_model_register(REG_EVENTS);
+    read_register(REG_EVENTS, value, ok);
+    checks++;
+    if (!ok) begin
+      fail("no answer to the read of EVENTS");
+    end else begin
+      expect_equal("register 0x25 (EVENTS)", value, model.events[15:0]);
+      if (binned_complete && value != (events_binned > 16'hFFFF ? 16'hFFFF : events_binned)) begin
+        assertion_failed($sformatf("EVENTS %0d against %0d increments in the bins: more than one event per group in a cycle, or an increment lost", value, events_binned));
+      end
+    end
     check_model_register(REG_BAD_COMMANDS);
   endtask
 
@@ -681,11 +861,22 @@ module erding_lrc_tb;
     jtag_shift_dr(1, 64'h1, captured);
   endtask
 
-  task automatic mbist_run(output bit passed);
+  task automatic mbist_run(output bit passed, input bit check_active = 0);
     logic [25:0] status;
+    logic [15:0] value;
+    bit          ok;
     longint      limit;
     bit          seen_running;
     mbist_start();
+
+    // the run shows in MBIST_STATUS and STATUS while it lasts
+    if (check_active) begin
+      check_register(REG_MBIST_STATUS, 16'h0004);
+      read_register(REG_STATUS, value, ok);
+      checks++;
+      if (!ok) fail("no answer to the read of STATUS during MBIST");
+      else expect_equal("STATUS bits during MBIST", value[3:0], 4'b1000);
+    end
     limit        = now_ps() + 400_000_000;
     seen_running = 0;
     passed       = 0;
@@ -696,7 +887,7 @@ module erding_lrc_tb;
     if (!status[0]) fail("MBIST did not report done");
     else if (status[25:2] != 0) fail($sformatf("MBIST fail bits 0x%06h", status[25:2]));
     else passed = 1;
-    if (!seen_running && status[0] && !passed) fail("MBIST never reported running");
+    if (!seen_running) fail("MBIST never reported running");
   endtask
 
   // --------------------------------------------------------------------------
@@ -708,26 +899,42 @@ module erding_lrc_tb;
 
   initial core_reset_grace = 0;
 
+  // After a link reset the host starts with an idle nibble or an opcode,
+  // never with the rest of a command that the reset cut.
   task automatic assert_core_reset();
     core_rst_n       = 1'b0;
     core_reset_grace = 1;
+    link_edges_since_core_assert = 0;
     model.core_reset();
     flush_drive();
     read_epoch++;
     fork
       begin
+        #1ns;
+        if (monitors_on && !core_rst_n && laser_strobe !== 1'b0) fail("laser_strobe not low in core reset");
+      end
+      begin
         link_cycles(6);
         cut_packet(0);
         core_reset_grace = 0;
-        next_frame     = 0;
-        missing_frames = 0;
-        cut_frames     = 0;
+        next_frame      = 0;
+        missing_frames  = 0;
+        cut_frames      = 0;
+        lost_certain    = 0;
+        lost_possible   = 0;
+        link_reset_seen = 0;
+        events_binned   = 0;
+        binned_complete = 1;
+        frame_received.delete();
       end
     join_none
   endtask
 
   task automatic release_core_reset();
     core_rst_n = 1'b1;
+    core_quiet_until_ps = now_ps() + 2 * LINK_PERIOD_PS;
+    core_edges_since_release = 0;
+    link_edges_since_release = 0;
     model.release_reset();
   endtask
 
@@ -735,11 +942,19 @@ module erding_lrc_tb;
     link_rst_n = 1'b0;
     nibble_queue.delete();
     cut_packet(1);
+    link_reset_seen = 1;
     read_epoch++;
+    fork
+      begin
+        #1ns;
+        if (monitors_on && !link_rst_n && readout_valid !== 1'b0) fail("readout_valid not low in link reset");
+      end
+    join_none
   endtask
 
   task automatic release_link_reset();
     link_rst_n = 1'b1;
+    link_edges_since_release = 0;
   endtask
 
   task automatic core_reset_pulse(longint length_ps);
@@ -756,8 +971,19 @@ module erding_lrc_tb;
 
   task automatic tck_reset_pulse(longint length_ps);
     trst_n = 1'b0;
+    tms    = 1'b1;
     wait_ps(length_ps);
     trst_n = 1'b1;
+    tck_edges_since_release = 0;
+  endtask
+
+  // TMS is held high until the first edge at which the TAP accepts it, which
+  // then moves it to Run-Test/Idle
+  task automatic jtag_after_reset();
+    logic unused;
+    tms = 1'b1;
+    while (tck_edges_since_release < FIRST_TMS_EDGE - 1) @(posedge tck);
+    jtag_clock(1'b0, 1'b0, unused);
   endtask
 
   // time for the clear of all banks after a core reset
@@ -765,12 +991,27 @@ module erding_lrc_tb;
     core_cycles(640);
   endtask
 
-  // frames lost on the link count as lost in the chip
-  function automatic void account_lost_frames();
-    model.lost_frames += missing_frames + cut_frames;
+  // LOST_FRAMES against the gaps and cut packets seen since the last check
+  task automatic check_lost_frames();
+    logic [15:0] value;
+    bit          ok;
+    int          low;
+    int          high;
+    low  = model.lost_frames + lost_certain;
+    high = low + lost_possible;
+    read_register(REG_LOST_FRAMES, value, ok);
+    checks++;
+    if (!ok) begin
+      fail("no answer to the read of LOST_FRAMES");
+    end else if (value < low || value > high) begin
+      fail($sformatf("LOST_FRAMES %0d, expected %0d to %0d (frame-number gaps %0d, cut packets %0d)", value, low, high, missing_frames, cut_frames));
+    end
+    if (ok) model.lost_frames = value;
+    lost_certain   = 0;
+    lost_possible  = 0;
     missing_frames = 0;
     cut_frames     = 0;
-  endfunction
+  endtask
 
   // --------------------------------------------------------------------------
   // configuration
@@ -846,18 +1087,35 @@ module erding_lrc_tb;
     if (last >= 0) wait_frame(last, 400_000);
   endtask
 
+  // Stopped and drained: STATUS and register packets carry the number of
+  // the last frame that ended, and the packets an empty group mask.
+  task automatic check_stopped_status();
+    logic [15:0] value;
+    bit          ok;
+    int          last;
+    last = (model.frame_index < 0) ? 0 : model.frame_index;
+    read_register(REG_STATUS, value, ok);
+    if (!ok) begin
+      fail("no answer to the read of STATUS");
+      return;
+    end
+    expect_equal("STATUS while stopped", value, {last[7:0], 8'h00});
+    expect_equal("frame number of a register packet while stopped", register_headers[0][13:6], last[7:0]);
+    expect_equal("group mask of a register packet while stopped", register_headers[0][5:0], 6'h00);
+  endtask
+
   task automatic check_ambient(int pixel_index);
     check_model_register(REG_AMBIENT + 2 * pixel_index);
     check_model_register(REG_AMBIENT + 2 * pixel_index + 1);
   endtask
 
   function automatic real events_per_cycle(int frame);
-    return real'(frame_sum[frame]) / real'(model.frames[frame].shots * effective_shot_period(model.reg_shot_period));
+    return real'(frame_sum[frame]) / real'(model.frames[frame].shots * model.frames[frame].period);
   endfunction
 
   task automatic fresh_start();
     core_reset_pulse(CORE_RESET_PS);
-    link_cycles(CORE_READY_CYCLES);
+    wait_first_command();
     wait_clear();
   endtask
 
@@ -900,7 +1158,7 @@ module erding_lrc_tb;
     $display("FIGURE idle_end_ns %0d", now_ps() / 1000);
     expect_equal("strobe pulses while idle", strobe_pulses, pulses);
     expect_equal("readout words while idle", words_received, words);
-    check_register(REG_STATUS, 16'h0000);
+    check_stopped_status();
     check_register(REG_ID, CHIP_ID);
   endtask
 
@@ -938,9 +1196,11 @@ module erding_lrc_tb;
     start_run();
     wait_packet_word(1, 1500);
     core_reset_pulse(CORE_RESET_PS);
-    link_cycles(CORE_READY_CYCLES);
+    wait_first_command();
     check_register(REG_ID, CHIP_ID);
     check_register(REG_SHOT_PERIOD, 16'd256);
+    check_register(REG_CONTROL, 16'h0000);
+    check_register(REG_STATUS, 16'h0002);
     check_register(REG_LOST_FRAMES, 16'd0);
     wait_clear();
 
@@ -952,24 +1212,108 @@ module erding_lrc_tb;
     // link reset alone at word 1,000 of a frame
     wait_packet_word(2, 1000);
     link_reset_pulse(LINK_RESET_PS);
-    link_cycles(LINK_READY_CYCLES);
+    wait_first_command();
     check_register(REG_ID, CHIP_ID);
     wait_frame(3, 200_000);
     expect_equal("frames lost to the link reset", missing_frames + cut_frames, 1);
-    account_lost_frames();
-    check_model_register(REG_LOST_FRAMES);
+    check_lost_frames();
 
     // TAP reset alone in the middle of a shift
     jtag_idle(2);
     jtag_shift_dr(32, 64'h0, captured, 10);
     tck_reset_pulse(TCK_RESET_PS);
-    jtag_idle(TCK_READY_CYCLES);
+    jtag_after_reset();
     check_idcode("after trst_n in a shift");
     wait_frame(4, 200_000);
     settle_frames();
-    account_lost_frames();
     check_counters();
-    check_model_register(REG_LOST_FRAMES);
+    check_lost_frames();
+
+    // LOST_FRAMES against the gaps in frame numbers: link resets at chosen
+    // words of two-group frames, and one long enough to discard whole packets
+    write_register(REG_GROUP_ENABLE, 16'h0009);
+    wait_frame(next_frame + 2, 200_000);
+    for (int i = 0; i < 5; i++) begin
+      int words[5];
+      words = '{0, 100, 990, 1021, 1023};
+      wait_packet_word(next_frame, words[i]);
+      link_reset_pulse(LINK_RESET_PS);
+      wait_first_command();
+      wait_next_frame(200_000);
+      check_lost_frames();
+    end
+    assert_link_reset();
+    wait_ps(2 * model.frames[model.frame_index].period * period_ps * model.frames[model.frame_index].frame_shots + 20_000_000);
+    release_link_reset();
+    wait_first_command();
+    wait_next_frame(200_000);
+    if (lost_certain < 2) fail($sformatf("a link reset over two frames lost %0d frames for certain", lost_certain));
+    check_lost_frames();
+    settle_frames();
+    check_lost_frames();
+
+    // Frames with no group are a header alone, and they swap 144 cycles
+    // after their shot. A link reset swept across the swap either discards
+    // the packet while the core sees the reset or flushes a header already
+    // written, and both are counted.
+    fresh_start();
+    configure(16, 1, 6'h00, 2, 2, 4);
+    start_run();
+    begin
+      int counted;
+      int flushed;
+      counted = 0;
+      flushed = 0;
+      for (int k = 0; k < 20; k++) begin
+        longint swap_ps;
+        int     lost_before;
+        int     gaps;
+        wait_shot_of_frame(model.frame_index + 1, 1);
+        swap_ps = model.edge_time(model.shot_edge[model.shot_edge.size() - 1] + FRAME_GUARD);
+        wait_ps(swap_ps - 30_000 + k * 5_000 - now_ps());
+        lost_before = model.lost_frames;
+        link_reset_pulse(LINK_RESET_PS);
+        wait_first_command();
+        wait_next_frame(20_000);
+        gaps = missing_frames;
+        check_lost_frames();
+        if (gaps > 0 && model.lost_frames == lost_before) flushed++;
+        if (gaps > 0 && model.lost_frames != lost_before) counted++;
+      end
+      $display("FIGURE lost_headers %0d", counted);
+      if (counted == 0) fail("no header-only packet lost in a link reset swept across the swap");
+      if (flushed != 0) fail($sformatf("%0d header-only packets lost in the sweep and not counted", flushed));
+    end
+    write_register(REG_CONTROL, 16'h0000);
+    settle_frames();
+
+    // Pixels across a core reset: one held high through the release counts
+    // one edge, one sampled only at the first two edges after the release
+    // counts none, and one first sampled at the fifth counts. A pulse still
+    // high at the third edge would be held high through the release of a
+    // late-resolving reset synchronizer.
+    quiesce();
+    pixel_level[0] = 1'b1;
+    core_cycles(3);
+    core_reset_pulse(CORE_RESET_PS);
+    wait_ps(500);
+    pixel_level[7] = 1'b1;
+    core_cycles(2);
+    wait_ps(3000);
+    pixel_level[7] = 1'b0;
+    while (core_edges_since_release < FIRST_PIXEL_EDGE - 1) @(posedge core_clk);
+    wait_ps(3000);
+    pixel_level[14] = 1'b1;
+    core_cycles(3);
+    pixel_level[14] = 1'b0;
+    pixel_level[0]  = 1'b0;
+    model.ambient[0]  = 1;
+    model.ambient[14] = 1;
+    wait_first_command();
+    check_ambient(0);
+    check_ambient(7);
+    check_ambient(14);
+    check_ambient(21);
   endtask
 
   // --------------------------------------------------------------------------
@@ -986,6 +1330,26 @@ module erding_lrc_tb;
     start_run();
   endtask
 
+  // a random phase against both clocks before a reset
+  task automatic random_phase();
+    wait_ps(longint'($urandom_range(0, 9999)));
+  endtask
+
+  task automatic both_resets_pulse();
+    assert_link_reset();
+    assert_core_reset();
+    fork
+      begin
+        wait_ps(LINK_RESET_PS);
+        release_link_reset();
+      end
+      begin
+        wait_ps(CORE_RESET_PS);
+        release_core_reset();
+      end
+    join
+  endtask
+
   task automatic run_reset_length();
     logic [15:0] value;
     bit          ok;
@@ -994,41 +1358,42 @@ module erding_lrc_tb;
     // core reset alone from a random state
     start_random_traffic(64, 2, 6'h3F);
     core_cycles($urandom_range(2000, 6000));
+    random_phase();
     core_reset_pulse(CORE_RESET_PS);
-    link_cycles(CORE_READY_CYCLES);
+    wait_first_command();
     check_register(REG_ID, CHIP_ID);
+    check_register(REG_FRAME_SHOTS, 16'd16);
     wait_clear();
     start_random_traffic(64, 2, 6'h3F);
     wait_frame(1, 200_000);
 
     // link reset alone at a random time
     core_cycles($urandom_range(100, 3000));
+    random_phase();
     link_reset_pulse(LINK_RESET_PS);
-    link_cycles(LINK_READY_CYCLES);
+    wait_first_command();
     check_register(REG_ID, CHIP_ID);
-    frame = next_frame;
-    wait_frame(frame + 1, 200_000);
-    account_lost_frames();
-    check_model_register(REG_LOST_FRAMES);
+    wait_next_frame(200_000);
+    check_lost_frames();
 
     // TAP reset alone
     tck_reset_pulse(TCK_RESET_PS);
-    jtag_idle(TCK_READY_CYCLES);
+    jtag_after_reset();
     check_idcode("after a minimum trst_n");
 
     // all three together
     core_cycles($urandom_range(100, 3000));
+    random_phase();
     trst_n = 1'b0;
-    assert_link_reset();
-    assert_core_reset();
-    wait_ps(CORE_RESET_PS);
-    release_core_reset();
-    release_link_reset();
+    tms    = 1'b1;
+    both_resets_pulse();
     wait_ps(TCK_RESET_PS - CORE_RESET_PS);
     trst_n = 1'b1;
-    link_cycles(CORE_READY_CYCLES);
+    tck_edges_since_release = 0;
+    wait_first_command();
     check_register(REG_ID, CHIP_ID);
-    jtag_idle(TCK_READY_CYCLES);
+    check_register(REG_SHOT_PERIOD, 16'd256);
+    jtag_after_reset();
     check_idcode("after all resets");
     wait_clear();
     start_random_traffic(64, 2, 6'h3F);
@@ -1044,8 +1409,9 @@ module erding_lrc_tb;
       assert_link_reset();
       foreach (nibbles[i]) nibble_queue.push_back(nibbles[i]);
       wait_ps(LINK_RESET_PS);
+      nibble_queue.delete();
       release_link_reset();
-      link_cycles(LINK_READY_CYCLES);
+      wait_first_command();
       check_model_register(REG_FRAME_SHOTS);
     end
 
@@ -1060,8 +1426,9 @@ module erding_lrc_tb;
       encode_write(REG_FRAME_SHOTS, new_value, nibbles);
       foreach (nibbles[i]) nibble_queue.push_back(nibbles[i]);
       link_cycles(k);
+      random_phase();
       link_reset_pulse(LINK_RESET_PS);
-      link_cycles(LINK_READY_CYCLES);
+      wait_first_command();
       read_register(REG_FRAME_SHOTS, value, ok);
       if (!ok) fail($sformatf("no answer after a link reset in command cycle %0d", k));
       else if (value != old_value && value != new_value) fail($sformatf("FRAME_SHOTS 0x%04h after a link reset in command cycle %0d", value, k));
@@ -1071,30 +1438,33 @@ module erding_lrc_tb;
       check_model_register(REG_SHOT_PERIOD);
     end
 
-    // core reset in each cycle of a command transfer
-    for (int k = 0; k < 16; k++) begin
+    // Core reset, and both resets, in each cycle of a command transfer. The
+    // host goes on sending through a core reset alone, and the write takes
+    // effect only if it completes once the link sees the core out of reset.
+    for (int k = 0; k < 24; k++) begin
       logic [3:0]  nibbles[$];
-      logic [15:0] new_value;
-      new_value = 16'h3000 + k;
       nibbles.delete();
-      encode_write(REG_FRAME_SHOTS, new_value, nibbles);
+      encode_write(REG_FRAME_SHOTS, 16'h3000 + k, nibbles);
       foreach (nibbles[i]) nibble_queue.push_back(nibbles[i]);
-      link_cycles(k);
-      core_reset_pulse(CORE_RESET_PS);
+      link_cycles(k % 12);
+      random_phase();
+      if (k < 12) core_reset_pulse(CORE_RESET_PS);
+      else both_resets_pulse();
       while (nibble_queue.size() > 0) @(negedge link_clk);
-      link_cycles(CORE_READY_CYCLES);
+      wait_first_command();
       read_register(REG_FRAME_SHOTS, value, ok);
       if (!ok) fail($sformatf("no answer after a core reset in command cycle %0d", k));
-      else if (value != 16'd16 && value != new_value) fail($sformatf("FRAME_SHOTS 0x%04h after a core reset in command cycle %0d", value, k));
-      model.reg_frame_shots = value;
+      else if (value != 16'd16 && (k >= 12 || value != 16'h3000 + k)) fail($sformatf("FRAME_SHOTS 0x%04h after a core reset in command cycle %0d", value, k));
+      if (ok) model.reg_frame_shots = value;
       write_register(REG_SHOT_PERIOD, 16'h0040 + k);
       check_model_register(REG_SHOT_PERIOD);
       check_model_register(REG_GROUP_ENABLE);
+      check_model_register(REG_BAD_COMMANDS);
     end
     wait_clear();
 
     // link reset and core reset in each cycle of a register response
-    for (int k = 0; k < 24; k++) begin
+    for (int k = 0; k < 40; k++) begin
       logic [3:0] nibbles[$];
       write_register(REG_SHOT_PERIOD, 16'h0100 + k);
       write_register(REG_FRAME_SHOTS, 16'h0200 + k);
@@ -1102,16 +1472,14 @@ module erding_lrc_tb;
       nibbles.delete();
       encode_read(REG_SHOT_PERIOD, nibbles);
       send_nibbles(nibbles);
-      link_cycles(k);
-      if (k % 2 == 0) begin
-        link_reset_pulse(LINK_RESET_PS);
-        link_cycles(LINK_READY_CYCLES);
-      end else begin
-        core_reset_pulse(CORE_RESET_PS);
-        link_cycles(CORE_READY_CYCLES);
-      end
+      link_cycles(k % 20);
+      random_phase();
+      if (k < 20) link_reset_pulse(LINK_RESET_PS);
+      else core_reset_pulse(CORE_RESET_PS);
+      wait_first_command();
       if (register_words.size() > 0) expect_equal("answer before the reset", register_words[0], 16'h0100 + k);
       check_model_register(REG_FRAME_SHOTS);
+      if (k < 20) check_lost_frames();
     end
     wait_clear();
 
@@ -1129,19 +1497,46 @@ module erding_lrc_tb;
       words = '{0, 1, 2, 3, 5, 8, 300, 509, 510, 511};
       frame = next_frame + 1;
       wait_packet_word(frame, words[i]);
+      random_phase();
       link_reset_pulse(LINK_RESET_PS);
-      link_cycles(LINK_READY_CYCLES);
-      wait_frame(next_frame + 1, 100_000);
-      account_lost_frames();
-      read_register(REG_LOST_FRAMES, value, ok);
-      if (!ok) fail("no answer to the read of LOST_FRAMES");
-      else expect_equal($sformatf("LOST_FRAMES after a link reset at word %0d", words[i]), value, model.lost_frames);
-      model.lost_frames = value;
+      wait_first_command();
+      wait_next_frame(100_000);
+      check_lost_frames();
+    end
+
+    // core reset at chosen words of a frame packet
+    for (int i = 0; i < 4; i++) begin
+      int words[4];
+      words = '{1, 8, 200, 511};
+      wait_packet_word(next_frame, words[i]);
+      random_phase();
+      core_reset_pulse(CORE_RESET_PS);
+      wait_first_command();
+      check_register(REG_LOST_FRAMES, 16'd0);
+      wait_clear();
+      configure(32, 1, 6'h01, 3, 2, 4);
+      start_run();
+      wait_frame(1, 100_000);
     end
     settle_frames();
-    account_lost_frames();
-    check_model_register(REG_LOST_FRAMES);
+    check_lost_frames();
     check_counters();
+
+    // Core reset swept across the crossing of a header-only packet, which
+    // the link holds for three cycles before it sends it
+    for (int k = 0; k < 10; k++) begin
+      longint swap_ps;
+      fresh_start();
+      configure(16, 1, 6'h00, 2, 2, 4);
+      start_run();
+      wait_shot_of_frame(0, 1);
+      swap_ps = model.edge_time(model.shot_edge[0] + FRAME_GUARD);
+      wait_ps(swap_ps - LINK_PERIOD_PS + k * LINK_PERIOD_PS + longint'($urandom_range(0, 9999)) - now_ps());
+      core_reset_pulse(CORE_RESET_PS);
+      wait_first_command();
+      link_cycles(100);
+    end
+    wait_clear();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1149,29 +1544,39 @@ module erding_lrc_tb;
   // --------------------------------------------------------------------------
   task automatic run_mbist();
     bit passed;
-    jtag_idle(TCK_READY_CYCLES);
-    mbist_run(passed);
-    expect_equal("MBIST passed", passed, 1);
-    check_register(REG_MBIST_STATUS, 16'h0001);
-    check_register(REG_MBIST_FAIL_LO, 16'h0000);
-    check_register(REG_MBIST_FAIL_HI, 16'h0000);
-    wait_clear();
 
-    // both banks read zero, then exact frames
+    // MBIST starts only with the chip stopped and drained, after frames
+    // that used both banks
     configure(64, 2, 6'h3F, 3, 2, 4);
-    pattern = PATTERN_NONE;
-    start_run();
-    wait_frame(1, 200_000);
-    for (int f = 0; f < 2; f++) expect_equal($sformatf("bin sum of empty frame %0d after MBIST", f), frame_sum[f], 0);
     pattern             = PATTERN_RANDOM;
     pattern_groups      = 6'h3F;
     random_coincidences = 4;
     random_noise        = 2;
     random_span         = 64;
     random_late         = 0;
-    wait_frame(4, 200_000);
+    start_run();
+    wait_frame(1, 200_000);
+    write_register(REG_CONTROL, 16'h0000);
     settle_frames();
     check_counters();
+    check_stopped_status();
+    jtag_idle(1);
+    mbist_run(passed, 1);
+    expect_equal("MBIST passed", passed, 1);
+    check_register(REG_MBIST_STATUS, 16'h0001);
+    check_register(REG_MBIST_FAIL_LO, 16'h0000);
+    check_register(REG_MBIST_FAIL_HI, 16'h0000);
+    wait_clear();
+
+    // the first frames after MBIST carry events and are exact, with no
+    // clear asked for by the host
+    pattern = PATTERN_RANDOM;
+    start_run();
+    wait_frame(model.frame_index + 3, 200_000);
+    write_register(REG_CONTROL, 16'h0000);
+    settle_frames();
+    check_counters();
+    check_stopped_status();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1183,7 +1588,7 @@ module erding_lrc_tb;
     logic [25:0] status;
     bit          passed;
 
-    jtag_idle(TCK_READY_CYCLES);
+    jtag_idle(1);
     check_idcode("after trst_n");
     jtag_tms_reset();
     check_idcode("after five TMS ones");
@@ -1209,6 +1614,13 @@ module erding_lrc_tb;
     mbist_status(status);
     expect_equal("MBIST status after a run", status, 26'd1);
     check_register(REG_MBIST_STATUS, 16'h0001);
+
+    // a TAP reset after a run starts no new one
+    tck_reset_pulse(TCK_RESET_PS);
+    jtag_after_reset();
+    core_cycles(300);
+    check_register(REG_MBIST_STATUS, 16'h0001);
+    check_register(REG_STATUS, 16'h0000);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1241,6 +1653,26 @@ module erding_lrc_tb;
       unknown = '{8'h06, 8'h16, 8'h27, 8'h30, 8'h3F, 8'h88, 8'hFF};
       check_register(unknown[i], 16'h0000);
     end
+
+    // Commands back to back, with no idle nibble between them, all take
+    // effect in order, and a read after a write returns the new value.
+    nibbles.delete();
+    for (int g = 0; g < NUM_GROUPS; g++) encode_write(REG_GROUP_CONFIG + g, group_config_value(7 - g, g + 1), nibbles);
+    encode_write(REG_SHOT_PERIOD, 16'h0155, nibbles);
+    encode_write(REG_FRAME_SHOTS, 16'h0009, nibbles);
+    encode_write(REG_SHOT_PERIOD, 16'h0166, nibbles);
+    encode_read(REG_SHOT_PERIOD, nibbles);
+    register_words.delete();
+    send_nibbles(nibbles);
+    for (int g = 0; g < NUM_GROUPS; g++) model.write_register(REG_GROUP_CONFIG + g, group_config_value(7 - g, g + 1));
+    model.write_register(REG_SHOT_PERIOD, 16'h0155);
+    model.write_register(REG_FRAME_SHOTS, 16'h0009);
+    model.write_register(REG_SHOT_PERIOD, 16'h0166);
+    link_cycles(60);
+    expect_equal("answers to a read right behind writes", register_words.size(), 1);
+    if (register_words.size() > 0) expect_equal("read right behind a write of its register", register_words[0], 16'h0166);
+    for (int g = 0; g < NUM_GROUPS; g++) check_model_register(REG_GROUP_CONFIG + g);
+    check_model_register(REG_FRAME_SHOTS);
 
     // writes and read-back
     write_register(REG_SHOT_PERIOD, 16'h0123);
@@ -1292,6 +1724,8 @@ module erding_lrc_tb;
     write_register(REG_GROUP_ENABLE, 16'h003F);
     write_register(REG_GROUP_CONFIG + 0, group_config_value(8, 6));
     write_register(REG_GROUP_CONFIG + 3, group_config_value(0, 0));
+    write_register(REG_SHOT_PERIOD, 16'd80);
+    write_register(REG_FRAME_SHOTS, 16'd3);
 
     // a second read while one is outstanding is dropped and counted
     wait_packet_word(2, 10);
@@ -1304,15 +1738,67 @@ module erding_lrc_tb;
     wait_frame(3, 200_000);
     link_cycles(200);
     expect_equal("answers to two overlapping reads", register_words.size(), 1);
-    if (register_words.size() > 0) expect_equal("answer to the first read", register_words[0], 16'd64);
+    if (register_words.size() > 0) expect_equal("answer to the first read", register_words[0], model.reg_shot_period);
     wait_frame(4, 200_000);
     expect_equal("mask of frame 4", model.frames[4].mask, 6'h3F);
+    expect_equal("shots of frame 4", model.frames[4].shots, 3);
+    expect_equal("shots of frame 3", model.frames[3].shots, 4);
     settle_frames();
     check_counters();
     check_model_register(REG_GROUP_CONFIG + 3);
 
+    // SHOT_PERIOD below its floor acts as 16, so that no more than one
+    // shot starts between an edge and its done
+    fresh_start();
+    configure(8, 3, 6'h3F, 3, 2, 4);
+    pattern             = PATTERN_RANDOM;
+    pattern_groups      = 6'h3F;
+    random_coincidences = 2;
+    random_noise        = 1;
+    random_span         = 16;
+    random_late         = 0;
+    start_run();
+    wait_frame(1, 100_000);
+    write_register(REG_CONTROL, 16'h0000);
+    settle_frames();
+    check_counters();
+    check_stopped_status();
+
+    // Coincidences before the first frame after a core reset are not
+    // counted anywhere, since the groups take their enables at a frame
+    // start. Events at coarse times above 127 are dropped and counted in
+    // DROP_RANGE.
+    fresh_start();
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      longint t;
+      t = model.edge_time(core_edge + 10 + 8 * g) + 3000;
+      void'(model.add_rise(6 * g, t));
+      void'(model.add_rise(6 * g + 1, t + 100));
+    end
+    ->drive_event;
+    core_cycles(120);
+    configure(200, 2, 6'h3F, 2, 2, 4);
+    begin
+      int first;
+      first = model.shot_edge.size();
+      for (int s = first; s < first + 2; s++) begin
+        for (int g = 0; g < NUM_GROUPS; g++) begin
+          add_directed(s, 6 * g + 2, 130 + 10 * g, 3000);
+          add_directed(s, 6 * g + 3, 130 + 10 * g, 3100);
+          add_directed(s, 6 * g + 4, 120 + g, 5000);
+          add_directed(s, 6 * g + 5, 120 + g, 5100);
+        end
+      end
+    end
+    start_run();
+    wait_frame(0, 100_000);
+    write_register(REG_CONTROL, 16'h0000);
+    settle_frames();
+    expect_equal("model range drops", model.drop_range, 2 * NUM_GROUPS);
+    check_counters();
+
     // strobe width, clipped by the shot period, and the strobe enable
-    widths = '{'{0, 64, 2}, '{1, 64, 2}, '{2, 64, 2}, '{5, 64, 5}, '{15, 64, 15}, '{15, 8, 7}, '{9, 10, 9}};
+    widths = '{'{0, 64, 2}, '{1, 64, 2}, '{5, 64, 5}, '{15, 64, 15}, '{15, 8, 14}, '{15, 17, 15}, '{9, 10, 9}};
     for (int i = 0; i < 7; i++) begin
       fresh_start();
       configure(widths[i][1], 2, 6'h3F, 3, 2, widths[i][0]);
@@ -1320,12 +1806,51 @@ module erding_lrc_tb;
       old_value = strobe_pulses;
       while (strobe_pulses < old_value + 3) @(posedge core_clk);
       @(negedge laser_strobe);
+      #1ps;
       expect_equal($sformatf("strobe width %0d at period %0d", widths[i][0], widths[i][1]), strobe_last_width, widths[i][2]);
     end
+
+    // LASER fields apply from the next frame, except that clearing
+    // strobe_enable stops the strobe from the next shot on. Frames with no
+    // group drain at once, so every frame lasts 2 periods and the guard, and
+    // the shots stay predictable while the strobe is off.
+    fresh_start();
+    configure(64, 3, 6'h00, 3, 2, 9);
+    start_run();
+    wait_shot_of_frame(0, 1);
+    core_cycles(20);
+    write_register(REG_LASER, 16'h0031);
+    wait_shot_of_frame(0, 3);
+    @(negedge laser_strobe);
+    #1ps;
+    expect_equal("strobe width after a write in the same frame", strobe_last_width, 9);
+    wait_shot_of_frame(1, 1);
+    @(negedge laser_strobe);
+    #1ps;
+    expect_equal("strobe width in the frame after the write", strobe_last_width, 3);
+    core_cycles(20);
     shots_followed         = 0;
     unknown_frames_allowed = 1;
-    write_register(REG_LASER, 16'h0040);
-    core_cycles(40);
+    write_register(REG_LASER, 16'h0030);
+    old_value = strobe_pulses;
+    core_cycles(2 * 64 + 20);
+    expect_equal("strobe pulses after the strobe was disabled mid-frame", strobe_pulses, old_value);
+
+    // strobe_enable set again in the middle of frame 2 acts from frame 3
+    begin
+      longint frame_length;
+      longint frame1_start;
+      frame_length = 2 * 64 + FRAME_GUARD;
+      frame1_start = model.shot_edge[model.shot_edge.size() - 1];
+      wait_ps(model.edge_time(frame1_start + frame_length + 70) - now_ps());
+      write_register(REG_LASER, 16'h0031);
+      old_value = strobe_pulses;
+      while (strobe_pulses == old_value && now_ps() < model.edge_time(frame1_start + 3 * frame_length + 10)) @(posedge core_clk);
+      #1ps;
+      expect_equal("first strobe after strobe_enable set mid-frame", strobe_rise_edge, frame1_start + 2 * frame_length);
+    end
+    write_register(REG_LASER, 16'h0030);
+    core_cycles(3 * (2 * 64 + FRAME_GUARD));
     old_value = strobe_pulses;
     core_cycles(200);
     expect_equal("strobe pulses with the strobe disabled", strobe_pulses, old_value);
@@ -1344,12 +1869,15 @@ module erding_lrc_tb;
     int          total;
     int          last;
 
-    // bursts of one or two increments to one bin
+    // One bin hit on consecutive cycles (even frames) and two cycles apart
+    // (odd frames). Only a late-resolving synchronizer makes such pairs, so
+    // their count also shows that the model resolved late. Three hits in a
+    // row cannot be made, since a group has two converters busy four cycles.
     configure(64, 6, 6'h3F, 2, 2, 4);
     pattern        = PATTERN_BURST;
     pattern_groups = 6'h3F;
     start_run();
-    wait_frame(1, 200_000);
+    wait_frame(3, 200_000);
     quiesce();
     last = model.frame_index;
     wait_frame(last, 200_000);
@@ -1357,16 +1885,26 @@ module erding_lrc_tb;
     for (int f = 0; f <= last; f++) if (frame_received.exists(f)) total += frame_sum[f];
     read_register(REG_EVENTS, value, ok);
     expect_equal("EVENTS against the bin sums", value, total);
-    $display("FIGURE same_bin_pairs %0d", total - model.events);
-    if (total - model.events <= 0) fail("no burst gave two increments to one bin");
+    begin
+      int pairs[2];
+      pairs = '{0, 0};
+      for (int f = 0; f <= last; f++) begin
+        if (frame_received.exists(f)) pairs[f % 2] += frame_sum[f] - model.frames[f].events;
+      end
+      $display("FIGURE same_bin_pairs %0d", pairs[0]);
+      $display("FIGURE same_bin_pairs_two_apart %0d", pairs[1]);
+      if (pairs[0] <= 0) fail("no burst gave two increments to one bin on consecutive cycles: the synchronizer model never resolved late");
+      if (pairs[1] <= 0) fail("no burst gave two increments to one bin two cycles apart");
+    end
     if (total - model.events > bursts) fail("more increments than the bursts allow");
     check_model_register(REG_DROP_AGE);
     check_model_register(REG_DROP_BUSY);
     check_model_register(REG_DROP_RANGE);
 
-    // Saturation of a bin needs more than 65,535 shots of at least 8 cycles
-    // in one frame, which is beyond the simulation budget; the event counter
-    // saturates after 43,700 cycles of full load.
+    // A bin saturates only after more than 32,767 shots of at least 16
+    // cycles in one frame, since it takes two events a shot at most, which
+    // is beyond the simulation budget. The event counter saturates after
+    // 43,700 cycles of full load.
     fresh_start();
     configure(128, 400, 6'h3F, 2, 2, 4);
     pattern        = PATTERN_FULL;
@@ -1399,6 +1937,32 @@ module erding_lrc_tb;
     $display("FIGURE waited_grants %0d", model.grants_waited);
     if (model.drop_busy == 0) fail("contention run dropped no request");
     if (model.grants_waited == 0) fail("contention run granted no waiting request");
+
+    // Overload with one-cycle windows: all groups fire together far above
+    // the converter limit, so the ring order decides every cycle.
+    write_register(REG_CONTROL, 16'h0000);
+    settle_frames();
+    configure(96, 6, 6'h3F, 1, 2, 4);
+    pattern             = PATTERN_RANDOM;
+    pattern_groups      = 6'h3F;
+    random_coincidences = 30;
+    random_noise        = 0;
+    random_span         = 64;
+    random_late         = 0;
+    start_run();
+    wait_frame(model.frame_index + 1, 100_000);
+    write_register(REG_CONTROL, 16'h0000);
+    settle_frames();
+    check_counters();
+    $display("FIGURE overload_drop_busy %0d", model.drop_busy);
+
+    // counters_clear clears the drop and event counters but not
+    // BAD_COMMANDS, and ambient_clear the ambient counters
+    write_register(8'h30, 16'h0001);
+    write_register(REG_CONTROL, 16'h0007);
+    check_counters();
+    for (int p = 0; p < NUM_PIXELS; p += 7) check_ambient(p);
+    check_model_register(REG_CONTROL);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1496,67 +2060,221 @@ module erding_lrc_tb;
     random_late         = 0;
     wait_packet_word(next_frame + 1, 1000);
     link_reset_pulse(LINK_RESET_PS);
-    link_cycles(LINK_READY_CYCLES);
-    wait_frame(next_frame + 1, 200_000);
-    account_lost_frames();
-    check_model_register(REG_LOST_FRAMES);
+    wait_first_command();
+    wait_next_frame(200_000);
+    check_lost_frames();
 
-    // a read pending across a link reset must not answer the next read
-    wait_packet_word(next_frame + 1, 100);
-    begin
+    // a read pending across a link reset, then across a core reset, must
+    // not answer the next read
+    for (int i = 0; i < 2; i++) begin
       logic [3:0] nibbles[$];
+      wait_packet_word(next_frame + 1, 100);
       nibbles.delete();
       encode_read(REG_SHOT_PERIOD, nibbles);
       register_words.delete();
       send_nibbles(nibbles);
+      link_cycles(50);
+      if (i == 0) link_reset_pulse(LINK_RESET_PS);
+      else core_reset_pulse(CORE_RESET_PS);
+      wait_first_command();
+      check_register(REG_FRAME_SHOTS, (i == 0) ? 16'd4 : 16'd16);
+      link_cycles(4000);
+      expect_equal("answers after the cancelled read", register_words.size(), 1);
+      if (i == 0) check_lost_frames();
     end
-    link_cycles(50);
-    link_reset_pulse(LINK_RESET_PS);
-    link_cycles(LINK_READY_CYCLES);
-    check_register(REG_FRAME_SHOTS, 16'd4);
-    link_cycles(4000);
-    expect_equal("answers after the cancelled read", register_words.size(), 1);
-    account_lost_frames();
-
-    // leaving scan with both resets asserted never fires the strobe
+    wait_clear();
     quiesce();
-    write_register(REG_LASER, 16'h0081);
-    while (laser_strobe !== 1'b1) @(posedge core_clk);
+
+    // An event at coarse time 127 of the last shot, whose request waits one
+    // cycle because groups 1 and 2 took converters 1 and 2 three cycles
+    // earlier. Its increment is the latest of the frame, and the swap after
+    // the guard must come after it. No drain is pending, so the next frame
+    // starts right after the guard.
+    configure(32, 2, 6'h06, 2, 2, 4);
+    begin
+      int shot;
+      int waited;
+      shot = model.shot_edge.size() + 1;
+      add_directed(shot, 12, 124, 3000);
+      add_directed(shot, 13, 124, 3100);
+      add_directed(shot, 6, 124, 3000);
+      add_directed(shot, 7, 124, 3100);
+      add_directed(shot, 14, 127, 7000);
+      add_directed(shot, 15, 127, 7100);
+      waited          = model.grants_waited;
+      exact_frame_gap = 1;
+      start_run();
+      wait_shot_of_frame(1, 1);
+      exact_frame_gap = 0;
+      write_register(REG_CONTROL, 16'h0000);
+      wait_frame(1, 100_000);
+      expect_equal("waited grants of the coarse-127 case", model.grants_waited - waited, 1);
+      expect_equal("events of the coarse-127 frame", model.frames[model.frame_index - 1].events, 3);
+    end
+    directed.delete();
+
+    // Shortest frames with bin 511 of every group hit in every shot. Each
+    // swap waits for the drain, so bin 511 is cleared just before its bank
+    // accumulates again, and the increment before it went to the other bank.
+    configure(8, 1, 6'h3F, 2, 2, 4);
+    begin
+      int first;
+      first = model.shot_edge.size();
+      for (int s = first; s < first + 3; s++) begin
+        for (int g = 0; g < NUM_GROUPS; g++) begin
+          add_directed(s, 6 * g, 127, 7000);
+          add_directed(s, 6 * g + 1, 127, 7100);
+        end
+      end
+      start_run();
+      wait_frame(model.frame_index + 3, 300_000);
+      write_register(REG_CONTROL, 16'h0000);
+      settle_frames();
+      for (int s = first; s < first + 3; s++) begin
+        expect_equal($sformatf("events of short frame %0d", model.shot_frame[s]), model.frames[model.shot_frame[s]].events, NUM_GROUPS);
+      end
+    end
+    directed.delete();
+    check_counters();
+
+    // A drain_start during a register response: frames with no group are
+    // a header alone and end 145 cycles after their shot, and a read lands
+    // one core cycle later in each frame around the swap.
+    configure(16, 1, 6'h00, 2, 2, 4);
+    start_run();
+    wait_shot_of_frame(model.frame_index + 1, 1);
+    exact_frame_gap = 1;
+    for (int k = 0; k < 24; k++) begin
+      logic [3:0] nibbles[$];
+      longint     swap_ps;
+      int         frame;
+      wait_shot_of_frame(model.frame_index + 1, 1);
+      frame   = model.frame_index;
+      swap_ps = model.edge_time(model.shot_edge[model.shot_edge.size() - 1] + FRAME_GUARD);
+      wait_ps(swap_ps - 16 * period_ps + k * period_ps - 3 * LINK_PERIOD_PS - now_ps());
+      nibbles.delete();
+      encode_read(REG_FRAME_SHOTS, nibbles);
+      register_words.delete();
+      send_nibbles(nibbles);
+      wait_frame(frame, 20_000);
+      link_cycles(30);
+      expect_equal($sformatf("answers to the read at offset %0d", k), register_words.size(), 1);
+      if (register_words.size() > 0) expect_equal("answer next to a frame end", register_words[0], 16'd1);
+    end
+    write_register(REG_CONTROL, 16'h0000);
+    settle_frames();
+    exact_frame_gap = 0;
+    check_lost_frames();
+
+    // In test mode the core reset acts directly, and the link side ends the
+    // packet in progress at once
+    configure(64, 1, 6'h3F, 2, 2, 4);
+    start_run();
+    while (!(decoder.in_packet() && decoder.header[15:14] == PACKET_FRAME && decoder.index >= 200)) @(negedge readout_clk);
     shots_followed         = 0;
     unknown_frames_allowed = 1;
+    readout_ignored        = 1;
     test_mode              = 1'b1;
-    #1ps;
-    if (laser_strobe !== 1'b0) fail("laser_strobe not blocked at once by test_mode");
-    strobe_forbidden = 1;
-    readout_ignored  = 1;
-    scan_enable      = 1'b1;
-    scan_pixels      = 1'b1;
-    repeat (300) begin
-      @(negedge core_clk);
-      scan_value = {$urandom, $urandom};
-    end
-    scan_enable = 1'b0;
-    scan_pixels = 1'b0;
-    assert_link_reset();
+    core_cycles(3);
     assert_core_reset();
-    core_cycles(4);
+    core_cycles(2);
+    begin
+      int high;
+      high = 0;
+      repeat (20) begin
+        @(posedge core_clk);
+        #1ps;
+        if (readout_valid !== 1'b0) high++;
+      end
+      checks++;
+      if (high > 0) fail($sformatf("readout_valid high in %0d cycles in test mode with core_rst_n asserted", high));
+    end
+    assert_link_reset();
+    core_cycles(2);
     test_mode = 1'b0;
     wait_ps(CORE_RESET_PS);
     release_core_reset();
     release_link_reset();
-    pulses = strobe_pulses;
-    core_cycles(1500);
-    expect_equal("strobe pulses after leaving scan", strobe_pulses, pulses);
+    wait_first_command();
     readout_ignored        = 0;
-    strobe_forbidden       = 0;
     shots_followed         = 1;
     unknown_frames_allowed = 0;
     wait_clear();
-    configure(64, 1, 6'h3F, 2, 2, 4);
-    start_run();
-    core_cycles(400);
-    if (strobe_pulses < pulses + 2) fail("laser_strobe did not come back after both resets");
-    checks++;
+
+    // Leaving scan with one reset alone keeps the strobe blocked, whatever
+    // the scan load left in the command parser, until the other reset too
+    // has been asserted with test_mode low. Frames with no group keep the
+    // shots coming, since their drain is a header alone.
+    for (int alone = 0; alone < 3; alone++) begin
+      quiesce();
+      configure(64, 1, 6'h00, 2, 2, 4);
+      start_run();
+      while (laser_strobe !== 1'b1) @(posedge core_clk);
+      shots_followed         = 0;
+      unknown_frames_allowed = 1;
+      test_mode              = 1'b1;
+      #1ps;
+      if (laser_strobe !== 1'b0) fail("laser_strobe not blocked at once by test_mode");
+      strobe_forbidden = 1;
+      readout_ignored  = 1;
+      scan_enable      = 1'b1;
+      scan_pixels      = 1'b1;
+      repeat (300) begin
+        @(negedge core_clk);
+        scan_value = {$urandom, $urandom};
+      end
+      scan_enable = 1'b0;
+      scan_pixels = 1'b0;
+      if (alone != 1) assert_core_reset();
+      if (alone != 0) assert_link_reset();
+      core_cycles(4);
+      test_mode = 1'b0;
+      wait_ps(CORE_RESET_PS);
+      if (alone != 1) release_core_reset();
+      if (alone != 0) release_link_reset();
+      wait_first_command();
+
+      // the host enables the strobe; it must stay low with one reset alone
+      if (alone < 2) begin
+        model.core_reset();
+        configure(64, 1, 6'h00, 2, 2, 4);
+        start_run();
+        pulses = strobe_pulses;
+        core_cycles(1500);
+        expect_equal($sformatf("strobe pulses after leaving scan with the %s reset alone", alone == 0 ? "core" : "link"), strobe_pulses, pulses);
+        strobe_forbidden = 0;
+        if (alone == 0) link_reset_pulse(LINK_RESET_PS);
+        else core_reset_pulse(CORE_RESET_PS);
+        wait_first_command();
+        if (alone == 1) begin
+          wait_clear();
+          configure(64, 1, 6'h00, 2, 2, 4);
+          start_run();
+        end
+        core_cycles(400);
+        if (strobe_pulses < pulses + 2) fail($sformatf("laser_strobe still blocked after the %s reset too", alone == 0 ? "link" : "core"));
+        pulses = strobe_pulses;
+      end else begin
+        pulses = strobe_pulses;
+        core_cycles(1500);
+        expect_equal("strobe pulses after leaving scan with both resets", strobe_pulses, pulses);
+      end
+
+      // Both resets have now been seen: the strobe comes back
+      strobe_forbidden = 0;
+      core_reset_pulse(CORE_RESET_PS);
+      link_reset_pulse(LINK_RESET_PS);
+      wait_first_command();
+      readout_ignored        = 0;
+      shots_followed         = 1;
+      unknown_frames_allowed = 0;
+      wait_clear();
+      configure(64, 1, 6'h00, 2, 2, 4);
+      start_run();
+      core_cycles(400);
+      if (strobe_pulses < pulses + 2) fail($sformatf("laser_strobe did not come back after both resets (case %0d)", alone));
+      checks++;
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1571,7 +2289,7 @@ module erding_lrc_tb;
     shots  = $urandom_range(1, 3);
     enable = $urandom_range(1, 63);
     configure(period, shots, enable, 3, 2, $urandom_range(0, 15));
-    for (int g = 0; g < NUM_GROUPS; g++) write_register(REG_GROUP_CONFIG + g, group_config_value($urandom_range(0, 10), $urandom_range(0, 7)));
+    for (int g = 0; g < NUM_GROUPS; g++) write_register(REG_GROUP_CONFIG + g, group_config_value($urandom_range(0, 31), $urandom_range(0, 7)));
     pattern             = PATTERN_RANDOM;
     pattern_groups      = 6'h3F;
     random_coincidences = $urandom_range(2, 8);
@@ -1581,7 +2299,7 @@ module erding_lrc_tb;
     start_run();
     wait_shot_of_frame(1, 1);
     write_register(REG_GROUP_ENABLE, {10'd0, 6'($urandom_range(1, 63))});
-    for (int g = 0; g < NUM_GROUPS; g++) write_register(REG_GROUP_CONFIG + g, group_config_value($urandom_range(0, 10), $urandom_range(0, 7)));
+    for (int g = 0; g < NUM_GROUPS; g++) write_register(REG_GROUP_CONFIG + g, group_config_value($urandom_range(0, 31), $urandom_range(0, 7)));
     wait_frame(3, 300_000);
     settle_frames();
     check_counters();
@@ -1592,9 +2310,9 @@ module erding_lrc_tb;
   // main
   // --------------------------------------------------------------------------
   initial begin : main
-    core_rst_n          = 1'b0;
-    link_rst_n          = 1'b0;
-    trst_n              = 1'b0;
+    core_rst_n          = 1'b1;
+    link_rst_n          = 1'b1;
+    trst_n              = 1'b1;
     test_mode           = 1'b0;
     scan_enable         = 1'b0;
     scan_pixels         = 1'b0;
@@ -1608,15 +2326,25 @@ module erding_lrc_tb;
     bursts              = 0;
     #1ps;
     model.core_reset();
-    wait_ps(1_000_000);
+
+    // Resets start deasserted for a few cycles of every clock, so that their
+    // falling edge sets flops that sit behind closed clock gates.
+    wait_ps(4 * TCK_PERIOD_PS + TCK_ORIGIN_PS);
+    trst_n = 1'b0;
+    assert_link_reset();
+    assert_core_reset();
+    wait_ps(4 * TCK_PERIOD_PS);
     @(negedge core_clk);
     release_core_reset();
     @(negedge link_clk);
-    link_rst_n = 1'b1;
+    release_link_reset();
     @(negedge tck);
     trst_n = 1'b1;
+    tck_edges_since_release = 0;
     monitors_on = 1;
-    link_cycles(CORE_READY_CYCLES);
+    if (laser_strobe !== 1'b0) fail("laser_strobe not low after the resets");
+    if (readout_valid !== 1'b0) fail("readout_valid not low after the resets");
+    wait_first_command();
     wait_clear();
     $display("run %s seed %0d core period %0d ps", test_name, seed, period_ps);
 

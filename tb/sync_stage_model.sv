@@ -9,8 +9,10 @@ module sg13g2_dfrbpq_2 (
 );
 
   // An input change or a reset release less than this before the sampling
-  // edge resolves one cycle late in about half of the cases, at random.
-  localparam realtime RESOLUTION_WINDOW = 1.0ns;
+  // edge resolves one cycle late in about half of the cases, at random. The
+  // value is in ns, the bench's time unit, since a time literal here would
+  // stop the tools that read this model's ports.
+  localparam real RESOLUTION_WINDOW_NS = 1.0;
 
   realtime d_changed;
   realtime reset_released;
@@ -33,7 +35,7 @@ module sg13g2_dfrbpq_2 (
     now = $realtime;
     if (!RESET_B) begin
       Q <= 1'b0;
-    end else if ((D != Q) && ((now - d_changed) < RESOLUTION_WINDOW || (now - reset_released) < RESOLUTION_WINDOW) && ($urandom % 2 == 1)) begin
+    end else if ((D != Q) && ((now - d_changed) < RESOLUTION_WINDOW_NS || (now - reset_released) < RESOLUTION_WINDOW_NS) && ($urandom % 2 == 1)) begin
       Q <= Q;
     end else begin
       Q <= D;

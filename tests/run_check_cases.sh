@@ -38,6 +38,16 @@ for name in keepout_cell pad_side macro_orientation sync_scan; do
   judge "$name" "$(expected $cases/$name.tcl)" $rc "$out/$name.log"
 done
 
+# hit-path skew on a changed copy of the placed database, at the typical
+# corner where the two converters of a pixel are compared
+name=converter_far
+CASE_INPUT_ODB=$placed CASE_SCRIPT=$cases/$name.tcl CASE_OUTPUT_ODB=$out/$name.odb \
+  openroad -no_init -exit tests/apply_case.tcl > "$out/$name.apply.log" 2>&1
+SKEW_CORNER=typical SKEW_ODB=$out/$name.odb SKEW_REPORT=$out/$name.rpt \
+  openroad -no_init -exit scripts/hit_skew.tcl > "$out/$name.log" 2>&1
+rc=$?
+judge "$name" "$(expected $cases/$name.tcl)" $rc "$out/$name.rpt"
+
 # floorplan checks with changed settings
 for name in settings_layers settings_utilization; do
   CHECK_ODB=$placed CHECK_SETTINGS="flow/settings.mk $cases/$name.mk" \

@@ -10,6 +10,7 @@ proc report_line {channel label value} {
 # area
 # ----------------------------------------------------------------------------
 # Utilization counts cells and macros over the core less the keep-out.
+# Filler cells are left out, so a routed database reads as a placed one.
 proc core_figures {} {
   set block   [ord::get_db_block]
   set core    [$block getCoreArea]
@@ -26,7 +27,7 @@ proc core_figures {} {
     set area   [expr {double([$master getWidth]) * [$master getHeight]}]
     if {$type eq "BLOCK"} {
       set macro_area [expr {$macro_area + $area}]
-    } elseif {[string match CORE* $type] && [$inst getPlacementStatus] ne "NONE"} {
+    } elseif {[string match CORE* $type] && $type ne "CORE_SPACER" && [$inst getPlacementStatus] ne "NONE"} {
       set cell_area [expr {$cell_area + $area}]
       incr cells
       if {[string match sg13g2_dfr* [$master getName]]} {

@@ -4,9 +4,10 @@
 # expect: FAIL synchronizers
 set block [ord::get_db_block]
 set db    [ord::get_db]
+set found 0
 foreach inst [$block getInsts] {
   set name [string map {\\ ""} [$inst getName]]
-  if {[regexp {u_\w*sync\.first} $name] && [[$inst getMaster] getName] eq "sg13g2_dfrbpq_1"} {
+  if {[regexp {u_\w*sync\.q} $name] && [[$inst getMaster] getName] eq "sg13g2_dfrbpq_1"} {
     set location [$inst getLocation]
     set connections {}
     foreach iterm [$inst getITerms] {
@@ -22,6 +23,10 @@ foreach inst [$block getInsts] {
     }
     $twin setLocation {*}$location
     $twin setPlacementStatus PLACED
+    set found 1
     break
   }
+}
+if {!$found} {
+  error "no second synchronizer stage found to swap"
 }

@@ -1,0 +1,21 @@
+# ============================================================================
+# timing_model.tcl : Liberty view of the routed chip at one corner
+# ============================================================================
+source flow/lib/setup.tcl
+
+# Only the one corner is read: with two loaded, the fast view took the slow
+# corner's clock to output.
+set corner $::env(MODEL_CORNER)
+set libraries [dict create slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES)]
+foreach lib [dict get $libraries $corner] {
+  read_liberty $lib
+}
+read_db $build_dir/route/final.odb
+set_parasitics
+
+set ::clock_tree_built 1
+read_mode_sdc $::env(FLOW_SDC)
+read_spef $build_dir/final/$design.spef
+
+write_timing_model -library_name ${design}_$corner -cell_name $design \
+  $build_dir/final/${design}_$corner.lib
