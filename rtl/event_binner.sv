@@ -47,13 +47,17 @@ module event_binner (
     end
   end
 
+  // shot_after is what shot_elapsed holds in the next cycle, also while its
+  // gate is closed, since then every counter is saturated.
+  logic [2:0][7:0] shot_after;
+
+  assign shot_after = shot_start ? {shot_next[1], shot_next[0], 8'd1} : shot_next;
+
   always_ff @(posedge shot_clk or negedge rst_n) begin
     if (!rst_n) begin
       shot_elapsed <= {3{8'hFF}};
-    end else if (shot_start) begin
-      shot_elapsed <= {shot_next[1], shot_next[0], 8'd1};
     end else begin
-      shot_elapsed <= shot_next;
+      shot_elapsed <= shot_after;
     end
   end
 
@@ -94,6 +98,7 @@ module event_binner (
     logic       result_clk;
     logic [1:0] result_code;
     logic [2:0] result_age;
+    logic [7:0] result_coarse;
 
     clock_gate u_result_gate (
       .clk         (clk),
@@ -104,11 +109,13 @@ module event_binner (
 
     always_ff @(posedge result_clk or negedge rst_n) begin
       if (!rst_n) begin
-        result_code <= 2'd0;
-        result_age  <= 3'd0;
+        result_code   <= 2'd0;
+        result_age    <= 3'd0;
+        result_coarse <= 8'd0;
       end else begin
-        result_code <= tdc_code[k][5:4];
-        result_age  <= tdc_age[k];
+        result_code   <= tdc_code[k][5:4];
+        result_age    <= tdc_age[k];
+        result_coarse <= coarse_next;
       end
     end
 
@@ -180,21 +187,27 @@ module event_binner (
     assign age_match   = (age[k] != 3'd7) & (({2'b0, age[k]} == nominal_age) | ({2'b0, age[k]} == late_age));
 
     // coarse time against the latest shot that starts before the edge
+    // The subtraction is made in the converter's done cycle against the
+    // shot counters of the next cycle and registered with the result, which
+    // keeps it off the path into the group's bin.
     logic [2:0][8:0] offset;
+    logic [7:0]      coarse_next;
     logic [7:0]      coarse;
 
     always_comb begin
       for (int i = 0; i < 3; i++) begin
-        offset[i] = {1'b0, shot_elapsed[i]} - 9'd6 - {6'd0, age[k]};
+        offset[i] = {1'b0, shot_after[i]} - 9'd6 - {6'd0, tdc_age[k]};
       end
       if (!offset[0][8]) begin
-        coarse = offset[0][7:0];
+        coarse_next = offset[0][7:0];
       end else if (!offset[1][8]) begin
-        coarse = offset[1][7:0];
+        coarse_next = offset[1][7:0];
       end else begin
-        coarse = offset[2][7:0];
+        coarse_next = offset[2][7:0];
       end
     end
+
+    assign coarse = result_coarse;
 
     assign event_found[k]  = done[k] & age_match & ~coarse[7];
     assign age_failed[k]   = done[k] & ~age_match;

@@ -28,7 +28,7 @@ step() {
 }
 
 # function
-step function signoff run $config --only lock,design,bench --out build/signoff/ci_function
+step function signoff run $config --only lock,design,bench,mutants --out build/signoff/ci_function
 
 # flow through global placement, with its own stops
 step flow make ci-flow
