@@ -99,6 +99,7 @@ module event_binner (
     logic [1:0] result_code;
     logic [2:0] result_age;
     logic [7:0] result_coarse;
+    logic [7:0] coarse_next;
 
     clock_gate u_result_gate (
       .clk         (clk),
@@ -191,7 +192,6 @@ module event_binner (
     // shot counters of the next cycle and registered with the result, which
     // keeps it off the path into the group's bin.
     logic [2:0][8:0] offset;
-    logic [7:0]      coarse_next;
     logic [7:0]      coarse;
 
     always_comb begin
