@@ -560,7 +560,9 @@ total after placement, with scan flops and repair       22,025
 
 The plan counts on about 30,000 cells. A depth of 16 adds about 900 cells
 and comes nearest to that count, so ``HISTORY_DEPTH`` is set to 16, the
-largest value. No logic is added to reach a size.
+largest value. No logic is added to reach a size. With the depth at 16 and
+the later RTL changes, synthesis gives 19,150 cells (4,522 flip-flops and
+288 clock gates among them) and placement 23,788.
 
 Budgets and derivations
 =======================

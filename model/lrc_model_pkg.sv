@@ -57,6 +57,24 @@ package lrc_model_pkg;
   localparam longint LATE_WINDOW_PS = 1000;
 
   // --------------------------------------------------------------------------
+  // faults of the SRAM macro model
+  // --------------------------------------------------------------------------
+  // The bench sets these and the macro model reads them. A fault sits in
+  // macro group * 2 + macro. With port -1 it is a cell at address and bit
+  // that every read through either port returns as value. With port 0 (A)
+  // or 1 (B) it is a read data bit of that port, stuck at value for every
+  // address.
+  typedef struct {
+    int   macro;
+    int   port;
+    int   address;
+    int   bit_index;
+    logic value;
+  } sram_fault_t;
+
+  sram_fault_t sram_faults[$];
+
+  // --------------------------------------------------------------------------
   // command link nibbles
   // --------------------------------------------------------------------------
   function automatic void encode_write(input logic [7:0] addr, input logic [15:0] data, ref logic [3:0] nibbles[$]);

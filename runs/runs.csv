@@ -1,2 +1,5 @@
 run,date,commit,stage,setup_wns_func_slow_ns,setup_tns_func_slow_ns,hold_ws_fast_ns,overflow,drc,cell_area_um2,cells,record
 first_placement,2026-12-23,c995762~,place,-0.254,-1.089,-0.103 (ideal clocks),0,not run,419740,22025,2026-12-23-first-synthesis-and-placement.rst
+place_after_reconciliation,2026-12-24,02cd00a,place,-0.261,-0.512,-0.106 (ideal clocks),not run,not run,452009,23788,2026-12-24-placement-and-hit-paths.rst
+place_hit_balance,2026-12-24,646f437,place,-0.261,-0.512,-0.106 (ideal clocks),not run,not run,not recorded,23788 plus 124 balancing cells,2026-12-24-placement-and-hit-paths.rst
+route_first,2026-12-24,646f437,route,-0.914,-3.043,+0.017,0,0 router violations; decks not run,not recorded,not recorded,2026-12-24-first-route.rst

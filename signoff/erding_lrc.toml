@@ -35,6 +35,13 @@ lib   = { slow = "views/erding_tdc/erding_tdc_slow.lib", typical = "views/erding
 model = ["views/erding_tdc/erding_tdc_model.sv"]
 
 # ----------------------------------------------------------------------------
+# SRAM model with faults that the MBIST run injects
+# ----------------------------------------------------------------------------
+[[macro]]
+name  = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+model = ["tb/sram_macro_model.sv"]
+
+# ----------------------------------------------------------------------------
 # simulation models of own cells
 # ----------------------------------------------------------------------------
 [sim]

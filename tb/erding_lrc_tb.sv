@@ -479,15 +479,27 @@ module erding_lrc_tb;
   // --------------------------------------------------------------------------
   logic [3:0] nibble_queue[$];
   int         read_epoch;
+  bit         nibbles_on_core_clock;
 
   initial begin
-    cmd_data   = 4'h0;
-    read_epoch = 0;
+    cmd_data              = 4'h0;
+    read_epoch            = 0;
+    nibbles_on_core_clock = 0;
   end
 
+  // In test mode the link domain runs on core_clk, and so does the host.
   always @(negedge link_clk) begin
-    if (nibble_queue.size() > 0) cmd_data <= nibble_queue.pop_front();
-    else cmd_data <= 4'h0;
+    if (!nibbles_on_core_clock) begin
+      if (nibble_queue.size() > 0) cmd_data <= nibble_queue.pop_front();
+      else cmd_data <= 4'h0;
+    end
+  end
+
+  always @(negedge core_clk) begin
+    if (nibbles_on_core_clock) begin
+      if (nibble_queue.size() > 0) cmd_data <= nibble_queue.pop_front();
+      else cmd_data <= 4'h0;
+    end
   end
 
   task automatic send_nibbles(logic [3:0] nibbles[$]);
@@ -861,7 +873,7 @@ module erding_lrc_tb;
     jtag_shift_dr(1, 64'h1, captured);
   endtask
 
-  task automatic mbist_run(output bit passed, input bit check_active = 0);
+  task automatic mbist_run(output bit passed, input bit check_active = 0, input logic [23:0] expected_fail = '0);
     logic [25:0] status;
     logic [15:0] value;
     bit          ok;
@@ -885,7 +897,7 @@ module erding_lrc_tb;
       if (status[1]) seen_running = 1;
     end while (!status[0] && now_ps() < limit);
     if (!status[0]) fail("MBIST did not report done");
-    else if (status[25:2] != 0) fail($sformatf("MBIST fail bits 0x%06h", status[25:2]));
+    else if (status[25:2] != expected_fail) fail($sformatf("MBIST fail bits 0x%06h, expected 0x%06h", status[25:2], expected_fail));
     else passed = 1;
     if (!seen_running) fail("MBIST never reported running");
   endtask
@@ -1577,6 +1589,39 @@ module erding_lrc_tb;
     settle_frames();
     check_counters();
     check_stopped_status();
+
+    // Faults in the macro model. A stuck cell is read wrong through both
+    // ports, and a stuck read data bit through its own port alone. Each
+    // sets the sticky fail bits of its macro and port only, although later
+    // reads of the same port pass.
+    begin
+      logic [23:0] expected;
+      sram_faults.delete();
+      sram_faults.push_back('{macro: 10, port: -1, address: 300, bit_index: 6, value: 1'b1});
+      sram_faults.push_back('{macro: 5, port: 0, address: 0, bit_index: 11, value: 1'b0});
+      sram_faults.push_back('{macro: 0, port: 1, address: 0, bit_index: 2, value: 1'b1});
+      expected     = '0;
+      expected[20] = 1'b1;
+      expected[21] = 1'b1;
+      expected[10] = 1'b1;
+      expected[1]  = 1'b1;
+      jtag_idle(1);
+      mbist_run(passed, 0, expected);
+      expect_equal("MBIST fail bits of the injected faults", passed, 1);
+      check_register(REG_MBIST_STATUS, 16'h0003);
+      check_register(REG_MBIST_FAIL_LO, expected[15:0]);
+      check_register(REG_MBIST_FAIL_HI, {8'h00, expected[23:16]});
+
+      // the next run clears the fail bits
+      sram_faults.delete();
+      wait_clear();
+      mbist_run(passed);
+      expect_equal("MBIST passed after the faults were removed", passed, 1);
+      check_register(REG_MBIST_STATUS, 16'h0001);
+      check_register(REG_MBIST_FAIL_LO, 16'h0000);
+      check_register(REG_MBIST_FAIL_HI, 16'h0000);
+      wait_clear();
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1963,6 +2008,43 @@ module erding_lrc_tb;
     check_counters();
     for (int p = 0; p < NUM_PIXELS; p += 7) check_ambient(p);
     check_model_register(REG_CONTROL);
+
+    // The ring pointer after a lone grant, for every ring position. Group w
+    // takes converter w-1 while its own is busy, which moves the pointer to
+    // w+1. One cycle later groups w+1 and w both need converter w, and only
+    // the pointer decides which is served and which waits and is dropped.
+    write_register(REG_CONTROL, 16'h0000);
+    settle_frames();
+    configure(128, 1, 6'h3F, 1, 2, 4);
+    begin
+      int shot;
+      int drops;
+      int frame;
+      shot  = model.shot_edge.size();
+      drops = model.drop_busy;
+      frame = model.frame_index + 1;
+      for (int w = 0; w < NUM_GROUPS; w++) begin
+        int prior;
+        int later;
+        int c;
+        prior = (w + NUM_GROUPS - 1) % NUM_GROUPS;
+        later = (w + 1) % NUM_GROUPS;
+        c     = 4 + 20 * w;
+        add_request(shot, prior, 0, c);
+        add_request(shot, w, 0, c + 1);
+        add_request(shot, later, 0, c + 2);
+        add_request(shot, prior, 2, c + 3);
+        add_request(shot, w, 2, c + 4);
+        add_request(shot, later, 2, c + 5);
+        add_request(shot, w, 4, c + 5);
+      end
+      start_run();
+      wait_shot_of_frame(frame, 1);
+      write_register(REG_CONTROL, 16'h0000);
+      settle_frames();
+      expect_equal("requests dropped by the ring order", model.drop_busy - drops, NUM_GROUPS);
+      check_counters();
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1970,6 +2052,12 @@ module erding_lrc_tb;
   // --------------------------------------------------------------------------
   function automatic void add_directed(int shot, int pixel_index, int coarse, longint where);
     directed.push_back('{shot: shot, pixel: pixel_index, coarse: coarse, where_ps: where});
+  endfunction
+
+  // two edges of one group in one cycle, a request at threshold 2
+  function automatic void add_request(int shot, int group, int first_pixel, int coarse);
+    add_directed(shot, 6 * group + first_pixel, coarse, safe_position());
+    add_directed(shot, 6 * group + first_pixel + 1, coarse, safe_position());
   endfunction
 
   typedef struct {
@@ -2199,6 +2287,38 @@ module erding_lrc_tb;
     readout_ignored        = 0;
     shots_followed         = 1;
     unknown_frames_allowed = 0;
+    wait_clear();
+
+    // In test mode the reset pins act directly on both sides of the
+    // crossings, and the link domain runs on core_clk. With both pins
+    // released the link side sees the core out of reset, so commands are
+    // taken and register reads are answered.
+    readout_ignored = 1;
+    assert_link_reset();
+    assert_core_reset();
+    core_cycles(2);
+    test_mode = 1'b1;
+    core_cycles(2);
+    nibbles_on_core_clock = 1;
+    wait_ps(CORE_RESET_PS);
+    release_core_reset();
+    release_link_reset();
+    core_cycles(8);
+    readout_ignored = 0;
+    check_register(REG_ID, CHIP_ID);
+    write_register(REG_FRAME_SHOTS, 16'h0033);
+    check_model_register(REG_FRAME_SHOTS);
+    readout_ignored = 1;
+    assert_link_reset();
+    assert_core_reset();
+    core_cycles(4);
+    test_mode             = 1'b0;
+    nibbles_on_core_clock = 0;
+    wait_ps(CORE_RESET_PS);
+    release_core_reset();
+    release_link_reset();
+    wait_first_command();
+    readout_ignored = 0;
     wait_clear();
 
     // Leaving scan with one reset alone keeps the strobe blocked, whatever
