@@ -82,8 +82,10 @@ not yet written or a run not yet made.
      - The two hit paths of every pixel match within one fine-code step
        (136 ps) at the typical corner, by splitting the hit nets of groups 0
        and 5 at an equidistant point or balancing them with delay cells.
-     - hit-path skew script on the extracted layout at every corner (not yet
-       written, not yet run)
+     - ``make hit-skew`` at every corner: 0.35 ns of mismatch at typical on
+       the first placement, 2 ps after the placement stage splits each
+       pixel's converter branch halfway between its converters, 44 ps on a
+       trial route, where converter clock skew is most of it
    * - 6
      - Shot period 100: an edge at cycle 98 of a shot is started at cycle 4 of
        the next. The count since the shot start less the age is negative, read
@@ -162,8 +164,10 @@ interface description.
        the bound of the specification (section 2.4). The bound is half a
        cycle, not a whole one, so that a late-resolving edge never meets an
        early converter.
-     - hit-path skew script on the extracted layout (not yet written, not
-       yet run)
+     - ``make hit-skew`` (scripts/hit_skew.tcl) at slow, typical and fast:
+       30 of 36 pixels failed on the first placement, none after the
+       balancing step of the placement stage; a trial route also passed.
+       The routed check of the signed-off database is not yet run.
    * - 12
      - A scan load leaves ``command_link`` holding a complete write that sets
        the strobe enable. Only ``core_rst_n`` is asserted before

@@ -59,3 +59,22 @@ A trial route of the same placement kept every added cell and read 35 to
 45 ps of converter mismatch at typical, almost all of it clock skew
 between the converters. The check is seen to fail on the bad input
 ``tests/cases/converter_far.tcl``, which moves converter 5 away.
+
+Placement of the current RTL
+----------------------------
+
+With the coarse-time register in the binner and the hit-path balancing,
+``make reports`` in a clean build folder gave (run ``place_current``):
+
+.. code-block:: text
+
+   cells                                    24014.00
+   utilization_pct                          49.28
+   setup_wns_slow_ns                        -0.331
+   setup_tns_slow_ns                        -0.617
+   hold_ws_fast_ns                          -0.109
+
+in both ``func`` and ``mbist``. All failing setup endpoints are the
+readout outputs against the forwarded clock, with ideal clocks; after the
+tree they pass (the routed readout ports meet setup in the full sign-off
+run).

@@ -125,3 +125,12 @@ reason = "MBIST start request, done and active flags cross between tck and core_
 scheme = "qualified"
 from   = ["u_core.g_bank*.u_mbist_compare.fail"]
 reason = "the fail bits are static while done is high, and the TAP captures them only when the synchronized done is high"
+
+# ----------------------------------------------------------------------------
+# scan added by the flow
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_enable = 0 }
+ports  = []
+stage  = "layout"
+reason = "the flow swaps plain flops for scan flops after synthesis, with their scan enable on the scan_enable pad; with scan_enable low each scan flop takes its functional input"

@@ -10,40 +10,62 @@ forwarded clock, configuration arrives on a 4-bit command link, and memory
 BIST runs from a JTAG TAP. The chip is one flat level, `erding_lrc`, inside
 a pad ring of 88 pads on a 2,600 um die.
 
-![Placed floorplan](doc/images/erding_lrc_placed.png)
+![Routed chip](doc/images/erding_lrc_routed.png)
 
-The picture shows the placed chip of commit `02cd00a`: the pad ring, the six
-converters (orange) in the west capture strip, the three rows of SRAM pairs
-facing each other across their engine channels, and the keep-out of the
-converter-trim fuse bank in the core's northeast corner (red).
+The picture shows the GDS of commit `3679cf9` as `make final` built it: the
+pad ring with bond pads and seal ring, the six converters in the west
+capture strip, the three rows of SRAM pairs with the power grid's straps
+over them, and the empty keep-out of the converter-trim fuse bank in the
+core's northeast corner. The placed floorplan is in
+`doc/images/erding_lrc_placed.png`.
 
 ## Status
 
 The RTL of every unit is written at full size and passes all twelve
 testbench runs. The chip is placed, clock-tree built, routed and streamed to
-GDS with seal ring by the project's own flow, but it is **not signed off**:
-the full `signoff` run and the open items below remain. Open items are
-listed with their figures in `signoff/pending` and `tb/pending`.
+GDS with seal ring and fill by the project's own flow, and one full
+`signoff` run has been made on it (runs/2026-12-24-first-full-signoff.rst).
+The chip is **not signed off**: that run ended in `SIGNOFF FAIL`, and every
+miss stands with its figure in `signoff/pending` (the command allows one
+pending list, so the bench's rows would go there too; none is open). The
+RTL is not frozen.
+
+Closed: the full-size RTL and bench, the throughput goals, the Murphi
+models, the placed slack within 5% of the period in `func` and `mbist`,
+the hit-path balance of every pixel, mutants and coverage, LVS, the IR-drop
+limit (an estimate), the floorplan and scan-flop rules in CI.
+
+Open: routed setup and hold in `func` and `mbist`, `scan` timing (chains
+not stitched), slew and capacitance after routing, clock port skew and
+clock slew, DRC of the fill, one gate-level random start, the project's
+power, clock-gating, scan-shift and four-state scripts, and RTL freeze with
+the derived outline.
 
 Targets against the figures measured so far. Each figure names the run that
 gave it; runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Sustained events per core cycle (`bench_events_per_cycle`) | at least 1.5 | 1.5 | bench, test=workload, commit `c41a009` |
-| Frame drain in link cycles (`bench_drain_link_cycles`) | at most 3,072 | 3,072 | bench, test=workload, commit `c41a009` |
-| Placed setup slack at slow, `func` and `mbist` | within 5% of 8.695 ns (-0.43 ns) | -0.261 ns (readout ports, ideal clocks) | place_after_reconciliation, commit `02cd00a` |
-| Routed setup slack at slow, `func` and `mbist` | met | -0.914 ns, fixed in RTL since | route_first, commit `646f437` |
-| Routed hold at fast, `func` and `mbist` | met | +0.017 ns | route_first, commit `646f437` |
-| Hit paths, converter before synchronizer and within 136 ps | every pixel, every corner | 0 of 36 pixels fail (placed) | place_hit_balance, commit `646f437` |
-| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 24 of 30 / 16 of 20 | mutants, commit `646f437` |
-| Flops behind clock gates | at least 90% | 94.6% (count from synthesis) | place_after_reconciliation |
-| Idle and partial-load power, static IR drop | 15%, 40%, 1.6% | not yet measured | |
-| Timing closed in `scan` | met | not met: shift paths unstitched, hold -2.26 ns | route_first |
+| Sustained events per core cycle (`bench_events_per_cycle`) | at least 1.5 | 1.5 | first_full_signoff, commit `3679cf9` |
+| Frame drain in link cycles (`bench_drain_link_cycles`) | at most 3,072 | 3,072 | first_full_signoff |
+| Placed setup slack at slow, `func` and `mbist` | within 5% of 8.695 ns (-0.43 ns) | -0.331 ns (readout ports against the forwarded clock, ideal clocks) | place_current, commit `9f67452` |
+| Routed setup slack at slow, `func` and `mbist` | at least 0 | -0.485 ns | first_full_signoff |
+| Routed hold, `func` and `mbist` | at least 0 at every corner | -0.182 ns (slow), -0.029 ns (fast) | first_full_signoff |
+| Timing in `scan` | met | setup +2.78 ns, hold -2.10 ns | first_full_signoff |
+| Hit paths: converters before the synchronizer, matched within 136 ps | every pixel, every corner | 0 of 36 pixels fail (placed) | place_hit_balance, commit `646f437` |
+| Static IR drop at full-load power | at most 1.6% | 0.34% (estimate, fed at the pads) | first_full_signoff |
+| Mutants caught (all / control) | 26 of 30 / 14 of 20 | 28 of 30 / 16 of 20 | first_full_signoff |
+| RTL line and branch coverage | at least 90% | 99.5% / 96.1% | first_full_signoff |
+| DRC (IHP decks) | no violation | 571,116, almost all in the fill | first_full_signoff |
+| LVS | clean | clean (22 of 22 items) | first_full_signoff |
+| Flops behind clock gates | at least 90% | 94.6% (count from synthesis, no project script yet) | place_after_reconciliation |
+| Full-load power (`test=workload`, typical) | recorded | 33.97 mW | first_full_signoff |
+| Idle and partial-load power | at most 15% and 40% of full load | not yet measured | |
 
 The plan counts on about 30,000 cells. Synthesis gives 19,150 cells at
 `HISTORY_DEPTH` 16 (17,661 at 8), and placement 23,788; `HISTORY_DEPTH` is
 set to 16, the value that comes nearest (runs/2026-12-23-first-synthesis-and-placement.rst).
+The routed chip holds 28,100 placed cells with fill and repair.
 
 ## Layout of the repository
 
