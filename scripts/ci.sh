@@ -33,11 +33,14 @@ step function signoff run $config --only lock,design,bench,mutants --out build/s
 # flow through global placement, with its own stops
 step flow make ci-flow
 
+# detailed placement, since the global placement is not yet legal
+step place make place
+
 # constraints and taps on the placed database
-step early signoff run $config --early build/erding_lrc/place/global_place.odb --out build/signoff/ci_early
+step early signoff run $config --early build/erding_lrc/place/place.odb --out build/signoff/ci_early
 
 # floorplan and scan rules
-step floorplan make check-floorplan CHECK_ODB=build/erding_lrc/place/global_place.odb
+step floorplan make check-floorplan CHECK_ODB=build/erding_lrc/place/place.odb
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

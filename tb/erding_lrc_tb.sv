@@ -366,14 +366,14 @@ module erding_lrc_tb;
         // two cycles, in the same bin.
         for (int g = 0; g < NUM_GROUPS; g += 2) begin
           int     c;
-          int     helper;
+          int     neighbour;
           longint where;
-          c      = 12 + 8 * g;
-          helper = (g + NUM_GROUPS - 1) % NUM_GROUPS;
-          where  = late_position();
+          c         = 12 + 8 * g;
+          neighbour = (g + NUM_GROUPS - 1) % NUM_GROUPS;
+          where     = late_position();
           for (int k = 0; k < 6; k++) void'(shot_edge(shot_start, g * 6 + k, c, where - 10 * k));
-          void'(shot_edge(shot_start, helper * 6 + 4, c - 2, 3000));
-          void'(shot_edge(shot_start, helper * 6 + 5, c - 2, 3100));
+          void'(shot_edge(shot_start, neighbour * 6 + 4, c - 2, 3000));
+          void'(shot_edge(shot_start, neighbour * 6 + 5, c - 2, 3100));
           model.allow_extra(model.frame_index, g, 4 * c + 3, 1);
           bursts++;
         end
@@ -1062,7 +1062,7 @@ module erding_lrc_tb;
   // runs
   // --------------------------------------------------------------------------
   // --------------------------------------------------------------------------
-  // run helpers
+  // run tasks
   // --------------------------------------------------------------------------
   task automatic finish_run();
     $display("checks %0d errors %0d", checks, errors);

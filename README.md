@@ -76,7 +76,7 @@ The routed chip holds 28,100 placed cells with fill and repair.
 | `views/erding_tdc/` | LEF, Liberty and behavioural model of the converter black box, with their generator |
 | `constraints/` | SDC by clock and interface, one top file per mode (`func`, `scan`, `mbist`) |
 | `flow/` | the flow's Tcl library and stage scripts, and its settings by stage |
-| `scripts/` | the project's own checks (floorplan and scan rules, hit-path skew, clock skew) and helpers |
+| `scripts/` | the project's own checks (floorplan and scan rules, hit-path skew, clock skew), stage keys, pictures and the CI steps |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and the design review |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -87,9 +87,10 @@ The routed chip holds 28,100 placed cells with fill and repair.
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's lock, design, bench and mutant checks, the flow through global
 placement with its own stops (an unconstrained endpoint, an SDC name that
-matches nothing, an illegal macro, an unconnected supply), `signoff run
---early` on the placed database, and the floorplan and scan rules. On this
-machine it takes about seven minutes.
+matches nothing, an illegal macro, an unconnected supply), detailed
+placement, `signoff run --early` on the placed database, and the floorplan
+and scan rules on it. On this machine it took under six minutes through
+global placement; detailed placement adds about two.
 
 Other targets:
 
