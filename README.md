@@ -89,8 +89,8 @@ command's lock, design, bench and mutant checks, the flow through global
 placement with its own stops (an unconstrained endpoint, an SDC name that
 matches nothing, an illegal macro, an unconnected supply), detailed
 placement, `signoff run --early` on the placed database, and the floorplan
-and scan rules on it. On this machine it took under six minutes through
-global placement; detailed placement adds about two.
+and scan rules on it. On a clean clone it took 9 minutes on this machine,
+with other runs beside it.
 
 Other targets:
 
