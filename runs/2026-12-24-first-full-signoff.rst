@@ -70,3 +70,19 @@ Line and branch coverage of the RTL were 99.5% and 96.1%. Not measured by
 this run: idle and partial-load power, clock-gating coverage, the scan
 shift simulation and the four-state simulation, which have no project
 script yet.
+
+Second run, with the record
+---------------------------
+
+``signoff run --record`` on the same routed database, with the
+``[[inserted]]`` entry, wrote ``runs/signoff.csv`` and gave:
+
+.. code-block:: text
+
+   SIGNOFF FAIL erding_lrc (not signed off): 23 passed; failed: drc; open:
+   gatesim, routing, slack, clocks, electrical; not applicable: frozen,
+   rebuilt, levels, faults, record
+
+Equivalence and the RTL comparison passed. DRC counted as failed only
+because its rows were added to ``signoff/pending`` after this run had
+started; the figures of every check equal those of the first run.
