@@ -85,4 +85,5 @@ Second run, with the record
 
 Equivalence and the RTL comparison passed. DRC counted as failed only
 because its rows were added to ``signoff/pending`` after this run had
-started; the figures of every check equal those of the first run.
+started. Of its 161 figures only the bench's simulation time differs from
+the first run (39.0 s against 26.5 s, with other runs beside it).
