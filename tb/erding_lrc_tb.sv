@@ -1036,6 +1036,16 @@ module erding_lrc_tb;
     write_register(REG_LASER, {8'd0, strobe_width[3:0], 4'b0001});
   endtask
 
+  // random coincidences and noise on the given groups
+  task automatic random_traffic(logic [5:0] groups, int coincidences, int noise, int span, int late);
+    pattern             = PATTERN_RANDOM;
+    pattern_groups      = groups;
+    random_coincidences = coincidences;
+    random_noise        = noise;
+    random_span         = span;
+    random_late         = late;
+  endtask
+
   task automatic start_run();
     write_register(REG_CONTROL, 16'h0001);
   endtask
@@ -1333,12 +1343,7 @@ module erding_lrc_tb;
   // --------------------------------------------------------------------------
   task automatic start_random_traffic(int period, int shots, logic [5:0] enable);
     configure(period, shots, enable, 3, 2, 4);
-    pattern             = PATTERN_RANDOM;
-    pattern_groups      = 6'h3F;
-    random_coincidences = 4;
-    random_noise        = 2;
-    random_span         = 128;
-    random_late         = 0;
+    random_traffic(6'h3F, 4, 2, 128, 0);
     start_run();
   endtask
 
@@ -1497,12 +1502,7 @@ module erding_lrc_tb;
 
     // link reset at chosen words of a frame packet
     configure(32, 1, 6'h01, 3, 2, 4);
-    pattern             = PATTERN_RANDOM;
-    pattern_groups      = 6'h01;
-    random_coincidences = 3;
-    random_noise        = 1;
-    random_span         = 32;
-    random_late         = 0;
+    random_traffic(6'h01, 3, 1, 32, 0);
     start_run();
     for (int i = 0; i < 10; i++) begin
       int words[10];
@@ -1560,12 +1560,7 @@ module erding_lrc_tb;
     // MBIST starts only with the chip stopped and drained, after frames
     // that used both banks
     configure(64, 2, 6'h3F, 3, 2, 4);
-    pattern             = PATTERN_RANDOM;
-    pattern_groups      = 6'h3F;
-    random_coincidences = 4;
-    random_noise        = 2;
-    random_span         = 64;
-    random_late         = 0;
+    random_traffic(6'h3F, 4, 2, 64, 0);
     start_run();
     wait_frame(1, 200_000);
     write_register(REG_CONTROL, 16'h0000);
@@ -1751,12 +1746,7 @@ module erding_lrc_tb;
     // group enable, window and threshold changed in the middle of a frame
     fresh_start();
     configure(64, 4, 6'h3F, 3, 2, 4);
-    pattern             = PATTERN_RANDOM;
-    pattern_groups      = 6'h3F;
-    random_coincidences = 5;
-    random_noise        = 2;
-    random_span         = 64;
-    random_late         = 0;
+    random_traffic(6'h3F, 5, 2, 64, 0);
     start_run();
     wait_shot_of_frame(1, 1);
     write_register(REG_GROUP_ENABLE, 16'h002D);
@@ -1796,12 +1786,7 @@ module erding_lrc_tb;
     // shot starts between an edge and its done
     fresh_start();
     configure(8, 3, 6'h3F, 3, 2, 4);
-    pattern             = PATTERN_RANDOM;
-    pattern_groups      = 6'h3F;
-    random_coincidences = 2;
-    random_noise        = 1;
-    random_span         = 16;
-    random_late         = 0;
+    random_traffic(6'h3F, 2, 1, 16, 0);
     start_run();
     wait_frame(1, 100_000);
     write_register(REG_CONTROL, 16'h0000);
@@ -1968,12 +1953,7 @@ module erding_lrc_tb;
   // --------------------------------------------------------------------------
   task automatic run_contention();
     configure(96, 3, 6'h3F, 4, 2, 4);
-    pattern             = PATTERN_RANDOM;
-    pattern_groups      = 6'h3F;
-    random_coincidences = 18;
-    random_noise        = 6;
-    random_span         = 48;
-    random_late         = 0;
+    random_traffic(6'h3F, 18, 6, 48, 0);
     start_run();
     wait_frame(2, 300_000);
     settle_frames();
@@ -1988,12 +1968,7 @@ module erding_lrc_tb;
     write_register(REG_CONTROL, 16'h0000);
     settle_frames();
     configure(96, 6, 6'h3F, 1, 2, 4);
-    pattern             = PATTERN_RANDOM;
-    pattern_groups      = 6'h3F;
-    random_coincidences = 30;
-    random_noise        = 0;
-    random_span         = 64;
-    random_late         = 0;
+    random_traffic(6'h3F, 30, 0, 64, 0);
     start_run();
     wait_frame(model.frame_index + 1, 100_000);
     write_register(REG_CONTROL, 16'h0000);
@@ -2140,12 +2115,7 @@ module erding_lrc_tb;
     expect_equal("model drops for the waiting case", model.drop_busy, 1);
 
     // link reset alone at word 1,000 of a frame
-    pattern             = PATTERN_RANDOM;
-    pattern_groups      = 6'h3F;
-    random_coincidences = 3;
-    random_noise        = 1;
-    random_span         = 100;
-    random_late         = 0;
+    random_traffic(6'h3F, 3, 1, 100, 0);
     wait_packet_word(next_frame + 1, 1000);
     link_reset_pulse(LINK_RESET_PS);
     wait_first_command();
@@ -2410,12 +2380,7 @@ module erding_lrc_tb;
     enable = $urandom_range(1, 63);
     configure(period, shots, enable, 3, 2, $urandom_range(0, 15));
     for (int g = 0; g < NUM_GROUPS; g++) write_register(REG_GROUP_CONFIG + g, group_config_value($urandom_range(0, 31), $urandom_range(0, 7)));
-    pattern             = PATTERN_RANDOM;
-    pattern_groups      = 6'h3F;
-    random_coincidences = $urandom_range(2, 8);
-    random_noise        = $urandom_range(0, 4);
-    random_span         = 128;
-    random_late         = 1;
+    random_traffic(6'h3F, $urandom_range(2, 8), $urandom_range(0, 4), 128, 1);
     start_run();
     wait_shot_of_frame(1, 1);
     write_register(REG_GROUP_ENABLE, {10'd0, 6'($urandom_range(1, 63))});
