@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  if {[$inst isDoNotTouch] || [scan_excluded $name]} {
+  if {[scan_excluded $name]} {
     incr excluded
     continue
   }
