@@ -24,7 +24,7 @@ module frame_controller (
   output logic        laser_strobe,
   output logic [5:0]  group_enable,
   output logic [5:0]  group_active,
-  output logic        accumulate_bank,
+  output logic [5:0]  accumulate_bank,
   output logic        clear_start,
   output logic        drain_start,
   output logic [5:0]  drain_mask,
@@ -281,6 +281,9 @@ module frame_controller (
   // --------------------------------------------------------------------------
   // bank swap
   // --------------------------------------------------------------------------
+  // The bank flag is held once for each histogram engine. A single flop
+  // drove the port B address selects of all twelve macros across the core
+  // and missed setup at the slow corner; the copies always toggle together.
   logic       swap_clk;
   logic [7:0] frame_count;
 
@@ -293,7 +296,7 @@ module frame_controller (
 
   always_ff @(posedge swap_clk or negedge rst_n) begin
     if (!rst_n) begin
-      accumulate_bank <= 1'b0;
+      accumulate_bank <= 6'd0;
       drain_mask      <= 6'd0;
       frame_number    <= 8'd0;
       frame_count     <= 8'd0;

@@ -79,7 +79,7 @@ module lrc_core #(
   logic            frame_start;
   logic [5:0]      group_enable;
   logic [5:0]      group_active;
-  logic            accumulate_bank;
+  logic [5:0]      accumulate_bank;
   logic            clear_start;
   logic            drain_start;
   logic [5:0]      drain_mask;
@@ -345,7 +345,7 @@ module lrc_core #(
       .event_valid     (event_valid[g]),
       .event_bin       (event_bin[g]),
       .group_active    (group_active[g]),
-      .accumulate_bank (accumulate_bank),
+      .accumulate_bank (accumulate_bank[g]),
       .clear_start     (clear_start),
       .clear_busy      (clear_busy[g]),
       .drain_read      (drain_read[g]),
