@@ -54,4 +54,37 @@ connect_by_abutment
 set pad_cells [get_cells -filter "ref_name =~ sg13g2_IOPad*" *]
 place_bondpad -bond bondpad_70x70 $pad_cells -offset [list 5.0 [expr {-1.0 * $::env(IO_BONDPAD_SIZE)}]]
 
+# Signals stay on TopMetal1 and below, ports included. place_bondpad draws
+# each port on the bond pad's TopMetal2 plate; the pad's stack carries the
+# same plate on TopMetal1, so signal ports move there. Supply ports stay on
+# TopMetal2 with the grid.
+set tech         [[ord::get_db] getTech]
+set port_layer   [$tech findLayer TopMetal1]
+set moved_ports  0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] eq "TopMetal2"} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {[llength $boxes] == 0} {
+      continue
+    }
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $bpin $port_layer {*}$box
+    }
+    $bpin setPlacementStatus $status
+    incr moved_ports
+  }
+}
+utl::info FLW 25 "signal ports on TopMetal1: $moved_ports"
+
 remove_io_rows
