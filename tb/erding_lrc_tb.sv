@@ -305,7 +305,7 @@ module erding_lrc_tb;
       PATTERN_RANDOM: begin
         int span;
         span = (random_span < limit) ? random_span : limit;
-        if (random_late) span = limit / 2 - 8;
+        if (random_late) span = limit / 2 - HISTORY_DEPTH;
         for (int g = 0; g < NUM_GROUPS; g++) begin
           if (!pattern_groups[g]) continue;
           for (int n = 0; n < random_coincidences; n++) begin
@@ -323,8 +323,9 @@ module erding_lrc_tb;
         end
 
         // Isolated coincidences in the late-resolution window: one group at a
-        // time, exactly threshold pixels, so the outcome does not depend on
-        // which pixels resolve late.
+        // time, exactly threshold pixels, and no other edge of the group
+        // within HISTORY_DEPTH cycles in this shot or the next, so the
+        // outcome does not depend on which pixels resolve late.
         if (random_late) begin
           for (int g = 0; g < NUM_GROUPS; g++) begin
             int c;
@@ -332,8 +333,8 @@ module erding_lrc_tb;
             int first;
             // with a one-cycle window a late pixel would miss the others
             if (!pattern_groups[g] || model.frames[model.frame_index].window[g] < 2) continue;
-            c         = limit / 2 + 10 * g;
-            if (c + 6 >= limit) continue;
+            c         = limit / 2 + 6 * g;
+            if (c + 6 >= limit || c + HISTORY_DEPTH + 1 > model.frames[model.frame_index].period) continue;
             threshold = model.frames[model.frame_index].threshold[g];
             first     = $urandom_range(0, 6 - threshold);
             for (int k = 0; k < threshold; k++) begin
