@@ -4,7 +4,6 @@
 SHELL := /bin/bash
 
 include flow/settings.mk
--include mk/*.mk
 
 export
 
@@ -19,6 +18,7 @@ FLOORPLAN_DIR := $(BUILD_DIR)/floorplan
 PLACE_DIR     := $(BUILD_DIR)/place
 CTS_DIR       := $(BUILD_DIR)/cts
 ROUTE_DIR     := $(BUILD_DIR)/route
+ECO_DIR       := $(BUILD_DIR)/eco
 FINAL_DIR     := $(BUILD_DIR)/final
 
 FLOORPLAN_ODB    := $(FLOORPLAN_DIR)/floorplan.odb
@@ -26,12 +26,13 @@ GLOBAL_PLACE_ODB := $(PLACE_DIR)/global_place.odb
 PLACE_ODB        := $(PLACE_DIR)/place.odb
 CTS_ODB          := $(CTS_DIR)/cts.odb
 GLOBAL_ROUTE_ODB := $(ROUTE_DIR)/global_route.odb
-ROUTE_ODB        := $(ROUTE_DIR)/final.odb
+ROUTED_ODB       := $(ROUTE_DIR)/final.odb
+ROUTE_ODB        := $(ECO_DIR)/final.odb
 FINAL_GDS        := $(FINAL_DIR)/$(DESIGN).gds
 
-.PHONY: all synth floorplan global_place place cts global_route route final views reports \
-        reports-cts reports-route ci ci-flow check-floorplan check-route test-checks picture \
-        picture-route clean-flow FORCE
+.PHONY: all synth floorplan global_place place cts global_route route eco final views reports \
+        reports-cts reports-route reports-eco ci ci-flow check-floorplan test-checks picture \
+        picture-route run-tcl outline clean-flow FORCE
 .DEFAULT_GOAL := place
 
 # ----------------------------------------------------------------------------
@@ -62,7 +63,8 @@ GLOBAL_VARS    := PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY GRT_ADJUST_MET
                   GRT_ADJUST_METAL3 GRT_ADJUST_UPPER FLOW_SDC
 PLACE_VARS     := SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN FLOW_SDC
 CTS_VARS       := CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUF_LIST CTS_ROOT_BUF \
-                  CLOCK_GATE_CELLS CTS_GATE_PASSES CTS_GATE_TOLERANCE FORWARDED_DATA_DELAY_CELLS \
+                  CLOCK_GATE_CELLS CTS_GATE_PASSES CTS_GATE_TOLERANCE CTS_GATE_BUFFER_SPAN CTS_GATE_BUFFER PORT_SKEW_CLOCKS PORT_SKEW_TARGET \
+                  PORT_CLOCK_BUFFER PORT_CLOCK_BUFFERS_MAX FORWARDED_DATA_DELAY_CELLS \
                   SRAM_CLOCK_ADVANCE SRAM_CLOCK_BUFFER REPAIR_CASE_PORTS HOLD_MAX_BUFFER_PERCENT \
                   SETUP_SLACK_MARGIN CTS_HOLD_MARGIN FLOW_SDC
 GROUTE_VARS    := ANTENNA_DIODE ANTENNA_GUARD_MACROS ANTENNA_ITERATIONS ANTENNA_MARGIN \
@@ -70,6 +72,9 @@ GROUTE_VARS    := ANTENNA_DIODE ANTENNA_GUARD_MACROS ANTENNA_ITERATIONS ANTENNA_
                   GRT_ADJUST_UPPER SETUP_SLACK_MARGIN CTS_HOLD_MARGIN HOLD_MAX_BUFFER_PERCENT FLOW_SDC
 ROUTE_VARS     := FILL_CELLS DETAILED_ROUTE_END_ITERATION ANTENNA_DIODE ANTENNA_MARGIN \
                   ANTENNA_ROUTE_ITERATIONS MIN_ROUTING_LAYER MAX_ROUTING_LAYER RCX_RULES FLOW_SDC
+ECO_VARS       := ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_HOLD_MARGIN SETUP_SLACK_MARGIN HOLD_MAX_BUFFER_PERCENT \
+                  FILL_CELLS DETAILED_ROUTE_END_ITERATION ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUTE_ITERATIONS \
+                  RCX_RULES FUNC_SDC SCAN_SDC
 FINAL_VARS     := RCX_RULES KLAYOUT_TECH KLAYOUT_MAP GDS_FILES GDS_EMPTY_CELLS FILL_FREE_CELLS UPPER_FILL_CELLS GDS_FILL \
                   DIE_SIZE FLOW_SDC SLOW_LIB_FILES FAST_LIB_FILES
 
@@ -81,7 +86,7 @@ $(SYNTH_DIR)/synth.key: FORCE
 	  --vars $(foreach v,$(SYNTH_VARS),"$(v)=$($(v))")
 
 $(FLOORPLAN_DIR)/floorplan.key: FORCE
-	@$(STAGE_KEY) $@ --files $(SYNTH_NETLIST) flow/floorplan.tcl flow/pads.tcl flow/pad_table.tcl $(MACRO_TCL) \
+	@$(STAGE_KEY) $@ --files $(SYNTH_DIR)/synth.key flow/floorplan.tcl flow/pads.tcl flow/pad_table.tcl $(MACRO_TCL) \
 	  flow/scan.tcl $(PDN_TCL) $(FLOW_LIB) $(SDC_FILES) $(TDC_LEF) $(PLATFORM_DIR)/tapcell.tcl \
 	  --vars $(foreach v,$(FLOORPLAN_VARS),"$(v)=$($(v))")
 
@@ -90,11 +95,12 @@ $(PLACE_DIR)/global_place.key: FORCE
 	  --vars $(foreach v,$(GLOBAL_VARS),"$(v)=$($(v))")
 
 $(PLACE_DIR)/place.key: FORCE
-	@$(STAGE_KEY) $@ --files $(PLACE_DIR)/global_place.key flow/place.tcl flow/hit_balance.tcl $(FLOW_LIB) \
+	@$(STAGE_KEY) $@ --files $(PLACE_DIR)/global_place.key flow/place.tcl flow/scan_stitch.tcl flow/hit_balance.tcl $(FLOW_LIB) \
 	  $(SDC_FILES) --vars $(foreach v,$(PLACE_VARS),"$(v)=$($(v))")
 
 $(CTS_DIR)/cts.key: FORCE
-	@$(STAGE_KEY) $@ --files $(PLACE_DIR)/place.key flow/cts.tcl scripts/clock_skew.tcl $(FLOW_LIB) $(SDC_FILES) \
+	@$(STAGE_KEY) $@ --files $(PLACE_DIR)/place.key flow/cts.tcl flow/scan_hold.tcl scripts/clock_skew.tcl \
+	  $(FLOW_LIB) $(SDC_FILES) \
 	  --vars $(foreach v,$(CTS_VARS),"$(v)=$($(v))")
 
 $(ROUTE_DIR)/global_route.key: FORCE
@@ -105,8 +111,12 @@ $(ROUTE_DIR)/route.key: FORCE
 	@$(STAGE_KEY) $@ --files $(ROUTE_DIR)/global_route.key flow/route.tcl flow/parasitics.tcl \
 	  $(FLOW_LIB) $(SDC_FILES) --vars $(foreach v,$(ROUTE_VARS),"$(v)=$($(v))")
 
+$(ECO_DIR)/eco.key: FORCE
+	@$(STAGE_KEY) $@ --files $(ROUTE_DIR)/route.key flow/eco.tcl flow/parasitics.tcl scripts/clock_skew.tcl \
+	  $(FLOW_LIB) $(SDC_FILES) --vars $(foreach v,$(ECO_VARS),"$(v)=$($(v))")
+
 $(FINAL_DIR)/final.key: FORCE
-	@$(STAGE_KEY) $@ --files $(ROUTE_DIR)/route.key flow/final.tcl flow/timing_model.tcl flow/parasitics.tcl \
+	@$(STAGE_KEY) $@ --files $(ECO_DIR)/eco.key flow/final.tcl flow/timing_model.tcl flow/parasitics.tcl \
 	  scripts/stream_gds.py $(FLOW_LIB) $(SDC_FILES) --vars $(foreach v,$(FINAL_VARS),"$(v)=$($(v))")
 
 # ----------------------------------------------------------------------------
@@ -131,6 +141,7 @@ $(PLACE_ODB): $(PLACE_DIR)/place.key $(GLOBAL_PLACE_ODB)
 cts: $(CTS_ODB)
 $(CTS_ODB): $(CTS_DIR)/cts.key $(PLACE_ODB)
 	$(call run_stage,$(CTS_DIR),$(OPENROAD) flow/cts.tcl,cts)
+	$(call run_stage,$(CTS_DIR),$(OPENROAD) flow/scan_hold.tcl,scan_hold)
 
 # Global routing stops on overflow, so detailed routing starts only from a
 # clean global route.
@@ -138,9 +149,18 @@ global_route: $(GLOBAL_ROUTE_ODB)
 $(GLOBAL_ROUTE_ODB): $(ROUTE_DIR)/global_route.key $(CTS_ODB)
 	$(call run_stage,$(ROUTE_DIR),$(OPENROAD) flow/global_route.tcl,global_route)
 
-route: $(ROUTE_ODB)
-$(ROUTE_ODB): $(ROUTE_DIR)/route.key $(GLOBAL_ROUTE_ODB)
+route: $(ROUTED_ODB)
+$(ROUTED_ODB): $(ROUTE_DIR)/route.key $(GLOBAL_ROUTE_ODB)
 	$(call run_stage,$(ROUTE_DIR),$(OPENROAD) flow/route.tcl,route)
+
+# Repair rounds on the extracted routed chip, one mode a session: electrical
+# limits, setup and hold in func, then hold in scan.
+eco: $(ROUTE_ODB)
+$(ROUTE_ODB): $(ECO_DIR)/eco.key $(ROUTED_ODB)
+	$(call run_stage,$(ECO_DIR),ECO_MODE=func ECO_SDC=$(FUNC_SDC) ECO_FROM=route/final \
+	  ECO_FROM_SPEF=$(ROUTE_DIR)/route.spef ECO_TO=eco/func $(OPENROAD) flow/eco.tcl,eco_func)
+	$(call run_stage,$(ECO_DIR),ECO_MODE=scan ECO_SDC=$(SCAN_SDC) ECO_FROM=eco/func \
+	  ECO_FROM_SPEF=$(ECO_DIR)/func.spef ECO_TO=eco/final $(OPENROAD) flow/eco.tcl,eco_scan)
 
 # ----------------------------------------------------------------------------
 # final views
@@ -204,8 +224,13 @@ $(CTS_DIR)/cts_timing_%.rpt: $(CTS_ODB) flow/report.tcl flow/lib/reports.tcl scr
 	$(call run_stage,$(CTS_DIR),REPORT_STAGE=cts $(call report_env,$*) $(OPENROAD) flow/report.tcl,report_$*)
 
 reports-route: $(foreach r,$(REPORT_RUNS),$(ROUTE_DIR)/route_timing_$(r).rpt)
-$(ROUTE_DIR)/route_timing_%.rpt: $(ROUTE_ODB) flow/report.tcl flow/lib/reports.tcl scripts/clock_skew.tcl $(SDC_FILES)
+$(ROUTE_DIR)/route_timing_%.rpt: $(ROUTED_ODB) flow/report.tcl flow/lib/reports.tcl scripts/clock_skew.tcl $(SDC_FILES)
 	$(call run_stage,$(ROUTE_DIR),REPORT_STAGE=route REPORT_DB=final $(call report_env,$*) \
+	  $(OPENROAD) flow/report.tcl,report_$*)
+
+reports-eco: $(foreach r,$(REPORT_RUNS),$(ECO_DIR)/eco_timing_$(r).rpt)
+$(ECO_DIR)/eco_timing_%.rpt: $(ROUTE_ODB) flow/report.tcl flow/lib/reports.tcl scripts/clock_skew.tcl $(SDC_FILES)
+	$(call run_stage,$(ECO_DIR),REPORT_STAGE=eco REPORT_DB=final $(call report_env,$*) \
 	  $(OPENROAD) flow/report.tcl,report_$*)
 
 picture: build/$(DESIGN)_placed.png
@@ -236,10 +261,6 @@ CHECK_SETTINGS ?= flow/settings.mk
 check-floorplan: $(CHECK_ODB)
 	CHECK_ODB=$(CHECK_ODB) CHECK_SETTINGS="$(CHECK_SETTINGS)" $(OPENROAD) scripts/check_floorplan.tcl
 
-# The same checks on the routed database, which must hold wires.
-check-route: $(ROUTE_ODB)
-	CHECK_ODB=$(ROUTE_ODB) CHECK_SETTINGS="$(CHECK_SETTINGS)" CHECK_ROUTED=1 $(OPENROAD) scripts/check_floorplan.tcl
-
 # Every case must make its check fail, and only through that check.
 test-checks: $(PLACE_ODB)
 	@bash tests/run_check_cases.sh
@@ -254,7 +275,25 @@ hit-skew: $(SKEW_ODB)
 	  tail -1 $(BUILD_DIR)/hit_skew_$$corner.log; \
 	done; exit $$status
 
+# The outline is fixed at RTL freeze from the synthesized netlist and
+# committed as flow/outline.mk.
+OUTLINE_UTILIZATION := 0.52
+outline: $(SYNTH_NETLIST) scripts/derive_outline.py
+	python3 scripts/derive_outline.py --stat $(SYNTH_DIR)/stat_all.rpt --top $(DESIGN) \
+	  --lef $(SC_LEF) $(IO_LEF) $(SRAM_LEF) $(TDC_LEF) --utilization $(OUTLINE_UTILIZATION) \
+	  --keepout $(KEEPOUT_SIZE) --ring $(IO_SEALRING_OFFSET) $(IO_BONDPAD_SIZE) $(IO_LENGTH) $(IO_CORE_GAP) \
+	  --pads $(IO_SITES) --pad-width 80 --min-gap 1 --output flow/outline.mk
+
+# Any OpenROAD script with the flow's settings, for inspection.
+run-tcl:
+	$(OPENROAD) $(SCRIPT)
+
 clean-flow:
-	rm -rf $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR)
+	rm -rf $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR)
 
 FORCE:
+
+# ----------------------------------------------------------------------------
+# project checks and models, after the flow's variables
+# ----------------------------------------------------------------------------
+-include mk/*.mk

@@ -17,6 +17,12 @@ set_input_delay -clock core_clk -min 0.0  $core_inputs
 set_output_delay -clock core_clk -max 10.0 [get_ports laser_strobe]
 set_output_delay -clock core_clk -min 0.0  [get_ports laser_strobe]
 
+# The synchronizers stay out of the chains and take the pixel pulses
+# asynchronously in every mode, so only each pixel's scan-in branch is
+# timed. Delay added on the synchronizer's branch for hold would break the
+# match of the pixel's hit paths to its converters.
+set_false_path -from [get_ports pixel*] -to [get_cells *u_pixel_capture.g_pixel*.u_sync.u_first]
+
 # ----------------------------------------------------------------------------
 # scan outputs on the readout link
 # ----------------------------------------------------------------------------

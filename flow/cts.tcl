@@ -260,6 +260,67 @@ proc balance_clock_gates {tolerance} {
   return $moved
 }
 
+# ----------------------------------------------------------------------------
+# clock gate outputs
+# ----------------------------------------------------------------------------
+# The tree builder hangs a gate's register tree and its macro tree on the
+# gate's own output. The six group gates, x1 cells, then drove roots up to
+# 730 um apart, with 1.23 ns of delay and 1.26 ns of slew at the slow
+# corner, which clocked each group's SRAMs 1.1 ns after the drain flops.
+# A gate whose output spans more than CTS_GATE_BUFFER_SPAN gets a strong
+# buffer beside it that drives the roots.
+proc clock_gate_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [expr {($width + $height) / double([$::block getDbUnitsPerMicron])}]
+}
+
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {![is_gate_inst $inst]} {
+    continue
+  }
+  set output [clock_gate_output $inst]
+  if {$output eq "" || [net_span $output] <= $::env(CTS_GATE_BUFFER_SPAN)} {
+    continue
+  }
+  set name [format "clock_gate_buffer_%d" [incr gate_buffers]]
+  lassign [$inst getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $::env(CTS_GATE_BUFFER) -net [$output getName] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name $name -net_name ${name}_net
+}
+utl::info FLW 64 "$gate_buffers clock gates buffered at their output"
+if {$gate_buffers > 0} {
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  set_placement_padding -global -left 0 -right 0
+  estimate_parasitics -placement
+  report_clock_skew_figures $skew_report "after clock gate buffers"
+}
+
 for {set pass 1} {$pass <= $::env(CTS_GATE_PASSES)} {incr pass} {
   set moved [balance_clock_gates $::env(CTS_GATE_TOLERANCE)]
   utl::info FLW 62 "pass $pass: $moved clock gates moved up their trunk"
@@ -274,6 +335,73 @@ detailed_placement
 set_placement_padding -global -left 0 -right 0
 estimate_parasitics -placement
 report_clock_skew_figures $skew_report "after gate balancing"
+
+# ----------------------------------------------------------------------------
+# port registers
+# ----------------------------------------------------------------------------
+# Port budgets count from the mean clock arrival, and a register on a port
+# path must lie within PORT_SKEW_TARGET of it. The laser strobe register sat
+# on an ungated branch 0.54 ns ahead of the mean in the first routed chip, so
+# a register that is early gets buffers of its own on its clock pin, one at a
+# time, until it is within half the target.
+proc port_registers {} {
+  set registers {}
+  foreach port [get_ports -quiet [all_outputs]] {
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+      if {[get_property $pin is_register_clock]} {
+        lappend registers $pin
+      } else {
+        foreach clock_pin [get_pins -quiet -of_objects [get_cells -quiet -of_objects $pin]] {
+          if {[get_property $clock_pin is_register_clock]} {
+            lappend registers $clock_pin
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+proc clock_iterm_of {pin} {
+  set inst [$::block findInst [get_name [get_cells -of_objects $pin]]]
+  return [$inst findITerm [get_property $pin lib_pin_name]]
+}
+
+set port_buffers 0
+foreach clock_pin [port_registers] {
+  set clocks [get_property $clock_pin clocks]
+  if {[llength $clocks] == 0} {
+    continue
+  }
+  set clock [get_name [lindex $clocks 0]]
+  if {$clock ni $::env(PORT_SKEW_CLOCKS)} {
+    continue
+  }
+  for {set step 0} {$step < $::env(PORT_CLOCK_BUFFERS_MAX)} {incr step} {
+    estimate_parasitics -placement
+    set figures [clock_skew_figures]
+    if {![dict exists $figures $clock]} {
+      break
+    }
+    set mean    [dict get $figures $clock late_mean_ns]
+    set arrival [pin_latency $clock_pin max]
+    if {$arrival eq "" || $mean - $arrival <= $::env(PORT_SKEW_TARGET) / 2.0} {
+      break
+    }
+    set iterm [clock_iterm_of $clock_pin]
+    set name  [format "port_clock_buffer_%d" [incr port_buffers]]
+    insert_buffer -buffer_cell $::env(PORT_CLOCK_BUFFER) -net [[$iterm getNet] getName] \
+      -load_pins $clock_pin -buffer_name $name -net_name ${name}_net
+    utl::info FLW 65 "[get_full_name $clock_pin]: [format %.3f $arrival] ns against a mean of [format %.3f $mean] ns, buffer $name"
+  }
+}
+if {$port_buffers > 0} {
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  set_placement_padding -global -left 0 -right 0
+  estimate_parasitics -placement
+  report_clock_skew_figures $skew_report "after port register buffers"
+}
 
 # ----------------------------------------------------------------------------
 # forwarded clocks
@@ -464,7 +592,7 @@ global_connect
 check_supplies $report_dir
 check_macros
 
-save_stage cts
+save_stage cts cts_func
 
 # ----------------------------------------------------------------------------
 # reports

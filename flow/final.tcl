@@ -4,7 +4,7 @@
 source flow/lib/setup.tcl
 source flow/parasitics.tcl
 
-load_stage route final
+load_stage eco final
 set ::clock_tree_built 1
 read_mode_sdc $::env(FLOW_SDC)
 

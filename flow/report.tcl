@@ -32,9 +32,13 @@ if {$stage ne "place"} {
 read_mode_sdc $::env(REPORT_SDC)
 
 # A routed database takes the stage's extracted parasitics.
-if {$stage eq "route"} {
+if {$stage in {route eco}} {
+  set spef [stage_dir $stage]/$name.spef
+  if {![file exists $spef]} {
+    set spef [stage_dir $stage]/$stage.spef
+  }
   foreach spef_corner [expr {$corner eq "" ? {slow fast} : $corner}] {
-    read_spef -corner $spef_corner [stage_dir $stage]/$stage.spef
+    read_spef -corner $spef_corner $spef
   }
 } else {
   estimate_parasitics -placement

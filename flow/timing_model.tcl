@@ -10,7 +10,7 @@ set libraries [dict create slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILE
 foreach lib [dict get $libraries $corner] {
   read_liberty $lib
 }
-read_db $build_dir/route/final.odb
+read_db $build_dir/eco/final.odb
 set_parasitics
 
 set ::clock_tree_built 1

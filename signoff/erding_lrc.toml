@@ -7,7 +7,7 @@ patience = 4
 
 [files]
 synth = "build/erding_lrc/synth/erding_lrc.v"
-odb   = "build/erding_lrc/route/final.odb"
+odb   = "build/erding_lrc/eco/final.odb"
 gds   = "build/erding_lrc/final/erding_lrc.gds"
 
 # ----------------------------------------------------------------------------
@@ -134,3 +134,11 @@ hold   = { scan_enable = 0 }
 ports  = []
 stage  = "layout"
 reason = "the flow swaps plain flops for scan flops after synthesis, with their scan enable on the scan_enable pad; with scan_enable low each scan flop takes its functional input"
+
+# ----------------------------------------------------------------------------
+# lockup latches of the scan chains
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "the scan chain that passes from the core_clk tree to the link domain behind the test clock mux holds its data for half a cycle in a lockup latch, transparent while the launching clock is low"

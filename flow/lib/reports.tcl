@@ -57,6 +57,7 @@ proc slack_figures {} {
     setup_wns_slow_ns [expr {min(0.0, [sta::worst_slack_scene $slow max]) * 1e9}] \
     setup_tns_slow_ns [expr {[sta::total_negative_slack_scene_cmd $slow max] * 1e9}] \
     setup_ws_slow_ns  [expr {[sta::worst_slack_scene $slow max] * 1e9}] \
+    hold_ws_slow_ns   [expr {[sta::worst_slack_scene $slow min] * 1e9}] \
     hold_ws_fast_ns   [expr {[sta::worst_slack_scene $fast min] * 1e9}] \
     hold_tns_fast_ns  [expr {[sta::total_negative_slack_scene_cmd $fast min] * 1e9}]]
 }

@@ -1,0 +1,218 @@
+# ============================================================================
+# eco.tcl : one mode's repair round on the routed chip
+# ============================================================================
+source flow/lib/setup.tcl
+source flow/lib/checks.tcl
+source flow/lib/reports.tcl
+source flow/parasitics.tcl
+source scripts/clock_skew.tcl
+
+set mode   $::env(ECO_MODE)
+set source $::env(ECO_FROM)
+set target $::env(ECO_TO)
+
+read_timing_libraries
+read_db $::build_dir/$source.odb
+set_parasitics
+set ::clock_tree_built 1
+read_mode_sdc $::env(ECO_SDC)
+
+set block      [ord::get_db_block]
+set report_dir [stage_dir eco]
+set figures    $report_dir/eco_figures_$mode.rpt
+file delete -force $figures
+
+# The extraction of the database read, for both corners.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_FROM_SPEF)
+}
+
+proc write_figures {title} {
+  set channel [open $::figures a]
+  puts $channel "# $::mode, $title"
+  dict for {name value} [slack_figures] {
+    report_line $channel $name [format %.3f $value]
+  }
+  report_line $channel max_slew_violations        [sta::max_slew_violation_count]
+  report_line $channel max_capacitance_violations [sta::max_capacitance_violation_count]
+  report_line $channel instances                  [llength [$::block getInsts]]
+  close $channel
+}
+
+# ----------------------------------------------------------------------------
+# cells and connections before the round
+# ----------------------------------------------------------------------------
+proc cell_state {} {
+  set state [dict create]
+  foreach inst [$::block getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $state
+}
+
+proc net_state {} {
+  set state [dict create]
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set state [$net getName] [lsort $pins]
+  }
+  return $state
+}
+
+# The forwarded clock's ports are timed at each corner alone by the reports,
+# as in the tree stage.
+set forwarded_ports [forwarded_clock_ports]
+if {[llength $forwarded_ports] > 0} {
+  set_false_path -to [get_ports $forwarded_ports]
+}
+write_figures "before repair"
+
+remove_fillers
+set cells_before [cell_state]
+set nets_before  [net_state]
+
+# ----------------------------------------------------------------------------
+# repair
+# ----------------------------------------------------------------------------
+# Electrical limits and setup are repaired in the functional round; hold in
+# every round, at both corners, on the extracted parasitics.
+global_route -start_incremental
+if {$mode eq "func"} {
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+  -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT) -verbose
+
+# Only new and resized cells move: every other placed cell is locked for the
+# legalization and set back afterwards.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} {
+    continue
+  }
+  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    continue
+  }
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# ----------------------------------------------------------------------------
+# nets to route again
+# ----------------------------------------------------------------------------
+set cells_after [cell_state]
+set nets_after  [net_state]
+set changed_cells [dict create]
+dict for {name state} $cells_after {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+    dict set changed_cells $name 1
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![dict exists $nets_after $name]} {
+    continue
+  }
+  set touched [expr {![dict exists $nets_before $name] ||
+                     [dict get $nets_before $name] ne [dict get $nets_after $name]}]
+  if {!$touched} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+utl::info FLW 90 "$mode round: [dict size $changed_cells] cells new, resized or moved, $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion_$mode.rpt
+
+# ----------------------------------------------------------------------------
+# detailed route
+# ----------------------------------------------------------------------------
+set route_args [list \
+  -output_drc           $report_dir/eco_drc_$mode.rpt \
+  -droute_end_iter      $::env(DETAILED_ROUTE_END_ITERATION) \
+  -drc_report_iter_step 10 \
+  -verbose 1]
+
+proc route_violations {path} {
+  if {![file exists $path]} {
+    return 0
+  }
+  set channel [open $path r]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
+if {$rerouted > 0} {
+  detailed_route {*}$route_args
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+set antenna_round 0
+while {[check_antennas -report_file $report_dir/eco_antennas_$mode.rpt] > 0 &&
+       $antenna_round < $::env(ANTENNA_ROUTE_ITERATIONS)} {
+  incr antenna_round
+  remove_fillers
+  repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  global_connect
+  detailed_route {*}$route_args
+}
+set antenna_nets [check_antennas -report_file $report_dir/eco_antennas_$mode.rpt]
+set violations   [route_violations $report_dir/eco_drc_$mode.rpt]
+
+set channel [open $figures a]
+report_line $channel changed_cells    [dict size $changed_cells]
+report_line $channel rerouted_nets    $rerouted
+report_line $channel router_violations $violations
+report_line $channel antenna_nets     $antenna_nets
+close $channel
+
+check_supplies $report_dir
+check_macros
+if {![design_is_routed]} {
+  save_stage eco unrouted_$mode
+  utl::error FLW 91 "$mode round left nets unrouted, see eco/unrouted_$mode.odb"
+}
+if {$violations > 0} {
+  save_stage eco unclean_$mode
+  utl::error FLW 92 "$mode round: $violations router violations, see eco/eco_drc_$mode.rpt"
+}
+write_db $::build_dir/$target.odb
+
+# ----------------------------------------------------------------------------
+# figures on the new extraction
+# ----------------------------------------------------------------------------
+# Extraction drops the router's patches in memory, so it runs after the
+# database is written.
+extract_routed_parasitics $::build_dir/$target.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::build_dir/$target.spef
+}
+write_figures "after repair"
