@@ -69,12 +69,35 @@ set tdc_spacing 40
 set core_height [expr {$core_top - $core_y}]
 set middle      [expr {($core_height - $tdc_height) / 2.0}]
 
+
+# Height of a pixel pad's core-side edge above the core, clamped to the
+# core: pads of the north and south edges count at the core edge.
+proc pixel_pad_height {pixel} {
+  set pad [[ord::get_db_block] findInst "g_pixel\\\[$pixel\\\].u_pad"]
+  if {$pad eq "NULL"} {
+    utl::error FLW 11 "no pad for pixel $pixel"
+  }
+  set box [$pad getBBox]
+  set y [expr {([ord::dbu_to_microns [$box yMin]] + [ord::dbu_to_microns [$box yMax]]) / 2.0}]
+  return [expr {min(max($y - $::core_y, 0.0), $::core_top - $::core_y)}]
+}
+
+proc converter_offset {k} {
+  set heights {}
+  for {set pixel [expr {6 * $k}]} {$pixel < 6 * $k + 12} {incr pixel} {
+    lappend heights [pixel_pad_height [expr {$pixel % 36}]]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$heights] / double([llength $heights])}]
+  return [expr {min(max($mean - $::tdc_height / 2.0, 0.0), $::core_top - $::core_y - $::tdc_height)}]
+}
+
 set tdc_offset(0) 0
-set tdc_offset(1) 261
+set tdc_offset(1) [converter_offset 1]
 set tdc_offset(5) $middle
 set tdc_offset(2) [expr {$middle - $tdc_height - $tdc_spacing}]
-set tdc_offset(3) 1458
+set tdc_offset(3) [converter_offset 3]
 set tdc_offset(4) [expr {$core_height - $tdc_height}]
+utl::info FLW 12 "converter offsets: [join [lmap k {0 1 2 3 4 5} {format %.1f $tdc_offset($k)}] {, }] um"
 
 foreach k {0 1 2 3 4 5} {
   set tdc [find_macro $::env(TDC_MASTER) "*g_tdc\[$k\]*"]

@@ -25,7 +25,7 @@ make_io_sites \
   -corner_site     IOLibCSite \
   -offset          $io_offset
 
-# The sites are 89 um apart, so every pad has a filler on both sides and no
+# The sites are IO_PAD_PITCH apart, so every pad has a filler on both sides and no
 # supply pad abuts another pad.
 set row_start  [expr {$io_offset + $::env(IO_LENGTH)}]
 set row_length [expr {$::env(DIE_SIZE) - 2 * $row_start}]

@@ -57,14 +57,13 @@ REPORT_MODES        ?= func mbist
 # ----------------------------------------------------------------------------
 # floorplan
 # ----------------------------------------------------------------------------
-DIE_SIZE            ?= 2600
-CORE_SIZE           ?= 1840
+# Die, core and pad pitch, derived at RTL freeze (make outline)
+include flow/outline.mk
 IO_SEALRING_OFFSET  ?= 70
 IO_BONDPAD_SIZE     ?= 70
 IO_LENGTH           ?= 180
 IO_CORE_GAP         ?= 60
 IO_SITES            ?= 22
-IO_PAD_PITCH        ?= 89
 IO_FILLER_CELLS     ?= sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200
 KEEPOUT_SIZE        ?= 300
 
@@ -79,7 +78,7 @@ ROW_HEIGHT          ?= 3.78
 MACRO_TCL           ?= flow/macros.tcl
 CAPTURE_WIDTH       ?= 350
 SRAM_COLUMN_X       ?= 400 862.08
-SRAM_CHANNEL        ?= 90
+SRAM_CHANNEL        ?= 80
 SRAM_MIN_SPACING    ?= 40
 SRAM_HALO           ?= 2
 TDC_COLUMN_X        ?= 10.08
@@ -106,7 +105,7 @@ PDN_TOP_LAYER       ?= TopMetal2
 PLACE_DENSITY       ?= 0.55
 GPL_TIMING_DRIVEN   ?= 0
 GPL_ROUTABILITY     ?= 1
-SETUP_SLACK_MARGIN  ?= 0.05
+SETUP_SLACK_MARGIN  ?= 0.3
 HOLD_SLACK_MARGIN   ?= 0.03
 MAX_UTILIZATION_PCT ?= 60
 MIN_UTILIZATION_PCT ?= 30
@@ -127,6 +126,19 @@ CLOCK_GATE_CELLS        ?= sg13g2_slgcp_1 sg13g2_lgcp_1
 # clock's median are moved up their trunk, in up to this many passes.
 CTS_GATE_PASSES         ?= 4
 CTS_GATE_TOLERANCE      ?= 0.1
+
+# A clock gate whose output net spans more than this (um) drives it through
+# a strong buffer beside the gate.
+CTS_GATE_BUFFER_SPAN    ?= 100
+CTS_GATE_BUFFER         ?= sg13g2_buf_16
+
+# Registers on port paths of these clocks are brought within half the
+# target of the clock's mean arrival by buffers on their clock pins. The
+# link registers of the readout outputs follow the forwarded clock instead.
+PORT_SKEW_CLOCKS        ?= core_clk
+PORT_SKEW_TARGET        ?= 0.5
+PORT_CLOCK_BUFFER       ?= sg13g2_buf_2
+PORT_CLOCK_BUFFERS_MAX  ?= 6
 
 # The SRAMs' clock pins may lead their flops by this much at the slow
 # corner, for their 0.85 ns input hold and their 6.42 ns read. Moving the
@@ -169,6 +181,16 @@ ANTENNA_ROUTE_ITERATIONS ?= 3
 # Plain fillers only: the kit's decap cells break Metal1 spacing.
 FILL_CELLS              ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 DETAILED_ROUTE_END_ITERATION ?= 64
+
+# ----------------------------------------------------------------------------
+# repair on the routed chip
+# ----------------------------------------------------------------------------
+# Margins of the repair rounds on extracted parasitics. Sign-off extracts
+# with its own rules, so slew and capacitance keep a fifth in hand and hold
+# a few tens of picoseconds.
+ECO_SLEW_MARGIN         ?= 20
+ECO_CAP_MARGIN          ?= 20
+ECO_HOLD_MARGIN         ?= 0.05
 
 # ----------------------------------------------------------------------------
 # final views

@@ -7,8 +7,8 @@ source flow/pad_table.tcl
 # ----------------------------------------------------------------------------
 # inputs
 # ----------------------------------------------------------------------------
-# Settings are read from the flow's file, then from each override file,
-# whose values win.
+# Settings are read from the flow's file and the files it includes, then
+# from each override file, whose values win.
 proc read_settings {paths} {
   set settings {}
   foreach path $paths {
@@ -16,7 +16,9 @@ proc read_settings {paths} {
     set text [string map {"\\\n" " "} [read $channel]]
     close $channel
     foreach line [split $text "\n"] {
-      if {[regexp {^\s*([A-Z_0-9]+)\s*[?:]?=\s*(.*?)\s*$} $line all name value]} {
+      if {[regexp {^\s*include\s+(\S+)\s*$} $line all included]} {
+        set settings [dict merge $settings [read_settings [list $included]]]
+      } elseif {[regexp {^\s*([A-Z_0-9]+)\s*[?:]?=\s*(.*?)\s*$} $line all name value]} {
         dict set settings $name [regsub -all {\s+} $value " "]
       }
     }
