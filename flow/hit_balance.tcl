@@ -59,6 +59,9 @@ proc pixel_loads {net} {
         continue
       }
       set inst [$iterm getInst]
+      if {[string match scan_in_buffer_* [$inst getName]]} {
+        continue
+      }
       if {[is_hit_buffer $inst]} {
         lappend buffers $inst
         lappend pending [[buffer_output $inst] getNet]

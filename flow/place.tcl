@@ -9,6 +9,11 @@ load_stage place global_place
 read_mode_sdc $::env(FLOW_SDC)
 
 # ----------------------------------------------------------------------------
+# scan chains
+# ----------------------------------------------------------------------------
+source flow/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
 # electrical and setup repair
 # ----------------------------------------------------------------------------
 # Synthesis leaves one tie cell for every constant, so each load gets its own.
