@@ -1,0 +1,57 @@
+# ============================================================================
+# signoff.mk : the whole chip, its sign-off run and the project's checks
+# ============================================================================
+
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+SIGNOFF_OUT    ?= build/signoff/$(DESIGN)
+
+# NAME=TARGET: the key of each check in signoff/pending, and its make target
+PROJECT_CHECKS ?= scan_shift=scan-shift \
+                  four_state=four-state \
+                  four_state_final=four-state-final \
+                  clock_gating=clock-gating \
+                  clock_gating_final=clock-gating-final \
+                  floorplan_route=check-floorplan-route \
+                  clock_tree=clock-tree \
+                  hit_skew=hit-skew-route \
+                  power_loads=power-loads \
+                  gate_mbist=gate-mbist
+
+.PHONY: signoff signoff-run project-checks four-state-final clock-gating-final hit-skew-route
+
+# The final netlist for the checks that also read the synthesized one.
+four-state-final: $(FINAL_DEF)
+	@$(MAKE) --no-print-directory four-state NETLIST=$(FINAL_DIR)/$(DESIGN).v FOUR_STATE_DIR=$(BUILD_DIR)/four_state_final
+
+clock-gating-final: $(FINAL_DEF)
+	@$(MAKE) --no-print-directory clock-gating GATING_NETLIST=$(FINAL_DIR)/$(DESIGN).v GATING_DIR=$(BUILD_DIR)/clock_gating_final
+
+# Hit paths on the routed chip, extracted at each corner.
+hit-skew-route: $(ROUTE_ODB)
+	@$(MAKE) --no-print-directory hit-skew SKEW_ODB=$(ROUTE_ODB)
+
+# Synthesis to GDS, then the sign-off run and every project check. Open
+# items of either stand in signoff/pending; anything else fails.
+signoff: final
+	@$(MAKE) --no-print-directory signoff-run; run=$$?; \
+	$(MAKE) --no-print-directory project-checks; checks=$$?; \
+	[ $$run -eq 0 ] && [ $$checks -eq 0 ]
+
+signoff-run: final
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+
+project-checks:
+	@bash scripts/project_checks.sh $(PROJECT_CHECKS)
+
+# ----------------------------------------------------------------------------
+# bad inputs of the checks on the built chip
+# ----------------------------------------------------------------------------
+# Each target passes only when its check failed on its case in tests/cases.
+FINAL_CHECK_CASES ?= scan-shift-case scan-stitch-cases four-state-case clock-gating-case \
+                     check-floorplan-route-case clock-tree-case
+
+.PHONY: test-checks-final
+test-checks-final:
+	@status=0; for target in $(FINAL_CHECK_CASES); do \
+	  $(MAKE) --no-print-directory $$target || { echo "$$target: the check was not seen to fail"; status=1; }; \
+	done; exit $$status
