@@ -20,16 +20,18 @@ PROJECT_CHECKS ?= scan_shift=scan-shift \
 .PHONY: signoff signoff-run project-checks four-state-final clock-gating-final hit-skew-route
 
 # The final netlist for the checks that also read the synthesized one.
-four-state-final: $(FINAL_DEF)
+four-state-final:
 	@$(MAKE) --no-print-directory four-state NETLIST=$(FINAL_DIR)/$(DESIGN).v FOUR_STATE_DIR=$(BUILD_DIR)/four_state_final
 
-clock-gating-final: $(FINAL_DEF)
+clock-gating-final:
 	@$(MAKE) --no-print-directory clock-gating GATING_NETLIST=$(FINAL_DIR)/$(DESIGN).v GATING_DIR=$(BUILD_DIR)/clock_gating_final
 
 # Hit paths on the routed chip, extracted at each corner.
-hit-skew-route: $(ROUTE_ODB)
-	@$(MAKE) --no-print-directory hit-skew SKEW_ODB=$(ROUTE_ODB)
+hit-skew-route:
+	@$(call hit_skew_run,$(ROUTE_ODB))
 
+# The checks read what the flow built and never rebuild it, so that a
+# check started beside a flow run cannot restart its stages.
 # Synthesis to GDS, then the sign-off run and every project check. Open
 # items of either stand in signoff/pending; anything else fails.
 signoff: final
@@ -48,7 +50,7 @@ project-checks:
 # ----------------------------------------------------------------------------
 # Each target passes only when its check failed on its case in tests/cases.
 FINAL_CHECK_CASES ?= scan-shift-case scan-stitch-cases four-state-case clock-gating-case \
-                     check-floorplan-route-case clock-tree-case
+                     check-floorplan-route-case clock-tree-case gate-mbist-case power-loads-case
 
 .PHONY: test-checks-final
 test-checks-final:
