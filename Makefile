@@ -154,13 +154,16 @@ $(ROUTED_ODB): $(ROUTE_DIR)/route.key $(GLOBAL_ROUTE_ODB)
 	$(call run_stage,$(ROUTE_DIR),$(OPENROAD) flow/route.tcl,route)
 
 # Repair rounds on the extracted routed chip, one mode a session: electrical
-# limits, setup and hold in func, then hold in scan.
+# limits, setup and hold in func, then hold in scan, then hold in scan at the
+# fast corner alone, where the scan outputs meet the forwarded clock.
 eco: $(ROUTE_ODB)
 $(ROUTE_ODB): $(ECO_DIR)/eco.key $(ROUTED_ODB)
 	$(call run_stage,$(ECO_DIR),ECO_MODE=func ECO_SDC=$(FUNC_SDC) ECO_FROM=route/final \
 	  ECO_FROM_SPEF=$(ROUTE_DIR)/route.spef ECO_TO=eco/func $(OPENROAD) flow/eco.tcl,eco_func)
 	$(call run_stage,$(ECO_DIR),ECO_MODE=scan ECO_SDC=$(SCAN_SDC) ECO_FROM=eco/func \
-	  ECO_FROM_SPEF=$(ECO_DIR)/func.spef ECO_TO=eco/final $(OPENROAD) flow/eco.tcl,eco_scan)
+	  ECO_FROM_SPEF=$(ECO_DIR)/func.spef ECO_TO=eco/scan $(OPENROAD) flow/eco.tcl,eco_scan)
+	$(call run_stage,$(ECO_DIR),ECO_MODE=scan ECO_CORNER=fast ECO_SDC=$(SCAN_SDC) ECO_FROM=eco/scan \
+	  ECO_FROM_SPEF=$(ECO_DIR)/scan.spef ECO_TO=eco/final $(OPENROAD) flow/eco.tcl,eco_scan_fast)
 
 # ----------------------------------------------------------------------------
 # final views
@@ -268,12 +271,17 @@ test-checks: $(PLACE_ODB)
 # Hit paths of every pixel against its synchronizer, at each corner, on the
 # latest placed or routed database.
 SKEW_ODB ?= $(PLACE_ODB)
-hit-skew: $(SKEW_ODB)
-	@status=0; for corner in slow typical fast; do \
-	  SKEW_CORNER=$$corner SKEW_ODB=$(SKEW_ODB) SKEW_REPORT=$(BUILD_DIR)/hit_skew_$$corner.rpt \
+define hit_skew_run
+	status=0; test -f $(1) || { echo "hit-skew: $(1) is missing"; exit 1; }; \
+	for corner in slow typical fast; do \
+	  SKEW_CORNER=$$corner SKEW_ODB=$(1) SKEW_REPORT=$(BUILD_DIR)/hit_skew_$$corner.rpt \
 	    $(OPENROAD) scripts/hit_skew.tcl > $(BUILD_DIR)/hit_skew_$$corner.log 2>&1 || status=1; \
 	  tail -1 $(BUILD_DIR)/hit_skew_$$corner.log; \
 	done; exit $$status
+endef
+
+hit-skew: $(SKEW_ODB)
+	@$(call hit_skew_run,$(SKEW_ODB))
 
 # The outline is fixed at RTL freeze from the synthesized netlist and
 # committed as flow/outline.mk.

@@ -11,7 +11,20 @@ set mode   $::env(ECO_MODE)
 set source $::env(ECO_FROM)
 set target $::env(ECO_TO)
 
-read_timing_libraries
+# A round at one corner alone times the outputs against the forwarded
+# clock, whose latency mixes the corners when both are loaded; a round at
+# both corners leaves those outputs to it.
+set corners [expr {[info exists ::env(ECO_CORNER)] ? $::env(ECO_CORNER) : {slow fast}}]
+set round   [join [concat $mode [expr {[llength $corners] == 1 ? $corners : {}}]] _]
+
+if {[llength $corners] == 1} {
+  define_corners $corners
+  foreach lib $::env([string toupper $corners]_LIB_FILES) {
+    read_liberty -corner $corners $lib
+  }
+} else {
+  read_timing_libraries
+}
 read_db $::build_dir/$source.odb
 set_parasitics
 set ::clock_tree_built 1
@@ -19,19 +32,21 @@ read_mode_sdc $::env(ECO_SDC)
 
 set block      [ord::get_db_block]
 set report_dir [stage_dir eco]
-set figures    $report_dir/eco_figures_$mode.rpt
+set figures    $report_dir/eco_figures_$round.rpt
 file delete -force $figures
 
-# The extraction of the database read, for both corners.
-foreach corner {slow fast} {
+# The extraction of the database read, for each corner.
+foreach corner $corners {
   read_spef -corner $corner $::env(ECO_FROM_SPEF)
 }
 
 proc write_figures {title} {
   set channel [open $::figures a]
-  puts $channel "# $::mode, $title"
-  dict for {name value} [slack_figures] {
-    report_line $channel $name [format %.3f $value]
+  puts $channel "# $::round, $title"
+  foreach corner $::corners {
+    set scene [sta::find_scene $corner]
+    report_line $channel setup_ws_${corner}_ns [format %.3f [expr {[sta::worst_slack_scene $scene max] * 1e9}]]
+    report_line $channel hold_ws_${corner}_ns  [format %.3f [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
   }
   report_line $channel max_slew_violations        [sta::max_slew_violation_count]
   report_line $channel max_capacitance_violations [sta::max_capacitance_violation_count]
@@ -68,7 +83,7 @@ proc net_state {} {
 # The forwarded clock's ports are timed at each corner alone by the reports,
 # as in the tree stage.
 set forwarded_ports [forwarded_clock_ports]
-if {[llength $forwarded_ports] > 0} {
+if {[llength $forwarded_ports] > 0 && [llength $corners] > 1} {
   set_false_path -to [get_ports $forwarded_ports]
 }
 write_figures "before repair"
@@ -143,14 +158,14 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-utl::info FLW 90 "$mode round: [dict size $changed_cells] cells new, resized or moved, $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion_$mode.rpt
+utl::info FLW 90 "$round round: [dict size $changed_cells] cells new, resized or moved, $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion_$round.rpt
 
 # ----------------------------------------------------------------------------
 # detailed route
 # ----------------------------------------------------------------------------
 set route_args [list \
-  -output_drc           $report_dir/eco_drc_$mode.rpt \
+  -output_drc           $report_dir/eco_drc_$round.rpt \
   -droute_end_iter      $::env(DETAILED_ROUTE_END_ITERATION) \
   -drc_report_iter_step 10 \
   -verbose 1]
@@ -174,7 +189,7 @@ check_placement -verbose
 global_connect
 
 set antenna_round 0
-while {[check_antennas -report_file $report_dir/eco_antennas_$mode.rpt] > 0 &&
+while {[check_antennas -report_file $report_dir/eco_antennas_$round.rpt] > 0 &&
        $antenna_round < $::env(ANTENNA_ROUTE_ITERATIONS)} {
   incr antenna_round
   remove_fillers
@@ -184,8 +199,8 @@ while {[check_antennas -report_file $report_dir/eco_antennas_$mode.rpt] > 0 &&
   global_connect
   detailed_route {*}$route_args
 }
-set antenna_nets [check_antennas -report_file $report_dir/eco_antennas_$mode.rpt]
-set violations   [route_violations $report_dir/eco_drc_$mode.rpt]
+set antenna_nets [check_antennas -report_file $report_dir/eco_antennas_$round.rpt]
+set violations   [route_violations $report_dir/eco_drc_$round.rpt]
 
 set channel [open $figures a]
 report_line $channel changed_cells    [dict size $changed_cells]
@@ -197,12 +212,12 @@ close $channel
 check_supplies $report_dir
 check_macros
 if {![design_is_routed]} {
-  save_stage eco unrouted_$mode
-  utl::error FLW 91 "$mode round left nets unrouted, see eco/unrouted_$mode.odb"
+  save_stage eco unrouted_$round
+  utl::error FLW 91 "$round round left nets unrouted, see eco/unrouted_$round.odb"
 }
 if {$violations > 0} {
-  save_stage eco unclean_$mode
-  utl::error FLW 92 "$mode round: $violations router violations, see eco/eco_drc_$mode.rpt"
+  save_stage eco unclean_$round
+  utl::error FLW 92 "$round round: $violations router violations, see eco/eco_drc_$round.rpt"
 }
 write_db $::build_dir/$target.odb
 
@@ -212,7 +227,7 @@ write_db $::build_dir/$target.odb
 # Extraction drops the router's patches in memory, so it runs after the
 # database is written.
 extract_routed_parasitics $::build_dir/$target.spef
-foreach corner {slow fast} {
+foreach corner $corners {
   read_spef -corner $corner $::build_dir/$target.spef
 }
 write_figures "after repair"

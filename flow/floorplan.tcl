@@ -84,9 +84,13 @@ source flow/scan.tcl
 # ----------------------------------------------------------------------------
 # rows
 # ----------------------------------------------------------------------------
-# The kit has no tap or end cap cells, so its tap step only cuts the rows at
-# macros and hard blockages, the keep-out included.
-source $::env(PLATFORM_DIR)/tapcell.tcl
+# The kit has no tap or end cap cells, so the rows are only cut at macros
+# and hard blockages, the keep-out included. The default cut starts a row
+# 2.03 um east of an SRAM, where a filler's NWell, 0.24 um past its edge,
+# comes within 1.79 um of the macro's NWell: the decks read the macro as
+# a black box and count that as NW.b1 (1.8 um). The halo holds the rows
+# clear of it.
+cut_rows -halo_width_x $::env(SRAM_HALO) -halo_width_y $::env(SRAM_HALO)
 
 # ----------------------------------------------------------------------------
 # power grid

@@ -80,7 +80,7 @@ CAPTURE_WIDTH       ?= 350
 SRAM_COLUMN_X       ?= 400 862.08
 SRAM_CHANNEL        ?= 80
 SRAM_MIN_SPACING    ?= 40
-SRAM_HALO           ?= 2
+SRAM_HALO           ?= 2.5
 TDC_COLUMN_X        ?= 10.08
 TDC_HALO            ?= 5
 
@@ -185,11 +185,14 @@ DETAILED_ROUTE_END_ITERATION ?= 64
 # ----------------------------------------------------------------------------
 # repair on the routed chip
 # ----------------------------------------------------------------------------
-# Margins of the repair rounds on extracted parasitics. Sign-off extracts
-# with its own rules, so slew and capacitance keep a fifth in hand and hold
-# a few tens of picoseconds.
-ECO_SLEW_MARGIN         ?= 20
-ECO_CAP_MARGIN          ?= 20
+# Margins of the repair rounds on extracted parasitics. Slew is repaired to
+# 60% of its limit: a gate left at 1.96 ns of slew into a flop (limit 2.5)
+# gave a 0.68 ns setup time and missed setup by 0.40 ns at sign-off, where
+# the flow's own analysis had read +0.05 ns. Sign-off read loads up to a
+# tenth above the flow's on long nets, so capacitance keeps a third in hand.
+# Hold keeps a few tens of picoseconds.
+ECO_SLEW_MARGIN         ?= 40
+ECO_CAP_MARGIN          ?= 35
 ECO_HOLD_MARGIN         ?= 0.05
 
 # ----------------------------------------------------------------------------

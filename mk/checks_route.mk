@@ -10,7 +10,7 @@ ROUTE_CASES     := tests/cases/route_keepout_wire.tcl tests/cases/settings_utili
 
 # Utilization leaves out the fillers, so the routed figure compares with
 # the placed one.
-check-floorplan-route: $(ROUTE_CHECK_ODB)
+check-floorplan-route:
 	CHECK_ODB=$(ROUTE_CHECK_ODB) CHECK_SETTINGS="$(CHECK_SETTINGS)" CHECK_ROUTED=1 \
 	  $(OPENROAD) scripts/check_floorplan.tcl
 
@@ -20,7 +20,7 @@ check-floorplan-route: $(ROUTE_CHECK_ODB)
 # A wire across the keep-out on a copy of the routed database, and a
 # utilization bound below the routed design. Passes only when each run fails
 # and names the expected check.
-check-floorplan-route-case: $(ROUTE_CHECK_ODB) scripts/check_floorplan.tcl $(ROUTE_CASES)
+check-floorplan-route-case: scripts/check_floorplan.tcl $(ROUTE_CASES)
 	@mkdir -p $(ROUTE_CHECK_DIR)
 	@status=0; \
 	CASE_INPUT_ODB=$(ROUTE_CHECK_ODB) CASE_SCRIPT=tests/cases/route_keepout_wire.tcl \

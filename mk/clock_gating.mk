@@ -12,7 +12,7 @@ GATING_MIN_PCT := 90
 
 .PHONY: clock-gating clock-gating-case
 
-clock-gating: $(GATING_NETLIST) scripts/clock_gating.tcl
+clock-gating: scripts/clock_gating.tcl
 	@mkdir -p $(GATING_DIR)
 	@GATING_NETLIST=$(GATING_NETLIST) GATING_SDC=$(GATING_SDC) GATING_MIN_PCT=$(GATING_MIN_PCT) \
 	  $(OPENROAD) scripts/clock_gating.tcl > $(GATING_DIR)/clock_gating.log 2>&1; \
@@ -26,7 +26,7 @@ clock-gating: $(GATING_NETLIST) scripts/clock_gating.tcl
 # ----------------------------------------------------------------------------
 # Passes only when the check fails on the edited netlist for the expected
 # reason.
-clock-gating-case: $(GATING_NETLIST) scripts/clock_gating.tcl $(GATING_CASE)
+clock-gating-case: scripts/clock_gating.tcl $(GATING_CASE)
 	@mkdir -p $(GATING_DIR)/case
 	@sed -f $(GATING_CASE) $(GATING_NETLIST) > $(GATING_DIR)/case/netlist.v
 	@cmp -s $(GATING_NETLIST) $(GATING_DIR)/case/netlist.v \

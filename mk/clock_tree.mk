@@ -14,21 +14,23 @@ SRAM_ADVANCE_MIN_NS ?= 0.0
 
 .PHONY: clock-tree clock-tree-case
 
-clock-tree: $(CLOCK_ODB) scripts/clock_tree_report.tcl scripts/clock_skew.tcl
+clock-tree: scripts/clock_tree_report.tcl scripts/clock_skew.tcl
 	@mkdir -p $(CLOCK_DIR)
-	@status=0; for mode in $(CLOCK_MODES); do \
-	  CLOCK_MODE=$$mode CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=$(MODE_SDC_$$mode) \
-	    CLOCK_REPORT=$(CLOCK_DIR)/clock_tree_$$mode.rpt SRAM_ADVANCE_MIN_NS=$(SRAM_ADVANCE_MIN_NS) \
-	    $(OPENROAD) scripts/clock_tree_report.tcl > $(CLOCK_DIR)/clock_tree_$$mode.log 2>&1 || status=1; \
-	  grep -h "^CLOCK-TREE" $(CLOCK_DIR)/clock_tree_$$mode.log || { echo "CLOCK-TREE FAIL: mode $$mode gave no verdict"; status=1; }; \
-	done; exit $$status
+	@status=0; \
+	$(foreach mode,$(CLOCK_MODES), \
+	  CLOCK_MODE=$(mode) CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_SDC=$(MODE_SDC_$(mode)) \
+	    CLOCK_REPORT=$(CLOCK_DIR)/clock_tree_$(mode).rpt SRAM_ADVANCE_MIN_NS=$(SRAM_ADVANCE_MIN_NS) \
+	    $(OPENROAD) scripts/clock_tree_report.tcl > $(CLOCK_DIR)/clock_tree_$(mode).log 2>&1 || status=1; \
+	  grep -h "^CLOCK-TREE" $(CLOCK_DIR)/clock_tree_$(mode).log \
+	    || { echo "CLOCK-TREE FAIL: mode $(mode) gave no verdict"; status=1; };) \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # bad input
 # ----------------------------------------------------------------------------
 # Passes only when the check fails on a copy of the database with one SRAM
 # clocked late.
-clock-tree-case: $(CLOCK_ODB) scripts/clock_tree_report.tcl $(CLOCK_CASE)
+clock-tree-case: scripts/clock_tree_report.tcl $(CLOCK_CASE)
 	@mkdir -p $(CLOCK_DIR)/case
 	@CASE_INPUT_ODB=$(CLOCK_ODB) CASE_SCRIPT=$(CLOCK_CASE) CASE_OUTPUT_ODB=$(CLOCK_DIR)/case/sram_clock_late.odb \
 	  $(OPENROAD) tests/apply_case.tcl > $(CLOCK_DIR)/case/apply.log 2>&1 \

@@ -57,14 +57,14 @@ define four_state_run
 	[ $$status -eq 0 ] && grep -q '^FOUR-STATE PASS' $(1)/four_state.log
 endef
 
-four-state: $(FOUR_STATE_NETLIST) $(FOUR_STATE_BENCH)
+four-state: $(FOUR_STATE_BENCH)
 	$(call four_state_run,$(FOUR_STATE_DIR),$(FOUR_STATE_EDIT))
 
 # ----------------------------------------------------------------------------
 # bad input
 # ----------------------------------------------------------------------------
 # Passes only when the simulation fails and names the expected output.
-four-state-case: $(FOUR_STATE_NETLIST) $(FOUR_STATE_BENCH) $(FOUR_STATE_CASE)
+four-state-case: $(FOUR_STATE_BENCH) $(FOUR_STATE_CASE)
 	@mkdir -p $(FOUR_STATE_DIR)
 	@want="$$(sed -n 's/^# expect: //p' $(FOUR_STATE_CASE))"; \
 	if $(MAKE) --no-print-directory four-state FOUR_STATE_NETLIST=$(FOUR_STATE_NETLIST) \

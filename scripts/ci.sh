@@ -27,8 +27,8 @@ step() {
   grep -E "^(PASS|FAIL|OPEN|N/A) |^SIGNOFF" "$out/$name.log" | sed 's/^/        /' || true
 }
 
-# function
-step function signoff run $config --only lock,design,bench,mutants --out build/signoff/ci_function
+# function, with coverage since RTL freeze
+step function signoff run $config --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 # flow through global placement, with its own stops
 step flow make ci-flow
