@@ -218,8 +218,9 @@ and carries that choice to its write. The draining bank is read on port B.
 ``drain_read`` in cycle n gives ``drain_valid`` and ``drain_data`` in cycle
 n+2, exactly. The engine writes zero to that address on port A at edge n+2.
 A clear (``clear_start`` in cycle n) writes zero to every address of both
-banks, all groups in parallel, with ``clear_busy`` high in cycles n+1 to
-n+512. The clear overrides every other port A write. Both ports' enables are
+banks, all groups in parallel, busy in cycles n+1 to n+512; the frame
+controller counts those 512 cycles itself rather than gathering the engines'
+busy flags from across the core. The clear overrides every other port A write. Both ports' enables are
 gated with ``group_active`` at the macro pins.
 
 Frames, swap, drain and parking
@@ -311,9 +312,10 @@ enabled, while the group is in the mask of a drain still running, and while a
 clear is pending or running. It resets to all ones, and the first clear
 starts only once the group clocks are on. A group whose ``group_active`` is
 low is parked, with its clock gate off and both its macros disabled. The gate
-also opens for every group during an MBIST run, and for one edge at every
-frame start, so that a parked group takes the new frame's window and
-threshold; its macros stay disabled on that edge. Since a group is parked only
+also opens for every group during an MBIST run. The frame controller takes
+every group's window and threshold at each frame start and holds them for
+the groups, so a parked group needs no clock edge at the frame start and
+its gate enable comes from flops only. Since a group is parked only
 after its last bank has been drained and cleared, it comes back with both
 banks at zero.
 
@@ -499,12 +501,13 @@ configuration records this as the reason for those pins.
 Floorplan
 =========
 
-The first floorplan uses a core of 1,840 x 1,840 um in a die of 2,600 x 2,600
-um. On each side the ring holds a 70 um seal-ring offset, a 70 um bond pad
-and a 180 um IO cell, and 60 um separate it from the core. A 300 x 300 um
-keep-out in the core's northeast corner holds no cell, wire or via of the core
-on any layer. The outline is fixed at RTL freeze from 52% utilization of the
-core less the keep-out, or by the pad ring if that is larger.
+The outline was fixed at RTL freeze from 52% utilization of the core less
+the keep-out, or by the pad ring if that is larger (see `Outline at RTL
+freeze`_): the core is 1,734 x 1,734 um in a die of 2,494 x 2,494 um. On each
+side the ring holds a 70 um seal-ring offset, a 70 um bond pad and a 180 um IO
+cell, and 60 um separate it from the core. A 300 x 300 um keep-out in the
+core's northeast corner holds no cell, wire or via of the core on any layer.
+The first floorplan, before freeze, used a 1,840 um core in a 2,600 um die.
 
 The core is divided in three bands that follow the data flow from west to
 east.
@@ -516,7 +519,7 @@ Capture strip          west, about 350 um wide       ``pixel_capture``, six ``co
                                                      ``converter_allocator``, the six converters
                                                      stacked south to north, converter 5 at mid-height
 Histogram array        middle, 2 columns x 3 rows    one SRAM pair per group, macros facing each other
-                       of SRAM pairs                 across a 90 um channel holding the group's engine
+                       of SRAM pairs                 across an 83 um channel holding the group's engine
                                                      and ``mbist_compare``, groups 0 and 1 in the
                                                      south row, 4 and 5 in the north row
 Readout and control    east, below the keep-out      ``readout_drain``, ``async_fifo``,
@@ -525,10 +528,11 @@ Readout and control    east, below the keep-out      ``readout_drain``, ``async_
                                                      ``mbist_controller``, ``jtag_tap``
 =====================  ============================  ==================================================
 
-A pair is 219.77 x 2 + 90 = 529.5 um high and 402.61 um wide. Three rows with
-40 um channels need 1,669 um of the 1,840 um height, and two columns need
-845 um, which leaves about 565 um for the east band after the capture strip
-and two 40 um channels. The keep-out therefore falls inside the east band and
+A pair is 219.77 x 2 + 82.6 = 522.2 um high (its two macros 302.4 um apart,
+a whole number of rows) and 402.61 um wide. Three rows leave 1,734 - 3 x
+522.2 = 167.5 um, 41.9 um above, below and between the rows, and two columns
+need 845 um, which leaves about 460 um for the east band after the capture
+strip and two 40 um channels. The keep-out therefore falls inside the east band and
 clears every macro. Macros are placed only in R0 and MX, so that the upper
 macro of a pair faces its pins down into the channel and the lower one up.
 
@@ -610,8 +614,31 @@ core less the keep-out, the core area is (1.062 + 0.45) / 0.52 + 0.09 =
 of 1,732 to 1,839 um. The 1,840 um core holds the upper estimate at
 1.712 / (3.386 - 0.09) = 51.9%. A 1,800 um core would be at 54% there.
 
-Die from the pad ring
+Outline at RTL freeze
 ---------------------
+
+``make outline`` (``scripts/derive_outline.py``) derives the outline from the
+synthesized netlist of the frozen RTL and writes ``flow/outline.mk``:
+
+==========================================  ==================
+Item                                        Value
+==========================================  ==================
+Standard cells as synthesized               352,970 um\ :sup:`2`
+Macros (12 SRAMs, 6 converters)             1,163,502 um\ :sup:`2`
+Keep-out                                    90,000 um\ :sup:`2`
+Core at 52% of the core less the keep-out   sqrt(1,516,472 / 0.52 + 90,000) = 1,733.9 um
+Core inside the smallest pad ring           1,661 um (die 2,421 um, pads 1 um apart)
+Core, rounded up                            1,734 um, set by utilization
+Die                                         1,734 + 2 x 380 = 2,494 um
+Pad pitch                                   84 um (22 sites in 1,854 um)
+==========================================  ==================
+
+Scan flops, the clock trees and repair add to the synthesized cells, so the
+placed and routed utilization of the same core is higher (see the README for
+the figures of the last run).
+
+Die from the pad ring, first floorplan
+--------------------------------------
 
 Each edge holds 22 sites of 80 um, 1,760 um, between two corner cells of
 70 + 70 + 180 = 320 um. The pad ring alone would allow a die of 1,760 + 2 x

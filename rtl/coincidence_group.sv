@@ -8,7 +8,6 @@ module coincidence_group #(
   input  logic       rst_n,
   input  logic       test_enable,
   input  logic       enable,
-  input  logic       frame_start,
   input  logic [5:0] pixel_edge,
   input  logic [4:0] window,
   input  logic [2:0] threshold,
@@ -19,48 +18,28 @@ module coincidence_group #(
 );
 
   // --------------------------------------------------------------------------
-  // configuration, taken at each frame start
+  // configuration, held by the frame controller from each frame start
   // --------------------------------------------------------------------------
-  logic [4:0] window_limited;
-  logic [2:0] threshold_limited;
   logic [4:0] window_length;
   logic [2:0] threshold_level;
-  logic       config_clk;
 
   always_comb begin
     if (window == 5'd0) begin
-      window_limited = 5'd1;
+      window_length = 5'd1;
     end else if (window > 5'(HISTORY_DEPTH)) begin
-      window_limited = 5'(HISTORY_DEPTH);
+      window_length = 5'(HISTORY_DEPTH);
     end else begin
-      window_limited = window;
+      window_length = window;
     end
   end
 
   always_comb begin
     if (threshold < 3'd2) begin
-      threshold_limited = 3'd2;
+      threshold_level = 3'd2;
     end else if (threshold == 3'd7) begin
-      threshold_limited = 3'd6;
+      threshold_level = 3'd6;
     end else begin
-      threshold_limited = threshold;
-    end
-  end
-
-  clock_gate u_config_gate (
-    .clk         (clk),
-    .enable      (frame_start),
-    .test_enable (test_enable),
-    .gated_clk   (config_clk)
-  );
-
-  always_ff @(posedge config_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      window_length   <= 5'd1;
-      threshold_level <= 3'd2;
-    end else begin
-      window_length   <= window_limited;
-      threshold_level <= threshold_limited;
+      threshold_level = threshold;
     end
   end
 

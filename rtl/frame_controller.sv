@@ -14,13 +14,15 @@ module frame_controller (
   input  logic        strobe_enable,
   input  logic [3:0]  strobe_width,
   input  logic [5:0]  group_enable_request,
+  input  logic [5:0][4:0] window,
+  input  logic [5:0][2:0] threshold,
   input  logic        mbist_active,
   input  logic        mbist_done,
-  input  logic [5:0]  clear_busy,
   input  logic        drain_busy,
   output logic [15:0] cycle_count,
   output logic        shot_start,
-  output logic        frame_start,
+  output logic [5:0][4:0] frame_window,
+  output logic [5:0][2:0] frame_threshold,
   output logic        laser_strobe,
   output logic [5:0]  group_enable,
   output logic [5:0]  group_active,
@@ -71,12 +73,16 @@ module frame_controller (
   // --------------------------------------------------------------------------
   // bank clear after reset and after MBIST
   // --------------------------------------------------------------------------
-  logic clear_request;
-  logic clear_issue;
-  logic clear_running;
-  logic hold;
+  logic       clear_request;
+  logic       clear_issue;
+  logic       clear_running;
+  logic [9:0] clear_count;
+  logic       hold;
 
-  assign clear_running = |clear_busy;
+  // Every engine clears its banks in the 512 cycles after clear_start, so
+  // the clear is counted here rather than gathered from the six engines'
+  // busy flags across the core, which missed setup into the frame start.
+  assign clear_running = (clear_count != 10'd0);
   assign clear_issue   = clear_request & ~mbist_active & ~clear_start & ~clear_running;
   assign clearing      = clear_request | clear_start | clear_running;
   assign hold          = clearing | mbist_active;
@@ -87,9 +93,15 @@ module frame_controller (
     if (!rst_n) begin
       clear_request <= 1'b1;
       clear_start   <= 1'b0;
+      clear_count   <= 10'd0;
     end else begin
       clear_request <= (clear_request & ~clear_issue) | mbist_end;
       clear_start   <= clear_issue;
+      if (clear_start) begin
+        clear_count <= 10'd512;
+      end else if (clear_running) begin
+        clear_count <= clear_count - 10'd1;
+      end
     end
   end
 
@@ -98,6 +110,7 @@ module frame_controller (
   // --------------------------------------------------------------------------
   logic        frame_running;
   logic        frame_done;
+  logic        frame_start;
   logic        shot_due;
   logic        shot_begin;
   logic [15:0] shot_timer;
@@ -140,12 +153,16 @@ module frame_controller (
       shots_in_frame      <= 16'd1;
       width_last          <= 4'd1;
       frame_strobe_enable <= 1'b0;
+      frame_window        <= {6{5'd1}};
+      frame_threshold     <= {6{3'd2}};
     end else begin
       period_last         <= period_clamped - 16'd1;
       guard_last          <= (period_clamped > GUARD_LAST + 16'd1) ? period_clamped - 16'd1 : GUARD_LAST;
       shots_in_frame      <= (frame_shots == 16'd0) ? 16'd1 : frame_shots;
       width_last          <= width_clamped - 4'd1;
       frame_strobe_enable <= strobe_enable;
+      frame_window        <= window;
+      frame_threshold     <= threshold;
     end
   end
 

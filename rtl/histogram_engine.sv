@@ -10,7 +10,6 @@ module histogram_engine (
   input  logic        group_active,
   input  logic        accumulate_bank,
   input  logic        clear_start,
-  output logic        clear_busy,
   input  logic        drain_read,
   input  logic [8:0]  drain_addr,
   output logic        drain_valid,
@@ -219,8 +218,6 @@ module histogram_engine (
       clear_addr   <= clear_addr + 9'd1;
     end
   end
-
-  assign clear_busy = clear_active;
 
   // --------------------------------------------------------------------------
   // drain read and its clear behind the read

@@ -76,7 +76,8 @@ module lrc_core #(
 
   logic [15:0]     cycle_count;
   logic            shot_start;
-  logic            frame_start;
+  logic [5:0][4:0] frame_window;
+  logic [5:0][2:0] frame_threshold;
   logic [5:0]      group_enable;
   logic [5:0]      group_active;
   logic [5:0]      accumulate_bank;
@@ -161,8 +162,6 @@ module lrc_core #(
   // --------------------------------------------------------------------------
   // shots and frames
   // --------------------------------------------------------------------------
-  logic [5:0] clear_busy;
-
   frame_controller u_frame_controller (
     .clk                  (core_clk),
     .rst_n                (core_rst_sync_n),
@@ -176,13 +175,15 @@ module lrc_core #(
     .strobe_enable        (strobe_enable),
     .strobe_width         (strobe_width),
     .group_enable_request (group_enable_request),
+    .window               (window),
+    .threshold            (threshold),
     .mbist_active         (mbist_active),
     .mbist_done           (mbist_done),
-    .clear_busy           (clear_busy),
     .drain_busy           (drain_busy),
     .cycle_count          (cycle_count),
     .shot_start           (shot_start),
-    .frame_start          (frame_start),
+    .frame_window         (frame_window),
+    .frame_threshold      (frame_threshold),
     .laser_strobe         (laser_strobe),
     .group_enable         (group_enable),
     .group_active         (group_active),
@@ -223,13 +224,13 @@ module lrc_core #(
   );
 
   // A group keeps its clock while it accumulates, drains or clears, and
-  // during MBIST, which reaches every macro. A parked group also takes the
-  // frame start edge, so that its window and threshold are loaded before
-  // it is enabled.
+  // during MBIST, which reaches every macro. Its window and threshold are
+  // held by the frame controller from each frame start, so a parked group
+  // needs no clock at the frame start.
   for (genvar g = 0; g < 6; g++) begin : g_group
     clock_gate u_group_gate (
       .clk         (core_clk),
-      .enable      (group_active[g] | mbist_active | frame_start),
+      .enable      (group_active[g] | mbist_active),
       .test_enable (scan_enable),
       .gated_clk   (group_clk[g])
     );
@@ -241,10 +242,9 @@ module lrc_core #(
       .rst_n         (core_rst_sync_n),
       .test_enable   (scan_enable),
       .enable        (group_enable[g]),
-      .frame_start   (frame_start),
       .pixel_edge    (pixel_edge[6*g +: 6]),
-      .window        (window[g]),
-      .threshold     (threshold[g]),
+      .window        (frame_window[g]),
+      .threshold     (frame_threshold[g]),
       .stamp         (cycle_count[3:0]),
       .request       (request[g]),
       .request_pixel (request_pixel[g]),
@@ -347,7 +347,6 @@ module lrc_core #(
       .group_active    (group_active[g]),
       .accumulate_bank (accumulate_bank[g]),
       .clear_start     (clear_start),
-      .clear_busy      (clear_busy[g]),
       .drain_read      (drain_read[g]),
       .drain_addr      (drain_addr),
       .drain_valid     (drain_valid[g]),
