@@ -38,8 +38,8 @@ not yet written or a run not yet made.
        header. Enables change only at a frame boundary, and a group parks only
        after its last bank is drained and cleared.
      - ``test=partial`` (prints its events per cycle), ``test=config``
-       (group enables changed mid-frame), power script for partial over full
-       load (not yet written, not yet run)
+       (group enables changed mid-frame), ``make power-loads`` (partial over
+       full load on the final netlist: 49.6%, over the 40% limit, open)
    * - 2
      - After power-up, a core reset alone or an MBIST run, the banks keep
        their old contents, since a bank is otherwise cleared only behind its
@@ -49,8 +49,9 @@ not yet written or a run not yet made.
      - All banks are cleared in parallel (512 cycles) after the core reset and
        after every MBIST run, before the first shot.
      - ``test=resets`` and ``test=mbist`` (first frames after a reset and
-       after a run are exact), four-state simulation (not yet written, not
-       yet run)
+       after a run are exact), ``make four-state`` on the synthesized and the
+       final netlist (every bin of the first frame after reset reads 0, no
+       control output unknown)
    * - 3
      - Threshold 2, window 8: pixels 0 and 3 fire at cycle 0, pixel 0 again at
        cycle 3. The converter holds only the newer edge, which is binned for
@@ -115,7 +116,8 @@ not yet written or a run not yet made.
      - An unscanned flop set by ``test_mode`` blocks the strobe until reset,
        and the strobe enable resets to 0. Extended by case 12.
      - ``test=review`` (leaving scan with one reset alone keeps the strobe
-       low), scan shift simulation (not yet written, not yet run)
+       low), ``make scan-shift`` (every chain of the final netlist returns
+       its pattern)
    * - 9
      - In ``mbist`` the read data of a west-column macro leaves at 6.42 ns and
        must cross about 1 mm to an east-side comparator in the same cycle:
@@ -124,16 +126,19 @@ not yet written or a run not yet made.
      - Read data of both ports is captured at the macro pins and compared in
        the pair's channel, one sticky fail bit per macro and port.
      - ``make place reports`` (setup slack in mode ``mbist``), ``test=mbist``
-       on RTL. The run on the final netlist is not yet made.
+       on RTL, and ``make gate-mbist`` on the final netlist with all twelve
+       macros (passes).
    * - 10
      - The area derivation left out the 300 x 300 um keep-out. At the upper
        cell estimate an 1,800 um core is at 54% of its usable area, above
        52%.
      - medium
-     - The keep-out is added back: the first floorplan is a 1,840 um core in a
-       2,600 um die, derived again at RTL freeze.
+     - The keep-out is added back: the first floorplan was a 1,840 um core in
+       a 2,600 um die; at RTL freeze ``make outline`` derived a 1,735 um core
+       in a 2,495 um die from the synthesized cells and macros.
      - ``make check-floorplan`` (utilization of the core less the keep-out).
-       The die-area goal is added at RTL freeze and is not yet set.
+       ``flow/outline.mk`` holds the derivation; the die area is not a goal
+       of the sign-off configuration.
 
 Further review cases
 ====================
@@ -167,7 +172,8 @@ interface description.
      - ``make hit-skew`` (scripts/hit_skew.tcl) at slow, typical and fast:
        30 of 36 pixels failed on the first placement, none after the
        balancing step of the placement stage; a trial route also passed.
-       The routed check of the signed-off database is not yet run.
+       ``make hit-skew-route`` on the routed database, extracted at each
+       corner: no pixel fails.
    * - 12
      - A scan load leaves ``command_link`` holding a complete write that sets
        the strobe enable. Only ``core_rst_n`` is asserted before

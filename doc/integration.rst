@@ -11,8 +11,9 @@ Erding-LRC integration notes
 Chip outline
 ============
 
-Erding-LRC is a square die of 2,600 x 2,600 um with 22 pad sites of 80 um on
-each edge, 70 signal pads and 18 supply pads. It is placed beside the SPAD
+Erding-LRC is a square die of 2,495 x 2,495 um with a core of 1,735 x 1,735
+um, fixed at RTL freeze, and 22 pad sites of 80 um at an 84 um pitch on each
+edge, 70 signal pads and 18 supply pads. It is placed beside the SPAD
 line-array die, and its pixel pads follow the sensor die's bond order around
 the southwest corner, from ``pixel[0]`` on the south edge to ``pixel[35]`` on
 the north edge. The 300 x 300 um region at the northeast corner of the core
@@ -22,10 +23,9 @@ Pad order
 =========
 
 Sites are counted from the west end on the north and south edges and from the
-south end on the east and west edges. The east edge is packed to its south
-corner and the north edge to its west corner, so that the two sites at the
-far end of each face the keep-out and carry only supplies. The west and south
-edges are centred.
+south end on the east and west edges. Every edge holds all 22 of its sites,
+centred at an 84 um pitch, and the two sites at the far end of the east and
+north edges, beside the keep-out, carry only supplies.
 
 West edge
 ---------

@@ -503,7 +503,7 @@ Floorplan
 
 The outline was fixed at RTL freeze from 52% utilization of the core less
 the keep-out, or by the pad ring if that is larger (see `Outline at RTL
-freeze`_): the core is 1,734 x 1,734 um in a die of 2,494 x 2,494 um. On each
+freeze`_): the core is 1,735 x 1,735 um in a die of 2,495 x 2,495 um. On each
 side the ring holds a 70 um seal-ring offset, a 70 um bond pad and a 180 um IO
 cell, and 60 um separate it from the core. A 300 x 300 um keep-out in the
 core's northeast corner holds no cell, wire or via of the core on any layer.
@@ -529,8 +529,8 @@ Readout and control    east, below the keep-out      ``readout_drain``, ``async_
 =====================  ============================  ==================================================
 
 A pair is 219.77 x 2 + 82.6 = 522.2 um high (its two macros 302.4 um apart,
-a whole number of rows) and 402.61 um wide. Three rows leave 1,734 - 3 x
-522.2 = 167.5 um, 41.9 um above, below and between the rows, and two columns
+a whole number of rows) and 402.61 um wide. Three rows leave 1,735 - 3 x
+522.2 = 168.4 um, 42.1 um above, below and between the rows, and two columns
 need 845 um, which leaves about 460 um for the east band after the capture
 strip and two 40 um channels. The keep-out therefore falls inside the east band and
 clears every macro. Macros are placed only in R0 and MX, so that the upper
@@ -623,14 +623,14 @@ synthesized netlist of the frozen RTL and writes ``flow/outline.mk``:
 ==========================================  ==================
 Item                                        Value
 ==========================================  ==================
-Standard cells as synthesized               352,970 um\ :sup:`2`
+Standard cells as synthesized               354,429 um\ :sup:`2`
 Macros (12 SRAMs, 6 converters)             1,163,502 um\ :sup:`2`
 Keep-out                                    90,000 um\ :sup:`2`
-Core at 52% of the core less the keep-out   sqrt(1,516,472 / 0.52 + 90,000) = 1,733.9 um
+Core at 52% of the core less the keep-out   sqrt(1,517,931 / 0.52 + 90,000) = 1,734.7 um
 Core inside the smallest pad ring           1,661 um (die 2,421 um, pads 1 um apart)
-Core, rounded up                            1,734 um, set by utilization
-Die                                         1,734 + 2 x 380 = 2,494 um
-Pad pitch                                   84 um (22 sites in 1,854 um)
+Core, rounded up                            1,735 um, set by utilization
+Die                                         1,735 + 2 x 380 = 2,495 um
+Pad pitch                                   84 um (22 sites in 1,855 um)
 ==========================================  ==================
 
 Scan flops, the clock trees and repair add to the synthesized cells, so the

@@ -114,12 +114,15 @@ MIN_UTILIZATION_PCT ?= 30
 # clock tree
 # ----------------------------------------------------------------------------
 # Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters take
-# at most 8 sinks and the trunk is buffered every CTS_BUF_DISTANCE um.
+# at most 8 sinks and the trunk is buffered every CTS_BUF_DISTANCE um. With
+# buf_16 allowed, every one of the 1,459 clock buffers was a buf_16, and the
+# free-running trunk took most of the idle power; buf_8 at most, 120 um
+# apart, kept the clock slew under 150 ps at typical after the tree.
 CTS_CLUSTER_SIZE        ?= 8
 CTS_CLUSTER_DIAMETER    ?= 60
-CTS_BUF_DISTANCE        ?= 200
-CTS_BUF_LIST            ?= sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-CTS_ROOT_BUF            ?= sg13g2_buf_16
+CTS_BUF_DISTANCE        ?= 120
+CTS_BUF_LIST            ?= sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+CTS_ROOT_BUF            ?= sg13g2_buf_8
 CLOCK_GATE_CELLS        ?= sg13g2_slgcp_1 sg13g2_lgcp_1
 
 # Clock gates whose registers arrive more than the tolerance after the
