@@ -1132,6 +1132,53 @@ module erding_lrc_tb;
     check_model_register(REG_AMBIENT + 2 * pixel_index + 1);
   endtask
 
+  // AMBIENT_HI holds the snapshot that the last AMBIENT_LO read took, until
+  // that read is repeated
+  task automatic check_ambient_snapshot(int pixel_index, logic [7:0] snapshot);
+    logic [15:0] value;
+    bit          ok;
+    logic [15:0] expected;
+    read_register(REG_AMBIENT + 2 * pixel_index + 1, value, ok);
+    if (!ok) fail($sformatf("no answer to the read of AMBIENT_HI of pixel %0d", pixel_index));
+    else expect_equal($sformatf("AMBIENT_HI of pixel %0d before its AMBIENT_LO read", pixel_index), value, {8'h00, snapshot});
+    void'(model.expected_register(REG_AMBIENT + 2 * pixel_index, expected));
+    read_register(REG_AMBIENT + 2 * pixel_index, value, ok);
+    if (!ok) fail($sformatf("no answer to the read of AMBIENT_LO of pixel %0d", pixel_index));
+    else expect_equal($sformatf("AMBIENT_LO of pixel %0d", pixel_index), value, expected);
+    void'(model.expected_register(REG_AMBIENT + 2 * pixel_index + 1, expected));
+    read_register(REG_AMBIENT + 2 * pixel_index + 1, value, ok);
+    if (!ok) fail($sformatf("no answer to the read of AMBIENT_HI of pixel %0d", pixel_index));
+    else expect_equal($sformatf("AMBIENT_HI of pixel %0d after its AMBIENT_LO read", pixel_index), value, expected);
+  endtask
+
+  // One rise every two cycles on each pixel, in the middle of the cycle and
+  // away from the late window of the synchronizer, until pixel p has had
+  // rises[p]. The model counts each rise at its detection edge.
+  task automatic toggle_pixels(int rises[NUM_PIXELS]);
+    int most;
+    most = 0;
+    for (int p = 0; p < NUM_PIXELS; p++) if (rises[p] > most) most = rises[p];
+    for (int k = 0; k < most; k++) begin
+      bit [NUM_PIXELS-1:0] rising;
+      longint              detection;
+      @(posedge core_clk);
+      wait_ps(3000);
+      rising = '0;
+      for (int p = 0; p < NUM_PIXELS; p++) begin
+        if (k < rises[p]) begin
+          pixel_level[p] = 1'b1;
+          rising[p]      = 1'b1;
+        end
+      end
+      detection = model.edge_after(now_ps()) + 1;
+      if (model.detect.exists(detection)) rising = rising | model.detect[detection];
+      model.detect[detection] = rising;
+      @(posedge core_clk);
+      wait_ps(3000);
+      for (int p = 0; p < NUM_PIXELS; p++) pixel_level[p] = 1'b0;
+    end
+  endtask
+
   function automatic real events_per_cycle(int frame);
     return real'(frame_sum[frame]) / real'(model.frames[frame].shots * model.frames[frame].period);
   endfunction
@@ -1310,13 +1357,14 @@ module erding_lrc_tb;
     write_register(REG_CONTROL, 16'h0000);
     settle_frames();
 
-    // Pixels across a core reset: one held high through the release counts
-    // one edge, one sampled only at the first two edges after the release
-    // counts none, and one first sampled at the fifth counts. A pulse still
-    // high at the third edge would be held high through the release of a
-    // late-resolving reset synchronizer.
+    // Pixels across a core reset: every pixel but 7 and 14 is held high
+    // through the release and counts one edge, pixel 7, sampled only at the
+    // first two edges after the release, counts none, and pixel 14, first
+    // sampled at the fifth, counts one. A pulse still high at the third edge
+    // would be held high through the release of a late-resolving reset
+    // synchronizer.
     quiesce();
-    pixel_level[0] = 1'b1;
+    for (int p = 0; p < NUM_PIXELS; p++) if (p != 7 && p != 14) pixel_level[p] = 1'b1;
     core_cycles(3);
     core_reset_pulse(CORE_RESET_PS);
     wait_ps(500);
@@ -1328,15 +1376,21 @@ module erding_lrc_tb;
     wait_ps(3000);
     pixel_level[14] = 1'b1;
     core_cycles(3);
-    pixel_level[14] = 1'b0;
-    pixel_level[0]  = 1'b0;
-    model.ambient[0]  = 1;
-    model.ambient[14] = 1;
+    for (int p = 0; p < NUM_PIXELS; p++) pixel_level[p] = 1'b0;
+    for (int p = 0; p < NUM_PIXELS; p++) if (p != 7) model.ambient[p] = 1;
     wait_first_command();
-    check_ambient(0);
-    check_ambient(7);
-    check_ambient(14);
-    check_ambient(21);
+    for (int p = 0; p < NUM_PIXELS; p++) check_ambient(p);
+
+    // Ambient counters past 16 bits. A snapshot holds bits [23:16], so only
+    // such a count shows that the AMBIENT_LO read loaded it. Pixel p rises
+    // 65,536 + 3p times, so that the low halves differ between pixels.
+    begin
+      int rises[NUM_PIXELS];
+      for (int p = 0; p < NUM_PIXELS; p++) rises[p] = 65536 + 3 * p;
+      toggle_pixels(rises);
+      core_cycles(4);
+      for (int p = 0; p < NUM_PIXELS; p++) check_ambient_snapshot(p, 8'h00);
+    end
   endtask
 
   // --------------------------------------------------------------------------
