@@ -52,6 +52,10 @@ endef
 # ----------------------------------------------------------------------------
 # A key holds the hash of a stage's input files and settings and is rewritten
 # only when that hash changes, so a stage reruns on content, not on dates.
+# Each key names the upstream key as a prerequisite, so that the chain is
+# hashed from synthesis down before any stage runs; otherwise a key read its
+# upstream key before that was brought up to date, and the next make ran
+# the stage again.
 SYNTH_VARS     := SYNTH_SCRIPT DONT_USE_CELLS
 FLOORPLAN_VARS := DIE_SIZE CORE_SIZE IO_SEALRING_OFFSET IO_BONDPAD_SIZE IO_LENGTH IO_CORE_GAP \
                   IO_SITES IO_PAD_PITCH IO_FILLER_CELLS KEEPOUT_SIZE TRACK_PITCH_X TRACK_PITCH_Y \
@@ -85,37 +89,37 @@ $(SYNTH_DIR)/synth.key: FORCE
 	  $(wildcard views/erding_tdc/*.lib) \
 	  --vars $(foreach v,$(SYNTH_VARS),"$(v)=$($(v))")
 
-$(FLOORPLAN_DIR)/floorplan.key: FORCE
+$(FLOORPLAN_DIR)/floorplan.key: $(SYNTH_DIR)/synth.key FORCE
 	@$(STAGE_KEY) $@ --files $(SYNTH_DIR)/synth.key flow/floorplan.tcl flow/pads.tcl flow/pad_table.tcl $(MACRO_TCL) \
 	  flow/scan.tcl $(PDN_TCL) $(FLOW_LIB) $(SDC_FILES) $(TDC_LEF) $(PLATFORM_DIR)/tapcell.tcl \
 	  --vars $(foreach v,$(FLOORPLAN_VARS),"$(v)=$($(v))")
 
-$(PLACE_DIR)/global_place.key: FORCE
+$(PLACE_DIR)/global_place.key: $(FLOORPLAN_DIR)/floorplan.key FORCE
 	@$(STAGE_KEY) $@ --files $(FLOORPLAN_DIR)/floorplan.key flow/global_place.tcl $(FLOW_LIB) $(SDC_FILES) \
 	  --vars $(foreach v,$(GLOBAL_VARS),"$(v)=$($(v))")
 
-$(PLACE_DIR)/place.key: FORCE
+$(PLACE_DIR)/place.key: $(PLACE_DIR)/global_place.key FORCE
 	@$(STAGE_KEY) $@ --files $(PLACE_DIR)/global_place.key flow/place.tcl flow/scan_stitch.tcl flow/hit_balance.tcl $(FLOW_LIB) \
 	  $(SDC_FILES) --vars $(foreach v,$(PLACE_VARS),"$(v)=$($(v))")
 
-$(CTS_DIR)/cts.key: FORCE
+$(CTS_DIR)/cts.key: $(PLACE_DIR)/place.key FORCE
 	@$(STAGE_KEY) $@ --files $(PLACE_DIR)/place.key flow/cts.tcl flow/scan_hold.tcl scripts/clock_skew.tcl \
 	  $(FLOW_LIB) $(SDC_FILES) \
 	  --vars $(foreach v,$(CTS_VARS),"$(v)=$($(v))")
 
-$(ROUTE_DIR)/global_route.key: FORCE
+$(ROUTE_DIR)/global_route.key: $(CTS_DIR)/cts.key FORCE
 	@$(STAGE_KEY) $@ --files $(CTS_DIR)/cts.key flow/global_route.tcl scripts/clock_skew.tcl $(FLOW_LIB) \
 	  $(SDC_FILES) --vars $(foreach v,$(GROUTE_VARS),"$(v)=$($(v))")
 
-$(ROUTE_DIR)/route.key: FORCE
+$(ROUTE_DIR)/route.key: $(ROUTE_DIR)/global_route.key FORCE
 	@$(STAGE_KEY) $@ --files $(ROUTE_DIR)/global_route.key flow/route.tcl flow/parasitics.tcl \
 	  $(FLOW_LIB) $(SDC_FILES) --vars $(foreach v,$(ROUTE_VARS),"$(v)=$($(v))")
 
-$(ECO_DIR)/eco.key: FORCE
+$(ECO_DIR)/eco.key: $(ROUTE_DIR)/route.key FORCE
 	@$(STAGE_KEY) $@ --files $(ROUTE_DIR)/route.key flow/eco.tcl flow/parasitics.tcl scripts/clock_skew.tcl \
 	  $(FLOW_LIB) $(SDC_FILES) --vars $(foreach v,$(ECO_VARS),"$(v)=$($(v))")
 
-$(FINAL_DIR)/final.key: FORCE
+$(FINAL_DIR)/final.key: $(ECO_DIR)/eco.key FORCE
 	@$(STAGE_KEY) $@ --files $(ECO_DIR)/eco.key flow/final.tcl flow/timing_model.tcl flow/parasitics.tcl \
 	  scripts/stream_gds.py $(FLOW_LIB) $(SDC_FILES) --vars $(foreach v,$(FINAL_VARS),"$(v)=$($(v))")
 
@@ -154,14 +158,17 @@ $(ROUTED_ODB): $(ROUTE_DIR)/route.key $(GLOBAL_ROUTE_ODB)
 	$(call run_stage,$(ROUTE_DIR),$(OPENROAD) flow/route.tcl,route)
 
 # Repair rounds on the extracted routed chip, one mode a session: electrical
-# limits, setup and hold in func, then hold in scan, then hold in scan at the
-# fast corner alone, where the scan outputs meet the forwarded clock.
+# limits, setup and hold in func, twice, since routing the first round's
+# changes moves slack by a few tenths, then hold in scan, then hold in scan
+# at the fast corner alone, where the scan outputs meet the forwarded clock.
 eco: $(ROUTE_ODB)
 $(ROUTE_ODB): $(ECO_DIR)/eco.key $(ROUTED_ODB)
 	$(call run_stage,$(ECO_DIR),ECO_MODE=func ECO_SDC=$(FUNC_SDC) ECO_FROM=route/final \
 	  ECO_FROM_SPEF=$(ROUTE_DIR)/route.spef ECO_TO=eco/func $(OPENROAD) flow/eco.tcl,eco_func)
-	$(call run_stage,$(ECO_DIR),ECO_MODE=scan ECO_SDC=$(SCAN_SDC) ECO_FROM=eco/func \
-	  ECO_FROM_SPEF=$(ECO_DIR)/func.spef ECO_TO=eco/scan $(OPENROAD) flow/eco.tcl,eco_scan)
+	$(call run_stage,$(ECO_DIR),ECO_MODE=func ECO_ROUND=func_second ECO_SDC=$(FUNC_SDC) ECO_FROM=eco/func \
+	  ECO_FROM_SPEF=$(ECO_DIR)/func.spef ECO_TO=eco/func_second $(OPENROAD) flow/eco.tcl,eco_func_second)
+	$(call run_stage,$(ECO_DIR),ECO_MODE=scan ECO_SDC=$(SCAN_SDC) ECO_FROM=eco/func_second \
+	  ECO_FROM_SPEF=$(ECO_DIR)/func_second.spef ECO_TO=eco/scan $(OPENROAD) flow/eco.tcl,eco_scan)
 	$(call run_stage,$(ECO_DIR),ECO_MODE=scan ECO_CORNER=fast ECO_SDC=$(SCAN_SDC) ECO_FROM=eco/scan \
 	  ECO_FROM_SPEF=$(ECO_DIR)/scan.spef ECO_TO=eco/final $(OPENROAD) flow/eco.tcl,eco_scan_fast)
 

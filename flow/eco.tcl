@@ -15,7 +15,8 @@ set target $::env(ECO_TO)
 # clock, whose latency mixes the corners when both are loaded; a round at
 # both corners leaves those outputs to it.
 set corners [expr {[info exists ::env(ECO_CORNER)] ? $::env(ECO_CORNER) : {slow fast}}]
-set round   [join [concat $mode [expr {[llength $corners] == 1 ? $corners : {}}]] _]
+set round   [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) :
+               [join [concat $mode [expr {[llength $corners] == 1 ? $corners : {}}]] _]}]
 
 if {[llength $corners] == 1} {
   define_corners $corners
@@ -102,8 +103,21 @@ if {$mode eq "func"} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 }
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) \
+# Hold buffers keep the setup margin, since routing them again moves setup
+# by a few tenths, and they may go in front of the delay chains ahead of the
+# forwarded-clock outputs, which are otherwise held against removal.
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT) -verbose
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
 
 # Only new and resized cells move: every other placed cell is locked for the
 # legalization and set back afterwards.
@@ -153,8 +167,10 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {$touched && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {$touched} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
     incr rerouted
   }
 }
