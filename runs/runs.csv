@@ -8,3 +8,4 @@ place_current,2026-12-24,9f67452,place,-0.331,-0.617,-0.109 (ideal clocks),not r
 first_full_signoff_record,2026-12-24,1383037~,signoff,-0.485,see record,-0.029 (fast); -0.182 (slow),0,571116,546947,28100 placed,2026-12-24-first-full-signoff.rst
 second_full_signoff,2026-12-24,8258679,signoff,-0.401,see record,-0.024 (scan fast); +0.069 (func fast),0,606756 (old fill),554847,28248 placed,2026-12-24-second-full-signoff.rst
 clock_buffers_probe,2026-12-24,57973e6,eco,+0.102 (flow),not recorded,+0.006 (flow),0,not run,not recorded,not recorded,2026-12-24-clock-buffers-and-power.rst
+final_signoff,2026-12-24,7c3f11b,signoff,-0.320,see record,+0.056 (func fast); -0.010 (scan fast),0,0,535495,29088 placed,2026-12-24-final-signoff.rst

@@ -4,31 +4,31 @@ erding_lrc,bench_drain_link_cycles,3072
 erding_lrc,bench_drop_busy,49
 erding_lrc,bench_events_per_cycle,1.5
 erding_lrc,bench_frame0_events_per_cycle,1.5
-erding_lrc,bench_idle_end_ns,27794
+erding_lrc,bench_idle_end_ns,37219
 erding_lrc,bench_idle_start_ns,6056
 erding_lrc,bench_lost_headers,20
 erding_lrc,bench_overload_drop_busy,62
 erding_lrc,bench_partial_drain_link_cycles,1024
-erding_lrc,bench_partial_end_ns,29368
+erding_lrc,bench_partial_end_ns,69434
 erding_lrc,bench_partial_events_per_cycle,0.5
-erding_lrc,bench_partial_start_ns,18238
+erding_lrc,bench_partial_start_ns,38271
 erding_lrc,bench_review_late_pairs,8
 erding_lrc,bench_same_bin_pairs,68
 erding_lrc,bench_same_bin_pairs_two_apart,39
 erding_lrc,bench_steady_end_ns,69434
 erding_lrc,bench_steady_start_ns,38271
 erding_lrc,bench_waited_grants,45
-erding_lrc,cell_area_um2,546947
-erding_lrc,core_area_um2,3.37993e+06
-erding_lrc,die_area_um2,6.76e+06
-erding_lrc,excepted_endpoints,1510
-erding_lrc,exceptions,20
-erding_lrc,hold_slack_ns,-2.09997
+erding_lrc,cell_area_um2,535495
+erding_lrc,core_area_um2,3.00322e+06
+erding_lrc,die_area_um2,6.22502e+06
+erding_lrc,excepted_endpoints,1822
+erding_lrc,exceptions,21
+erding_lrc,hold_slack_ns,-0.009999
 erding_lrc,max_delays_ns,8
 erding_lrc,multicycles,3
 erding_lrc,period_ns,8.695
-erding_lrc,power_mw,33.9709
-erding_lrc,setup_slack_ns,-0.484933
-erding_lrc,synth_cells,19166
-erding_lrc,timed_endpoints,28759
-erding_lrc,wire_length_um,1.98482e+06
+erding_lrc,power_mw,31.8805
+erding_lrc,setup_slack_ns,-0.320305
+erding_lrc,synth_cells,19361
+erding_lrc,timed_endpoints,42159
+erding_lrc,wire_length_um,2.17056e+06
