@@ -27,9 +27,10 @@ last full sign-off run, `signoff run --record` on the chip of commit
 `7c3f11b` (runs/2026-12-24-final-signoff.rst), ended in `SIGNOFF FAIL`: the
 chip is **not signed off**. It passed 24 checks, among them DRC with no
 violation, LVS, equivalence, crossings, coverage, mutants, power and IR
-drop. Every miss stands with its figure in `signoff/pending`; the `fail`
-lines of `slack`, `gatesim` and `drc` that name only a pending row whose
-fault is mended are rows still to be removed.
+drop. Every miss stands with its figure in `signoff/pending`. The `gatesim`
+and `drc` failures of that run were only pending rows whose fault was
+mended, and those rows are removed from `signoff/pending`; no run has been
+made since with the new list.
 
 Open: setup -0.320 ns at slow in `func` and `mbist` (12 endpoints into the
 binner's coarse-time registers), scan output hold -0.010 ns at fast, 2 slew
