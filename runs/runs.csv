@@ -9,3 +9,6 @@ first_full_signoff_record,2026-12-24,1383037~,signoff,-0.485,see record,-0.029 (
 second_full_signoff,2026-12-24,8258679,signoff,-0.401,see record,-0.024 (scan fast); +0.069 (func fast),0,606756 (old fill),554847,28248 placed,2026-12-24-second-full-signoff.rst
 clock_buffers_probe,2026-12-24,57973e6,eco,+0.102 (flow),not recorded,+0.006 (flow),0,not run,not recorded,not recorded,2026-12-24-clock-buffers-and-power.rst
 final_signoff,2026-12-24,7c3f11b,signoff,-0.320,see record,+0.056 (func fast); -0.010 (scan fast),0,0,535495,29088 placed,2026-12-24-final-signoff.rst
+eco_trial_no_chains,2026-12-24,f4c6091~,eco,-0.208 (flow),-0.208 (flow),+0.063 (flow),0,not run,not recorded,not recorded,2026-12-24-second-full-signoff.rst
+eco_with_chains_1734,2026-12-24,8258679,eco,+0.052 (flow),0.000 (flow),+0.061 (flow),0,see second_full_signoff,554847,28248 placed,2026-12-24-second-full-signoff.rst
+eco_frozen_first_round,2026-12-24,952e311,eco,-0.254 (flow),not recorded,-0.045 (flow),0,not run,not recorded,not recorded,2026-12-24-final-signoff.rst
