@@ -106,7 +106,8 @@ database, and the floorplan and scan rules on it. On a clean clone of commit `7c
 `make signoff` rebuilds everything from a clean checkout: synthesis to GDS
 (`make final`), the full `signoff run signoff/erding_lrc.toml`, and every
 project check. A project check that fails counts as open only under its own
-key in `signoff/pending` (`erding_lrc:NAME`); anything else fails the
+key in `signoff/pending` (`project:NAME`, a key that names no design, so
+that the sign-off command reads it as the project's own); anything else fails the
 target.
 
 | Target | What it does |
