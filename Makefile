@@ -62,7 +62,8 @@ FLOORPLAN_VARS := DIE_SIZE CORE_SIZE IO_SEALRING_OFFSET IO_BONDPAD_SIZE IO_LENGT
                   ROW_HEIGHT MACRO_TCL CAPTURE_WIDTH SRAM_COLUMN_X SRAM_CHANNEL SRAM_MIN_SPACING SRAM_HALO \
                   TDC_COLUMN_X TDC_HALO SCAN_EXCLUDE PDN_TCL PDN_TOP_LAYER FLOW_SDC \
                   TECH_LEF SC_LEF IO_LEF BONDPAD_LEF SRAM_LEF TDC_LEF SLOW_LIB_FILES FAST_LIB_FILES \
-                  DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER
+                  DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLOCK_LAYER \
+                  RC_CAP_SCALE_SLOW RC_CAP_SCALE_TYP RC_CAP_SCALE_FAST
 GLOBAL_VARS    := PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY GRT_ADJUST_METAL2 \
                   GRT_ADJUST_METAL3 GRT_ADJUST_UPPER FLOW_SDC
 PLACE_VARS     := SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN FLOW_SDC
@@ -77,6 +78,7 @@ GROUTE_VARS    := ANTENNA_DIODE ANTENNA_GUARD_MACROS ANTENNA_ITERATIONS ANTENNA_
 ROUTE_VARS     := FILL_CELLS DETAILED_ROUTE_END_ITERATION ANTENNA_DIODE ANTENNA_MARGIN \
                   ANTENNA_ROUTE_ITERATIONS MIN_ROUTING_LAYER MAX_ROUTING_LAYER RCX_RULES FLOW_SDC
 ECO_VARS       := ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_HOLD_MARGIN SETUP_SLACK_MARGIN HOLD_MAX_BUFFER_PERCENT \
+                  ECO_CLOCK_SLEW ECO_CLOCK_BUFFERS ECO_CLOCK_SPLIT_BUFFER CLOCK_GATE_CELLS TYP_LIB_FILES \
                   FILL_CELLS DETAILED_ROUTE_END_ITERATION ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUTE_ITERATIONS \
                   RCX_RULES FUNC_SDC SCAN_SDC
 FINAL_VARS     := RCX_RULES KLAYOUT_TECH KLAYOUT_MAP GDS_FILES GDS_EMPTY_CELLS FILL_FREE_CELLS UPPER_FILL_CELLS GDS_FILL \
@@ -163,14 +165,21 @@ $(ROUTED_ODB): $(ROUTE_DIR)/route.key $(GLOBAL_ROUTE_ODB)
 # at the fast corner alone, where the scan outputs meet the forwarded clock.
 eco: $(ROUTE_ODB)
 $(ROUTE_ODB): $(ECO_DIR)/eco.key $(ROUTED_ODB)
-	$(call run_stage,$(ECO_DIR),ECO_MODE=func ECO_SDC=$(FUNC_SDC) ECO_FROM=route/final \
-	  ECO_FROM_SPEF=$(ROUTE_DIR)/route.spef ECO_TO=eco/func $(OPENROAD) flow/eco.tcl,eco_func)
+	$(call run_stage,$(ECO_DIR),ECO_MODE=clock ECO_CORNER=typ ECO_SDC=$(FUNC_SDC) ECO_FROM=route/final \
+	  ECO_FROM_SPEF=$(ROUTE_DIR)/route.spef ECO_TO=eco/clock $(OPENROAD) flow/eco.tcl,eco_clock)
+	$(call run_stage,$(ECO_DIR),ECO_MODE=func ECO_SDC=$(FUNC_SDC) ECO_FROM=eco/clock \
+	  ECO_FROM_SPEF=$(ECO_DIR)/clock.spef ECO_TO=eco/func $(OPENROAD) flow/eco.tcl,eco_func)
 	$(call run_stage,$(ECO_DIR),ECO_MODE=func ECO_ROUND=func_second ECO_SDC=$(FUNC_SDC) ECO_FROM=eco/func \
 	  ECO_FROM_SPEF=$(ECO_DIR)/func.spef ECO_TO=eco/func_second $(OPENROAD) flow/eco.tcl,eco_func_second)
 	$(call run_stage,$(ECO_DIR),ECO_MODE=scan ECO_SDC=$(SCAN_SDC) ECO_FROM=eco/func_second \
 	  ECO_FROM_SPEF=$(ECO_DIR)/func_second.spef ECO_TO=eco/scan $(OPENROAD) flow/eco.tcl,eco_scan)
 	$(call run_stage,$(ECO_DIR),ECO_MODE=scan ECO_CORNER=fast ECO_SDC=$(SCAN_SDC) ECO_FROM=eco/scan \
-	  ECO_FROM_SPEF=$(ECO_DIR)/scan.spef ECO_TO=eco/final $(OPENROAD) flow/eco.tcl,eco_scan_fast)
+	  ECO_FROM_SPEF=$(ECO_DIR)/scan.spef ECO_TO=eco/scan_fast $(OPENROAD) flow/eco.tcl,eco_scan_fast)
+	$(call run_stage,$(ECO_DIR),ECO_MODE=func ECO_ROUND=func_last ECO_SDC=$(FUNC_SDC) ECO_FROM=eco/scan_fast \
+	  ECO_FROM_SPEF=$(ECO_DIR)/scan_fast.spef ECO_TO=eco/func_last $(OPENROAD) flow/eco.tcl,eco_func_last)
+	$(call run_stage,$(ECO_DIR),ECO_MODE=scan ECO_CORNER=fast ECO_ROUND=scan_fast_last ECO_SDC=$(SCAN_SDC) \
+	  ECO_FROM=eco/func_last ECO_FROM_SPEF=$(ECO_DIR)/func_last.spef ECO_TO=eco/final \
+	  $(OPENROAD) flow/eco.tcl,eco_scan_fast_last)
 
 # ----------------------------------------------------------------------------
 # final views

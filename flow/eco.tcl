@@ -38,7 +38,7 @@ file delete -force $figures
 
 # The extraction of the database read, for each corner.
 foreach corner $corners {
-  read_spef -corner $corner $::env(ECO_FROM_SPEF)
+  read_corner_spef $corner $::env(ECO_FROM_SPEF)
 }
 
 proc write_figures {title} {
@@ -52,7 +52,100 @@ proc write_figures {title} {
   report_line $channel max_slew_violations        [sta::max_slew_violation_count]
   report_line $channel max_capacitance_violations [sta::max_capacitance_violation_count]
   report_line $channel instances                  [llength [$::block getInsts]]
+  if {$::mode eq "clock"} {
+    set pins [slow_clock_pins]
+    set worst 0.0
+    foreach entry $pins {
+      set worst [expr {max($worst, [lindex $entry 1])}]
+    }
+    report_line $channel clock_pins_over_slew [llength $pins]
+    report_line $channel clock_worst_slew_ns  [format %.3f $worst]
+  }
   close $channel
+}
+
+# ----------------------------------------------------------------------------
+# clock pin slew
+# ----------------------------------------------------------------------------
+# Sign-off holds every clock pin to 150 ps of slew at the typical corner.
+# Leaf nets of the tree that span far, or that routing made long, miss it,
+# so the clock round, at the typical corner alone, lists the clock pins over
+# ECO_CLOCK_SLEW with the cell that drives each.
+set clock_drivers [concat $::env(ECO_CLOCK_BUFFERS) $::env(CLOCK_GATE_CELLS)]
+
+proc slow_clock_pins {} {
+  set found {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] getName] ni $::clock_drivers} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq "" || ![get_property $pin is_clock]} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $::env(ECO_CLOCK_SLEW)} {
+        lappend found [list [get_full_name $pin] $slew $driver]
+      }
+    }
+  }
+  return $found
+}
+
+# A net that stays slow behind the largest buffer is long: its slow pins get
+# a buffer of their own at their centre, ECO_CLOCK_SPLIT_BUFFER.
+set clock_splits 0
+proc split_clock_net {driver} {
+  set net ""
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  set pins {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq "" || ![get_property $pin is_clock]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $::env(ECO_CLOCK_SLEW)} {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend pins $pin
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  if {[llength $pins] == 0} {
+    return
+  }
+  set dbu  [$::block getDbUnitsPerMicron]
+  set x    [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+  set y    [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+  set name [format "clock_split_%d" [incr ::clock_splits]]
+  insert_buffer -buffer_cell $::env(ECO_CLOCK_SPLIT_BUFFER) -net [$net getName] -load_pins $pins \
+    -location [list $x $y] -buffer_name $name -net_name ${name}_net
+  utl::info FLW 95 "[$net getName]: [llength $pins] slow clock pins behind $name"
 }
 
 # ----------------------------------------------------------------------------
@@ -96,27 +189,61 @@ set nets_before  [net_state]
 # ----------------------------------------------------------------------------
 # repair
 # ----------------------------------------------------------------------------
-# Electrical limits and setup are repaired in the functional round; hold in
-# every round, at both corners, on the extracted parasitics.
+# Electrical limits and setup are repaired in the functional rounds; hold in
+# every round but the clock round, on the extracted parasitics.
 global_route -start_incremental
 if {$mode eq "func"} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 }
-# Hold buffers keep the setup margin, since routing them again moves setup
-# by a few tenths, and they may go in front of the delay chains ahead of the
-# forwarded-clock outputs, which are otherwise held against removal.
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-    lappend held $inst
+
+# The clock round gives the driver of each slow clock pin the next larger
+# buffer of ECO_CLOCK_BUFFERS, or splits its net behind the largest, and
+# measures again, since a larger buffer loads the net above it.
+if {$mode eq "clock"} {
+  set ladder $::env(ECO_CLOCK_BUFFERS)
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set drivers [dict create]
+    foreach entry [slow_clock_pins] {
+      dict set drivers [[lindex $entry 2] getName] [lindex $entry 2]
+    }
+    set resized 0
+    set split 0
+    dict for {name inst} $drivers {
+      set index [lsearch -exact $ladder [[$inst getMaster] getName]]
+      if {$index >= 0 && $index < [llength $ladder] - 1} {
+        replace_cell [get_cells $name] [lindex $ladder [expr {$index + 1}]]
+        incr resized
+      } elseif {$index == [llength $ladder] - 1} {
+        split_clock_net $inst
+        incr split
+      } else {
+        utl::warn FLW 93 "$name, a clock gate, drives a slow clock pin"
+      }
+    }
+    utl::info FLW 94 "clock round pass $pass: [dict size $drivers] drivers of slow clock pins, $resized resized, $split nets split"
+    if {$resized + $split == 0} {
+      break
+    }
   }
 }
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
-  -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT) -verbose
-foreach inst $held {
-  $inst setDoNotTouch 1
+# Hold buffers keep the setup margin, since routing them again moves setup
+# by a few tenths, and they may go in front of the delay chains ahead of the
+# forwarded-clock outputs, which are otherwise held against removal. The
+# clock round, at the typical corner, repairs no hold.
+if {$mode ne "clock"} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held $inst
+    }
+  }
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
+    -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT) -verbose
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
 }
 
 # Only new and resized cells move: every other placed cell is locked for the
@@ -244,6 +371,6 @@ write_db $::build_dir/$target.odb
 # database is written.
 extract_routed_parasitics $::build_dir/$target.spef
 foreach corner $corners {
-  read_spef -corner $corner $::build_dir/$target.spef
+  read_corner_spef $corner $::build_dir/$target.spef
 }
 write_figures "after repair"

@@ -3,6 +3,7 @@
 # ============================================================================
 source flow/lib/setup.tcl
 source flow/lib/reports.tcl
+source flow/parasitics.tcl
 source scripts/clock_skew.tcl
 
 set stage $::env(REPORT_STAGE)
@@ -38,7 +39,7 @@ if {$stage in {route eco}} {
     set spef [stage_dir $stage]/$stage.spef
   }
   foreach spef_corner [expr {$corner eq "" ? {slow fast} : $corner}] {
-    read_spef -corner $spef_corner $spef
+    read_corner_spef $spef_corner $spef
   }
 } else {
   estimate_parasitics -placement

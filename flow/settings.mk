@@ -173,6 +173,15 @@ GRT_ADJUST_METAL2   ?= 0.65
 GRT_ADJUST_METAL3   ?= 0.5
 GRT_ADJUST_UPPER    ?= 0.15
 
+# Sign-off extracts with the nominal rules once and scales the capacitance
+# by corner: its SPEF files carry C_UNIT 1.12 PF at slow and 0.88 PF at
+# fast. The flow's estimates and its reading of each extraction take the
+# same scale, which closed a gap of 0.43 ns between the flow's setup slack
+# and sign-off's on one long net of the first frozen chip.
+RC_CAP_SCALE_SLOW   ?= 1.12
+RC_CAP_SCALE_TYP    ?= 1.0
+RC_CAP_SCALE_FAST   ?= 0.88
+
 # Diodes: the converters' abstract has no antenna areas, so their pins get
 # guards before global routing, and the router's leftovers get repair.
 ANTENNA_DIODE           ?= sg13g2_antennanp
@@ -197,6 +206,16 @@ DETAILED_ROUTE_END_ITERATION ?= 64
 ECO_SLEW_MARGIN         ?= 40
 ECO_CAP_MARGIN          ?= 35
 ECO_HOLD_MARGIN         ?= 0.05
+
+# The clock round, at the typical corner, gives the driver of each clock pin
+# over ECO_CLOCK_SLEW (sign-off's limit is 0.15 ns) the next larger buffer.
+ECO_CLOCK_SLEW          ?= 0.11
+ECO_CLOCK_BUFFERS       ?= sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+ECO_CLOCK_SPLIT_BUFFER  ?= sg13g2_buf_8
+
+# Rounds: clock (typical), func twice, scan at both corners and at fast
+# alone, then func and scan at fast once more on the extraction that the
+# scan rounds left.
 
 # ----------------------------------------------------------------------------
 # final views

@@ -3,6 +3,7 @@
 # ============================================================================
 source flow/lib/setup.tcl
 source scripts/clock_skew.tcl
+source flow/parasitics.tcl
 
 # One mode a session, with the slow and fast corners and the database's
 # extraction read for each. Late figures are the slow corner's, early ones
@@ -25,7 +26,7 @@ set_parasitics
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+  read_corner_spef $corner $spef
 }
 
 file delete -force $report

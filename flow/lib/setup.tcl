@@ -34,9 +34,41 @@ proc read_timing_libraries {} {
 # ----------------------------------------------------------------------------
 # parasitics estimate
 # ----------------------------------------------------------------------------
+# Sign-off extracts with the nominal rules once and scales the capacitance
+# by corner (RC_CAP_SCALE_SLOW, _TYP, _FAST), so each loaded corner takes
+# the platform's layer and wire capacitance at its own scale.
+proc corner_cap_scale {corner} {
+  set name RC_CAP_SCALE_[string toupper $corner]
+  if {![info exists ::env($name)]} {
+    utl::error FLW 5 "$name is not set"
+  }
+  return $::env($name)
+}
+
+proc scale_corner_rc {} {
+  set channel [open $::env(PLATFORM_DIR)/setRC.tcl r]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set pattern {^\s*(set_layer_rc\s+-layer\s+\S+|set_wire_rc\s+-(?:signal|clock))\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$}
+  set scaled 0
+  foreach corner [sta::scenes] {
+    set scale [corner_cap_scale $corner]
+    foreach line $lines {
+      if {[regexp $pattern $line all head resistance capacitance]} {
+        {*}$head -resistance $resistance -capacitance [expr {$capacitance * $scale}] -corner $corner
+        incr scaled
+      }
+    }
+  }
+  if {$scaled == 0} {
+    utl::error FLW 6 "no layer or wire capacitance read from setRC.tcl"
+  }
+}
+
 proc set_parasitics {} {
   set_dont_use $::env(DONT_USE_CELLS)
   source $::env(PLATFORM_DIR)/setRC.tcl
+  scale_corner_rc
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
   set_global_routing_layer_adjustment Metal2 $::env(GRT_ADJUST_METAL2)
