@@ -26,7 +26,7 @@ GATE_SCRIPTS   := scripts/gate_sim/bench_main.cpp scripts/gate_sim/trace.vlt
 STDCELL_TYP    := $(firstword $(TYP_LIB_FILES))
 IO_MODELS      := $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v
 
-.PHONY: gate-mbist power-loads gate-mbist-case power-loads-case
+.PHONY: gate-mbist power-loads power-breakdown gate-mbist-case power-loads-case
 .PRECIOUS: $(GATE_OUT)/%.vcd $(GATE_OUT)/power_%.txt
 
 # ----------------------------------------------------------------------------
@@ -109,6 +109,20 @@ power-loads:
 	@$(MAKE) --no-print-directory -j3 $(POWER_RUNS:%=$(GATE_OUT)/power_%.txt)
 	tclsh scripts/gate_sim/power_loads.tcl $(GATE_OUT)/power_loads.rpt $(IDLE_LIMIT) $(PARTIAL_LIMIT) \
 	  $(POWER_RUNS:%=$(GATE_OUT)/power_%.txt)
+
+# The same runs' standard-cell power by class (clock trunks, clock gates,
+# registers by unit, the rest), outside make signoff.
+power-breakdown: $(POWER_RUNS:%=$(GATE_OUT)/power_%.txt)
+	@for run in $(POWER_RUNS); do \
+	  POWER_RUN=$$run POWER_VCD=$(GATE_OUT)/$$run.vcd POWER_NETLIST=$(NETLIST) POWER_SPEF=$(SPEF) \
+	    POWER_LIBS="$(POWER_LIBS)" BREAKDOWN_REPORT=$(GATE_OUT)/power_breakdown_$$run.rpt \
+	    $(STA) -no_init -no_splash -threads 1 -exit scripts/gate_sim/power_breakdown.tcl \
+	    > $(GATE_OUT)/power_breakdown_$$run.log 2>&1 & \
+	done; wait; \
+	for run in $(POWER_RUNS); do \
+	  test -s $(GATE_OUT)/power_breakdown_$$run.rpt || { echo "power-breakdown: no table for $$run"; exit 1; }; \
+	  cat $(GATE_OUT)/power_breakdown_$$run.rpt; \
+	done
 
 # ----------------------------------------------------------------------------
 # bad inputs

@@ -1,0 +1,74 @@
+# ============================================================================
+# power_breakdown.tcl : standard-cell power of one bench run by kind and unit
+# ============================================================================
+# Run by make power-breakdown through OpenSTA, one session for each run, on
+# the netlist, parasitics and activity of make power-loads. Pads, SRAMs and
+# converters are left out. Each standard cell falls in one class:
+#   trunk_core    clock buffers of the tree to the clock gates and macros
+#   trunk_regs    clock buffers of the tree to the ungated registers
+#   leafbuf:UNIT  other clock buffers (below a gate, or added after the tree)
+#   gate:UNIT     clock gates
+#   seq:UNIT      registers and latches
+#   other         the rest (logic, data buffers, fill)
+# and the table gives the count and the power in mW of each class.
+foreach lib $::env(POWER_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(POWER_NETLIST)
+link_design $::env(DESIGN)
+read_spef $::env(POWER_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+read_vcd -scope TOP/erding_lrc_tb/dut $::env(POWER_VCD)
+
+proc unit_of {name} {
+  if {[regexp {u_core\.(u_[a-z_]+|g_bank\[[0-9]+\]\.u_[a-z_]+|g_group\[[0-9]+\]\.u_[a-z_]+)} $name all unit]} {
+    regsub {\[[0-9]+\]} $unit {[*]} unit
+    return $unit
+  }
+  if {[regexp {u_core\.([a-z_]+)} $name all unit]} {
+    return $unit
+  }
+  return top
+}
+
+set power [dict create]
+set count [dict create]
+foreach inst [get_cells *] {
+  set master [get_property $inst ref_name]
+  if {[string match sg13g2_IOPad* $master] || $master in [list $::env(SRAM_MASTER) $::env(TDC_MASTER)]} {
+    continue
+  }
+  if {[get_property $inst liberty_cell] eq ""} {
+    continue
+  }
+  set name [get_full_name $inst]
+  if {[string match clkbuf_*core_clk_core_regs* $name] || [string match clkbuf_regs_* $name]} {
+    set class trunk_regs
+  } elseif {[string match clkbuf_*_core_clk_core* $name]} {
+    set class trunk_core
+  } elseif {[regexp {^(clkbuf_|clock_gate_buffer|port_clock_buffer|clock_split)|_clock_advance$} $name]} {
+    set class leafbuf:[unit_of $name]
+  } elseif {[string match sg13g2_*lgcp* $master]} {
+    set class gate:[unit_of $name]
+  } elseif {[llength [get_pins -quiet -of_objects $inst -filter "is_register_clock==1"]] > 0} {
+    set class seq:[unit_of $name]
+  } else {
+    set class other
+  }
+  dict incr count $class
+  if {![dict exists $power $class]} {
+    dict set power $class 0.0
+  }
+  dict set power $class [expr {[dict get $power $class] + [lindex [sta::instance_power $inst [sta::cmd_scene]] 3]}]
+}
+if {[dict size $power] == 0} {
+  puts "POWER-BREAKDOWN FAIL: no standard cell with power"
+  exit 1
+}
+set channel [open $::env(BREAKDOWN_REPORT) w]
+puts $channel [format "# %s: standard-cell power by class, typical corner, mW" $::env(POWER_RUN)]
+foreach class [lsort [dict keys $power]] {
+  puts $channel [format "%-44s %7d %9.4f" $class [dict get $count $class] [expr {[dict get $power $class] * 1e3}]]
+}
+close $channel
