@@ -96,3 +96,44 @@ the binner's group, shot and label registers at 4.43 to 4.46 ns, whose
 gates the balancing pass could not move up a full trunk. This spread is
 why the chip carries 1,529 hold buffers and why the scan port skew is
 1.233 ns.
+
+The chip of commit ``cb7c723``
+------------------------------
+
+``make final THREADS=8`` from synthesis, with the corner scale and the new
+ECO rounds. The clock tree's spread at slow (the project's clock-tree
+check, routed): late mean 2.931 ns, maximum 3.517 ns, skew 1.289 ns in
+``func`` (2.098 ns on ``7c3f11b``); every SRAM clocked ahead of its flops,
+by 0.021 ns at least. The ECO rounds, each figure on the round's own
+extraction at sign-off's scale:
+
+.. code-block:: text
+
+   round            setup slow   hold fast   clock pins over 0.11 ns (typ)
+   clock (typ)          --           --       103 before, 10 after (worst 0.261 ns, clock gate pins)
+   func                +0.083      +0.038
+   func_second         +0.315      +0.051
+   scan                +2.918      +0.051
+   scan_fast             --        +0.051
+   func_last           +0.315      +0.051
+   scan_fast_last        --        +0.051
+
+``signoff run signoff/erding_lrc.toml --only
+parasitics,slack,clocks,electrical`` on this chip:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed
+   FAIL  electrical   28 of 30 items passed
+   FAIL  slack        63 of 65 items passed
+   FAIL  clocks       30 of 32 items passed
+   figures: period_ns=8.695 setup_slack_ns=0.31495 hold_slack_ns=0.051341
+
+Every item that failed was a pending row under which nothing failed any
+more: setup at slow, scan output hold at fast, slew and capacitance pins,
+clock slew and scan port skew. Those rows are removed from
+``signoff/pending``. Clock slew at typical 121.7 ps (0 of 4,592 pins over
+150 ps), scan port skew 0.689 ns against 1.2 ns.
+
+``make power-loads`` on this chip: idle 26.3% and partial load 49.3% of
+full load (20.990 mW of standard cells at full load); still open.

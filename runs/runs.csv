@@ -12,3 +12,4 @@ final_signoff,2026-12-24,7c3f11b,signoff,-0.320,see record,+0.056 (func fast); -
 eco_trial_no_chains,2026-12-24,f4c6091~,eco,-0.208 (flow),-0.208 (flow),+0.063 (flow),0,not run,not recorded,not recorded,2026-12-24-second-full-signoff.rst
 eco_with_chains_1734,2026-12-24,8258679,eco,+0.052 (flow),0.000 (flow),+0.061 (flow),0,see second_full_signoff,554847,28248 placed,2026-12-24-second-full-signoff.rst
 eco_frozen_first_round,2026-12-24,952e311,eco,-0.254 (flow),not recorded,-0.045 (flow),0,not run,not recorded,not recorded,2026-12-24-final-signoff.rst
+corner_scale_chip,2026-12-24,cb7c723,signoff --only timing,+0.315,0.000,+0.051 (every mode),0,not run,not recorded,not recorded,2026-12-24-corner-scale-and-clock-round.rst

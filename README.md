@@ -12,7 +12,7 @@ BIST runs from a JTAG TAP. The chip is one flat level, `erding_lrc`, with a
 
 ![Routed chip](doc/images/erding_lrc_routed.png)
 
-The picture shows the GDS that `make final` built from commit `7c3f11b`:
+The picture shows the GDS that `make final` built from commit `cb7c723`:
 the pad ring with bond pads and seal ring, the six converters in the west
 capture strip, the three rows of SRAM pairs with the power grid's straps
 over them, the fill, and the empty keep-out of the converter-trim fuse bank
@@ -22,22 +22,33 @@ in the core's northeast corner. The placed floorplan is in
 ## Status
 
 The RTL is frozen and the chip is built from it: scan chains, clock trees,
-routing, ECO repair, fill, seal ring and GDS by the project's own flow. The
-last full sign-off run, `signoff run --record` on the chip of commit
-`7c3f11b` (runs/2026-12-24-final-signoff.rst), ended in `SIGNOFF FAIL`: the
-chip is **not signed off**. It passed 24 checks, among them DRC with no
-violation, LVS, equivalence, crossings, coverage, mutants, power and IR
-drop. Every miss stands with its figure in `signoff/pending`. The `gatesim`
-and `drc` failures of that run were only pending rows whose fault was
-mended, and those rows are removed from `signoff/pending`; no run has been
-made since with the new list.
+routing, ECO repair, fill, seal ring and GDS by the project's own flow.
+The chip is **not signed off**.
 
-Open: setup -0.320 ns at slow in `func` and `mbist` (12 endpoints into the
-binner's coarse-time registers), scan output hold -0.010 ns at fast, 2 slew
-and 1 capacitance pins, clock slew 359 ps at typical on 7 leaf pins, port
-skew in `scan` 1.233 ns against 1.2 ns, five SRAMs clocked up to 0.10 ns
-after their flops, and idle and partial-load power (26.1% and 49.4% of full
-load against 15% and 40%).
+The chip of commit `cb7c723` (runs/2026-12-24-corner-scale-and-clock-round.rst)
+passes the sign-off command's `parasitics`, `slack`, `clocks` and
+`electrical` checks in every mode and corner (`signoff run --only
+parasitics,slack,clocks,electrical`): setup +0.315 ns at slow, hold
++0.051 ns at fast, clock slew 121.7 ps at typical, scan port skew
+0.689 ns, no slew or capacitance pin over its limit. Two flow changes did
+it: the flow now reads each extraction and sets its estimates at
+sign-off's capacitance scale per corner (1.12 at slow, 0.88 at fast),
+which it had missed, and the ECO stage starts with a clock slew round and
+ends with a functional and a fast scan round. The project's clock-tree
+check now passes too (every SRAM clocked ahead of its flops, by 0.021 ns
+at least).
+
+Open: idle and partial-load power, 26.3% and 49.3% of full load against
+15% and 40% (`project:power_loads` in `signoff/pending`). The two clock
+trunks draw 3.1 mW in every bench run, 15% of full load by themselves
+(`make power-breakdown`); meeting the limits needs a clock gate at the root
+of the acquisition units, an RTL change after freeze, and a trunk of fewer
+and smaller buffers.
+
+The last full sign-off run on record is that of commit `7c3f11b`
+(runs/2026-12-24-final-signoff.rst), which ended in `SIGNOFF FAIL`; its
+misses in timing, clocks and electrical are the ones mended above. A full
+run on the chip of `cb7c723` is recorded in runs/ when it has finished.
 
 ## RTL freeze and outline
 
@@ -60,20 +71,22 @@ in doc/specification.rst, section Sizing.
 ## Targets
 
 Each figure names the run that gave it; runs are recorded in `runs/`.
+"timing signoff" is `signoff run --only parasitics,slack,clocks,electrical`
+on the chip of `cb7c723`; "final signoff" is the full run on `7c3f11b`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Events per core cycle / frame drain | at least 1.5 / at most 3,072 link cycles | 1.5 / 3,072 | final signoff, `7c3f11b` |
-| Setup at slow, `func` and `mbist` | at least 0 | -0.320 ns | final signoff |
-| Hold, every mode and corner | at least 0 | func +0.056 ns (fast); scan -0.010 ns (fast, one output) | final signoff |
-| Setup in `scan` | at least 0 | +2.898 ns | final signoff |
-| Clock slew at typical | at most 150 ps | 358.7 ps (7 pins) | final signoff |
+| Setup at slow, `func` and `mbist` | at least 0 | +0.315 ns | timing signoff, `cb7c723` |
+| Hold, every mode and corner | at least 0 | +0.051 ns (fast, every mode) | timing signoff, `cb7c723` |
+| Setup in `scan` | at least 0 | +2.918 ns | timing signoff, `cb7c723` |
+| Clock slew at typical / port skew in `scan` | at most 150 ps / 1.2 ns | 121.7 ps / 0.689 ns | timing signoff, `cb7c723` |
 | DRC / LVS | clean | 0 violations / clean | final signoff |
 | Static IR drop at full-load power | at most 1.6% | 0.29% (fed at the pads) | final signoff |
 | Mutants (all / control) | 85% / 70% | 26 of 30 / 16 of 20 | final signoff |
 | Line and branch coverage | at least 90% | 99.5% / 96.1% | final signoff |
 | Full-load power (`test=workload`, typical) | recorded | 31.88 mW (sign-off); 20.48 mW cells, 7.15 mW SRAM (make power-loads) | final signoff; clock_buffers_probe |
-| Idle / partial-load power | at most 15% / 40% of full load | 26.1% / 49.4% | make power-loads on `7c3f11b` |
+| Idle / partial-load power | at most 15% / 40% of full load | 26.3% / 49.3% | make power-loads on `cb7c723` |
 | Flops behind clock gates | at least 90% | 94.7% | make clock-gating |
 | Scan shift, four-state, MBIST on the final netlist, hit-path skew (routed) | pass | pass, pass, pass, 0 of 36 pixels fail | make project-checks on `7c3f11b` |
 | Cells | about 30,000 | 19,361 synthesized, 29,088 placed | final signoff |
@@ -101,7 +114,7 @@ command's lock, design, bench, coverage and mutant checks, the flow through
 global placement with its own stops (an unconstrained endpoint, an SDC name
 that matches nothing, an illegal macro, an unconnected supply), detailed
 placement with the scan chains, `signoff run --early` on the placed
-database, and the floorplan and scan rules on it. On a clean clone of commit `7c3f11b` it passed in 7 minutes.
+database, and the floorplan and scan rules on it. On a clean clone of commit `cb7c723` it passed in 8 minutes.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis to GDS
 (`make final`), the full `signoff run signoff/erding_lrc.toml`, and every
