@@ -103,7 +103,7 @@ The chip of commit ``cb7c723``
 ``make final THREADS=8`` from synthesis, with the corner scale and the new
 ECO rounds. The clock tree's spread at slow (the project's clock-tree
 check, routed): late mean 2.931 ns, maximum 3.517 ns, skew 1.289 ns in
-``func`` (2.098 ns on ``7c3f11b``); every SRAM clocked ahead of its flops,
+``func`` (2.098 ns on ``7c3f11b``, read then without the scale); every SRAM clocked ahead of its flops,
 by 0.021 ns at least. The ECO rounds, each figure on the round's own
 extraction at sign-off's scale:
 
