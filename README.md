@@ -87,7 +87,7 @@ on the chip of `cb7c723`; "final signoff" is the full run on `7c3f11b`.
 | Line and branch coverage | at least 90% | 99.5% / 96.1% | final signoff |
 | Full-load power (`test=workload`, typical) | recorded | 31.88 mW (sign-off); 20.48 mW cells, 7.15 mW SRAM (make power-loads) | final signoff; clock_buffers_probe |
 | Idle / partial-load power | at most 15% / 40% of full load | 26.3% / 49.3% | make power-loads on `cb7c723` |
-| Flops behind clock gates | at least 90% | 94.7% | make clock-gating |
+| Flops behind clock gates | at least 90% | 95.6% of core_clk flops (4,164 of 4,357) | make clock-gating on `cb7c723` |
 | Scan shift, four-state, MBIST on the final netlist, hit-path skew (routed), SRAM clock arrival | pass | pass, pass, pass, 0 of 36 pixels fail, every SRAM ahead of its flops | make project-checks on `cb7c723` (9 passed, power-loads open) |
 | Cells | about 30,000 | 19,361 synthesized, 29,088 placed | final signoff |
 
