@@ -13,3 +13,4 @@ eco_trial_no_chains,2026-12-24,f4c6091~,eco,-0.208 (flow),-0.208 (flow),+0.063 (
 eco_with_chains_1734,2026-12-24,8258679,eco,+0.052 (flow),0.000 (flow),+0.061 (flow),0,see second_full_signoff,554847,28248 placed,2026-12-24-second-full-signoff.rst
 eco_frozen_first_round,2026-12-24,952e311,eco,-0.254 (flow),not recorded,-0.045 (flow),0,not run,not recorded,not recorded,2026-12-24-final-signoff.rst
 corner_scale_chip,2026-12-24,cb7c723,signoff --only timing,+0.315,0.000,+0.051 (every mode),0,not run,not recorded,not recorded,2026-12-24-corner-scale-and-clock-round.rst
+signoff_pass,2026-12-24,cb7c723,signoff,+0.315,0.000,+0.051 (every mode),0,0,535890,19289 logic cells synthesized,2026-12-24-signoff-pass.rst

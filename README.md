@@ -23,32 +23,26 @@ in the core's northeast corner. The placed floorplan is in
 
 The RTL is frozen and the chip is built from it: scan chains, clock trees,
 routing, ECO repair, fill, seal ring and GDS by the project's own flow.
-The chip is **not signed off**.
+`signoff run signoff/erding_lrc.toml --record` on the chip that
+`make final` built from commit `cb7c723` ended in **`SIGNOFF PASS`**: 29
+checks passed, among them DRC with no violation, LVS, equivalence,
+crossings, slack in every mode and corner, clocks, electrical limits,
+power, IR drop, coverage and mutants (runs/2026-12-24-signoff-pass.rst).
 
-The chip of commit `cb7c723` (runs/2026-12-24-corner-scale-and-clock-round.rst)
-passes the sign-off command's `parasitics`, `slack`, `clocks` and
-`electrical` checks in every mode and corner (`signoff run --only
-parasitics,slack,clocks,electrical`): setup +0.315 ns at slow, hold
-+0.051 ns at fast, clock slew 121.7 ps at typical, scan port skew
-0.689 ns, no slew or capacitance pin over its limit. Two flow changes did
-it: the flow now reads each extraction and sets its estimates at
-sign-off's capacitance scale per corner (1.12 at slow, 0.88 at fast),
-which it had missed, and the ECO stage starts with a clock slew round and
-ends with a functional and a fast scan round. The project's clock-tree
-check now passes too (every SRAM clocked ahead of its flops, by 0.021 ns
-at least).
+One requirement is still open, and the sign-off command does not judge it:
+idle and partial-load power, 26.3% and 49.3% of full load against 15% and
+40%, from the project's power-loads check (`project:power_loads` in
+`signoff/pending`). The two clock trunks draw 3.1 mW in every bench run,
+15% of full load by themselves (`make power-breakdown`); meeting the
+limits needs a clock gate at the root of the acquisition units, an RTL
+change after freeze, and a trunk of fewer and smaller buffers.
 
-Open: idle and partial-load power, 26.3% and 49.3% of full load against
-15% and 40% (`project:power_loads` in `signoff/pending`). The two clock
-trunks draw 3.1 mW in every bench run, 15% of full load by themselves
-(`make power-breakdown`); meeting the limits needs a clock gate at the root
-of the acquisition units, an RTL change after freeze, and a trunk of fewer
-and smaller buffers.
-
-The last full sign-off run on record is that of commit `7c3f11b`
-(runs/2026-12-24-final-signoff.rst), which ended in `SIGNOFF FAIL`; its
-misses in timing, clocks and electrical are the ones mended above. A full
-run on the chip of `cb7c723` is recorded in runs/ when it has finished.
+The chip passed once two flow changes were made
+(runs/2026-12-24-corner-scale-and-clock-round.rst). The flow now reads
+each extraction, and sets its estimates, at sign-off's capacitance scale
+for each corner (1.12 at slow, 0.88 at fast), which it had missed. The
+ECO stage starts with a clock slew round and ends with a functional and a
+fast scan round.
 
 ## RTL freeze and outline
 
@@ -71,25 +65,24 @@ in doc/specification.rst, section Sizing.
 ## Targets
 
 Each figure names the run that gave it; runs are recorded in `runs/`.
-"timing signoff" is `signoff run --only parasitics,slack,clocks,electrical`
-on the chip of `cb7c723`; "final signoff" is the full run on `7c3f11b`.
+"signoff" is the full `signoff run --record` on the chip of `cb7c723`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Events per core cycle / frame drain | at least 1.5 / at most 3,072 link cycles | 1.5 / 3,072 | final signoff, `7c3f11b` |
-| Setup at slow, `func` and `mbist` | at least 0 | +0.315 ns | timing signoff, `cb7c723` |
-| Hold, every mode and corner | at least 0 | +0.051 ns (fast, every mode) | timing signoff, `cb7c723` |
-| Setup in `scan` | at least 0 | +2.918 ns | timing signoff, `cb7c723` |
-| Clock slew at typical / port skew in `scan` | at most 150 ps / 1.2 ns | 121.7 ps / 0.689 ns | timing signoff, `cb7c723` |
-| DRC / LVS | clean | 0 violations / clean | final signoff |
-| Static IR drop at full-load power | at most 1.6% | 0.29% (fed at the pads) | final signoff |
-| Mutants (all / control) | 85% / 70% | 26 of 30 / 16 of 20 | final signoff |
-| Line and branch coverage | at least 90% | 99.5% / 96.1% | final signoff |
-| Full-load power (`test=workload`, typical) | recorded | 31.88 mW (sign-off); 20.48 mW cells, 7.15 mW SRAM (make power-loads) | final signoff; clock_buffers_probe |
+| Events per core cycle / frame drain | at least 1.5 / at most 3,072 link cycles | 1.5 / 3,072 | signoff, `cb7c723` |
+| Setup at slow, `func` and `mbist` | at least 0 | +0.315 ns | signoff |
+| Hold, every mode and corner | at least 0 | +0.051 ns (fast, every mode) | signoff |
+| Setup in `scan` | at least 0 | +2.918 ns | signoff |
+| Clock slew at typical / port skew in `scan` | at most 150 ps / 1.2 ns | 121.7 ps / 0.689 ns | signoff |
+| DRC / LVS | clean | 0 violations / clean | signoff |
+| Static IR drop at full-load power | at most 1.6% | 0.29% (fed at the pads) | signoff |
+| Mutants (all / control) | 85% / 70% | 26 of 30 / 16 of 20 | signoff |
+| Line and branch coverage | at least 90% | 99.5% / 96.1% | signoff |
+| Full-load power (`test=workload`, typical) | recorded | 32.17 mW (sign-off); 20.99 mW cells, 7.15 mW SRAM (make power-loads) | signoff; make power-loads on `cb7c723` |
 | Idle / partial-load power | at most 15% / 40% of full load | 26.3% / 49.3% | make power-loads on `cb7c723` |
 | Flops behind clock gates | at least 90% | 95.6% of core_clk flops (4,164 of 4,357) | make clock-gating on `cb7c723` |
 | Scan shift, four-state, MBIST on the final netlist, hit-path skew (routed), SRAM clock arrival | pass | pass, pass, pass, 0 of 36 pixels fail, every SRAM ahead of its flops | make project-checks on `cb7c723` (9 passed, power-loads open) |
-| Cells | about 30,000 | 19,361 synthesized, 29,088 placed | final signoff |
+| Cells | about 30,000 | 19,361 synthesized, 29,017 placed | signoff; make check-floorplan-route on `cb7c723` |
 
 ## Layout of the repository
 
