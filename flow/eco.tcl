@@ -73,6 +73,26 @@ proc write_figures {title} {
 # ECO_CLOCK_SLEW with the cell that drives each.
 set clock_drivers [concat $::env(ECO_CLOCK_BUFFERS) $::env(CLOCK_GATE_CELLS)]
 
+# The clock input pins of one net over ECO_CLOCK_SLEW, each as its iterm,
+# STA pin and slew.
+proc slow_clock_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq "" || ![get_property $pin is_clock]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $::env(ECO_CLOCK_SLEW)} {
+      lappend found [list $iterm $pin $slew]
+    }
+  }
+  return $found
+}
+
 proc slow_clock_pins {} {
   set found {}
   foreach net [$::block getNets] {
@@ -88,18 +108,9 @@ proc slow_clock_pins {} {
     if {$driver eq "" || [[$driver getMaster] getName] ni $::clock_drivers} {
       continue
     }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      if {$pin eq "" || ![get_property $pin is_clock]} {
-        continue
-      }
-      set slew [get_property $pin slew_max]
-      if {$slew ne "" && $slew > $::env(ECO_CLOCK_SLEW)} {
-        lappend found [list [get_full_name $pin] $slew $driver]
-      }
+    foreach load [slow_clock_loads $net] {
+      lassign $load iterm pin slew
+      lappend found [list [get_full_name $pin] $slew $driver]
     }
   }
   return $found
@@ -118,22 +129,13 @@ proc split_clock_net {driver} {
   set pins {}
   set xs {}
   set ys {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    if {$pin eq "" || ![get_property $pin is_clock]} {
-      continue
-    }
-    set slew [get_property $pin slew_max]
-    if {$slew ne "" && $slew > $::env(ECO_CLOCK_SLEW)} {
-      lassign [$iterm getAvgXY] found x y
-      if {$found} {
-        lappend pins $pin
-        lappend xs $x
-        lappend ys $y
-      }
+  foreach load [slow_clock_loads $net] {
+    lassign $load iterm pin slew
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend pins $pin
+      lappend xs $x
+      lappend ys $y
     }
   }
   if {[llength $pins] == 0} {
