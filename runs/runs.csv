@@ -14,3 +14,5 @@ eco_with_chains_1734,2026-12-24,8258679,eco,+0.052 (flow),0.000 (flow),+0.061 (f
 eco_frozen_first_round,2026-12-24,952e311,eco,-0.254 (flow),not recorded,-0.045 (flow),0,not run,not recorded,not recorded,2026-12-24-final-signoff.rst
 corner_scale_chip,2026-12-24,cb7c723,signoff --only timing,+0.315,0.000,+0.051 (every mode),0,not run,not recorded,not recorded,2026-12-24-corner-scale-and-clock-round.rst
 signoff_pass,2026-12-24,cb7c723,signoff,+0.315,0.000,+0.051 (every mode),0,0,535890,19289 logic cells synthesized,2026-12-24-signoff-pass.rst
+eco_trial_func_third,2026-12-24,7c3f11b,eco,+0.106 before / +0.301 after (flow; unscaled capacitance),not recorded,+0.051 (flow),0,not run,not recorded,not recorded,2026-12-24-corner-scale-and-clock-round.rst
+eco_trial_clock_round,2026-12-24,7c3f11b,eco,not recorded,not recorded,+0.029 (typ),0,not run,not recorded,not recorded,2026-12-24-corner-scale-and-clock-round.rst
