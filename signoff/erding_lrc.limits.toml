@@ -99,3 +99,9 @@ min = 1.5
 [[goal]]
 figure = "bench_drain_link_cycles"
 max = 3072
+
+# outline at RTL freeze: 1,735 um core from 52% utilization of the core less
+# the keep-out, in a 2,495 um square die
+[[goal]]
+figure = "die_area_um2"
+max = 6225025
