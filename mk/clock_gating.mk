@@ -7,7 +7,7 @@ GATING_SDC     ?= $(FUNC_SDC)
 GATING_DIR     ?= $(BUILD_DIR)/clock_gating
 GATING_CASE    := tests/cases/clock_gating_bypass.sed
 
-# the specification's share of flops behind clock gates
+# the specification's share of flops behind clock gates, all clocks together
 GATING_MIN_PCT := 90
 
 .PHONY: clock-gating clock-gating-case

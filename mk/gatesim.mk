@@ -27,7 +27,7 @@ STDCELL_TYP    := $(firstword $(TYP_LIB_FILES))
 IO_MODELS      := $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v
 
 .PHONY: gate-mbist power-loads power-breakdown gate-mbist-case power-loads-case
-.PRECIOUS: $(GATE_OUT)/%.vcd $(GATE_OUT)/power_%.txt
+.PRECIOUS: $(GATE_OUT)/%.vcd
 
 # ----------------------------------------------------------------------------
 # simulation build
@@ -90,38 +90,67 @@ gate-mbist: $(GATE_BENCH)
 $(GATE_OUT)/%.vcd: $(GATE_BENCH) scripts/gate_sim/activity.tcl
 	tclsh scripts/gate_sim/activity.tcl $(GATE_BENCH) $* $(GATE_SEED) $(GATE_PERIOD) $(POWER_CYCLES) $@
 
-POWER_LIBS := $(addprefix $(GATE_OUT)/liberty/,$(notdir $(TYP_LIB_FILES)))
+# The limits stand at the slow corner, the first one here; typical is
+# reported beside it. Each corner reads its own Liberty and the SPEF at
+# sign-off's capacitance scale (RC_CAP_SCALE_SLOW, RC_CAP_SCALE_TYP).
+POWER_CORNERS   := slow typ
+POWER_LIB_FILES := $(SLOW_LIB_FILES) $(TYP_LIB_FILES)
+POWER_LIBS_slow := $(addprefix $(GATE_OUT)/liberty/,$(notdir $(SLOW_LIB_FILES)))
+POWER_LIBS_typ  := $(addprefix $(GATE_OUT)/liberty/,$(notdir $(TYP_LIB_FILES)))
 
 define power_lib_rule
 $(GATE_OUT)/liberty/$(notdir $(1)): $(1) scripts/gate_sim/power_liberty.py
 	@mkdir -p $$(@D)
 	python3 scripts/gate_sim/power_liberty.py $(1) $$@
 endef
-$(foreach lib,$(TYP_LIB_FILES),$(eval $(call power_lib_rule,$(lib))))
+$(foreach lib,$(POWER_LIB_FILES),$(eval $(call power_lib_rule,$(lib))))
 
-$(GATE_OUT)/power_%.txt: $(GATE_OUT)/%.vcd scripts/power.tcl $(POWER_LIBS) $(NETLIST) $(SPEF) $(FUNC_SDC)
-	POWER_RUN=$* POWER_VCD=$< POWER_NETLIST=$(NETLIST) POWER_SPEF=$(SPEF) POWER_FIGURES=$@ POWER_LIBS="$(POWER_LIBS)" \
-	  $(STA) -no_init -no_splash -threads 1 -exit scripts/power.tcl > $(GATE_OUT)/power_$*.log 2>&1 \
-	  || { tail -20 $(GATE_OUT)/power_$*.log; rm -f $@; exit 1; }
+# Figures of one run at one corner, in POWER_DIR. A case file given as
+# POWER_CASE changes the activity of every run (power-loads-case).
+POWER_DIR     ?= $(GATE_OUT)
+POWER_CASE    ?=
+POWER_SCRIPTS := scripts/power.tcl scripts/gate_sim/load_design.tcl
+POWER_FIGURES := $(foreach corner,$(POWER_CORNERS),$(POWER_RUNS:%=$(POWER_DIR)/power_%_$(corner).txt))
 
-# Three runs at a time, one thread each.
+define power_run_rule
+$(POWER_DIR)/power_$(1)_$(2).txt: $(GATE_OUT)/$(1).vcd $(POWER_SCRIPTS) $(POWER_LIBS_$(2)) $(NETLIST) $(SPEF) \
+                                  $(FUNC_SDC) $(POWER_CASE)
+	@mkdir -p $$(@D)
+	POWER_RUN=$(1) POWER_CORNER=$(2) POWER_VCD=$$< POWER_NETLIST=$(NETLIST) POWER_SPEF=$(SPEF) \
+	  POWER_FIGURES=$$@ POWER_LIBS="$(POWER_LIBS_$(2))" POWER_CASE=$(POWER_CASE) \
+	  $(STA) -no_init -no_splash -threads 1 -exit scripts/power.tcl > $(POWER_DIR)/power_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(POWER_DIR)/power_$(1)_$(2).log; rm -f $$@; exit 1; }
+endef
+$(foreach corner,$(POWER_CORNERS),$(foreach run,$(POWER_RUNS),$(eval $(call power_run_rule,$(run),$(corner)))))
+
+# Three sessions at a time, one thread each. The figures that were made
+# are judged even when a session failed, and a missing one fails the check.
+# The judge has a line of its own, so that make -n only prints it.
 power-loads:
-	@$(MAKE) --no-print-directory -j3 $(POWER_RUNS:%=$(GATE_OUT)/power_%.txt)
-	tclsh scripts/gate_sim/power_loads.tcl $(GATE_OUT)/power_loads.rpt $(IDLE_LIMIT) $(PARTIAL_LIMIT) \
-	  $(POWER_RUNS:%=$(GATE_OUT)/power_%.txt)
+	@mkdir -p $(POWER_DIR); rm -f $(POWER_DIR)/power_runs.status; \
+	$(MAKE) --no-print-directory -j3 -k $(POWER_FIGURES); echo $$? > $(POWER_DIR)/power_runs.status
+	@tclsh scripts/gate_sim/power_loads.tcl $(POWER_DIR)/power_loads.rpt $(POWER_DIR)/power_loads.json \
+	  $(IDLE_LIMIT) $(PARTIAL_LIMIT) "$(POWER_CORNERS)" $(POWER_FIGURES); check=$$?; \
+	runs=$$(cat $(POWER_DIR)/power_runs.status 2>/dev/null || echo missing); \
+	if [ "$$runs" != 0 ]; then echo "power-loads FAIL: the power runs ended with status $$runs, see $(POWER_DIR)/power_*.log"; fi; \
+	[ "$$runs" = 0 ] && [ $$check -eq 0 ]
 
 # The same runs' standard-cell power by class (clock trunks, clock gates,
-# registers by unit, the rest), outside make signoff.
-power-breakdown: $(POWER_RUNS:%=$(GATE_OUT)/power_%.txt)
+# registers by unit, the rest) at one corner, outside make signoff.
+BREAKDOWN_CORNER ?= slow
+
+power-breakdown: $(POWER_RUNS:%=$(GATE_OUT)/power_%_$(BREAKDOWN_CORNER).txt)
 	@for run in $(POWER_RUNS); do \
-	  POWER_RUN=$$run POWER_VCD=$(GATE_OUT)/$$run.vcd POWER_NETLIST=$(NETLIST) POWER_SPEF=$(SPEF) \
-	    POWER_LIBS="$(POWER_LIBS)" BREAKDOWN_REPORT=$(GATE_OUT)/power_breakdown_$$run.rpt \
+	  POWER_RUN=$$run POWER_CORNER=$(BREAKDOWN_CORNER) POWER_VCD=$(GATE_OUT)/$$run.vcd POWER_NETLIST=$(NETLIST) \
+	    POWER_SPEF=$(SPEF) POWER_LIBS="$(POWER_LIBS_$(BREAKDOWN_CORNER))" \
+	    BREAKDOWN_REPORT=$(GATE_OUT)/power_breakdown_$${run}_$(BREAKDOWN_CORNER).rpt \
 	    $(STA) -no_init -no_splash -threads 1 -exit scripts/gate_sim/power_breakdown.tcl \
-	    > $(GATE_OUT)/power_breakdown_$$run.log 2>&1 & \
+	    > $(GATE_OUT)/power_breakdown_$${run}_$(BREAKDOWN_CORNER).log 2>&1 & \
 	done; wait; \
 	for run in $(POWER_RUNS); do \
-	  test -s $(GATE_OUT)/power_breakdown_$$run.rpt || { echo "power-breakdown: no table for $$run"; exit 1; }; \
-	  cat $(GATE_OUT)/power_breakdown_$$run.rpt; \
+	  test -s $(GATE_OUT)/power_breakdown_$${run}_$(BREAKDOWN_CORNER).rpt \
+	    || { echo "power-breakdown: no table for $$run"; exit 1; }; \
+	  cat $(GATE_OUT)/power_breakdown_$${run}_$(BREAKDOWN_CORNER).rpt; \
 	done
 
 # ----------------------------------------------------------------------------
@@ -147,18 +176,14 @@ gate-mbist-case:
 	else \
 	  echo "gate-mbist-case FAIL: gate-mbist not caught (exit $$rc, wanted '$$want'), see $$log"; exit 1; fi
 
-power-loads-case: $(POWER_RUNS:%=$(GATE_OUT)/power_%.txt)
-	@mkdir -p $(call CASE_OUT,$(CASE_POWER))
-	@out=$(call CASE_OUT,$(CASE_POWER)); \
-	for run in idle partial; do \
-	  POWER_RUN=$$run POWER_VCD=$(GATE_OUT)/$$run.vcd POWER_NETLIST=$(NETLIST) POWER_SPEF=$(SPEF) POWER_LIBS="$(POWER_LIBS)" \
-	    POWER_FIGURES=$$out/power_$$run.txt POWER_CASE=$(CASE_POWER) \
-	    $(STA) -no_init -no_splash -threads 1 -exit scripts/power.tcl > $$out/power_$$run.log 2>&1 \
-	    || { echo "power-loads-case FAIL: no figures for $$run, see $$out/power_$$run.log"; exit 1; }; \
-	done; \
-	tclsh scripts/gate_sim/power_loads.tcl $$out/power_loads.rpt $(IDLE_LIMIT) $(PARTIAL_LIMIT) \
-	  $(GATE_OUT)/power_workload.txt $$out/power_idle.txt $$out/power_partial.txt > $$out/check.log 2>&1; rc=$$?; \
-	caught=$$([ $$rc -ne 0 ] && echo 1 || echo 0); \
+# The case's activity goes into every run at every corner, and the whole
+# check runs on the figures in a folder of the case's own.
+power-loads-case: $(POWER_RUNS:%=$(GATE_OUT)/%.vcd)
+	@out=$(call CASE_OUT,$(CASE_POWER)); rm -rf $$out; mkdir -p $$out; \
+	$(MAKE) --no-print-directory power-loads POWER_DIR=$$out POWER_CASE=$(CASE_POWER) > $$out/check.log 2>&1; \
+	echo $$? > $$out/check.status
+	@out=$(call CASE_OUT,$(CASE_POWER)); rc=$$(cat $$out/check.status 2>/dev/null || echo missing); \
+	caught=$$([ "$$rc" != 0 ] && [ "$$rc" != missing ] && echo 1 || echo 0); \
 	while read -r want; do \
 	  grep -q -F -- "$$want" $$out/check.log || { caught=0; echo "power-loads-case: missing '$$want'"; }; \
 	done < <(sed -n 's/^# expect: //p' $(CASE_POWER)); \

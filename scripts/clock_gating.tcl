@@ -134,18 +134,27 @@ foreach pin [all_registers -clock_pins] {
 }
 
 # ----------------------------------------------------------------------------
-# report
+# share over all clocks
 # ----------------------------------------------------------------------------
-set total        0
-set total_gated  0
-set problems     {}
-puts [format "%-24s %8s %8s %8s" clock flops gated percent]
-foreach source [lsort [array names flops]] {
-  set percent [expr {100.0 * $gated($source) / $flops($source)}]
-  puts [format "%-24s %8d %8d %8.1f" $source $flops($source) $gated($source) $percent]
+# The specification's share counts every flop of every clock, so the check
+# judges the flops of all clock ports together.
+set problems {}
+set ports    {}
+foreach clock [all_clocks] {
+  if {[get_property $clock is_generated]} continue
+  foreach source [get_property $clock sources] {
+    if {[get_ports -quiet [get_name $source]] ne ""} {
+      dict set ports [get_name $source] [get_name $clock]
+    }
+  }
+}
+
+set total       0
+set total_gated 0
+foreach source [array names flops] {
   incr total       $flops($source)
   incr total_gated $gated($source)
-  if {[get_ports -quiet $source] eq ""} {
+  if {![dict exists $ports $source]} {
     lappend problems "$flops($source) flops clocked from $source, not from a clock port"
   }
 }
@@ -155,7 +164,23 @@ if {$total == 0} {
 } else {
   set total_pct [expr {100.0 * $total_gated / $total}]
 }
-puts [format "%-24s %8d %8d %8.1f" all $total $total_gated $total_pct]
+if {$total_pct < $minimum_pct} {
+  lappend problems [format "%.1f%% of flops behind clock gates, below %s%%" $total_pct $minimum_pct]
+}
+
+# ----------------------------------------------------------------------------
+# report
+# ----------------------------------------------------------------------------
+puts [format "%-24s %8s %8s %8s" clock flops gated percent]
+foreach source [lsort [array names flops]] {
+  set name [expr {[dict exists $ports $source] ? [dict get $ports $source] : $source}]
+  puts [format "%-24s %8d %8d %8.1f" $name $flops($source) $gated($source) \
+    [expr {100.0 * $gated($source) / $flops($source)}]]
+}
+puts [format "%-24s %8d %8d %8.1f" "all clocks" $total $total_gated $total_pct]
+puts [format "share over all clocks (%s): %d of %d flops behind clock gates, %.1f%%, at least %s%%" \
+  [join [lsort [dict values $ports]] ", "] $total_gated $total $total_pct $minimum_pct]
+
 puts "ungated flops by unit:"
 foreach {unit count} [lsort -stride 2 -index 1 -integer -decreasing $ungated] {
   puts [format "  %-40s %6d" $unit $count]
@@ -168,9 +193,6 @@ foreach cell $gate_cells {
 }
 puts "clock gate cells $gates"
 
-if {$total_pct < $minimum_pct} {
-  lappend problems [format "%.1f%% of flops behind clock gates, below %s%%" $total_pct $minimum_pct]
-}
 foreach problem $problems {
   puts "  clock_gating: $problem"
 }

@@ -1,30 +1,11 @@
 # ============================================================================
 # power.tcl : power of one bench run on the final netlist
 # ============================================================================
-# Run by make power-loads through OpenSTA, one session for each run.
-set run     $::env(POWER_RUN)
-set vcd     $::env(POWER_VCD)
-set figures $::env(POWER_FIGURES)
-
-# ----------------------------------------------------------------------------
-# design at the typical corner
-# ----------------------------------------------------------------------------
-# The macros' Liberty comes without clock-to-output arcs (power_liberty.py),
-# so that their outputs take the simulated activity.
-foreach lib $::env(POWER_LIBS) {
-  read_liberty $lib
-}
-read_verilog $::env(POWER_NETLIST)
-link_design $::env(DESIGN)
-read_spef $::env(POWER_SPEF)
-
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-
-# ----------------------------------------------------------------------------
-# activity
-# ----------------------------------------------------------------------------
-read_vcd -scope TOP/erding_lrc_tb/dut $vcd
+# Run by make power-loads through OpenSTA, one session for each run and
+# corner.
+set figures   $::env(POWER_FIGURES)
+set spef_copy [file rootname $figures].spef
+source [file join [file dirname [info script]] gate_sim load_design.tcl]
 
 # A case file may change the activity, to show that the limits can fail.
 if {[info exists ::env(POWER_CASE)] && $::env(POWER_CASE) ne ""} {
@@ -34,33 +15,46 @@ if {[info exists ::env(POWER_CASE)] && $::env(POWER_CASE) ne ""} {
 # ----------------------------------------------------------------------------
 # power by kind of cell
 # ----------------------------------------------------------------------------
-# Cells without function (fill, diodes, corners, bond pads) are left out of
-# the annotation count, but their leakage is kept in the standard cells.
+# Standard cells are split into the clock network and the rest. The clock
+# network is every clock gate, and every other cell without a register
+# whose outputs all lie on a clock net: clock buffers, inverters and the
+# test clock multiplexer. Cells without function (fill, diodes, corners,
+# bond pads) are left out of the annotation count, but their leakage is
+# kept in the rest.
 set pad_pattern       sg13g2_IOPad*
 set sram_pattern      $::env(SRAM_MASTER)
 set converter_pattern $::env(TDC_MASTER)
+set gate_cells        $::env(CLOCK_GATE_CELLS)
 set physical          {sg13g2_fill_* sg13g2_decap_* sg13g2_antennanp sg13g2_Filler* sg13g2_Corner bondpad_*}
+set kinds             {clock_tree clock_gate logic sram converter pad}
 
-set power(standard_cell) 0.0
-set power(sram)          0.0
-set power(pad)           0.0
-set power(converter)     0.0
+foreach kind $kinds {
+  set power($kind) 0.0
+  set cells($kind) 0
+}
 set pins        0
 set origins     {vcd 0 clock 0 constant 0}
 set unannotated {}
 set no_liberty  {}
 
+proc on_clock_network {instance} {
+  if {[get_pins -quiet -of_objects $instance -filter "is_register_clock == 1"] ne ""} {
+    return 0
+  }
+  set outputs [get_pins -quiet -of_objects $instance -filter "direction == output"]
+  if {$outputs eq ""} {
+    return 0
+  }
+  foreach pin $outputs {
+    if {![sta::is_clock $pin]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 foreach instance [get_cells *] {
   set master [get_property $instance ref_name]
-  if {[string match $pad_pattern $master]} {
-    set kind pad
-  } elseif {$master eq $sram_pattern} {
-    set kind sram
-  } elseif {$master eq $converter_pattern} {
-    set kind converter
-  } else {
-    set kind standard_cell
-  }
   set skip 0
   foreach pattern $physical {
     if {[string match $pattern $master]} {
@@ -73,8 +67,23 @@ foreach instance [get_cells *] {
     }
     continue
   }
+
+  if {[string match $pad_pattern $master]} {
+    set kind pad
+  } elseif {$master eq $sram_pattern} {
+    set kind sram
+  } elseif {$master eq $converter_pattern} {
+    set kind converter
+  } elseif {$master in $gate_cells} {
+    set kind clock_gate
+  } elseif {!$skip && [on_clock_network $instance]} {
+    set kind clock_tree
+  } else {
+    set kind logic
+  }
   set instance_power [sta::instance_power $instance [sta::cmd_scene]]
   set power($kind) [expr {$power($kind) + [lindex $instance_power 3]}]
+  incr cells($kind)
   if {$skip} continue
 
   foreach pin [get_pins -of_objects $instance] {
@@ -95,24 +104,36 @@ foreach instance [get_cells *] {
 }
 
 report_power > [file rootname $figures].rpt
-set total [expr {$power(standard_cell) + $power(sram) + $power(pad) + $power(converter)}]
+set standard [expr {$power(clock_tree) + $power(clock_gate) + $power(logic)}]
+set total    [expr {$standard + $power(sram) + $power(converter) + $power(pad)}]
 
 # ----------------------------------------------------------------------------
 # figures
 # ----------------------------------------------------------------------------
+proc milliwatts {watts} {
+  format %.6f [expr {$watts * 1e3}]
+}
+
 set output [open $figures.part w]
-puts $output "run            $run"
-puts $output "vcd            $vcd"
-puts $output "pins           $pins"
-puts $output "pins_vcd       [dict get $origins vcd]"
-puts $output "pins_clock     [dict get $origins clock]"
-puts $output "pins_constant  [dict get $origins constant]"
-puts $output "unannotated    [llength $unannotated]"
-puts $output "total_mw       [format %.4f [expr {$total * 1e3}]]"
-puts $output "standard_mw    [format %.4f [expr {$power(standard_cell) * 1e3}]]"
-puts $output "sram_mw        [format %.4f [expr {$power(sram) * 1e3}]]"
-puts $output "pad_mw         [format %.4f [expr {$power(pad) * 1e3}]]"
-puts $output "converter_mw   [format %.4f [expr {$power(converter) * 1e3}]]"
+puts $output "run              $run"
+puts $output "corner           $corner"
+puts $output "cap_scale        $cap_scale"
+puts $output "vcd              $vcd"
+puts $output "pins             $pins"
+puts $output "pins_vcd         [dict get $origins vcd]"
+puts $output "pins_clock       [dict get $origins clock]"
+puts $output "pins_constant    [dict get $origins constant]"
+puts $output "unannotated      [llength $unannotated]"
+puts $output "clock_tree_cells $cells(clock_tree)"
+puts $output "clock_gate_cells $cells(clock_gate)"
+puts $output "total_mw         [milliwatts $total]"
+puts $output "standard_mw      [milliwatts $standard]"
+puts $output "clock_tree_mw    [milliwatts $power(clock_tree)]"
+puts $output "clock_gate_mw    [milliwatts $power(clock_gate)]"
+puts $output "logic_mw         [milliwatts $power(logic)]"
+puts $output "sram_mw          [milliwatts $power(sram)]"
+puts $output "converter_mw     [milliwatts $power(converter)]"
+puts $output "pad_mw           [milliwatts $power(pad)]"
 close $output
 
 foreach pin [lrange $unannotated 0 19] {
@@ -128,4 +149,4 @@ if {[llength $unannotated] > 0 || [llength $no_liberty] > 0} {
   exit 1
 }
 file rename -force $figures.part $figures
-puts "$run: total [format %.3f [expr {$total * 1e3}]] mW"
+puts "$run at $corner: total [format %.3f [expr {$total * 1e3}]] mW"

@@ -2,8 +2,9 @@
 # power_breakdown.tcl : standard-cell power of one bench run by kind and unit
 # ============================================================================
 # Run by make power-breakdown through OpenSTA, one session for each run, on
-# the netlist, parasitics and activity of make power-loads. Pads, SRAMs and
-# converters are left out. Each standard cell falls in one class:
+# the netlist, parasitics and activity of make power-loads, at one corner.
+# Pads, SRAMs and converters are left out. Each standard cell falls in one
+# class:
 #   trunk_core    clock buffers of the tree to the clock gates and macros
 #   trunk_regs    clock buffers of the tree to the ungated registers
 #   leafbuf:UNIT  other clock buffers (below a gate, or added after the tree)
@@ -11,15 +12,8 @@
 #   seq:UNIT      registers and latches
 #   other         the rest (logic, data buffers, fill)
 # and the table gives the count and the power in mW of each class.
-foreach lib $::env(POWER_LIBS) {
-  read_liberty $lib
-}
-read_verilog $::env(POWER_NETLIST)
-link_design $::env(DESIGN)
-read_spef $::env(POWER_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-read_vcd -scope TOP/erding_lrc_tb/dut $::env(POWER_VCD)
+set spef_copy [file rootname $::env(BREAKDOWN_REPORT)].spef
+source [file join [file dirname [info script]] load_design.tcl]
 
 proc unit_of {name} {
   if {[regexp {u_core\.(u_[a-z_]+|g_bank\[[0-9]+\]\.u_[a-z_]+|g_group\[[0-9]+\]\.u_[a-z_]+)} $name all unit]} {
@@ -67,7 +61,7 @@ if {[dict size $power] == 0} {
   exit 1
 }
 set channel [open $::env(BREAKDOWN_REPORT) w]
-puts $channel [format "# %s: standard-cell power by class, typical corner, mW" $::env(POWER_RUN)]
+puts $channel [format "# %s: standard-cell power by class, %s corner, capacitance x%s, mW" $run $corner $cap_scale]
 foreach class [lsort [dict keys $power]] {
   puts $channel [format "%-44s %7d %9.4f" $class [dict get $count $class] [expr {[dict get $power $class] * 1e3}]]
 }
