@@ -34,6 +34,15 @@ lef   = "views/erding_tdc/erding_tdc.lef"
 lib   = { slow = "views/erding_tdc/erding_tdc_slow.lib", typical = "views/erding_tdc/erding_tdc_typ.lib", fast = "views/erding_tdc/erding_tdc_fast.lib" }
 model = ["views/erding_tdc/erding_tdc_model.sv"]
 
+# The committed views equal what their generator writes (make views).
+[[rebuilt]]
+committed = "views/erding_tdc/*.lef"
+built     = "build/erding_lrc/erding_tdc/*.lef"
+
+[[rebuilt]]
+committed = "views/erding_tdc/*.lib"
+built     = "build/erding_lrc/erding_tdc/*.lib"
+
 # ----------------------------------------------------------------------------
 # SRAM model with faults that the MBIST run injects
 # ----------------------------------------------------------------------------
@@ -142,3 +151,191 @@ reason = "the flow swaps plain flops for scan flops after synthesis, with their 
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "the scan chain that passes from the core_clk tree to the link domain behind the test clock mux holds its data for half a cycle in a lockup latch, transparent while the launching clock is low"
+
+# ----------------------------------------------------------------------------
+# bad inputs of the project's checks
+# ----------------------------------------------------------------------------
+# Each case of tests/cases is planted in sign-off's copy of the project, in
+# the database, netlist, settings or script that its check reads by default.
+# A settings case is appended to flow/settings.mk, where it overrides the
+# flow's value. "-o FILE" keeps make from rebuilding the flow behind a
+# database, since the copy's stage keys and dates need not be current.
+
+# floorplan rules on the placed database
+[[fault]]
+name    = "keepout_cell"
+build   = "make -s run-tcl SCRIPT=tests/apply_case.tcl CASE_SCRIPT=tests/cases/keepout_cell.tcl CASE_INPUT_ODB=build/erding_lrc/place/place.odb CASE_OUTPUT_ODB=build/erding_lrc/place/place.odb"
+command = "make -s check-floorplan -o build/erding_lrc/place/place.odb"
+says    = "FAIL keepout"
+needs   = ["build/erding_lrc/place/place.odb"]
+
+[[fault]]
+name    = "pad_side"
+build   = "make -s run-tcl SCRIPT=tests/apply_case.tcl CASE_SCRIPT=tests/cases/pad_side.tcl CASE_INPUT_ODB=build/erding_lrc/place/place.odb CASE_OUTPUT_ODB=build/erding_lrc/place/place.odb"
+command = "make -s check-floorplan -o build/erding_lrc/place/place.odb"
+says    = "FAIL pads"
+needs   = ["build/erding_lrc/place/place.odb"]
+
+[[fault]]
+name    = "macro_orientation"
+build   = "make -s run-tcl SCRIPT=tests/apply_case.tcl CASE_SCRIPT=tests/cases/macro_orientation.tcl CASE_INPUT_ODB=build/erding_lrc/place/place.odb CASE_OUTPUT_ODB=build/erding_lrc/place/place.odb"
+command = "make -s check-floorplan -o build/erding_lrc/place/place.odb"
+says    = "FAIL orientation"
+needs   = ["build/erding_lrc/place/place.odb"]
+
+[[fault]]
+name    = "sync_scan_placed"
+build   = "make -s run-tcl SCRIPT=tests/apply_case.tcl CASE_SCRIPT=tests/cases/sync_scan.tcl CASE_INPUT_ODB=build/erding_lrc/place/place.odb CASE_OUTPUT_ODB=build/erding_lrc/place/place.odb"
+command = "make -s check-floorplan -o build/erding_lrc/place/place.odb"
+says    = "FAIL synchronizers"
+needs   = ["build/erding_lrc/place/place.odb"]
+
+[[fault]]
+name    = "settings_layers"
+build   = "cat tests/cases/settings_layers.mk >> flow/settings.mk"
+command = "make -s check-floorplan -o build/erding_lrc/place/place.odb"
+says    = "FAIL layers"
+needs   = ["build/erding_lrc/place/place.odb"]
+
+[[fault]]
+name    = "settings_utilization_placed"
+build   = "cat tests/cases/settings_utilization.mk >> flow/settings.mk"
+command = "make -s check-floorplan -o build/erding_lrc/place/place.odb"
+says    = "FAIL utilization"
+needs   = ["build/erding_lrc/place/place.odb"]
+
+# hit-path skew on the placed database, typical corner
+[[fault]]
+name    = "converter_far"
+build   = "make -s run-tcl SCRIPT=tests/apply_case.tcl CASE_SCRIPT=tests/cases/converter_far.tcl CASE_INPUT_ODB=build/erding_lrc/place/place.odb CASE_OUTPUT_ODB=build/erding_lrc/place/place.odb"
+command = "make -s run-tcl SCRIPT=scripts/hit_skew.tcl SKEW_CORNER=typical SKEW_ODB=build/erding_lrc/place/place.odb SKEW_REPORT=build/erding_lrc/hit_skew_typical.rpt || { cat build/erding_lrc/hit_skew_typical.rpt; exit 1; }"
+says    = "converters differ by more than 136 ps"
+needs   = ["build/erding_lrc/place/place.odb"]
+
+# floorplan stage's own stops, in a build folder of its own
+[[fault]]
+name    = "unconstrained"
+build   = "echo 'FLOW_SDC = tests/cases/unconstrained.sdc' >> flow/settings.mk"
+command = "make -s run-tcl SCRIPT=flow/floorplan.tcl BUILD_DIR=build/faults SYNTH_NETLIST=build/erding_lrc/synth/erding_lrc.v"
+says    = "FLW-0002"
+needs   = ["build/erding_lrc/synth/erding_lrc.v"]
+
+[[fault]]
+name    = "unmatched"
+build   = "echo 'FLOW_SDC = tests/cases/unmatched.sdc' >> flow/settings.mk && echo 'CASE_BASE_SDC = constraints/func.sdc' >> flow/settings.mk"
+command = "make -s run-tcl SCRIPT=flow/floorplan.tcl BUILD_DIR=build/faults SYNTH_NETLIST=build/erding_lrc/synth/erding_lrc.v"
+says    = "FLW-0001"
+needs   = ["build/erding_lrc/synth/erding_lrc.v"]
+
+[[fault]]
+name    = "settings_macro_overlap"
+build   = "cat tests/cases/settings_macro_overlap.mk >> flow/settings.mk"
+command = "make -s run-tcl SCRIPT=flow/floorplan.tcl BUILD_DIR=build/faults SYNTH_NETLIST=build/erding_lrc/synth/erding_lrc.v"
+says    = "Found overlap with other macros"
+needs   = ["build/erding_lrc/synth/erding_lrc.v"]
+
+[[fault]]
+name    = "settings_macro_outside"
+build   = "cat tests/cases/settings_macro_outside.mk >> flow/settings.mk"
+command = "make -s run-tcl SCRIPT=flow/floorplan.tcl BUILD_DIR=build/faults SYNTH_NETLIST=build/erding_lrc/synth/erding_lrc.v"
+says    = "outside of the core"
+needs   = ["build/erding_lrc/synth/erding_lrc.v"]
+
+[[fault]]
+name    = "macro_rotated"
+build   = "echo 'MACRO_TCL = tests/cases/macro_rotated.tcl' >> flow/settings.mk"
+command = "make -s run-tcl SCRIPT=flow/floorplan.tcl BUILD_DIR=build/faults SYNTH_NETLIST=build/erding_lrc/synth/erding_lrc.v"
+says    = "FLW-0031"
+needs   = ["build/erding_lrc/synth/erding_lrc.v"]
+
+[[fault]]
+name    = "pdn_open_array"
+build   = "echo 'PDN_TCL = tests/cases/pdn_open_array.tcl' >> flow/settings.mk"
+command = "make -s run-tcl SCRIPT=flow/floorplan.tcl BUILD_DIR=build/faults SYNTH_NETLIST=build/erding_lrc/synth/erding_lrc.v"
+says    = "FLW-0042"
+needs   = ["build/erding_lrc/synth/erding_lrc.v"]
+
+# scan stitching on the global placement
+[[fault]]
+name    = "scan_pad_missing"
+build   = "make -s run-tcl SCRIPT=tests/apply_case.tcl CASE_SCRIPT=tests/cases/scan_pad_missing.tcl CASE_INPUT_ODB=build/erding_lrc/place/global_place.odb CASE_OUTPUT_ODB=build/erding_lrc/place/global_place.odb"
+command = "make -s run-tcl SCRIPT=tests/scan_stitch_case.tcl CASE_SCRIPT= CASE_STITCH=flow/scan_stitch.tcl CASE_INPUT_ODB=build/erding_lrc/place/global_place.odb SCAN_CHAIN_REPORT=build/faults/scan_chains.txt"
+says    = "FLW-0068"
+needs   = ["build/erding_lrc/place/global_place.odb"]
+
+[[fault]]
+name    = "sync_scan_stitch"
+build   = "make -s run-tcl SCRIPT=tests/apply_case.tcl CASE_SCRIPT=tests/cases/sync_scan.tcl CASE_INPUT_ODB=build/erding_lrc/place/global_place.odb CASE_OUTPUT_ODB=build/erding_lrc/place/global_place.odb"
+command = "make -s run-tcl SCRIPT=tests/scan_stitch_case.tcl CASE_SCRIPT= CASE_STITCH=flow/scan_stitch.tcl CASE_INPUT_ODB=build/erding_lrc/place/global_place.odb SCAN_CHAIN_REPORT=build/faults/scan_chains.txt"
+says    = "FLW-0069"
+needs   = ["build/erding_lrc/place/global_place.odb"]
+
+[[fault]]
+name    = "scan_stitch_skip"
+build   = "sed -i -f tests/cases/scan_stitch_skip.sed flow/scan_stitch.tcl"
+command = "make -s run-tcl SCRIPT=tests/scan_stitch_case.tcl CASE_SCRIPT= CASE_STITCH=flow/scan_stitch.tcl CASE_INPUT_ODB=build/erding_lrc/place/global_place.odb SCAN_CHAIN_REPORT=build/faults/scan_chains.txt"
+says    = "FLW-0067"
+needs   = ["build/erding_lrc/place/global_place.odb"]
+
+# scan shift through the final netlist
+[[fault]]
+name    = "scan_chain_broken"
+build   = "python3 tests/cases/scan_chain_broken.py build/erding_lrc/final/erding_lrc.v build/erding_lrc/place/scan_chains.txt build/erding_lrc/final/erding_lrc.v"
+command = "make -s scan-shift"
+says    = "chain  5 FAIL"
+needs   = ["build/erding_lrc/final/erding_lrc.v"]
+
+# four-state simulation and clock gating of the synthesized netlist
+[[fault]]
+name    = "four_state_laser_block"
+build   = "sed -i -f tests/cases/four_state_laser_block.sed build/erding_lrc/synth/erding_lrc.v"
+command = "make -s four-state"
+says    = "UNKNOWN laser_strobe"
+needs   = ["build/erding_lrc/synth/erding_lrc.v"]
+
+[[fault]]
+name    = "clock_gating_bypass"
+build   = "sed -i -f tests/cases/clock_gating_bypass.sed build/erding_lrc/synth/erding_lrc.v"
+command = "make -s clock-gating"
+says    = "of flops behind clock gates, below"
+needs   = ["build/erding_lrc/synth/erding_lrc.v"]
+
+# floorplan rules and clock tree on the routed database
+[[fault]]
+name    = "route_keepout_wire"
+build   = "make -s run-tcl SCRIPT=tests/apply_case.tcl CASE_SCRIPT=tests/cases/route_keepout_wire.tcl CASE_INPUT_ODB=build/erding_lrc/eco/final.odb CASE_OUTPUT_ODB=build/erding_lrc/eco/final.odb"
+command = "make -s check-floorplan-route"
+says    = "FAIL wires"
+needs   = ["build/erding_lrc/eco/final.odb"]
+
+[[fault]]
+name    = "settings_utilization_routed"
+build   = "cat tests/cases/settings_utilization.mk >> flow/settings.mk"
+command = "make -s check-floorplan-route"
+says    = "FAIL utilization"
+needs   = ["build/erding_lrc/eco/final.odb"]
+
+[[fault]]
+name    = "sram_clock_late"
+build   = "make -s run-tcl SCRIPT=tests/apply_case.tcl CASE_SCRIPT=tests/cases/sram_clock_late.tcl CASE_INPUT_ODB=build/erding_lrc/eco/final.odb CASE_OUTPUT_ODB=build/erding_lrc/eco/final.odb"
+command = "make -s clock-tree CLOCK_MODES=func"
+says    = "after its flops"
+needs   = ["build/erding_lrc/eco/final.odb", "build/erding_lrc/eco/final.spef"]
+
+# MBIST on the final netlist
+[[fault]]
+name    = "mbist_write_tied"
+build   = "sed -i -f tests/cases/mbist_write_tied.sed build/erding_lrc/final/erding_lrc.v"
+command = "make -s gate-mbist"
+says    = "MBIST fail bits 0x008000, expected 0x000000"
+needs   = ["build/erding_lrc/final/erding_lrc.v"]
+
+# Load power is open in signoff/pending, so the check fails on a clean copy
+# too; its fault runs only with --release, where nothing may be open.
+[[fault]]
+name    = "power_full_activity"
+build   = "echo 'POWER_CASE = tests/cases/power_full_activity.tcl' >> flow/settings.mk && rm -f build/gate_sim/power_*.txt"
+command = "make -s power-loads"
+says    = "idle standard-cell power 100.0% of full load, over its limit of 15%"
+needs   = ["build/erding_lrc/final/erding_lrc.v", "build/erding_lrc/final/erding_lrc.spef"]
+release = true
