@@ -4,6 +4,8 @@
 source flow/lib/setup.tcl
 source flow/lib/checks.tcl
 source flow/lib/reports.tcl
+source flow/lib/routing.tcl
+source flow/lib/repair.tcl
 source flow/parasitics.tcl
 source scripts/clock_skew.tcl
 
@@ -39,29 +41,6 @@ file delete -force $figures
 # The extraction of the database read, for each corner.
 foreach corner $corners {
   read_corner_spef $corner $::env(ECO_FROM_SPEF)
-}
-
-proc write_figures {title} {
-  set channel [open $::figures a]
-  puts $channel "# $::round, $title"
-  foreach corner $::corners {
-    set scene [sta::find_scene $corner]
-    report_line $channel setup_ws_${corner}_ns [format %.3f [expr {[sta::worst_slack_scene $scene max] * 1e9}]]
-    report_line $channel hold_ws_${corner}_ns  [format %.3f [expr {[sta::worst_slack_scene $scene min] * 1e9}]]
-  }
-  report_line $channel max_slew_violations        [sta::max_slew_violation_count]
-  report_line $channel max_capacitance_violations [sta::max_capacitance_violation_count]
-  report_line $channel instances                  [llength [$::block getInsts]]
-  if {$::mode eq "clock"} {
-    set pins [slow_clock_pins]
-    set worst 0.0
-    foreach entry $pins {
-      set worst [expr {max($worst, [lindex $entry 1])}]
-    }
-    report_line $channel clock_pins_over_slew [llength $pins]
-    report_line $channel clock_worst_slew_ns  [format %.3f $worst]
-  }
-  close $channel
 }
 
 # ----------------------------------------------------------------------------
@@ -114,6 +93,19 @@ proc slow_clock_pins {} {
     }
   }
   return $found
+}
+
+# clock round figures
+proc clock_figures {} {
+  if {$::mode ne "clock"} {
+    return {}
+  }
+  set pins [slow_clock_pins]
+  set worst 0.0
+  foreach entry $pins {
+    set worst [expr {max($worst, [lindex $entry 1])}]
+  }
+  return [dict create clock_pins_over_slew [llength $pins] clock_worst_slew_ns [format %.3f $worst]]
 }
 
 # A net that stays slow behind the largest buffer is long: its slow pins get
@@ -182,7 +174,7 @@ set forwarded_ports [forwarded_clock_ports]
 if {[llength $forwarded_ports] > 0 && [llength $corners] > 1} {
   set_false_path -to [get_ports $forwarded_ports]
 }
-write_figures "before repair"
+write_figures $figures $round "before repair" $corners clock_figures
 
 remove_fillers
 set cells_before [cell_state]
@@ -230,22 +222,9 @@ if {$mode eq "clock"} {
   }
 }
 # Hold buffers keep the setup margin, since routing them again moves setup
-# by a few tenths, and they may go in front of the delay chains ahead of the
-# forwarded-clock outputs, which are otherwise held against removal. The
-# clock round, at the typical corner, repairs no hold.
+# by a few tenths. The clock round, at the typical corner, repairs no hold.
 if {$mode ne "clock"} {
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch]} {
-      $inst setDoNotTouch 0
-      lappend held $inst
-    }
-  }
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) \
-    -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT) -verbose
-  foreach inst $held {
-    $inst setDoNotTouch 1
-  }
+  repair_hold $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
 }
 
 # Only new and resized cells move: every other placed cell is locked for the
@@ -309,22 +288,7 @@ global_route -end_incremental -congestion_report_file $report_dir/eco_congestion
 # ----------------------------------------------------------------------------
 # detailed route
 # ----------------------------------------------------------------------------
-set route_args [list \
-  -output_drc           $report_dir/eco_drc_$round.rpt \
-  -droute_end_iter      $::env(DETAILED_ROUTE_END_ITERATION) \
-  -drc_report_iter_step 10 \
-  -verbose 1]
-
-proc route_violations {path} {
-  if {![file exists $path]} {
-    return 0
-  }
-  set channel [open $path r]
-  set count [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-  return $count
-}
-
+set route_args [detailed_route_args $report_dir/eco_drc_$round.rpt]
 if {$rerouted > 0} {
   detailed_route {*}$route_args
 }
@@ -333,17 +297,7 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 
-set antenna_round 0
-while {[check_antennas -report_file $report_dir/eco_antennas_$round.rpt] > 0 &&
-       $antenna_round < $::env(ANTENNA_ROUTE_ITERATIONS)} {
-  incr antenna_round
-  remove_fillers
-  repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
-  filler_placement $::env(FILL_CELLS)
-  check_placement -verbose
-  global_connect
-  detailed_route {*}$route_args
-}
+repair_antenna_rounds $route_args $report_dir/eco_antennas_$round.rpt
 set antenna_nets [check_antennas -report_file $report_dir/eco_antennas_$round.rpt]
 set violations   [route_violations $report_dir/eco_drc_$round.rpt]
 
@@ -375,4 +329,4 @@ extract_routed_parasitics $::build_dir/$target.spef
 foreach corner $corners {
   read_corner_spef $corner $::build_dir/$target.spef
 }
-write_figures "after repair"
+write_figures $figures $round "after repair" $corners clock_figures

@@ -4,6 +4,7 @@
 source flow/lib/setup.tcl
 source flow/lib/checks.tcl
 source flow/lib/reports.tcl
+source flow/lib/routing.tcl
 source flow/parasitics.tcl
 
 load_stage route global_route
@@ -31,43 +32,14 @@ global_connect
 # ----------------------------------------------------------------------------
 # detailed route
 # ----------------------------------------------------------------------------
-proc route_violations {path} {
-  if {![file exists $path]} {
-    return 0
-  }
-  set channel [open $path r]
-  set count [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-  return $count
-}
-
-# The layer range comes from set_routing_layers: Metal2 to TopMetal1, with
-# Metal1 for pin access only.
-set route_args [list \
-  -output_drc           $report_dir/route_drc.rpt \
-  -droute_end_iter      $::env(DETAILED_ROUTE_END_ITERATION) \
-  -drc_report_iter_step 10 \
-  -verbose 1]
-
+set route_args [detailed_route_args $report_dir/route_drc.rpt]
 detailed_route {*}$route_args
 
 # ----------------------------------------------------------------------------
 # antennas
 # ----------------------------------------------------------------------------
-# A violation left by the router's layer choice gets a diode, which needs
-# the fillers out of the way, and the changed nets are routed again.
-set antenna_round 0
-while {[check_antennas -report_file $report_dir/route_antennas.rpt] > 0 &&
-       $antenna_round < $::env(ANTENNA_ROUTE_ITERATIONS)} {
-  incr antenna_round
-  remove_fillers
-  repair_antennas $::env(ANTENNA_DIODE) -iterations 1 -ratio_margin $::env(ANTENNA_MARGIN)
-  filler_placement $::env(FILL_CELLS)
-  check_placement -verbose
-  global_connect
-  detailed_route {*}$route_args
-}
-set antenna_nets [check_antennas -report_file $report_dir/route_antennas.rpt]
+set antenna_round [repair_antenna_rounds $route_args $report_dir/route_antennas.rpt]
+set antenna_nets  [check_antennas -report_file $report_dir/route_antennas.rpt]
 
 # ----------------------------------------------------------------------------
 # checks and database

@@ -4,6 +4,7 @@
 source flow/lib/setup.tcl
 source flow/lib/checks.tcl
 source flow/lib/reports.tcl
+source flow/lib/repair.tcl
 source scripts/clock_skew.tcl
 
 # The scan mode times the pin resets and the scan inputs straight to the
@@ -16,20 +17,9 @@ set ::clock_tree_built 1
 read_mode_sdc $::env(SCAN_SDC)
 estimate_parasitics -placement
 
-set block      [ord::get_db_block]
 set report_dir [stage_dir cts]
 set figures    $report_dir/cts_scan_hold.rpt
 file delete -force $figures
-
-proc write_figures {title} {
-  set channel [open $::figures a]
-  puts $channel "# scan, $title"
-  dict for {name value} [slack_figures] {
-    report_line $channel $name [format %.3f $value]
-  }
-  report_line $channel instances [llength [$::block getInsts]]
-  close $channel
-}
 
 # The forwarded clock's ports are timed at each corner alone by the
 # reports, as in the tree stage.
@@ -37,22 +27,9 @@ set forwarded_ports [forwarded_clock_ports]
 if {[llength $forwarded_ports] > 0} {
   set_false_path -to [get_ports $forwarded_ports]
 }
-write_figures "before repair"
+write_figures $figures scan "before repair"
 
-# The delay chains ahead of the forwarded-clock outputs are held against
-# removal, but hold buffers may go in front of them.
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-    lappend held $inst
-  }
-}
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) \
-  -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT) -verbose
-foreach inst $held {
-  $inst setDoNotTouch 1
-}
+repair_hold $::env(CTS_HOLD_MARGIN)
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement
@@ -64,4 +41,4 @@ check_supplies $report_dir
 
 save_stage cts
 estimate_parasitics -placement
-write_figures "after repair"
+write_figures $figures scan "after repair"
