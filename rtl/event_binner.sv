@@ -3,6 +3,7 @@
 // ============================================================================
 module event_binner (
   input  logic            clk,
+  input  logic [5:0]      lane_clk,
   input  logic            rst_n,
   input  logic            test_enable,
   input  logic [15:0]     cycle_count,
@@ -227,7 +228,6 @@ module event_binner (
   logic [5:0] valid_next;
   logic [5:0] from_own;
   logic [5:0] own_done;
-  logic       valid_clk;
 
   always_comb begin
     for (int g = 0; g < 6; g++) begin
@@ -237,27 +237,31 @@ module event_binner (
     end
   end
 
-  clock_gate u_valid_gate (
-    .clk         (clk),
-    .enable      ((|valid_next) | (|event_valid)),
-    .test_enable (test_enable),
-    .gated_clk   (valid_clk)
-  );
-
-  always_ff @(posedge valid_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      event_valid <= 6'd0;
-    end else begin
-      event_valid <= valid_next;
-    end
-  end
-
+  // Each group's output lane runs on that group's clock, which is on
+  // whenever the group can have an event in flight.
   for (genvar g = 0; g < 6; g++) begin : g_group
+    logic       valid_clk;
+    logic       group_valid;
     logic       bin_clk;
     logic [8:0] group_bin;
 
+    clock_gate u_valid_gate (
+      .clk         (lane_clk[g]),
+      .enable      (valid_next[g] | group_valid),
+      .test_enable (test_enable),
+      .gated_clk   (valid_clk)
+    );
+
+    always_ff @(posedge valid_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        group_valid <= 1'b0;
+      end else begin
+        group_valid <= valid_next[g];
+      end
+    end
+
     clock_gate u_gate (
-      .clk         (clk),
+      .clk         (lane_clk[g]),
       .enable      (valid_next[g]),
       .test_enable (test_enable),
       .gated_clk   (bin_clk)
@@ -273,7 +277,8 @@ module event_binner (
       end
     end
 
-    assign event_bin[g] = group_bin;
+    assign event_valid[g] = group_valid;
+    assign event_bin[g]   = group_bin;
   end
 
   // --------------------------------------------------------------------------

@@ -85,7 +85,7 @@ module frame_controller (
   assign clear_running = (clear_count != 10'd0);
   assign clear_issue   = clear_request & ~mbist_active & ~clear_start & ~clear_running;
   assign clearing      = clear_request | clear_start | clear_running;
-  assign hold          = clearing | mbist_active;
+  assign hold          = clearing | mbist_active | mbist_seen;
 
   // The request is set by reset, so every bank is cleared before the first
   // shot after the core reset is released.

@@ -197,10 +197,23 @@ module lrc_core #(
   );
 
   // --------------------------------------------------------------------------
+  // root clock gates
+  // --------------------------------------------------------------------------
+  logic       acquisition_clk;
+  logic [5:0] group_clk;
+  logic [5:0] converter_clk;
+
+  clock_gate u_acquisition_gate (
+    .clk         (core_clk),
+    .enable      ((|group_active) | running | (run & (|group_enable_request)) | mbist_active | counters_clear | test_mode),
+    .test_enable (scan_enable),
+    .gated_clk   (acquisition_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // capture, coincidence and converters
   // --------------------------------------------------------------------------
   logic [35:0]     pixel_edge;
-  logic [5:0]      group_clk;
   logic [5:0]      request;
   logic [5:0][2:0] request_pixel;
   logic [5:0][3:0] request_stamp;
@@ -230,7 +243,7 @@ module lrc_core #(
   for (genvar g = 0; g < 6; g++) begin : g_group
     clock_gate u_group_gate (
       .clk         (core_clk),
-      .enable      (group_active[g] | mbist_active),
+      .enable      (group_active[g] | mbist_active | test_mode),
       .test_enable (scan_enable),
       .gated_clk   (group_clk[g])
     );
@@ -253,7 +266,7 @@ module lrc_core #(
   end
 
   converter_allocator u_converter_allocator (
-    .clk             (core_clk),
+    .clk             (acquisition_clk),
     .rst_n           (core_rst_sync_n),
     .test_enable     (scan_enable),
     .request         (request),
@@ -267,10 +280,19 @@ module lrc_core #(
   );
 
   // Converter k takes the raw pixel pads of groups k and k+1, so its hit
-  // inputs bypass the synchronizers.
+  // inputs bypass the synchronizers. Its clock stops only while both its
+  // groups are parked, and the run term starts it one edge before the
+  // groups' first edge of a frame.
   for (genvar k = 0; k < 6; k++) begin : g_tdc
+    clock_gate u_converter_gate (
+      .clk         (core_clk),
+      .enable      (group_active[k] | group_active[(k+1)%6] | (run & (group_enable_request[k] | group_enable_request[(k+1)%6])) | mbist_active | test_mode),
+      .test_enable (scan_enable),
+      .gated_clk   (converter_clk[k])
+    );
+
     erding_tdc u_tdc (
-      .clk    (core_clk),
+      .clk    (converter_clk[k]),
       .hit    ({pixel[6*((k+1)%6) +: 6], pixel[6*k +: 6]}),
       .start  (tdc_start[k]),
       .select (tdc_select[k]),
@@ -284,7 +306,8 @@ module lrc_core #(
   logic [5:0][8:0] event_bin;
 
   event_binner u_event_binner (
-    .clk              (core_clk),
+    .clk              (acquisition_clk),
+    .lane_clk         (group_clk),
     .rst_n            (core_rst_sync_n),
     .test_enable      (scan_enable),
     .cycle_count      (cycle_count),
