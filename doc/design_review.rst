@@ -396,3 +396,131 @@ states the rule.
      - The RTL's behaviour is the rule (interface, first access after a
        reset).
      - ``test=resets`` (pixels across a core reset)
+
+Review of the root clock gates
+==============================
+
+The root clock gates were added after RTL freeze (specification, sections 4.2,
+4.3 and 9.9). The change was reviewed by a reviewer who had no part in it and
+saw only the requirements and the changed specification, and who worked
+frame boundaries, parking, drains, resets, MBIST and scan cycle by cycle. The
+RTL author's own cycle walk found case 32 as well. Each case is fixed in the
+RTL or the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 32
+     - Frames run with GROUP_ENABLE = 0 and ``run`` set. The acquisition
+       gate closes once the last drain ends, about 88 cycles after a shot,
+       and the binner's shot counter freezes there while shots go on. When a
+       group is enabled just before a boundary, an event of pixel edges in
+       the cycle before the next frame's first shot is binned against the
+       frozen shot, near bin 500, where it should have been dropped and
+       counted in DROP_RANGE.
+     - medium
+     - ``running`` is a term of the acquisition enable, so the gate is open
+       through every frame. A count frozen after a frame ends lies above the
+       largest coarse time.
+     - ``test=review`` (frames with no group before a frame with one,
+       coincidence in the cycles before its first shot)
+   * - 33
+     - Section 2.4 defines the converter's age over edges that a converter
+       whose clock was stopped has not received, and section 4.3 named only
+       DROP_AGE for the pre-frame event that follows.
+     - low
+     - Section 4.3 states that such an event is dropped and counted in
+       DROP_AGE or DROP_RANGE. The reference model counts DROP_RANGE.
+     - not checked: no bench case places a coincidence in cycle L of a frame
+       started from idle (listed as open)
+   * - 34
+     - ``mbist_active`` falls at edge M+4 and the clear request is set only
+       at edge M+5. With ``run`` and a group enable written during an MBIST
+       run, a frame starts in cycle M+4, its first shot's events are counted
+       in EVENTS, and the clear then wipes them from the histogram.
+     - medium
+     - The frame controller's hold also covers the flag of an MBIST run that
+       was seen and has not ended, so no frame starts before the clear.
+     - ``test=mbist`` (``run`` and a group enable set during the run)
+   * - 35
+     - The specification called every root enable an OR of flop outputs,
+       and quoted idle at 26.3% beside standard-cell figures that give 26.1%.
+     - low
+     - The enable is described with its two AND terms, and the ratios and
+       figures are quoted from one report.
+     - document only
+
+Two further points were raised without a failing case. The specification
+does not say whether a drain cut by a link reset still reads and clears its
+remaining bins, which parking depends on. The idle power window must start
+after the 512-cycle clear that follows the core reset, while every gate is
+open. The bench opens its idle window only after the resets and its
+640-cycle wait for that clear.
+
+Surviving mutants
+=================
+
+The sign-off mutant run draws 30 mutants over all modules and 20 more in
+control logic. On the RTL with the root clock gates the testbench catches 28
+of 30 and 17 of 20. The table below lists every mutant that survived that run
+or the run before it, with the directed case that now catches it or the reason
+why no test at the pins can tell it from the design. A mutant is named by its
+line and change, since its number in a run follows the draw.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 62
+
+   * - Mutant
+     - Draw
+     - Outcome
+   * - ``sync_cell.sv:22``, output flop of the pixel 3 synchronizer never
+       reset
+     - all
+     - Equal at the pins. ``core_clk`` runs through every core reset, which
+       lasts at least five cycles (interface, resets). The first stage is
+       reset and feeds 0 to the output flop at the first edge, so the output
+       is 0 long before the release.
+   * - ``pixel_capture.sv:33``, edge-detect flop ``last`` of pixel 28 never
+       reset
+     - control
+     - Equal at the pins for the same reason. ``last`` takes the reset
+       synchronizer output at the first edge of the reset.
+   * - ``coincidence_group.sv:93``, saturated sum of ``g_past[8]`` in group 1
+       held as 5 instead of 7
+     - all
+     - Equal at the pins. A group fires only in a cycle with an edge, so a
+       window that holds a saturated sum counts at least 5 + 1 = 6 with the
+       mutant, which reaches every threshold (2 to 6), and the sums below it
+       are unchanged.
+   * - ``frame_controller.sv:103``, bit 4 of ``clear_count - 1`` inverted
+     - control
+     - Equal at the pins. From 512 the mutated count takes every value from
+       511 down to 0 once, in another order, so the clear still lasts 512
+       cycles, and only a count of zero is used.
+   * - ``pixel_capture.sv:51``, ``count_full`` of pixel 8 stuck at 0
+     - control
+     - Survives. The ambient counter wraps instead of saturating at
+       0xFFFFFF, which takes 16,777,215 edges, at least 33.5 million core
+       cycles (0.29 s) with one edge every two cycles. No register presets
+       the counter, and the bench's runs simulate about 8 ms together.
+   * - ``coincidence_group.sv:39``, bit 1 of group 3's threshold stuck at 1
+       in the compare with 7, so threshold 5 acts as 6
+     - all
+     - Caught by ``test=config`` (thresholds 2 to 7, one per group, with
+       exactly the threshold of edges in one cycle and one fewer).
+   * - ``command_link.sv:208``, core-side ``read_slot`` never reset
+     - control
+     - Caught by ``test=review`` (core reset alone in test mode while the
+       core's next slot is 1, then a write and a read of one register).
+   * - ``lrc_core.sv``, enable of group 5's clock gate stuck at 1
+     - all
+     - Caught by ``test=idle`` and ``test=partial`` (no clock edge at the
+       macros of a parked group), shown on a copy of the RTL. The mutant is
+       no longer drawn on the RTL with the root clock gates.

@@ -75,6 +75,20 @@ package lrc_model_pkg;
   sram_fault_t sram_faults[$];
 
   // --------------------------------------------------------------------------
+  // clock pins seen by the SRAM macro model
+  // --------------------------------------------------------------------------
+  // The macro model counts the rising edges at its four clock pins (A_CLK,
+  // B_CLK, A_BIST_CLK, B_BIST_CLK) and both edges of A_BIST_EN, by macro
+  // group * 2 + macro, and the bench reads them. sram_models counts the
+  // instances that found their place.
+  localparam int NUM_MACROS = 2 * NUM_GROUPS;
+
+  int     sram_models[NUM_MACROS] = '{default: 0};
+  longint sram_clock_rises[NUM_MACROS][4] = '{default: '{default: 0}};
+  longint sram_bist_enable_rises[NUM_MACROS] = '{default: 0};
+  longint sram_bist_enable_falls[NUM_MACROS] = '{default: 0};
+
+  // --------------------------------------------------------------------------
   // command link nibbles
   // --------------------------------------------------------------------------
   function automatic void encode_write(input logic [7:0] addr, input logic [15:0] data, ref logic [3:0] nibbles[$]);

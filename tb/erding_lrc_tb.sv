@@ -1027,6 +1027,79 @@ module erding_lrc_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // macro clock pins
+  // --------------------------------------------------------------------------
+  // The SRAM macro model counts the edges at its four clock pins, in the RTL
+  // and in the netlists alike. All four take the group's clock, so they show
+  // whether the group's root gate is open. Counts are read between falling
+  // core_clk edges, so that a gated edge and the core edge that made it are
+  // counted together.
+  localparam int CLOCK_STOPPED = 0;
+  localparam int CLOCK_RUNNING = 1;
+  localparam int CLOCK_OPEN    = 2;
+
+  typedef struct {
+    longint rises[NUM_MACROS][4];
+    longint cycle;
+  } clock_mark_t;
+
+  task automatic mark_clocks(output clock_mark_t mark);
+    @(negedge core_clk);
+    mark.rises = sram_clock_rises;
+    mark.cycle = core_edge;
+  endtask
+
+  // Every pin of both macros of each group in the mask saw no rising edge
+  // between the marks (stopped), at least one (running), or every core_clk
+  // edge (open). A macro model that did not find its place fails the check.
+  int macro_pins = 4 * NUM_MACROS;
+
+  function automatic void expect_macro_clocks(string when, logic [5:0] groups, int state, clock_mark_t first, clock_mark_t last);
+    string  pins[4];
+    longint cycles;
+    pins   = '{"A_CLK", "B_CLK", "A_BIST_CLK", "B_BIST_CLK"};
+    cycles = last.cycle - first.cycle;
+    for (int i = 0; i < macro_pins; i++) begin
+      int     m;
+      int     p;
+      longint rises;
+      bit     good;
+      m = i / 4;
+      p = i % 4;
+      if (!groups[m / 2]) continue;
+      checks++;
+      if (sram_models[m] != 1) begin
+        if (p == 0) fail($sformatf("%0d SRAM macro models found their place as group %0d macro %0d, one expected", sram_models[m], m / 2, m % 2));
+        continue;
+      end
+      rises = last.rises[m][p] - first.rises[m][p];
+      case (state)
+        CLOCK_STOPPED: good = (rises == 0);
+        CLOCK_RUNNING: good = (rises > 0);
+        default:       good = (rises == cycles);
+      endcase
+      if (!good) fail($sformatf("%0d rising edges in %0d core cycles at %s of group %0d macro %0d %s", rises, cycles, pins[p], m / 2, m % 2, when));
+    end
+  endfunction
+
+  // Marks at the 20th and 500th core edge after a core reset pin rises,
+  // which lie inside the clear of all banks that follows the release.
+  clock_mark_t clear_start_mark;
+  clock_mark_t clear_end_mark;
+  bit          clear_marked;
+
+  initial clear_marked = 0;
+
+  task automatic mark_clear_window();
+    clear_marked = 0;
+    while (core_edges_since_release < 20) @(posedge core_clk);
+    mark_clocks(clear_start_mark);
+    while (core_edges_since_release < 500) @(posedge core_clk);
+    mark_clocks(clear_end_mark);
+    clear_marked = 1;
+  endtask
+
+  // --------------------------------------------------------------------------
   // configuration
   // --------------------------------------------------------------------------
   task automatic configure(int shot_period, int frame_shots, logic [5:0] enable, int window, int threshold, int strobe_width);
@@ -1218,30 +1291,131 @@ module erding_lrc_tb;
   // --------------------------------------------------------------------------
   // idle: clock running, no shots, links idle
   // --------------------------------------------------------------------------
+  clock_mark_t idle_start_mark;
+
   task automatic run_idle();
-    int pulses;
-    int words;
+    int          pulses;
+    int          words;
+    clock_mark_t idle_end_mark;
     pulses = strobe_pulses;
     words  = words_received;
     $display("FIGURE idle_start_ns %0d", now_ps() / 1000);
+    fork
+      mark_clocks(idle_start_mark);
+    join_none
     core_cycles(3584);
     $display("FIGURE idle_end_ns %0d", now_ps() / 1000);
+    mark_clocks(idle_end_mark);
     expect_equal("strobe pulses while idle", strobe_pulses, pulses);
     expect_equal("readout words while idle", words_received, words);
     check_stopped_status();
     check_register(REG_ID, CHIP_ID);
+
+    // every group parked at idle, and every group gate open in the clear
+    // after the core reset
+    expect_macro_clocks("while idle", 6'h3F, CLOCK_STOPPED, idle_start_mark, idle_end_mark);
+    checks++;
+    if (!clear_marked) fail("the clear after the core reset was not marked");
+    else expect_macro_clocks("in the clear after the core reset", 6'h3F, CLOCK_OPEN, clear_start_mark, clear_end_mark);
+
+    counters_clear_at_idle();
+    gates_in_test_mode();
+  endtask
+
+  // COUNTERS_CLEAR written at idle, with every group parked, clears
+  // DROP_AGE, DROP_RANGE, DROP_BUSY and EVENTS. One frame of groups 1 to 3
+  // gives each counter at least one count first.
+  task automatic counters_clear_at_idle();
+    int          shot;
+    longint      where;
+    clock_mark_t first;
+    clock_mark_t last;
+    configure(160, 1, 6'h0E, 2, 2, 4);
+    shot = model.shot_edge.size();
+
+    // age drop: a second edge on the firing pixel inside the hold
+    where = safe_position();
+    add_directed(shot, 6, 10, where);
+    add_directed(shot, 9, 10, safe_position());
+    add_directed(shot, 6, 13, where);
+
+    // busy drop: groups 2 and 3 both ask for converter 2
+    add_request(shot, 1, 0, 40);
+    add_request(shot, 2, 0, 41);
+    add_request(shot, 3, 0, 42);
+    add_request(shot, 1, 2, 43);
+    add_request(shot, 2, 2, 44);
+    add_request(shot, 3, 2, 45);
+    add_request(shot, 2, 4, 45);
+
+    // range drop: coarse time 140
+    add_directed(shot, 22, 140, safe_position());
+    add_directed(shot, 23, 140, safe_position());
+
+    start_run();
+    wait_shot_of_frame(model.frame_index + 1, 1);
+    write_register(REG_CONTROL, 16'h0000);
+    settle_frames();
+    directed.delete();
+    checks++;
+    if (model.drop_age == 0 || model.drop_range == 0 || model.drop_busy == 0 || model.events == 0) begin
+      fail($sformatf("counters before the clear: model DROP_AGE %0d, DROP_RANGE %0d, DROP_BUSY %0d, EVENTS %0d, none may be 0", model.drop_age, model.drop_range, model.drop_busy, model.events));
+    end
+    check_counters();
+
+    // stopped, drained and parked, then cleared
+    core_cycles(100);
+    mark_clocks(first);
+    core_cycles(64);
+    mark_clocks(last);
+    expect_macro_clocks("before COUNTERS_CLEAR at idle", 6'h3F, CLOCK_STOPPED, first, last);
+    write_register(REG_CONTROL, 16'h0004);
+    check_register(REG_DROP_AGE, 16'h0000);
+    check_register(REG_DROP_RANGE, 16'h0000);
+    check_register(REG_DROP_BUSY, 16'h0000);
+    check_register(REG_EVENTS, 16'h0000);
+    check_counters();
+  endtask
+
+  // With test_mode high and scan_enable low, as in scan capture, every
+  // group gate is open although the chip is idle. The run ends in test mode,
+  // so the outputs are no longer judged.
+  task automatic gates_in_test_mode();
+    clock_mark_t first;
+    clock_mark_t last;
+    readout_ignored        = 1;
+    shots_followed         = 0;
+    unknown_frames_allowed = 1;
+    test_mode              = 1'b1;
+    core_cycles(4);
+    mark_clocks(first);
+    core_cycles(40);
+    mark_clocks(last);
+    expect_macro_clocks("in test mode", 6'h3F, CLOCK_OPEN, first, last);
   endtask
 
   // --------------------------------------------------------------------------
   // partial load: two adjacent groups on, four parked
   // --------------------------------------------------------------------------
+  clock_mark_t partial_start_mark;
+
   task automatic run_partial();
-    longint first_edge;
+    longint      first_edge;
+    clock_mark_t end_mark;
     configure(128, 28, 6'h03, 2, 2, 4);
     pattern        = PATTERN_FULL;
     pattern_groups = 6'h03;
+    fork
+      mark_clocks(partial_start_mark);
+    join_none
     start_run();
     wait_frame(1, 250_000);
+    mark_clocks(end_mark);
+
+    // Groups 2 to 5 are parked from the end of the clear, so no edge
+    // reaches their macros while groups 0 and 1 accumulate and drain.
+    expect_macro_clocks("with groups 2 to 5 parked", 6'h3C, CLOCK_STOPPED, partial_start_mark, end_mark);
+    expect_macro_clocks("with groups 0 and 1 running", 6'h03, CLOCK_RUNNING, partial_start_mark, end_mark);
     if (!frame_received.exists(1)) return;
     first_edge = model.shot_edge[28];
     $display("FIGURE partial_events_per_cycle %0.4f", events_per_cycle(1));
@@ -1623,12 +1797,18 @@ module erding_lrc_tb;
     check_counters();
     check_stopped_status();
     jtag_idle(1);
+    mbist_windows_done = 0;
+    fork
+      mark_mbist_windows();
+    join_none
     mbist_run(passed, 1);
     expect_equal("MBIST passed", passed, 1);
     check_register(REG_MBIST_STATUS, 16'h0001);
     check_register(REG_MBIST_FAIL_LO, 16'h0000);
     check_register(REG_MBIST_FAIL_HI, 16'h0000);
     wait_clear();
+    checks++;
+    if (!mbist_windows_done) fail("the MBIST run and the clear after it were not marked");
 
     // the first frames after MBIST carry events and are exact, with no
     // clear asked for by the host
@@ -1672,6 +1852,33 @@ module erding_lrc_tb;
       check_register(REG_MBIST_FAIL_HI, 16'h0000);
       wait_clear();
     end
+  endtask
+
+  // Every group gate is open through the MBIST run, from 10 edges after
+  // A_BIST_EN of macro 0 rises, and through the clear after it, from 20 to
+  // 480 edges after A_BIST_EN falls, which is two edges before mbist_active.
+  bit mbist_windows_done;
+
+  task automatic mark_mbist_windows();
+    longint      rises;
+    longint      falls;
+    clock_mark_t first;
+    clock_mark_t last;
+    rises = sram_bist_enable_rises[0];
+    falls = sram_bist_enable_falls[0];
+    while (sram_bist_enable_rises[0] == rises) @(posedge core_clk);
+    core_cycles(10);
+    mark_clocks(first);
+    core_cycles(4000);
+    mark_clocks(last);
+    expect_macro_clocks("in the MBIST run", 6'h3F, CLOCK_OPEN, first, last);
+    while (sram_bist_enable_falls[0] == falls) @(posedge core_clk);
+    core_cycles(20);
+    mark_clocks(first);
+    core_cycles(460);
+    mark_clocks(last);
+    expect_macro_clocks("in the clear after MBIST", 6'h3F, CLOCK_OPEN, first, last);
+    mbist_windows_done = 1;
   endtask
 
   // --------------------------------------------------------------------------
@@ -1943,6 +2150,145 @@ module erding_lrc_tb;
     if (!ok) fail("no answer to the read of STATUS");
     else expect_equal("STATUS running and MBIST bits", value & 16'h0009, 16'h0001);
     quiesce();
+
+    group_enables_at_frame_boundaries();
+    thresholds_at_their_limit();
+  endtask
+
+  // Thresholds 2 to 7, one per group, with a one-cycle window. Exactly the
+  // effective threshold of edges in one cycle fires the group, one edge
+  // fewer does not.
+  task automatic thresholds_at_their_limit();
+    int shot;
+    configure(64, 1, 6'h3F, 1, 2, 4);
+    for (int g = 0; g < NUM_GROUPS; g++) write_register(REG_GROUP_CONFIG + g, group_config_value(1, 2 + g));
+    shot = model.shot_edge.size();
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      int level;
+      level = effective_threshold(2 + g);
+      for (int k = 0; k < level; k++) add_directed(shot, 6 * g + k, 4 + 4 * g, safe_position());
+      for (int k = 0; k < level - 1; k++) add_directed(shot, 6 * g + k, 34 + 4 * g, safe_position());
+    end
+    start_run();
+    wait_shot_of_frame(model.frame_index + 1, 1);
+    write_register(REG_CONTROL, 16'h0000);
+    settle_frames();
+    directed.delete();
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      expect_equal($sformatf("model events of group %0d at threshold %0d", g, 2 + g), model.frames[model.frame_index].bin_sum(g), 1);
+    end
+    check_counters();
+  endtask
+
+  // One edge a cycle on pixels 12 to 15 until the host sends the last
+  // nibble of a command, which starts the frame some cycles later.
+  longint early_detection;
+
+  task automatic early_edges();
+    int     k;
+    longint t;
+    k = 0;
+    while (nibble_queue.size() != 1) begin
+      @(negedge core_clk);
+      t = model.edge_time(core_edge) + 5600;
+      checks++;
+      if (!model.is_safe(t) || !model.add_rise(12 + k % 4, t)) fail("early edge refused");
+      early_detection = core_edge + 2;
+      ->drive_event;
+      k++;
+    end
+  endtask
+
+  function automatic int coarse_sum(int frame, int group, int coarse);
+    int sum;
+    sum = 0;
+    for (int b = 4 * coarse; b < 4 * coarse + 4; b++) sum += model.frames[frame].low[group][b];
+    return sum;
+  endfunction
+
+  // Frame 0 starts from idle with groups 0 and 2, and frame 1 follows at once
+  // with groups 0 and 3. Group 3 is enabled while group 0 runs, and group 2
+  // is parked after the drain of its last bank. The first event of each
+  // enabled group lands in its histogram, and edges detected before the
+  // enable leave no history, so a single edge early in the frame does not
+  // fire. No edge is detected in cycle L, the first cycle of a frame, which
+  // the RTL counts for the new frame and the model for the old one.
+  task automatic group_enables_at_frame_boundaries();
+    int          first;
+    clock_mark_t start_mark;
+    clock_mark_t end_mark;
+
+    fresh_start();
+    shots_followed         = 1;
+    unknown_frames_allowed = 0;
+    configure(160, 2, 6'h05, 16, 2, 4);
+    first = model.shot_edge.size();
+
+    // group 0: first event at coarse time 0 of frame 0, then one a shot
+    add_directed(first, 0, 0, 3000);
+    add_directed(first, 1, 0, 3100);
+    for (int s = first; s < first + 4; s++) begin
+      add_directed(s, 2, 40, 3000);
+      add_directed(s, 3, 40, 3100);
+    end
+
+    // group 2: edges up to the run command, a single edge at coarse time 0
+    // and its first event at coarse time 30 of frame 0
+    add_directed(first, 16, 0, 3000);
+    add_directed(first, 12, 30, 3000);
+    add_directed(first, 13, 30, 3100);
+
+    // group 3: edges detected in cycles L-4 to L-1 of frame 1, a single
+    // edge in cycle L+1 and its first event at coarse time 0
+    add_directed(first + 1, 18, 154, 3000);
+    add_directed(first + 1, 19, 155, 3000);
+    add_directed(first + 1, 20, 156, 3000);
+    add_directed(first + 1, 21, 157, 3000);
+    add_directed(first + 1, 22, 159, 3000);
+    add_directed(first + 2, 18, 0, 3000);
+    add_directed(first + 2, 19, 0, 3100);
+
+    exact_frame_gap = 1;
+    fork
+      early_edges();
+    join_none
+    core_cycles(8);
+    start_run();
+    wait_shot_of_frame(0, 1);
+    checks++;
+    if (early_detection >= model.shot_edge[first] || early_detection < model.shot_edge[first] - 13) begin
+      fail($sformatf("last early edge of group 2 detected in cycle %0d, frame 0 starts in cycle %0d", early_detection, model.shot_edge[first]));
+    end
+    write_register(REG_GROUP_ENABLE, 16'h0009);
+    wait_shot_of_frame(1, 1);
+    exact_frame_gap = 0;
+    write_register(REG_CONTROL, 16'h0000);
+    expect_equal("mask of frame 0", model.frames[0].mask, 6'h05);
+    expect_equal("mask of frame 1", model.frames[1].mask, 6'h09);
+
+    // group 2 drains its last bank, words 513 to 1024 of frame 0, with its
+    // gate open, and is then parked
+    wait_packet_word(0, 533);
+    mark_clocks(start_mark);
+    wait_packet_word(0, 1003);
+    mark_clocks(end_mark);
+    expect_macro_clocks("while parked group 2 drains its last bank", 6'h04, CLOCK_OPEN, start_mark, end_mark);
+    wait_frame(0, 100_000);
+    core_cycles(100);
+    mark_clocks(start_mark);
+    core_cycles(400);
+    mark_clocks(end_mark);
+    expect_macro_clocks("after group 2 was drained and parked", 6'h06, CLOCK_STOPPED, start_mark, end_mark);
+    expect_macro_clocks("while groups 0 and 3 drain frame 1", 6'h09, CLOCK_RUNNING, start_mark, end_mark);
+
+    settle_frames();
+    directed.delete();
+    expect_equal("model events of group 0 at coarse time 0 of frame 0", coarse_sum(0, 0, 0), 1);
+    expect_equal("model events of group 2 in frame 0", model.frames[0].bin_sum(2), 1);
+    expect_equal("model events of group 3 at coarse time 0 of frame 1", coarse_sum(1, 3, 0), 1);
+    expect_equal("model events of group 3 in frame 1", model.frames[1].bin_sum(3), 1);
+    expect_equal("model range drops", model.drop_range, 0);
+    check_counters();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2333,6 +2679,20 @@ module erding_lrc_tb;
     check_register(REG_ID, CHIP_ID);
     write_register(REG_FRAME_SHOTS, 16'h0033);
     check_model_register(REG_FRAME_SHOTS);
+
+    // A core reset alone in test mode restarts both sides of the command
+    // crossing at slot 0, whichever slot the core was to read next, so a
+    // write and a read after it are taken in order.
+    write_register(REG_SHOT_PERIOD, 16'h0055);
+    core_cycles(20);
+    readout_ignored = 1;
+    assert_core_reset();
+    wait_ps(CORE_RESET_PS);
+    release_core_reset();
+    core_cycles(8);
+    readout_ignored = 0;
+    write_register(REG_FRAME_SHOTS, 16'h0044);
+    check_model_register(REG_FRAME_SHOTS);
     readout_ignored = 1;
     assert_link_reset();
     assert_core_reset();
@@ -2476,6 +2836,9 @@ module erding_lrc_tb;
     wait_ps(4 * TCK_PERIOD_PS);
     @(negedge core_clk);
     release_core_reset();
+    fork
+      mark_clear_window();
+    join_none
     @(negedge link_clk);
     release_link_reset();
     @(negedge tck);

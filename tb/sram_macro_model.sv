@@ -102,7 +102,20 @@ module RM_IHPSG13_2P_512x16_c2_bm_bist (
     group = index_after(path, "g_bank[");
     macro = index_after(path, "g_macro[");
     place = (group < 0 || macro < 0) ? -1 : group * 2 + macro;
+    if (place >= 0 && place < lrc_model_pkg::NUM_MACROS) lrc_model_pkg::sram_models[place]++;
   end
+
+  // --------------------------------------------------------------------------
+  // clock pins for the bench
+  // --------------------------------------------------------------------------
+  wire counted = (place >= 0 && place < lrc_model_pkg::NUM_MACROS);
+
+  always @(posedge A_CLK) if (counted) lrc_model_pkg::sram_clock_rises[place][0]++;
+  always @(posedge B_CLK) if (counted) lrc_model_pkg::sram_clock_rises[place][1]++;
+  always @(posedge A_BIST_CLK) if (counted) lrc_model_pkg::sram_clock_rises[place][2]++;
+  always @(posedge B_BIST_CLK) if (counted) lrc_model_pkg::sram_clock_rises[place][3]++;
+  always @(posedge A_BIST_EN) if (counted) lrc_model_pkg::sram_bist_enable_rises[place]++;
+  always @(negedge A_BIST_EN) if (counted) lrc_model_pkg::sram_bist_enable_falls[place]++;
 
   // --------------------------------------------------------------------------
   // read data as the faults leave it
