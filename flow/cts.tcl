@@ -1,9 +1,10 @@
 # ============================================================================
-# cts.tcl : clock trees, gate balancing, repair
+# cts.tcl : clock trunk, root gates, leaf trees, repair
 # ============================================================================
 source flow/lib/setup.tcl
 source flow/lib/checks.tcl
 source flow/lib/reports.tcl
+source flow/lib/clock_trunk.tcl
 source scripts/clock_skew.tcl
 
 load_stage place
@@ -15,17 +16,128 @@ set report_dir  [stage_dir cts]
 set skew_report $report_dir/cts_clock_skew.rpt
 file delete -force $skew_report
 
+
 # ----------------------------------------------------------------------------
-# clock trees
+# root gates
 # ----------------------------------------------------------------------------
-# Every clock net of the mode gets its own tree: core_clk with its clock
-# gates, SRAM and converter clock pins, the link domain below its test
-# clock mux, and tck. Liberty's fanout limit of 8 binds the clock nets too,
-# so leaf clusters hold at most 8 sinks and the trunk is buffered at a set
-# distance. The forwarded readout_clk pad hangs on the link tree.
+# Each root gate stops the clock of one region (a group, a converter, the
+# acquisition units) and is placed at the centre of the clock pins below
+# it, so that its tree starts among its loads.
 repair_clock_inverters
 
+set root_net   [clock_pad_net $::env(CLOCK_TRUNK_CLOCK)]
+set root_gates {}
+set always_on  {}
+foreach iterm [input_loads $root_net] {
+  set inst [$iterm getInst]
+  if {[is_gate_inst $inst] && [matches_any [$inst getName] $::env(CLOCK_ROOT_GATES)]} {
+    lappend root_gates $inst
+  } else {
+    lappend always_on $iterm
+  }
+}
+if {[llength $root_gates] == 0} {
+  utl::error FLW 73 "no root gate among the loads of [$root_net getName]"
+}
+foreach gate $root_gates {
+  set sinks [clock_network_sinks $gate]
+  if {[llength $sinks] == 0} {
+    utl::error FLW 74 "[$gate getName] clocks nothing"
+  }
+  place_at $gate [centroid [lmap pin $sinks {inst_center [pin_inst $pin]}]]
+}
+utl::info FLW 66 "[llength $root_gates] root gates placed at the centre of their clock pins"
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# free-running branch
+# ----------------------------------------------------------------------------
+# Units that see every edge (synchronizers, cycle counter, control, readout
+# and the gates below them) hang on tap buffers of their own, one for each
+# cluster of their clock pins, with no delay matched to the gated trees.
+set pad_point [inst_center [[clock_driver $root_net] getInst]]
+set core      [$block getCoreArea]
+set margin    $::env(CLOCK_ROOT_INSET)
+set start [list \
+  [expr {min(max([lindex $pad_point 0], [ord::dbu_to_microns [$core xMin]] + $margin), [ord::dbu_to_microns [$core xMax]] - $margin)}] \
+  [expr {min(max([lindex $pad_point 1], [ord::dbu_to_microns [$core yMin]] + $margin), [ord::dbu_to_microns [$core yMax]] - $margin)}]]
+
+set points [lmap iterm $always_on {inst_center [$iterm getInst]}]
+set taps   {}
+foreach group [cluster_points $points $::env(CLOCK_TAPS) $start] {
+  set iterms [lmap i $group {lindex $always_on $i}]
+  set point  [centroid [lmap i $group {lindex $points $i}]]
+  lappend taps [buffer_loads $root_net $iterms $::env(CLOCK_TAP_BUFFER) clock_tap_[expr {[llength $taps] + 1}] $point]
+}
+utl::info FLW 67 "[llength $always_on] free-running clock pins on [llength $taps] taps"
+
+# ----------------------------------------------------------------------------
+# trunk
+# ----------------------------------------------------------------------------
+# The trunk is built from its loads up. The root gates and taps are grouped
+# by location, about CLOCK_TRUNK_FANOUT to a buffer at their centre, those
+# buffers again, until one is left, and a root buffer inside the core above
+# the pad drives that one. No trunk net then spans the core.
+set level 0
+while {[llength [input_loads $root_net]] > 1} {
+  set loads  [input_loads $root_net]
+  set points [lmap iterm $loads {inst_center [$iterm getInst]}]
+  set count  [expr {int(ceil([llength $loads] / double($::env(CLOCK_TRUNK_FANOUT))))}]
+  set index  0
+  incr level
+  foreach group [cluster_points $points $count $start] {
+    set iterms [lmap i $group {lindex $loads $i}]
+    set point  [centroid [lmap i $group {lindex $points $i}]]
+    buffer_loads $root_net $iterms $::env(CLOCK_TRUNK_BUFFER) clock_trunk_${level}_[incr index] $point
+  }
+  utl::info FLW 68 "trunk level $level: $index buffers"
+}
+buffer_loads $root_net [input_loads $root_net] $::env(CLOCK_TRUNK_BUFFER) clock_root $start
+
+# A root gate is a x1 cell, so one that drives a tree gets a strong buffer
+# beside it, and the tree starts there.
+set leaf_roots {}
+set drives     [dict create]
+foreach gate $root_gates {
+  set net [[clock_driver_output $gate] getNet]
+  if {[llength [input_loads $net]] > $::env(CTS_CLUSTER_SIZE)} {
+    set buffer [buffer_loads $net [input_loads $net] $::env(CLOCK_TRUNK_BUFFER) \
+      clock_gate_drive_[expr {[dict size $drives] + 1}] [inst_center $gate]]
+    dict set drives $gate $buffer
+    set net [[clock_driver_output $buffer] getNet]
+  }
+  lappend leaf_roots $net
+}
+utl::info FLW 76 "[dict size $drives] root gates drive their trees through a buffer"
+
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+set_placement_padding -global -left 0 -right 0
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# leaf trees
+# ----------------------------------------------------------------------------
+# The tree builder works below the trunk only: from each root gate, each
+# tap, each gate inside a region, the link domain below its test clock mux,
+# and tck. Liberty's fanout limit of 8 binds the clock nets too, so leaf
+# clusters hold at most 8 sinks. The forwarded readout_clk pad hangs on the
+# link tree.
+foreach tap $taps {
+  lappend leaf_roots [[clock_driver_output $tap] getNet]
+}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  if {$name ne $::env(CLOCK_TRUNK_CLOCK) && ![get_property $clock is_generated]} {
+    lappend leaf_roots [clock_pad_net $name]
+  }
+}
+set leaf_nets [lmap net [clock_nets_below $leaf_roots] {$net getName}]
+utl::info FLW 69 "[llength $leaf_nets] clock nets below the trunk"
+
 clock_tree_synthesis \
+  -clk_nets                     [join $leaf_nets] \
   -sink_clustering_enable \
   -sink_clustering_size         $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
@@ -33,8 +145,13 @@ clock_tree_synthesis \
   -buf_list                     $::env(CTS_BUF_LIST) \
   -root_buf                     $::env(CTS_ROOT_BUF) \
   -apply_ndr                    none \
-  -balance_levels \
   -repair_clock_nets
+
+# The tree builder moves each drive buffer to the root of its tree, so the
+# gate follows it there and the trunk, not the x1 gate, spans the distance.
+dict for {gate buffer} $drives {
+  place_at $gate [inst_center $buffer]
+}
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement
@@ -45,296 +162,6 @@ set ::clock_tree_built 1
 read_mode_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 report_clock_skew_figures $skew_report "after clock tree synthesis"
-
-# ----------------------------------------------------------------------------
-# gated branches
-# ----------------------------------------------------------------------------
-# The tree builder hangs each clock gate at a register's depth, so registers
-# behind two gates arrive over a nanosecond after the rest. A gate whose
-# registers arrive late is moved up its trunk onto the buffer stage whose
-# arrival makes up the difference, outer gates first, within the fanout
-# limit. A trunk buffer left without a load is removed.
-proc clock_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc input_iterm {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
-      if {$pin ne "" && ([get_property $pin is_clock] || [is_buffer_inst $inst])} {
-        return $iterm
-      }
-    }
-  }
-  return ""
-}
-
-proc input_net {inst} {
-  set iterm [input_iterm $inst]
-  return [expr {$iterm eq "" ? "" : [$iterm getNet]}]
-}
-
-proc lib_cell_of {inst} {
-  return [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
-}
-
-proc is_buffer_inst {inst} {
-  set cell [lib_cell_of $inst]
-  return [expr {$cell ne "" && [get_property $cell is_buffer]}]
-}
-
-proc is_gate_inst {inst} {
-  return [expr {[[$inst getMaster] getName] in $::env(CLOCK_GATE_CELLS)}]
-}
-
-proc sta_pin {iterm} {
-  return [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-}
-
-# Register and macro clock pins below an instance of the clock network.
-proc clock_network_sinks {inst} {
-  set sinks {}
-  set pending [list $inst]
-  while {[llength $pending] > 0} {
-    set current [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$current getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      foreach load [[$iterm getNet] getITerms] {
-        if {![$load isInputSignal]} {
-          continue
-        }
-        set load_inst [$load getInst]
-        set pin [sta_pin $load]
-        if {$pin eq ""} {
-          continue
-        }
-        if {[is_buffer_inst $load_inst] || ([is_gate_inst $load_inst] && [get_property $pin is_clock])} {
-          lappend pending $load_inst
-        } elseif {[get_property $pin is_register_clock] || [get_property $pin is_clock]} {
-          lappend sinks $pin
-        }
-      }
-    }
-  }
-  return $sinks
-}
-
-# Clock gates met on the way from an instance up to its clock source.
-proc gate_depth {inst} {
-  set depth 0
-  set steps 0
-  set net [input_net $inst]
-  while {$net ne "" && [incr steps] < 64} {
-    set driver [clock_driver $net]
-    if {$driver eq ""} {
-      break
-    }
-    set up [$driver getInst]
-    if {[is_gate_inst $up]} {
-      incr depth
-    } elseif {![is_buffer_inst $up]} {
-      break
-    }
-    set net [input_net $up]
-  }
-  return $depth
-}
-
-proc median {values} {
-  set sorted [lsort -real $values]
-  return [lindex $sorted [expr {[llength $sorted] / 2}]]
-}
-
-proc remove_unloaded_buffers {inst} {
-  while {$inst ne "" && [is_buffer_inst $inst]} {
-    set output ""
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set output [$iterm getNet]
-      }
-    }
-    if {$output ne "" && [llength [$output getITerms]] > 1} {
-      return
-    }
-    set input [input_net $inst]
-    odb::dbInst_destroy $inst
-    if {$output ne ""} {
-      odb::dbNet_destroy $output
-    }
-    if {$input eq ""} {
-      return
-    }
-    set driver [clock_driver $input]
-    set inst [expr {$driver eq "" ? "" : [$driver getInst]}]
-    if {$inst ne "" && [llength [$input getITerms]] > 1} {
-      return
-    }
-  }
-}
-
-# Moves a clock pin up its trunk onto the highest buffer stage whose
-# arrival takes off no more than the excess.
-proc retap_pin {clock_iterm excess tolerance} {
-  set pin_arrival [pin_latency [sta_pin $clock_iterm] max]
-  set chosen ""
-  set net [$clock_iterm getNet]
-  while {1} {
-    set driver [clock_driver $net]
-    if {$driver eq "" || ![is_buffer_inst [$driver getInst]]} {
-      break
-    }
-    set stage_input [input_iterm [$driver getInst]]
-    set upstream [$stage_input getNet]
-    set gain [expr {$pin_arrival - [pin_latency [sta_pin $stage_input] max]}]
-    if {$gain > $excess + $tolerance / 2.0} {
-      break
-    }
-    if {[llength [$upstream getITerms]] <= $::env(CTS_CLUSTER_SIZE)} {
-      set chosen $upstream
-    }
-    set net $upstream
-  }
-  if {$chosen eq ""} {
-    return 0
-  }
-  set old_net [$clock_iterm getNet]
-  $clock_iterm disconnect
-  $clock_iterm connect $chosen
-  if {[llength [$old_net getITerms]] <= 1} {
-    set driver [clock_driver $old_net]
-    if {$driver ne ""} {
-      remove_unloaded_buffers [$driver getInst]
-    }
-  }
-  return 1
-}
-
-proc retap_gate {gate target tolerance} {
-  set sinks [clock_network_sinks $gate]
-  if {[llength $sinks] == 0} {
-    return 0
-  }
-  set excess [expr {[mean [lmap pin $sinks {pin_latency $pin max}]] - $target}]
-  if {$excess < $tolerance} {
-    return 0
-  }
-  return [retap_pin [input_iterm $gate] $excess $tolerance]
-}
-
-proc balance_clock_gates {tolerance} {
-  set gates {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[is_gate_inst $inst] && [input_iterm $inst] ne ""} {
-      lappend gates [list [gate_depth $inst] $inst]
-    }
-  }
-  set moved 0
-  set depths [lsort -integer -unique [lmap entry $gates {lindex $entry 0}]]
-  foreach depth $depths {
-    estimate_parasitics -placement
-    set targets [dict create]
-    dict for {clock entry} [clock_skew_figures] {
-      dict set targets $clock [dict get $entry late_median_ns]
-    }
-    foreach entry $gates {
-      lassign $entry gate_level gate
-      if {$gate_level != $depth} {
-        continue
-      }
-      set clocks [get_property [sta_pin [input_iterm $gate]] clocks]
-      if {[llength $clocks] == 0 || ![dict exists $targets [get_name [lindex $clocks 0]]]} {
-        continue
-      }
-      incr moved [retap_gate $gate [dict get $targets [get_name [lindex $clocks 0]]] $tolerance]
-    }
-  }
-  return $moved
-}
-
-# ----------------------------------------------------------------------------
-# clock gate outputs
-# ----------------------------------------------------------------------------
-# The tree builder hangs a gate's register tree and its macro tree on the
-# gate's own output. The six group gates, x1 cells, then drove roots up to
-# 730 um apart, with 1.23 ns of delay and 1.26 ns of slew at the slow
-# corner, which clocked each group's SRAMs 1.1 ns after the drain flops.
-# A gate whose output spans more than CTS_GATE_BUFFER_SPAN gets a strong
-# buffer beside it that drives the roots.
-proc clock_gate_output {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      return [$iterm getNet]
-    }
-  }
-  return ""
-}
-
-proc net_span {net} {
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    if {$found} {
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  if {[llength $xs] < 2} {
-    return 0.0
-  }
-  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  return [expr {($width + $height) / double([$::block getDbUnitsPerMicron])}]
-}
-
-set gate_buffers 0
-foreach inst [$block getInsts] {
-  if {![is_gate_inst $inst]} {
-    continue
-  }
-  set output [clock_gate_output $inst]
-  if {$output eq "" || [net_span $output] <= $::env(CTS_GATE_BUFFER_SPAN)} {
-    continue
-  }
-  set name [format "clock_gate_buffer_%d" [incr gate_buffers]]
-  lassign [$inst getLocation] x y
-  set dbu [$block getDbUnitsPerMicron]
-  insert_buffer -buffer_cell $::env(CTS_GATE_BUFFER) -net [$output getName] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name $name -net_name ${name}_net
-}
-utl::info FLW 64 "$gate_buffers clock gates buffered at their output"
-if {$gate_buffers > 0} {
-  set_placement_padding -global -left 1 -right 1
-  detailed_placement
-  set_placement_padding -global -left 0 -right 0
-  estimate_parasitics -placement
-  report_clock_skew_figures $skew_report "after clock gate buffers"
-}
-
-for {set pass 1} {$pass <= $::env(CTS_GATE_PASSES)} {incr pass} {
-  set moved [balance_clock_gates $::env(CTS_GATE_TOLERANCE)]
-  utl::info FLW 62 "pass $pass: $moved clock gates moved up their trunk"
-  if {$moved == 0} {
-    break
-  }
-}
-estimate_parasitics -placement
-repair_clock_nets
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-set_placement_padding -global -left 0 -right 0
-estimate_parasitics -placement
-report_clock_skew_figures $skew_report "after gate balancing"
 
 # ----------------------------------------------------------------------------
 # port registers

@@ -125,15 +125,20 @@ CTS_BUF_LIST            ?= sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 CTS_ROOT_BUF            ?= sg13g2_buf_8
 CLOCK_GATE_CELLS        ?= sg13g2_slgcp_1 sg13g2_lgcp_1
 
-# Clock gates whose registers arrive more than the tolerance after the
-# clock's median are moved up their trunk, in up to this many passes.
-CTS_GATE_PASSES         ?= 4
-CTS_GATE_TOLERANCE      ?= 0.1
-
-# A clock gate whose output net spans more than this (um) drives it through
-# a strong buffer beside the gate.
-CTS_GATE_BUFFER_SPAN    ?= 100
-CTS_GATE_BUFFER         ?= sg13g2_buf_16
+# The trunk of core_clk is built by the flow: a root buffer above the pad,
+# levels of buffers of about CLOCK_TRUNK_FANOUT loads each down to the root
+# gates, and CLOCK_TAPS taps for the free-running clock pins. The tree
+# builder works below. Trunk and taps are buf_16, a cell off CTS_BUF_LIST,
+# since the tree builder skips a net driven by one of its own buffers
+# (CTS-0105).
+CLOCK_TRUNK_CLOCK       ?= core_clk
+CLOCK_ROOT_GATES        ?= *u_group_gate.u_gate *u_converter_gate.u_gate *u_acquisition_gate.u_gate
+CLOCK_TRUNK_BUFFER      ?= sg13g2_buf_16
+CLOCK_TRUNK_FANOUT      ?= 4
+CLOCK_TAPS              ?= 3
+CLOCK_TAP_BUFFER        ?= sg13g2_buf_16
+CLOCK_ROOT_INSET        ?= 20
+CLOCK_PASS_CELLS        ?= sg13g2_buf_* sg13g2_inv_* sg13g2_mux2_*
 
 # Registers on port paths of these clocks are brought within half the
 # target of the clock's mean arrival by buffers on their clock pins. The

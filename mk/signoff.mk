@@ -39,8 +39,12 @@ signoff: final
 	$(MAKE) --no-print-directory project-checks; checks=$$?; \
 	[ $$run -eq 0 ] && [ $$checks -eq 0 ]
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
+# chip's figures.
+SIGNOFF_ARGS ?=
+
 signoff-run: final
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 project-checks:
 	@bash scripts/project_checks.sh $(PROJECT_CHECKS)

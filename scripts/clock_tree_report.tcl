@@ -70,7 +70,54 @@ if {$srams == 0} {
   lappend failures "no SRAM macro $::env(SRAM_MASTER) in the database"
 }
 
+# ----------------------------------------------------------------------------
+# clock network cells
+# ----------------------------------------------------------------------------
+# A buffer or inverter whose output carries a clock is a clock buffer, and
+# the trunk is the part that the flow builds by name. Hold buffers carry
+# the resizer's name.
+proc cell_area {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+}
+
+set clock_buffers 0
+set clock_area    0.0
+set trunk_buffers 0
+set hold_buffers  0
+set hold_area     0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[string match hold* $name]} {
+    incr hold_buffers
+    set hold_area [expr {$hold_area + [cell_area $inst]}]
+    continue
+  }
+  set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
+  if {$cell eq "" || !([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins -quiet $name/[[$iterm getMTerm] getName]]
+    if {$pin ne "" && [llength [get_property $pin clocks]] > 0} {
+      incr clock_buffers
+      set clock_area [expr {$clock_area + [cell_area $inst]}]
+      if {[regexp {^clock_(root|trunk_|tap_|gate_drive_)} $name]} {
+        incr trunk_buffers
+      }
+    }
+  }
+}
 set channel [open $report a]
+puts $channel "cells"
+puts $channel [format "  %-28s %d" clock_buffers $clock_buffers]
+puts $channel [format "  %-28s %.0f" clock_buffer_area_um2 $clock_area]
+puts $channel [format "  %-28s %d" trunk_buffers $trunk_buffers]
+puts $channel [format "  %-28s %d" hold_buffers $hold_buffers]
+puts $channel [format "  %-28s %.0f" hold_buffer_area_um2 $hold_area]
 foreach failure $failures {
   puts $channel "fail $failure"
 }
