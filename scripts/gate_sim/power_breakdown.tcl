@@ -5,8 +5,8 @@
 # the netlist, parasitics and activity of make power-loads, at one corner.
 # Pads, SRAMs and converters are left out. Each standard cell falls in one
 # class:
-#   trunk_core    clock buffers of the tree to the clock gates and macros
-#   trunk_regs    clock buffers of the tree to the ungated registers
+#   trunk         the flow's trunk of core_clk, its taps and gate drives
+#   taptree       clock buffers of the trees below the taps (free-running)
 #   leafbuf:UNIT  other clock buffers (below a gate, or added after the tree)
 #   gate:UNIT     clock gates
 #   seq:UNIT      registers and latches
@@ -37,10 +37,10 @@ foreach inst [get_cells *] {
     continue
   }
   set name [get_full_name $inst]
-  if {[string match clkbuf_*core_clk_core_regs* $name] || [string match clkbuf_regs_* $name]} {
-    set class trunk_regs
-  } elseif {[string match clkbuf_*_core_clk_core* $name]} {
-    set class trunk_core
+  if {[regexp {^clock_(root|trunk_|tap_|gate_drive_)} $name]} {
+    set class trunk
+  } elseif {[regexp {^clkbuf_.*clock_tap_[0-9]+_net} $name]} {
+    set class taptree
   } elseif {[regexp {^(clkbuf_|clock_gate_buffer|port_clock_buffer|clock_split)|_clock_advance$} $name]} {
     set class leafbuf:[unit_of $name]
   } elseif {[string match sg13g2_*lgcp* $master]} {
