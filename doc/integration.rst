@@ -211,9 +211,28 @@ typical    1.20 V    3.3 V      25 C
 fast       1.32 V    3.6 V      -40 C
 =========  ========  =========  ============
 
-The power of the three workloads (full load, idle and partial load) is
-tabulated in the specification, section 9.9. The static IR drop limit is
-derived in the specification, section 9.7.
+The table below gives the power of the three bench workloads on the final
+netlist with extracted parasitics (``make power-loads``, chip of commit
+``8813da1``), in mW. Core is everything but the pads. Converter power is an
+estimate from the project's Liberty of the black box, which the analog team's
+views replace, and SRAM power rests on the kit's Liberty of the macro.
+Workload by workload, the specification (section 9.9) says which clock
+branches run.
+
+=========  =======  ==============  =====  =========  ======  ======  ======
+Run        Corner   Standard cells  SRAM   Converter  Core    Pads    Total
+=========  =======  ==============  =====  =========  ======  ======  ======
+full load  slow     17.114          5.901  0.013      23.029  10.763  33.792
+idle       slow      3.641          0.011  0.000       3.653   8.783  12.436
+partial    slow      9.129          1.975  0.005      11.108   9.529  20.638
+full load  typical  20.708          7.153  0.015      27.875  13.571  41.447
+idle       typical   4.440          0.002  0.000       4.442  11.144  15.586
+partial    typical  11.066          2.385  0.005      13.456  12.061  25.517
+=========  =======  ==============  =====  =========  ======  ======  ======
+
+The idle and partial-load limits (15% and 40% of full load) are not met, at
+21.3% and 48.2% at slow. The static IR drop limit is derived in the
+specification, section 9.7.
 
 Clocks
 ======

@@ -36,29 +36,32 @@ Units and data path
 ===================
 
 The units below are listed in the order of the data flow. Each is one module
-of the same name.
+of the same name. The clock column names the branch of ``core_clk`` that
+clocks the unit (section 4.2): ``core`` is the free-running trunk, and
+``acquisition``, ``group`` and ``converter`` are the branches behind the root
+clock gates.
 
-=======================  =========  ========  ==============================================
-Unit                     Instances  Clock     Function
-=======================  =========  ========  ==============================================
-``pixel_capture``        1          core      36 synchronizers, edge detect, ambient counters
-``coincidence_group``    6          core      sliding edge count, threshold, pixel select
-``converter_allocator``  1          core      rotating-priority ring over six converters
-``erding_tdc``           6          core      holds each input's last edge, 4-cycle conversion
-``event_binner``         1          core      age check, shot-relative coarse time, bin
-``histogram_engine``     6          core      saturating increments, drain and clear
-``sram_512x16_2p``       12         core      wrapper of the two-port macro
-``frame_controller``     1          core      shots, laser strobe, frames, bank swap, laser block
-``readout_drain``        1          core      bank drain and register responses into the FIFO
-``async_fifo``           1          both      16-word Gray-pointer FIFO, core to link
-``readout_link``         1          link      packet framing on the readout pins
-``command_link``         1          both      command parser and handshake into the core
-``register_file``        1          core      configuration, status, register responses
-``mbist_controller``     1          core      March C- sequencer for all macros
-``mbist_compare``        6          core      read capture and compare beside each pair
-``jtag_tap``             1          tck       IEEE 1149.1 TAP with MBIST request and status
-``clock_reset``          1          all       reset synchronizers, link test clock mux
-=======================  =========  ========  ==============================================
+=======================  =========  ==================  ==============================================
+Unit                     Instances  Clock               Function
+=======================  =========  ==================  ==============================================
+``pixel_capture``        1          core                36 synchronizers, edge detect, ambient counters
+``coincidence_group``    6          group               sliding edge count, threshold, pixel select
+``converter_allocator``  1          acquisition         rotating-priority ring over six converters
+``erding_tdc``           6          converter           holds each input's last edge, 4-cycle conversion
+``event_binner``         1          acquisition, group  age check, shot-relative coarse time, bin
+``histogram_engine``     6          group               saturating increments, drain and clear
+``sram_512x16_2p``       12         group               wrapper of the two-port macro
+``frame_controller``     1          core                shots, laser strobe, frames, bank swap, laser block
+``readout_drain``        1          core                bank drain and register responses into the FIFO
+``async_fifo``           1          both                16-word Gray-pointer FIFO, core to link
+``readout_link``         1          link                packet framing on the readout pins
+``command_link``         1          both                command parser and handshake into the core
+``register_file``        1          core                configuration, status, register responses
+``mbist_controller``     1          core                March C- sequencer for all macros
+``mbist_compare``        6          group               read capture and compare beside each pair
+``jtag_tap``             1          tck                 IEEE 1149.1 TAP with MBIST request and status
+``clock_reset``          1          all                 reset synchronizers, link test clock mux
+=======================  =========  ==================  ==============================================
 
 Cycle n is the interval between ``core_clk`` rising edges n and n+1. The
 free-running ``cycle_count`` holds n modulo 2\ :sup:`16` during cycle n.
@@ -179,8 +182,9 @@ is
 
 with t(L) the ``core_clk`` edge at which the strobe flop rises and
 t\ :sub:`h` the edge's arrival at the converter. ``event_valid`` and
-``event_bin`` reach the group's engine two cycles after ``done``. The frame
-guard of section 3.1 is sized for this latency.
+``event_bin`` reach the group's engine two cycles after ``done``, from an
+output lane of the binner that runs on the group's clock. The frame guard of
+section 3.1 is sized for this latency.
 
 ``done`` comes at most 10 cycles after E\ :sub:`h` (age 6 and 4 cycles of
 conversion), and the binner acts one cycle later. With the 16-cycle floor of
@@ -312,10 +316,11 @@ enabled, while the group is in the mask of a drain still running, and while a
 clear is pending or running. It resets to all ones, and the first clear
 starts only once the group clocks are on. A group whose ``group_active`` is
 low is parked, with its clock gate off and both its macros disabled. The gate
-also opens for every group during an MBIST run. The frame controller takes
-every group's window and threshold at each frame start and holds them for
-the groups, so a parked group needs no clock edge at the frame start and
-its gate enable comes from flops only. Since a group is parked only
+also opens for every group during an MBIST run and in test mode, and a
+converter's clock stops while both of its groups are parked. The frame
+controller takes every group's window and threshold at each frame start and
+holds them for the groups, so a parked group needs no clock edge at the frame
+start and its gate enable comes from flops only. Since a group is parked only
 after its last bank has been drained and cleared, it comes back with both
 banks at zero.
 
@@ -370,11 +375,70 @@ instance, the wrapper of the kit's latch-based gate ``sg13g2_slgcp_1``. Its
 test enable is ``scan_enable``, so every gate is held open in scan shift,
 except in the unscanned ``jtag_tap``, where it is tied low. Synthesis infers
 no gate of its own, since both kit gates are on its don't-use list.
-Registers that load in every cycle are clocked directly, such as the
-synchronizers, the cycle counter, the edge-detect stage and the valid flags
-of the pipelines. In ``lrc_core`` each group's logic and macros
-are clocked through one more gate, which is open while ``group_active`` is set
-or an MBIST run is active. At least 90% of flops sit behind clock gates.
+Registers that load in every cycle are clocked directly from their branch,
+such as the synchronizers, the cycle counter, the edge-detect stage and the
+valid flags of the pipelines. At least 90% of flops sit behind clock gates.
+
+``lrc_core`` splits ``core_clk`` at its root into a free-running trunk and
+thirteen branches, each behind a root gate. The fine gates of the units sit
+below the root gates. Every root gate is a ``clock_gate`` with ``scan_enable``
+on its test enable, and its enable is an OR of flop outputs, two AND terms
+of flop outputs and the ``test_mode`` pin, so it adds two gate levels at
+most and is open in scan capture as well as in shift. The branches are listed below, with group
+numbers modulo 6.
+
+===============================  ======================  =================================  =====================================
+Root gate                        Output                  Clocks                             Enable, any of
+===============================  ======================  =================================  =====================================
+``u_acquisition_gate``           ``acquisition_clk``     ``converter_allocator`` and        ``group_active`` of any group,
+                                                         ``event_binner`` but its output    ``running``, ``run`` with any bit
+                                                         lanes                              of ``group_enable_request``,
+                                                                                            ``mbist_active``, ``counters_clear``,
+                                                                                            ``test_mode``
+``g_group[g].u_group_gate``      ``group_clk[g]``        group g's ``coincidence_group``,   ``group_active[g]``,
+                                                         binner output lane,                ``mbist_active``, ``test_mode``
+                                                         ``histogram_engine``, both
+                                                         macros, ``mbist_compare``
+``g_tdc[k].u_converter_gate``    ``converter_clk[k]``    converter k                        ``group_active`` of group k or k+1,
+                                                                                            ``run`` with the request bit of group
+                                                                                            k or k+1, ``mbist_active``,
+                                                                                            ``test_mode``
+===============================  ======================  =================================  =====================================
+
+The trunk clocks ``clock_reset``, ``pixel_capture``, ``frame_controller``,
+``register_file``, the core side of ``command_link``, ``readout_drain``, the
+write side of ``async_fifo`` and ``mbist_controller``. These units must see
+every edge or serve the host at idle. The ambient counters count every pixel
+edge whether or not a frame runs (interface description, ambient counters),
+the frame controller keeps the cycle count, the shots and ``group_active``,
+and the register file and the command and readout path answer the host at
+any time.
+
+Each term of the acquisition gate covers one case. ``group_active`` is set
+while a group accumulates, drains or clears, which includes the clears
+after the core reset and after MBIST. ``run`` with a requested group opens
+the gate in cycle F of a frame start, one cycle before ``group_active`` is
+set, so the binner records the frame's first ``shot_start`` (section 4.3).
+``running`` keeps the gate open through every frame, also one with no group
+enabled. The binner's shot counters load in every cycle until they saturate
+255 cycles after a shot, and a gate closed while frames run would freeze them
+at a count below the range limit, so that an event of a later frame's first
+cycles would be binned against an old shot rather than dropped. Once a frame
+has ended, at least 144 cycles after its last shot, a frozen count lies above
+the largest coarse time, so such an event is still dropped.
+``counters_clear`` is a one-cycle pulse, so COUNTERS_CLEAR written at idle
+passes exactly one edge, at which DROP_AGE, DROP_RANGE and EVENTS in the
+binner and DROP_BUSY in the allocator are cleared. At idle (``run`` low,
+every group parked, no MBIST run and no counter clear) the gate is closed.
+
+The group gates hang on the trunk, not behind the acquisition gate. The
+binner's output lane of group g (``event_valid[g]`` and ``event_bin[g]``,
+each with its own fine gate) takes ``group_clk[g]`` on the binner's
+``lane_clk`` input, so it runs with the engine that takes its events.
+Converter k serves groups k and k+1, so its clock stops only while both are
+parked and neither is requested with ``run`` set. The request term starts a
+converter's clock one edge before the first edge of its groups' clocks in a
+frame.
 
 The flow replaces every flop by its scan twin, except the flops below,
 which stay plain and are on no scan chain.
@@ -394,6 +458,81 @@ laser block           ``laser_blocked``, ``core_released``,            a scan lo
 
 Sixteen scan chains enter on ``pixel[15:0]`` and leave on
 ``readout_data[15:0]``.
+
+Root gates at frame starts and mode changes
+-------------------------------------------
+
+A gate passes edge n+1 when its enable is high in cycle n. At a frame start
+from idle every group is parked, and the acquisition and converter gates are
+closed. ``frame_start`` is high in cycle F, together with ``run`` and the
+request bits of the groups to be enabled. D is the detection cycle of
+section 2.1, S the converter start and E\ :sub:`h` the edge cycle of section
+2.4. The table gives the first edges.
+
+==========  ====================================================  ========================================
+Edge        Action                                                Root gates that pass the edge
+==========  ====================================================  ========================================
+F+1         ``group_enable``, ``group_active`` and the strobe     acquisition, and the converters of the
+            flop are set, L = F+1                                 requested groups
+F+2         binner records ``shot_start`` of cycle L, groups      acquisition, converters, requested
+            take the pixel edges of cycle L (D = L at the         groups
+            earliest)
+F+3         earliest grant (D = L)                                as above
+F+4         earliest converter start, S = D+3                     as above
+==========  ====================================================  ========================================
+
+The earliest edge that can be binned has coarse time 0, so
+E\ :sub:`h` = L+1 = F+2. The converter times it against edge F+1, which opens
+the cycle that holds the edge, and every edge up to its start S, and all of
+them pass. Its ``done`` comes in cycle S+4 on the running converter clock,
+the binner checks it on ``acquisition_clk``, and the output lane and the
+engine take the event on ``group_clk``, which runs from edge F+2. A group
+enabled at a later frame boundary while others run is covered in the same
+way. Its converters run from the edge after its request bit is written with
+``run`` set, F+1 at the latest, and its own clock from F+2. Its coincidence
+history and request flop were cleared while it drained before it was parked,
+so no edge from before its enable is left in them.
+
+A coincidence detected in cycle L from edges sampled at edge F or earlier
+lies before the frame's first shot and is always dropped. When its
+converter's clock started only at edge F+1, the converter may not have seen
+the edge that opens the cycle holding the pixel edge, and its age is then not
+defined by section 2.4. The event fails either the age check or the range
+check, so it is dropped and counted in DROP_AGE or in DROP_RANGE. The
+reference model counts it in DROP_RANGE, and no bench case places a
+coincidence in that cycle, so the choice of counter is not checked.
+
+The other transitions are listed below.
+
+==========================  ===========================================================================
+Transition                  Root gates
+==========================  ===========================================================================
+COUNTERS_CLEAR at idle      ``counters_clear`` high in cycle C opens the acquisition gate for edge C+1,
+                            at which the four counters are cleared
+park during a drain         ``group_active`` of a group that is not enabled for the next frame stays
+                            set until ``drain_busy`` falls, after its last bank is read and cleared.
+                            Its clock, its two converters and the acquisition gate run until then,
+                            long after the latest event of the frame, which reaches the engine 140
+                            cycles after the last shot
+clear after the core reset  ``group_active`` resets to all ones, so every root gate is open through
+                            the reset and the 512-cycle clear
+core reset mid-frame        ``group_active`` is set asynchronously, so every root gate opens at the
+                            next low phase of ``core_clk``. A conversion in flight finishes on a
+                            running converter clock, and the clear follows
+MBIST entry                 ``mbist_active`` is high from cycle S+1 of the MBIST sequence (section 5),
+                            so every root gate passes every edge from S+2, 31 cycles before
+                            ``*_BIST_EN`` rises
+MBIST exit and clear        ``mbist_active`` falls at edge M+4, and the clear request sets
+                            ``group_active`` from edge M+6. With every group parked before the run,
+                            edges M+5 and M+6 are blocked. ``clear_start`` is high in cycle M+6 and is
+                            first taken at edge M+7, which passes, and every root gate stays open
+                            through the 512-cycle clear. No frame starts in cycles M+4 and M+5,
+                            between the fall of ``mbist_active`` and the clear request, since the
+                            frame controller's hold also covers the flag that marks a run seen and
+                            not yet ended
+scan                        ``test_mode`` is in every root enable and ``scan_enable`` drives every
+                            gate's test enable, so every edge passes in shift and in capture
+==========================  ===========================================================================
 
 Synchronizers
 -------------
@@ -567,6 +706,10 @@ and comes nearest to that count, so ``HISTORY_DEPTH`` is set to 16, the
 largest value. No logic is added to reach a size. With the depth at 16 and
 the later RTL changes, synthesis gives 19,150 cells (4,522 flip-flops and
 288 clock gates among them) and placement 23,788.
+Synthesis of the frozen RTL now gives 19,397 cells, with 4,591 flip-flops
+and 282 clock gates. The root clock gates (section 4.2) add the acquisition
+gate and six converter gates, and the binner's shared valid gate becomes one
+gate per output lane, so 12 clock gates are added and no flip-flop.
 
 Budgets and derivations
 =======================
@@ -680,6 +823,113 @@ full-load core power with SRAMs. Two groups firing every cycle would reach
 three converters and half the full-load events, and SRAM power alone would
 then pass 40%, which is why partial load is defined at the full-load rate per
 group. The clock-gating rules are given in section 4.2.
+
+The root clock gates of section 4.2 were added after RTL freeze, as the one
+change made to the frozen RTL. Its reason is the power-loads and
+power-breakdown reports of the chip built from commit ``cb7c723`` (typical
+corner). They put idle at 26.3% of full load against the limit of 15%, and
+partial load, core and SRAMs, at 49.3% against 40%, with standard-cell power
+of 5.52 mW at idle and 20.99 mW at full load, and core power of 13.89 mW at
+partial load and 28.16 mW at full load. Two clock trunks that ran free in
+every workload drew 3.1 mW, and at idle the registers still drew 1.48 mW and
+the clock gates 0.33 mW (breakdown of the same runs).
+
+The branches that run in each workload are listed below.
+
+========================  ============  ============================  ==========
+Branch                    Idle          Partial load (groups 0, 1)    Full load
+========================  ============  ============================  ==========
+``core_clk`` trunk        runs          runs                          runs
+``acquisition_clk``       stopped       runs                          runs
+``group_clk``             all stopped   groups 0 and 1                all six
+``converter_clk``         all stopped   converters 0, 1 and 5         all six
+link domain               runs          runs                          runs
+========================  ============  ============================  ==========
+
+At idle ``run`` is low and every group has been parked after its last drain
+and clear, so every root gate is closed. Only the trunk units and the link
+domain are clocked, and they keep most of their registers behind their own
+fine gates. At partial load groups 0 and 1 accumulate, so their branches and
+the acquisition branch run. Converter 0 serves groups 0 and 1, converter 1
+groups 1 and 2 and converter 5 groups 5 and 0, so these three run, while
+converters 2, 3 and 4, whose groups are all parked, and the macros of groups
+2 to 5 receive no clock edge. At full load every branch runs.
+
+The power of the three bench runs on the final netlist with extracted
+parasitics (``make power-loads``) is given below for the chip of commit
+``8813da1`` at the slow corner, where the limits are judged, and at the
+typical corner, in mW. Standard-cell power is split into the clock network
+(buffers and gates) and the rest. Converter power is an estimate from the
+project's own Liberty of the black box, and SRAM power rests on the kit's
+Liberty of the macro.
+
+=========  =======  =====  ======  ========  =====  =========  ======  ======
+Run        Corner   Clock  Other   Standard  SRAM   Converter  Core    Pads
+=========  =======  =====  ======  ========  =====  =========  ======  ======
+full load  slow     7.853  9.262   17.114    5.901  0.013      23.029  10.763
+idle       slow     2.317  1.324   3.641     0.011  0.000      3.653   8.783
+partial    slow     4.691  4.439   9.129     1.975  0.005      11.108  9.529
+full load  typical  9.702  11.006  20.708    7.153  0.015      27.875  13.571
+idle       typical  2.864  1.576   4.440     0.002  0.000      4.442   11.144
+partial    typical  5.793  5.273   11.066    2.385  0.005      13.456  12.061
+=========  =======  =====  ======  ========  =====  =========  ======  ======
+
+Idle is 21.3% of full-load standard-cell power and partial load 48.2% of
+full-load core power at slow (21.4% and 48.3% at typical), so neither limit
+is met. The units that must see every edge (the 36 synchronizers and edge
+detectors, the frame controller, the FIFO and the command and readout path)
+and the tree to their 315 clock pins draw about 2.7 mW in every run, which is
+already over 15% of full load at idle. Partial load is the power shared by
+every run plus one third of the rest, so the 40% limit holds only if the
+shared power is under 10% of full load.
+
+Clock distribution
+------------------
+
+``core_clk`` enters through its pad in site 11 of the south edge, near the
+middle of the core's south side, and the flow builds its trunk from the
+floorplan (``flow/cts.tcl``). A root buffer just inside the core above the
+pad drives a single buffer at the core's centre, which drives four branch
+buffers, each at the centre of the loads nearest to it.
+
+=====================  ===========================  ==========================================
+Branch buffer          Place                        Loads
+=====================  ===========================  ==========================================
+south-west             capture strip, lower half    converter gates 0, 1, 2 and 5, tap 1
+north-west             capture strip, upper half    converter gates 3 and 4, group gate 4, tap 3
+centre                 between the SRAM columns     acquisition gate, group gates 0, 1 and 2
+east                   readout and control region   group gates 3 and 5, tap 2
+=====================  ===========================  ==========================================
+
+All trunk buffers are ``sg13g2_buf_16``. Each root gate is placed at the
+centre of the clock pins below it, the converter gates beside their
+converters, and a group or acquisition gate drives its tree through a
+``buf_16`` beside it, at the root of the tree that the tree builder makes
+below. The three taps carry the free-running units, one for each cluster of
+their clock pins (capture strip north and south, readout and control), so
+those units reach the trunk without delay matching against the gated trees.
+
+The budget at the slow corner follows from this structure. The pad and its
+input net take 0.44 ns, and each trunk level about 0.2 to 0.45 ns with
+spans of 300 to 900 um, so the root gates' clock pins are reached at 1.3 to
+1.8 ns. A root gate, its drive and a tree of two to three levels with one
+more gate inside the units add 1.2 to 2.0 ns. The routed chip has a late
+insertion delay of 2.09 to 3.84 ns (mean 2.88 ns) and a late skew of
+1.76 ns for ``core_clk`` in every mode, 0.25 ns for ``link_clk`` and 0.60 ns
+for ``tck``. The free-running registers are the early end and the groups'
+engine registers behind two gates the late end, and hold repair pads the
+paths between them.
+
+The SRAM clock pins hang one buffer level below their group gate's drive,
+ahead of the engine's registers, which sit below a further gate. The read
+path of section 9.8 leaves 1.69 ns for the wire and the capturing flop's
+setup, and every nanosecond of advance adds to it. The address and data
+inputs must hold 0.85 ns after the macro's clock, so an advance A leaves a
+hold margin of A plus the launching flop's clock-to-output less 0.85 ns, and
+an advance above about 0.7 ns would need no hold padding. The increment
+path from the engine's data flop to port A takes about 3.7 ns of the
+8.435 ns cycle, so the advance must stay under about 4 ns. The routed chip
+advances every macro by 0.42 to 0.60 ns.
 
 Protocol models
 ===============
