@@ -17,3 +17,4 @@ signoff_pass,2026-12-24,cb7c723,signoff,+0.315,0.000,+0.051 (every mode),0,0,535
 eco_trial_func_third,2026-12-24,7c3f11b,eco,+0.106 before / +0.301 after (flow; unscaled capacitance),not recorded,+0.051 (flow),0,not run,not recorded,not recorded,2026-12-24-corner-scale-and-clock-round.rst
 eco_trial_clock_round,2026-12-24,7c3f11b,eco,not recorded,not recorded,+0.029 (typ),0,not run,not recorded,not recorded,2026-12-24-corner-scale-and-clock-round.rst
 root_gates_trunk,2026-12-24,8813da1,signoff --only timing,+0.321,0.000,+0.051 (fast),0,not run,not recorded,not recorded,2026-12-24-root-gates-and-trunk.rst
+root_gates_signoff,2026-12-24,4d57d16,signoff (make signoff; run repeated with HOME set),+0.321,0.000,+0.051 (every mode),0,0,540459,19343 logic cells synthesized,2026-12-24-root-gates-signoff.rst

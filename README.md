@@ -12,37 +12,56 @@ BIST runs from a JTAG TAP. The chip is one flat level, `erding_lrc`, with a
 
 ![Routed chip](doc/images/erding_lrc_routed.png)
 
-The picture shows the GDS that `make final` built from commit `cb7c723`:
-the pad ring with bond pads and seal ring, the six converters in the west
-capture strip, the three rows of SRAM pairs with the power grid's straps
-over them, the fill, and the empty keep-out of the converter-trim fuse bank
-in the core's northeast corner. The placed floorplan is in
-`doc/images/erding_lrc_placed.png`.
+The picture shows the GDS that `make signoff` built from a clean checkout
+of commit `4d57d16`: the pad ring with bond pads and seal ring, the six
+converters in the west capture strip, the three rows of SRAM pairs with the
+power grid's straps over them, the fill, and the empty keep-out of the
+converter-trim fuse bank in the core's northeast corner. The placed
+floorplan is in `doc/images/erding_lrc_placed.png`.
 
 ## Status
 
-The RTL is frozen and the chip is built from it: scan chains, clock trees,
-routing, ECO repair, fill, seal ring and GDS by the project's own flow.
-`signoff run signoff/erding_lrc.toml --record` on the chip that
-`make final` built from commit `cb7c723` ended in **`SIGNOFF PASS`**: 29
-checks passed, among them DRC with no violation, LVS, equivalence,
-crossings, slack in every mode and corner, clocks, electrical limits,
-power, IR drop, coverage and mutants (runs/2026-12-24-signoff-pass.rst).
+The chip is built by the project's own flow from RTL that is frozen but for
+one change after freeze, the root clock gates (below): scan chains, a clock
+trunk designed from the floorplan, routing, ECO repair, fill, seal ring, GDS
+and the hand-off views. `make signoff` on a clean checkout of commit
+`4d57d16`, with its sign-off run repeated once (see below), ended in
+**`SIGNOFF PASS`**: 30 checks passed, among them DRC with no
+violation, LVS, equivalence, crossings, slack in every mode and corner,
+clocks, electrical limits, power, IR drop, coverage, mutants, the rebuilt
+converter views and the planted faults of the project's own checks
+(runs/2026-12-24-root-gates-signoff.rst). The project's checks gave 9
+passes and one open item.
 
-One requirement is still open, and the sign-off command does not judge it:
-idle and partial-load power, 26.3% and 49.3% of full load against 15% and
-40%, from the project's power-loads check (`project:power_loads` in
-`signoff/pending`). The two clock trunks draw 3.1 mW in every bench run,
-15% of full load by themselves (`make power-breakdown`); meeting the
-limits needs a clock gate at the root of the acquisition units, an RTL
-change after freeze, and a trunk of fewer and smaller buffers.
+The first sign-off run of that `make signoff` failed only in LVS, where
+Magic crashed at start-up (exit -11) because the session had been started
+with `HOME` unset. The LVS item alone, and then the whole sign-off run with
+`--record`, were run again on the same build with `HOME` set.
 
-The chip passed once two flow changes were made
-(runs/2026-12-24-corner-scale-and-clock-round.rst). The flow now reads
-each extraction, and sets its estimates, at sign-off's capacitance scale
-for each corner (1.12 at slow, 0.88 at fast), which it had missed. The
-ECO stage starts with a clock slew round and ends with a functional and a
-fast scan round.
+One requirement is open, judged by the project's power-loads check and not
+by the sign-off command: idle at 21.3% and partial load at 48.2% of full
+load at slow, against 15% and 40% (`project:power_loads` in
+`signoff/pending`). The chip is not signed off at these two targets. The
+root clock gates and the designed trunk took idle down from 26.2% and the
+trunk's power from 3.1 mW to 0.4 mW, but the units that must see every
+edge, with the tree to their 315 clock pins, draw about 2.7 mW in every run,
+which is already over 15% of full load. Three attempts on the ratios are
+recorded in runs/2026-12-24-root-gates-and-trunk.rst.
+
+Release 1.0 is not declared. The hand-off views (`make views`), the power
+table (specification, section 9.9, and doc/integration.rst), MBIST on the
+final netlist in `make signoff` and the integration notes are in place, but
+`signoff run signoff/erding_lrc.toml --release` has not been run, and with
+the power-loads row open the chip is not signed off at the idle and
+partial-load targets.
+
+The clock trunk of `core_clk` is built by `flow/cts.tcl`: every root gate at
+the centre of the clock pins below it with a `buf_16` drive, a root buffer
+above the south pad, one buffer at the core's centre and four branch
+buffers, and three taps for the free-running units. It gave an SRAM clock
+advance of at least 0.416 ns (0.021 ns before), but a late skew of 1.76 ns
+against 1.29 ns and 1,612 hold buffers against 1,378, since the free-running
+branch is no longer padded to the gated trees' depth.
 
 ## RTL freeze and outline
 
@@ -53,6 +72,17 @@ report: the bank flag held once per histogram engine (setup -0.485 ns to
 the SRAM address pins), and the group window and threshold held in the
 frame controller with the bank clear counted there (setup -0.66 ns into the
 group clock gates).
+
+One change was made after freeze, in commit `5772065`: root clock gates for
+the acquisition units (converter allocator and binner), for each converter
+and for each group's binner lane (specification, sections 4.2 and 4.3). Its
+reason is the power-loads and power-breakdown reports of the chip of commit
+`cb7c723`, with idle at 26.3% and partial load at 49.3% of full load and two
+free-running clock trunks drawing 3.1 mW in every run
+(runs/2026-12-24-corner-scale-and-clock-round.rst). The review of the
+change (doc/design_review.rst, cases 32 to 35) led to two fixes in the same
+commit: the acquisition gate stays open while a frame runs, and no frame
+starts between the end of an MBIST run and its clear.
 
 `make outline` derives the outline from the synthesized netlist of the
 frozen RTL and writes `flow/outline.mk`: 354,429 um2 of standard cells and
@@ -65,24 +95,27 @@ in doc/specification.rst, section Sizing.
 ## Targets
 
 Each figure names the run that gave it; runs are recorded in `runs/`.
-"signoff" is the full `signoff run --record` on the chip of `cb7c723`.
+"signoff" is `make signoff` on a clean checkout of commit `4d57d16`, with
+its sign-off run repeated on the same build (runs/2026-12-24-root-gates-signoff.rst),
+and "checks" its project checks.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Events per core cycle / frame drain | at least 1.5 / at most 3,072 link cycles | 1.5 / 3,072 | signoff, `cb7c723` |
-| Setup at slow, `func` and `mbist` | at least 0 | +0.315 ns | signoff |
+| Events per core cycle / frame drain | at least 1.5 / at most 3,072 link cycles | 1.5 / 3,072 | signoff |
+| Setup at slow, `func` and `mbist` | at least 0 | +0.321 ns | signoff |
 | Hold, every mode and corner | at least 0 | +0.051 ns (fast, every mode) | signoff |
-| Setup in `scan` | at least 0 | +2.918 ns | signoff |
-| Clock slew at typical / port skew in `scan` | at most 150 ps / 1.2 ns | 121.7 ps / 0.689 ns | signoff |
-| DRC / LVS | clean | 0 violations / clean | signoff |
+| Setup in `scan` | at least 0 | +5.756 ns | signoff |
+| Clock slew at typical / port skew in `scan` | at most 150 ps / 1.2 ns | 139.5 ps / 0.902 ns | signoff |
+| DRC / LVS | clean | clean / clean | signoff |
 | Static IR drop at full-load power | at most 1.6% | 0.29% (fed at the pads) | signoff |
-| Mutants (all / control) | 85% / 70% | 26 of 30 / 16 of 20 | signoff |
+| Mutants (all / control) | 85% / 70% | 28 of 30 / 17 of 20 | signoff |
 | Line and branch coverage | at least 90% | 99.5% / 96.1% | signoff |
-| Full-load power (`test=workload`, typical) | recorded | 32.17 mW (sign-off); 20.99 mW cells, 7.15 mW SRAM (make power-loads) | signoff; make power-loads on `cb7c723` |
-| Idle / partial-load power | at most 15% / 40% of full load | 26.3% / 49.3% | make power-loads on `cb7c723` |
-| Flops behind clock gates | at least 90% | 95.6% of core_clk flops (4,164 of 4,357) | make clock-gating on `cb7c723` |
-| Scan shift, four-state, MBIST on the final netlist, hit-path skew (routed), SRAM clock arrival | pass | pass, pass, pass, 0 of 36 pixels fail, every SRAM ahead of its flops | make project-checks on `cb7c723` (9 passed, power-loads open) |
-| Cells | about 30,000 | 19,361 synthesized, 29,017 placed | signoff; make check-floorplan-route on `cb7c723` |
+| Die area | at most 6,225,025 um2 | 6,225,025 um2 (2,495 um square) | signoff |
+| Full-load power (`test=workload`) | recorded | 31.86 mW at typical (sign-off); 23.03 mW core at slow (make power-loads) | signoff; checks |
+| Idle / partial-load power, at slow | at most 15% / 40% of full load | 21.3% / 48.2% (open) | checks |
+| Flops behind clock gates | at least 90% | 94.5% of all 4,591 flops (core_clk 95.6%) | checks |
+| Scan shift, four-state, MBIST on the final netlist, hit-path skew (routed), SRAM clock arrival | pass | pass, pass, pass, 0 of 36 pixels fail, every SRAM at least 0.416 ns ahead | checks (9 passed, power-loads open) |
+| Cells | about 30,000 | 19,343 synthesized, 29,252 placed | signoff; checks |
 
 ## Layout of the repository
 
@@ -107,7 +140,7 @@ command's lock, design, bench, coverage and mutant checks, the flow through
 global placement with its own stops (an unconstrained endpoint, an SDC name
 that matches nothing, an illegal macro, an unconnected supply), detailed
 placement with the scan chains, `signoff run --early` on the placed
-database, and the floorplan and scan rules on it. On a clean clone of commit `cb7c723` it passed in 8 minutes.
+database, and the floorplan and scan rules on it. On a clean clone of commit `4d57d16` it passed in 10 minutes with `THREADS=4`.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis to GDS
 (`make final`), the full `signoff run signoff/erding_lrc.toml`, and every
@@ -120,14 +153,16 @@ target.
 |---|---|
 | `make place reports` | synthesis, floorplan, scan flops and chains, grid, placement and per-mode timing |
 | `make final` | clock trees, scan hold, routing, the ECO rounds, fill, GDS with seal ring and the hand-off views |
-| `make signoff` | `make final`, the sign-off run and the project checks below |
+| `make signoff` | `make final`, the sign-off run and the project checks below; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make views` | hand-off views: GDS, abstract LEF, netlist, Liberty and SPEF at slow, typical and fast, SDC of each mode |
 | `make scan-shift` | shifts a pattern through all sixteen chains of the final netlist (Icarus) |
 | `make four-state` | four-state Icarus run of a netlist: no control output unknown after reset |
-| `make clock-gating` | share of flops behind clock gates, per clock (at least 90%) |
+| `make clock-gating` | share of flops behind clock gates over every clock, per clock beside it (at least 90%) |
 | `make check-floorplan-route` | utilization of the core less the keep-out, keep-out, pads, macros, layers, wires and scan rules on the routed database |
-| `make clock-tree` | skew and insertion delay per mode and clock, and every SRAM clocked no later than its flops |
+| `make clock-tree` | skew and insertion delay per mode and clock, every SRAM clocked no later than its flops, clock and hold buffer counts |
 | `make hit-skew-route` | hit paths of every pixel against its synchronizer on the extracted layout, at slow, typical and fast |
-| `make power-loads` | idle and partial-load power against full load, from their bench runs on the final netlist with parasitics |
+| `make power-loads` | idle and partial-load power against full load at slow, typical beside it, from their bench runs on the final netlist with parasitics |
+| `make power-breakdown` | standard-cell power of the same runs by class: trunk, tap trees, clock gates and registers by unit |
 | `make gate-mbist` | `test=mbist` on the final netlist with all twelve macros |
 | `make test-checks`, `make test-checks-final` | every project check against its bad input in `tests/cases/` |
 | `make outline` | the outline from the synthesized netlist (run at RTL freeze) |
