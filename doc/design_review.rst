@@ -405,7 +405,9 @@ The root clock gates were added after RTL freeze (specification, sections 4.2,
 saw only the requirements and the changed specification, and who worked
 frame boundaries, parking, drains, resets, MBIST and scan cycle by cycle. The
 RTL author's own cycle walk found case 32 as well. Each case is fixed in the
-RTL or the specification.
+RTL or the specification. The directed bench cases for cases 32 and 34 are
+not written yet, so their fixes rest on the cycle argument of the
+specification and on the bench runs that still pass.
 
 .. list-table::
    :header-rows: 1
@@ -428,8 +430,8 @@ RTL or the specification.
      - ``running`` is a term of the acquisition enable, so the gate is open
        through every frame. A count frozen after a frame ends lies above the
        largest coarse time.
-     - ``test=review`` (frames with no group before a frame with one,
-       coincidence in the cycles before its first shot)
+     - open: no bench case yet (frames with no group before a frame with
+       one, coincidence in the cycles before its first shot)
    * - 33
      - Section 2.4 defines the converter's age over edges that a converter
        whose clock was stopped has not received, and section 4.3 named only
@@ -447,7 +449,8 @@ RTL or the specification.
      - medium
      - The frame controller's hold also covers the flag of an MBIST run that
        was seen and has not ended, so no frame starts before the clear.
-     - ``test=mbist`` (``run`` and a group enable set during the run)
+     - open: no bench case yet (``run`` and a group enable set during an
+       MBIST run)
    * - 35
      - The specification called every root enable an OR of flop outputs,
        and quoted idle at 26.3% beside standard-cell figures that give 26.1%.
