@@ -48,6 +48,11 @@ edge, with the tree to their 315 clock pins, draw about 2.7 mW in every run,
 which is already over 15% of full load. Three attempts on the ratios are
 recorded in runs/2026-12-24-root-gates-and-trunk.rst.
 
+Other open items: the review of the root clock gates (doc/design_review.rst,
+cases 32 and 34) has its fixes in the RTL but no directed bench case yet, the
+bench does not observe the converters' clock pins, and five mutants survive
+(four with a written reason why no test at the pins can tell them apart).
+
 Release 1.0 is not declared. The hand-off views (`make views`), the power
 table (specification, section 9.9, and doc/integration.rst), MBIST on the
 final netlist in `make signoff` and the integration notes are in place, but
