@@ -50,8 +50,9 @@ recorded in runs/2026-12-24-root-gates-and-trunk.rst.
 
 Other open items: the review of the root clock gates (doc/design_review.rst,
 cases 32 and 34) has its fixes in the RTL but no directed bench case yet, the
-X
-(four with a written reason why no test at the pins can tell them apart).
+bench does not observe the converters' clock pins, and five mutants survive,
+each with a written reason in the design review (four cannot be told apart
+at the pins, one needs 16.7 million pixel edges).
 
 Release 1.0 is not declared. The hand-off views (`make views`), the power
 table (specification, section 9.9, and doc/integration.rst), MBIST on the
