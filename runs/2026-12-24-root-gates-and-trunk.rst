@@ -22,6 +22,14 @@ passes are gone.
 ``a73f73a`` builds (the flow of ``cb7c723`` with the ECO stage refactored),
 read by the same scripts.
 
+Two earlier runs led here. The designed trunk was first tried on the frozen
+RTL (before the root gates) through global route: setup -0.039 ns at slow
+after repair in the flow's own analysis, hold +0.100 ns at fast, 937 hold
+buffers at the tree stage and 173 in scan, so the trunk went on. A run of the
+root-gate RTL as first written reached global route (setup +0.047 ns, hold
+-0.168 ns before the ECO rounds) and was stopped there, since the review's
+cases 32 and 34 changed the RTL; the chip below is the one after those fixes.
+
 Clock tree
 ----------
 

@@ -18,3 +18,5 @@ eco_trial_func_third,2026-12-24,7c3f11b,eco,+0.106 before / +0.301 after (flow; 
 eco_trial_clock_round,2026-12-24,7c3f11b,eco,not recorded,not recorded,+0.029 (typ),0,not run,not recorded,not recorded,2026-12-24-corner-scale-and-clock-round.rst
 root_gates_trunk,2026-12-24,8813da1,signoff --only timing,+0.321,0.000,+0.051 (fast),0,not run,not recorded,not recorded,2026-12-24-root-gates-and-trunk.rst
 root_gates_signoff,2026-12-24,4d57d16,signoff (make signoff; run repeated with HOME set),+0.321,0.000,+0.051 (every mode),0,0,540459,19343 logic cells synthesized,2026-12-24-root-gates-signoff.rst
+trunk_trial_frozen_rtl,2026-12-24,175138d (flow uncommitted),global route,-0.039 (flow),-0.039 (flow),+0.100 (flow),0,not run,not recorded,not recorded,2026-12-24-root-gates-and-trunk.rst
+root_gates_as_written,2026-12-24,5772065~ (RTL before review fixes),global route (stopped),+0.047 (flow),0.000 (flow),-0.168 (flow),0,not run,not recorded,not recorded,2026-12-24-root-gates-and-trunk.rst
