@@ -186,7 +186,7 @@ $(ROUTE_ODB): $(ECO_DIR)/eco.key $(ROUTED_ODB)
 # final views
 # ----------------------------------------------------------------------------
 FINAL_DEF   := $(FINAL_DIR)/$(DESIGN).def
-FINAL_LIBS  := $(FINAL_DIR)/$(DESIGN)_slow.lib $(FINAL_DIR)/$(DESIGN)_fast.lib
+FINAL_LIBS  := $(FINAL_DIR)/$(DESIGN)_slow.lib $(FINAL_DIR)/$(DESIGN)_typ.lib $(FINAL_DIR)/$(DESIGN)_fast.lib
 FINAL_SDC   := $(addprefix $(FINAL_DIR)/sdc/,$(notdir $(wildcard constraints/*.sdc constraints/*.tcl)))
 SEALRING    := $(FINAL_DIR)/sealring.gds
 
@@ -199,8 +199,12 @@ $(FINAL_DEF): $(FINAL_DIR)/final.key $(ROUTE_ODB)
 
 # One corner a session, since a second loaded corner leaks its delays into
 # the other's view.
+MODEL_LIB_FILES_slow := $(SLOW_LIB_FILES)
+MODEL_LIB_FILES_typ  := $(TYP_LIB_FILES)
+MODEL_LIB_FILES_fast := $(FAST_LIB_FILES)
 $(FINAL_DIR)/$(DESIGN)_%.lib: $(FINAL_DEF) flow/timing_model.tcl
-	$(call run_stage,$(FINAL_DIR),MODEL_CORNER=$* $(OPENROAD) flow/timing_model.tcl,timing_model_$*)
+	$(call run_stage,$(FINAL_DIR),MODEL_CORNER=$* MODEL_LIB_FILES="$(MODEL_LIB_FILES_$*)" MODEL_LIB=$@ \
+	  $(OPENROAD) flow/timing_model.tcl,timing_model_$*)
 
 $(FINAL_DIR)/sdc/%: constraints/% $(FINAL_DIR)/final.key
 	@mkdir -p $(dir $@)

@@ -565,11 +565,10 @@ View                            Made by                                         
                                 flow/final.tcl, from the routed database
 ``erding_lrc.v``                write_verilog in flow/final.tcl, from the routed      simulated by the project's scan shift, four-state, MBIST
                                 database                                              and load-power runs, and read by its clock-gating count
-``erding_lrc_CORNER.lib``       write_timing_model, one corner a session,             not compared
-                                flow/timing_model.tcl for slow and fast and
-                                flow/views.tcl for typical, each with its corner's
-                                Liberty, the functional constraints and the
-                                extraction at its corner's scale
+``erding_lrc_CORNER.lib``       write_timing_model in flow/timing_model.tcl, one      not compared
+                                corner a session, each with its corner's Liberty,
+                                the functional constraints and the extraction at
+                                its corner's scale
 ``erding_lrc_CORNER.spef``      extract_parasitics in flow/final.tcl with the         not compared
                                 platform's rules, with C_UNIT scaled by 1.12, 1.0
                                 and 0.88 in mk/views.mk

@@ -56,7 +56,7 @@ estimate_parasitics -placement
 # Units that see every edge (synchronizers, cycle counter, control, readout
 # and the gates below them) hang on tap buffers of their own, one for each
 # cluster of their clock pins, with no delay matched to the gated trees.
-set pad_point [inst_center [[clock_driver $root_net] getInst]]
+set pad_point [inst_center [[net_driver $root_net] getInst]]
 set core      [$block getCoreArea]
 set margin    $::env(CLOCK_ROOT_INSET)
 set start [list \
@@ -100,12 +100,12 @@ buffer_loads $root_net [input_loads $root_net] $::env(CLOCK_TRUNK_BUFFER) clock_
 set leaf_roots {}
 set drives     [dict create]
 foreach gate $root_gates {
-  set net [[clock_driver_output $gate] getNet]
+  set net [[inst_output $gate] getNet]
   if {[llength [input_loads $net]] > $::env(CTS_CLUSTER_SIZE)} {
     set buffer [buffer_loads $net [input_loads $net] $::env(CLOCK_TRUNK_BUFFER) \
       clock_gate_drive_[expr {[dict size $drives] + 1}] [inst_center $gate]]
     dict set drives $gate $buffer
-    set net [[clock_driver_output $buffer] getNet]
+    set net [[inst_output $buffer] getNet]
   }
   lappend leaf_roots $net
 }
@@ -125,7 +125,7 @@ estimate_parasitics -placement
 # clusters hold at most 8 sinks. The forwarded readout_clk pad hangs on the
 # link tree.
 foreach tap $taps {
-  lappend leaf_roots [[clock_driver_output $tap] getNet]
+  lappend leaf_roots [[inst_output $tap] getNet]
 }
 foreach clock [all_clocks] {
   set name [get_name $clock]
@@ -251,17 +251,17 @@ foreach port $forwarded_ports {
     set pad [$pad_iterm getInst]
     foreach iterm [$pad getITerms] {
       if {[[$iterm getMTerm] getIoType] ne "INPUT" || [[$iterm getMTerm] getSigType] ne "SIGNAL" ||
-          [$iterm getNet] eq "NULL" || [clock_driver [$iterm getNet]] eq ""} {
+          [$iterm getNet] eq "NULL" || [net_driver [$iterm getNet]] eq ""} {
         continue
       }
-      if {[string match sg13g2_tie* [[[[clock_driver [$iterm getNet]] getInst] getMaster] getName]]} {
+      if {[string match sg13g2_tie* [[[[net_driver [$iterm getNet]] getInst] getMaster] getName]]} {
         continue
       }
       foreach cell $::env(FORWARDED_DATA_DELAY_CELLS) {
         set name [format "forwarded_delay_%d" [incr delayed]]
         insert_buffer -buffer_cell $cell -net [[$iterm getNet] getName] -load_pins [sta_pin $iterm] \
           -buffer_name $name -net_name ${name}_net
-        lappend delay_cells [[clock_driver [$iterm getNet]] getInst]
+        lappend delay_cells [[net_driver [$iterm getNet]] getInst]
       }
     }
   }
@@ -312,9 +312,9 @@ proc advance_macro_clock {inst target} {
           set leaf_net [$iterm getNet]
         }
       }
-      set stage [clock_driver [$clock_iterm getNet]]
+      set stage [net_driver [$clock_iterm getNet]]
     } else {
-      set stage [clock_driver [input_net $buffer]]
+      set stage [net_driver [input_net $buffer]]
     }
     if {$stage eq "" || ![is_buffer_inst [$stage getInst]]} {
       break
@@ -326,7 +326,7 @@ proc advance_macro_clock {inst target} {
 
     # A buffer of its own on the net above the leaf gains nothing by itself,
     # so it is added only where a further buffer stage lies above that net.
-    set above [clock_driver $upstream]
+    set above [net_driver $upstream]
     if {$buffer eq "" && ($above eq "" || ![is_buffer_inst [$above getInst]])} {
       break
     }
@@ -334,7 +334,7 @@ proc advance_macro_clock {inst target} {
       insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -net [$upstream getName] \
         -load_pins $clock_pins -load_pins_on_diff_nets \
         -buffer_name ${name}_clock_advance -net_name ${name}_clock
-      set buffer [[clock_driver [$clock_iterm getNet]] getInst]
+      set buffer [[net_driver [$clock_iterm getNet]] getInst]
     } else {
       foreach iterm [$buffer getITerms] {
         if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {

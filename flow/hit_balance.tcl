@@ -5,6 +5,7 @@
 # pad drives its synchronizer's first stage and a hit pin on each of two
 # converters. The synchronizer must see an edge after both converters, and
 # the two converters must see it at the same time.
+source flow/lib/netlist.tcl
 
 # The margins leave room for the clock tree's skew between a synchronizer
 # and its converters, and for routed wires that differ from the estimate.
@@ -22,27 +23,6 @@ proc hit_sta_pin {iterm} {
 proc is_hit_buffer {inst} {
   set master [[$inst getMaster] getName]
   return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
-}
-
-proc buffer_output {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-# The pad's core-side output, found through the pad cell on the port's net.
-proc pad_output {port_net} {
-  foreach pad_iterm [$port_net getITerms] {
-    foreach iterm [[$pad_iterm getInst] getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        return $iterm
-      }
-    }
-  }
-  return ""
 }
 
 # Loads below the pad output, looking through the buffers that placement
@@ -64,7 +44,7 @@ proc pixel_loads {net} {
       }
       if {[is_hit_buffer $inst]} {
         lappend buffers $inst
-        lappend pending [[buffer_output $inst] getNet]
+        lappend pending [[inst_output $inst] getNet]
       } else {
         lappend loads $iterm
       }

@@ -4,6 +4,7 @@
 # Sourced by place.tcl on the globally placed database, ahead of repair and
 # detailed placement, which buffer and legalize the cells added here. Their
 # supply pins join the grid at that stage's global_connect.
+source flow/lib/netlist.tcl
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
@@ -66,18 +67,9 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 # tree balances, and stops at any other cell: the core_clk pad, or the link
 # domain's test clock mux. Flops of one source share a tree, and a chain
 # that passes between sources needs a lockup latch.
-proc scan_net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 proc scan_clock_source {net} {
   while {1} {
-    set driver [scan_net_driver $net]
+    set driver [net_driver $net]
     if {$driver eq ""} {
       return [$net getName]
     }

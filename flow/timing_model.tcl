@@ -7,9 +7,8 @@ source flow/parasitics.tcl
 # Only the one corner is read: with two loaded, the fast view took the slow
 # corner's clock to output.
 set corner $::env(MODEL_CORNER)
-set libraries [dict create slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES)]
 define_corners $corner
-foreach lib [dict get $libraries $corner] {
+foreach lib $::env(MODEL_LIB_FILES) {
   read_liberty -corner $corner $lib
 }
 read_db $build_dir/eco/final.odb
@@ -19,5 +18,4 @@ set ::clock_tree_built 1
 read_mode_sdc $::env(FLOW_SDC)
 read_corner_spef $corner $build_dir/final/$design.spef
 
-write_timing_model -library_name ${design}_$corner -cell_name $design \
-  $build_dir/final/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $::env(MODEL_LIB)

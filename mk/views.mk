@@ -33,11 +33,7 @@ $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v: $(VIEWS_DIR)/%: $(FINAL_DEF
 # ----------------------------------------------------------------------------
 # timing views
 # ----------------------------------------------------------------------------
-# The final stage writes the slow and fast corners, this rule the typical.
-$(FINAL_DIR)/$(DESIGN)_typ.lib: $(FINAL_DEF) flow/views.tcl
-	$(call run_stage,$(FINAL_DIR),VIEW_CORNER=typ VIEW_LIB_FILES="$(TYP_LIB_FILES)" VIEW_LIB=$@ \
-	  $(OPENROAD) flow/views.tcl,timing_model_typ)
-
+# Written by the final stage, one corner a session.
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_DIR)/$(DESIGN)_%.lib
 	@mkdir -p $(@D)
 	cp $< $@

@@ -4,6 +4,8 @@
 source flow/lib/setup.tcl
 source scripts/clock_skew.tcl
 source flow/parasitics.tcl
+source flow/lib/clock_trunk.tcl
+source flow/lib/clock_names.tcl
 
 # One mode a session, with the slow and fast corners and the database's
 # extraction read for each. Late figures are the slow corner's, early ones
@@ -75,49 +77,63 @@ if {$srams == 0} {
 # ----------------------------------------------------------------------------
 # A buffer or inverter whose output carries a clock is a clock buffer, and
 # the trunk is the part that the flow builds by name. Hold buffers carry
-# the resizer's name.
+# the resizer's name. The cells are the same in every mode, so only the
+# func session counts them.
 proc cell_area {inst} {
   set master [$inst getMaster]
   return [expr {[$master getWidth] * [$master getHeight] / 1e6}]
 }
 
-set clock_buffers 0
-set clock_area    0.0
-set trunk_buffers 0
-set hold_buffers  0
-set hold_area     0.0
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {[string match hold* $name]} {
-    incr hold_buffers
-    set hold_area [expr {$hold_area + [cell_area $inst]}]
-    continue
-  }
-  set cell [lindex [get_lib_cells -quiet */[[$inst getMaster] getName]] 0]
-  if {$cell eq "" || !([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
-    continue
-  }
+proc carries_clock {inst} {
   foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set pin [sta_pin $iterm]
+      if {$pin ne "" && [llength [get_property $pin clocks]] > 0} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set cell_lines {}
+if {$mode eq "func"} {
+  set clock_buffers 0
+  set clock_area    0.0
+  set trunk_buffers 0
+  set hold_buffers  0
+  set hold_area     0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[string match hold* $name]} {
+      incr hold_buffers
+      set hold_area [expr {$hold_area + [cell_area $inst]}]
       continue
     }
-    set pin [get_pins -quiet $name/[[$iterm getMTerm] getName]]
-    if {$pin ne "" && [llength [get_property $pin clocks]] > 0} {
+    set cell [lib_cell_of $inst]
+    if {$cell eq "" || !([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+      continue
+    }
+    if {[carries_clock $inst]} {
       incr clock_buffers
       set clock_area [expr {$clock_area + [cell_area $inst]}]
-      if {[regexp {^clock_(root|trunk_|tap_|gate_drive_)} $name]} {
+      if {[is_clock_trunk_cell $name]} {
         incr trunk_buffers
       }
     }
   }
+  set cell_lines [list \
+    [format "  %-28s %d" clock_buffers $clock_buffers] \
+    [format "  %-28s %.0f" clock_buffer_area_um2 $clock_area] \
+    [format "  %-28s %d" trunk_buffers $trunk_buffers] \
+    [format "  %-28s %d" hold_buffers $hold_buffers] \
+    [format "  %-28s %.0f" hold_buffer_area_um2 $hold_area]]
 }
 set channel [open $report a]
-puts $channel "cells"
-puts $channel [format "  %-28s %d" clock_buffers $clock_buffers]
-puts $channel [format "  %-28s %.0f" clock_buffer_area_um2 $clock_area]
-puts $channel [format "  %-28s %d" trunk_buffers $trunk_buffers]
-puts $channel [format "  %-28s %d" hold_buffers $hold_buffers]
-puts $channel [format "  %-28s %.0f" hold_buffer_area_um2 $hold_area]
+if {[llength $cell_lines] > 0} {
+  puts $channel "cells"
+  puts $channel [join $cell_lines "\n"]
+}
 foreach failure $failures {
   puts $channel "fail $failure"
 }

@@ -1,19 +1,11 @@
 # ============================================================================
 # clock_trunk.tcl : root gates, trunk buffers and tree roots
 # ============================================================================
+source flow/lib/netlist.tcl
 
 # ----------------------------------------------------------------------------
 # clock network walk
 # ----------------------------------------------------------------------------
-proc clock_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 proc input_iterm {inst} {
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
@@ -165,19 +157,11 @@ proc cluster_points {points k start} {
 # ----------------------------------------------------------------------------
 # The net that a clock's input pad drives into the core.
 proc clock_pad_net {clock} {
-  set block [ord::get_db_block]
-  set port_net [$block findNet $clock]
+  set port_net [[ord::get_db_block] findNet $clock]
   if {$port_net eq "NULL"} {
     utl::error FLW 71 "no net $clock at the port"
   }
-  foreach iterm [$port_net getITerms] {
-    foreach output [[$iterm getInst] getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getMTerm] getSigType] eq "SIGNAL"} {
-        return [$output getNet]
-      }
-    }
-  }
-  utl::error FLW 72 "no pad drives $clock into the core"
+  return [[pad_output $port_net] getNet]
 }
 
 proc matches_any {name patterns} {
@@ -231,15 +215,6 @@ proc clock_nets_below {roots} {
   return $nets
 }
 
-proc clock_driver_output {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      return $iterm
-    }
-  }
-  utl::error FLW 75 "[$inst getName] drives nothing"
-}
-
 proc place_at {inst point} {
   lassign $point x y
   $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
@@ -252,8 +227,8 @@ proc buffer_loads {net iterms cell name point} {
   set pins [lmap iterm $iterms {sta_pin $iterm}]
   insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $cell -location $point \
     -buffer_name $name -net_name ${name}_net
-  set buffer [[clock_driver [[lindex $iterms 0] getNet]] getInst]
+  set buffer [[net_driver [[lindex $iterms 0] getNet]] getInst]
   $buffer rename $name
-  [[clock_driver_output $buffer] getNet] rename ${name}_net
+  [[inst_output $buffer] getNet] rename ${name}_net
   return $buffer
 }

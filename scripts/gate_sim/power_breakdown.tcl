@@ -14,6 +14,7 @@
 # and the table gives the count and the power in mW of each class.
 set spef_copy [file rootname $::env(BREAKDOWN_REPORT)].spef
 source [file join [file dirname [info script]] load_design.tcl]
+source flow/lib/clock_names.tcl
 
 proc unit_of {name} {
   if {[regexp {u_core\.(u_[a-z_]+|g_bank\[[0-9]+\]\.u_[a-z_]+|g_group\[[0-9]+\]\.u_[a-z_]+)} $name all unit]} {
@@ -37,7 +38,7 @@ foreach inst [get_cells *] {
     continue
   }
   set name [get_full_name $inst]
-  if {[regexp {^clock_(root|trunk_|tap_|gate_drive_)} $name]} {
+  if {[is_clock_trunk_cell $name]} {
     set class trunk
   } elseif {[regexp {^clkbuf_.*clock_tap_[0-9]+_net} $name]} {
     set class taptree
