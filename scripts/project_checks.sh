@@ -4,8 +4,8 @@
 # ============================================================================
 # Run from make signoff, which exports the flow's settings. Each argument is
 # NAME=TARGET: the make target that runs the check, and the key NAME under
-# which signoff/pending may list it as open (project:NAME; signoff
-# reads a row whose first field is not a design as the project's own).
+# which signoff/pending may list it as open (a key without a colon, which
+# signoff reads as the project's own).
 set -u
 cd "$(dirname "$0")/.."
 
@@ -20,7 +20,7 @@ open=0
 failed=0
 
 is_pending() {
-  [ -f "$pending" ] && grep -q -E "^project:$1([[:space:]]|$)" "$pending"
+  [ -f "$pending" ] && grep -q -E "^$1([[:space:]]|$)" "$pending"
 }
 
 for entry in "$@"; do
