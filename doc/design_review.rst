@@ -405,9 +405,13 @@ The root clock gates were added after RTL freeze (specification, sections 4.2,
 saw only the requirements and the changed specification, and who worked
 frame boundaries, parking, drains, resets, MBIST and scan cycle by cycle. The
 RTL author's own cycle walk found case 32 as well. Each case is fixed in the
-RTL or the specification. The directed bench cases for cases 32 and 34 are
-not written yet, so their fixes rest on the cycle argument of the
-specification and on the bench runs that still pass.
+RTL or the specification. Cases 32 to 34 each have a directed bench case
+that compares the chip's counters and histograms with the reference model.
+The cases of 32 and 34 fail on a copy of the RTL without the fix, and the
+case of 33 fails on a copy whose binner counts an event that fails the age
+check in DROP_RANGE as well. The bench also counts the clock edges at every
+converter's ``clk`` pin and checks which converters run at idle and at
+partial load.
 
 .. list-table::
    :header-rows: 1
@@ -430,8 +434,10 @@ specification and on the bench runs that still pass.
      - ``running`` is a term of the acquisition enable, so the gate is open
        through every frame. A count frozen after a frame ends lies above the
        largest coarse time.
-     - open: no bench case yet (frames with no group before a frame with
-       one, coincidence in the cycles before its first shot)
+     - ``test=review`` (frames with no group run past the end of a drain,
+       group 4 is enabled 48 cycles before a frame boundary, and a
+       coincidence arrives in the cycle before the first shot, which is
+       counted in DROP_RANGE and not binned, as in the model)
    * - 33
      - Section 2.4 defines the converter's age over edges that a converter
        whose clock was stopped has not received, and section 4.3 named only
@@ -439,8 +445,9 @@ specification and on the bench runs that still pass.
      - low
      - Section 4.3 states that such an event is dropped and counted in
        DROP_AGE or DROP_RANGE. The reference model counts DROP_RANGE.
-     - not checked: no bench case places a coincidence in cycle L of a frame
-       started from idle (listed as open)
+     - ``test=review`` (coincidence detected in cycle L of a frame of group
+       2 started from idle with converters 1 and 2 stopped: the chip counts
+       DROP_AGE and the model DROP_RANGE, and their sums agree)
    * - 34
      - ``mbist_active`` falls at edge M+4 and the clear request is set only
        at edge M+5. With ``run`` and a group enable written during an MBIST
@@ -449,8 +456,9 @@ specification and on the bench runs that still pass.
      - medium
      - The frame controller's hold also covers the flag of an MBIST run that
        was seen and has not ended, so no frame starts before the clear.
-     - open: no bench case yet (``run`` and a group enable set during an
-       MBIST run)
+     - ``test=mbist`` on the RTL and in ``make gate-mbist`` (``run`` and
+       every group enable written during an MBIST run: the first shot comes
+       after the 512-cycle clear, and the frames after it match the model)
    * - 35
      - The specification called every root enable an OR of flop outputs,
        and quoted idle at 26.3% beside standard-cell figures that give 26.1%.

@@ -499,8 +499,10 @@ converter's clock started only at edge F+1, the converter may not have seen
 the edge that opens the cycle holding the pixel edge, and its age is then not
 defined by section 2.4. The event fails either the age check or the range
 check, so it is dropped and counted in DROP_AGE or in DROP_RANGE. The
-reference model counts it in DROP_RANGE, and no bench case places a
-coincidence in that cycle, so the choice of counter is not checked.
+reference model counts it in DROP_RANGE. The bench's review run places one
+coincidence in that cycle of a frame started from idle: the chip counts it
+in DROP_AGE, and the bench compares the sum of the two counters with the
+model's.
 
 The other transitions are listed below.
 

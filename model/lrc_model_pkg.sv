@@ -1,6 +1,10 @@
 // ============================================================================
 // lrc_model_pkg.sv : reference model and host drivers of the readout chip
 // ============================================================================
+// The converter model counts its clock edges only where this package is
+// compiled ahead of it, which the Icarus benches do not do.
+`define LRC_MODEL_PKG
+
 package lrc_model_pkg;
 
   // --------------------------------------------------------------------------
@@ -87,6 +91,16 @@ package lrc_model_pkg;
   longint sram_clock_rises[NUM_MACROS][4] = '{default: '{default: 0}};
   longint sram_bist_enable_rises[NUM_MACROS] = '{default: 0};
   longint sram_bist_enable_falls[NUM_MACROS] = '{default: 0};
+
+  // --------------------------------------------------------------------------
+  // clock pins seen by the converter model
+  // --------------------------------------------------------------------------
+  // Rising edges at the clk pin of each converter, by converter number, and
+  // the instances that found their place.
+  localparam int NUM_CONVERTERS = NUM_GROUPS;
+
+  int     converter_models[NUM_CONVERTERS] = '{default: 0};
+  longint converter_clock_rises[NUM_CONVERTERS] = '{default: 0};
 
   // --------------------------------------------------------------------------
   // command link nibbles

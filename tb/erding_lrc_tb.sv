@@ -874,7 +874,7 @@ module erding_lrc_tb;
     jtag_shift_dr(1, 64'h1, captured);
   endtask
 
-  task automatic mbist_run(output bit passed, input bit check_active = 0, input logic [23:0] expected_fail = '0);
+  task automatic mbist_run(output bit passed, input bit check_active = 0, input logic [23:0] expected_fail = '0, input logic [5:0] start_groups = '0);
     logic [25:0] status;
     logic [15:0] value;
     bit          ok;
@@ -889,6 +889,13 @@ module erding_lrc_tb;
       checks++;
       if (!ok) fail("no answer to the read of STATUS during MBIST");
       else expect_equal("STATUS bits during MBIST", value[3:0], 4'b1000);
+    end
+
+    // group enable and run written while the run lasts
+    if (start_groups != 0) begin
+      write_register(REG_GROUP_ENABLE, {10'd0, start_groups});
+      start_run();
+      check_register(REG_MBIST_STATUS, 16'h0004);
     end
     limit        = now_ps() + 400_000_000;
     seen_running = 0;
@@ -1040,13 +1047,15 @@ module erding_lrc_tb;
 
   typedef struct {
     longint rises[NUM_MACROS][4];
+    longint converter_rises[NUM_CONVERTERS];
     longint cycle;
   } clock_mark_t;
 
   task automatic mark_clocks(output clock_mark_t mark);
     @(negedge core_clk);
-    mark.rises = sram_clock_rises;
-    mark.cycle = core_edge;
+    mark.rises           = sram_clock_rises;
+    mark.converter_rises = converter_clock_rises;
+    mark.cycle           = core_edge;
   endtask
 
   // Every pin of both macros of each group in the mask saw no rising edge
@@ -1079,6 +1088,31 @@ module erding_lrc_tb;
         default:       good = (rises == cycles);
       endcase
       if (!good) fail($sformatf("%0d rising edges in %0d core cycles at %s of group %0d macro %0d %s", rises, cycles, pins[p], m / 2, m % 2, when));
+    end
+  endfunction
+
+  // The converter model counts the edges at its clk pin in the same way.
+  // Converter k serves groups k and k+1, so its clock stops only while both
+  // are parked.
+  function automatic void expect_converter_clocks(string when, logic [5:0] converters, int state, clock_mark_t first, clock_mark_t last);
+    longint cycles;
+    cycles = last.cycle - first.cycle;
+    for (int k = 0; k < NUM_CONVERTERS; k++) begin
+      longint rises;
+      bit     good;
+      if (!converters[k]) continue;
+      checks++;
+      if (converter_models[k] != 1) begin
+        fail($sformatf("%0d converter models found their place as converter %0d, one expected", converter_models[k], k));
+        continue;
+      end
+      rises = last.converter_rises[k] - first.converter_rises[k];
+      case (state)
+        CLOCK_STOPPED: good = (rises == 0);
+        CLOCK_RUNNING: good = (rises > 0);
+        default:       good = (rises == cycles);
+      endcase
+      if (!good) fail($sformatf("%0d rising edges in %0d core cycles at clk of converter %0d %s", rises, cycles, k, when));
     end
   endfunction
 
@@ -1311,12 +1345,17 @@ module erding_lrc_tb;
     check_stopped_status();
     check_register(REG_ID, CHIP_ID);
 
-    // every group parked at idle, and every group gate open in the clear
-    // after the core reset
+    // every group and converter parked at idle, and every group and
+    // converter gate open in the clear after the core reset
     expect_macro_clocks("while idle", 6'h3F, CLOCK_STOPPED, idle_start_mark, idle_end_mark);
+    expect_converter_clocks("while idle", 6'h3F, CLOCK_STOPPED, idle_start_mark, idle_end_mark);
     checks++;
-    if (!clear_marked) fail("the clear after the core reset was not marked");
-    else expect_macro_clocks("in the clear after the core reset", 6'h3F, CLOCK_OPEN, clear_start_mark, clear_end_mark);
+    if (!clear_marked) begin
+      fail("the clear after the core reset was not marked");
+    end else begin
+      expect_macro_clocks("in the clear after the core reset", 6'h3F, CLOCK_OPEN, clear_start_mark, clear_end_mark);
+      expect_converter_clocks("in the clear after the core reset", 6'h3F, CLOCK_OPEN, clear_start_mark, clear_end_mark);
+    end
 
     counters_clear_at_idle();
     gates_in_test_mode();
@@ -1369,6 +1408,7 @@ module erding_lrc_tb;
     core_cycles(64);
     mark_clocks(last);
     expect_macro_clocks("before COUNTERS_CLEAR at idle", 6'h3F, CLOCK_STOPPED, first, last);
+    expect_converter_clocks("before COUNTERS_CLEAR at idle", 6'h3F, CLOCK_STOPPED, first, last);
     write_register(REG_CONTROL, 16'h0004);
     check_register(REG_DROP_AGE, 16'h0000);
     check_register(REG_DROP_RANGE, 16'h0000);
@@ -1392,6 +1432,7 @@ module erding_lrc_tb;
     core_cycles(40);
     mark_clocks(last);
     expect_macro_clocks("in test mode", 6'h3F, CLOCK_OPEN, first, last);
+    expect_converter_clocks("in test mode", 6'h3F, CLOCK_OPEN, first, last);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1413,9 +1454,12 @@ module erding_lrc_tb;
     mark_clocks(end_mark);
 
     // Groups 2 to 5 are parked from the end of the clear, so no edge
-    // reaches their macros while groups 0 and 1 accumulate and drain.
+    // reaches their macros, or converters 2 to 4, while groups 0 and 1
+    // accumulate and drain.
     expect_macro_clocks("with groups 2 to 5 parked", 6'h3C, CLOCK_STOPPED, partial_start_mark, end_mark);
     expect_macro_clocks("with groups 0 and 1 running", 6'h03, CLOCK_RUNNING, partial_start_mark, end_mark);
+    expect_converter_clocks("with groups 2 to 5 parked", 6'h1C, CLOCK_STOPPED, partial_start_mark, end_mark);
+    expect_converter_clocks("with groups 0 and 1 running", 6'h23, CLOCK_RUNNING, partial_start_mark, end_mark);
     if (!frame_received.exists(1)) return;
     first_edge = model.shot_edge[28];
     $display("FIGURE partial_events_per_cycle %0.4f", events_per_cycle(1));
@@ -1785,6 +1829,8 @@ module erding_lrc_tb;
   // --------------------------------------------------------------------------
   task automatic run_mbist();
     bit passed;
+    int first_frame;
+    int first_shot;
 
     // MBIST starts only with the chip stopped and drained, after frames
     // that used both banks
@@ -1796,12 +1842,21 @@ module erding_lrc_tb;
     settle_frames();
     check_counters();
     check_stopped_status();
+    write_register(REG_GROUP_ENABLE, 16'h0000);
     jtag_idle(1);
     mbist_windows_done = 0;
     fork
       mark_mbist_windows();
     join_none
-    mbist_run(passed, 1);
+
+    // Review case 34: run and every group enable are written during the
+    // run, so the first frame is due as soon as MBIST ends. It must wait
+    // for the clear after MBIST, or the events of its first shot would be
+    // counted in EVENTS and then cleared from the bank.
+    first_frame = model.frame_index + 1;
+    first_shot  = model.shot_edge.size();
+    pattern     = PATTERN_RANDOM;
+    mbist_run(passed, 1, '0, 6'h3F);
     expect_equal("MBIST passed", passed, 1);
     check_register(REG_MBIST_STATUS, 16'h0001);
     check_register(REG_MBIST_FAIL_LO, 16'h0000);
@@ -1810,12 +1865,18 @@ module erding_lrc_tb;
     checks++;
     if (!mbist_windows_done) fail("the MBIST run and the clear after it were not marked");
 
-    // the first frames after MBIST carry events and are exact, with no
-    // clear asked for by the host
-    pattern = PATTERN_RANDOM;
-    start_run();
-    wait_frame(model.frame_index + 3, 200_000);
+    // the first frames after MBIST carry events and are exact
+    wait_frame(first_frame + 2, 200_000);
     write_register(REG_CONTROL, 16'h0000);
+    checks++;
+    if (model.shot_edge.size() <= first_shot) begin
+      fail("no shot after MBIST");
+    end else if (model.shot_edge[first_shot] <= mbist_end_edge + 512) begin
+      fail($sformatf("first shot after MBIST in cycle %0d, A_BIST_EN fell in cycle %0d, before the 512-cycle clear ended", model.shot_edge[first_shot], mbist_end_edge));
+    end
+    expect_equal("frame of the first shot after MBIST", model.shot_frame[first_shot], first_frame);
+    checks++;
+    if (model.frames[first_frame].events == 0) fail("no event in the first frame after MBIST");
     settle_frames();
     check_counters();
     check_stopped_status();
@@ -1857,7 +1918,8 @@ module erding_lrc_tb;
   // Every group gate is open through the MBIST run, from 10 edges after
   // A_BIST_EN of macro 0 rises, and through the clear after it, from 20 to
   // 480 edges after A_BIST_EN falls, which is two edges before mbist_active.
-  bit mbist_windows_done;
+  bit     mbist_windows_done;
+  longint mbist_end_edge;
 
   task automatic mark_mbist_windows();
     longint      rises;
@@ -1872,7 +1934,9 @@ module erding_lrc_tb;
     core_cycles(4000);
     mark_clocks(last);
     expect_macro_clocks("in the MBIST run", 6'h3F, CLOCK_OPEN, first, last);
+    expect_converter_clocks("in the MBIST run", 6'h3F, CLOCK_OPEN, first, last);
     while (sram_bist_enable_falls[0] == falls) @(posedge core_clk);
+    mbist_end_edge = core_edge;
     core_cycles(20);
     mark_clocks(first);
     core_cycles(460);
@@ -2780,6 +2844,154 @@ module erding_lrc_tb;
       if (strobe_pulses < pulses + 2) fail($sformatf("laser_strobe did not come back after both resets (case %0d)", alone));
       checks++;
     end
+
+    enable_after_empty_frames();
+    coincidence_in_first_cycle();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // root clock gates at frame starts
+  // --------------------------------------------------------------------------
+  // Review case 32. Group 4 accumulates one frame, and frames with no group
+  // run on past the end of its drain, when the acquisition gate would close
+  // if only the groups kept it open, with the binner's shot counts frozen
+  // below the range limit. Group 4 is enabled 48 cycles before a frame
+  // boundary, and its pixels 0 and 1 rise in the cycle before the first
+  // shot of the next frame. The edge cycle is that shot's cycle L, so the
+  // event belongs to the last shot of the frame before, more than 127
+  // cycles earlier, and is dropped and counted in DROP_RANGE.
+  task automatic enable_after_empty_frames();
+    int          frame;
+    int          last_shot;
+    longint      boundary;
+    int          range_drops;
+    int          events_before;
+    clock_mark_t first;
+    clock_mark_t last;
+
+    write_register(REG_CONTROL, 16'h0000);
+    settle_frames();
+    configure(64, 16, 6'h10, 2, 2, 4);
+    start_run();
+    frame = model.frame_index + 1;
+    wait_shot_of_frame(frame, 1);
+    write_register(REG_GROUP_ENABLE, 16'h0000);
+    wait_frame(frame, 200_000);
+
+    // a frame with no group that starts after the drain, parked throughout
+    wait_shot_of_frame(model.frame_index + 1, 1);
+    frame = model.frame_index;
+    write_register(REG_FRAME_SHOTS, 16'd1);
+    mark_clocks(first);
+    last_shot = model.shot_edge.size() + 14;
+    boundary  = model.shot_edge[model.shot_edge.size() - 1] + 15 * 64 + FRAME_GUARD;
+    add_directed(last_shot, 24, FRAME_GUARD - 1, safe_position());
+    add_directed(last_shot, 25, FRAME_GUARD - 1, safe_position());
+    while (core_edge < boundary - 48) @(posedge core_clk);
+    mark_clocks(last);
+    expect_macro_clocks("in a frame with no group", 6'h3F, CLOCK_STOPPED, first, last);
+    expect_converter_clocks("in a frame with no group", 6'h3F, CLOCK_STOPPED, first, last);
+    range_drops   = model.drop_range;
+    events_before = model.events;
+    write_register(REG_GROUP_ENABLE, 16'h0010);
+    wait_shot_of_frame(frame + 1, 1);
+    write_register(REG_CONTROL, 16'h0000);
+    expect_equal("first shot after the frame with no group", model.shot_edge[model.shot_edge.size() - 1], boundary);
+    expect_equal("mask of the frame after the frame with no group", model.frames[frame + 1].mask, 6'h10);
+    settle_frames();
+    directed.delete();
+    expect_equal("model range drops of the edge before the first shot", model.drop_range - range_drops, 1);
+    expect_equal("model events of the edge before the first shot", model.events - events_before, 0);
+    check_counters();
+  endtask
+
+  // The link edge that takes the last nibble of a write started now, once
+  // that edge and the two after it lie at least 1.5 ns before a core edge.
+  // The command request toggles at the edge after the last nibble and is
+  // then never taken late by its synchronizer, so the cycle in which the
+  // write lands follows from that edge alone.
+  task automatic wait_write_phase(output longint last_nibble_ps);
+    bit clear;
+    do begin
+      @(posedge link_clk);
+      last_nibble_ps = now_ps() + 7 * LINK_PERIOD_PS;
+      clear = 1;
+      for (int i = 0; i < 3; i++) begin
+        longint t;
+        t = last_nibble_ps + i * LINK_PERIOD_PS;
+        if (model.edge_time(model.edge_after(t)) - t < 1500) clear = 0;
+      end
+    end while (!clear);
+  endtask
+
+  // Review case 33. A frame of group 2 starts from idle, with converters 1
+  // and 2 stopped, and pixels 0 and 1 of group 2 rise in the cycle sampled
+  // at edge F, so their coincidence is detected in cycle L. Converter 2
+  // starts at edge F+1 and has not seen the edge that opens the cycle of
+  // the pixel edges, so the event is dropped and counted in DROP_AGE or in
+  // DROP_RANGE. The model counts DROP_RANGE, and the two counters together
+  // must match it. The frame before it, of group 2 too, times the write of
+  // run against the first shot.
+  task automatic coincidence_in_first_cycle();
+    longint      last_nibble;
+    longint      latency;
+    longint      first_shot;
+    int          frame;
+    int          model_drops;
+    logic [15:0] age_drops;
+    logic [15:0] range_drops;
+    bit          age_ok;
+    bit          range_ok;
+    clock_mark_t first;
+    clock_mark_t last;
+
+    write_register(REG_CONTROL, 16'h0000);
+    settle_frames();
+    configure(16, 1, 6'h04, 2, 2, 4);
+    frame = model.frame_index + 1;
+    wait_write_phase(last_nibble);
+    start_run();
+    wait_shot_of_frame(frame, 1);
+    write_register(REG_CONTROL, 16'h0000);
+    latency = model.shot_edge[model.shot_edge.size() - 1] - model.edge_after(last_nibble + LINK_PERIOD_PS);
+    wait_frame(frame, 100_000);
+    core_cycles(100);
+    mark_clocks(first);
+    core_cycles(64);
+    mark_clocks(last);
+    expect_converter_clocks("at idle before the first-cycle case", 6'h06, CLOCK_STOPPED, first, last);
+    model_drops = model.drop_range;
+
+    // pixel edges sampled at edge F, one cycle before the first shot
+    wait_write_phase(last_nibble);
+    first_shot = model.edge_after(last_nibble + LINK_PERIOD_PS) + latency;
+    checks++;
+    if (!model.add_rise(12, model.edge_time(first_shot - 2) + safe_position()) || !model.add_rise(13, model.edge_time(first_shot - 2) + safe_position())) begin
+      fail("edges of the first-cycle case refused");
+    end
+    ->drive_event;
+    start_run();
+    wait_shot_of_frame(frame + 1, 1);
+    write_register(REG_CONTROL, 16'h0000);
+    expect_equal("first shot of the frame started from idle", model.shot_edge[model.shot_edge.size() - 1], first_shot);
+    settle_frames();
+    expect_equal("model range drops of the first-cycle coincidence", model.drop_range - model_drops, 1);
+
+    read_register(REG_DROP_AGE, age_drops, age_ok);
+    read_register(REG_DROP_RANGE, range_drops, range_ok);
+    checks++;
+    if (!age_ok || !range_ok) begin
+      fail("no answer to the reads of DROP_AGE and DROP_RANGE");
+    end else begin
+      $display("first-cycle coincidence: DROP_AGE %0d, DROP_RANGE %0d, model %0d and %0d", age_drops, range_drops, model.drop_age, model.drop_range);
+      expect_equal("DROP_AGE and DROP_RANGE after the first-cycle coincidence", age_drops + range_drops, model.drop_age + model.drop_range);
+    end
+    check_model_register(REG_EVENTS);
+    check_model_register(REG_DROP_BUSY);
+
+    // counters cleared for the checks that follow
+    write_register(REG_CONTROL, 16'h0004);
+    check_counters();
   endtask
 
   // --------------------------------------------------------------------------
