@@ -212,23 +212,24 @@ fast       1.32 V    3.6 V      -40 C
 =========  ========  =========  ============
 
 The table below gives the power of the three bench workloads on the final
-netlist with extracted parasitics (``make power-loads``, chip of commit
-``8813da1``), in mW. Core is everything but the pads. Converter power is an
-estimate from the project's Liberty of the black box, which the analog team's
-views replace, and SRAM power rests on the kit's Liberty of the macro.
-Workload by workload, the specification (section 9.9) says which clock
-branches run.
+netlist with extracted parasitics (``make power-loads`` in the ``make
+signoff`` run of release 1.0, commit ``2292f57``), in mW. Standard-cell power
+is split into the clock network (buffers and gates) and the rest, and core
+is everything but the pads. Converter power is an estimate from the
+project's Liberty of the black box, which the analog team's views replace,
+and SRAM power rests on the kit's Liberty of the macro. Workload by
+workload, the specification (section 9.9) says which clock branches run.
 
-=========  =======  ==============  =====  =========  ======  ======  ======
-Run        Corner   Standard cells  SRAM   Converter  Core    Pads    Total
-=========  =======  ==============  =====  =========  ======  ======  ======
-full load  slow     17.114          5.901  0.013      23.029  10.763  33.792
-idle       slow      3.641          0.011  0.000       3.653   8.783  12.436
-partial    slow      9.129          1.975  0.005      11.108   9.529  20.638
-full load  typical  20.708          7.153  0.015      27.875  13.571  41.447
-idle       typical   4.440          0.002  0.000       4.442  11.144  15.586
-partial    typical  11.066          2.385  0.005      13.456  12.061  25.517
-=========  =======  ==============  =====  =========  ======  ======  ======
+=========  =======  =====  ======  ========  =====  =========  ======  ======  ======
+Run        Corner   Clock  Other   Standard  SRAM   Converter  Core    Pads    Total
+=========  =======  =====  ======  ========  =====  =========  ======  ======  ======
+full load  slow     7.853  9.262   17.114    5.901  0.013      23.029  10.763  33.792
+idle       slow     2.317  1.324   3.641     0.011  0.000      3.653   8.783   12.436
+partial    slow     4.691  4.439   9.129     1.975  0.005      11.108  9.529   20.638
+full load  typical  9.702  11.006  20.708    7.153  0.015      27.875  13.571  41.447
+idle       typical  2.864  1.576   4.440     0.002  0.000      4.442   11.144  15.586
+partial    typical  5.793  5.273   11.066    2.385  0.005      13.456  12.061  25.517
+=========  =======  =====  ======  ========  =====  =========  ======  ======  ======
 
 The idle and partial-load limits (15% and 40% of full load) are not met, at
 21.3% and 48.2% at slow. The static IR drop limit is derived in the
@@ -590,3 +591,29 @@ absent, so DRC and LVS do not cover them.
 The timing, IR drop and other sign-off figures of the chip are listed in the
 README's table of targets and in runs/, and the power figures in the
 specification, section 9.9.
+
+Open items
+==========
+
+Release 1.0 is commit ``2292f57``. Its ``make signoff`` run ended in
+SIGNOFF PASS, and the items below are open at that commit.
+
+- Idle and partial-load power. At slow, idle standard-cell power is 21.3%
+  and partial-load core power 48.2% of full load, against the
+  specification's 15% and 40%, so the chip is not signed off at these two
+  targets. The units that must see every clock edge and the tree to their
+  315 clock pins draw about 2.7 mW in every run (specification, section 9.9).
+- The release run (``signoff run --release``) ended in SIGNOFF FAIL: the
+  planted fault of the power-loads check runs only at a release, and its
+  command fails on the clean copy too while the power targets are open.
+  Every other release bar passed.
+- The converters are black boxes. Their timing, power and pin positions come
+  from the project's views (section Converter views), so every figure that
+  rests on them is an estimate until the analog team's views replace them,
+  and DRC and LVS do not cover their inside.
+- The fuse bank is absent from the GDS. Its keep-out is empty but for the
+  shapes that section Fuse-bank keep-out lists.
+- The abstract LEF, the Liberty views and the SPEF files are not compared
+  with the layout or with flat timing (section Hand-off views).
+- SRAM power rests on the kit's Liberty of the macro, and power comes from
+  gate-level activity without cell delays, so glitch power is left out.

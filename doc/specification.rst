@@ -858,9 +858,9 @@ converters 2, 3 and 4, whose groups are all parked, and the macros of groups
 2 to 5 receive no clock edge. At full load every branch runs.
 
 The power of the three bench runs on the final netlist with extracted
-parasitics (``make power-loads``) is given below for the chip of commit
-``8813da1`` at the slow corner, where the limits are judged, and at the
-typical corner, in mW. Standard-cell power is split into the clock network
+parasitics (``make power-loads``) is given below for the chip of release
+1.0 (commit ``2292f57``, its ``make signoff`` run) at the slow corner, where
+the limits are judged, and at the typical corner, in mW. Standard-cell power is split into the clock network
 (buffers and gates) and the rest. Converter power is an estimate from the
 project's own Liberty of the black box, and SRAM power rests on the kit's
 Liberty of the macro.

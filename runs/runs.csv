@@ -20,3 +20,6 @@ root_gates_trunk,2026-12-24,8813da1,signoff --only timing,+0.321,0.000,+0.051 (f
 root_gates_signoff,2026-12-24,4d57d16,signoff (make signoff; run repeated with HOME set),+0.321,0.000,+0.051 (every mode),0,0,540459,19343 logic cells synthesized,2026-12-24-root-gates-signoff.rst
 trunk_trial_frozen_rtl,2026-12-24,175138d (flow uncommitted),global route,-0.039 (flow),-0.039 (flow),+0.100 (flow),0,not run,not recorded,not recorded,2026-12-24-root-gates-and-trunk.rst
 root_gates_as_written,2026-12-24,5772065~ (RTL before review fixes),global route (stopped),+0.047 (flow),0.000 (flow),-0.168 (flow),0,not run,not recorded,not recorded,2026-12-24-root-gates-and-trunk.rst
+flow_procs_identity,2026-12-25,0dd005a,final (working build; databases equal to 4d57d16),not recorded,not recorded,not recorded,0,not run,not recorded,not recorded,2026-12-25-release-1.0.rst
+release_1_0_signoff,2026-12-25,2292f57,signoff (make signoff on a clean clone),+0.321,0.000,+0.051 (every mode),0,0,540459,19343 logic cells synthesized,2026-12-25-release-1.0.rst
+release_1_0_release_run,2026-12-25,2292f57,signoff --release (same build; FAIL in faults: power-loads open),+0.321,0.000,+0.051 (every mode),0,0,540459,19343 logic cells synthesized,2026-12-25-release-1.0.rst

@@ -12,62 +12,95 @@ BIST runs from a JTAG TAP. The chip is one flat level, `erding_lrc`, with a
 
 ![Routed chip](doc/images/erding_lrc_routed.png)
 
-The picture shows the GDS that `make signoff` built from a clean checkout
-of commit `4d57d16`: the pad ring with bond pads and seal ring, the six
-converters in the west capture strip, the three rows of SRAM pairs with the
-power grid's straps over them, the fill, and the empty keep-out of the
-converter-trim fuse bank in the core's northeast corner. The placed
-floorplan is in `doc/images/erding_lrc_placed.png`.
+The picture shows the GDS of release 1.0, built by `make signoff` from a
+clean checkout of commit `2292f57` (`make picture-route`): the pad ring with
+bond pads and seal ring, the six converters in the west capture strip, the
+three rows of SRAM pairs with the power grid's straps over them, the fill,
+and the empty keep-out of the converter-trim fuse bank in the core's
+northeast corner. The placed floorplan is in `doc/images/erding_lrc_placed.png`.
+
+## Release 1.0
+
+Release 1.0 is declared at commit `2292f57`. Every figure in this README
+comes from that commit's two runs, recorded in runs/2026-12-25-release-1.0.rst:
+
+- `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean checkout ended
+  in **`SIGNOFF PASS`**, 30 checks passed, and its project checks gave 9
+  passes and one open item, `power_loads`.
+- `signoff run signoff/erding_lrc.toml --release` on the same build ended in
+  **`SIGNOFF FAIL`**: 30 checks passed and one failed, the faults item, in
+  one entry. The planted fault of the power-loads check runs only at a
+  release, and its command fails on the clean copy as well, since the
+  power-loads check is open. Every other release bar passed, the record
+  item included (35 of 35 figures within 2% of `runs/signoff.csv`). DRC ran
+  the kit's main rules only, as at every release of over 10,000 cells; the
+  `make signoff` run passed them with the extra rules too.
+
+**The chip is not signed off at two targets of the specification**: idle
+power is 21.3% and partial-load power 48.2% of full load at slow, against
+15% and 40%. The row `power_loads` in `signoff/pending` holds them with their
+cause, after three recorded attempts (runs/2026-12-24-root-gates-and-trunk.rst).
+The units that must see every clock edge, with the tree to their 315 clock
+pins, draw about 2.7 mW in every run, which alone is over 15% of full load;
+partial load would need the power that all workloads share to stay under
+10% of full load. Every other target is met.
+
+The hand-off views come from `make views` (GDS with seal ring and fill,
+abstract LEF, netlist, Liberty and SPEF at slow, typical and fast, the SDC of
+each mode), and doc/integration.rst lists each view with how it was made and
+what it was compared with. The power table of the three workloads is in the
+specification, section 9.9, and in doc/integration.rst. MBIST passes on the
+final netlist with all twelve macros, and a fault injected into three
+macros' models is reported for those macros alone (`make gate-mbist`,
+sign-off's faults item).
 
 ## Status
 
-The chip is built by the project's own flow from RTL that is frozen but for
-one change after freeze, the root clock gates (below): scan chains, a clock
-trunk designed from the floorplan, routing, ECO repair, fill, seal ring, GDS
-and the hand-off views. `make signoff` on a clean checkout of commit
-`4d57d16`, with its sign-off run repeated once (see below), ended in
-**`SIGNOFF PASS`**: 30 checks passed, among them DRC with no
-violation, LVS, equivalence, crossings, slack in every mode and corner,
-clocks, electrical limits, power, IR drop, coverage, mutants, the rebuilt
-converter views and the planted faults of the project's own checks
-(runs/2026-12-24-root-gates-signoff.rst). The project's checks gave 9
-passes and one open item.
+Closed:
 
-The first sign-off run of that `make signoff` failed only in LVS, where
-Magic crashed at start-up (exit -11) because the session had been started
-with `HOME` unset. The LVS item alone, and then the whole sign-off run with
-`--record`, were run again on the same build with `HOME` set.
+- The chip, built by the project's own flow from RTL that is frozen but for
+  one change after freeze, the root clock gates (below): scan chains, a
+  clock trunk designed from the floorplan, routing, ECO repair, fill, seal
+  ring, GDS and the hand-off views.
+- Sign-off: DRC with no violation, LVS, equivalence, crossings, slack in
+  every mode and corner, clocks, electrical limits, power, IR drop, the bench
+  on RTL and both netlists, coverage, mutants, the rebuilt converter views
+  and the planted faults of the project's own checks.
+- The project's checks: scan shift, four-state on both netlists, clock
+  gating, floorplan and routing rules, clock tree, hit-path skew and MBIST on
+  the final netlist.
+- The review of the root clock gates (doc/design_review.rst, cases 32 to 35):
+  each case is fixed, and cases 32 to 34 have directed bench cases that fail
+  on a copy of the RTL without the fix. The bench counts the clock edges at
+  every SRAM and converter clock pin and checks which of them stop at idle
+  and at partial load.
 
-One requirement is open, judged by the project's power-loads check and not
-by the sign-off command: idle at 21.3% and partial load at 48.2% of full
-load at slow, against 15% and 40% (`project:power_loads` in
-`signoff/pending`). The chip is not signed off at these two targets. The
-root clock gates and the designed trunk took idle down from 26.2% and the
-trunk's power from 3.1 mW to 0.4 mW, but the units that must see every
-edge, with the tree to their 315 clock pins, draw about 2.7 mW in every run,
-which is already over 15% of full load. Three attempts on the ratios are
-recorded in runs/2026-12-24-root-gates-and-trunk.rst.
+Open:
 
-Other open items: the review of the root clock gates (doc/design_review.rst,
-cases 32 and 34) has its fixes in the RTL but no directed bench case yet, the
-bench does not observe the converters' clock pins, and five mutants survive,
-each with a written reason in the design review (four cannot be told apart
-at the pins, one needs 16.7 million pixel edges).
-
-Release 1.0 is not declared. The hand-off views (`make views`), the power
-table (specification, section 9.9, and doc/integration.rst), MBIST on the
-final netlist in `make signoff` and the integration notes are in place, but
-`signoff run signoff/erding_lrc.toml --release` has not been run, and with
-the power-loads row open the chip is not signed off at the idle and
-partial-load targets.
+- Idle and partial-load power, as above.
+- Five mutants survive, each with a written reason in the design review:
+  four cannot be told apart at the pins, and one needs 16.7 million pixel
+  edges.
+- The bench's twelve runs took 55 s together in the sign-off run and 80 s
+  in CI, where sign-off asks for under 40 s so that gate-level runs and
+  mutants stay short; every run passed within the tool's time-outs.
+- The reference model judges a coincidence detected in a frame's first
+  cycle with the previous frame's group enables, so the bench cases of
+  review cases 32 and 33 are placed where the chip and the model agree
+  (doc/design_review.rst).
+- The four-state check is sensitive to the synthesis mapping: one variant of
+  the acquisition enable, not landed, left an unknown in the command link's
+  slot path in the gate-level run.
+- The ECO stage places its fillers after routing, where the route stage
+  places them before.
 
 The clock trunk of `core_clk` is built by `flow/cts.tcl`: every root gate at
 the centre of the clock pins below it with a `buf_16` drive, a root buffer
 above the south pad, one buffer at the core's centre and four branch
-buffers, and three taps for the free-running units. It gave an SRAM clock
-advance of at least 0.416 ns (0.021 ns before), but a late skew of 1.76 ns
-against 1.29 ns and 1,612 hold buffers against 1,378, since the free-running
-branch is no longer padded to the gated trees' depth.
+buffers, and three taps for the free-running units. It gives an SRAM
+clock advance of at least 0.416 ns, but a late skew of 1.76 ns (`make
+clock-tree`, func, slow) and 1,612 hold buffers, since the free-running
+branch is not padded to the gated trees' depth.
 
 ## RTL freeze and outline
 
@@ -100,28 +133,30 @@ in doc/specification.rst, section Sizing.
 
 ## Targets
 
-Each figure names the run that gave it; runs are recorded in `runs/`.
-"signoff" is `make signoff` on a clean checkout of commit `4d57d16`, with
-its sign-off run repeated on the same build (runs/2026-12-24-root-gates-signoff.rst),
-and "checks" its project checks.
+The table gives every target of the specification against its measured
+figure. "signoff" is `make signoff` on a clean checkout of commit `2292f57`,
+"checks" its project checks and "release" the `--release` run on the same
+build (runs/2026-12-25-release-1.0.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Events per core cycle / frame drain | at least 1.5 / at most 3,072 link cycles | 1.5 / 3,072 | signoff |
 | Setup at slow, `func` and `mbist` | at least 0 | +0.321 ns | signoff |
+| Setup at slow, `scan` | at least 0 | +5.756 ns between registers, +3.179 ns at `tdo` | signoff |
 | Hold, every mode and corner | at least 0 | +0.051 ns (fast, every mode) | signoff |
-| Setup in `scan` | at least 0 | +5.756 ns | signoff |
 | Clock slew at typical / port skew in `scan` | at most 150 ps / 1.2 ns | 139.5 ps / 0.902 ns | signoff |
 | DRC / LVS | clean | clean / clean | signoff |
-| Static IR drop at full-load power | at most 1.6% | 0.29% (fed at the pads) | signoff |
+| Static IR drop at full-load power | at most 1.6% (2% at 1.25 times the power) | 0.29% (fed at the pads) | signoff |
 | Mutants (all / control) | 85% / 70% | 28 of 30 / 17 of 20 | signoff |
 | Line and branch coverage | at least 90% | 99.5% / 96.1% | signoff |
 | Die area | at most 6,225,025 um2 | 6,225,025 um2 (2,495 um square) | signoff |
-| Full-load power (`test=workload`) | recorded | 31.86 mW at typical (sign-off); 23.03 mW core at slow (make power-loads) | signoff; checks |
-| Idle / partial-load power, at slow | at most 15% / 40% of full load | 21.3% / 48.2% (open) | checks |
+| Full-load power (`test=workload`) | recorded | 31.86 mW at typical (sign-off); 23.03 mW core at slow (power-loads) | signoff; checks |
+| Idle / partial-load power, at slow | at most 15% / 40% of full load | **21.3% / 48.2% (not met)** | checks |
 | Flops behind clock gates | at least 90% | 94.5% of all 4,591 flops (core_clk 95.6%) | checks |
-| Scan shift, four-state, MBIST on the final netlist, hit-path skew (routed), SRAM clock arrival | pass | pass, pass, pass, 0 of 36 pixels fail, every SRAM at least 0.416 ns ahead | checks (9 passed, power-loads open) |
-| Cells | about 30,000 | 19,343 synthesized, 29,252 placed | signoff; checks |
+| Scan shift, four-state, MBIST on the final netlist | pass | pass (16 chains of 275 to 276 flops), pass on both netlists, pass with 12 macros | checks |
+| Hit-path skew (routed) / SRAM clock arrival | pass | 0 of 36 pixels fail at any corner / every SRAM at least 0.416 ns ahead of its flops | checks |
+| Cells | about 30,000 | 19,343 synthesized, 29,252 placed | signoff |
+| Release bars | nothing open | `SIGNOFF FAIL`: faults, the power-loads check fails on the clean copy too (open) | release |
 
 ## Layout of the repository
 
@@ -146,14 +181,20 @@ command's lock, design, bench, coverage and mutant checks, the flow through
 global placement with its own stops (an unconstrained endpoint, an SDC name
 that matches nothing, an illegal macro, an unconnected supply), detailed
 placement with the scan chains, `signoff run --early` on the placed
-database, and the floorplan and scan rules on it. On a clean clone of commit `4d57d16` it passed in 10 minutes with `THREADS=4`.
+database, and the floorplan and scan rules on it. On a clean clone of
+commit `2292f57`, with an empty `HOME` and `THREADS=4`, it passed in 496 s.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis to GDS
 (`make final`), the full `signoff run signoff/erding_lrc.toml`, and every
 project check. A project check that fails counts as open only under its own
-key in `signoff/pending` (`project:NAME`, a key that names no design, so
-that the sign-off command reads it as the project's own); anything else fails the
-target.
+name in `signoff/pending`, a key without a colon, which the sign-off command
+reads as the project's own; anything else fails the target. On a clean
+checkout of commit `2292f57` it took 97 minutes with `THREADS=8`.
+
+The release run is `signoff run signoff/erding_lrc.toml --release` on the
+build of `make signoff`, with `HOME` set (LVS's Magic stops at start-up
+without it). It adds the release bars: nothing may be open, and the planted
+fault of the power-loads check runs too.
 
 | Target | What it does |
 |---|---|
