@@ -102,6 +102,22 @@ package lrc_model_pkg;
   int     converter_models[NUM_CONVERTERS] = '{default: 0};
   longint converter_clock_rises[NUM_CONVERTERS] = '{default: 0};
 
+  // The number after key in a model's instance path, or -1, by which each
+  // macro and converter model finds its place.
+  function automatic int index_after(string path, string key);
+    int value;
+    for (int i = 0; i + key.len() < path.len(); i++) begin
+      if (path.substr(i, i + key.len() - 1) == key) begin
+        value = 0;
+        for (int k = i + key.len(); k < path.len() && path[k] >= "0" && path[k] <= "9"; k++) begin
+          value = value * 10 + (path[k] - "0");
+        end
+        return value;
+      end
+    end
+    return -1;
+  endfunction
+
   // --------------------------------------------------------------------------
   // command link nibbles
   // --------------------------------------------------------------------------

@@ -1058,6 +1058,14 @@ module erding_lrc_tb;
     mark.cycle           = core_edge;
   endtask
 
+  function automatic bit clock_state_met(int state, longint rises, longint cycles);
+    case (state)
+      CLOCK_STOPPED: return rises == 0;
+      CLOCK_RUNNING: return rises > 0;
+      default:       return rises == cycles;
+    endcase
+  endfunction
+
   // Every pin of both macros of each group in the mask saw no rising edge
   // between the marks (stopped), at least one (running), or every core_clk
   // edge (open). A macro model that did not find its place fails the check.
@@ -1082,11 +1090,7 @@ module erding_lrc_tb;
         continue;
       end
       rises = last.rises[m][p] - first.rises[m][p];
-      case (state)
-        CLOCK_STOPPED: good = (rises == 0);
-        CLOCK_RUNNING: good = (rises > 0);
-        default:       good = (rises == cycles);
-      endcase
+      good = clock_state_met(state, rises, cycles);
       if (!good) fail($sformatf("%0d rising edges in %0d core cycles at %s of group %0d macro %0d %s", rises, cycles, pins[p], m / 2, m % 2, when));
     end
   endfunction
@@ -1107,11 +1111,7 @@ module erding_lrc_tb;
         continue;
       end
       rises = last.converter_rises[k] - first.converter_rises[k];
-      case (state)
-        CLOCK_STOPPED: good = (rises == 0);
-        CLOCK_RUNNING: good = (rises > 0);
-        default:       good = (rises == cycles);
-      endcase
+      good = clock_state_met(state, rises, cycles);
       if (!good) fail($sformatf("%0d rising edges in %0d core cycles at clk of converter %0d %s", rises, cycles, k, when));
     end
   endfunction

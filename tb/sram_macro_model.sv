@@ -80,27 +80,13 @@ module RM_IHPSG13_2P_512x16_c2_bm_bist (
   // from its instance path (g_bank[group].g_macro[macro]).
   int place;
 
-  function automatic int index_after(string path, string key);
-    int value;
-    for (int i = 0; i + key.len() < path.len(); i++) begin
-      if (path.substr(i, i + key.len() - 1) == key) begin
-        value = 0;
-        for (int k = i + key.len(); k < path.len() && path[k] >= "0" && path[k] <= "9"; k++) begin
-          value = value * 10 + (path[k] - "0");
-        end
-        return value;
-      end
-    end
-    return -1;
-  endfunction
-
   initial begin
     string path;
     int    group;
     int    macro;
     path  = $sformatf("%m");
-    group = index_after(path, "g_bank[");
-    macro = index_after(path, "g_macro[");
+    group = lrc_model_pkg::index_after(path, "g_bank[");
+    macro = lrc_model_pkg::index_after(path, "g_macro[");
     place = (group < 0 || macro < 0) ? -1 : group * 2 + macro;
     if (place >= 0 && place < lrc_model_pkg::NUM_MACROS) lrc_model_pkg::sram_models[place]++;
   end

@@ -120,22 +120,8 @@ module erding_tdc (
 `ifdef LRC_MODEL_PKG
   int place;
 
-  function automatic int index_after(string path, string key);
-    int value;
-    for (int i = 0; i + key.len() < path.len(); i++) begin
-      if (path.substr(i, i + key.len() - 1) == key) begin
-        value = 0;
-        for (int k = i + key.len(); k < path.len() && path[k] >= "0" && path[k] <= "9"; k++) begin
-          value = value * 10 + (path[k] - "0");
-        end
-        return value;
-      end
-    end
-    return -1;
-  endfunction
-
   initial begin
-    place = index_after($sformatf("%m"), "g_tdc[");
+    place = lrc_model_pkg::index_after($sformatf("%m"), "g_tdc[");
     if (place >= lrc_model_pkg::NUM_CONVERTERS) place = -1;
     if (place >= 0) lrc_model_pkg::converter_models[place]++;
   end
