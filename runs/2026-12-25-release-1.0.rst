@@ -127,3 +127,15 @@ complaint.
 Release 1.0 is therefore declared as not signed off at the idle and
 partial-load power targets, as the requirements allow after three recorded
 attempts, and goes on from this routed database.
+
+After the release
+-----------------
+
+Commit ``b0211fe`` moved the instance-path parser that the SRAM and
+converter models each carried into the model package, and gave the bench's
+SRAM and converter clock checks one judgement of stopped, running and open.
+On the working build, whose chip equals the release's,
+``signoff run --only design,bench,gatesim`` passed 14, 17 and 24 items (the
+bench's runs took 52 s in all), ``make gate-mbist`` passed with 12 macros,
+``make four-state`` passed on both netlists, and CI on a clean clone passed
+with 28 of 30 and 17 of 20 mutants caught.

@@ -23,3 +23,4 @@ root_gates_as_written,2026-12-24,5772065~ (RTL before review fixes),global route
 flow_procs_identity,2026-12-25,0dd005a,final (working build; databases equal to 4d57d16),not recorded,not recorded,not recorded,0,not run,not recorded,not recorded,2026-12-25-release-1.0.rst
 release_1_0_signoff,2026-12-25,2292f57,signoff (make signoff on a clean clone),+0.321,0.000,+0.051 (every mode),0,0,540459,19343 logic cells synthesized,2026-12-25-release-1.0.rst
 release_1_0_release_run,2026-12-25,2292f57,signoff --release (same build; FAIL in faults: power-loads open),+0.321,0.000,+0.051 (every mode),0,0,540459,19343 logic cells synthesized,2026-12-25-release-1.0.rst
+bench_models_shared,2026-12-25,b0211fe,signoff --only design bench gatesim (working build; release chip),not run,not run,not run,not run,not run,not recorded,not recorded,2026-12-25-release-1.0.rst

@@ -36,6 +36,13 @@ comes from that commit's two runs, recorded in runs/2026-12-25-release-1.0.rst:
   the kit's main rules only, as at every release of over 10,000 cells; the
   `make signoff` run passed them with the extra rules too.
 
+Later commits change the documents, and commit `b0211fe` the bench's
+model files alone: the SRAM and converter models share one instance-path
+parser in the model package, and the bench one clock-state judgement. On
+it, `signoff run --only design,bench,gatesim` passed (14, 17 and 24 items),
+as did `make gate-mbist`, `make four-state` on both netlists and CI with
+28 of 30 and 17 of 20 mutants caught.
+
 **The chip is not signed off at two targets of the specification**: idle
 power is 21.3% and partial-load power 48.2% of full load at slow, against
 15% and 40%. The row `power_loads` in `signoff/pending` holds them with their
