@@ -6,6 +6,7 @@ module async_fifo #(
   parameter int DEPTH_BITS = 4
 ) (
   input  logic                  write_clk,
+  input  logic                  write_gated_clk,
   input  logic                  write_rst_n,
   input  logic                  write_clear,
   input  logic                  write_test_enable,
@@ -13,11 +14,13 @@ module async_fifo #(
   input  logic [WIDTH-1:0]      write_data,
   output logic [DEPTH_BITS:0]   write_space,
   input  logic                  read_clk,
+  input  logic                  read_gated_clk,
   input  logic                  read_rst_n,
   input  logic                  read_clear,
   input  logic                  read_enable,
   output logic [WIDTH-1:0]      read_data,
-  output logic                  read_empty
+  output logic                  read_empty,
+  output logic                  read_busy
 );
 
   localparam int                DEPTH      = 1 << DEPTH_BITS;
@@ -39,7 +42,7 @@ module async_fifo #(
   assign write_binary_next = write_binary + (DEPTH_BITS + 1)'(1);
 
   clock_gate u_write_pointer_gate (
-    .clk         (write_clk),
+    .clk         (write_gated_clk),
     .enable      (write_accept | write_clear),
     .test_enable (write_test_enable),
     .gated_clk   (write_pointer_clk)
@@ -68,7 +71,7 @@ module async_fifo #(
     logic [WIDTH-1:0] entry;
 
     clock_gate u_entry_gate (
-      .clk         (write_clk),
+      .clk         (write_gated_clk),
       .enable      (write_accept & (write_binary[DEPTH_BITS-1:0] == DEPTH_BITS'(i))),
       .test_enable (write_test_enable),
       .gated_clk   (entry_clk)
@@ -121,7 +124,7 @@ module async_fifo #(
   assign read_binary_next = read_binary + (DEPTH_BITS + 1)'(1);
 
   clock_gate u_read_pointer_gate (
-    .clk         (read_clk),
+    .clk         (read_gated_clk),
     .enable      (read_accept | read_clear),
     .test_enable (write_test_enable),
     .gated_clk   (read_pointer_clk)
@@ -147,7 +150,7 @@ module async_fifo #(
   logic                read_gray_hold;
   logic [DEPTH_BITS:0] read_binary_after;
 
-  always_ff @(posedge read_clk or negedge read_rst_n) begin
+  always_ff @(posedge read_gated_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_running <= 1'b0;
     end else begin
@@ -155,7 +158,7 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge read_clk) begin
+  always_ff @(posedge read_gated_clk) begin
     reset_edge_one <= ~read_running;
     reset_edge_two <= reset_edge_one;
   end
@@ -175,7 +178,7 @@ module async_fifo #(
   logic read_gray_clk;
 
   clock_gate u_read_gray_gate (
-    .clk         (read_clk),
+    .clk         (read_gated_clk),
     .enable      (~read_gray_hold),
     .test_enable (write_test_enable),
     .gated_clk   (read_gray_clk)
@@ -197,7 +200,7 @@ module async_fifo #(
     );
   end
 
-  always_ff @(posedge read_clk or negedge read_rst_n) begin
+  always_ff @(posedge read_gated_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       write_binary_seen <= '0;
     end else begin
@@ -212,5 +215,17 @@ module async_fifo #(
   assign read_available = write_binary_seen - read_binary;
   assign read_empty     = (read_available == '0) | (read_available > DEPTH_WORDS);
   assign read_data      = storage[read_binary[DEPTH_BITS-1:0]];
+
+  // --------------------------------------------------------------------------
+  // work in progress, for the link clock gate
+  // --------------------------------------------------------------------------
+  // A synchronized write pointer that differs from the read pointer wakes
+  // the read side one edge before the word can be seen. The reset terms let
+  // the pointer sent to the write side run through its two held edges.
+  assign read_busy = (|(write_gray_synced ^ read_gray))
+                   | ~read_running
+                   | reset_edge_one
+                   | reset_edge_two
+                   | read_clear;
 
 endmodule

@@ -3,18 +3,22 @@
 // ============================================================================
 module command_link (
   input  logic        link_clk,
+  input  logic        link_gated_clk,
   input  logic        link_rst_n,
   input  logic        link_test_enable,
   input  logic        core_reset_in_link,
   input  logic [3:0]  cmd_data,
   input  logic        core_clk,
+  input  logic        core_gated_clk,
   input  logic        core_rst_n,
   input  logic        core_test_enable,
   input  logic        link_reset_in_core,
   output logic        command_valid,
   output logic        command_write,
   output logic [7:0]  command_addr,
-  output logic [15:0] command_data
+  output logic [15:0] command_data,
+  output logic        link_busy,
+  output logic        core_busy
 );
 
   import lrc_pkg::*;
@@ -41,12 +45,17 @@ module command_link (
   // input register
   // --------------------------------------------------------------------------
   logic [3:0] nibble;
+  logic       opcode_seen;
 
+  // The opcode flag wakes the link clock gate in the cycle in which the
+  // parser takes the opcode from the nibble register.
   always_ff @(posedge link_clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
-      nibble <= 4'h0;
+      nibble      <= 4'h0;
+      opcode_seen <= 1'b0;
     end else begin
-      nibble <= cmd_data;
+      nibble      <= cmd_data;
+      opcode_seen <= (cmd_data == OPCODE_WRITE) | (cmd_data == OPCODE_READ);
     end
   end
 
@@ -71,7 +80,7 @@ module command_link (
   assign complete    = (remaining == 3'd1);
 
   clock_gate u_parser_gate (
-    .clk         (link_clk),
+    .clk         (link_gated_clk),
     .enable      (~parser_idle | start_write | start_read),
     .test_enable (link_test_enable),
     .gated_clk   (parser_clk)
@@ -119,7 +128,7 @@ module command_link (
   assign load       = complete & slot_free & ~core_reset_in_link;
 
   clock_gate u_request_gate (
-    .clk         (link_clk),
+    .clk         (link_gated_clk),
     .enable      (load | core_reset_in_link),
     .test_enable (link_test_enable),
     .gated_clk   (request_clk)
@@ -147,7 +156,7 @@ module command_link (
     logic [25:0] slot_value;
 
     clock_gate u_slot_gate (
-      .clk         (link_clk),
+      .clk         (link_gated_clk),
       .enable      (load & (write_slot == POINTER_BITS'(k))),
       .test_enable (link_test_enable),
       .gated_clk   (slot_clk)
@@ -166,6 +175,13 @@ module command_link (
       .q     (acknowledge_seen[k])
     );
   end
+
+  // --------------------------------------------------------------------------
+  // work in progress, for the link clock gate
+  // --------------------------------------------------------------------------
+  assign link_busy = opcode_seen
+                   | (|remaining)
+                   | core_reset_in_link;
 
   // ==========================================================================
   // core side
@@ -199,7 +215,7 @@ module command_link (
   logic acknowledge_clk;
 
   clock_gate u_acknowledge_gate (
-    .clk         (core_clk),
+    .clk         (core_gated_clk),
     .enable      (pending | link_reset_in_core),
     .test_enable (core_test_enable),
     .gated_clk   (acknowledge_clk)
@@ -224,13 +240,13 @@ module command_link (
   logic command_clk;
 
   clock_gate u_command_gate (
-    .clk         (core_clk),
+    .clk         (core_gated_clk),
     .enable      (deliver),
     .test_enable (core_test_enable),
     .gated_clk   (command_clk)
   );
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_gated_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       command_valid <= 1'b0;
     end else begin
@@ -249,5 +265,14 @@ module command_link (
       command_data  <= slot_word[15:0];
     end
   end
+
+  // --------------------------------------------------------------------------
+  // work in progress, for the control clock gate
+  // --------------------------------------------------------------------------
+  // A request toggle that the acknowledge has not caught up with wakes the
+  // gate in the cycle in which it is first pending.
+  assign core_busy = (|(request_seen ^ acknowledge))
+                   | command_valid
+                   | link_reset_in_core;
 
 endmodule

@@ -3,6 +3,8 @@
 // ============================================================================
 module frame_controller (
   input  logic        clk,
+  input  logic        gated_clk,
+  input  logic        count_clk,
   input  logic        rst_n,
   input  logic        test_enable,
   input  logic        test_mode,
@@ -32,16 +34,20 @@ module frame_controller (
   output logic [5:0]  drain_mask,
   output logic [7:0]  frame_number,
   output logic        running,
-  output logic        clearing
+  output logic        clearing,
+  output logic        busy
 );
 
   localparam logic [15:0] MIN_PERIOD = 16'd16;
   localparam logic [15:0] GUARD_LAST = 16'd143;
 
   // --------------------------------------------------------------------------
-  // free-running cycle count
+  // cycle count
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The count runs on the acquisition clock. Its value is used only as a
+  // difference between cycles of one frame, by the group stamps and the
+  // binner, and that clock passes every edge while a frame runs.
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       cycle_count <= 16'd0;
     end else begin
@@ -60,7 +66,7 @@ module frame_controller (
   assign mbist_start = mbist_active & ~mbist_active_last;
   assign mbist_end   = mbist_seen & (mbist_done | ~mbist_active);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       mbist_active_last <= 1'b0;
       mbist_seen        <= 1'b0;
@@ -89,7 +95,7 @@ module frame_controller (
 
   // The request is set by reset, so every bank is cleared before the first
   // shot after the core reset is released.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_request <= 1'b1;
       clear_start   <= 1'b0;
@@ -140,7 +146,7 @@ module frame_controller (
   end
 
   clock_gate u_settings_gate (
-    .clk         (clk),
+    .clk         (gated_clk),
     .enable      (frame_start),
     .test_enable (test_enable),
     .gated_clk   (settings_clk)
@@ -182,7 +188,7 @@ module frame_controller (
   assign shot_begin  = shot_due | frame_start;
 
   clock_gate u_timer_gate (
-    .clk         (clk),
+    .clk         (gated_clk),
     .enable      (frame_running | frame_start),
     .test_enable (test_enable),
     .gated_clk   (timer_clk)
@@ -206,7 +212,7 @@ module frame_controller (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_running <= 1'b0;
     end else if (frame_start) begin
@@ -230,7 +236,7 @@ module frame_controller (
   // pulse already started always runs its full width, so that the strobe
   // keeps its two-cycle output path.
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       strobe     <= 1'b0;
       shot_start <= 1'b0;
@@ -305,7 +311,7 @@ module frame_controller (
   logic [7:0] frame_count;
 
   clock_gate u_swap_gate (
-    .clk         (clk),
+    .clk         (gated_clk),
     .enable      (frame_done),
     .test_enable (test_enable),
     .gated_clk   (swap_clk)
@@ -325,7 +331,7 @@ module frame_controller (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_start <= 1'b0;
     end else begin
@@ -353,7 +359,7 @@ module frame_controller (
   end
 
   clock_gate u_enable_gate (
-    .clk         (clk),
+    .clk         (gated_clk),
     .enable      (frame_start | frame_done),
     .test_enable (test_enable),
     .gated_clk   (enable_clk)
@@ -372,12 +378,25 @@ module frame_controller (
   assign drain_mask_next = frame_done ? group_enable : drain_mask;
   assign drain_pending   = frame_done | drain_start | drain_busy;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       group_active <= 6'h3F;
     end else begin
       group_active <= group_enable_next | (drain_mask_next & {6{drain_pending}}) | {6{clearing}};
     end
   end
+
+  // --------------------------------------------------------------------------
+  // work in progress, for the control clock gate
+  // --------------------------------------------------------------------------
+  // Flop outputs only. The group flags outlast a clear and a drain by one
+  // edge, which lowers them, and the strobe term lets a started pulse end.
+  assign busy = frame_running
+              | (|group_active)
+              | drain_start
+              | clear_request
+              | clear_start
+              | mbist_seen
+              | strobe;
 
 endmodule

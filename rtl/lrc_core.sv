@@ -50,6 +50,38 @@ module lrc_core #(
   );
 
   // --------------------------------------------------------------------------
+  // control and link clock gates
+  // --------------------------------------------------------------------------
+  // Each unit below these gates starts its work from a synchronizer output
+  // or from the opcode flag of the command link, and that term opens the
+  // gate for the edge that does the work, so no port sees a wake-up cycle.
+  // The other terms are flop outputs that hold while the gate is closed.
+  logic control_clk;
+  logic link_gated_clk;
+  logic command_core_busy;
+  logic command_link_busy;
+  logic register_busy;
+  logic frame_busy;
+  logic mbist_busy;
+  logic drain_pipeline_busy;
+  logic fifo_read_busy;
+  logic readout_busy;
+
+  clock_gate u_control_gate (
+    .clk         (core_clk),
+    .enable      (command_core_busy | register_busy | frame_busy | mbist_busy | drain_pipeline_busy | link_reset_in_core | test_mode),
+    .test_enable (scan_enable),
+    .gated_clk   (control_clk)
+  );
+
+  clock_gate u_link_gate (
+    .clk         (link_clk_muxed),
+    .enable      (command_link_busy | fifo_read_busy | readout_busy | test_mode),
+    .test_enable (scan_enable),
+    .gated_clk   (link_gated_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // configuration and status
   // --------------------------------------------------------------------------
   logic            command_valid;
@@ -102,24 +134,28 @@ module lrc_core #(
 
   command_link u_command_link (
     .link_clk           (link_clk_muxed),
+    .link_gated_clk     (link_gated_clk),
     .link_rst_n         (link_rst_sync_n),
     .link_test_enable   (scan_enable),
     .core_reset_in_link (core_reset_in_link),
     .cmd_data           (cmd_data),
     .core_clk           (core_clk),
+    .core_gated_clk     (control_clk),
     .core_rst_n         (core_rst_sync_n),
     .core_test_enable   (scan_enable),
     .link_reset_in_core (link_reset_in_core),
     .command_valid      (command_valid),
     .command_write      (command_write),
     .command_addr       (command_addr),
-    .command_data       (command_data)
+    .command_data       (command_data),
+    .link_busy          (command_link_busy),
+    .core_busy          (command_core_busy)
   );
 
   register_file #(
     .HISTORY_DEPTH (HISTORY_DEPTH)
   ) u_register_file (
-    .clk                  (core_clk),
+    .clk                  (control_clk),
     .rst_n                (core_rst_sync_n),
     .test_enable          (scan_enable),
     .command_valid        (command_valid),
@@ -156,14 +192,19 @@ module lrc_core #(
     .event_count          (event_count),
     .ambient_select       (ambient_select),
     .ambient_load         (ambient_load),
-    .ambient_count        (ambient_count)
+    .ambient_count        (ambient_count),
+    .busy                 (register_busy)
   );
 
   // --------------------------------------------------------------------------
   // shots and frames
   // --------------------------------------------------------------------------
+  logic acquisition_clk;
+
   frame_controller u_frame_controller (
     .clk                  (core_clk),
+    .gated_clk            (control_clk),
+    .count_clk            (acquisition_clk),
     .rst_n                (core_rst_sync_n),
     .test_enable          (scan_enable),
     .test_mode            (test_mode),
@@ -193,13 +234,13 @@ module lrc_core #(
     .drain_mask           (drain_mask),
     .frame_number         (frame_number),
     .running              (running),
-    .clearing             (clearing)
+    .clearing             (clearing),
+    .busy                 (frame_busy)
   );
 
   // --------------------------------------------------------------------------
   // root clock gates
   // --------------------------------------------------------------------------
-  logic       acquisition_clk;
   logic [5:0] group_clk;
   logic [5:0] converter_clk;
 
@@ -224,8 +265,19 @@ module lrc_core #(
   logic [5:0][5:0] tdc_code;
   logic [5:0][2:0] tdc_age;
 
+  logic ambient_clk;
+
+  clock_gate u_ambient_gate (
+    .clk         (core_clk),
+    .enable      ((|pixel_edge) | ambient_clear | test_mode),
+    .test_enable (scan_enable),
+    .gated_clk   (ambient_clk)
+  );
+
   pixel_capture u_pixel_capture (
     .clk            (core_clk),
+    .ambient_clk    (ambient_clk),
+    .control_clk    (control_clk),
     .rst_n          (core_rst_sync_n),
     .test_enable    (scan_enable),
     .pixel          (pixel),
@@ -425,6 +477,7 @@ module lrc_core #(
 
   mbist_controller u_mbist_controller (
     .clk           (core_clk),
+    .gated_clk     (control_clk),
     .rst_n         (core_rst_sync_n),
     .test_enable   (scan_enable),
     .start_request (mbist_start_request),
@@ -445,7 +498,8 @@ module lrc_core #(
     .compare_a     (compare_a),
     .compare_b     (compare_b),
     .expected_a    (expected_a),
-    .expected_b    (expected_b)
+    .expected_b    (expected_b),
+    .busy          (mbist_busy)
   );
 
   jtag_tap u_jtag_tap (
@@ -471,7 +525,7 @@ module lrc_core #(
   logic        fifo_empty;
 
   readout_drain u_readout_drain (
-    .clk                (core_clk),
+    .clk                (control_clk),
     .rst_n              (core_rst_sync_n),
     .test_enable        (scan_enable),
     .link_reset_in_core (link_reset_in_core),
@@ -490,7 +544,8 @@ module lrc_core #(
     .fifo_write         (fifo_write),
     .fifo_wdata         (fifo_wdata),
     .fifo_space         (fifo_space),
-    .lost_frames        (lost_frames)
+    .lost_frames        (lost_frames),
+    .busy               (drain_pipeline_busy)
   );
 
   async_fifo #(
@@ -498,6 +553,7 @@ module lrc_core #(
     .DEPTH_BITS (4)
   ) u_async_fifo (
     .write_clk         (core_clk),
+    .write_gated_clk   (control_clk),
     .write_rst_n       (core_rst_sync_n),
     .write_clear       (link_reset_in_core),
     .write_test_enable (scan_enable),
@@ -505,15 +561,18 @@ module lrc_core #(
     .write_data        (fifo_wdata),
     .write_space       (fifo_space),
     .read_clk          (link_clk_muxed),
+    .read_gated_clk    (link_gated_clk),
     .read_rst_n        (link_rst_sync_n),
     .read_clear        (core_reset_in_link),
     .read_enable       (fifo_read),
     .read_data         (fifo_rdata),
-    .read_empty        (fifo_empty)
+    .read_empty        (fifo_empty),
+    .read_busy         (fifo_read_busy)
   );
 
   readout_link u_readout_link (
     .clk                (link_clk_muxed),
+    .gated_clk          (link_gated_clk),
     .rst_n              (link_rst_sync_n),
     .test_enable        (scan_enable),
     .core_reset_in_link (core_reset_in_link),
@@ -522,7 +581,8 @@ module lrc_core #(
     .fifo_read          (fifo_read),
     .readout_data       (readout_data),
     .readout_valid      (readout_valid),
-    .readout_clk        (readout_clk)
+    .readout_clk        (readout_clk),
+    .busy               (readout_busy)
   );
 
 endmodule

@@ -3,6 +3,7 @@
 // ============================================================================
 module mbist_controller (
   input  logic        clk,
+  input  logic        gated_clk,
   input  logic        rst_n,
   input  logic        test_enable,
   input  logic        start_request,
@@ -23,7 +24,8 @@ module mbist_controller (
   output logic        compare_a,
   output logic        compare_b,
   output logic [15:0] expected_a,
-  output logic [15:0] expected_b
+  output logic [15:0] expected_b,
+  output logic        busy
 );
 
   // Setup steps after the start. The functional ports go idle while the done
@@ -57,7 +59,7 @@ module mbist_controller (
     .q     (start_seen)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       start_last <= 1'b0;
       settle     <= 3'b000;
@@ -75,7 +77,7 @@ module mbist_controller (
   logic run_clk;
 
   clock_gate u_run_gate (
-    .clk         (clk),
+    .clk         (gated_clk),
     .enable      (start | (state != IDLE)),
     .test_enable (test_enable),
     .gated_clk   (run_clk)
@@ -245,5 +247,14 @@ module mbist_controller (
 
   assign expected_a = {16{expected_data}};
   assign expected_b = {16{expected_data}};
+
+  // --------------------------------------------------------------------------
+  // work in progress, for the control clock gate
+  // --------------------------------------------------------------------------
+  // The synchronized request wakes the gate for its rising edge, and the
+  // last value keeps it open until the falling edge has been seen.
+  assign busy = active
+              | start_seen
+              | start_last;
 
 endmodule

@@ -3,6 +3,8 @@
 // ============================================================================
 module pixel_capture (
   input  logic        clk,
+  input  logic        ambient_clk,
+  input  logic        control_clk,
   input  logic        rst_n,
   input  logic        test_enable,
   input  logic [35:0] pixel,
@@ -51,7 +53,7 @@ module pixel_capture (
     assign count_full = &count;
 
     clock_gate u_gate (
-      .clk         (clk),
+      .clk         (ambient_clk),
       .enable      ((pixel_edge[i] & ~count_full) | ambient_clear),
       .test_enable (test_enable),
       .gated_clk   (count_clk)
@@ -103,7 +105,7 @@ module pixel_capture (
   end
 
   clock_gate u_select_gate (
-    .clk         (clk),
+    .clk         (control_clk),
     .enable      (ambient_load),
     .test_enable (test_enable),
     .gated_clk   (select_clk)

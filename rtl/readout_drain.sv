@@ -21,7 +21,8 @@ module readout_drain (
   output logic             fifo_write,
   output logic [17:0]      fifo_wdata,
   input  logic [4:0]       fifo_space,
-  output logic [15:0]      lost_frames
+  output logic [15:0]      lost_frames,
+  output logic             busy
 );
 
   typedef enum logic [1:0] {
@@ -433,5 +434,19 @@ module readout_drain (
       lost_frames <= lost_sum[15:0] | {16{lost_sum[16]}};
     end
   end
+
+  // --------------------------------------------------------------------------
+  // work in progress, for the control clock gate
+  // --------------------------------------------------------------------------
+  // The tail term holds the gate open until the link has read the last word
+  // of a frame, so that a link reset before then still counts the frame.
+  assign busy = (frame_state != FRAME_IDLE)
+              | stage1_valid
+              | stage2_valid
+              | stage3_valid
+              | fifo_write
+              | response_pending
+              | response_busy
+              | tail_pending;
 
 endmodule

@@ -3,6 +3,7 @@
 // ============================================================================
 module readout_link (
   input  logic        clk,
+  input  logic        gated_clk,
   input  logic        rst_n,
   input  logic        test_enable,
   input  logic        core_reset_in_link,
@@ -11,7 +12,8 @@ module readout_link (
   output logic        fifo_read,
   output logic [15:0] readout_data,
   output logic        readout_valid,
-  output logic        readout_clk
+  output logic        readout_clk,
+  output logic        busy
 );
 
   // --------------------------------------------------------------------------
@@ -38,7 +40,7 @@ module readout_link (
   // never leave a gap inside the packet.
   assign header_send = (header_hold == 2'd1);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_packet     <= 1'b0;
       header_hold   <= 2'd0;
@@ -61,7 +63,7 @@ module readout_link (
   end
 
   clock_gate u_data_gate (
-    .clk         (clk),
+    .clk         (gated_clk),
     .enable      (send),
     .test_enable (test_enable),
     .gated_clk   (data_clk)
@@ -75,9 +77,16 @@ module readout_link (
     end
   end
 
+  // A header held for its send and a valid word keep the gate open for the
+  // edge that ends them.
+  assign busy = readout_valid
+              | (|header_hold);
+
   // --------------------------------------------------------------------------
   // forwarded clock
   // --------------------------------------------------------------------------
+  // The forwarded clock is taken ahead of the link clock gate, so that it
+  // runs while the link is idle.
   assign readout_clk = clk;
 
 endmodule

@@ -41,7 +41,8 @@ module register_file #(
   input  logic [15:0]     event_count,
   output logic [5:0]      ambient_select,
   output logic            ambient_load,
-  input  logic [23:0]     ambient_count
+  input  logic [23:0]     ambient_count,
+  output logic            busy
 );
 
   import lrc_pkg::*;
@@ -92,17 +93,17 @@ module register_file #(
   assign write_frame_shots  = write_command & (command_addr == REG_FRAME_SHOTS);
   assign write_laser        = write_command & (command_addr == REG_LASER);
 
-  logic control_clk;
+  logic control_write_clk;
   logic group_enable_clk;
   logic shot_period_clk;
   logic frame_shots_clk;
   logic laser_clk;
 
-  clock_gate u_control_gate (
+  clock_gate u_control_write_gate (
     .clk         (clk),
     .enable      (write_control),
     .test_enable (test_enable),
-    .gated_clk   (control_clk)
+    .gated_clk   (control_write_clk)
   );
 
   clock_gate u_group_enable_gate (
@@ -133,7 +134,7 @@ module register_file #(
     .gated_clk   (laser_clk)
   );
 
-  always_ff @(posedge control_clk or negedge rst_n) begin
+  always_ff @(posedge control_write_clk or negedge rst_n) begin
     if (!rst_n) begin
       run <= 1'b0;
     end else begin
@@ -426,5 +427,14 @@ module register_file #(
       response_valid <= 1'b0;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // work in progress, for the control clock gate
+  // --------------------------------------------------------------------------
+  assign busy = run
+              | ambient_clear
+              | counters_clear
+              | (|read_stage)
+              | response_valid;
 
 endmodule
