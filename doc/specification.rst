@@ -36,35 +36,43 @@ Units and data path
 ===================
 
 The units below are listed in the order of the data flow. Each is one module
-of the same name. The clock column names the branch of ``core_clk`` that
-clocks the unit (section 4.2): ``core`` is the free-running trunk, and
-``acquisition``, ``group`` and ``converter`` are the branches behind the root
-clock gates.
+of the same name. The clock column names the branch that clocks the unit
+(section 4.2): ``core`` is the free-running trunk of ``core_clk``, ``link``
+the free-running link clock, and ``acquisition``, ``group``, ``converter``,
+``control``, ``ambient`` and ``link gated`` are the branches behind the root
+clock gates. A unit with two entries keeps its synchronizers on the first.
 
 =======================  =========  ==================  ==============================================
 Unit                     Instances  Clock               Function
 =======================  =========  ==================  ==============================================
-``pixel_capture``        1          core                36 synchronizers, edge detect, ambient counters
+``pixel_capture``        1          core, ambient,      36 synchronizers, edge detect, ambient counters
+                                    control
 ``coincidence_group``    6          group               sliding edge count, threshold, pixel select
 ``converter_allocator``  1          acquisition         rotating-priority ring over six converters
 ``erding_tdc``           6          converter           holds each input's last edge, 4-cycle conversion
 ``event_binner``         1          acquisition, group  age check, shot-relative coarse time, bin
 ``histogram_engine``     6          group               saturating increments, drain and clear
 ``sram_512x16_2p``       12         group               wrapper of the two-port macro
-``frame_controller``     1          core                shots, laser strobe, frames, bank swap, laser block
-``readout_drain``        1          core                bank drain and register responses into the FIFO
-``async_fifo``           1          both                16-word Gray-pointer FIFO, core to link
-``readout_link``         1          link                packet framing on the readout pins
-``command_link``         1          both                command parser and handshake into the core
-``register_file``        1          core                configuration, status, register responses
-``mbist_controller``     1          core                March C- sequencer for all macros
+``frame_controller``     1          core, control,      shots, laser strobe, frames, bank swap, laser block
+                                    acquisition
+``readout_drain``        1          control             bank drain and register responses into the FIFO
+``async_fifo``           1          core, control,      16-word Gray-pointer FIFO, core to link
+                                    link, link gated
+``readout_link``         1          link gated          packet framing on the readout pins
+``command_link``         1          core, control,      command parser and handshake into the core
+                                    link, link gated
+``register_file``        1          control             configuration, status, register responses
+``mbist_controller``     1          core, control       March C- sequencer for all macros
 ``mbist_compare``        6          group               read capture and compare beside each pair
 ``jtag_tap``             1          tck                 IEEE 1149.1 TAP with MBIST request and status
 ``clock_reset``          1          all                 reset synchronizers, link test clock mux
 =======================  =========  ==================  ==============================================
 
-Cycle n is the interval between ``core_clk`` rising edges n and n+1. The
-free-running ``cycle_count`` holds n modulo 2\ :sup:`16` during cycle n.
+Cycle n is the interval between ``core_clk`` rising edges n and n+1.
+``cycle_count`` counts the edges of ``acquisition_clk``. That branch passes
+every edge while a frame runs, so within a frame ``cycle_count`` advances by
+one in every cycle, and only its differences over at most 16 cycles are used
+(the group stamps and the binner's age check).
 
 Pixel to converter start
 ------------------------
@@ -380,20 +388,26 @@ such as the synchronizers, the cycle counter, the edge-detect stage and the
 valid flags of the pipelines. At least 90% of flops sit behind clock gates.
 
 ``lrc_core`` splits ``core_clk`` at its root into a free-running trunk and
-thirteen branches, each behind a root gate. The fine gates of the units sit
-below the root gates. Every root gate is a ``clock_gate`` with ``scan_enable``
-on its test enable, and its enable is an OR of flop outputs, two AND terms
-of flop outputs and the ``test_mode`` pin, so it adds two gate levels at
-most and is open in scan capture as well as in shift. The branches are listed below, with group
-numbers modulo 6.
+fifteen branches, and the link clock after the test clock mux into a
+free-running part and one branch, each branch behind a root gate. The fine
+gates of the units sit below the root gates. Every root gate is a
+``clock_gate`` with ``scan_enable`` on its test enable and ``test_mode`` in
+its enable, so it is open in scan capture as well as in shift. The
+acquisition, group and converter enables are an OR of flop outputs and two
+AND terms of flop outputs, so they add two gate levels at most. The control
+and link enables are an OR of flop outputs, synchronizer outputs and two
+compares of a synchronizer output with a flop output (three and five bits).
+The ambient enable is the OR of the 36 pixel edge-detect outputs, each an AND
+of a synchronizer output and a flop output. The branches are listed below,
+with group numbers modulo 6.
 
 ===============================  ======================  =================================  =====================================
 Root gate                        Output                  Clocks                             Enable, any of
 ===============================  ======================  =================================  =====================================
 ``u_acquisition_gate``           ``acquisition_clk``     ``converter_allocator`` and        ``group_active`` of any group,
                                                          ``event_binner`` but its output    ``running``, ``run`` with any bit
-                                                         lanes                              of ``group_enable_request``,
-                                                                                            ``mbist_active``, ``counters_clear``,
+                                                         lanes, the frame controller's      of ``group_enable_request``,
+                                                         ``cycle_count``                    ``mbist_active``, ``counters_clear``,
                                                                                             ``test_mode``
 ``g_group[g].u_group_gate``      ``group_clk[g]``        group g's ``coincidence_group``,   ``group_active[g]``,
                                                          binner output lane,                ``mbist_active``, ``test_mode``
@@ -403,16 +417,55 @@ Root gate                        Output                  Clocks                 
                                                                                             ``run`` with the request bit of group
                                                                                             k or k+1, ``mbist_active``,
                                                                                             ``test_mode``
+``u_control_gate``               ``control_clk``         ``frame_controller`` but its       the ``busy`` outputs of
+                                                         laser block, ``register_file``,    ``command_link`` (core side),
+                                                         ``command_link`` core side,        ``register_file``,
+                                                         ``readout_drain``, ``async_fifo``  ``frame_controller``,
+                                                         write side, ``mbist_controller``,  ``mbist_controller`` and
+                                                         ambient select of                  ``readout_drain``,
+                                                         ``pixel_capture``                  ``link_reset_in_core``, ``test_mode``
+``u_ambient_gate``               ``ambient_clk``         the 36 ambient counters' gates     ``pixel_edge`` of any pixel,
+                                                                                            ``ambient_clear``, ``test_mode``
+``u_link_gate``                  ``link_gated_clk``      ``command_link`` parser, requests  the ``busy`` outputs of
+                                                         and slots, ``async_fifo`` read     ``command_link`` (link side),
+                                                         side, ``readout_link``             ``async_fifo`` (read side) and
+                                                                                            ``readout_link``, ``test_mode``
 ===============================  ======================  =================================  =====================================
 
-The trunk clocks ``clock_reset``, ``pixel_capture``, ``frame_controller``,
-``register_file``, the core side of ``command_link``, ``readout_drain``, the
-write side of ``async_fifo`` and ``mbist_controller``. These units must see
-every edge or serve the host at idle. The ambient counters count every pixel
-edge whether or not a frame runs (interface description, ambient counters),
-the frame controller keeps the cycle count, the shots and ``group_active``,
-and the register file and the command and readout path answer the host at
-any time.
+The registers below stay on the free-running clocks. Each must see every
+edge at idle.
+
+==============================================  =====  =====  ======================================================
+Registers                                       Flops  Clock  Reason
+==============================================  =====  =====  ======================================================
+pixel synchronizers and edge-detect flops       108    core   a pixel edge can come in any cycle, and opens the
+                                                              ambient gate
+``u_core_sync``, ``u_link_in_core_sync``        4      core   release of the core reset, and the link reset seen in
+                                                              the core, which opens the control gate
+request synchronizers of ``command_link``       6      core   a command toggle can arrive in any cycle, and opens the
+                                                              control gate
+read-pointer synchronizers of ``async_fifo``    10     core   the space seen by the drain and its tail check follows
+                                                              the link's reads
+start synchronizer of ``mbist_controller``      2      core   the JTAG start request can arrive in any cycle, and
+                                                              opens the control gate
+laser block of ``frame_controller``             6      core   ``laser_blocked``, ``seen_core_reset``,
+                                                              ``seen_link_reset``, ``core_released`` and
+                                                              ``u_link_pin_sync`` follow the reset pins and
+                                                              ``test_mode`` with every gate closed
+``nibble`` and ``opcode_seen``                  5      link   a command can start in any link cycle, and the opcode
+                                                              flag opens the link gate
+acknowledge synchronizers of ``command_link``   6      link   a slot returns whenever the core acknowledges
+write-pointer synchronizers of ``async_fifo``   10     link   a word can be written in any core cycle, and the new
+                                                              pointer opens the link gate
+``u_link_sync``, ``u_core_in_link_sync``        4      link   release of the link reset, and the core reset seen in
+                                                              the link domain, which opens the link gate
+``jtag_tap``                                    25     tck    clocked by ``tck``, which runs only for JTAG access
+==============================================  =====  =====  ======================================================
+
+The synthesized netlist has 136 flops and 15 clock-gate clock pins on the
+free-running ``core_clk`` (the root gates), and 25 flops and one clock-gate
+clock pin (``u_link_gate``) on the free-running link clock. The forwarded
+``readout_clk`` is taken ahead of ``u_link_gate``, so it runs at idle.
 
 Each term of the acquisition gate covers one case. ``group_active`` is set
 while a group accumulates, drains or clears, which includes the clears
@@ -439,6 +492,55 @@ Converter k serves groups k and k+1, so its clock stops only while both are
 parked and neither is requested with ``run`` set. The request term starts a
 converter's clock one edge before the first edge of its groups' clocks in a
 frame.
+
+Each unit behind the control and link gates starts its work from a
+synchronizer output or from the command link's opcode flag, and that term is
+in the gate's enable in the cycle in which the unit's own fine gate or logic
+acts. The edge that does the work therefore passes, and no port sees a
+wake-up cycle. The other terms are flop outputs that hold while the gate is
+closed, and each flop whose fall must be seen is itself a term, so the gate
+passes the edge after it. The control gate's terms are listed below.
+
+====================  =====================================================  ==============================================
+Unit                  Terms                                                  Work covered
+====================  =====================================================  ==============================================
+``command_link``      ``request_seen`` differs from ``acknowledge`` in any   acknowledge and ``command_valid`` of a command
+                      slot, ``command_valid``                                arriving in any cycle, and the fall of
+                                                                             ``command_valid``
+``register_file``     ``run``, ``ambient_clear``, ``counters_clear``,        a write at edge C+1, the self-clearing
+                      ``read_stage``, ``response_valid``                     controls, a read from edge C+1 to its response
+                                                                             at C+4 and until the drain takes it
+``frame_controller``  ``frame_running``, ``group_active``,                   frame starts and shots while ``run`` is set,
+                      ``drain_start``, ``clear_request``, ``clear_start``,   the frame end, swap and drain start, the clear
+                      ``mbist_seen``, the strobe flop                        and its 512 cycles, the end of an MBIST run, the
+                                                                             fall of ``group_active`` and of the strobe
+``mbist_controller``  ``active``, ``start_seen``, ``start_last``             the start on the request's rising edge, the
+                                                                             run, and the request's falling edge
+``readout_drain``     ``frame_state``, the three stage valid flags,          the frame packet, a register response, and the
+                      ``fifo_write``, ``response_pending``,                  tail word until the link has read it
+                      ``response_busy``, ``tail_pending``
+``clock_reset``       ``link_reset_in_core``                                 the link reset's clears of the command link,
+                                                                             register file, drain and FIFO write side
+====================  =====================================================  ==============================================
+
+The link gate's terms are listed below.
+
+====================  =====================================================  ==============================================
+Unit                  Terms                                                  Work covered
+====================  =====================================================  ==============================================
+``command_link``      ``opcode_seen``, ``remaining``,                        the parser from the cycle in which the opcode
+                      ``core_reset_in_link``                                 is in the nibble register, the slot load, and
+                                                                             the withdrawal of the requests
+``async_fifo``        ``write_gray_synced`` differs from ``read_gray``,      every read of a word, and the pointer held for
+                      ``read_running`` low, ``reset_edge_one``,              two edges of a link reset before it returns to
+                      ``reset_edge_two``, ``read_clear``                     zero
+``readout_link``      ``readout_valid``, ``header_hold``                     the header's three held cycles, and the fall of
+                                                                             ``readout_valid``
+====================  =====================================================  ==============================================
+
+The ambient gate passes an edge in every cycle with a pixel edge and in the
+cycle of ``ambient_clear``, which are the cycles in which a counter's own
+gate can be open.
 
 The flow replaces every flop by its scan twin, except the flops below,
 which stay plain and are on no scan chain.
@@ -509,6 +611,39 @@ The other transitions are listed below.
 ==========================  ===========================================================================
 Transition                  Root gates
 ==========================  ===========================================================================
+register write at idle      The request toggle differs from the acknowledge from the cycle in which
+                            its synchronizer output changes, so the control gate passes the acknowledge
+                            edge. ``command_valid`` is high in cycle C and passes edge C+1, at which
+                            the register is written and ``command_valid`` falls. A write of
+                            ``ambient_clear`` or ``counters_clear`` passes one more edge, which lowers
+                            it. The link gate passed every parser edge from the opcode flag on
+register read at idle       ``read_stage`` holds the control gate open from edge C+1 to C+4, which
+                            samples the response, and ``response_valid`` until the drain takes it.
+                            The drain's stages, ``fifo_write`` and ``tail_pending`` hold it open until
+                            the response's last word has been read by the link. The new write pointer
+                            opens the link gate when it leaves its synchronizer
+command after gate closes   A closed gate opens in the first cycle in which a term is high, and every
+                            term is high in the cycle before the edge that acts on it, so a command
+                            or a word in the first cycle after a close sees no extra cycle
+frame start from idle       ``run`` holds the control gate open from edge C+1 of its write, so
+                            ``frame_start`` in cycle F passes edge F+1 as in the table above.
+                            ``cycle_count`` runs on ``acquisition_clk``, which ``run`` opens from the
+                            same edge
+drain meets a response      The drain and the register file keep their own terms, so the control gate
+                            stays open while either works. The order of the words in the FIFO is that
+                            of section 3.2
+link reset alone            ``link_reset_in_core`` opens the control gate for the clears of the
+                            command link, register file, drain and FIFO write side, from the third
+                            core edge of the reset until it is released. In the link domain every
+                            gated flop is reset at once, and ``read_running`` low opens the link gate,
+                            so the read pointer sent to the core is held for two edges and then
+                            cleared, as without the gate
+core reset alone            Every flop behind the control gate is reset at once. ``clear_request`` and
+                            ``group_active`` reset high and open the control gate at the release.
+                            ``core_reset_in_link`` opens the link gate, which withdraws the requests
+                            and clears the read side and ``readout_link``
+both resets together        Both of the above, and the laser block on the free-running clock sees both
+                            resets
 COUNTERS_CLEAR at idle      ``counters_clear`` high in cycle C opens the acquisition gate for edge C+1,
                             at which the four counters are cleared
 park during a drain         ``group_active`` of a group that is not enabled for the next frame stays
@@ -521,9 +656,11 @@ clear after the core reset  ``group_active`` resets to all ones, so every root g
 core reset mid-frame        ``group_active`` is set asynchronously, so every root gate opens at the
                             next low phase of ``core_clk``. A conversion in flight finishes on a
                             running converter clock, and the clear follows
-MBIST entry                 ``mbist_active`` is high from cycle S+1 of the MBIST sequence (section 5),
-                            so every root gate passes every edge from S+2, 31 cycles before
-                            ``*_BIST_EN`` rises
+MBIST entry                 The synchronized start request opens the control gate for the edge that
+                            takes it, and ``start_last`` keeps it open until the request falls.
+                            ``mbist_active`` is high from cycle S+1 of the MBIST sequence (section 5),
+                            so every root gate of ``core_clk`` passes every edge from S+2, 31 cycles
+                            before ``*_BIST_EN`` rises
 MBIST exit and clear        ``mbist_active`` falls at edge M+4, and the clear request sets
                             ``group_active`` from edge M+6. With every group parked before the run,
                             edges M+5 and M+6 are blocked. ``clear_start`` is high in cycle M+6 and is
@@ -531,7 +668,8 @@ MBIST exit and clear        ``mbist_active`` falls at edge M+4, and the clear re
                             through the 512-cycle clear. No frame starts in cycles M+4 and M+5,
                             between the fall of ``mbist_active`` and the clear request, since the
                             frame controller's hold also covers the flag that marks a run seen and
-                            not yet ended
+                            not yet ended. That flag (``mbist_seen``) holds the control gate open
+                            through edges M+5 and M+6
 scan                        ``test_mode`` is in every root enable and ``scan_enable`` drives every
                             gate's test enable, so every edge passes in shift and in capture
 ==========================  ===========================================================================
