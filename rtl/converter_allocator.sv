@@ -3,6 +3,8 @@
 // ============================================================================
 module converter_allocator (
   input  logic            clk,
+  input  logic [5:0]      group_clk,
+  input  logic [5:0]      converter_clk,
   input  logic            rst_n,
   input  logic            test_enable,
   input  logic [5:0]      request,
@@ -24,15 +26,20 @@ module converter_allocator (
   logic [5:0]      waiting_clk;
   logic [5:0]      group_grant;
   logic [5:0]      drop;
+  logic [5:0]      drop_held;
 
+  // Each group's waiting request runs on that group's clock, which runs
+  // whenever the group can raise a request. The drop flag shares the gate,
+  // which stays open one more edge to clear it.
   for (genvar g = 0; g < 6; g++) begin : g_waiting
     logic       held;
     logic [2:0] held_pixel;
     logic [3:0] held_stamp;
+    logic       dropped;
 
     clock_gate u_gate (
-      .clk         (clk),
-      .enable      (request[g] | held),
+      .clk         (group_clk[g]),
+      .enable      (request[g] | held | dropped),
       .test_enable (test_enable),
       .gated_clk   (waiting_clk[g])
     );
@@ -44,16 +51,19 @@ module converter_allocator (
         held       <= 1'b0;
         held_pixel <= 3'd0;
         held_stamp <= 4'd0;
+        dropped    <= 1'b0;
       end else begin
         held       <= request[g] & (held | ~group_grant[g]);
         held_pixel <= request_pixel[g];
         held_stamp <= request_stamp[g];
+        dropped    <= drop[g];
       end
     end
 
     assign waiting[g]       = held;
     assign waiting_pixel[g] = held_pixel;
     assign waiting_stamp[g] = held_stamp;
+    assign drop_held[g]     = dropped;
   end
 
   // --------------------------------------------------------------------------
@@ -75,26 +85,8 @@ module converter_allocator (
   logic [5:0] started_1;
   logic [5:0] started_2;
   logic [5:0] free;
-  logic       busy_clk;
 
   assign free = ~(tdc_start | started_1 | started_2);
-
-  clock_gate u_busy_gate (
-    .clk         (clk),
-    .enable      (|{tdc_start, started_1, started_2}),
-    .test_enable (test_enable),
-    .gated_clk   (busy_clk)
-  );
-
-  always_ff @(posedge busy_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      started_1 <= 6'd0;
-      started_2 <= 6'd0;
-    end else begin
-      started_1 <= tdc_start;
-      started_2 <= started_1;
-    end
-  end
 
   // --------------------------------------------------------------------------
   // ring result for every pointer value
@@ -167,6 +159,8 @@ module converter_allocator (
   assign group_grant = selected_own | selected_next;
   assign drop        = waiting & ~group_grant;
 
+  // The pointer and the drop counter serve every group, so they stay on
+  // the acquisition clock.
   clock_gate u_pointer_gate (
     .clk         (clk),
     .enable      (|candidate),
@@ -188,8 +182,6 @@ module converter_allocator (
   // The converters sample start and select straight from these flops, so
   // no stage may be added between the grant and the converter.
   logic [5:0] start_next;
-  logic       start_clk;
-  logic [5:0] select_clk;
 
   always_comb begin
     for (int k = 0; k < 6; k++) begin
@@ -197,34 +189,45 @@ module converter_allocator (
     end
   end
 
-  clock_gate u_start_gate (
-    .clk         (clk),
-    .enable      ((|candidate) | (|tdc_start)),
-    .test_enable (test_enable),
-    .gated_clk   (start_clk)
-  );
-
-  always_ff @(posedge start_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tdc_start <= 6'd0;
-    end else begin
-      tdc_start <= start_next;
-    end
-  end
-
-  for (genvar k = 0; k < 6; k++) begin : g_select
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (start_next[k]),
-      .test_enable (test_enable),
-      .gated_clk   (select_clk[k])
-    );
-
+  // Each converter's grant and busy window run on that converter's clock,
+  // which runs whenever group k or k+1 can have a candidate.
+  for (genvar k = 0; k < 6; k++) begin : g_converter
+    logic       start_clk;
+    logic       select_clk;
+    logic       start;
+    logic       start_1;
+    logic       start_2;
     logic [3:0] select;
     logic [3:0] stamp;
 
+    clock_gate u_start_gate (
+      .clk         (converter_clk[k]),
+      .enable      (candidate[k] | candidate[(k+1)%6] | start | start_1 | start_2),
+      .test_enable (test_enable),
+      .gated_clk   (start_clk)
+    );
+
+    always_ff @(posedge start_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        start   <= 1'b0;
+        start_1 <= 1'b0;
+        start_2 <= 1'b0;
+      end else begin
+        start   <= start_next[k];
+        start_1 <= start;
+        start_2 <= start_1;
+      end
+    end
+
+    clock_gate u_select_gate (
+      .clk         (converter_clk[k]),
+      .enable      (start_next[k]),
+      .test_enable (test_enable),
+      .gated_clk   (select_clk)
+    );
+
     // hit inputs 0 to 5 are group k, 6 to 11 are group k+1
-    always_ff @(posedge select_clk[k] or negedge rst_n) begin
+    always_ff @(posedge select_clk or negedge rst_n) begin
       if (!rst_n) begin
         select <= 4'd0;
         stamp  <= 4'd0;
@@ -237,6 +240,9 @@ module converter_allocator (
       end
     end
 
+    assign tdc_start[k]   = start;
+    assign started_1[k]   = start_1;
+    assign started_2[k]   = start_2;
     assign tdc_select[k]  = select;
     assign grant_stamp[k] = stamp;
   end
@@ -244,26 +250,9 @@ module converter_allocator (
   // --------------------------------------------------------------------------
   // dropped requests
   // --------------------------------------------------------------------------
-  logic [5:0]  drop_held;
-  logic        drop_held_clk;
   logic [2:0]  drop_total;
   logic [16:0] drop_sum;
   logic        drop_count_clk;
-
-  clock_gate u_drop_held_gate (
-    .clk         (clk),
-    .enable      ((|waiting) | (|drop_held)),
-    .test_enable (test_enable),
-    .gated_clk   (drop_held_clk)
-  );
-
-  always_ff @(posedge drop_held_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      drop_held <= 6'd0;
-    end else begin
-      drop_held <= drop;
-    end
-  end
 
   always_comb begin
     drop_total = 3'd0;

@@ -3,6 +3,7 @@
 // ============================================================================
 module event_binner (
   input  logic            clk,
+  input  logic [5:0]      converter_clk,
   input  logic [5:0]      lane_clk,
   input  logic            rst_n,
   input  logic            test_enable,
@@ -63,37 +64,21 @@ module event_binner (
   end
 
   // --------------------------------------------------------------------------
-  // converter results
+  // start records and event checks per converter
   // --------------------------------------------------------------------------
   logic [5:0]      done;
   logic [5:0][1:0] code;
   logic [5:0][2:0] age;
-  logic            done_clk;
-
-  clock_gate u_done_gate (
-    .clk         (clk),
-    .enable      ((|tdc_done) | (|done)),
-    .test_enable (test_enable),
-    .gated_clk   (done_clk)
-  );
-
-  always_ff @(posedge done_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      done <= 6'd0;
-    end else begin
-      done <= tdc_done;
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // start records and event checks per converter
-  // --------------------------------------------------------------------------
   logic [5:0]      event_found;
   logic [5:0]      age_failed;
   logic [5:0]      range_failed;
+  logic [5:0]      age_dropped;
+  logic [5:0]      range_dropped;
   logic [5:0]      next_group;
   logic [5:0][8:0] bin;
 
+  // Each converter's records and flags run on that converter's clock, which
+  // runs from before its first start until after its last result.
   for (genvar k = 0; k < 6; k++) begin : g_converter
     // only the quarter of the cycle reaches the bin
     logic       result_clk;
@@ -103,7 +88,7 @@ module event_binner (
     logic [7:0] coarse_next;
 
     clock_gate u_result_gate (
-      .clk         (clk),
+      .clk         (converter_clk[k]),
       .enable      (tdc_done[k]),
       .test_enable (test_enable),
       .gated_clk   (result_clk)
@@ -128,7 +113,10 @@ module event_binner (
     // one is recorded before the last result arrives.
     logic            write_slot;
     logic            read_slot;
-    logic            slot_pointer_clk;
+    logic            flag_clk;
+    logic            result_done;
+    logic            age_drop;
+    logic            range_drop;
     logic [1:0]      slot_clk;
     logic [1:0]      slot_group;
     logic [1:0][3:0] slot_spacing;
@@ -137,29 +125,39 @@ module event_binner (
     // start edge less detection cycle, modulo 16
     assign spacing = cycle_count[3:0] + 4'd1 - grant_stamp[k];
 
-    clock_gate u_slot_pointer_gate (
-      .clk         (clk),
-      .enable      (tdc_start[k] | done[k]),
+    clock_gate u_flag_gate (
+      .clk         (converter_clk[k]),
+      .enable      (tdc_start[k] | tdc_done[k] | result_done | age_drop | range_drop),
       .test_enable (test_enable),
-      .gated_clk   (slot_pointer_clk)
+      .gated_clk   (flag_clk)
     );
 
-    always_ff @(posedge slot_pointer_clk or negedge rst_n) begin
+    always_ff @(posedge flag_clk or negedge rst_n) begin
       if (!rst_n) begin
-        write_slot <= 1'b0;
-        read_slot  <= 1'b0;
+        write_slot  <= 1'b0;
+        read_slot   <= 1'b0;
+        result_done <= 1'b0;
+        age_drop    <= 1'b0;
+        range_drop  <= 1'b0;
       end else begin
-        write_slot <= write_slot ^ tdc_start[k];
-        read_slot  <= read_slot ^ done[k];
+        write_slot  <= write_slot ^ tdc_start[k];
+        read_slot   <= read_slot ^ result_done;
+        result_done <= tdc_done[k];
+        age_drop    <= age_failed[k];
+        range_drop  <= range_failed[k];
       end
     end
+
+    assign done[k]          = result_done;
+    assign age_dropped[k]   = age_drop;
+    assign range_dropped[k] = range_drop;
 
     for (genvar s = 0; s < 2; s++) begin : g_slot
       logic       group;
       logic [3:0] slot_space;
 
       clock_gate u_gate (
-        .clk         (clk),
+        .clk         (converter_clk[k]),
         .enable      (tdc_start[k] & (write_slot == 1'(s))),
         .test_enable (test_enable),
         .gated_clk   (slot_clk[s])
@@ -282,32 +280,10 @@ module event_binner (
   end
 
   // --------------------------------------------------------------------------
-  // drop flags
-  // --------------------------------------------------------------------------
-  logic [5:0] age_dropped;
-  logic [5:0] range_dropped;
-  logic       dropped_clk;
-
-  clock_gate u_dropped_gate (
-    .clk         (clk),
-    .enable      ((|done) | (|age_dropped) | (|range_dropped)),
-    .test_enable (test_enable),
-    .gated_clk   (dropped_clk)
-  );
-
-  always_ff @(posedge dropped_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      age_dropped   <= 6'd0;
-      range_dropped <= 6'd0;
-    end else begin
-      age_dropped   <= age_failed;
-      range_dropped <= range_failed;
-    end
-  end
-
-  // --------------------------------------------------------------------------
   // saturating counters
   // --------------------------------------------------------------------------
+  // The counters and the shot history serve every converter and are
+  // cleared at idle, so they stay on the acquisition clock.
   logic [2:0][5:0]  count_flags;
   logic [2:0][15:0] count_value;
 

@@ -267,6 +267,8 @@ module lrc_core #(
 
   converter_allocator u_converter_allocator (
     .clk             (acquisition_clk),
+    .group_clk       (group_clk),
+    .converter_clk   (converter_clk),
     .rst_n           (core_rst_sync_n),
     .test_enable     (scan_enable),
     .request         (request),
@@ -307,6 +309,7 @@ module lrc_core #(
 
   event_binner u_event_binner (
     .clk              (acquisition_clk),
+    .converter_clk    (converter_clk),
     .lane_clk         (group_clk),
     .rst_n            (core_rst_sync_n),
     .test_enable      (scan_enable),
