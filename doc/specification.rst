@@ -46,9 +46,9 @@ Unit                     Instances  Clock               Function
 =======================  =========  ==================  ==============================================
 ``pixel_capture``        1          core                36 synchronizers, edge detect, ambient counters
 ``coincidence_group``    6          group               sliding edge count, threshold, pixel select
-``converter_allocator``  1          acquisition         rotating-priority ring over six converters
+``converter_allocator``  1          section 4.4         rotating-priority ring over six converters
 ``erding_tdc``           6          converter           holds each input's last edge, 4-cycle conversion
-``event_binner``         1          acquisition, group  age check, shot-relative coarse time, bin
+``event_binner``         1          section 4.4         age check, shot-relative coarse time, bin
 ``histogram_engine``     6          group               saturating increments, drain and clear
 ``sram_512x16_2p``       12         group               wrapper of the two-port macro
 ``frame_controller``     1          core                shots, laser strobe, frames, bank swap, laser block
@@ -535,6 +535,56 @@ MBIST exit and clear        ``mbist_active`` falls at edge M+4, and the clear re
 scan                        ``test_mode`` is in every root enable and ``scan_enable`` drives every
                             gate's test enable, so every edge passes in shift and in capture
 ==========================  ===========================================================================
+
+Clocks of the allocator and binner
+----------------------------------
+
+The allocator and the binner hold three kinds of state: that of one group,
+that of one converter, and that shared by all of them. Each register takes
+the branch that serves it, so a parked group and a stopped converter leave
+their part of both units unclocked. The registers and their fine gates are
+listed below by branch.
+
+======================  ===========================================  ================================================
+Branch                  Registers                                    Fine gate enable, any of
+======================  ===========================================  ================================================
+``group_clk[g]``        allocator: waiting request of group g with   request of group g, waiting request, drop flag
+                        pixel and stamp, its drop flag
+``group_clk[g]``        binner: output lane of group g               as in section 4.2
+``converter_clk[k]``    allocator: ``tdc_start[k]`` and its two      candidate of group k or k+1, start, busy window
+                        busy-window flags
+``converter_clk[k]``    allocator: ``tdc_select[k]``,                grant of converter k
+                        ``grant_stamp[k]``
+``converter_clk[k]``    binner: done flag, both slot pointers, age   start, ``tdc_done[k]``, done flag, drop flags
+                        and range drop flags
+``converter_clk[k]``    binner: result (code, age, coarse time)      ``tdc_done[k]``
+``converter_clk[k]``    binner: both start records (group, spacing)  start into that record
+``acquisition_clk``     allocator: rotating pointer                  any candidate
+``acquisition_clk``     allocator: DROP_BUSY                         ``counters_clear``, any drop flag
+``acquisition_clk``     binner: shot history                         ``shot_start``, a count below 255
+``acquisition_clk``     binner: DROP_AGE, DROP_RANGE, EVENTS         ``counters_clear``, any flag counted
+======================  ===========================================  ================================================
+
+A register runs on a group or converter branch only where that branch
+passes every edge at which the register can change. Group g's clock runs
+from edge F+2 of section 4.3, and its first request is seen in cycle F+2,
+so the waiting request first loads at edge F+3. A group is parked only
+after its drain, long after its last request, so its waiting request and
+drop flag are clear when its clock stops. Converter k runs while group k or
+k+1 is active or requested with ``run`` set, which covers every candidate
+that it can be granted to, from the earliest grant at edge F+3 to its last
+result four cycles after its last start, which comes long before both its
+groups are parked. Each group enable is contained in
+the enables of its two converters, and each converter enable in that of the
+acquisition gate, so the pointer and the shot history always run while a
+per-converter register reads them.
+
+The pointer visits every group, and the shot history must follow every shot
+of a frame, also one with no group enabled. The four counters must clear at
+COUNTERS_CLEAR at idle, when no group or converter branch runs. These stay
+on ``acquisition_clk``. A core reset sets ``group_active`` at once, and
+MBIST and test mode are in every root enable, so in each of these cases
+every branch runs as the acquisition clock does.
 
 Synchronizers
 -------------
