@@ -483,6 +483,19 @@ starts from idle, so that both enables agree. No case compares the chip with
 the model where the two frames' enables differ in that cycle, and the model
 is not changed.
 
+The four-state simulation of release 1.0 depended on how synthesis mapped
+the command link's slot select. The slot words had no reset, so the phase
+bits of slots 1 and 2 stay unknown until their first command. With the
+phase select mapped to an XOR form based on slot 2, which gives the same
+value for every read slot, the first command after reset makes the NOR2
+that drives ``deliver`` unknown, and ``readout_valid`` and ``laser_strobe``
+become unknown after it. The severity is low, since the fault is in
+simulation only and the select is exact for either value of the unread
+bit. The phase bit is now cleared by the core reset, and the data bits
+keep no reset. ``make four-state`` passes on the synthesized netlist and on
+a copy of it with the XOR-form select, which failed before the fix. The
+final netlist was not rebuilt for this change.
+
 Surviving mutants
 =================
 

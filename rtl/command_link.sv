@@ -138,10 +138,16 @@ module command_link (
     end
   end
 
-  // The slot word has no reset, so a link reset never changes a word that
-  // the core may be sampling. Its phase bit is the request value that
+  // The slot word has no link reset, so a link reset never changes a word
+  // that the core may be sampling. Its phase bit is the request value that
   // announced it, and the core takes a word only when the two agree. A
   // request withdrawn by a link reset therefore delivers nothing.
+  //
+  // The phase bit alone is cleared by the core reset, since a gate-level
+  // select of an unwritten slot's unknown phase bit can leave the command
+  // outputs unknown. The core samples no slot while it is in reset, and the
+  // slot clock is stopped at the release because no slot loads until the
+  // link has seen the core running.
   for (genvar k = 0; k < SLOTS; k++) begin : g_slot
     logic        slot_clk;
     logic [25:0] slot_value;
@@ -153,8 +159,16 @@ module command_link (
       .gated_clk   (slot_clk)
     );
 
+    always_ff @(posedge slot_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        slot_value[PHASE_BIT] <= 1'b0;
+      end else begin
+        slot_value[PHASE_BIT] <= ~request[k];
+      end
+    end
+
     always_ff @(posedge slot_clk) begin
-      slot_value <= {~request[k], opcode_write, complete_addr, complete_data};
+      slot_value[WRITE_BIT:0] <= {opcode_write, complete_addr, complete_data};
     end
 
     assign slot[k] = slot_value;
