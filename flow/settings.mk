@@ -132,7 +132,8 @@ CLOCK_GATE_CELLS        ?= sg13g2_slgcp_1 sg13g2_lgcp_1
 # since the tree builder skips a net driven by one of its own buffers
 # (CTS-0105).
 CLOCK_TRUNK_CLOCK       ?= core_clk
-CLOCK_ROOT_GATES        ?= *u_group_gate.u_gate *u_converter_gate.u_gate *u_acquisition_gate.u_gate
+CLOCK_ROOT_GATES        ?= *u_group_gate.u_gate *u_converter_gate.u_gate *u_acquisition_gate.u_gate \
+                           *u_control_gate.u_gate *u_ambient_gate.u_gate
 CLOCK_TRUNK_BUFFER      ?= sg13g2_buf_16
 CLOCK_TRUNK_FANOUT      ?= 4
 CLOCK_TAPS              ?= 3

@@ -152,24 +152,30 @@ module command_link (
   // announced it, and the core takes a word only when the two agree. A
   // request withdrawn by a link reset therefore delivers nothing.
   //
-  // The phase bit alone is cleared by the core reset, since a gate-level
-  // select of an unwritten slot's unknown phase bit can leave the command
-  // outputs unknown. The core samples no slot while it is in reset, and the
-  // slot clock is stopped at the release because no slot loads until the
-  // link has seen the core running.
+  // The phase bit alone is cleared while the link side, out of its own
+  // reset, sees the core in reset, since a gate-level select of an unwritten
+  // slot's unknown phase bit can leave the command outputs unknown. The
+  // clear is synchronous to the link clock. No slot is pending at the core
+  // then, since every request is withdrawn and the core side has cleared
+  // its acknowledges. It is held off during a link reset, when the core may
+  // still take a slot for two cycles.
+  logic phase_clear;
+
+  assign phase_clear = core_reset_in_link & link_rst_n;
+
   for (genvar k = 0; k < SLOTS; k++) begin : g_slot
     logic        slot_clk;
     logic [25:0] slot_value;
 
     clock_gate u_slot_gate (
       .clk         (link_gated_clk),
-      .enable      (load & (write_slot == POINTER_BITS'(k))),
+      .enable      ((load & (write_slot == POINTER_BITS'(k))) | phase_clear),
       .test_enable (link_test_enable),
       .gated_clk   (slot_clk)
     );
 
-    always_ff @(posedge slot_clk or negedge core_rst_n) begin
-      if (!core_rst_n) begin
+    always_ff @(posedge slot_clk) begin
+      if (phase_clear) begin
         slot_value[PHASE_BIT] <= 1'b0;
       end else begin
         slot_value[PHASE_BIT] <= ~request[k];
