@@ -61,3 +61,37 @@ $(TDC_BUILT) &: views/erding_tdc/generate_views.py
 	@mkdir -p $(TDC_BUILT_DIR)
 	cp $< $(TDC_BUILT_DIR)/
 	python3 $(TDC_BUILT_DIR)/generate_views.py
+
+# ----------------------------------------------------------------------------
+# views against the layout
+# ----------------------------------------------------------------------------
+# Every port arc of each corner's Liberty view is compared with the routed
+# chip timed flat in mode func, and every pin of the abstract with the GDS.
+# CHECK_VIEWS_DIR may point at another build's views folder.
+CHECK_VIEWS_DIR       ?= $(VIEWS_DIR)
+CHECK_VIEWS_OUT       ?= $(BUILD_DIR)/check_views
+CHECK_VIEWS_TOLERANCE ?= 0.010
+CHECK_VIEWS_CORNERS   ?= slow typ fast
+
+.PHONY: check-views check-views-timing check-views-abstract
+
+check-views: check-views-timing check-views-abstract
+
+# One corner a session, as the views were written.
+define check_views_timing_run
+	@mkdir -p $(2); status=0; \
+	for corner in $(CHECK_VIEWS_CORNERS); do \
+	  case $$corner in slow) libs="$(MODEL_LIB_FILES_slow)";; typ) libs="$(MODEL_LIB_FILES_typ)";; \
+	                   fast) libs="$(MODEL_LIB_FILES_fast)";; *) echo "FAIL views: unknown corner $$corner"; exit 1;; esac; \
+	  model=$(1)/$(DESIGN)_$$corner.lib; test -n "$(3)" && [ $$corner = slow ] && model=$(3); \
+	  VIEWS_CORNER=$$corner VIEWS_LIB_FILES="$$libs" VIEWS_MODEL_LIB=$$model \
+	    VIEWS_NETLIST=$(1)/$(DESIGN).v VIEWS_SPEF=$(1)/$(DESIGN)_$$corner.spef VIEWS_SDC=$(1)/sdc/func.sdc \
+	    VIEWS_TOLERANCE=$(CHECK_VIEWS_TOLERANCE) VIEWS_REPORT=$(2)/timing_$$corner.rpt \
+	    sta -no_init -exit scripts/check_views_timing.tcl > $(2)/timing_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(FAIL|views )" $(2)/timing_$$corner.log | head -20; \
+	  grep -q "^views $$corner:" $(2)/timing_$$corner.log || { echo "FAIL views $$corner: no summary, see $(2)/timing_$$corner.log"; status=1; }; \
+	done; exit $$status
+endef
+
+check-views-timing:
+	$(call check_views_timing_run,$(CHECK_VIEWS_DIR),$(CHECK_VIEWS_OUT))
