@@ -75,7 +75,12 @@ CHECK_VIEWS_CORNERS   ?= slow typ fast
 
 .PHONY: check-views check-views-timing check-views-abstract
 
-check-views: check-views-timing check-views-abstract
+# Both checks run, whichever fails.
+check-views:
+	@status=0; \
+	$(MAKE) --no-print-directory check-views-timing || status=1; \
+	$(MAKE) --no-print-directory check-views-abstract || status=1; \
+	exit $$status
 
 # One corner a session, as the views were written.
 define check_views_timing_run
@@ -93,5 +98,56 @@ define check_views_timing_run
 	done; exit $$status
 endef
 
+CHECK_VIEWS_MODEL_SLOW ?=
+CHECK_VIEWS_LEF        ?= $(CHECK_VIEWS_DIR)/$(DESIGN).lef
+
 check-views-timing:
-	$(call check_views_timing_run,$(CHECK_VIEWS_DIR),$(CHECK_VIEWS_OUT))
+	$(call check_views_timing_run,$(CHECK_VIEWS_DIR),$(CHECK_VIEWS_OUT),$(CHECK_VIEWS_MODEL_SLOW))
+
+# Pins of the abstract against the labelled pin shapes of the GDS.
+define check_views_abstract_run
+	@mkdir -p $(3)
+	@$(PYTHON_EXE) scripts/check_views_abstract.py --lef $(1) --gds $(2) --map $(KLAYOUT_MAP) \
+	  --report $(3)/abstract.rpt > $(3)/abstract.log 2>&1; status=$$?; \
+	grep -E "^(FAIL|abstract)" $(3)/abstract.log | head -20; \
+	grep -q "^abstract: " $(3)/abstract.log || { tail -5 $(3)/abstract.log; echo "FAIL abstract: no summary, see $(3)/abstract.log"; status=1; }; \
+	exit $$status
+endef
+
+check-views-abstract:
+	$(call check_views_abstract_run,$(CHECK_VIEWS_LEF),$(CHECK_VIEWS_DIR)/$(DESIGN).gds,$(CHECK_VIEWS_OUT))
+
+# ----------------------------------------------------------------------------
+# bad inputs
+# ----------------------------------------------------------------------------
+# A slow view with the setup of tdi 50 ps late, and an abstract with tdo
+# moved 5 um. Passes only when each check fails and names the changed pin.
+VIEWS_CASE_DIR := $(CHECK_VIEWS_OUT)/case
+VIEWS_CASES    := tests/cases/views_setup_shifted.awk tests/cases/views_pin_moved.awk
+
+.PHONY: check-views-case
+
+check-views-case: scripts/check_views_timing.tcl scripts/check_views_abstract.py $(VIEWS_CASES)
+	@mkdir -p $(VIEWS_CASE_DIR)
+	@awk -f tests/cases/views_setup_shifted.awk $(CHECK_VIEWS_DIR)/$(DESIGN)_slow.lib > $(VIEWS_CASE_DIR)/$(DESIGN)_slow.lib
+	@awk -f tests/cases/views_pin_moved.awk $(CHECK_VIEWS_DIR)/$(DESIGN).lef > $(VIEWS_CASE_DIR)/$(DESIGN).lef
+	@status=0; \
+	for name in views_setup_shifted views_pin_moved; do \
+	  case $$name in \
+	    views_setup_shifted) copy=$(VIEWS_CASE_DIR)/$(DESIGN)_slow.lib; original=$(CHECK_VIEWS_DIR)/$(DESIGN)_slow.lib; \
+	      target="check-views-timing CHECK_VIEWS_CORNERS=slow CHECK_VIEWS_MODEL_SLOW=$$copy";; \
+	    views_pin_moved) copy=$(VIEWS_CASE_DIR)/$(DESIGN).lef; original=$(CHECK_VIEWS_DIR)/$(DESIGN).lef; \
+	      target="check-views-abstract CHECK_VIEWS_LEF=$$copy";; \
+	  esac; \
+	  if cmp -s $$original $$copy; then echo "$$name: case left $$original unchanged"; status=1; continue; fi; \
+	  want="$$(sed -n 's/^# expect: //p' tests/cases/$$name.awk)"; \
+	  $(MAKE) --no-print-directory $$target CHECK_VIEWS_OUT=$(VIEWS_CASE_DIR)/$$name > $(VIEWS_CASE_DIR)/$$name.log 2>&1; \
+	  rc=$$?; \
+	  if [ $$rc -ne 0 ] && grep -q -F -- "$$want" $(VIEWS_CASE_DIR)/$$name.log; then \
+	    printf "%-20s failed as expected: %s\n" $$name "$$(grep -m1 -F -- "$$want" $(VIEWS_CASE_DIR)/$$name.log)"; \
+	  else \
+	    printf "%-20s NOT caught (exit %d, wanted %s), see %s\n" $$name $$rc "$$want" $(VIEWS_CASE_DIR)/$$name.log; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status

@@ -299,16 +299,20 @@ foreach key $keys {
   set liberty_text "-"
   set flat_text "-"
   set difference_text "-"
+  set load 0.0
+  if {([string match *_edge $type] || $type eq "combinational") && [get_ports -quiet $port] ne ""} {
+    set load [port_load [get_ports $port]]
+  }
   if {![dict exists $flat_arcs $key]} {
     set verdict "FAIL no flat path"
-    fail "$key: in the view, with no flat path"
+    set liberty_text [format %.4f [table_value [dict get $model_arcs $key] $load]]
+    fail "$key: in the view ($liberty_text ns), with no flat path"
   } elseif {![dict exists $model_arcs $key]} {
     set verdict "FAIL missing"
     set flat_text [format %.4f [dict get $flat_arcs $key]]
     fail "$key: missing from the view"
   } else {
     set flat [dict get $flat_arcs $key]
-    set load [expr {[string match *_edge $type] || $type eq "combinational" ? [port_load [get_ports $port]] : 0.0}]
     set liberty [table_value [dict get $model_arcs $key] $load]
     set difference [expr {$liberty - $flat}]
     incr compared
