@@ -562,11 +562,11 @@ View                            Made by                                         
                                 layouts, the kit's seal ring and the project's fill,  port on the net that the database gives it)
                                 which stays out of the keep-out and the converters
                                 and covers the SRAMs only on Metal5 and above
-``erding_lrc.lef``              write_abstract_lef -bloat_occupied_layers in          not compared
+``erding_lrc.lef``              write_abstract_lef -bloat_occupied_layers in          the GDS, by ``make check-views`` (section View checks)
                                 flow/final.tcl, from the routed database
 ``erding_lrc.v``                write_verilog in flow/final.tcl, from the routed      simulated by the project's scan shift, four-state, MBIST
                                 database                                              and load-power runs, and read by its clock-gating count
-``erding_lrc_CORNER.lib``       write_timing_model in flow/timing_model.tcl, one      not compared
+``erding_lrc_CORNER.lib``       write_timing_model in flow/timing_model.tcl, one      flat timing, by ``make check-views`` (section View checks)
                                 corner a session, each with its corner's Liberty,
                                 the functional constraints and the extraction at
                                 its corner's scale
@@ -580,13 +580,75 @@ View                            Made by                                         
 The sign-off items and the project's runs read the final stage's files, of
 which the GDS, the netlist and the constraints in views/ are copies. Several
 relations are not checked by any run. The abstract is not compared with the
-GDS or the netlist. The Liberty views are not compared with flat timing of
-the chip, nor with each other across corners. The SPEF files are not
+netlist. The Liberty views are not compared with each other across corners.
+The SPEF files are not
 compared with sign-off's own extraction, which sign-off makes from the
 layout at the same scales. Sign-off's equivalence check proves the netlist
 that it writes from the routed database equal to the synthesized one, but
 not this file. The converters are empty cells in the GDS and the fuse bank is
 absent, so DRC and LVS do not cover them.
+
+View checks
+-----------
+
+``make check-views`` compares the views in build/erding_lrc/views/ with the
+layout (CHECK_VIEWS_DIR names another build's views folder), and
+``make check-views-case`` shows that each comparison fails on a planted
+fault. The timing comparison runs OpenSTA once for each corner on the views'
+netlist, the SPEF at that corner's scale, sdc/func.sdc and the kit's Liberty
+of the corner, and times the chip flat. As write_timing_model does, it drops
+the derates and the port delays, gives every input an unclocked arrival of
+zero, and keeps the driving cells and the port loads. The flat figure of each
+arc type is given in the table below.
+
+======================  ==============================================================
+Arc                     Flat figure
+======================  ==============================================================
+setup of an input       latest data arrival at a register, less the clock's arrival
+                        there, plus the library setup, the largest over the registers
+hold of an input        clock arrival at a register, less the earliest data arrival,
+                        plus the library hold, the largest over the registers
+clock to output         latest arrival at the port from the clock edge, less the
+                        edge's time, with the view's table read at the port's load
+clock tree path         earliest and latest arrival of each edge at the clock's sinks
+combinational           latest arrival at the output from the input (none in 1.0)
+======================  ==============================================================
+
+A view arc with no flat figure, a flat arc missing from the view, or a
+difference over 10 ps fails the check. The view and the flat run read the
+same netlist, extraction and libraries, so only the view's rounding and its
+load tables part them. A view from another corner, another extraction or an
+older layout moves the same arcs by hundreds of picoseconds, and 10 ps is a
+fifth of the 50 ps hold uncertainty. The abstract comparison reads the GDS
+with KLayout and requires every pin of the abstract to lie inside a pin
+shape of the same name and layer (datatype 2, labelled on datatype 25, as the
+kit's layer map gives), every labelled pin of the GDS to be in the abstract,
+and the die to equal the abstract's size.
+
+Note that the views count the board driver of the constraints (sg13g2_buf_4
+on every input, clock ports included) into each arc and each clock insertion,
+and carry no derate. An integrator's own driver and derate come on top.
+
+The figures below are those of the release 1.0 build (commit ``2292f57``).
+
+======  ========  ===================  ========================================
+Corner  Arcs      Largest difference   Arcs with no flat figure
+======  ========  ===================  ========================================
+slow    157       0.01 ps              ``readout_clk`` fall after its rising
+                                       edge (7.68 ns at 5 pF) and rise after
+                                       its falling edge (-4.28 ns)
+typ     157       0.01 ps              the same two (4.60 and -4.51 ns)
+fast    157       0.01 ps              the same two (3.07 and -4.64 ns)
+======  ========  ===================  ========================================
+
+The forwarded clock's port carries arcs related to itself. Its rise after
+the rising edge and its fall after the falling edge match the flat clock
+arrival, but write_timing_model also writes the opposite output transition
+of each edge, which no flat path has, so the timing comparison fails on the
+1.0 views. The view holds no arc from ``link_clk`` to ``readout_clk``, which
+an integrator needs to time the readout port against the forwarded clock.
+The abstract of 1.0 matches the GDS: 74 pins with 88 shapes, each equal to
+its GDS pin shape, largest offset 0 um, die 2,495 x 2,495 um.
 
 The timing, IR drop and other sign-off figures of the chip are listed in the
 README's table of targets and in runs/, and the power figures in the
@@ -613,7 +675,9 @@ SIGNOFF PASS, and the items below are open at that commit.
   and DRC and LVS do not cover their inside.
 - The fuse bank is absent from the GDS. Its keep-out is empty but for the
   shapes that section Fuse-bank keep-out lists.
-- The abstract LEF, the Liberty views and the SPEF files are not compared
-  with the layout or with flat timing (section Hand-off views).
+- The Liberty views carry two arcs of the forwarded clock's port with no
+  flat counterpart and no arc from ``link_clk`` to ``readout_clk``, so
+  ``make check-views`` fails on them (section View checks). The SPEF files
+  are not compared with sign-off's own extraction.
 - SRAM power rests on the kit's Liberty of the macro, and power comes from
   gate-level activity without cell delays, so glitch power is left out.
