@@ -256,8 +256,18 @@ foreach port [all_outputs] {
   }
 }
 
-# A port that sources a forwarded clock carries that clock's own edges,
-# which the view relates to the port itself.
+# A port that sources a forwarded clock carries the edges of its master
+# clock, which the view relates to the master's clock port. The generated
+# clock starts at the port, so the master is the clock that reaches the pad
+# pin driving the port's net.
+proc clock_at {vertex to} {
+  set path [sta::vertex_worst_arrival_path_rf $vertex $to max]
+  if {$path eq "NULL" || ![regexp {\s(\S+) ([\^v]) \(clock} [$path tag] all clock_name mark]} {
+    return {}
+  }
+  return [list $clock_name [expr {$mark eq "^" ? "rise" : "fall"}] [ns [$path arrival]]]
+}
+
 foreach clock [all_clocks] {
   set port [get_ports -quiet [dict get $clock_ports [get_name $clock]]]
   if {$port eq "" || [get_property $port direction] ne "output"} {
@@ -265,15 +275,27 @@ foreach clock [all_clocks] {
   }
   set name [get_full_name $port]
   set vertex [lindex [sta::Pin_vertices [sta::get_port_pin $port]] 0]
+  set driver [get_pins -quiet -of_objects [get_nets -quiet $name] -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    fail "$name: no single pad pin driving the port read"
+    continue
+  }
+  set driver_vertex [lindex [sta::Pin_vertices $driver] 0]
   foreach to {rise fall} {
-    set path [sta::vertex_worst_arrival_path_rf $vertex $to max]
-    if {$path eq "NULL" || ![regexp {\s(\S+) ([\^v]) \(clock} [$path tag] all clock_name mark]} {
+    set at_port [clock_at $vertex $to]
+    set at_driver [clock_at $driver_vertex $to]
+    if {$at_port eq "" || $at_driver eq ""} {
       fail "$name: no $to arrival of its clock read"
       continue
     }
-    set edge [expr {$mark eq "^" ? "rise" : "fall"}]
-    set value [expr {[ns [$path arrival]] - [edge_time [get_clocks $clock_name] $edge]}]
-    keep_larger [list $name $name [edge_type $edge] - cell_$to] $value
+    lassign $at_port clock_name edge arrival
+    lassign $at_driver master master_edge
+    if {$master_edge ne $edge || ![dict exists $clock_ports $master]} {
+      fail "$name: $to arrival from $clock_name $edge, at its pad from $master $master_edge"
+      continue
+    }
+    set value [expr {$arrival - [edge_time [get_clocks $clock_name] $edge]}]
+    keep_larger [list $name [dict get $clock_ports $master] [edge_type $edge] - cell_$to] $value
   }
 }
 
