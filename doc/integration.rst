@@ -594,9 +594,11 @@ View checks
 ``make check-views`` compares the views in build/erding_lrc/views/ with the
 layout (CHECK_VIEWS_DIR names another build's views folder), and
 ``make check-views-case`` shows that each comparison fails on a planted
-fault. The timing comparison runs OpenSTA once for each corner on the views'
-netlist, the SPEF at that corner's scale, sdc/func.sdc and the kit's Liberty
-of the corner, and times the chip flat. As write_timing_model does, it drops
+fault. The first is one of the project checks of ``make signoff``, the
+second one of the cases of ``make test-checks-final``. The timing comparison
+runs OpenSTA once for each corner on the views' netlist, the SPEF at that
+corner's scale, sdc/func.sdc and the kit's Liberty of the corner, and times
+the chip flat. As write_timing_model does, it drops
 the derates and the port delays, gives every input an unclocked arrival of
 zero, and keeps the driving cells and the port loads. The flat figure of each
 arc type is given in the table below.
@@ -611,6 +613,8 @@ hold of an input        clock arrival at a register, less the earliest data arri
 clock to output         latest arrival at the port from the clock edge, less the
                         edge's time, with the view's table read at the port's load
 clock tree path         earliest and latest arrival of each edge at the clock's sinks
+forwarded clock         latest arrival at ``readout_clk`` from each edge of the clock at
+                        its pad pin (``link_clk``), less the edge's time
 combinational           latest arrival at the output from the input (none in 1.0)
 ======================  ==============================================================
 
@@ -629,26 +633,37 @@ Note that the views count the board driver of the constraints (sg13g2_buf_4
 on every input, clock ports included) into each arc and each clock insertion,
 and carry no derate. An integrator's own driver and derate come on top.
 
-The figures below are those of the release 1.0 build (commit ``2292f57``).
+The forwarded clock ``readout_clk`` is a generated clock defined on its own
+port, which stops ``link_clk`` there, so write_timing_model relates the port
+to itself. It also writes a rise and a fall table for every clock edge that
+reaches an output, even where no path from that edge has the transition.
+flow/timing_model.tcl therefore leaves out a generated clock defined on an
+output port, so that the view relates ``readout_clk`` to ``link_clk``, and
+drops each table of a transition that no path from its edge reaches: the
+fall after the rising edge and the rise after the falling one, 4 tables a
+corner. An integrator's generated clock on the chip's ``readout_clk`` pin
+then takes its latency from ``link_clk`` through the view (4.7536 ns at slow
+and 5 pF in OpenSTA).
 
-======  ========  ===================  ========================================
-Corner  Arcs      Largest difference   Arcs with no flat figure
-======  ========  ===================  ========================================
-slow    157       0.01 ps              ``readout_clk`` fall after its rising
-                                       edge (7.68 ns at 5 pF) and rise after
-                                       its falling edge (-4.28 ns)
-typ     157       0.01 ps              the same two (4.60 and -4.51 ns)
-fast    157       0.01 ps              the same two (3.07 and -4.64 ns)
-======  ========  ===================  ========================================
+The figures below come from the routed database and extraction of the
+release 1.0 build (commit ``2292f57``), with the Liberty views written anew
+by flow/timing_model.tcl of commit ``223e42b`` and the other views copied
+from that build.
 
-The forwarded clock's port carries arcs related to itself. Its rise after
-the rising edge and its fall after the falling edge match the flat clock
-arrival, but write_timing_model also writes the opposite output transition
-of each edge, which no flat path has, so the timing comparison fails on the
-1.0 views. The view holds no arc from ``link_clk`` to ``readout_clk``, which
-an integrator needs to time the readout port against the forwarded clock.
-The abstract of 1.0 matches the GDS: 74 pins with 88 shapes, each equal to
-its GDS pin shape, largest offset 0 um, die 2,495 x 2,495 um.
+======  ========  ===================  ========  =========================================
+Corner  Arcs      Largest difference   Failures  ``link_clk`` to ``readout_clk`` at 5 pF,
+                                                 rise after rising, fall after falling
+======  ========  ===================  ========  =========================================
+slow    157       0.01 ps              0         4.7536 ns, 5.3213 ns
+typ     157       0.01 ps              0         2.9053 ns, 3.0653 ns
+fast    157       0.01 ps              0         2.0283 ns, 2.0049 ns
+======  ========  ===================  ========  =========================================
+
+The views released with 1.0 fail the check with 6 failures a corner: the
+four arcs of ``readout_clk`` related to itself have no flat path, and the two
+arcs from ``link_clk`` are missing. The abstract of 1.0 matches the GDS: 74
+pins with 88 shapes, each equal to its GDS pin shape, largest offset 0 um,
+die 2,495 x 2,495 um.
 
 The timing, IR drop and other sign-off figures of the chip are listed in the
 README's table of targets and in runs/, and the power figures in the
@@ -675,9 +690,7 @@ SIGNOFF PASS, and the items below are open at that commit.
   and DRC and LVS do not cover their inside.
 - The fuse bank is absent from the GDS. Its keep-out is empty but for the
   shapes that section Fuse-bank keep-out lists.
-- The Liberty views carry two arcs of the forwarded clock's port with no
-  flat counterpart and no arc from ``link_clk`` to ``readout_clk``, so
-  ``make check-views`` fails on them (section View checks). The SPEF files
-  are not compared with sign-off's own extraction.
+- The SPEF files of the views are not compared with sign-off's own
+  extraction (section Hand-off views).
 - SRAM power rests on the kit's Liberty of the macro, and power comes from
   gate-level activity without cell delays, so glitch power is left out.

@@ -15,7 +15,8 @@ PROJECT_CHECKS ?= scan_shift=scan-shift \
                   clock_tree=clock-tree \
                   hit_skew=hit-skew-route \
                   power_loads=power-loads \
-                  gate_mbist=gate-mbist
+                  gate_mbist=gate-mbist \
+                  views=check-views
 
 .PHONY: signoff signoff-run project-checks four-state-final clock-gating-final hit-skew-route
 
@@ -54,7 +55,8 @@ project-checks:
 # ----------------------------------------------------------------------------
 # Each target passes only when its check failed on its case in tests/cases.
 FINAL_CHECK_CASES ?= scan-shift-case scan-stitch-cases four-state-case clock-gating-case \
-                     check-floorplan-route-case clock-tree-case gate-mbist-case power-loads-case
+                     check-floorplan-route-case clock-tree-case gate-mbist-case power-loads-case \
+                     check-views-case
 
 .PHONY: test-checks-final
 test-checks-final:

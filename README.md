@@ -218,6 +218,7 @@ fault of the power-loads check runs too.
 | `make power-loads` | idle and partial-load power against full load at slow, typical beside it, from their bench runs on the final netlist with parasitics |
 | `make power-breakdown` | standard-cell power of the same runs by class: trunk, tap trees, clock gates and registers by unit |
 | `make gate-mbist` | `test=mbist` on the final netlist with all twelve macros |
+| `make check-views` | every arc of each corner's Liberty view against flat timing of the routed chip, and the abstract's pins against the GDS |
 | `make test-checks`, `make test-checks-final` | every project check against its bad input in `tests/cases/` |
 | `make outline` | the outline from the synthesized netlist (run at RTL freeze) |
 | `make model` | the two Murphi models and their broken variants (outside CI) |
