@@ -20,9 +20,11 @@ file delete -force $skew_report
 # ----------------------------------------------------------------------------
 # root gates
 # ----------------------------------------------------------------------------
-# Each root gate stops the clock of one region (a group, a converter, the
-# acquisition units) and is placed at the centre of the clock pins below
-# it, so that its tree starts among its loads.
+# The trunk runs up the gap between the two SRAM columns, from the pad at the
+# south edge past every group's channel. Each root gate (a group, a
+# converter, the acquisition units) sits on this spine at the height of its
+# clock pins, with a strong drive beside it, so that everything from the
+# spine to its loads stops with the gate.
 repair_clock_inverters
 
 set root_net   [clock_pad_net $::env(CLOCK_TRUNK_CLOCK)]
@@ -39,23 +41,86 @@ foreach iterm [input_loads $root_net] {
 if {[llength $root_gates] == 0} {
   utl::error FLW 73 "no root gate among the loads of [$root_net getName]"
 }
+
+set sram_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(SRAM_MASTER)} {
+    set box [$inst getBBox]
+    lappend sram_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+  }
+}
+set west_edge [tcl::mathfunc::min {*}[lmap box $sram_boxes {lindex $box 2}]]
+set east_edge [tcl::mathfunc::max {*}[lmap box $sram_boxes {lindex $box 0}]]
+set spine_x   [expr {($west_edge + $east_edge) / 2.0}]
+set spine_y0  [tcl::mathfunc::min {*}[lmap box $sram_boxes {lindex $box 1}]]
+set spine_y1  [tcl::mathfunc::max {*}[lmap box $sram_boxes {lindex $box 3}]]
+
 foreach gate $root_gates {
   set sinks [clock_network_sinks $gate]
   if {[llength $sinks] == 0} {
     utl::error FLW 74 "[$gate getName] clocks nothing"
   }
-  place_at $gate [centroid [lmap pin $sinks {inst_center [pin_inst $pin]}]]
+  set height [lindex [centroid [lmap pin $sinks {inst_center [pin_inst $pin]}]] 1]
+  place_at $gate [list $spine_x [expr {min(max($height, $spine_y0), $spine_y1)}]]
 }
-utl::info FLW 66 "[llength $root_gates] root gates placed at the centre of their clock pins"
 detailed_placement
 estimate_parasitics -placement
 
+set drives [dict create]
+foreach gate $root_gates {
+  set net [[inst_output $gate] getNet]
+  dict set drives $gate [buffer_loads $net [input_loads $net] $::env(CLOCK_TRUNK_BUFFER) \
+    clock_gate_drive_[expr {[dict size $drives] + 1}] [inst_center $gate]]
+}
+utl::info FLW 66 [format "%d root gates on the spine at x %.1f um, each with a drive" [llength $root_gates] $spine_x]
+
 # ----------------------------------------------------------------------------
-# free-running branch
+# free-running tree
 # ----------------------------------------------------------------------------
-# Units that see every edge (synchronizers, cycle counter, control, readout
-# and the gates below them) hang on tap buffers of their own, one for each
-# cluster of their clock pins, with no delay matched to the gated trees.
+# Units that see every edge (synchronizers and edge detect, resets, the
+# request and pointer synchronizers, the laser block) get a tree built here
+# from their locations: leaf buffers of at most CTS_CLUSTER_SIZE clock pins
+# within ALWAYS_ON_LEAF_DIAMETER, then branch buffers of at most as many
+# buffers within ALWAYS_ON_BRANCH_DIAMETER, level by level, until no two
+# nodes are that close. The nodes left hang on the trunk.
+set nodes $always_on
+set level 0
+set always_on_buffers 0
+while {[llength $nodes] > 1} {
+  set points   [lmap iterm $nodes {inst_center [$iterm getInst]}]
+  set diameter [expr {$level == 0 ? $::env(ALWAYS_ON_LEAF_DIAMETER) : $::env(ALWAYS_ON_BRANCH_DIAMETER)}]
+  set cell     [expr {$level == 0 ? $::env(ALWAYS_ON_LEAF_BUFFER) : $::env(ALWAYS_ON_BRANCH_BUFFER)}]
+  set groups   [split_by_location $points [lsearch -all $nodes *] $::env(CTS_CLUSTER_SIZE) $diameter]
+  if {$level > 0 && [llength $groups] == [llength $nodes]} {
+    break
+  }
+  incr level
+  set index 0
+  set next  {}
+  foreach group $groups {
+    set iterms [lmap i $group {lindex $nodes $i}]
+    if {$level > 1 && [llength $iterms] == 1} {
+      lappend next [lindex $iterms 0]
+      continue
+    }
+    set buffer [buffer_loads $root_net $iterms $cell clock_always_on_${level}_[incr index] \
+      [centroid [lmap i $group {lindex $points $i}]]]
+    join_fence_of_loads $buffer
+    lappend next [buffer_input $buffer]
+    incr always_on_buffers
+  }
+  utl::info FLW 67 "free-running level $level: $index buffers"
+  set nodes $next
+}
+utl::info FLW 77 "[llength $always_on] free-running clock pins on $always_on_buffers buffers, [llength $nodes] on the trunk"
+
+# ----------------------------------------------------------------------------
+# trunk
+# ----------------------------------------------------------------------------
+# The trunk is built from its loads up. The root gates and the free-running
+# tree's top nodes are grouped by location, about CLOCK_TRUNK_FANOUT to a
+# buffer at their centre, those buffers again, until one is left, and a
+# root buffer inside the core above the pad drives that one.
 set pad_point [inst_center [[net_driver $root_net] getInst]]
 set core      [$block getCoreArea]
 set margin    $::env(CLOCK_ROOT_INSET)
@@ -63,22 +128,6 @@ set start [list \
   [expr {min(max([lindex $pad_point 0], [ord::dbu_to_microns [$core xMin]] + $margin), [ord::dbu_to_microns [$core xMax]] - $margin)}] \
   [expr {min(max([lindex $pad_point 1], [ord::dbu_to_microns [$core yMin]] + $margin), [ord::dbu_to_microns [$core yMax]] - $margin)}]]
 
-set points [lmap iterm $always_on {inst_center [$iterm getInst]}]
-set taps   {}
-foreach group [cluster_points $points $::env(CLOCK_TAPS) $start] {
-  set iterms [lmap i $group {lindex $always_on $i}]
-  set point  [centroid [lmap i $group {lindex $points $i}]]
-  lappend taps [buffer_loads $root_net $iterms $::env(CLOCK_TAP_BUFFER) clock_tap_[expr {[llength $taps] + 1}] $point]
-}
-utl::info FLW 67 "[llength $always_on] free-running clock pins on [llength $taps] taps"
-
-# ----------------------------------------------------------------------------
-# trunk
-# ----------------------------------------------------------------------------
-# The trunk is built from its loads up. The root gates and taps are grouped
-# by location, about CLOCK_TRUNK_FANOUT to a buffer at their centre, those
-# buffers again, until one is left, and a root buffer inside the core above
-# the pad drives that one. No trunk net then spans the core.
 set level 0
 while {[llength [input_loads $root_net]] > 1} {
   set loads  [input_loads $root_net]
@@ -95,21 +144,10 @@ while {[llength [input_loads $root_net]] > 1} {
 }
 buffer_loads $root_net [input_loads $root_net] $::env(CLOCK_TRUNK_BUFFER) clock_root $start
 
-# A root gate is a x1 cell, so one that drives a tree gets a strong buffer
-# beside it, and the tree starts there.
 set leaf_roots {}
-set drives     [dict create]
-foreach gate $root_gates {
-  set net [[inst_output $gate] getNet]
-  if {[llength [input_loads $net]] > $::env(CTS_CLUSTER_SIZE)} {
-    set buffer [buffer_loads $net [input_loads $net] $::env(CLOCK_TRUNK_BUFFER) \
-      clock_gate_drive_[expr {[dict size $drives] + 1}] [inst_center $gate]]
-    dict set drives $gate $buffer
-    set net [[inst_output $buffer] getNet]
-  }
-  lappend leaf_roots $net
+dict for {gate buffer} $drives {
+  lappend leaf_roots [[inst_output $buffer] getNet]
 }
-utl::info FLW 76 "[dict size $drives] root gates drive their trees through a buffer"
 
 set_placement_padding -global -left 1 -right 1
 detailed_placement
@@ -119,13 +157,16 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # leaf trees
 # ----------------------------------------------------------------------------
-# The tree builder works below the trunk only: from each root gate, each
-# tap, each gate inside a region, the link domain below its test clock mux,
+# The tree builder works below the trunk and the free-running tree only:
+# from each root gate's drive, each gate on the free-running tree, the link domain below its test clock mux,
 # and tck. Liberty's fanout limit of 8 binds the clock nets too, so leaf
 # clusters hold at most 8 sinks. The forwarded readout_clk pad hangs on the
 # link tree.
-foreach tap $taps {
-  lappend leaf_roots [[inst_output $tap] getNet]
+foreach iterm $always_on {
+  set inst [$iterm getInst]
+  if {[is_gate_inst $inst]} {
+    lappend leaf_roots [[inst_output $inst] getNet]
+  }
 }
 foreach clock [all_clocks] {
   set name [get_name $clock]
@@ -147,10 +188,11 @@ clock_tree_synthesis \
   -apply_ndr                    none \
   -repair_clock_nets
 
-# The tree builder moves each drive buffer to the root of its tree, so the
-# gate follows it there and the trunk, not the x1 gate, spans the distance.
+# The tree builder moves each drive buffer toward its tree, so the drive
+# goes back beside its gate on the spine, and the gated branch, not the
+# trunk, spans the distance.
 dict for {gate buffer} $drives {
-  place_at $gate [inst_center $buffer]
+  place_at $buffer [inst_center $gate]
 }
 
 set_placement_padding -global -left 1 -right 1

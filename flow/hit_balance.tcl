@@ -134,6 +134,13 @@ proc sync_delay {pixel pins cell} {
   insert_buffer -buffer_cell $cell -load_pins [list [hit_sta_pin $sync]] \
     -location [pin_location $sync] \
     -buffer_name pixel_sync_delay_${pixel}_${count}_ -net_name pixel_sync_${pixel}_${count}_
+
+  # A delay cell joins the synchronizer's fence, so that it is legalized
+  # beside it.
+  set group [[$sync getInst] getGroup]
+  if {$group ne "NULL"} {
+    $group addInst [[net_driver [$sync getNet]] getInst]
+  }
 }
 
 proc rise_arrival {iterm scene} {

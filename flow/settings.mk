@@ -103,6 +103,11 @@ PDN_TOP_LAYER       ?= TopMetal2
 # placement
 # ----------------------------------------------------------------------------
 PLACE_DENSITY       ?= 0.55
+
+# Flops fenced into one block for a compact free-running tree: the pixels'
+# synchronizers and edge-detect registers.
+ALWAYS_ON_CLUSTER             ?= *u_pixel_capture.g_pixel*.u_sync.* *u_pixel_capture.g_pixel*.last*
+ALWAYS_ON_CLUSTER_UTILIZATION ?= 0.45
 GPL_TIMING_DRIVEN   ?= 0
 GPL_ROUTABILITY     ?= 1
 SETUP_SLACK_MARGIN  ?= 0.3
@@ -127,16 +132,23 @@ CLOCK_GATE_CELLS        ?= sg13g2_slgcp_1 sg13g2_lgcp_1
 
 # The trunk of core_clk is built by the flow: a root buffer above the pad,
 # levels of buffers of about CLOCK_TRUNK_FANOUT loads each down to the root
-# gates, and CLOCK_TAPS taps for the free-running clock pins. The tree
-# builder works below. Trunk and taps are buf_16, a cell off CTS_BUF_LIST,
-# since the tree builder skips a net driven by one of its own buffers
-# (CTS-0105).
+# gates on the spine between the SRAM columns and the top nodes of the
+# free-running tree. The tree builder works below the gates. Trunk and
+# gate drives are buf_16, a cell off CTS_BUF_LIST, since the tree builder
+# skips a net driven by one of its own buffers (CTS-0105).
 CLOCK_TRUNK_CLOCK       ?= core_clk
 CLOCK_ROOT_GATES        ?= *u_group_gate.u_gate *u_converter_gate.u_gate *u_acquisition_gate.u_gate
 CLOCK_TRUNK_BUFFER      ?= sg13g2_buf_16
 CLOCK_TRUNK_FANOUT      ?= 4
-CLOCK_TAPS              ?= 3
-CLOCK_TAP_BUFFER        ?= sg13g2_buf_16
+
+# The free-running tree: leaves of buf_4 over at most ALWAYS_ON_LEAF_DIAMETER
+# (width plus height) and branches of buf_8 over at most
+# ALWAYS_ON_BRANCH_DIAMETER. The tree builder's 60 um gave the scattered
+# control registers leaves of two pins on average.
+ALWAYS_ON_LEAF_BUFFER     ?= sg13g2_buf_4
+ALWAYS_ON_BRANCH_BUFFER   ?= sg13g2_buf_8
+ALWAYS_ON_LEAF_DIAMETER   ?= 200
+ALWAYS_ON_BRANCH_DIAMETER ?= 800
 CLOCK_ROOT_INSET        ?= 20
 CLOCK_PASS_CELLS        ?= sg13g2_buf_* sg13g2_inv_* sg13g2_mux2_*
 

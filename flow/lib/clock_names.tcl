@@ -7,3 +7,9 @@
 proc is_clock_trunk_cell {name} {
   return [regexp {^clock_(root|trunk_|tap_|gate_drive_)} $name]
 }
+
+# Buffers of the free-running tree that flow/cts.tcl builds from the
+# locations of its clock pins.
+proc is_free_running_tree_cell {name} {
+  return [regexp {^clock_always_on_} $name]
+}

@@ -152,6 +152,34 @@ proc cluster_points {points k start} {
   return $groups
 }
 
+# Splits points (given by index) into groups of at most size points that
+# span at most diameter um (width plus height), halving each set along its
+# longer side. A cut leaves whole groups of size on one side where it can,
+# so that the groups stay full and compact.
+proc split_by_location {points indices size diameter} {
+  set count [llength $indices]
+  set xs [lmap i $indices {lindex $points $i 0}]
+  set ys [lmap i $indices {lindex $points $i 1}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count <= 1 || ($count <= $size && $width + $height <= $diameter)} {
+    return [list $indices]
+  }
+  set axis   [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -command [list compare_on_axis $points $axis] $indices]
+  set cut    [expr {int(ceil($count / 2.0 / $size)) * $size}]
+  if {$cut >= $count} {
+    set cut [expr {$count / 2}]
+  }
+  return [concat [split_by_location $points [lrange $sorted 0 [expr {$cut - 1}]] $size $diameter] \
+                 [split_by_location $points [lrange $sorted $cut end] $size $diameter]]
+}
+
+proc compare_on_axis {points axis a b} {
+  set difference [expr {[lindex $points $a $axis] - [lindex $points $b $axis]}]
+  return [expr {$difference < 0 ? -1 : ($difference > 0 ? 1 : $a - $b)}]
+}
+
 # ----------------------------------------------------------------------------
 # clock network
 # ----------------------------------------------------------------------------
@@ -231,4 +259,26 @@ proc buffer_loads {net iterms cell name point} {
   $buffer rename $name
   [[inst_output $buffer] getNet] rename ${name}_net
   return $buffer
+}
+
+# The input of a buffer just added, read from the database alone.
+proc buffer_input {buffer} {
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  utl::error FLW 78 "[$buffer getName] has no input"
+}
+
+# A buffer added for loads inside a fence joins the fence, so that
+# legalizing keeps it beside them.
+proc join_fence_of_loads {buffer} {
+  foreach iterm [input_loads [[inst_output $buffer] getNet]] {
+    set group [[$iterm getInst] getGroup]
+    if {$group ne "NULL"} {
+      $group addInst $buffer
+      return
+    }
+  }
 }

@@ -6,7 +6,7 @@
 # Pads, SRAMs and converters are left out. Each standard cell falls in one
 # class:
 #   trunk         the flow's trunk of core_clk, its taps and gate drives
-#   taptree       clock buffers of the trees below the taps (free-running)
+#   taptree       clock buffers of the free-running tree (or below its taps)
 #   leafbuf:UNIT  other clock buffers (below a gate, or added after the tree)
 #   gate:UNIT     clock gates
 #   seq:UNIT      registers and latches
@@ -40,7 +40,7 @@ foreach inst [get_cells *] {
   set name [get_full_name $inst]
   if {[is_clock_trunk_cell $name]} {
     set class trunk
-  } elseif {[regexp {^clkbuf_.*clock_tap_[0-9]+_net} $name]} {
+  } elseif {[is_free_running_tree_cell $name] || [regexp {^clkbuf_.*clock_tap_[0-9]+_net} $name]} {
     set class taptree
   } elseif {[regexp {^(clkbuf_|clock_gate_buffer|port_clock_buffer|clock_split)|_clock_advance$} $name]} {
     set class leafbuf:[unit_of $name]
