@@ -9,68 +9,6 @@ read_mode_sdc $::env(FLOW_SDC)
 check_constrained
 
 # ----------------------------------------------------------------------------
-# synchronizer fence
-# ----------------------------------------------------------------------------
-# The pixels' synchronizers and edge-detect flops (ALWAYS_ON_CLUSTER) see
-# every edge, so they are fenced into one block, which a small tree of its
-# own clocks. The block lies between the converter column and the histogram
-# array, at the mean height of the pixel pads, and its area is that of its
-# flops at ALWAYS_ON_CLUSTER_UTILIZATION, which leaves room for the hit
-# balance's delay cells and the leaf buffers.
-source flow/lib/clock_trunk.tcl
-
-set block   [ord::get_db_block]
-set members {}
-set area    0.0
-foreach inst [$block getInsts] {
-  if {[matches_any [$inst getName] $::env(ALWAYS_ON_CLUSTER)]} {
-    lappend members $inst
-    set master [$inst getMaster]
-    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
-  }
-}
-if {[llength $members] == 0} {
-  utl::error FLW 80 "ALWAYS_ON_CLUSTER matches no instance"
-}
-
-set heights {}
-foreach port [$block getBTerms] {
-  if {[regexp {^pixel\[\d+\]$} [$port getName]]} {
-    lappend heights [lindex [inst_center [[pad_output [$port getNet]] getInst]] 1]
-  }
-}
-set converter_edge 0.0
-set sram_edge      1e9
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  set box    [$inst getBBox]
-  if {$master eq $::env(TDC_MASTER)} {
-    set converter_edge [expr {max($converter_edge, [ord::dbu_to_microns [$box xMax]])}]
-  } elseif {$master eq $::env(SRAM_MASTER)} {
-    set sram_edge [expr {min($sram_edge, [ord::dbu_to_microns [$box xMin]])}]
-  }
-}
-set core     [$block getCoreArea]
-set core_y0  [ord::dbu_to_microns [$core yMin]]
-set core_y1  [ord::dbu_to_microns [$core yMax]]
-set row      $::env(ROW_HEIGHT)
-set side     [expr {sqrt($area / $::env(ALWAYS_ON_CLUSTER_UTILIZATION))}]
-set height   [expr {ceil($side / $row) * $row}]
-set middle   [expr {min(max([tcl::mathop::+ {*}$heights] / [llength $heights], $core_y0), $core_y1)}]
-set fence_x0 [expr {($converter_edge + $sram_edge - $side) / 2.0}]
-set fence_y0 [expr {$core_y0 + round(($middle - $height / 2.0 - $core_y0) / $row) * $row}]
-
-set region [odb::dbRegion_create $block synchronizer_fence]
-$region setRegionType EXCLUSIVE
-odb::dbBox_create $region [ord::microns_to_dbu $fence_x0] [ord::microns_to_dbu $fence_y0] \
-  [ord::microns_to_dbu [expr {$fence_x0 + $side}]] [ord::microns_to_dbu [expr {$fence_y0 + $height}]]
-set group [odb::dbGroup_create $region synchronizer_fence]
-foreach inst $members {
-  $group addInst $inst
-}
-utl::info FLW 81 [format "%d flops fenced in %.0f x %.0f um at %.0f %.0f" [llength $members] $side $height $fence_x0 $fence_y0]
-
-# ----------------------------------------------------------------------------
 # global placement
 # ----------------------------------------------------------------------------
 # Timing-driven placement stays off while the scan flops wait for their
