@@ -47,14 +47,19 @@ foreach inst [$block getInsts] {
     set sram_edge [expr {min($sram_edge, [ord::dbu_to_microns [$box xMin]])}]
   }
 }
+# The fence's edges lie on the site grid and the rows, since the legalizer
+# crashed on a fence that ended between sites.
 set core     [$block getCoreArea]
+set core_x0  [ord::dbu_to_microns [$core xMin]]
 set core_y0  [ord::dbu_to_microns [$core yMin]]
 set core_y1  [ord::dbu_to_microns [$core yMax]]
 set row      $::env(ROW_HEIGHT)
+set site     [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getWidth]]
 set side     [expr {sqrt($area / $::env(ALWAYS_ON_CLUSTER_UTILIZATION))}]
 set height   [expr {ceil($side / $row) * $row}]
+set side     [expr {ceil($side / $site) * $site}]
 set middle   [expr {min(max([tcl::mathop::+ {*}$heights] / [llength $heights], $core_y0), $core_y1)}]
-set fence_x0 [expr {($converter_edge + $sram_edge - $side) / 2.0}]
+set fence_x0 [expr {$core_x0 + round((($converter_edge + $sram_edge - $side) / 2.0 - $core_x0) / $site) * $site}]
 set fence_y0 [expr {$core_y0 + round(($middle - $height / 2.0 - $core_y0) / $row) * $row}]
 
 set region [odb::dbRegion_create $block synchronizer_fence]
