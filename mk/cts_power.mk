@@ -32,6 +32,7 @@ clock-tree-cts: $(CTS_NETLIST)
 # The ratios are shown, not judged: the limits stand on the routed chip.
 power-cts: $(CTS_NETLIST)
 	@$(MAKE) --no-print-directory power-breakdown NETLIST=$(CTS_NETLIST) SPEF=$(CTS_SPEF) GATE_OUT=$(CTS_GATE_OUT) \
+	  POWER_DIR=$(CTS_GATE_OUT) \
 	  > $(CTS_GATE_OUT).log 2>&1 || { tail -20 $(CTS_GATE_OUT).log; exit 1; }
 	@tclsh scripts/gate_sim/power_classes.tcl $(CTS_GATE_OUT)/power_classes.rpt \
 	  "$(CTS_VIEWS_ODB), placement estimate, slow corner, mW" \
