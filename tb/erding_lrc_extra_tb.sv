@@ -1,0 +1,1227 @@
+// ============================================================================
+// erding_lrc_extra_tb.sv : directed cases at idle, frame boundaries, resets
+// ============================================================================
+module erding_lrc_extra_tb;
+
+  import lrc_model_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // pads
+  // --------------------------------------------------------------------------
+  logic [35:0] pixel;
+  logic        core_clk;
+  logic        core_rst_n;
+  logic        link_clk;
+  logic        link_rst_n;
+  logic [3:0]  cmd_data;
+  logic        tck;
+  logic        tms;
+  logic        tdi;
+  wire         tdo;
+  logic        trst_n;
+  logic        test_mode;
+  logic        scan_enable;
+  wire         laser_strobe;
+  wire  [15:0] readout_data;
+  wire         readout_valid;
+  wire         readout_clk;
+
+  erding_lrc dut (
+    .pixel         (pixel),
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .link_clk      (link_clk),
+    .link_rst_n    (link_rst_n),
+    .cmd_data      (cmd_data),
+    .tck           (tck),
+    .tms           (tms),
+    .tdi           (tdi),
+    .tdo           (tdo),
+    .trst_n        (trst_n),
+    .test_mode     (test_mode),
+    .scan_enable   (scan_enable),
+    .laser_strobe  (laser_strobe),
+    .readout_data  (readout_data),
+    .readout_valid (readout_valid),
+    .readout_clk   (readout_clk)
+  );
+
+  // --------------------------------------------------------------------------
+  // timing
+  // --------------------------------------------------------------------------
+  localparam longint CORE_ORIGIN_PS = 5000;
+  localparam longint LINK_ORIGIN_PS = 2893;
+  localparam longint TCK_ORIGIN_PS  = 7310;
+  localparam longint LINK_PERIOD_PS = 10000;
+  localparam longint TCK_PERIOD_PS  = 50000;
+
+  // minimum reset lengths
+  localparam longint CORE_RESET_PS  = 43_500;
+  localparam longint LINK_RESET_PS  = 40_000;
+  localparam longint TCK_RESET_PS   = 100_000;
+
+  // A request toggle this close before a core edge may resolve one cycle
+  // late in the synchronizer model, which uses 1 ns.
+  localparam longint LATE_MARGIN_PS = 1500;
+
+  // pixel pulses start this far into a core cycle
+  localparam longint PIXEL_OFFSET_PS = 3000;
+  localparam longint PULSE_HIGH_PS   = 12_000;
+
+  localparam int STOPPED = 0;
+  localparam int OPEN    = 1;
+
+  string  test_name;
+  int     seed;
+  real    period_ns;
+  longint period_ps;
+  int     errors;
+  int     checks;
+
+  // The time passes through a real, since $realtime inside an integer
+  // expression is taken at whole nanoseconds.
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return $rtoi(now * 1000.0 + 0.5);
+  endfunction
+
+  task automatic wait_ps(longint delay);
+    if (delay > 0) #(real'(delay) / 1000.0);
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "idle";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.695;
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    void'($urandom(seed));
+    errors = 0;
+    checks = 0;
+  end
+
+  // --------------------------------------------------------------------------
+  // clocks and edge counts
+  // --------------------------------------------------------------------------
+  initial begin
+    core_clk = 1'b0;
+    #1ps;
+    wait_ps(CORE_ORIGIN_PS - 1);
+    forever begin
+      core_clk = 1'b1;
+      wait_ps(period_ps / 2);
+      core_clk = 1'b0;
+      wait_ps(period_ps - period_ps / 2);
+    end
+  end
+
+  initial begin
+    link_clk = 1'b0;
+    wait_ps(LINK_ORIGIN_PS);
+    forever begin
+      link_clk = 1'b1;
+      wait_ps(LINK_PERIOD_PS / 2);
+      link_clk = 1'b0;
+      wait_ps(LINK_PERIOD_PS / 2);
+    end
+  end
+
+  initial begin
+    tck = 1'b0;
+    wait_ps(TCK_ORIGIN_PS);
+    forever begin
+      tck = 1'b1;
+      wait_ps(TCK_PERIOD_PS / 2);
+      tck = 1'b0;
+      wait_ps(TCK_PERIOD_PS / 2);
+    end
+  end
+
+  // core edge n rises at CORE_ORIGIN_PS + n periods
+  longint core_edge = -1;
+  int     link_edges_since_release = 1000;
+  int     tck_edges_since_release  = 1000;
+  int     core_edges_since_release = 1000;
+
+  always @(posedge core_clk) begin
+    core_edge = core_edge + 1;
+    core_edges_since_release++;
+  end
+
+  always @(posedge link_clk) link_edges_since_release++;
+  always @(posedge tck) tck_edges_since_release++;
+
+  function automatic longint edge_time(longint n);
+    return CORE_ORIGIN_PS + n * period_ps;
+  endfunction
+
+  // first core edge strictly after t
+  function automatic longint edge_after(longint t);
+    if (t < CORE_ORIGIN_PS) return 0;
+    return (t - CORE_ORIGIN_PS) / period_ps + 1;
+  endfunction
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic link_cycles(int count);
+    repeat (count) @(posedge link_clk);
+  endtask
+
+  task automatic wait_edge(longint n);
+    while (core_edge < n) @(posedge core_clk);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // checking
+  // --------------------------------------------------------------------------
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) $display("ERROR at %0.3f ns: %s", real'(now_ps()) / 1000.0, message);
+  endfunction
+
+  function automatic void expect_equal(string what, longint seen, longint expected);
+    checks++;
+    if (seen != expected) fail($sformatf("%s: expected 0x%0h (%0d), seen 0x%0h (%0d)", what, expected, expected, seen, seen));
+  endfunction
+
+  function automatic void expect_true(string what, bit condition);
+    checks++;
+    if (!condition) fail(what);
+  endfunction
+
+  bit monitors_on = 0;
+
+  initial begin
+    #1ps;
+    wait_ps(64'd3_000_000_000);
+    $error("watchdog: run %s did not finish", test_name);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // --------------------------------------------------------------------------
+  // pixels
+  // --------------------------------------------------------------------------
+  logic [35:0] pixel_level = '0;
+
+  assign pixel = pixel_level;
+
+  task automatic pulse_at(int index, longint rise_ps);
+    fork
+      begin
+        wait_ps(rise_ps - now_ps());
+        pixel_level[index] = 1'b1;
+        wait_ps(PULSE_HIGH_PS);
+        pixel_level[index] = 1'b0;
+      end
+    join_none
+  endtask
+
+  // A rise inside cycle n is first sampled at edge n+1 and detected in cycle
+  // n+2. As the edge of a shot starting in cycle L, cycle L+c is coarse time c.
+  function automatic longint rise_in_cycle(longint n);
+    return edge_time(n) + PIXEL_OFFSET_PS;
+  endfunction
+
+  // two pixels of one group in one cycle, which fires at threshold 2
+  task automatic coincidence(int group, int first, longint cycle);
+    pulse_at(6 * group + first, rise_in_cycle(cycle));
+    pulse_at(6 * group + first + 1, rise_in_cycle(cycle) + 100);
+  endtask
+
+  // the bin of an edge at PIXEL_OFFSET_PS into the cycle of coarse time c
+  function automatic int bin_of(int coarse);
+    return 4 * coarse + int'((4 * PIXEL_OFFSET_PS) / period_ps);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // laser strobe
+  // --------------------------------------------------------------------------
+  longint strobe_rises[$];
+
+  always @(posedge laser_strobe) begin
+    if (monitors_on) begin
+      if ((now_ps() - CORE_ORIGIN_PS) % period_ps != 0) fail("laser_strobe rose away from a core edge");
+      if (test_mode) fail("laser_strobe rose in test mode");
+      strobe_rises.push_back((now_ps() - CORE_ORIGIN_PS) / period_ps);
+    end
+  end
+
+  // no port acts while the logic behind it is in reset or in test mode
+  always @(negedge core_clk) begin
+    if (monitors_on && (!core_rst_n || test_mode) && laser_strobe !== 1'b0) fail("laser_strobe high in core reset or test mode");
+  end
+
+  // --------------------------------------------------------------------------
+  // command link
+  // --------------------------------------------------------------------------
+  initial cmd_data = 4'h0;
+
+  // A command is complete at the link edge after its last nibble is sampled.
+  task automatic send_nibbles(logic [3:0] nibbles[$], output longint complete_ps);
+    foreach (nibbles[i]) begin
+      @(negedge link_clk);
+      cmd_data = nibbles[i];
+    end
+    @(posedge link_clk);
+    complete_ps = now_ps() + LINK_PERIOD_PS;
+    @(negedge link_clk);
+    cmd_data = 4'h0;
+  endtask
+
+  // The same, completing at a given future link edge
+  task automatic send_nibbles_at(logic [3:0] nibbles[$], longint complete_ps);
+    longint first_drive;
+    longint complete;
+    first_drive = complete_ps - nibbles.size() * LINK_PERIOD_PS - LINK_PERIOD_PS / 2;
+    if (first_drive - 1000 < now_ps()) fail("command planned in the past");
+    wait_ps(first_drive - 1000 - now_ps());
+    send_nibbles(nibbles, complete);
+    if (complete != complete_ps) fail($sformatf("command completed at %0d ps, planned %0d ps", complete, complete_ps));
+  endtask
+
+  // Cycle C of a command begins at the third core edge after the link edge
+  // that completes it, or at the fourth when the request resolves late.
+  function automatic longint command_cycle(longint complete_ps);
+    return edge_after(complete_ps) + 2;
+  endfunction
+
+  function automatic bit may_be_late(longint complete_ps);
+    return edge_time(edge_after(complete_ps)) - complete_ps < LATE_MARGIN_PS;
+  endfunction
+
+  // first link edge at least `lead` link cycles ahead whose command starts
+  // in cycle `earliest` or later and cannot resolve late
+  function automatic longint plan_complete(longint earliest, int lead);
+    longint k;
+    k = now_ps() + lead * LINK_PERIOD_PS;
+    k = LINK_ORIGIN_PS + ((k - LINK_ORIGIN_PS) / LINK_PERIOD_PS + 1) * LINK_PERIOD_PS;
+    while (command_cycle(k) < earliest || may_be_late(k)) k += LINK_PERIOD_PS;
+    return k;
+  endfunction
+
+  task automatic write_register(logic [7:0] addr, logic [15:0] data);
+    logic [3:0] nibbles[$];
+    longint     complete;
+    nibbles.delete();
+    encode_write(addr, data, nibbles);
+    send_nibbles(nibbles, complete);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // readout link
+  // --------------------------------------------------------------------------
+  class readout_packet;
+    logic [15:0] header;
+    logic [15:0] words[$];
+    int          length;
+    int          order;
+  endclass
+
+  readout_packet current;
+  readout_packet frames[$];
+  int            register_count = 0;
+  logic [15:0]   register_value;
+  logic [15:0]   register_header;
+  int            packet_sequence = 0;
+  int            register_sequence;
+  bit            readout_ignored = 0;
+  longint        readout_cycle = 0;
+
+  function automatic int packet_length(logic [15:0] header);
+    if (header[15:14] == PACKET_FRAME) return 1 + NUM_BINS * popcount6(header[5:0]);
+    if (header[15:14] == PACKET_REGISTER) return 2;
+    return 0;
+  endfunction
+
+  always @(negedge readout_clk) begin
+    readout_cycle++;
+    if (monitors_on && !link_rst_n && readout_valid !== 1'b0) fail("readout_valid high in link reset");
+    if (!monitors_on || readout_ignored) begin
+      current = null;
+    end else if (readout_valid === 1'b1) begin
+      if (current == null) begin
+        current        = new();
+        current.header = readout_data;
+        current.length = packet_length(readout_data);
+        if (current.length == 0) begin
+          fail($sformatf("readout word 0x%04h outside a packet", readout_data));
+          current = null;
+        end
+      end else begin
+        current.words.push_back(readout_data);
+      end
+      if (current != null && current.words.size() + 1 == current.length) begin
+        current.order = packet_sequence++;
+        if (current.header[15:14] == PACKET_REGISTER) begin
+          register_header   = current.header;
+          register_value    = current.words[0];
+          register_sequence = current.order;
+          register_count++;
+        end else begin
+          frames.push_back(current);
+        end
+        current = null;
+      end
+    end else if (readout_valid === 1'b0) begin
+      if (current != null) fail($sformatf("readout_valid low after word %0d of a packet", current.words.size()));
+      current = null;
+    end else begin
+      fail("readout_valid unknown");
+    end
+  end
+
+  // words of the frame packet on the link so far, header included
+  function automatic int frame_words_sent();
+    if (current == null || current.header[15:14] != PACKET_FRAME) return 0;
+    return current.words.size() + 1;
+  endfunction
+
+  task automatic send_read(logic [7:0] addr, output longint complete_ps);
+    logic [3:0] nibbles[$];
+    nibbles.delete();
+    encode_read(addr, nibbles);
+    send_nibbles(nibbles, complete_ps);
+  endtask
+
+  task automatic wait_register(int count_before, output logic [15:0] value, output bit ok);
+    longint limit;
+    limit = now_ps() + 80_000_000;
+    while (register_count == count_before && now_ps() < limit) @(posedge link_clk);
+    ok    = register_count > count_before;
+    value = register_value;
+  endtask
+
+  task automatic read_register(logic [7:0] addr, output logic [15:0] value, output bit ok);
+    int     previous;
+    longint complete;
+    previous = register_count;
+    send_read(addr, complete);
+    wait_register(previous, value, ok);
+  endtask
+
+  task automatic check_register(logic [7:0] addr, logic [15:0] expected, string when = "");
+    logic [15:0] value;
+    bit          ok;
+    read_register(addr, value, ok);
+    checks++;
+    if (!ok) fail($sformatf("no answer to the read of register 0x%02h %s", addr, when));
+    else expect_equal($sformatf("register 0x%02h %s", addr, when), value, expected);
+  endtask
+
+  task automatic wait_frames(int count, longint timeout_ns);
+    longint limit;
+    limit = now_ps() + timeout_ns * 1000;
+    while (frames.size() < count && now_ps() < limit) @(posedge link_clk);
+    if (frames.size() < count) fail($sformatf("frame packet %0d not received within %0d ns", count - 1, timeout_ns));
+  endtask
+
+  // header, and the bins of every group in the mask: one count in `bin` of
+  // the groups in `hits`, every other bin zero
+  function automatic void check_frame(int index, int number, logic [5:0] mask, logic [5:0] hits, int bin);
+    int slot;
+    if (index >= frames.size()) return;
+    expect_equal($sformatf("header of frame packet %0d", index), frames[index].header, frame_header(number, mask));
+    if (frames[index].header[5:0] != mask) return;
+    slot = 0;
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      int count;
+      if (!mask[g]) continue;
+      count = 0;
+      for (int b = 0; b < NUM_BINS; b++) begin
+        logic [15:0] word;
+        word = frames[index].words[slot * NUM_BINS + b];
+        if (word != ((hits[g] && b == bin) ? 1 : 0)) count++;
+      end
+      expect_equal($sformatf("bins of group %0d in frame %0d that differ", g, number), count, 0);
+      slot++;
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // clock pins of the macros and converters
+  // --------------------------------------------------------------------------
+  // The macro and converter models count the edges at their clock pins.
+  // Counts are taken between falling core edges, so that a gated edge and
+  // the core edge that made it fall on the same side.
+  typedef struct {
+    longint macro_rises[NUM_MACROS][4];
+    longint converter_rises[NUM_CONVERTERS];
+    longint cycle;
+  } pin_count_t;
+
+  task automatic count_pins(output pin_count_t count);
+    @(negedge core_clk);
+    count.macro_rises     = sram_clock_rises;
+    count.converter_rises = converter_clock_rises;
+    count.cycle           = core_edge;
+  endtask
+
+  // every clock pin of the macros of `groups` and of `converters` saw no
+  // edge (stopped) or every core edge (open) between the counts
+  function automatic void expect_pins(string when, logic [5:0] groups, logic [5:0] converters, int state, pin_count_t first, pin_count_t last);
+    longint cycles;
+    int     wrong;
+    cycles = last.cycle - first.cycle;
+    wrong  = 0;
+    for (int m = 0; m < NUM_MACROS; m++) begin
+      if (!groups[m / 2]) continue;
+      for (int p = 0; p < 4; p++) begin
+        longint rises;
+        rises = last.macro_rises[m][p] - first.macro_rises[m][p];
+        if (rises != ((state == OPEN) ? cycles : 0)) begin
+          wrong++;
+          if (wrong <= 4) $display("  %0d edges in %0d cycles at pin %0d of macro %0d", rises, cycles, p, m);
+        end
+      end
+    end
+    for (int k = 0; k < NUM_CONVERTERS; k++) begin
+      longint rises;
+      if (!converters[k]) continue;
+      rises = last.converter_rises[k] - first.converter_rises[k];
+      if (rises != ((state == OPEN) ? cycles : 0)) begin
+        wrong++;
+        if (wrong <= 4) $display("  %0d edges in %0d cycles at converter %0d", rises, cycles, k);
+      end
+    end
+    checks++;
+    if (wrong > 0) fail($sformatf("%0d clock pins not %s %s", wrong, (state == OPEN) ? "open" : "stopped", when));
+  endfunction
+
+  task automatic expect_pins_over(string when, int cycles, int state);
+    pin_count_t first;
+    pin_count_t last;
+    count_pins(first);
+    core_cycles(cycles);
+    count_pins(last);
+    expect_pins(when, 6'h3F, 6'h3F, state, first, last);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // JTAG
+  // --------------------------------------------------------------------------
+  initial begin
+    tms = 1'b1;
+    tdi = 1'b0;
+  end
+
+  task automatic jtag_step(input logic tms_value, input logic tdi_value, output logic tdo_value);
+    @(negedge tck);
+    tms = tms_value;
+    tdi = tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  // from Run-Test/Idle to Run-Test/Idle
+  task automatic jtag_shift(input bit instruction, input int length, input logic [31:0] value, output logic [31:0] captured);
+    logic unused;
+    captured = '0;
+    jtag_step(1'b1, 1'b0, unused);
+    if (instruction) jtag_step(1'b1, 1'b0, unused);
+    jtag_step(1'b0, 1'b0, unused);
+    jtag_step(1'b0, 1'b0, unused);
+    for (int i = 0; i < length; i++) jtag_step(i == length - 1, value[i], captured[i]);
+    jtag_step(1'b1, 1'b0, unused);
+    jtag_step(1'b0, 1'b0, unused);
+  endtask
+
+  // TMS stays high until the TAP accepts it, at the 3rd edge after release
+  task automatic jtag_after_reset();
+    logic unused;
+    tms = 1'b1;
+    while (tck_edges_since_release < 2) @(posedge tck);
+    jtag_step(1'b0, 1'b0, unused);
+  endtask
+
+  task automatic check_idcode(string when);
+    logic [31:0] captured;
+    jtag_shift(0, 32, 32'h0, captured);
+    expect_equal({"IDCODE ", when}, captured, IDCODE_VALUE);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // resets
+  // --------------------------------------------------------------------------
+  task automatic release_core();
+    core_rst_n               = 1'b1;
+    core_edges_since_release = 0;
+    link_edges_since_release = 0;
+  endtask
+
+  task automatic release_link();
+    link_rst_n               = 1'b1;
+    link_edges_since_release = 0;
+  endtask
+
+  task automatic release_tap();
+    trst_n                  = 1'b1;
+    tck_edges_since_release = 0;
+  endtask
+
+  // The first nibble of the first command is sampled at the 8th link edge
+  // after the later of the core and link reset releases.
+  task automatic wait_first_command();
+    while (link_edges_since_release < 7) @(posedge link_clk);
+  endtask
+
+  // the clear of all banks that follows a core reset
+  task automatic wait_clear();
+    while (core_edges_since_release < 640) @(posedge core_clk);
+  endtask
+
+  // Every root gate is open from the core reset through the clear that
+  // follows it, checked between the 20th and the 500th edge after release.
+  task automatic expect_clear_open(string when);
+    pin_count_t first;
+    pin_count_t last;
+    while (core_edges_since_release < 20) @(posedge core_clk);
+    count_pins(first);
+    while (core_edges_since_release < 500) @(posedge core_clk);
+    count_pins(last);
+    expect_pins({"in the clear after ", when}, 6'h3F, 6'h3F, OPEN, first, last);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // shared steps
+  // --------------------------------------------------------------------------
+  // one-shot frames of 16 cycles, strobe enabled, threshold 2 and window 2
+  task automatic configure_short_frames(logic [5:0] mask);
+    write_register(REG_SHOT_PERIOD, 16'd16);
+    write_register(REG_FRAME_SHOTS, 16'd1);
+    write_register(REG_LASER, 16'h0041);
+    for (int g = 0; g < NUM_GROUPS; g++) write_register(REG_GROUP_CONFIG + g, group_config_value(2, 2));
+    write_register(REG_GROUP_ENABLE, {10'd0, mask});
+  endtask
+
+  // The write of run that completes at `complete` starts the frame in cycle
+  // F = C+1, and the strobe rises at edge L = C+2 (C+3 when late).
+  task automatic expect_first_shot(string when, longint complete, int rises_before);
+    longint shot;
+    longint limit;
+    limit = now_ps() + 2_000_000;
+    while (strobe_rises.size() == rises_before && now_ps() < limit) @(posedge core_clk);
+    checks++;
+    if (strobe_rises.size() == rises_before) begin
+      fail({"no strobe after the write of run ", when});
+      return;
+    end
+    shot = strobe_rises[rises_before];
+    if (!(shot == command_cycle(complete) + 2 || (may_be_late(complete) && shot == command_cycle(complete) + 3))) begin
+      fail($sformatf("strobe at edge %0d, %0d edges after cycle C of the write of run %s, 2 expected", shot, shot - command_cycle(complete), when));
+    end
+  endtask
+
+  // Frame of one shot started from idle. Every group in `hits` has a
+  // coincidence at coarse time 0, the earliest that can be binned.
+  task automatic frame_from_idle(string when, logic [5:0] hits, int number);
+    logic [3:0] nibbles[$];
+    longint     complete;
+    longint     first_shot;
+    int         rises;
+    int         received;
+    complete   = plan_complete(0, 12);
+    first_shot = command_cycle(complete) + 2;
+    for (int g = 0; g < NUM_GROUPS; g++) if (hits[g]) coincidence(g, 0, first_shot);
+    rises    = strobe_rises.size();
+    received = frames.size();
+    nibbles.delete();
+    encode_write(REG_CONTROL, 16'h0001, nibbles);
+    send_nibbles_at(nibbles, complete);
+    write_register(REG_CONTROL, 16'h0000);
+    expect_first_shot(when, complete, rises);
+    wait_frames(received + 1, 60_000);
+    check_frame(received, number, hits, hits, bin_of(0));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // A. ambient counter saturation
+  // --------------------------------------------------------------------------
+  // The counters are preloaded through the hierarchy at a falling core edge
+  // with no pixel edge in flight, since no register presets them and 16.7
+  // million edges would take 0.29 s of chip time.
+  logic [23:0] preload_value [NUM_PIXELS];
+  event        preload_event;
+
+  for (genvar p = 0; p < NUM_PIXELS; p++) begin : g_preload
+    always @(preload_event) dut.u_core.u_pixel_capture.g_pixel[p].count = preload_value[p];
+  end
+
+  int ambient_expected [NUM_PIXELS];
+
+  task automatic pulse_every_pixel(int count);
+    repeat (count) begin
+      @(posedge core_clk);
+      for (int p = 0; p < NUM_PIXELS; p++) pulse_at(p, now_ps() + PIXEL_OFFSET_PS);
+      for (int p = 0; p < NUM_PIXELS; p++) if (ambient_expected[p] < 24'hFFFFFF) ambient_expected[p]++;
+      core_cycles(3);
+    end
+    core_cycles(4);
+  endtask
+
+  task automatic check_ambient_all(string when, bit both_halves);
+    for (int p = 0; p < NUM_PIXELS; p++) begin
+      check_register(REG_AMBIENT + 2 * p, ambient_expected[p][15:0], $sformatf("(AMBIENT_LO %0d %s)", p, when));
+      if (both_halves) check_register(REG_AMBIENT + 2 * p + 1, {8'h00, ambient_expected[p][23:16]}, $sformatf("(AMBIENT_HI %0d %s)", p, when));
+    end
+  endtask
+
+  task automatic run_ambient();
+    // odd pixels just below saturation, even pixels below a carry into the
+    // upper half
+    @(negedge core_clk);
+    for (int p = 0; p < NUM_PIXELS; p++) begin
+      preload_value[p]    = (p % 2 == 1) ? 24'hFFFFFD : 24'hFEFFFE;
+      ambient_expected[p] = preload_value[p];
+    end
+    ->preload_event;
+    core_cycles(2);
+
+    // the snapshot changes only with a read of AMBIENT_LO
+    check_register(REG_AMBIENT + 1, 16'h0000, "(AMBIENT_HI 0 before its AMBIENT_LO read)");
+    pulse_every_pixel(1);
+    check_ambient_all("one below saturation", 1);
+    pulse_every_pixel(2);
+    check_ambient_all("saturated", 1);
+    pulse_every_pixel(3);
+    check_ambient_all("held at saturation", 1);
+
+    // ambient_clear, then counting from 0 again
+    write_register(REG_CONTROL, 16'h0002);
+    core_cycles(8);
+    for (int p = 0; p < NUM_PIXELS; p++) ambient_expected[p] = 0;
+    pulse_every_pixel(1);
+    check_ambient_all("after ambient_clear", 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // B. first cycle of a frame whose group enables differ from the frame before
+  // --------------------------------------------------------------------------
+  // Frames N, N+1 and N+2 run back to back with groups 0, 1 and 0. The group
+  // enable is taken at frame_start in cycle F and applies from edge F+1, so
+  // a coincidence detected in cycle L = F+1 is judged with the new frame's
+  // enables (specification, coincidence rule and root gates at frame starts).
+  // Its edges lie before the first shot, L-1 > the last shot + 127, so a
+  // group that fires there has its event dropped by the range check, with a
+  // running converter and a defined age. The reference model judges cycle L
+  // with the previous frame's enables, so it would count nothing at the
+  // first boundary and one range drop at the second; this case is checked
+  // against the specification only.
+  task automatic run_first_cycle();
+    localparam int PERIOD = 160;
+    localparam int SHOTS  = 6;
+    longint      first;
+    longint      boundary_1;
+    longint      boundary_2;
+    logic [15:0] value;
+    bit          ok;
+    write_register(REG_SHOT_PERIOD, 16'(PERIOD));
+    write_register(REG_FRAME_SHOTS, 16'(SHOTS));
+    write_register(REG_LASER, 16'h0041);
+    write_register(REG_GROUP_CONFIG + 0, group_config_value(2, 2));
+    write_register(REG_GROUP_CONFIG + 1, group_config_value(2, 2));
+    write_register(REG_GROUP_ENABLE, 16'h0001);
+    write_register(REG_CONTROL, 16'h0004);
+    write_register(REG_CONTROL, 16'h0001);
+    while (strobe_rises.size() == 0) @(posedge core_clk);
+    first      = strobe_rises[0];
+    boundary_1 = first + SHOTS * PERIOD;
+    boundary_2 = boundary_1 + SHOTS * PERIOD;
+
+    // frame N: group 0 binned, group 1 parked
+    coincidence(0, 0, first + 40);
+    coincidence(1, 0, first + PERIOD + 40);
+
+    // first boundary: group 1 newly enabled fires in cycle L
+    coincidence(1, 2, boundary_1 - 2);
+    coincidence(1, 4, boundary_1 + 40);
+    coincidence(0, 2, boundary_1 + 40);
+
+    // second boundary: group 1 newly disabled stays silent in cycle L
+    coincidence(1, 2, boundary_2 - 2);
+    coincidence(0, 0, boundary_2 + 40);
+    coincidence(1, 0, boundary_2 + 40);
+
+    core_cycles(100);
+    write_register(REG_GROUP_ENABLE, 16'h0002);
+    wait_edge(boundary_1 + 100);
+    expect_equal("first shot of frame N+1", strobe_rises[SHOTS], boundary_1);
+    write_register(REG_GROUP_ENABLE, 16'h0001);
+    check_register(REG_DROP_RANGE, 16'd1, "after the first boundary");
+    check_register(REG_DROP_AGE, 16'd0, "after the first boundary");
+    check_register(REG_EVENTS, 16'd2, "after the first boundary");
+    wait_edge(boundary_2 + 100);
+    expect_equal("first shot of frame N+2", strobe_rises[2 * SHOTS], boundary_2);
+    write_register(REG_CONTROL, 16'h0000);
+    check_register(REG_DROP_RANGE, 16'd1, "after the second boundary");
+    check_register(REG_DROP_AGE, 16'd0, "after the second boundary");
+
+    wait_frames(3, 80_000);
+    check_frame(0, 0, 6'h01, 6'h01, bin_of(40));
+    check_frame(1, 1, 6'h02, 6'h02, bin_of(40));
+    check_frame(2, 2, 6'h01, 6'h01, bin_of(40));
+    check_register(REG_EVENTS, 16'd3, "after three frames");
+    check_register(REG_DROP_BUSY, 16'd0, "after three frames");
+    check_register(REG_DROP_RANGE, 16'd1, "after three frames");
+    read_register(REG_BAD_COMMANDS, value, ok);
+    expect_true("BAD_COMMANDS answered and 0", ok && value == 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // C. register access and frame start at idle
+  // --------------------------------------------------------------------------
+  // The read of an ambient counter includes every edge detected up to cycle
+  // C and none detected after cycle C+1.
+  task automatic ambient_read_window(int index, int detected_offset, int expected);
+    logic [3:0]  nibbles[$];
+    longint      complete;
+    longint      cycle;
+    int          previous;
+    logic [15:0] value;
+    bit          ok;
+    complete = plan_complete(0, 4);
+    cycle    = command_cycle(complete);
+    pulse_at(index, rise_in_cycle(cycle + detected_offset - 2));
+    nibbles.delete();
+    encode_read(REG_AMBIENT + 2 * index, nibbles);
+    previous = register_count;
+    send_nibbles_at(nibbles, complete);
+    wait_register(previous, value, ok);
+    expect_true($sformatf("answer to the ambient read with an edge detected in cycle C with offset %0d", detected_offset), ok);
+    if (ok) expect_equal($sformatf("AMBIENT_LO %0d with an edge detected in cycle C with offset %0d", index, detected_offset), value, expected);
+    core_cycles(8);
+  endtask
+
+  task automatic run_idle();
+    int          frame;
+    longint      complete;
+    logic [15:0] value;
+    bit          ok;
+
+    // at idle every gate is closed, and writes with run low open none
+    expect_pins_over("at idle", 64, STOPPED);
+    configure_short_frames(6'h3F);
+    write_register(REG_CONTROL, 16'h0004);
+    core_cycles(32);
+    expect_pins_over("after writes at idle", 64, STOPPED);
+    check_register(REG_ID, CHIP_ID, "at idle");
+    check_register(REG_SHOT_PERIOD, 16'd16, "at idle");
+
+    // write of run at idle: exact first shot, and every group bins its
+    // edge at coarse time 0
+    frame_from_idle("at idle", 6'h3F, 0);
+    check_register(REG_EVENTS, 16'd6, "after the frame from idle");
+    core_cycles(100);
+    expect_pins_over("after the frame from idle", 64, STOPPED);
+
+    // read at idle: an edge detected in cycle C+2 is not seen, one detected
+    // in cycle C is
+    ambient_read_window(20, 2, 0);
+    ambient_read_window(20, 0, 2);
+    ambient_read_window(20, -1, 3);
+    ambient_read_window(20, 2, 3);
+
+    // Write of run swept from 16 link cycles before the last word of a
+    // frame packet to 4 after it, across the closing of every gate.
+    write_register(REG_GROUP_ENABLE, 16'h0001);
+    frame = frames.size();
+    write_register(REG_CONTROL, 16'h0001);
+    write_register(REG_CONTROL, 16'h0000);
+    for (int j = -16; j <= 4; j++) begin
+      int         rises;
+      logic [3:0] nibbles[$];
+      rises = strobe_rises.size();
+      if (j < 0) begin
+        while (frame_words_sent() != NUM_BINS + 1 + j) @(posedge link_clk);
+      end else begin
+        while (frames.size() == frame) @(posedge link_clk);
+        link_cycles(j);
+      end
+      nibbles.delete();
+      encode_write(REG_CONTROL, 16'h0001, nibbles);
+      send_nibbles(nibbles, complete);
+      write_register(REG_CONTROL, 16'h0000);
+      expect_first_shot($sformatf("%0d link cycles from the last word of a frame", j), complete, rises);
+      while (frames.size() <= frame) @(posedge link_clk);
+      frame++;
+    end
+    wait_frames(frame + 1, 20_000);
+    for (int i = 1; i < frames.size(); i++) check_frame(i, i, 6'h01, 6'h00, 0);
+    expect_equal("frame packets of the sweep", frames.size(), 23);
+
+    // Write swept from 0 to 20 link cycles after a read, across its
+    // response and the closing of the gates behind it. The next read
+    // follows the response after up to 6 link cycles.
+    for (int j = 0; j <= 20; j++) begin
+      int          previous;
+      logic [15:0] config_value;
+      config_value = group_config_value(j + 1, j % 8);
+      previous = register_count;
+      send_read(REG_ID, complete);
+      link_cycles(j);
+      write_register(REG_GROUP_CONFIG + 5, config_value);
+      wait_register(previous, value, ok);
+      expect_true($sformatf("ID answered %0d link cycles before a write", j), ok && value == CHIP_ID);
+      link_cycles(j % 7);
+      check_register(REG_GROUP_CONFIG + 5, config_value, $sformatf("written %0d link cycles after a read", j));
+    end
+    check_register(REG_BAD_COMMANDS, 16'd0, "after the sweeps");
+    core_cycles(100);
+    expect_pins_over("after the sweeps", 64, STOPPED);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // C. a drain and a register response that meet
+  // --------------------------------------------------------------------------
+  // A read accepted in cycle C has its response header sampled at edge C+4.
+  // With C+4 before the swap edge W the response is under way at
+  // drain_start and goes first. With C+4 at W the two meet in one cycle, and
+  // later the read falls in the frame packet, so the frame goes first.
+  // Neither packet may be cut or mixed with the other.
+  task automatic run_meet();
+    logic [3:0] nibbles[$];
+    int         frame;
+    int         orders [2];
+    frame     = 0;
+    orders[0] = 0;
+    orders[1] = 0;
+    configure_short_frames(6'h01);
+    write_register(REG_GROUP_CONFIG + 2, 16'h0305);
+    for (int pass = 0; pass < 2; pass++) begin
+      logic [5:0] mask;
+      mask = (pass == 0) ? 6'h01 : 6'h00;
+      write_register(REG_GROUP_ENABLE, {10'd0, mask});
+      for (int offset = -10; offset <= 2; offset++) begin
+        longint complete;
+        longint swap;
+        longint read_complete;
+        longint actual;
+        int     rises;
+        int     previous;
+        logic [15:0] value;
+        bit     ok;
+        bit     register_first;
+        complete = plan_complete(0, 10);
+        rises    = strobe_rises.size();
+        nibbles.delete();
+        encode_write(REG_CONTROL, 16'h0001, nibbles);
+        send_nibbles_at(nibbles, complete);
+        write_register(REG_CONTROL, 16'h0000);
+        swap = command_cycle(complete) + 2 + FRAME_GUARD;
+        expect_first_shot("before a meeting read", complete, rises);
+        read_complete = plan_complete(swap + offset, 2);
+        actual = command_cycle(read_complete) - swap;
+        nibbles.delete();
+        encode_read(REG_GROUP_CONFIG + 2, nibbles);
+        previous = register_count;
+        send_nibbles_at(nibbles, read_complete);
+        wait_register(previous, value, ok);
+        wait_frames(frame + 1, 60_000);
+        expect_true($sformatf("answer to the read in cycle W with offset %0d", actual), ok && value == 16'h0305);
+        if (frames.size() > frame) begin
+          register_first = register_sequence < frames[frame].order;
+          check_frame(frame, frame, mask, 6'h00, 0);
+          if (actual <= -5) expect_true($sformatf("response ahead of the frame packet for a read in cycle W with offset %0d", actual), register_first);
+          if (actual >= -4) expect_true($sformatf("response after the frame packet for a read in cycle W with offset %0d", actual), !register_first);
+          $display("mask %02h read in cycle W with offset %0d: %s first", mask, actual, register_first ? "response" : "frame");
+          orders[register_first]++;
+        end
+        frame++;
+        core_cycles(40);
+      end
+    end
+    expect_true("both orders seen in the sweep", orders[0] > 0 && orders[1] > 0);
+    check_register(REG_BAD_COMMANDS, 16'd0, "after the meeting reads");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // C. each reset alone and together at idle
+  // --------------------------------------------------------------------------
+  // registers written before a reset, and reads that move the FIFO pointers
+  int pixel_3_edges = 0;
+
+  task automatic load_state(logic [15:0] enable, int reads);
+    write_register(REG_GROUP_ENABLE, enable);
+    write_register(REG_SHOT_PERIOD, 16'h0123);
+    pulse_at(3, rise_in_cycle(core_edge + 2));
+    core_cycles(6);
+    pulse_at(3, rise_in_cycle(core_edge + 2));
+    core_cycles(6);
+    pixel_3_edges += 2;
+    for (int i = 0; i < reads; i++) check_register(REG_ID, CHIP_ID, "before a reset");
+  endtask
+
+  task automatic expect_core_kept(logic [15:0] enable, string when);
+    check_register(REG_GROUP_ENABLE, enable, when);
+    check_register(REG_SHOT_PERIOD, 16'h0123, when);
+    check_register(REG_AMBIENT + 6, 16'(pixel_3_edges), when);
+    check_register(REG_LOST_FRAMES, 16'd0, when);
+  endtask
+
+  task automatic expect_core_reset(string when);
+    fork
+      expect_clear_open(when);
+    join_none
+    check_register(REG_STATUS, 16'h0002, when);
+    check_register(REG_GROUP_ENABLE, 16'h003F, when);
+    check_register(REG_SHOT_PERIOD, 16'd256, when);
+    check_register(REG_AMBIENT + 6, 16'd0, when);
+    pixel_3_edges = 0;
+    wait_clear();
+    check_register(REG_STATUS, 16'h0000, {when, ", clear done"});
+    expect_pins_over({"at idle after ", when}, 64, STOPPED);
+  endtask
+
+  // a read whose nibbles all fall inside a link reset is ignored
+  task automatic link_reset_alone(string when);
+    logic [3:0] nibbles[$];
+    int         previous;
+    load_state(16'h0015, 3);
+    nibbles.delete();
+    encode_read(REG_ID, nibbles);
+    previous = register_count;
+    @(negedge link_clk);
+    wait_ps($urandom_range(0, 4000));
+    fork
+      begin
+        link_rst_n = 1'b0;
+        wait_ps(LINK_RESET_PS);
+        release_link();
+      end
+      foreach (nibbles[i]) begin
+        cmd_data = nibbles[i];
+        @(negedge link_clk);
+      end
+    join
+    cmd_data = 4'h0;
+    wait_first_command();
+    check_register(REG_ID, CHIP_ID, {"first command after ", when});
+    expect_equal({"responses to the read inside ", when}, register_count, previous + 1);
+    expect_core_kept(16'h0015, {"after ", when});
+  endtask
+
+  // A read completed while the link side sees the core in reset is
+  // discarded. It completes at the 4th link edge after the assertion, which
+  // the link side sees at its 3rd edge at the latest and whose release it
+  // sees no earlier than its 2nd edge after the release.
+  task automatic core_reset_alone(string when);
+    logic [3:0] nibbles[$];
+    longint     assertion;
+    longint     complete;
+    int         previous;
+    load_state(16'h0015, 2);
+    @(negedge link_clk);
+    complete  = now_ps() + LINK_PERIOD_PS / 2 + 6 * LINK_PERIOD_PS;
+    assertion = complete - 4 * LINK_PERIOD_PS + 1000 + $urandom_range(0, 8000);
+    nibbles.delete();
+    encode_read(REG_ID, nibbles);
+    previous = register_count;
+    fork
+      begin
+        wait_ps(assertion - now_ps());
+        core_rst_n = 1'b0;
+        wait_ps(CORE_RESET_PS);
+        release_core();
+      end
+    join_none
+    send_nibbles_at(nibbles, complete);
+    while (core_rst_n == 1'b0 || now_ps() < assertion) @(posedge link_clk);
+    wait_first_command();
+    check_register(REG_ID, CHIP_ID, {"first command after ", when});
+    expect_equal({"responses to the read inside ", when}, register_count, previous + 1);
+    expect_core_reset(when);
+  endtask
+
+  // TAP reset alone leaves IDCODE selected and the core untouched
+  task automatic tap_reset_alone(string when);
+    logic [31:0] captured;
+    load_state(16'h0021, 1);
+    jtag_shift(1, 4, {28'd0, IR_MBIST_STATUS}, captured);
+    @(negedge tck);
+    trst_n = 1'b0;
+    wait_ps(TCK_RESET_PS);
+    release_tap();
+    jtag_after_reset();
+    check_idcode({"after ", when});
+    expect_core_kept(16'h0021, {"after ", when});
+  endtask
+
+  // all three at once, each at its own minimum length
+  task automatic all_resets(string when, longint link_delay);
+    logic [31:0] captured;
+    load_state(16'h0015, 3);
+    jtag_shift(1, 4, {28'd0, IR_BYPASS}, captured);
+    @(negedge core_clk);
+    wait_ps($urandom_range(0, 8000));
+    fork
+      begin
+        core_rst_n = 1'b0;
+        wait_ps(CORE_RESET_PS);
+        release_core();
+      end
+      begin
+        wait_ps(link_delay);
+        link_rst_n = 1'b0;
+        wait_ps(LINK_RESET_PS);
+        release_link();
+      end
+      begin
+        trst_n = 1'b0;
+        wait_ps(TCK_RESET_PS);
+        release_tap();
+      end
+    join
+    wait_first_command();
+    check_register(REG_ID, CHIP_ID, {"first command after ", when});
+    expect_core_reset(when);
+    jtag_after_reset();
+    check_idcode({"after ", when});
+  endtask
+
+  task automatic run_resets();
+    link_reset_alone("link reset alone");
+    link_reset_alone("a second link reset alone");
+    core_reset_alone("core reset alone");
+    tap_reset_alone("TAP reset alone");
+    all_resets("all three resets", 0);
+    all_resets("all three resets, link 30 ns later", 30_000);
+    check_register(REG_BAD_COMMANDS, 16'd0, "after the resets");
+    expect_equal("frame packets in the resets run", frames.size(), 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // C. MBIST entry and exit, then a frame
+  // --------------------------------------------------------------------------
+  task automatic run_mbist();
+    logic [31:0] captured;
+    logic [15:0] value;
+    bit          ok;
+    longint      limit;
+    expect_pins_over("at idle before MBIST", 64, STOPPED);
+    configure_short_frames(6'h3F);
+    write_register(REG_CONTROL, 16'h0004);
+
+    // request, then every root gate open during the run
+    jtag_shift(1, 4, {28'd0, IR_MBIST_CTRL}, captured);
+    jtag_shift(0, 1, 32'h1, captured);
+    core_cycles(60);
+    expect_pins_over("during MBIST", 2000, OPEN);
+    read_register(REG_STATUS, value, ok);
+    expect_true("STATUS reads mbist_active alone during MBIST", ok && value[3:0] == 4'b1000);
+    check_register(REG_MBIST_STATUS, 16'h0004, "during MBIST");
+
+    // done with no fail bit
+    jtag_shift(1, 4, {28'd0, IR_MBIST_STATUS}, captured);
+    limit = now_ps() + 300_000_000;
+    do jtag_shift(0, MBIST_STATUS_BITS, 32'h0, captured);
+    while (!captured[0] && now_ps() < limit);
+    expect_equal("MBIST status captured by the TAP", captured[25:0], 26'h1);
+    check_register(REG_MBIST_STATUS, 16'h0001, "after MBIST");
+    check_register(REG_MBIST_FAIL_LO, 16'h0000, "after MBIST");
+    check_register(REG_MBIST_FAIL_HI, 16'h0000, "after MBIST");
+
+    // the clear after the run, then idle and a frame from idle
+    core_cycles(700);
+    check_register(REG_STATUS, 16'h0000, "after MBIST and its clear");
+    expect_pins_over("at idle after MBIST", 64, STOPPED);
+    frame_from_idle("after MBIST", 6'h3F, 0);
+    check_register(REG_EVENTS, 16'd6, "after the frame that follows MBIST");
+    core_cycles(100);
+    expect_pins_over("after the frame that follows MBIST", 64, STOPPED);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // C. test mode entry and exit at idle
+  // --------------------------------------------------------------------------
+  // test_mode high with scan_enable low, as in scan capture, opens every
+  // root gate. The exit holds both resets across the fall of test_mode, and
+  // the laser block is then released.
+  task automatic run_test_mode();
+    expect_pins_over("at idle before test mode", 64, STOPPED);
+    @(negedge core_clk);
+    readout_ignored = 1;
+    test_mode       = 1'b1;
+    core_cycles(4);
+    expect_pins_over("in test mode", 40, OPEN);
+
+    core_rst_n = 1'b0;
+    link_rst_n = 1'b0;
+    wait_ps(20_000);
+    test_mode = 1'b0;
+    wait_ps(CORE_RESET_PS + 5000);
+    @(negedge core_clk);
+    release_core();
+    @(negedge link_clk);
+    release_link();
+    link_cycles(2);
+    readout_ignored = 0;
+    fork
+      expect_clear_open("test mode");
+    join_none
+    wait_first_command();
+    check_register(REG_STATUS, 16'h0002, "after test mode");
+    check_register(REG_GROUP_ENABLE, 16'h003F, "after test mode");
+    wait_clear();
+    expect_pins_over("at idle after test mode", 64, STOPPED);
+    configure_short_frames(6'h12);
+    frame_from_idle("after test mode", 6'h12, 0);
+    core_cycles(100);
+    expect_pins_over("after the frame that follows test mode", 64, STOPPED);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // main
+  // --------------------------------------------------------------------------
+  initial begin : main
+    core_rst_n  = 1'b1;
+    link_rst_n  = 1'b1;
+    trst_n      = 1'b1;
+    test_mode   = 1'b0;
+    scan_enable = 1'b0;
+    #1ps;
+
+    // Resets start deasserted so that their falling edges act
+    wait_ps(4 * TCK_PERIOD_PS);
+    core_rst_n = 1'b0;
+    link_rst_n = 1'b0;
+    trst_n     = 1'b0;
+    wait_ps(4 * TCK_PERIOD_PS);
+    @(negedge core_clk);
+    release_core();
+    @(negedge link_clk);
+    release_link();
+    @(negedge tck);
+    release_tap();
+    monitors_on = 1;
+    if (laser_strobe !== 1'b0 || readout_valid !== 1'b0) fail("outputs not low after the resets");
+    for (int m = 0; m < NUM_MACROS; m++) expect_equal($sformatf("models at macro %0d", m), sram_models[m], 1);
+    for (int k = 0; k < NUM_CONVERTERS; k++) expect_equal($sformatf("models at converter %0d", k), converter_models[k], 1);
+    jtag_after_reset();
+    wait_first_command();
+    wait_clear();
+    $display("run %s seed %0d core period %0d ps", test_name, seed, period_ps);
+
+    case (test_name)
+      "ambient":     run_ambient();
+      "first_cycle": run_first_cycle();
+      "idle":        run_idle();
+      "meet":        run_meet();
+      "resets":      run_resets();
+      "mbist":       run_mbist();
+      "test_mode":   run_test_mode();
+      default:       fail({"unknown run ", test_name});
+    endcase
+
+    $display("checks %0d errors %0d", checks, errors);
+    if (errors == 0 && checks > 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("run %s: %0d mismatches", test_name, errors);
+    end
+    $finish;
+  end
+
+endmodule
