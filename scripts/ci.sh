@@ -30,6 +30,9 @@ step() {
 # function, with coverage since RTL freeze
 step function signoff run $config --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
+# ambient counter saturation, preloaded through the RTL hierarchy
+step ambient make ambient-saturation
+
 # flow through global placement, with its own stops
 step flow make ci-flow
 

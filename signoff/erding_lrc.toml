@@ -59,11 +59,13 @@ models = ["tb/sync_stage_model.sv"]
 # ----------------------------------------------------------------------------
 # directed cases at idle, frame boundaries, resets, MBIST and test mode
 # ----------------------------------------------------------------------------
+# Its ambient saturation run preloads counters through the hierarchy, which
+# the mutant build flattens, so make ambient-saturation runs it instead.
 [[extra_bench]]
 top       = "erding_lrc_extra_tb"
 files     = ["model/lrc_model_pkg.sv", "tb/erding_lrc_extra_tb.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=ambient", "+test=first_cycle", "+test=idle", "+test=meet", "+test=resets", "+test=mbist", "+test=test_mode"]
+plusargs  = ["+test=first_cycle", "+test=idle", "+test=meet", "+test=resets", "+test=mbist", "+test=test_mode"]
 
 # ----------------------------------------------------------------------------
 # corners, with the pad ring's Liberty

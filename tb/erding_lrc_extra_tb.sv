@@ -637,17 +637,21 @@ module erding_lrc_extra_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // A. ambient counter saturation
+  // ambient counter saturation
   // --------------------------------------------------------------------------
   // The counters are preloaded through the hierarchy at a falling core edge
   // with no pixel edge in flight, since no register presets them and 16.7
-  // million edges would take 0.29 s of chip time.
+  // million edges would take 0.29 s of chip time. The sign-off mutant build
+  // flattens the design and renames its registers, so this run is built
+  // with LRC_AMBIENT_PRELOAD by make ambient-saturation alone.
   logic [23:0] preload_value [NUM_PIXELS];
   event        preload_event;
 
+`ifdef LRC_AMBIENT_PRELOAD
   for (genvar p = 0; p < NUM_PIXELS; p++) begin : g_preload
     always @(preload_event) dut.u_core.u_pixel_capture.g_pixel[p].count = preload_value[p];
   end
+`endif
 
   int ambient_expected [NUM_PIXELS];
 
@@ -669,6 +673,10 @@ module erding_lrc_extra_tb;
   endtask
 
   task automatic run_ambient();
+`ifndef LRC_AMBIENT_PRELOAD
+    fail("run ambient needs a build with LRC_AMBIENT_PRELOAD");
+    return;
+`endif
     // odd pixels just below saturation, even pixels below a carry into the
     // upper half
     @(negedge core_clk);
@@ -682,11 +690,11 @@ module erding_lrc_extra_tb;
     // the snapshot changes only with a read of AMBIENT_LO
     check_register(REG_AMBIENT + 1, 16'h0000, "(AMBIENT_HI 0 before its AMBIENT_LO read)");
     pulse_every_pixel(1);
-    check_ambient_all("one below saturation", 1);
+    check_ambient_all("after one edge", 1);
     pulse_every_pixel(2);
-    check_ambient_all("saturated", 1);
+    check_ambient_all("after three edges", 1);
     pulse_every_pixel(3);
-    check_ambient_all("held at saturation", 1);
+    check_ambient_all("after six edges", 1);
 
     // ambient_clear, then counting from 0 again
     write_register(REG_CONTROL, 16'h0002);
@@ -697,18 +705,19 @@ module erding_lrc_extra_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // B. first cycle of a frame whose group enables differ from the frame before
+  // first cycle of a frame whose group enables differ from the frame before
   // --------------------------------------------------------------------------
   // Frames N, N+1 and N+2 run back to back with groups 0, 1 and 0. The group
   // enable is taken at frame_start in cycle F and applies from edge F+1, so
   // a coincidence detected in cycle L = F+1 is judged with the new frame's
   // enables (specification, coincidence rule and root gates at frame starts).
-  // Its edges lie before the first shot, L-1 > the last shot + 127, so a
-  // group that fires there has its event dropped by the range check, with a
-  // running converter and a defined age. The reference model judges cycle L
-  // with the previous frame's enables, so it would count nothing at the
-  // first boundary and one range drop at the second; this case is checked
-  // against the specification only.
+  // The edges lie in cycle L-1, before the first shot and more than 127
+  // cycles after the last shot of the frame before, so a group that fires
+  // there has its event dropped by the range check. Its converter runs, so
+  // the age is defined and the drop is counted in DROP_RANGE.
+  // The reference model judges cycle L with the previous frame's enables. It
+  // would count nothing at the first boundary and one range drop at the
+  // second, so this case is checked against the specification alone.
   task automatic run_first_cycle();
     localparam int PERIOD = 160;
     localparam int SHOTS  = 6;
@@ -770,7 +779,7 @@ module erding_lrc_extra_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // C. register access and frame start at idle
+  // register access and frame start at idle
   // --------------------------------------------------------------------------
   // The read of an ambient counter includes every edge detected up to cycle
   // C and none detected after cycle C+1.
@@ -823,13 +832,13 @@ module erding_lrc_extra_tb;
     ambient_read_window(20, -1, 3);
     ambient_read_window(20, 2, 3);
 
-    // Write of run swept from 16 link cycles before the last word of a
+    // Write of run swept from 30 link cycles before the last word of a
     // frame packet to 4 after it, across the closing of every gate.
     write_register(REG_GROUP_ENABLE, 16'h0001);
     frame = frames.size();
     write_register(REG_CONTROL, 16'h0001);
     write_register(REG_CONTROL, 16'h0000);
-    for (int j = -16; j <= 4; j++) begin
+    for (int j = -30; j <= 4; j++) begin
       int         rises;
       logic [3:0] nibbles[$];
       rises = strobe_rises.size();
@@ -844,12 +853,13 @@ module erding_lrc_extra_tb;
       send_nibbles(nibbles, complete);
       write_register(REG_CONTROL, 16'h0000);
       expect_first_shot($sformatf("%0d link cycles from the last word of a frame", j), complete, rises);
+      if (strobe_rises.size() == rises) break;
       while (frames.size() <= frame) @(posedge link_clk);
       frame++;
     end
     wait_frames(frame + 1, 20_000);
     for (int i = 1; i < frames.size(); i++) check_frame(i, i, 6'h01, 6'h00, 0);
-    expect_equal("frame packets of the sweep", frames.size(), 23);
+    expect_equal("frame packets of the sweep", frames.size(), 37);
 
     // Write swept from 0 to 20 link cycles after a read, across its
     // response and the closing of the gates behind it. The next read
@@ -873,7 +883,7 @@ module erding_lrc_extra_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // C. a drain and a register response that meet
+  // a drain and a register response that meet
   // --------------------------------------------------------------------------
   // A read accepted in cycle C has its response header sampled at edge C+4.
   // With C+4 before the swap edge W the response is under way at
@@ -937,7 +947,7 @@ module erding_lrc_extra_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // C. each reset alone and together at idle
+  // each reset alone and together at idle
   // --------------------------------------------------------------------------
   // registers written before a reset, and reads that move the FIFO pointers
   int pixel_3_edges = 0;
@@ -1092,7 +1102,7 @@ module erding_lrc_extra_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // C. MBIST entry and exit, then a frame
+  // MBIST entry and exit, then a frame
   // --------------------------------------------------------------------------
   task automatic run_mbist();
     logic [31:0] captured;
@@ -1133,7 +1143,7 @@ module erding_lrc_extra_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // C. test mode entry and exit at idle
+  // test mode entry and exit at idle
   // --------------------------------------------------------------------------
   // test_mode high with scan_enable low, as in scan capture, opens every
   // root gate. The exit holds both resets across the fall of test_mode, and
