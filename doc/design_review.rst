@@ -479,9 +479,12 @@ The model judges a coincidence detected in a frame's first cycle with the
 group enables of the frame before. The bench case of case 32 therefore
 places its pixel edges one cycle later, sampled at the first shot's edge,
 and the case of case 33 runs a frame of group 2 before the one that it
-starts from idle, so that both enables agree. No case compares the chip with
-the model where the two frames' enables differ in that cycle, and the model
-is not changed.
+starts from idle, so that both enables agree. The model is not changed. The
+extra bench's ``test=first_cycle`` run checks that cycle against the
+specification alone: three frames run back to back with groups 0, 1 and 0,
+and a coincidence of group 1 in the first cycle of the second frame is
+counted in DROP_RANGE, while one in the first cycle of the third is not
+counted. The model would count them the other way round.
 
 Surviving mutants
 =================
@@ -526,10 +529,14 @@ line and change, since its number in a run follows the draw.
        cycles, and only a count of zero is used.
    * - ``pixel_capture.sv:51``, ``count_full`` of pixel 8 stuck at 0
      - control
-     - Survives. The ambient counter wraps instead of saturating at
-       0xFFFFFF, which takes 16,777,215 edges, at least 33.5 million core
-       cycles (0.29 s) with one edge every two cycles. No register presets
-       the counter, and the bench's runs simulate about 8 ms together.
+     - Survives the draw, and is caught by ``make ambient-saturation``. The
+       counter wraps instead of saturating at 0xFFFFFF, which takes
+       16,777,215 edges, at least 33.5 million core cycles (0.29 s) with one
+       edge every two cycles, and no register presets it. The run preloads
+       all 36 counters through the RTL hierarchy and drives them across
+       0xFFFFFF. It fails on a copy of the RTL with ``count_full`` stuck at
+       0. The mutant build flattens the design and renames its registers,
+       so the run cannot stand under ``[[extra_bench]]``.
    * - ``coincidence_group.sv:39``, bit 1 of group 3's threshold stuck at 1
        in the compare with 7, so threshold 5 acts as 6
      - all

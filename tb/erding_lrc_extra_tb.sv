@@ -528,10 +528,14 @@ module erding_lrc_extra_tb;
     jtag_step(1'b0, 1'b0, unused);
   endtask
 
-  // TMS stays high until the TAP accepts it, at the 3rd edge after release
-  task automatic jtag_after_reset();
+  // TMS is high through the TAP reset and until the TAP accepts it, at the
+  // 3rd edge after release, which then moves it to Run-Test/Idle
+  task automatic tap_reset_pulse();
     logic unused;
-    tms = 1'b1;
+    tms    = 1'b1;
+    trst_n = 1'b0;
+    wait_ps(TCK_RESET_PS);
+    release_tap();
     while (tck_edges_since_release < 2) @(posedge tck);
     jtag_step(1'b0, 1'b0, unused);
   endtask
@@ -1050,10 +1054,7 @@ module erding_lrc_extra_tb;
     load_state(16'h0021, 1);
     jtag_shift(1, 4, {28'd0, IR_MBIST_STATUS}, captured);
     @(negedge tck);
-    trst_n = 1'b0;
-    wait_ps(TCK_RESET_PS);
-    release_tap();
-    jtag_after_reset();
+    tap_reset_pulse();
     check_idcode({"after ", when});
     expect_core_kept(16'h0021, {"after ", when});
   endtask
@@ -1063,7 +1064,7 @@ module erding_lrc_extra_tb;
     logic [31:0] captured;
     load_state(16'h0015, 3);
     jtag_shift(1, 4, {28'd0, IR_BYPASS}, captured);
-    @(negedge core_clk);
+    @(negedge tck);
     wait_ps($urandom_range(0, 8000));
     fork
       begin
@@ -1077,16 +1078,11 @@ module erding_lrc_extra_tb;
         wait_ps(LINK_RESET_PS);
         release_link();
       end
-      begin
-        trst_n = 1'b0;
-        wait_ps(TCK_RESET_PS);
-        release_tap();
-      end
+      tap_reset_pulse();
     join
     wait_first_command();
     check_register(REG_ID, CHIP_ID, {"first command after ", when});
     expect_core_reset(when);
-    jtag_after_reset();
     check_idcode({"after ", when});
   endtask
 
@@ -1196,19 +1192,20 @@ module erding_lrc_extra_tb;
     wait_ps(4 * TCK_PERIOD_PS);
     core_rst_n = 1'b0;
     link_rst_n = 1'b0;
-    trst_n     = 1'b0;
-    wait_ps(4 * TCK_PERIOD_PS);
-    @(negedge core_clk);
-    release_core();
-    @(negedge link_clk);
-    release_link();
-    @(negedge tck);
-    release_tap();
+    fork
+      tap_reset_pulse();
+      begin
+        wait_ps(4 * TCK_PERIOD_PS);
+        @(negedge core_clk);
+        release_core();
+        @(negedge link_clk);
+        release_link();
+      end
+    join
     monitors_on = 1;
     if (laser_strobe !== 1'b0 || readout_valid !== 1'b0) fail("outputs not low after the resets");
     for (int m = 0; m < NUM_MACROS; m++) expect_equal($sformatf("models at macro %0d", m), sram_models[m], 1);
     for (int k = 0; k < NUM_CONVERTERS; k++) expect_equal($sformatf("models at converter %0d", k), converter_models[k], 1);
-    jtag_after_reset();
     wait_first_command();
     wait_clear();
     $display("run %s seed %0d core period %0d ps", test_name, seed, period_ps);
