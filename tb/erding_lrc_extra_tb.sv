@@ -808,6 +808,8 @@ module erding_lrc_extra_tb;
   endtask
 
   task automatic run_idle();
+    int          offsets[$];
+    int          shots[$];
     int          frame;
     longint      complete;
     logic [15:0] value;
@@ -837,15 +839,30 @@ module erding_lrc_extra_tb;
     ambient_read_window(20, 2, 3);
 
     // Write of run swept from 30 link cycles before the last word of a
-    // frame packet to 4 after it, across the closing of every gate.
+    // frame packet to 4 after it, across the closing of every gate. The
+    // group gates close near 22 link cycles before the last word and the
+    // FIFO empties after it. Both windows are swept again with frames of 2
+    // and 3 shots, which move the drain against the core clock, since a
+    // command and a closing both timed from link edges otherwise keep one
+    // offset in core cycles.
+    for (int pass = 0; pass < 3; pass++) begin
+      for (int j = (pass == 0) ? -30 : -22; j <= 4; j++) begin
+        if (pass == 0 || j <= -17 || j >= -3) begin
+          offsets.push_back(j);
+          shots.push_back(pass + 1);
+        end
+      end
+    end
     write_register(REG_GROUP_ENABLE, 16'h0001);
     frame = frames.size();
     write_register(REG_CONTROL, 16'h0001);
     write_register(REG_CONTROL, 16'h0000);
-    for (int j = -30; j <= 4; j++) begin
+    foreach (offsets[i]) begin
+      int         j;
       int         rises;
       logic [3:0] nibbles[$];
-      rises = strobe_rises.size();
+      j = offsets[i];
+      if (i > 0 && shots[i] != shots[i - 1]) write_register(REG_FRAME_SHOTS, 16'(shots[i]));
       if (j < 0) begin
         while (frame_words_sent() != NUM_BINS + 1 + j) @(posedge link_clk);
       end else begin
@@ -854,6 +871,7 @@ module erding_lrc_extra_tb;
       end
       nibbles.delete();
       encode_write(REG_CONTROL, 16'h0001, nibbles);
+      rises = strobe_rises.size();
       send_nibbles(nibbles, complete);
       write_register(REG_CONTROL, 16'h0000);
       expect_first_shot($sformatf("%0d link cycles from the last word of a frame", j), complete, rises);
@@ -863,7 +881,7 @@ module erding_lrc_extra_tb;
     end
     wait_frames(frame + 1, 20_000);
     for (int i = 1; i < frames.size(); i++) check_frame(i, i, 6'h01, 6'h00, 0);
-    expect_equal("frame packets of the sweep", frames.size(), 37);
+    expect_equal("frame packets of the sweep", frames.size(), offsets.size() + 2);
 
     // Write swept from 0 to 20 link cycles after a read, across its
     // response and the closing of the gates behind it. The next read
