@@ -292,11 +292,11 @@ module erding_lrc_extra_tb;
     return edge_time(edge_after(complete_ps)) - complete_ps < LATE_MARGIN_PS;
   endfunction
 
-  // first link edge at least `lead` link cycles ahead whose command starts
+  // first link edge at least `ahead` link cycles from now whose command starts
   // in cycle `earliest` or later and cannot resolve late
-  function automatic longint plan_complete(longint earliest, int lead);
+  function automatic longint plan_complete(longint earliest, int ahead);
     longint k;
-    k = now_ps() + lead * LINK_PERIOD_PS;
+    k = now_ps() + ahead * LINK_PERIOD_PS;
     k = LINK_ORIGIN_PS + ((k - LINK_ORIGIN_PS) / LINK_PERIOD_PS + 1) * LINK_PERIOD_PS;
     while (command_cycle(k) < earliest || may_be_late(k)) k += LINK_PERIOD_PS;
     return k;
