@@ -55,13 +55,24 @@ set spine_x   [expr {($west_edge + $east_edge) / 2.0}]
 set spine_y0  [tcl::mathfunc::min {*}[lmap box $sram_boxes {lindex $box 1}]]
 set spine_y1  [tcl::mathfunc::max {*}[lmap box $sram_boxes {lindex $box 3}]]
 
+# The converter gates are the exception. Their loads are the converters in
+# the west column and their records beside the capture strip, so a gate on
+# the spine drove a branch across the western SRAM column that ran with the
+# gate, in partial load for three converters of six. They sit at the centre
+# of their clock pins, where the trunk reaches them.
+set gates_at_loads 0
 foreach gate $root_gates {
   set sinks [clock_network_sinks $gate]
   if {[llength $sinks] == 0} {
     utl::error FLW 74 "[$gate getName] clocks nothing"
   }
-  set height [lindex [centroid [lmap pin $sinks {inst_center [pin_inst $pin]}]] 1]
-  place_at $gate [list $spine_x [expr {min(max($height, $spine_y0), $spine_y1)}]]
+  set center [centroid [lmap pin $sinks {inst_center [pin_inst $pin]}]]
+  if {[matches_any [$gate getName] $::env(ROOT_GATES_AT_LOADS)]} {
+    place_at $gate $center
+    incr gates_at_loads
+  } else {
+    place_at $gate [list $spine_x [expr {min(max([lindex $center 1], $spine_y0), $spine_y1)}]]
+  }
 }
 detailed_placement
 estimate_parasitics -placement
@@ -72,7 +83,8 @@ foreach gate $root_gates {
   dict set drives $gate [buffer_loads $net [input_loads $net] $::env(CLOCK_TRUNK_BUFFER) \
     clock_gate_drive_[expr {[dict size $drives] + 1}] [inst_center $gate]]
 }
-utl::info FLW 66 [format "%d root gates on the spine at x %.1f um, each with a drive" [llength $root_gates] $spine_x]
+utl::info FLW 66 [format "%d root gates on the spine at x %.1f um and %d at their loads, each with a drive" \
+  [expr {[llength $root_gates] - $gates_at_loads}] $spine_x $gates_at_loads]
 
 # ----------------------------------------------------------------------------
 # free-running tree

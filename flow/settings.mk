@@ -138,7 +138,9 @@ CLOCK_GATE_CELLS        ?= sg13g2_slgcp_1 sg13g2_lgcp_1
 # skips a net driven by one of its own buffers (CTS-0105).
 CLOCK_TRUNK_CLOCK       ?= core_clk
 CLOCK_ROOT_GATES        ?= *u_group_gate.u_gate *u_converter_gate.u_gate *u_acquisition_gate.u_gate \
-                           *u_control_gate.u_gate *u_ambient_gate.u_gate
+                           *u_register_gate.u_gate *u_frame_gate.u_gate *u_drain_gate.u_gate *u_mbist_gate.u_gate \
+                           *u_ambient_gate.u_gate
+ROOT_GATES_AT_LOADS     ?= *u_converter_gate.u_gate
 CLOCK_TRUNK_BUFFER      ?= sg13g2_buf_16
 CLOCK_TRUNK_FANOUT      ?= 4
 

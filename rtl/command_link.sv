@@ -287,7 +287,7 @@ module command_link (
   end
 
   // --------------------------------------------------------------------------
-  // work in progress, for the control clock gate
+  // work in progress, for its clock gate
   // --------------------------------------------------------------------------
   // A request toggle that the acknowledge has not caught up with wakes the
   // gate in the cycle in which it is first pending.

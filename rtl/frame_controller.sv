@@ -99,15 +99,28 @@ module frame_controller (
     if (!rst_n) begin
       clear_request <= 1'b1;
       clear_start   <= 1'b0;
-      clear_count   <= 10'd0;
     end else begin
       clear_request <= (clear_request & ~clear_issue) | mbist_end;
       clear_start   <= clear_issue;
-      if (clear_start) begin
-        clear_count <= 10'd512;
-      end else if (clear_running) begin
-        clear_count <= clear_count - 10'd1;
-      end
+    end
+  end
+
+  logic clear_clk;
+
+  clock_gate u_clear_gate (
+    .clk         (gated_clk),
+    .enable      (clear_start | clear_running),
+    .test_enable (test_enable),
+    .gated_clk   (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_count <= 10'd0;
+    end else if (clear_start) begin
+      clear_count <= 10'd512;
+    end else begin
+      clear_count <= clear_count - 10'd1;
     end
   end
 
@@ -196,19 +209,32 @@ module frame_controller (
 
   always_ff @(posedge timer_clk or negedge rst_n) begin
     if (!rst_n) begin
-      shot_timer    <= 16'd0;
+      shot_timer <= 16'd0;
+    end else if (shot_begin) begin
+      shot_timer <= 16'd0;
+    end else if (shot_timer != 16'hFFFF) begin
+      shot_timer <= shot_timer + 16'd1;
+    end
+  end
+
+  // The shot count changes once a shot, so it has a gate of its own rather
+  // than the timer's clock of every cycle in a frame.
+  logic shot_count_clk;
+
+  clock_gate u_shot_count_gate (
+    .clk         (gated_clk),
+    .enable      (shot_begin),
+    .test_enable (test_enable),
+    .gated_clk   (shot_count_clk)
+  );
+
+  always_ff @(posedge shot_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
       shots_started <= 16'd0;
+    end else if (frame_start) begin
+      shots_started <= 16'd1;
     end else begin
-      if (shot_begin) begin
-        shot_timer <= 16'd0;
-      end else if (shot_timer != 16'hFFFF) begin
-        shot_timer <= shot_timer + 16'd1;
-      end
-      if (frame_start) begin
-        shots_started <= 16'd1;
-      end else if (shot_due) begin
-        shots_started <= shots_started + 16'd1;
-      end
+      shots_started <= shots_started + 16'd1;
     end
   end
 
@@ -387,7 +413,7 @@ module frame_controller (
   end
 
   // --------------------------------------------------------------------------
-  // work in progress, for the control clock gate
+  // work in progress, for its clock gate
   // --------------------------------------------------------------------------
   // Flop outputs only. The group flags outlast a clear and a drain by one
   // edge, which lowers them, and the strobe term lets a started pulse end.

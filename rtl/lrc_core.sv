@@ -56,7 +56,13 @@ module lrc_core #(
   // or from the opcode flag of the command link, and that term opens the
   // gate for the edge that does the work, so no port sees a wake-up cycle.
   // The other terms are flop outputs that hold while the gate is closed.
-  logic control_clk;
+  // The control units have a gate each, so that a frame in progress clocks
+  // the frame controller alone, and the register path, the drain and the
+  // MBIST sequencer only while they work.
+  logic register_clk;
+  logic frame_clk;
+  logic drain_clk;
+  logic mbist_clk;
   logic link_gated_clk;
   logic command_core_busy;
   logic command_link_busy;
@@ -66,13 +72,6 @@ module lrc_core #(
   logic drain_pipeline_busy;
   logic fifo_read_busy;
   logic readout_busy;
-
-  clock_gate u_control_gate (
-    .clk         (core_clk),
-    .enable      (command_core_busy | register_busy | frame_busy | mbist_busy | drain_pipeline_busy | link_reset_in_core | test_mode),
-    .test_enable (scan_enable),
-    .gated_clk   (control_clk)
-  );
 
   clock_gate u_link_gate (
     .clk         (link_clk_muxed),
@@ -132,6 +131,34 @@ module lrc_core #(
   logic [15:0]     drop_busy_count;
   logic [15:0]     event_count;
 
+  clock_gate u_register_gate (
+    .clk         (core_clk),
+    .enable      (command_core_busy | register_busy | test_mode),
+    .test_enable (scan_enable),
+    .gated_clk   (register_clk)
+  );
+
+  clock_gate u_frame_gate (
+    .clk         (core_clk),
+    .enable      (frame_busy | run | mbist_active | test_mode),
+    .test_enable (scan_enable),
+    .gated_clk   (frame_clk)
+  );
+
+  clock_gate u_drain_gate (
+    .clk         (core_clk),
+    .enable      (drain_pipeline_busy | drain_start | response_valid | link_reset_in_core | test_mode),
+    .test_enable (scan_enable),
+    .gated_clk   (drain_clk)
+  );
+
+  clock_gate u_mbist_gate (
+    .clk         (core_clk),
+    .enable      (mbist_busy | test_mode),
+    .test_enable (scan_enable),
+    .gated_clk   (mbist_clk)
+  );
+
   command_link u_command_link (
     .link_clk           (link_clk_muxed),
     .link_gated_clk     (link_gated_clk),
@@ -140,7 +167,7 @@ module lrc_core #(
     .core_reset_in_link (core_reset_in_link),
     .cmd_data           (cmd_data),
     .core_clk           (core_clk),
-    .core_gated_clk     (control_clk),
+    .core_gated_clk     (register_clk),
     .core_rst_n         (core_rst_sync_n),
     .core_test_enable   (scan_enable),
     .link_reset_in_core (link_reset_in_core),
@@ -155,7 +182,7 @@ module lrc_core #(
   register_file #(
     .HISTORY_DEPTH (HISTORY_DEPTH)
   ) u_register_file (
-    .clk                  (control_clk),
+    .clk                  (register_clk),
     .rst_n                (core_rst_sync_n),
     .test_enable          (scan_enable),
     .command_valid        (command_valid),
@@ -203,7 +230,7 @@ module lrc_core #(
 
   frame_controller u_frame_controller (
     .clk                  (core_clk),
-    .gated_clk            (control_clk),
+    .gated_clk            (frame_clk),
     .count_clk            (acquisition_clk),
     .rst_n                (core_rst_sync_n),
     .test_enable          (scan_enable),
@@ -277,7 +304,7 @@ module lrc_core #(
   pixel_capture u_pixel_capture (
     .clk            (core_clk),
     .ambient_clk    (ambient_clk),
-    .control_clk    (control_clk),
+    .register_clk   (register_clk),
     .rst_n          (core_rst_sync_n),
     .test_enable    (scan_enable),
     .pixel          (pixel),
@@ -480,7 +507,7 @@ module lrc_core #(
 
   mbist_controller u_mbist_controller (
     .clk           (core_clk),
-    .gated_clk     (control_clk),
+    .gated_clk     (mbist_clk),
     .rst_n         (core_rst_sync_n),
     .test_enable   (scan_enable),
     .start_request (mbist_start_request),
@@ -528,7 +555,7 @@ module lrc_core #(
   logic        fifo_empty;
 
   readout_drain u_readout_drain (
-    .clk                (control_clk),
+    .clk                (drain_clk),
     .rst_n              (core_rst_sync_n),
     .test_enable        (scan_enable),
     .link_reset_in_core (link_reset_in_core),
@@ -556,7 +583,7 @@ module lrc_core #(
     .DEPTH_BITS (4)
   ) u_async_fifo (
     .write_clk         (core_clk),
-    .write_gated_clk   (control_clk),
+    .write_gated_clk   (drain_clk),
     .write_rst_n       (core_rst_sync_n),
     .write_clear       (link_reset_in_core),
     .write_test_enable (scan_enable),

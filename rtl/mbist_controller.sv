@@ -249,12 +249,13 @@ module mbist_controller (
   assign expected_b = {16{expected_data}};
 
   // --------------------------------------------------------------------------
-  // work in progress, for the control clock gate
+  // work in progress, for the MBIST clock gate
   // --------------------------------------------------------------------------
-  // The synchronized request wakes the gate for its rising edge, and the
-  // last value keeps it open until the falling edge has been seen.
+  // A change of the synchronized request wakes the gate until the last
+  // value has followed it, so a request left high with tck stopped does not
+  // hold the gate open. The settle term gives the three edges after reset.
   assign busy = active
-              | start_seen
-              | start_last;
+              | (start_seen ^ start_last)
+              | ~settle[2];
 
 endmodule

@@ -4,7 +4,7 @@
 module pixel_capture (
   input  logic        clk,
   input  logic        ambient_clk,
-  input  logic        control_clk,
+  input  logic        register_clk,
   input  logic        rst_n,
   input  logic        test_enable,
   input  logic [35:0] pixel,
@@ -105,7 +105,7 @@ module pixel_capture (
   end
 
   clock_gate u_select_gate (
-    .clk         (control_clk),
+    .clk         (register_clk),
     .enable      (ambient_load),
     .test_enable (test_enable),
     .gated_clk   (select_clk)

@@ -436,7 +436,7 @@ module readout_drain (
   end
 
   // --------------------------------------------------------------------------
-  // work in progress, for the control clock gate
+  // work in progress, for its clock gate
   // --------------------------------------------------------------------------
   // The tail term holds the gate open until the link has read the last word
   // of a frame, so that a link reset before then still counts the frame.

@@ -429,10 +429,9 @@ module register_file #(
   end
 
   // --------------------------------------------------------------------------
-  // work in progress, for the control clock gate
+  // work in progress, for the register clock gate
   // --------------------------------------------------------------------------
-  assign busy = run
-              | ambient_clear
+  assign busy = ambient_clear
               | counters_clear
               | (|read_stage)
               | response_valid;
