@@ -33,6 +33,9 @@ step function signoff run $config --only lock,design,bench,coverage,mutants --ou
 # ambient counter saturation, preloaded through the RTL hierarchy
 step ambient make ambient-saturation
 
+# root gate activity at idle, counted through the RTL hierarchy
+step gate_idle make gate-idle
+
 # flow through global placement, with its own stops
 step flow make ci-flow
 

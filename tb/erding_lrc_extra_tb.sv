@@ -126,10 +126,14 @@ module erding_lrc_extra_tb;
     end
   end
 
+  // The gate activity run stops tck in Run-Test/Idle, as IEEE 1149.1 allows.
+  bit tck_stopped = 0;
+
   initial begin
     tck = 1'b0;
     wait_ps(TCK_ORIGIN_PS);
     forever begin
+      if (tck_stopped) wait (!tck_stopped);
       tck = 1'b1;
       wait_ps(TCK_PERIOD_PS / 2);
       tck = 1'b0;
@@ -709,6 +713,241 @@ module erding_lrc_extra_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // root gate activity
+  // --------------------------------------------------------------------------
+  // The macro and converter pins do not show a root gate that only stays
+  // open, so this run counts the rising edges at the root gate outputs
+  // through the hierarchy. The sign-off mutant build flattens the design, so
+  // make gate-idle builds this run with LRC_GATE_PROBE.
+  localparam int NUM_GATES        = 7;
+  localparam int GATE_REGISTER    = 0;
+  localparam int GATE_FRAME       = 1;
+  localparam int GATE_DRAIN       = 2;
+  localparam int GATE_MBIST       = 3;
+  localparam int GATE_AMBIENT     = 4;
+  localparam int GATE_LINK        = 5;
+  localparam int GATE_ACQUISITION = 6;
+
+  // expected counts: a number, every core edge, or not judged
+  localparam longint EVERY = -1;
+  localparam longint ANY   = -2;
+  localparam int     UNJUDGED = 2;
+
+  string  gate_names [NUM_GATES] = '{"register_clk", "frame_clk", "drain_clk", "mbist_clk", "ambient_clk",
+                                     "link_gated_clk", "acquisition_clk"};
+  longint gate_rises [NUM_GATES] = '{default: 0};
+  logic   request_held;
+
+`ifdef LRC_GATE_PROBE
+  always @(posedge dut.u_core.register_clk)    gate_rises[GATE_REGISTER]++;
+  always @(posedge dut.u_core.frame_clk)       gate_rises[GATE_FRAME]++;
+  always @(posedge dut.u_core.drain_clk)       gate_rises[GATE_DRAIN]++;
+  always @(posedge dut.u_core.mbist_clk)       gate_rises[GATE_MBIST]++;
+  always @(posedge dut.u_core.ambient_clk)     gate_rises[GATE_AMBIENT]++;
+  always @(posedge dut.u_core.link_gated_clk)  gate_rises[GATE_LINK]++;
+  always @(posedge dut.u_core.acquisition_clk) gate_rises[GATE_ACQUISITION]++;
+  assign request_held = dut.u_core.mbist_start_request;
+`else
+  assign request_held = 1'bx;
+`endif
+
+  typedef longint gate_expect_t [NUM_GATES];
+
+  typedef struct {
+    longint     rises[NUM_GATES];
+    pin_count_t pins;
+  } gate_count_t;
+
+  task automatic count_gates(output gate_count_t count);
+    count_pins(count.pins);
+    count.rises = gate_rises;
+  endtask
+
+  // each root gate output against its expected count, and the macro and
+  // converter pins stopped or open
+  function automatic void expect_gates(string when, gate_count_t first, gate_count_t last, gate_expect_t expected, int pins);
+    longint cycles;
+    string  seen;
+    cycles = last.pins.cycle - first.pins.cycle;
+    seen   = "";
+    for (int g = 0; g < NUM_GATES; g++) begin
+      longint rises;
+      rises = last.rises[g] - first.rises[g];
+      seen  = {seen, $sformatf(" %s %0d", gate_names[g], rises)};
+      if (expected[g] == ANY) continue;
+      expect_equal($sformatf("%s edges in %0d cycles %s", gate_names[g], cycles, when), rises,
+                   (expected[g] == EVERY) ? cycles : expected[g]);
+    end
+    $display("gates %s, %0d cycles:%s", when, cycles, seen);
+    if (pins != UNJUDGED) expect_pins(when, 6'h3F, 6'h3F, pins, first.pins, last.pins);
+  endfunction
+
+  localparam gate_expect_t NONE_OPEN = '{default: 0};
+
+  task automatic expect_gates_idle(string when, int cycles = 500);
+    gate_count_t first;
+    gate_count_t last;
+    core_cycles(50);
+    count_gates(first);
+    core_cycles(cycles);
+    count_gates(last);
+    expect_gates({"at idle ", when}, first, last, NONE_OPEN, STOPPED);
+  endtask
+
+  // A write at idle passes the acknowledge edge C and edge C+1 of the
+  // register gate, and a self-clearing control one more, which lowers it
+  // (specification, root gates at mode changes).
+  task automatic write_counted(logic [7:0] addr, logic [15:0] data, gate_expect_t expected, string when);
+    gate_count_t first;
+    gate_count_t last;
+    count_gates(first);
+    write_register(addr, data);
+    core_cycles(40);
+    count_gates(last);
+    expect_gates(when, first, last, expected, STOPPED);
+  endtask
+
+  // MBIST_STATUS over the command link, since tck may be stopped
+  task automatic wait_mbist_status(logic [15:0] expected, string when);
+    logic [15:0] value;
+    bit          ok;
+    longint      limit;
+    limit = now_ps() + 300_000_000;
+    do begin
+      read_register(REG_MBIST_STATUS, value, ok);
+      if (!ok) break;
+      core_cycles(200);
+    end while (value != expected && now_ps() < limit);
+    expect_true($sformatf("MBIST_STATUS 0x%04h %s, seen 0x%04h", expected, when, value), ok && value == expected);
+  endtask
+
+  task automatic mbist_request();
+    logic [31:0] captured;
+    jtag_shift(1, 4, {28'd0, IR_MBIST_CTRL}, captured);
+    jtag_shift(0, 1, 32'h1, captured);
+  endtask
+
+  task automatic run_gate_idle();
+    gate_count_t first;
+    gate_count_t last;
+    logic [31:0] captured;
+    int          received;
+`ifndef LRC_GATE_PROBE
+    fail("run gate_idle needs a build with LRC_GATE_PROBE");
+    return;
+`endif
+    expect_gates_idle("after the reset and its clear");
+
+    // single events at idle, with exact counts where the specification
+    // fixes them
+    write_counted(REG_SHOT_PERIOD, 16'd16, '{2, 0, 0, 0, 0, ANY, 0}, "over a register write");
+    expect_gates_idle("after a register write");
+    write_counted(REG_CONTROL, 16'h0002, '{3, 0, 0, 0, 1, ANY, 0}, "over a write of ambient_clear");
+    write_counted(REG_CONTROL, 16'h0004, '{3, 0, 0, 0, 0, ANY, 1}, "over a write of counters_clear");
+    expect_gates_idle("after the self-clearing controls");
+
+    count_gates(first);
+    pulse_at(7, rise_in_cycle(core_edge + 2));
+    core_cycles(12);
+    count_gates(last);
+    expect_gates("over one pixel edge", first, last, '{0, 0, 0, 0, 1, 0, 0}, STOPPED);
+
+    count_gates(first);
+    check_register(REG_SHOT_PERIOD, 16'd16, "in the gate run");
+    core_cycles(20);
+    count_gates(last);
+    expect_gates("over a register read", first, last, '{ANY, 0, ANY, 0, 0, ANY, 0}, STOPPED);
+    expect_gates_idle("after a register read");
+
+    // a frame and its drain: the register gate passes the two writes alone
+    configure_short_frames(6'h01);
+    expect_gates_idle("after the frame set-up");
+    received = frames.size();
+    count_gates(first);
+    write_register(REG_CONTROL, 16'h0001);
+    write_register(REG_CONTROL, 16'h0000);
+    wait_frames(received + 1, 60_000);
+    core_cycles(40);
+    count_gates(last);
+    check_frame(received, 0, 6'h01, 6'h00, 0);
+    expect_gates("over a frame and its drain", first, last, '{4, ANY, ANY, 0, 0, ANY, ANY}, UNJUDGED);
+    expect_gates_idle("after a frame and its drain");
+
+    // each reset alone and all three together
+    link_reset_alone("link reset alone in the gate run");
+    expect_gates_idle("after a link reset alone");
+    core_reset_alone("core reset alone in the gate run");
+    expect_gates_idle("after a core reset alone");
+    count_gates(first);
+    @(negedge tck);
+    tap_reset_pulse();
+    core_cycles(20);
+    count_gates(last);
+    expect_gates("over a TAP reset alone", first, last, NONE_OPEN, STOPPED);
+    check_idcode("after a TAP reset alone in the gate run");
+    expect_gates_idle("after a TAP reset alone");
+    all_resets("all three resets in the gate run", 0);
+    expect_gates_idle("after all three resets");
+
+    // test mode opens every root gate, and its exit with both resets
+    // leaves them closed after the clear
+    @(negedge core_clk);
+    readout_ignored = 1;
+    test_mode       = 1'b1;
+    core_cycles(4);
+    count_gates(first);
+    core_cycles(40);
+    count_gates(last);
+    expect_gates("in test mode", first, last, '{default: EVERY}, OPEN);
+    core_rst_n = 1'b0;
+    link_rst_n = 1'b0;
+    wait_ps(20_000);
+    test_mode = 1'b0;
+    wait_ps(CORE_RESET_PS + 5000);
+    @(negedge core_clk);
+    release_core();
+    @(negedge link_clk);
+    release_link();
+    link_cycles(2);
+    readout_ignored = 0;
+    wait_first_command();
+    check_register(REG_STATUS, 16'h0002, "after test mode in the gate run");
+    wait_clear();
+    expect_gates_idle("after test-mode exit");
+
+    // MBIST requested over JTAG, one tck edge into Run-Test/Idle and tck
+    // stopped, so that the TAP holds the request high: the MBIST gate must
+    // close after the run
+    mbist_request();
+    tck_stopped = 1;
+    core_cycles(60);
+    count_gates(first);
+    core_cycles(1000);
+    count_gates(last);
+    expect_gates("during MBIST with tck stopped", first, last, '{ANY, EVERY, ANY, EVERY, ANY, ANY, EVERY}, OPEN);
+    wait_mbist_status(16'h0001, "after the run with tck stopped");
+    core_cycles(700);
+    check_register(REG_STATUS, 16'h0000, "after MBIST with tck stopped and its clear");
+    expect_equal("MBIST request held by the stopped TAP", request_held, 1);
+    expect_gates_idle("after MBIST with tck stopped in Run-Test/Idle", 2000);
+    tck_stopped = 0;
+    repeat (3) @(posedge tck);
+    core_cycles(10);
+    expect_equal("MBIST request after tck restarts", request_held, 0);
+    expect_gates_idle("after tck restarts");
+
+    // MBIST with tck running
+    mbist_request();
+    core_cycles(60);
+    check_register(REG_MBIST_STATUS, 16'h0004, "during MBIST with tck running");
+    wait_mbist_status(16'h0001, "after the run with tck running");
+    core_cycles(700);
+    check_register(REG_STATUS, 16'h0000, "after MBIST and its clear");
+    expect_gates_idle("after MBIST with tck running");
+    check_register(REG_BAD_COMMANDS, 16'd0, "after the gate run");
+  endtask
+
+  // --------------------------------------------------------------------------
   // first cycle of a frame whose group enables differ from the frame before
   // --------------------------------------------------------------------------
   // Frames N, N+1 and N+2 run back to back with groups 0, 1 and 0. The group
@@ -1231,6 +1470,7 @@ module erding_lrc_extra_tb;
     case (test_name)
       "ambient":     run_ambient();
       "first_cycle": run_first_cycle();
+      "gate_idle":   run_gate_idle();
       "idle":        run_idle();
       "meet":        run_meet();
       "resets":      run_resets();
