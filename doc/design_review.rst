@@ -494,10 +494,129 @@ value for every read slot, the first command after reset makes the NOR2
 that drives ``deliver`` unknown, and ``readout_valid`` and ``laser_strobe``
 become unknown after it. The severity is low, since the fault is in
 simulation only and the select is exact for either value of the unread
-bit. The phase bit is now cleared by the core reset, and the data bits
-keep no reset. ``make four-state`` passes on the synthesized netlist and on
-a copy of it with the XOR-form select, which failed before the fix. The
-final netlist was not rebuilt for this change.
+bit. The phase bit is now cleared on the link clock while the link side,
+out of its own reset, sees the core in reset (``phase_clear`` in
+``command_link``). No slot is pending at the core then, and the clear is
+held off during a link reset, when the core may still take a slot, so the
+slot word stays qualified by its request. The data bits keep no reset.
+``make four-state`` passes on the synthesized netlist of the fixed RTL and
+on a copy of it with the XOR-form select, which failed before the fix.
+
+Review of the always-on set
+===========================
+
+Release 1.1 cuts the registers on free-running clocks to the synchronizers,
+the pixels' edge detect, the command link's opcode detect and the laser
+block, puts the control and link units behind root gates of their own, and
+splits the allocator and binner by converter and group (specification,
+sections 4.2 to 4.4 and 9.9). Two reviews were made by reviewers who had no
+part in the change and saw the requirements and the changed RTL and
+specification. The first worked the change with a single control gate, the
+second the split of that gate into the register, frame, drain and MBIST
+gates, in lockstep with the RTL before the split. Both worked register
+reads and writes at idle, a command in the first cycle after a gate
+closes, a frame start from idle, a drain meeting a register response, each
+reset alone and together with the gates closed, MBIST entry and exit, and
+test mode, and found every case at the ports and registers to hold. The
+findings below concern power, verification and the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 36
+     - The host starts MBIST over JTAG and stops ``tck`` in Run-Test/Idle one
+       edge after Update-DR, which IEEE 1149.1 allows. The start request
+       stays high, and a busy term that follows the synchronized request's
+       level holds the control units' clock open at idle until the next
+       JTAG access (2,000 of 2,000 edges in an idle window, where none are
+       expected). The run itself is correct.
+     - medium
+     - The MBIST gate follows a change of the synchronized request
+       (``start_seen`` differs from ``start_last``), not its level.
+     - ``make gate-idle`` (below)
+   * - 37
+     - With that fix alone, the MBIST gate closes after a core reset before
+       the sequencer's settle register has filled, so the start of every
+       later MBIST run is missed.
+     - high
+     - ``settle`` not yet full is a term of the MBIST gate, which passes
+       the three settle edges after reset.
+     - ``test=mbist`` and ``test=jtag`` of the bench fail on a copy without
+       the term (MBIST_STATUS never shows a run)
+   * - 38
+     - No bench run counts the edges of the new root gates' outputs, so a
+       mutant that holds one gate or busy term open is equal at the pins and
+       survives, and a regression would show only in the power run.
+     - medium
+     - A directed run counts the edges of every new gate output in idle
+       windows through the hierarchy.
+     - ``make gate-idle`` (263 checks), seen to fail on a copy with each
+       busy term stuck at 1
+   * - 39
+     - A single control gate, held open by ``run``, clocked the register
+       file, drain, FIFO write side and MBIST sequencer through every frame.
+       Its tree drew 0.81 mW in partial load as at full load (clock-tree
+       stage estimate), 46.0% of full load in all.
+     - medium (power)
+     - The register, frame, drain and MBIST gates, each opened by the work
+       of its unit.
+     - ``make power-cts`` (43.4% with the split), the second review's
+       lockstep runs against the RTL before the split (no mismatch in
+       state or at the pins)
+   * - 40
+     - The specification still described the single control gate and named
+       the binner's check on ``acquisition_clk``, and this review record
+       described an earlier four-state fix.
+     - low
+     - Sections 4.2, 4.3 and 9.9 and this record rewritten.
+     - document only
+
+The directed cases of the change are runs of the extra bench
+(``tb/erding_lrc_extra_tb.sv``), written from the interface description and
+the specification, and two runs outside it, since the sign-off mutant build
+flattens the design and renames its registers, so that no hierarchical name
+compiles there. Each was seen to fail on a copy of the RTL with a planted
+fault.
+
+=========================  ==================================================  =================================================
+Run                        Checks                                              Fails on a copy with
+=========================  ==================================================  =================================================
+``test=idle``              writes at idle with the strobe of ``run`` at edge   a command one core cycle late, a converter gate
+                           C+2, a frame from idle binning coarse time 0 in     without the ``run`` term, a command lost in the
+                           every group, the ambient read window, writes swept  first cycle after the group gates close
+                           across a frame's last word and a gate's closing
+``test=meet``              reads swept across the swap edge, the response      a response that wins over ``drain_start`` in the
+                           ahead of the frame for C at most W-5                same cycle
+``test=resets``            each reset alone and all three together at idle     FIFO pointer gates without their clears
+                           and at minimum length, the first command at the
+                           eighth link edge
+``test=mbist``             MBIST over JTAG, every macro and converter clock    ``mbist_active`` missing from the converter gates
+                           open during the run, status after it, a frame from
+                           idle after the clear
+``test=test_mode``         every clock pin open in scan capture, exit with     ``test_mode`` missing from the group gates
+                           both resets, the laser block released after it
+``test=first_cycle``       first cycle of a frame whose group enables differ   groups that take their enable one cycle late
+                           from the frame before (section 4.3)
+``make ambient-saturation``  all 36 ambient counters preloaded near 0xFFFFFF  ``count_full`` stuck at 0
+                           through the hierarchy and driven across
+``make gate-idle``         edges of every new root gate output over idle       the busy term of each of the register, frame,
+                           windows after the clear, a write, a read, a pixel   drain and MBIST units stuck at 1, the link and
+                           edge, a frame and its drain, each reset, test-mode  ambient enables stuck at 1, and the MBIST busy
+                           exit and an MBIST run with ``tck`` stopped, and     that follows the request's level (with and
+                           exact counts for a write at idle (two register      without the settle term)
+                           edges) and for the self-clearing controls
+=========================  ==================================================  =================================================
+
+The first-cycle run checks the chip against the specification, where the
+locked reference model judges that cycle with the previous frame's group
+enables. The model is not changed, so its handling of that cycle stays a
+listed weakness.
 
 Surviving mutants
 =================

@@ -388,15 +388,16 @@ such as the synchronizers, the cycle counter, the edge-detect stage and the
 valid flags of the pipelines. At least 90% of flops sit behind clock gates.
 
 ``lrc_core`` splits ``core_clk`` at its root into a free-running trunk and
-fifteen branches, and the link clock after the test clock mux into a
+eighteen branches, and the link clock after the test clock mux into a
 free-running part and one branch, each branch behind a root gate. The fine
 gates of the units sit below the root gates. Every root gate is a
 ``clock_gate`` with ``scan_enable`` on its test enable and ``test_mode`` in
 its enable, so it is open in scan capture as well as in shift. The
 acquisition, group and converter enables are an OR of flop outputs and two
-AND terms of flop outputs, so they add two gate levels at most. The control
-and link enables are an OR of flop outputs, synchronizer outputs and two
-compares of a synchronizer output with a flop output (three and five bits).
+AND terms of flop outputs, so they add two gate levels at most. The
+register, frame, drain, MBIST and link enables are an OR of flop outputs,
+synchronizer outputs and compares of a synchronizer output with a flop
+output (three and five bits).
 The ambient enable is the OR of the 36 pixel edge-detect outputs, each an AND
 of a synchronizer output and a flop output. The branches are listed below,
 with group numbers modulo 6.
@@ -404,26 +405,32 @@ with group numbers modulo 6.
 ===============================  ======================  =================================  =====================================
 Root gate                        Output                  Clocks                             Enable, any of
 ===============================  ======================  =================================  =====================================
-``u_acquisition_gate``           ``acquisition_clk``     ``converter_allocator`` and        ``group_active`` of any group,
-                                                         ``event_binner`` but its output    ``running``, ``run`` with any bit
-                                                         lanes, the frame controller's      of ``group_enable_request``,
-                                                         ``cycle_count``                    ``mbist_active``, ``counters_clear``,
-                                                                                            ``test_mode``
+``u_acquisition_gate``           ``acquisition_clk``     the shared registers of            ``group_active`` of any group,
+                                                         ``converter_allocator`` and        ``running``, ``run`` with any bit
+                                                         ``event_binner`` (section 4.4),    of ``group_enable_request``,
+                                                         the frame controller's             ``mbist_active``, ``counters_clear``,
+                                                         ``cycle_count``                    ``test_mode``
 ``g_group[g].u_group_gate``      ``group_clk[g]``        group g's ``coincidence_group``,   ``group_active[g]``,
                                                          binner output lane,                ``mbist_active``, ``test_mode``
                                                          ``histogram_engine``, both
                                                          macros, ``mbist_compare``
-``g_tdc[k].u_converter_gate``    ``converter_clk[k]``    converter k                        ``group_active`` of group k or k+1,
-                                                                                            ``run`` with the request bit of group
-                                                                                            k or k+1, ``mbist_active``,
+``g_tdc[k].u_converter_gate``    ``converter_clk[k]``    converter k, its registers in the  ``group_active`` of group k or k+1,
+                                                         allocator and binner (section      ``run`` with the request bit of group
+                                                         4.4)                               k or k+1, ``mbist_active``,
                                                                                             ``test_mode``
-``u_control_gate``               ``control_clk``         ``frame_controller`` but its       the ``busy`` outputs of
-                                                         laser block, ``register_file``,    ``command_link`` (core side),
-                                                         ``command_link`` core side,        ``register_file``,
-                                                         ``readout_drain``, ``async_fifo``  ``frame_controller``,
-                                                         write side, ``mbist_controller``,  ``mbist_controller`` and
-                                                         ambient select of                  ``readout_drain``,
-                                                         ``pixel_capture``                  ``link_reset_in_core``, ``test_mode``
+``u_register_gate``              ``register_clk``        ``register_file``,                 the ``busy`` outputs of
+                                                         ``command_link`` core side,        ``command_link`` (core side) and
+                                                         ambient select of                  ``register_file``, ``test_mode``
+                                                         ``pixel_capture``
+``u_frame_gate``                 ``frame_clk``           ``frame_controller`` but its       the ``busy`` output of
+                                                         laser block                        ``frame_controller``, ``run``,
+                                                                                            ``mbist_active``, ``test_mode``
+``u_drain_gate``                 ``drain_clk``           ``readout_drain``, ``async_fifo``  the ``busy`` output of
+                                                         write side                         ``readout_drain``, ``drain_start``,
+                                                                                            ``response_valid``,
+                                                                                            ``link_reset_in_core``, ``test_mode``
+``u_mbist_gate``                 ``mbist_clk``           ``mbist_controller`` but its       the ``busy`` output of
+                                                         start synchronizer                 ``mbist_controller``, ``test_mode``
 ``u_ambient_gate``               ``ambient_clk``         the 36 ambient counters' gates     ``pixel_edge`` of any pixel,
                                                                                             ``ambient_clear``, ``test_mode``
 ``u_link_gate``                  ``link_gated_clk``      ``command_link`` parser, requests  the ``busy`` outputs of
@@ -441,13 +448,13 @@ Registers                                       Flops  Clock  Reason
 pixel synchronizers and edge-detect flops       108    core   a pixel edge can come in any cycle, and opens the
                                                               ambient gate
 ``u_core_sync``, ``u_link_in_core_sync``        4      core   release of the core reset, and the link reset seen in
-                                                              the core, which opens the control gate
+                                                              the core, which opens the register and drain gates
 request synchronizers of ``command_link``       6      core   a command toggle can arrive in any cycle, and opens the
-                                                              control gate
+                                                              register gate
 read-pointer synchronizers of ``async_fifo``    10     core   the space seen by the drain and its tail check follows
                                                               the link's reads
 start synchronizer of ``mbist_controller``      2      core   the JTAG start request can arrive in any cycle, and
-                                                              opens the control gate
+                                                              opens the MBIST gate
 laser block of ``frame_controller``             6      core   ``laser_blocked``, ``seen_core_reset``,
                                                               ``seen_link_reset``, ``core_released`` and
                                                               ``u_link_pin_sync`` follow the reset pins and
@@ -462,7 +469,7 @@ write-pointer synchronizers of ``async_fifo``   10     link   a word can be writ
 ``jtag_tap``                                    25     tck    clocked by ``tck``, which runs only for JTAG access
 ==============================================  =====  =====  ======================================================
 
-The synthesized netlist has 136 flops and 15 clock-gate clock pins on the
+The synthesized netlist has 136 flops and 18 clock-gate clock pins on the
 free-running ``core_clk`` (the root gates), and 25 flops and one clock-gate
 clock pin (``u_link_gate``) on the free-running link clock. The forwarded
 ``readout_clk`` is taken ahead of ``u_link_gate``, so it runs at idle.
@@ -493,35 +500,46 @@ parked and neither is requested with ``run`` set. The request term starts a
 converter's clock one edge before the first edge of its groups' clocks in a
 frame.
 
-Each unit behind the control and link gates starts its work from a
-synchronizer output or from the command link's opcode flag, and that term is
+Each unit behind the register, frame, drain, MBIST and link gates starts
+its work from a synchronizer output, from the command link's opcode flag or
+from a flop of the unit that hands it the work, and that term is
 in the gate's enable in the cycle in which the unit's own fine gate or logic
 acts. The edge that does the work therefore passes, and no port sees a
 wake-up cycle. The other terms are flop outputs that hold while the gate is
 closed, and each flop whose fall must be seen is itself a term, so the gate
-passes the edge after it. The control gate's terms are listed below.
+passes the edge after it. The control units have a gate each, so a frame in
+progress clocks the frame controller alone, and the register path, the
+drain and the MBIST sequencer run only while they work. Each gate's terms
+are listed below.
 
-====================  =====================================================  ==============================================
-Unit                  Terms                                                  Work covered
-====================  =====================================================  ==============================================
-``command_link``      ``request_seen`` differs from ``acknowledge`` in any   acknowledge and ``command_valid`` of a command
-                      slot, ``command_valid``                                arriving in any cycle, and the fall of
-                                                                             ``command_valid``
-``register_file``     ``run``, ``ambient_clear``, ``counters_clear``,        a write at edge C+1, the self-clearing
-                      ``read_stage``, ``response_valid``                     controls, a read from edge C+1 to its response
-                                                                             at C+4 and until the drain takes it
-``frame_controller``  ``frame_running``, ``group_active``,                   frame starts and shots while ``run`` is set,
-                      ``drain_start``, ``clear_request``, ``clear_start``,   the frame end, swap and drain start, the clear
-                      ``mbist_seen``, the strobe flop                        and its 512 cycles, the end of an MBIST run, the
-                                                                             fall of ``group_active`` and of the strobe
-``mbist_controller``  ``active``, ``start_seen``, ``start_last``             the start on the request's rising edge, the
-                                                                             run, and the request's falling edge
-``readout_drain``     ``frame_state``, the three stage valid flags,          the frame packet, a register response, and the
-                      ``fifo_write``, ``response_pending``,                  tail word until the link has read it
-                      ``response_busy``, ``tail_pending``
-``clock_reset``       ``link_reset_in_core``                                 the link reset's clears of the command link,
-                                                                             register file, drain and FIFO write side
-====================  =====================================================  ==============================================
+========  ======================================================  ==============================================
+Gate      Terms                                                   Work covered
+========  ======================================================  ==============================================
+register  ``request_seen`` differs from ``acknowledge`` in any    acknowledge and ``command_valid`` of a command
+          slot, ``command_valid``, ``link_reset_in_core``         arriving in any cycle, the fall of
+                                                                  ``command_valid``, the link reset's clears
+register  ``ambient_clear``, ``counters_clear``, ``read_stage``,  a write at edge C+1, the self-clearing
+          ``response_valid``                                      controls, a read from edge C+1 to its response
+                                                                  at C+4 and until the drain takes it
+frame     ``run``, ``frame_running``, ``group_active``,           frame starts and shots while ``run`` is set,
+          ``drain_start``, ``clear_request``, ``clear_start``,    the frame end, swap and drain start, the clear
+          ``mbist_active``, ``mbist_seen``, the strobe flop       and its 512 cycles, the start and end of an
+                                                                  MBIST run, the fall of ``group_active`` and of
+                                                                  the strobe
+drain     ``frame_state``, the three stage valid flags,           the frame packet from ``drain_start``, a
+          ``fifo_write``, ``response_pending``,                   register response from ``response_valid``, the
+          ``response_busy``, ``tail_pending``, ``drain_start``,   tail word until the link has read it, the link
+          ``response_valid``, ``link_reset_in_core``              reset's clears of the drain and FIFO write side
+MBIST     ``active``, ``start_seen`` differs from                 the start on the request's rising edge, the
+          ``start_last``, ``settle`` not yet full                 run, the request's falling edge, and the three
+                                                                  edges after reset before a start is taken
+========  ======================================================  ==============================================
+
+The MBIST gate follows a change of the synchronized request, not its level,
+because the request can stay high with ``tck`` stopped after the run, and
+the gate would then stay open until the next JTAG access. The frame
+controller's shot count and bank-clear counter have fine gates of their
+own, since they change once a shot and during clears only.
 
 The link gate's terms are listed below.
 
@@ -587,7 +605,7 @@ The earliest edge that can be binned has coarse time 0, so
 E\ :sub:`h` = L+1 = F+2. The converter times it against edge F+1, which opens
 the cycle that holds the edge, and every edge up to its start S, and all of
 them pass. Its ``done`` comes in cycle S+4 on the running converter clock,
-the binner checks it on ``acquisition_clk``, and the output lane and the
+the binner checks it on ``converter_clk[k]``, and the output lane and the
 engine take the event on ``group_clk``, which runs from edge F+2. A group
 enabled at a later frame boundary while others run is covered in the same
 way. Its converters run from the edge after its request bit is written with
@@ -612,34 +630,38 @@ The other transitions are listed below.
 Transition                  Root gates
 ==========================  ===========================================================================
 register write at idle      The request toggle differs from the acknowledge from the cycle in which
-                            its synchronizer output changes, so the control gate passes the acknowledge
+                            its synchronizer output changes, so the register gate passes the acknowledge
                             edge. ``command_valid`` is high in cycle C and passes edge C+1, at which
                             the register is written and ``command_valid`` falls. A write of
                             ``ambient_clear`` or ``counters_clear`` passes one more edge, which lowers
                             it. The link gate passed every parser edge from the opcode flag on
-register read at idle       ``read_stage`` holds the control gate open from edge C+1 to C+4, which
+register read at idle       ``read_stage`` holds the register gate open from edge C+1 to C+4, which
                             samples the response, and ``response_valid`` until the drain takes it.
-                            The drain's stages, ``fifo_write`` and ``tail_pending`` hold it open until
+                            ``response_valid`` opens the drain gate, and the drain's stages,
+                            ``fifo_write`` and ``tail_pending`` hold that gate open until
                             the response's last word has been read by the link. The new write pointer
                             opens the link gate when it leaves its synchronizer
 command after gate closes   A closed gate opens in the first cycle in which a term is high, and every
                             term is high in the cycle before the edge that acts on it, so a command
                             or a word in the first cycle after a close sees no extra cycle
-frame start from idle       ``run`` holds the control gate open from edge C+1 of its write, so
+frame start from idle       ``run`` holds the frame gate open from edge C+1 of its write, so
                             ``frame_start`` in cycle F passes edge F+1 as in the table above.
                             ``cycle_count`` runs on ``acquisition_clk``, which ``run`` opens from the
                             same edge
-drain meets a response      The drain and the register file keep their own terms, so the control gate
-                            stays open while either works. The order of the words in the FIFO is that
+drain meets a response      The drain and the register file keep their own gates and terms, so each
+                            gate stays open while its unit works. The order of the words in the FIFO is that
                             of section 3.2
-link reset alone            ``link_reset_in_core`` opens the control gate for the clears of the
-                            command link, register file, drain and FIFO write side, from the third
+link reset alone            ``link_reset_in_core`` opens the register and drain gates for the clears
+                            of the command link, register file, drain and FIFO write side, from the third
                             core edge of the reset until it is released. In the link domain every
                             gated flop is reset at once, and ``read_running`` low opens the link gate,
                             so the read pointer sent to the core is held for two edges and then
                             cleared, as without the gate
-core reset alone            Every flop behind the control gate is reset at once. ``clear_request`` and
-                            ``group_active`` reset high and open the control gate at the release.
+core reset alone            Every flop behind the control units' gates is reset at once.
+                            ``clear_request`` and ``group_active`` reset high and open the frame gate
+                            at the release, ``link_reset_in_core`` resets high and opens the register
+                            and drain gates until the core sees the link running, and the MBIST gate
+                            passes the three settle edges.
                             ``core_reset_in_link`` opens the link gate, which withdraws the requests
                             and clears the read side and ``readout_link``
 both resets together        Both of the above, and the laser block on the free-running clock sees both
@@ -651,24 +673,24 @@ park during a drain         ``group_active`` of a group that is not enabled for 
                             Its clock, its two converters and the acquisition gate run until then,
                             long after the latest event of the frame, which reaches the engine 140
                             cycles after the last shot
-clear after the core reset  ``group_active`` resets to all ones, so every root gate is open through
-                            the reset and the 512-cycle clear
+clear after the core reset  ``group_active`` resets to all ones, so the acquisition, group, converter
+                            and frame gates are open through the reset and the 512-cycle clear
 core reset mid-frame        ``group_active`` is set asynchronously, so every root gate opens at the
                             next low phase of ``core_clk``. A conversion in flight finishes on a
                             running converter clock, and the clear follows
-MBIST entry                 The synchronized start request opens the control gate for the edge that
-                            takes it, and ``start_last`` keeps it open until the request falls.
+MBIST entry                 A change of the synchronized start request opens the MBIST gate for the
+                            edge that takes it, and ``active`` keeps it open through the run.
                             ``mbist_active`` is high from cycle S+1 of the MBIST sequence (section 5),
-                            so every root gate of ``core_clk`` passes every edge from S+2, 31 cycles
-                            before ``*_BIST_EN`` rises
+                            so the acquisition, group, converter and frame gates pass every edge
+                            from S+2, 31 cycles before ``*_BIST_EN`` rises
 MBIST exit and clear        ``mbist_active`` falls at edge M+4, and the clear request sets
                             ``group_active`` from edge M+6. With every group parked before the run,
                             edges M+5 and M+6 are blocked. ``clear_start`` is high in cycle M+6 and is
-                            first taken at edge M+7, which passes, and every root gate stays open
-                            through the 512-cycle clear. No frame starts in cycles M+4 and M+5,
+                            first taken at edge M+7, which passes, and the acquisition, group,
+                            converter and frame gates stay open through the 512-cycle clear. No frame starts in cycles M+4 and M+5,
                             between the fall of ``mbist_active`` and the clear request, since the
                             frame controller's hold also covers the flag that marks a run seen and
-                            not yet ended. That flag (``mbist_seen``) holds the control gate open
+                            not yet ended. That flag (``mbist_seen``) holds the frame gate open
                             through edges M+5 and M+6
 scan                        ``test_mode`` is in every root enable and ``scan_enable`` drives every
                             gate's test enable, so every edge passes in shift and in capture
@@ -1014,64 +1036,116 @@ three converters and half the full-load events, and SRAM power alone would
 then pass 40%, which is why partial load is defined at the full-load rate per
 group. The clock-gating rules are given in section 4.2.
 
-The root clock gates of section 4.2 were added after RTL freeze, as the one
-change made to the frozen RTL. Its reason is the power-loads and
-power-breakdown reports of the chip built from commit ``cb7c723`` (typical
-corner). They put idle at 26.3% of full load against the limit of 15%, and
-partial load, core and SRAMs, at 49.3% against 40%, with standard-cell power
-of 5.52 mW at idle and 20.99 mW at full load, and core power of 13.89 mW at
-partial load and 28.16 mW at full load. Two clock trunks that ran free in
-every workload drew 3.1 mW, and at idle the registers still drew 1.48 mW and
-the clock gates 0.33 mW (breakdown of the same runs).
+Two changes were made to the frozen RTL for power. The first, the root
+clock gates of the acquisition units, groups and converters, came from the
+power-loads and power-breakdown reports of the chip of commit ``cb7c723``
+(typical corner): idle at 26.3% and partial load at 49.3% of full load, with
+two free-running trunks drawing 3.1 mW. Release 1.0 carried it and still
+measured 21.3% and 48.2% at slow. The second, for release 1.1, shrinks the
+set of registers on free-running clocks, gives the control units root gates
+of their own, and splits the allocator and binner by converter and group
+(sections 4.2 and 4.4). Its reason is the power-breakdown report of release
+1.0 below.
 
 The branches that run in each workload are listed below.
 
-========================  ============  ============================  ==========
-Branch                    Idle          Partial load (groups 0, 1)    Full load
-========================  ============  ============================  ==========
-``core_clk`` trunk        runs          runs                          runs
-``acquisition_clk``       stopped       runs                          runs
-``group_clk``             all stopped   groups 0 and 1                all six
-``converter_clk``         all stopped   converters 0, 1 and 5         all six
-link domain               runs          runs                          runs
-========================  ============  ============================  ==========
+==============================  ============  ============================  ==========
+Branch                          Idle          Partial load (groups 0, 1)    Full load
+==============================  ============  ============================  ==========
+``core_clk`` trunk and free-    runs          runs                          runs
+running tree
+``acquisition_clk``             stopped       runs                          runs
+``group_clk``                   all stopped   groups 0 and 1                all six
+``converter_clk``               all stopped   converters 0, 1 and 5         all six
+``frame_clk``                   stopped       runs                          runs
+``drain_clk``                   stopped       while the frame drains        while the frame drains
+``register_clk``, ``mbist_clk`` stopped       stopped between commands      stopped between commands
+``ambient_clk``                 stopped       cycles with a pixel edge      cycles with a pixel edge
+link clock, free-running part   runs          runs                          runs
+``link_gated_clk``              stopped       while words are sent          while words are sent
+==============================  ============  ============================  ==========
 
 At idle ``run`` is low and every group has been parked after its last drain
-and clear, so every root gate is closed. Only the trunk units and the link
-domain are clocked, and they keep most of their registers behind their own
-fine gates. At partial load groups 0 and 1 accumulate, so their branches and
-the acquisition branch run. Converter 0 serves groups 0 and 1, converter 1
-groups 1 and 2 and converter 5 groups 5 and 0, so these three run, while
-converters 2, 3 and 4, whose groups are all parked, and the macros of groups
-2 to 5 receive no clock edge. At full load every branch runs.
+and clear, so every root gate is closed. Only the trunk, the free-running
+tree of section 4.2 and the free-running part of the link clock are
+clocked. At partial load groups 0 and 1 accumulate, so their branches, the
+acquisition branch and the frame controller run. Converter 0 serves groups 0
+and 1, converter 1 groups 1 and 2 and converter 5 groups 5 and 0, so these
+three run, while converters 2, 3 and 4, whose groups are all parked, and the
+macros of groups 2 to 5 receive no clock edge.
 
-The power of the three bench runs on the final netlist with extracted
-parasitics (``make power-loads``) is given below for the chip of release
-1.0 (commit ``2292f57``, its ``make signoff`` run) at the slow corner, where
-the limits are judged, and at the typical corner, in mW. Standard-cell power is split into the clock network
-(buffers and gates) and the rest. Converter power is an estimate from the
-project's own Liberty of the black box, and SRAM power rests on the kit's
-Liberty of the macro.
+Power budget
+------------
 
-=========  =======  =====  ======  ========  =====  =========  ======  ======
-Run        Corner   Clock  Other   Standard  SRAM   Converter  Core    Pads
-=========  =======  =====  ======  ========  =====  =========  ======  ======
-full load  slow     7.853  9.262   17.114    5.901  0.013      23.029  10.763
-idle       slow     2.317  1.324   3.641     0.011  0.000      3.653   8.783
-partial    slow     4.691  4.439   9.129     1.975  0.005      11.108  9.529
-full load  typical  9.702  11.006  20.708    7.153  0.015      27.875  13.571
-idle       typical  2.864  1.576   4.440     0.002  0.000      4.442   11.144
-partial    typical  5.793  5.273   11.066    2.385  0.005      13.456  12.061
-=========  =======  =====  ======  ========  =====  =========  ======  ======
+Partial load is the power shared by every run, I, plus the power of the
+frame-shared units, S, plus a third of the power that scales with the
+groups and half of the power that scales with the converters. With F the
+full-load core power, 40% holds only while 0.6 (I + S) plus a tenth of the
+converter power stays under a fifteenth of the group-scaled power, about
+1.0 mW here. Every cut of I or S therefore counts at 60% against the limit,
+and a cut of full-load power alone counts against it. Idle at 15% needs the
+idle standard-cell power under about 2.3 mW.
 
-Idle is 21.3% of full-load standard-cell power and partial load 48.2% of
-full-load core power at slow (21.4% and 48.3% at typical), so neither limit
-is met. The units that must see every edge (the 36 synchronizers and edge
-detectors, the frame controller, the FIFO and the command and readout path)
-and the tree to their 315 clock pins draw about 2.7 mW in every run, which is
-already over 15% of full load at idle. Partial load is the power shared by
-every run plus one third of the rest, so the 40% limit holds only if the
-shared power is under 10% of full load.
+The table below gives each class of standard-cell power of the three runs at
+slow for release 1.0 (``make power-breakdown`` on the routed chip), the
+change made at its cause, and the estimate of the clock-tree stage with the
+bench's activity for the chip of attempt 3 below (``make power-cts``, netlist
+of the clock-tree stage with placement-estimated parasitics), in mW as full
+/ idle / partial.
+
+===============================  =====================  ================================================  =====================
+Class                            1.0                    Change                                            1.1, clock-tree stage
+===============================  =====================  ================================================  =====================
+free-running tree                1.478 / 1.478 / 1.478  315 free-running clock pins cut to 137, the       0.285 / 0.285 / 0.285
+                                                        pixel flops fenced into one block, a designed
+                                                        tree of 30 buffers in place of 114
+trunk and gate drives            0.513 / 0.335 / 0.406  root gates on a spine between the SRAM columns,   0.646 / 0.261 / 0.457
+                                                        converter gates at their loads
+top-level leaf buffers           2.490 / 0.260 / 1.283  link side behind ``u_link_gate``, control units  2.905 / 0.157 / 1.321
+                                                        on gates of their own, the allocator and binner
+                                                        split onto converter and group branches
+leaf buffers in units            2.562 / 0.032 / 1.048  none planned                                      2.763 / 0.010 / 1.021
+clock gates                      0.740 / 0.183 / 0.431  119 unit gates moved off the free-running tree    0.695 / 0.026 / 0.296
+registers of ``pixel_capture``   0.909 / 0.501 / 0.639  none: 108 flops see every edge (below)            0.957 / 0.494 / 0.646
+registers of the control,        1.210 / 0.576 / 0.887  behind the register, frame, drain, MBIST and      1.086 / 0.289 / 0.673
+readout and link units                                  link gates, shot count and clear count behind
+                                                        fine gates
+registers of the binner and      1.229 / 0.104 / 0.683  ``cycle_count`` on ``acquisition_clk``, per-     1.247 / 0.001 / 0.637
+allocator                                               converter and per-group registers on their
+                                                        branches
+registers of groups and engines  3.128 / 0.057 / 1.084  none planned                                      3.117 / 0.005 / 1.082
+other cells                      2.856 / 0.115 / 1.190  ``cycle_count`` stopped at idle                   2.776 / 0.028 / 1.157
+standard cells                   17.115 / 3.641 / 9.129                                                   16.478 / 1.556 / 7.577
+===============================  =====================  ================================================  =====================
+
+The plan aimed the changes at 2.0 mW of idle power, which would bring idle to
+about 10% and partial load to about 41%, and the estimate gives 9.4% and
+42.7%. Idle is met with room. Partial load stays over its limit because the
+power that runs in every frame whatever the groups do is still about 2.4 mW
+(trunk and free-running tree, frame controller, shot history and coarse-time
+logic of the binner, acquisition tree, pixel flops), and converters 5 and 1
+run for one active group each.
+
+Registers that stay free-running at idle, and their power at slow in the
+estimate, are the 108 synchronizer and edge-detect flops of the pixels
+(0.49 mW), since a pixel edge can come in any cycle, the reset, request,
+pointer and start synchronizers with the laser block (0.24 mW together),
+and ``jtag_tap`` on ``tck`` (0.02 mW).
+
+The three attempts of release 1.1, each a different change at a measured
+cause and each judged at the clock-tree stage with the bench's activity, are
+listed below (``make power-cts``, slow).
+
+=====================================================  ======  =======  ==============================
+Attempt                                                Idle    Partial  Measured cause it answered
+=====================================================  ======  =======  ==============================
+1.0 flow on the RTL with the always-on set cut and     11.1%   46.0%    315 free-running pins and their
+the allocator and binner split                                          114-buffer tree
+control units on gates of their own, root gates on a   9.3%    43.4%    one control gate held open by
+spine, designed free-running tree, pixel flops fenced                   ``run``, 0.81 mW in its tree
+shot count behind a fine gate, converter gates at      9.4%    42.7%    converter trees of 0.61 mW
+their loads                                                             across the SRAM column
+=====================================================  ======  =======  ==============================
 
 Clock distribution
 ------------------
