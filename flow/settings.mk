@@ -104,9 +104,13 @@ PDN_TOP_LAYER       ?= TopMetal2
 # ----------------------------------------------------------------------------
 PLACE_DENSITY       ?= 0.55
 
-# Flops fenced into one block for a compact free-running tree: the pixels'
-# synchronizers and edge-detect registers.
-ALWAYS_ON_CLUSTER             ?= *u_pixel_capture.g_pixel*.u_sync.* *u_pixel_capture.g_pixel*.last*
+# Flops to fence into one block for a compact free-running tree, none. The
+# pixels' synchronizer and edge-detect flops fenced between the converter
+# column and the array saved 0.06 mW, took 219 more hold buffers, and their
+# reset came through a chain of weak buffers that missed recovery by
+# 0.31 ns at slow after the ECO rounds. Beside their pads they sit in
+# groups of three already.
+ALWAYS_ON_CLUSTER             ?=
 ALWAYS_ON_CLUSTER_UTILIZATION ?= 0.45
 GPL_TIMING_DRIVEN   ?= 0
 GPL_ROUTABILITY     ?= 1
