@@ -14,3 +14,4 @@ source $constraints/environment.tcl
 source $constraints/ports_func.tcl
 source $constraints/crossings_link.tcl
 source $constraints/crossings_jtag.tcl
+source $constraints/paths_core.tcl

@@ -224,51 +224,74 @@ report_clock_skew_figures $skew_report "after clock tree synthesis"
 # path must lie within PORT_SKEW_TARGET of it. The laser strobe register sat
 # on an ungated branch 0.54 ns ahead of the mean in the first routed chip, so
 # a register that is early gets buffers of its own on its clock pin, one at a
-# time, until it is within half the target.
+# time, until it is within half the target. The free-running registers of
+# the command input (PORT_SKEW_INPUTS) and the reset synchronizer's first
+# stage, a port register of core_rst_n in scan (PORT_SKEW_REGISTERS), reach
+# their clock ahead of the gated registers of the same ports.
+proc clock_pins_of {pins} {
+  set clock_pins {}
+  foreach pin $pins {
+    if {[get_property $pin is_register_clock]} {
+      lappend clock_pins $pin
+      continue
+    }
+    foreach clock_pin [get_pins -quiet -of_objects [get_cells -quiet -of_objects $pin]] {
+      if {[get_property $clock_pin is_register_clock]} {
+        lappend clock_pins $clock_pin
+      }
+    }
+  }
+  return $clock_pins
+}
+
 proc port_registers {} {
   set registers {}
   foreach port [get_ports -quiet [all_outputs]] {
-    foreach pin [get_fanin -to $port -startpoints_only -flat] {
-      if {[get_property $pin is_register_clock]} {
-        lappend registers $pin
-      } else {
-        foreach clock_pin [get_pins -quiet -of_objects [get_cells -quiet -of_objects $pin]] {
-          if {[get_property $clock_pin is_register_clock]} {
-            lappend registers $clock_pin
-          }
-        }
-      }
-    }
+    lappend registers {*}[clock_pins_of [get_fanin -to $port -startpoints_only -flat]]
+  }
+  foreach port [get_ports -quiet $::env(PORT_SKEW_INPUTS)] {
+    lappend registers {*}[clock_pins_of [get_fanout -from $port -endpoints_only -flat]]
+  }
+  foreach pattern $::env(PORT_SKEW_REGISTERS) {
+    lappend registers {*}[clock_pins_of [get_pins -quiet -of_objects [get_cells -quiet $pattern]]]
   }
   return [lsort -unique $registers]
 }
 
 proc clock_iterm_of {pin} {
-  set inst [$::block findInst [get_name [get_cells -of_objects $pin]]]
-  return [$inst findITerm [get_property $pin lib_pin_name]]
+  return [sta::sta_to_db_pin $pin]
 }
 
-set port_buffers 0
+# Every early register gets one buffer a pass, and the arrivals are read
+# again after each pass, up to PORT_CLOCK_BUFFERS_MAX passes.
+set port_pins {}
 foreach clock_pin [port_registers] {
   set clocks [get_property $clock_pin clocks]
-  if {[llength $clocks] == 0} {
-    continue
+  if {[llength $clocks] > 0 && [get_name [lindex $clocks 0]] in $::env(PORT_SKEW_CLOCKS)} {
+    lappend port_pins [list $clock_pin [get_name [lindex $clocks 0]]]
   }
-  set clock [get_name [lindex $clocks 0]]
-  if {$clock ni $::env(PORT_SKEW_CLOCKS)} {
-    continue
-  }
-  for {set step 0} {$step < $::env(PORT_CLOCK_BUFFERS_MAX)} {incr step} {
-    estimate_parasitics -placement
-    set figures [clock_skew_figures]
+}
+set port_buffers 0
+for {set step 0} {$step < $::env(PORT_CLOCK_BUFFERS_MAX)} {incr step} {
+  estimate_parasitics -placement
+  set figures [clock_skew_figures]
+  set early {}
+  foreach entry $port_pins {
+    lassign $entry clock_pin clock
     if {![dict exists $figures $clock]} {
-      break
+      continue
     }
     set mean    [dict get $figures $clock late_mean_ns]
     set arrival [pin_latency $clock_pin max]
-    if {$arrival eq "" || $mean - $arrival <= $::env(PORT_SKEW_TARGET) / 2.0} {
-      break
+    if {$arrival ne "" && $mean - $arrival > $::env(PORT_SKEW_TARGET) / 2.0} {
+      lappend early [list $clock_pin $arrival $mean]
     }
+  }
+  if {[llength $early] == 0} {
+    break
+  }
+  foreach entry $early {
+    lassign $entry clock_pin arrival mean
     set iterm [clock_iterm_of $clock_pin]
     set name  [format "port_clock_buffer_%d" [incr port_buffers]]
     insert_buffer -buffer_cell $::env(PORT_CLOCK_BUFFER) -net [[$iterm getNet] getName] \

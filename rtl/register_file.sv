@@ -278,6 +278,13 @@ module register_file #(
     end
   end
 
+  // The read address and the ambient select hold from edge C+1 until the
+  // response is sampled at C+4, so the constraints give their paths to the
+  // response two cycles (paths_core.tcl). This assertion checks the hold in
+  // every bench run.
+  read_hold: assert property (@(posedge clk) disable iff (!rst_n)
+    (read_stage[1] | read_stage[2]) |-> ($stable(read_addr) && $stable(ambient_select)));
+
   // --------------------------------------------------------------------------
   // ambient snapshots
   // --------------------------------------------------------------------------
