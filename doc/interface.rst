@@ -88,6 +88,11 @@ fourth when a synchronizer resolves late. A write takes effect at edge C+1. A
 read is accepted in cycle C, and its value and response header are sampled
 at edge C+4.
 
+These latencies hold whether or not the chip is idle. The clock gates that
+stop the command path, the register file, the drain and the link side at
+idle open in the cycle in which a command or a word first reaches them, so
+a wake-up adds no cycle at any port.
+
 Readout link
 ============
 

@@ -124,6 +124,19 @@ while {[llength $nodes] > 1} {
   utl::info FLW 67 "free-running level $level: $index buffers"
   set nodes $next
 }
+# The free-running registers reach their clock ahead of the gated ones,
+# which sit a root gate, its drive and often a fine gate deeper. In scan
+# every register with a reset is a port register of core_rst_n, and the
+# earliest free-running one came 1.38 ns ahead of their mean, against a
+# budget of 1.2 ns, so a chain of ALWAYS_ON_ROOT_STAGES buffers at the root
+# of the free-running tree delays it as a whole.
+for {set stage 1} {$stage <= $::env(ALWAYS_ON_ROOT_STAGES)} {incr stage} {
+  set points [lmap iterm $nodes {inst_center [$iterm getInst]}]
+  set buffer [buffer_loads $root_net $nodes $::env(ALWAYS_ON_BRANCH_BUFFER) clock_always_on_root_$stage \
+    [centroid $points]]
+  set nodes  [list [buffer_input $buffer]]
+  incr always_on_buffers
+}
 utl::info FLW 77 "[llength $always_on] free-running clock pins on $always_on_buffers buffers, [llength $nodes] on the trunk"
 
 # ----------------------------------------------------------------------------

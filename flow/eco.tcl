@@ -8,6 +8,7 @@ source flow/lib/routing.tcl
 source flow/lib/repair.tcl
 source flow/parasitics.tcl
 source scripts/clock_skew.tcl
+source flow/lib/clock_trunk.tcl
 
 set mode   $::env(ECO_MODE)
 set source $::env(ECO_FROM)
@@ -109,7 +110,9 @@ proc clock_figures {} {
 }
 
 # A net that stays slow behind the largest buffer is long: its slow pins get
-# a buffer of their own at their centre, ECO_CLOCK_SPLIT_BUFFER.
+# buffers of their own, ECO_CLOCK_SPLIT_BUFFER, one at the centre of each
+# group of them within CTS_CLUSTER_DIAMETER. One buffer at the centre of all
+# of them left a result register of converter 4 at 181 ps, 690 um from it.
 set clock_splits 0
 proc split_clock_net {driver} {
   set net ""
@@ -118,28 +121,27 @@ proc split_clock_net {driver} {
       set net [$iterm getNet]
     }
   }
-  set pins {}
-  set xs {}
-  set ys {}
+  set pins   {}
+  set points {}
+  set dbu    [$::block getDbUnitsPerMicron]
   foreach load [slow_clock_loads $net] {
     lassign $load iterm pin slew
     lassign [$iterm getAvgXY] found x y
     if {$found} {
       lappend pins $pin
-      lappend xs $x
-      lappend ys $y
+      lappend points [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     }
   }
   if {[llength $pins] == 0} {
     return
   }
-  set dbu  [$::block getDbUnitsPerMicron]
-  set x    [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
-  set y    [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
-  set name [format "clock_split_%d" [incr ::clock_splits]]
-  insert_buffer -buffer_cell $::env(ECO_CLOCK_SPLIT_BUFFER) -net [$net getName] -load_pins $pins \
-    -location [list $x $y] -buffer_name $name -net_name ${name}_net
-  utl::info FLW 95 "[$net getName]: [llength $pins] slow clock pins behind $name"
+  foreach group [split_by_location $points [lsearch -all $pins *] $::env(CTS_CLUSTER_SIZE) $::env(CTS_CLUSTER_DIAMETER)] {
+    set name [format "clock_split_%d" [incr ::clock_splits]]
+    insert_buffer -buffer_cell $::env(ECO_CLOCK_SPLIT_BUFFER) -net [$net getName] \
+      -load_pins [lmap i $group {lindex $pins $i}] -location [centroid [lmap i $group {lindex $points $i}]] \
+      -buffer_name $name -net_name ${name}_net
+    utl::info FLW 95 "[$net getName]: [llength $group] slow clock pins behind $name"
+  }
 }
 
 # ----------------------------------------------------------------------------
