@@ -1152,37 +1152,30 @@ Clock distribution
 
 ``core_clk`` enters through its pad in site 11 of the south edge, near the
 middle of the core's south side, and the flow builds its trunk from the
-floorplan (``flow/cts.tcl``). A root buffer just inside the core above the
-pad drives a single buffer at the core's centre, which drives four branch
-buffers, each at the centre of the loads nearest to it.
+floorplan (``flow/cts.tcl``). The trunk runs up the 59 um gap between the
+two SRAM columns, past every group's channel. Twelve root gates (the
+acquisition, group, register, frame, drain, MBIST and ambient gates) sit on
+this spine at the height of the centre of their clock pins, each with a
+``sg13g2_buf_16`` drive beside it, so everything from the spine to their
+loads stops with the gate. The six converter gates sit at the centre of
+their clock pins instead, beside the converter column and the binner's
+records, since a branch from the spine to them crossed the western SRAM
+column and ran for three converters of six in partial load. The trunk is
+built from its loads up, about four to a ``buf_16`` at their centre, level
+by level, and a root buffer just inside the core above the pad drives the
+last one.
 
-=====================  ===========================  ==========================================
-Branch buffer          Place                        Loads
-=====================  ===========================  ==========================================
-south-west             capture strip, lower half    converter gates 0, 1, 2 and 5, tap 1
-north-west             capture strip, upper half    converter gates 3 and 4, group gate 4, tap 3
-centre                 between the SRAM columns     acquisition gate, group gates 0, 1 and 2
-east                   readout and control region   group gates 3 and 5, tap 2
-=====================  ===========================  ==========================================
-
-All trunk buffers are ``sg13g2_buf_16``. Each root gate is placed at the
-centre of the clock pins below it, the converter gates beside their
-converters, and a group or acquisition gate drives its tree through a
-``buf_16`` beside it, at the root of the tree that the tree builder makes
-below. The three taps carry the free-running units, one for each cluster of
-their clock pins (capture strip north and south, readout and control), so
-those units reach the trunk without delay matching against the gated trees.
-
-The budget at the slow corner follows from this structure. The pad and its
-input net take 0.44 ns, and each trunk level about 0.2 to 0.45 ns with
-spans of 300 to 900 um, so the root gates' clock pins are reached at 1.3 to
-1.8 ns. A root gate, its drive and a tree of two to three levels with one
-more gate inside the units add 1.2 to 2.0 ns. The routed chip has a late
-insertion delay of 2.09 to 3.84 ns (mean 2.88 ns) and a late skew of
-1.76 ns for ``core_clk`` in every mode, 0.25 ns for ``link_clk`` and 0.60 ns
-for ``tck``. The free-running registers are the early end and the groups'
-engine registers behind two gates the late end, and hold repair pads the
-paths between them.
+The 137 free-running clock pins get a tree of their own, built from their
+locations: leaves of ``sg13g2_buf_4`` with at most eight pins within 200 um,
+branches of ``sg13g2_buf_8`` with at most eight loads within 800 um, and a
+chain of three ``buf_8`` at its root, which delays the free-running
+registers toward the gated ones so that the port registers of
+``core_rst_n`` in scan lie within the port budget. Registers on port paths
+that still reach their clock more than a quarter of a nanosecond ahead of
+their clock's mean get buffers of their own on their clock pins: the
+laser strobe and laser block registers, the command input registers and
+the first stage of the core reset synchronizer. The tree builder works
+below the root gates only.
 
 The SRAM clock pins hang one buffer level below their group gate's drive,
 ahead of the engine's registers, which sit below a further gate. The read

@@ -30,11 +30,14 @@ repair_clock_inverters
 set root_net   [clock_pad_net $::env(CLOCK_TRUNK_CLOCK)]
 set root_gates {}
 set always_on  {}
+# The link test clock mux hangs on the trunk itself, not on the
+# free-running tree, whose root delay would make the whole link domain late
+# in scan, where it runs on core_clk.
 foreach iterm [input_loads $root_net] {
   set inst [$iterm getInst]
   if {[is_gate_inst $inst] && [matches_any [$inst getName] $::env(CLOCK_ROOT_GATES)]} {
     lappend root_gates $inst
-  } else {
+  } elseif {![matches_any [[$inst getMaster] getName] $::env(CLOCK_MUX_CELLS)]} {
     lappend always_on $iterm
   }
 }
@@ -160,7 +163,13 @@ while {[llength [input_loads $root_net]] > 1} {
   set count  [expr {int(ceil([llength $loads] / double($::env(CLOCK_TRUNK_FANOUT))))}]
   set index  0
   incr level
+  # A group over the fanout limit of CTS_CLUSTER_SIZE is split by location,
+  # since the grouping by distance gave one trunk buffer nine loads.
+  set groups {}
   foreach group [cluster_points $points $count $start] {
+    lappend groups {*}[split_by_location $points $group $::env(CTS_CLUSTER_SIZE) 1e9]
+  }
+  foreach group $groups {
     set iterms [lmap i $group {lindex $loads $i}]
     set point  [centroid [lmap i $group {lindex $points $i}]]
     buffer_loads $root_net $iterms $::env(CLOCK_TRUNK_BUFFER) clock_trunk_${level}_[incr index] $point
@@ -237,10 +246,11 @@ report_clock_skew_figures $skew_report "after clock tree synthesis"
 # path must lie within PORT_SKEW_TARGET of it. The laser strobe register sat
 # on an ungated branch 0.54 ns ahead of the mean in the first routed chip, so
 # a register that is early gets buffers of its own on its clock pin, one at a
-# time, until it is within half the target. The free-running registers of
-# the command input (PORT_SKEW_INPUTS) and the reset synchronizer's first
-# stage, a port register of core_rst_n in scan (PORT_SKEW_REGISTERS), reach
-# their clock ahead of the gated registers of the same ports.
+# time, until it is within half the target. The reset synchronizer's first
+# stage, a port register of core_rst_n in scan (PORT_SKEW_REGISTERS), is
+# taken as well. The command input registers are not: buffers on their
+# clock pins made hold repair put 5 ns of delay cells on cmd_data, which
+# then missed setup at slow.
 proc clock_pins_of {pins} {
   set clock_pins {}
   foreach pin $pins {
@@ -261,9 +271,6 @@ proc port_registers {} {
   set registers {}
   foreach port [get_ports -quiet [all_outputs]] {
     lappend registers {*}[clock_pins_of [get_fanin -to $port -startpoints_only -flat]]
-  }
-  foreach port [get_ports -quiet $::env(PORT_SKEW_INPUTS)] {
-    lappend registers {*}[clock_pins_of [get_fanout -from $port -endpoints_only -flat]]
   }
   foreach pattern $::env(PORT_SKEW_REGISTERS) {
     lappend registers {*}[clock_pins_of [get_pins -quiet -of_objects [get_cells -quiet $pattern]]]

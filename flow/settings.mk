@@ -159,13 +159,12 @@ ALWAYS_ON_BRANCH_DIAMETER ?= 800
 ALWAYS_ON_ROOT_STAGES     ?= 3
 CLOCK_ROOT_INSET        ?= 20
 CLOCK_PASS_CELLS        ?= sg13g2_buf_* sg13g2_inv_* sg13g2_mux2_*
+CLOCK_MUX_CELLS         ?= sg13g2_mux2_*
 
 # Registers on port paths of these clocks are brought within half the
 # target of the clock's mean arrival by buffers on their clock pins. The
-# link registers of the readout outputs, which follow the forwarded clock,
-# lie behind the link gate and after the mean, so they get none.
-PORT_SKEW_CLOCKS        ?= core_clk link_clk
-PORT_SKEW_INPUTS        ?= cmd_data*
+# link registers of the readout outputs follow the forwarded clock instead.
+PORT_SKEW_CLOCKS        ?= core_clk
 PORT_SKEW_REGISTERS     ?= *u_core_sync.u_first
 PORT_SKEW_TARGET        ?= 0.5
 PORT_CLOCK_BUFFER       ?= sg13g2_buf_2
