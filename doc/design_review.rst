@@ -622,8 +622,9 @@ Surviving mutants
 =================
 
 The sign-off mutant run draws 30 mutants over all modules and 20 more in
-control logic. On the RTL with the root clock gates the testbench catches 28
-of 30 and 17 of 20. The table below lists every mutant that survived that run
+control logic. On the RTL of release 1.1 the testbench catches 28 of 30 and
+16 of 20 (``make signoff`` of commit ``edf3dfd``), against 28 and 17 on the
+RTL of release 1.0. The table below lists every mutant that survived that run
 or the run before it, with the directed case that now catches it or the reason
 why no test at the pins can tell it from the design. A mutant is named by its
 line and change, since its number in a run follows the draw.
@@ -642,11 +643,18 @@ line and change, since its number in a run follows the draw.
        lasts at least five cycles (interface, resets). The first stage is
        reset and feeds 0 to the output flop at the first edge, so the output
        is 0 long before the release.
-   * - ``pixel_capture.sv:33``, edge-detect flop ``last`` of pixel 28 never
+   * - ``pixel_capture.sv:35``, edge-detect flop ``last`` of pixel 28 never
        reset
      - control
      - Equal at the pins for the same reason. ``last`` takes the reset
        synchronizer output at the first edge of the reset.
+   * - ``converter_allocator.sv:210``, start flop of converter 0 never reset
+     - control
+     - Equal at the pins. The converter clocks run through every core reset,
+       since ``group_active`` resets high, and the flop's own value is a
+       term of its gate's enable, so it clears at an early edge of the
+       reset. A stray start then finishes while the binner is still in
+       reset, and the clear after the reset follows.
    * - ``coincidence_group.sv:93``, saturated sum of ``g_past[8]`` in group 1
        held as 5 instead of 7
      - all
@@ -654,12 +662,12 @@ line and change, since its number in a run follows the draw.
        window that holds a saturated sum counts at least 5 + 1 = 6 with the
        mutant, which reaches every threshold (2 to 6), and the sums below it
        are unchanged.
-   * - ``frame_controller.sv:103``, bit 4 of ``clear_count - 1`` inverted
+   * - ``frame_controller.sv:123``, bit 4 of ``clear_count - 1`` inverted
      - control
      - Equal at the pins. From 512 the mutated count takes every value from
        511 down to 0 once, in another order, so the clear still lasts 512
        cycles, and only a count of zero is used.
-   * - ``pixel_capture.sv:51``, ``count_full`` of pixel 8 stuck at 0
+   * - ``pixel_capture.sv:53``, ``count_full`` of pixel 8 stuck at 0
      - control
      - Survives the draw, and is caught by ``make ambient-saturation``. The
        counter wraps instead of saturating at 0xFFFFFF, which takes

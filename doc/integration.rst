@@ -212,27 +212,28 @@ fast       1.32 V    3.6 V      -40 C
 =========  ========  =========  ============
 
 The table below gives the power of the three bench workloads on the final
-netlist with extracted parasitics (``make power-loads`` in the ``make
-signoff`` run of release 1.0, commit ``2292f57``), in mW. Standard-cell power
-is split into the clock network (buffers and gates) and the rest, and core
-is everything but the pads. Converter power is an estimate from the
+netlist with extracted parasitics (``make power-loads`` on the ``make
+signoff`` build of release 1.1, commit ``edf3dfd``), in mW. Standard-cell
+power is split into the clock network (buffers and gates) and the rest, and
+core is everything but the pads. Converter power is an estimate from the
 project's Liberty of the black box, which the analog team's views replace,
 and SRAM power rests on the kit's Liberty of the macro. Workload by
-workload, the specification (section 9.9) says which clock branches run.
+workload, the specification (section 9.9) says which clock branches run, and
+gives the figures of release 1.0 beside these.
 
 =========  =======  =====  ======  ========  =====  =========  ======  ======  ======
 Run        Corner   Clock  Other   Standard  SRAM   Converter  Core    Pads    Total
 =========  =======  =====  ======  ========  =====  =========  ======  ======  ======
-full load  slow     7.853  9.262   17.114    5.901  0.013      23.029  10.763  33.792
-idle       slow     2.317  1.324   3.641     0.011  0.000      3.653   8.783   12.436
-partial    slow     4.691  4.439   9.129     1.975  0.005      11.108  9.529   20.638
-full load  typical  9.702  11.006  20.708    7.153  0.015      27.875  13.571  41.447
-idle       typical  2.864  1.576   4.440     0.002  0.000      4.442   11.144  15.586
-partial    typical  5.793  5.273   11.066    2.385  0.005      13.456  12.061  25.517
+full load  slow     8.054  8.992   17.046    5.902  0.017      22.965  10.768  33.733
+idle       slow     1.063  0.805   1.868     0.011  0.000      1.879   8.785   10.665
+partial    slow     3.876  4.131   8.007     1.975  0.006      9.988   9.534   19.522
+full load  typical  9.916  10.680  20.596    7.153  0.020      27.770  13.574  41.343
+idle       typical  1.285  0.968   2.253     0.002  0.000      2.255   11.145  13.400
+partial    typical  4.753  4.892   9.646     2.386  0.007      12.039  12.063  24.101
 =========  =======  =====  ======  ========  =====  =========  ======  ======  ======
 
-The idle and partial-load limits (15% and 40% of full load) are not met, at
-21.3% and 48.2% at slow. The static IR drop limit is derived in the
+Idle is 11.0% of full load at slow, within its limit of 15%. Partial load is
+43.5%, over its limit of 40%. The static IR drop limit is derived in the
 specification, section 9.7.
 
 Clocks
@@ -659,6 +660,12 @@ typ     157       0.01 ps              0         2.9053 ns, 3.0653 ns
 fast    157       0.01 ps              0         2.0283 ns, 2.0049 ns
 ======  ========  ===================  ========  =========================================
 
+On the build of the release 1.1 candidate (commit ``edf3dfd``, its ``make
+signoff`` run), whose views flow/timing_model.tcl wrote itself, the check
+passed with 157 arcs compared at each corner, the largest difference
+0.01 ps and no failure, and the abstract's 74 pins and 88 shapes each equal
+to their GDS pin shapes (largest offset 0 um, die 2,495 x 2,495 um).
+
 The views released with 1.0 fail the check with 6 failures a corner: the
 four arcs of ``readout_clk`` related to itself have no flat path, and the two
 arcs from ``link_clk`` are missing. The abstract of 1.0 matches the GDS: 74
@@ -672,18 +679,23 @@ specification, section 9.9.
 Open items
 ==========
 
-Release 1.0 is commit ``2292f57``. Its ``make signoff`` run ended in
-SIGNOFF PASS, and the items below are open at that commit.
+Release 1.0 is commit ``2292f57``, signed off with SIGNOFF PASS but for
+idle and partial-load power (21.3% and 48.2% at slow). Release 1.1 is not
+declared. Its candidate, commit ``edf3dfd``, was built and checked by ``make
+signoff`` on a clean clone, which ended in SIGNOFF FAIL, and the items below
+are open at that commit.
 
-- Idle and partial-load power. At slow, idle standard-cell power is 21.3%
-  and partial-load core power 48.2% of full load, against the
-  specification's 15% and 40%, so the chip is not signed off at these two
-  targets. The units that must see every clock edge and the tree to their
-  315 clock pins draw about 2.7 mW in every run (specification, section 9.9).
-- The release run (``signoff run --release``) ended in SIGNOFF FAIL: the
-  planted fault of the power-loads check runs only at a release, and its
-  command fails on the clean copy too while the power targets are open.
-  Every other release bar passed.
+- Partial-load core power is 43.5% of full load at slow, against the
+  specification's 40% (specification, section 9.9). Idle is 11.0%, within
+  its 15%.
+- The port skew of ``link_clk`` in func and mbist is 0.755 ns, against
+  0.5 ns: the free-running command input registers reach their clock
+  1.41 ns after the edge at the pad, the readout registers behind the link
+  gate about 2.4 ns.
+- The hit-path skew check fails for 29 of 36 pixels at typical. The two
+  converters of pixels 0 to 5 and 12 to 17 take their clock up to 0.175 ns
+  apart, and several converters take it after the pixel's synchronizer.
+- The release run (``signoff run --release``) was not made.
 - The converters are black boxes. Their timing, power and pin positions come
   from the project's views (section Converter views), so every figure that
   rests on them is an estimate until the analog team's views replace them,

@@ -1147,6 +1147,34 @@ shot count behind a fine gate, converter gates at      9.4%    42.7%    converte
 their loads                                                             across the SRAM column
 =====================================================  ======  =======  ==============================
 
+The power of the three bench runs on the final netlist with extracted
+parasitics (``make power-loads``) is given below for release 1.1 (commit
+``edf3dfd``, its ``make signoff`` run) and release 1.0 (commit ``2292f57``)
+at the slow corner, where the limits are judged, and at the typical corner,
+in mW. Converter power is an estimate from the project's own Liberty of the
+black box, and SRAM power rests on the kit's Liberty of the macro.
+
+=======  =========  =======  =====  ======  ========  =====  =========  ======  ======
+Release  Run        Corner   Clock  Other   Standard  SRAM   Converter  Core    Pads
+=======  =========  =======  =====  ======  ========  =====  =========  ======  ======
+1.1      full load  slow     8.054  8.992   17.046    5.902  0.017      22.965  10.768
+1.1      idle       slow     1.063  0.805   1.868     0.011  0.000      1.879   8.785
+1.1      partial    slow     3.876  4.131   8.007     1.975  0.006      9.988   9.534
+1.1      full load  typical  9.916  10.680  20.596    7.153  0.020      27.770  13.574
+1.1      idle       typical  1.285  0.968   2.253     0.002  0.000      2.255   11.145
+1.1      partial    typical  4.753  4.892   9.646     2.386  0.007      12.039  12.063
+1.0      full load  slow     7.853  9.262   17.114    5.901  0.013      23.029  10.763
+1.0      idle       slow     2.317  1.324   3.641     0.011  0.000      3.653   8.783
+1.0      partial    slow     4.691  4.439   9.129     1.975  0.005      11.108  9.529
+=======  =========  =======  =====  ======  ========  =====  =========  ======  ======
+
+Idle is 11.0% of full-load standard-cell power and partial load 43.5% of
+full-load core power at slow (10.9% and 43.4% at typical), against 21.3% and
+48.2% for release 1.0. Idle meets its limit and partial load does not. The
+routed idle figure is above the clock-tree stage estimate of 9.4%, since the
+routed clock nets, the ECO clock round's larger buffers and the three
+buffers at the root of the free-running tree add to it.
+
 Clock distribution
 ------------------
 
@@ -1186,7 +1214,18 @@ hold margin of A plus the launching flop's clock-to-output less 0.85 ns, and
 an advance above about 0.7 ns would need no hold padding. The increment
 path from the engine's data flop to port A takes about 3.7 ns of the
 8.435 ns cycle, so the advance must stay under about 4 ns. The routed chip
-advances every macro by 0.42 to 0.60 ns.
+of release 1.1 advances every macro by at least 0.43 ns.
+
+The routed chip of release 1.1 has a late insertion delay of 2.09 to 3.79 ns
+(mean 3.00 ns) and a late skew of 1.70 ns for ``core_clk`` in every mode
+(1.76 ns in 1.0), 1.02 ns for ``link_clk`` (0.25 ns in 1.0, since its
+readout registers now sit behind ``u_link_gate``) and 0.65 ns for ``tck``,
+with 28 trunk buffers and gate drives, 1,617 clock buffers in all and
+1,529 hold buffers (1,612 in 1.0), by ``make clock-tree`` at slow. The
+free-running registers are still the early end and the engines' registers
+behind two gates the late end. The gated trees are not balanced against the
+free-running tree, which is delayed at its root only as far as the port
+budget of scan needs.
 
 Protocol models
 ===============

@@ -24,3 +24,9 @@ flow_procs_identity,2026-12-25,0dd005a,final (working build; databases equal to 
 release_1_0_signoff,2026-12-25,2292f57,signoff (make signoff on a clean clone),+0.321,0.000,+0.051 (every mode),0,0,540459,19343 logic cells synthesized,2026-12-25-release-1.0.rst
 release_1_0_release_run,2026-12-25,2292f57,signoff --release (same build; FAIL in faults: power-loads open),+0.321,0.000,+0.051 (every mode),0,0,540459,19343 logic cells synthesized,2026-12-25-release-1.0.rst
 bench_models_shared,2026-12-25,b0211fe,signoff --only design bench gatesim (working build; release chip),not run,not run,not run,not run,not run,not recorded,not recorded,2026-12-25-release-1.0.rst
+attempt_1_always_on_set,2026-12-25,01c9a6c,cts (power-cts; 1.0 flow),not recorded,not recorded,not recorded,not run,not run,not recorded,not recorded,2026-12-25-always-on-set-attempts.rst
+attempt_2_control_gates_spine,2026-12-25,756bb69~ (uncommitted),cts (power-cts),not recorded,not recorded,not recorded,not run,not run,not recorded,not recorded,2026-12-25-always-on-set-attempts.rst
+attempt_3_converter_gates_at_loads,2026-12-25,756bb69,final (working build; signoff --only timing items),-0.313 (recovery; signoff),not recorded,+0.048 (flow),0,not run,not recorded,not recorded,2026-12-25-release-1.1.rst
+release_1_1_try_2119c73,2026-12-25,2119c73,final (clean clone; signoff stopped after clocks),+0.428 (flow),0.000,+0.051 (flow),0,not run,not recorded,not recorded,2026-12-25-release-1.1.rst
+release_1_1_try_952eb31,2026-12-25,952eb31,signoff (clean clone; stopped in DRC),-0.745 (cmd_data[1]),-0.745,not recorded,0,not run,not recorded,not recorded,2026-12-25-release-1.1.rst
+release_1_1_candidate_signoff,2026-12-25,edf3dfd,signoff (make signoff on a clean clone; SIGNOFF FAIL in clocks: link_clk port skew 0.755 ns),+0.459,0.000,+0.052 (fast),0,0,540470,19328 synthesized / 29205 placed,2026-12-25-release-1.1.rst

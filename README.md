@@ -12,102 +12,117 @@ BIST runs from a JTAG TAP. The chip is one flat level, `erding_lrc`, with a
 
 ![Routed chip](doc/images/erding_lrc_routed.png)
 
-The picture shows the GDS of release 1.0, built by `make signoff` from a
-clean checkout of commit `2292f57` (`make picture-route`): the pad ring with
-bond pads and seal ring, the six converters in the west capture strip, the
-three rows of SRAM pairs with the power grid's straps over them, the fill,
-and the empty keep-out of the converter-trim fuse bank in the core's
-northeast corner. The placed floorplan is in `doc/images/erding_lrc_placed.png`.
+The picture shows the GDS of the release 1.1 candidate, built by `make
+signoff` from a clean checkout of commit `edf3dfd` (`make picture-route`):
+the pad ring with bond pads and seal ring, the six converters in the west
+capture strip, the three rows of SRAM pairs with the power grid's straps
+over them, the fill, and the empty keep-out of the converter-trim fuse bank
+in the core's northeast corner.
 
-## Release 1.0
+## Release 1.1 candidate
 
-Release 1.0 is declared at commit `2292f57`. Every figure in this README
-comes from that commit's two runs, recorded in runs/2026-12-25-release-1.0.rst:
+Release 1.1 is not declared. Its candidate, commit `edf3dfd`, cuts the
+registers on free-running clocks from 315 clock pins to 136, gives the
+control, link and ambient units root gates of their own, splits the
+converter allocator and the binner by converter and group, and builds the
+clock structure again from the floorplan (specification, sections 4.2 to
+4.4, 9.9 and 9.10). Every figure of 1.1 in this README comes from `make
+signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean clone of that commit
+(runs/2026-12-25-release-1.1.rst). It ended in **`SIGNOFF FAIL`**: 29
+checks passed, DRC and LVS among them, and the clocks item failed on the
+port skew of `link_clk`. Its project checks gave 9 passes (scan shift, four-state on both netlists, clock gating on both, floorplan and routing rules, clock tree, MBIST on the final netlist, the views against the layout), power_loads open and hit_skew failed. The release run
+(`signoff run --release`) was not made, since the sign-off run already
+fails.
 
-- `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean checkout ended
-  in **`SIGNOFF PASS`**, 30 checks passed, and its project checks gave 9
-  passes and one open item, `power_loads`.
-- `signoff run signoff/erding_lrc.toml --release` on the same build ended in
-  **`SIGNOFF FAIL`**: 30 checks passed and one failed, the faults item, in
-  one entry. The planted fault of the power-loads check runs only at a
-  release, and its command fails on the clean copy as well, since the
-  power-loads check is open. Every other release bar passed, the record
-  item included (35 of 35 figures within 2% of `runs/signoff.csv`). DRC ran
-  the kit's main rules only, as at every release of over 10,000 cells; the
-  `make signoff` run passed them with the extra rules too.
+The chip of 1.1 misses three targets, each a row of `signoff/pending` with
+its figure and cause:
 
-Later commits change the documents, and commit `b0211fe` the bench's
-model files alone: the SRAM and converter models share one instance-path
-parser in the model package, and the bench one clock-state judgement. On
-it, `signoff run --only design,bench,gatesim` passed (14, 17 and 24 items),
-as did `make gate-mbist`, `make four-state` on both netlists and CI with
-28 of 30 and 17 of 20 mutants caught.
+- Partial-load core power is 43.5% of full load at slow, against 40%, after
+  three recorded attempts (runs/2026-12-25-always-on-set-attempts.rst).
+  About 2.4 mW runs in every frame whatever the groups do (trunk and
+  free-running tree, the 108 pixel flops, the frame controller, the
+  binner's shot history and per-converter coarse-time logic, the
+  acquisition tree), and converters 5 and 1 run for one active group each.
+  Idle is 11.0% of full load, within its 15%.
+- The port skew of `link_clk` is 0.755 ns, against 0.5 ns: the free-running
+  command input registers reach their clock ahead of the readout registers
+  behind the link gate. Buffers on the command registers' clock pins met it
+  on the chip of commit `2119c73`.
+- The hit-path skew check fails for 29 of 36 pixels at typical: the
+  buffers at the root of the free-running tree delay the synchronizers'
+  clock past the converters', and the trunk regrouped within the fanout
+  limit reaches the converter gates at depths up to 0.175 ns apart. The
+  chip of commit `2119c73` passed it.
 
-**The chip is not signed off at two targets of the specification**: idle
-power is 21.3% and partial-load power 48.2% of full load at slow, against
-15% and 40%. The row `power_loads` in `signoff/pending` holds them with their
-cause, after three recorded attempts (runs/2026-12-24-root-gates-and-trunk.rst).
-The units that must see every clock edge, with the tree to their 315 clock
-pins, draw about 2.7 mW in every run, which alone is over 15% of full load;
-partial load would need the power that all workloads share to stay under
-10% of full load. Every other target is met.
+The chip of commit `2119c73` passed slack, electrical, crossings and every
+project check but power_loads, and failed the clock slew (181 ps at
+typical) and the port skew of scan (1.378 ns), which the two later commits
+fixed. No commit of this session signs the chip off.
+
+Release 1.0 stays buildable at commit `2292f57`, signed off with `SIGNOFF
+PASS` but for idle at 21.3% and partial load at 48.2%
+(runs/2026-12-25-release-1.0.rst). Its figures stand beside those of 1.1
+in the targets table below.
 
 The hand-off views come from `make views` (GDS with seal ring and fill,
 abstract LEF, netlist, Liberty and SPEF at slow, typical and fast, the SDC of
-each mode), and doc/integration.rst lists each view with how it was made and
-what it was compared with. The power table of the three workloads is in the
-specification, section 9.9, and in doc/integration.rst. MBIST passes on the
-final netlist with all twelve macros, and a fault injected into three
-macros' models is reported for those macros alone (`make gate-mbist`,
-sign-off's faults item).
+each mode). `make check-views` compares every arc of each corner's Liberty
+view with flat timing of the routed chip and the abstract's pins with the
+GDS, and doc/integration.rst gives the figures. The power table of the three
+workloads is in the specification, section 9.9, and in doc/integration.rst.
 
 ## Status
 
 Closed:
 
-- The chip, built by the project's own flow from RTL that is frozen but for
-  one change after freeze, the root clock gates (below): scan chains, a
-  clock trunk designed from the floorplan, routing, ECO repair, fill, seal
-  ring, GDS and the hand-off views.
-- Sign-off: DRC with no violation, LVS, equivalence, crossings, slack in
-  every mode and corner, clocks, electrical limits, power, IR drop, the bench
-  on RTL and both netlists, coverage, mutants, the rebuilt converter views
-  and the planted faults of the project's own checks.
+- The chip, built by the project's own flow from the frozen RTL and two
+  changes after freeze for power (below): scan chains, a clock structure
+  designed from the floorplan, routing, ECO repair, fill, seal ring, GDS
+  and the hand-off views.
+- Sign-off items of the 1.1 candidate: DRC with no violation, LVS,
+  equivalence, crossings, slack in every mode and corner, electrical
+  limits, clock slew, power, IR drop, the bench on RTL and both netlists,
+  coverage, mutants, the rebuilt converter views and the planted faults of
+  the project's own checks.
 - The project's checks: scan shift, four-state on both netlists, clock
-  gating, floorplan and routing rules, clock tree, hit-path skew and MBIST on
-  the final netlist.
-- The review of the root clock gates (doc/design_review.rst, cases 32 to 35):
-  each case is fixed, and cases 32 to 34 have directed bench cases that fail
-  on a copy of the RTL without the fix. The bench counts the clock edges at
-  every SRAM and converter clock pin and checks which of them stop at idle
-  and at partial load.
+  gating, floorplan and routing rules, clock tree, hit-path skew, MBIST on
+  the final netlist and the hand-off views against the layout.
+- Idle power, 11.0% of full load at slow against 15%.
+- Two reviews of the change (doc/design_review.rst, cases 36 to 40), each
+  finding fixed, and directed runs of the extra bench
+  (`tb/erding_lrc_extra_tb.sv`): register access at idle, commands in the
+  first cycle after a gate closes, a frame from idle, a drain meeting a
+  response, every reset alone and together, MBIST, test mode, the first
+  cycle of a frame with new group enables, ambient saturation (`make
+  ambient-saturation`) and the edges of every new root gate at idle (`make
+  gate-idle`). Each was seen to fail on a copy of the RTL with a planted
+  fault.
+- The four-state check's sensitivity to the synthesis mapping, traced to
+  the command link's slot phase bit, which is now cleared on the link clock
+  while the link sees the core in reset.
 
 Open:
 
-- Idle and partial-load power, as above.
-- Five mutants survive, each with a written reason in the design review:
-  four cannot be told apart at the pins, and one needs 16.7 million pixel
-  edges.
-- The bench's twelve runs took 55 s together in the sign-off run and 80 s
-  in CI, where sign-off asks for under 40 s so that gate-level runs and
-  mutants stay short; every run passed within the tool's time-outs.
-- The reference model judges a coincidence detected in a frame's first
-  cycle with the previous frame's group enables, so the bench cases of
-  review cases 32 and 33 are placed where the chip and the model agree
-  (doc/design_review.rst).
-- The four-state check is sensitive to the synthesis mapping: one variant of
-  the acquisition enable, not landed, left an unknown in the command link's
-  slot path in the gate-level run.
-- The ECO stage places its fillers after routing, where the route stage
-  places them before.
-
-The clock trunk of `core_clk` is built by `flow/cts.tcl`: every root gate at
-the centre of the clock pins below it with a `buf_16` drive, a root buffer
-above the south pad, one buffer at the core's centre and four branch
-buffers, and three taps for the free-running units. It gives an SRAM
-clock advance of at least 0.416 ns, but a late skew of 1.76 ns (`make
-clock-tree`, func, slow) and 1,612 hold buffers, since the free-running
-branch is not padded to the gated trees' depth.
+- Partial-load power, the port skew of `link_clk` and the hit-path skew, as
+  above. The sign-off of 1.1 and its release run are open with them.
+- The late skew of `core_clk` is 1.70 ns (1.76 ns in 1.0) and hold buffers
+  1,529 (1,612): the gated trees are not balanced against the free-running
+  tree, which is delayed at its root only as far as the scan port budget
+  needs.
+- Mutants that survive, each with a written reason in the design review:
+  registers never reset that take their value in the first edges of every
+  reset, a saturated sum that reaches every threshold, a clear counter
+  that still counts 512, the ambient saturation (caught by `make
+  ambient-saturation` outside the mutant build, which cannot compile a
+  hierarchical name), and busy terms that only hold a gate open (caught by
+  `make gate-idle`).
+- The locked bench's twelve runs take about 50 s together, where sign-off
+  asks for under 40 s.
+- The reference model judges a coincidence in a frame's first cycle with
+  the previous frame's group enables. The extra bench's `first_cycle` run
+  checks the chip against the specification there; the model is not
+  changed.
+- The SPEF views are not compared with sign-off's own extraction.
 
 ## RTL freeze and outline
 
@@ -130,6 +145,18 @@ change (doc/design_review.rst, cases 32 to 35) led to two fixes in the same
 commit: the acquisition gate stays open while a frame runs, and no frame
 starts between the end of an MBIST run and its clear.
 
+The second change after freeze, for release 1.1, came from the
+power-breakdown report of release 1.0 (1.48 mW in the trees of 315
+free-running clock pins and about 1.2 mW in the registers on them). It
+leaves only the synchronizers, the pixels' edge detect, the command link's
+opcode detect and the laser block on free-running clocks, gives the
+register, frame, drain, MBIST, ambient and link units root gates that open
+in the cycle in which their work arrives, so no port sees a wake-up cycle,
+and splits the allocator and binner by converter and group. Sign-off's
+slack report on the routed chip added a two-cycle constraint on the
+register-read paths from the read address and ambient select, whose hold
+an assertion in the register file checks in every bench run.
+
 `make outline` derives the outline from the synthesized netlist of the
 frozen RTL and writes `flow/outline.mk`: 354,429 um2 of standard cells and
 1,163,502 um2 of macros at 52% of the core less the 300 x 300 um keep-out
@@ -141,36 +168,40 @@ in doc/specification.rst, section Sizing.
 ## Targets
 
 The table gives every target of the specification against its measured
-figure. "signoff" is `make signoff` on a clean checkout of commit `2292f57`,
-"checks" its project checks and "release" the `--release` run on the same
-build (runs/2026-12-25-release-1.0.rst).
+figure for both releases. For 1.1 "signoff" is `make signoff` on a clean
+checkout of commit `edf3dfd`, "checks" its project checks and "release"
+the `--release` run on the same build (runs/2026-12-25-release-1.1.rst);
+for 1.0 the same runs of commit `2292f57` (runs/2026-12-25-release-1.0.rst).
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Events per core cycle / frame drain | at least 1.5 / at most 3,072 link cycles | 1.5 / 3,072 | signoff |
-| Setup at slow, `func` and `mbist` | at least 0 | +0.321 ns | signoff |
-| Setup at slow, `scan` | at least 0 | +5.756 ns between registers, +3.179 ns at `tdo` | signoff |
-| Hold, every mode and corner | at least 0 | +0.051 ns (fast, every mode) | signoff |
-| Clock slew at typical / port skew in `scan` | at most 150 ps / 1.2 ns | 139.5 ps / 0.902 ns | signoff |
-| DRC / LVS | clean | clean / clean | signoff |
-| Static IR drop at full-load power | at most 1.6% (2% at 1.25 times the power) | 0.29% (fed at the pads) | signoff |
-| Mutants (all / control) | 85% / 70% | 28 of 30 / 17 of 20 | signoff |
-| Line and branch coverage | at least 90% | 99.5% / 96.1% | signoff |
-| Die area | at most 6,225,025 um2 | 6,225,025 um2 (2,495 um square) | signoff |
-| Full-load power (`test=workload`) | recorded | 31.86 mW at typical (sign-off); 23.03 mW core at slow (power-loads) | signoff; checks |
-| Idle / partial-load power, at slow | at most 15% / 40% of full load | **21.3% / 48.2% (not met)** | checks |
-| Flops behind clock gates | at least 90% | 94.5% of all 4,591 flops (core_clk 95.6%) | checks |
-| Scan shift, four-state, MBIST on the final netlist | pass | pass (16 chains of 275 to 276 flops), pass on both netlists, pass with 12 macros | checks |
-| Hit-path skew (routed) / SRAM clock arrival | pass | 0 of 36 pixels fail at any corner / every SRAM at least 0.416 ns ahead of its flops | checks |
-| Cells | about 30,000 | 19,343 synthesized, 29,252 placed | signoff |
-| Release bars | nothing open | `SIGNOFF FAIL`: faults, the power-loads check fails on the clean copy too (open) | release |
+| Target | Specification | 1.0 | 1.1 | Run |
+|---|---|---|---|---|
+| Events per core cycle / frame drain | at least 1.5 / at most 3,072 link cycles | 1.5 / 3,072 | 1.5 / 3,072 | signoff |
+| Setup at slow, `func` and `mbist` | at least 0 | +0.321 ns | +0.459 ns | signoff |
+| Setup at slow, `scan` | at least 0 | +5.756 ns, +3.179 ns at `tdo` | +5.965 ns, +3.201 ns at `tdo` | signoff |
+| Hold, every mode and corner | at least 0 | +0.051 ns | +0.052 ns | signoff |
+| Clock slew at typical | at most 150 ps | 139.5 ps | 111.2 ps | signoff |
+| Port skew, `scan` / `link_clk` in `func` | at most 1.2 ns / 0.5 ns | 0.902 ns / within | 0.868 ns / **0.755 ns (not met)** | signoff |
+| DRC / LVS | clean | clean / clean | clean / clean | signoff |
+| Static IR drop at full-load power | at most 1.6% (2% at 1.25 times the power) | 0.29% | 0.30% | signoff |
+| Mutants (all / control) | 26 of 30 / 14 of 20 | 28 / 17 | 28 / 16 | signoff |
+| Line and branch coverage | at least 90% | 99.5% / 96.1% | 99.5% / 96.0% | signoff |
+| Die area | at most 6,225,025 um2 | 6,225,025 um2 | 6,225,025 um2 | signoff |
+| Full-load power (`test=workload`) | recorded | 31.86 mW typical; 23.03 mW core at slow | 31.53 mW typical; 22.97 mW core at slow | signoff; checks |
+| Idle standard-cell power, at slow | at most 15% of full load | **21.3% (not met)** | 11.0% | checks |
+| Partial-load core power, at slow | at most 40% of full load | **48.2% (not met)** | **43.5% (not met)** | checks |
+| Flops behind clock gates | at least 90% | 94.5% | 96.0% of 4,593 | checks |
+| Scan shift, four-state, MBIST on the final netlist | pass | pass | pass (16 chains of 275 to 276 flops), pass on both netlists, pass with 12 macros | checks |
+| Hit-path skew (routed) | every pixel within 136 ps | pass | **29 of 36 pixels fail at typical (not met)** | checks |
+| SRAM clock ahead of its flops | at least 0 | 0.416 ns | 0.429 ns | checks |
+| Cells | about 30,000 | 19,343 synthesized, 29,252 placed | 19,328 synthesized, 29,205 placed | signoff |
+| Verdict | `SIGNOFF PASS` | `SIGNOFF PASS`; release run `SIGNOFF FAIL` (power open) | **`SIGNOFF FAIL`** (clocks); release run not made | signoff; release |
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of every unit, one module per file |
-| `tb/`, `model/` | self-checking testbench, reference model, Murphi protocol models, the four-state and scan-shift benches |
+| `tb/`, `model/` | self-checking testbench and the extra bench of directed cases, reference model, Murphi protocol models, the four-state and scan-shift benches |
 | `views/erding_tdc/` | LEF, Liberty and behavioural model of the converter black box, with their generator |
 | `constraints/` | SDC by clock and interface, one top file per mode (`func`, `scan`, `mbist`) |
 | `flow/` | the flow's Tcl library and stage scripts, its settings by stage and the derived outline |
@@ -188,15 +219,17 @@ command's lock, design, bench, coverage and mutant checks, the flow through
 global placement with its own stops (an unconstrained endpoint, an SDC name
 that matches nothing, an illegal macro, an unconnected supply), detailed
 placement with the scan chains, `signoff run --early` on the placed
-database, and the floorplan and scan rules on it. On a clean clone of
-commit `2292f57`, with an empty `HOME` and `THREADS=4`, it passed in 496 s.
+database, the floorplan and scan rules on it, and the two directed runs
+that reach into the design's hierarchy (`make ambient-saturation`, `make
+gate-idle`). On a clean clone of commit `2119c73`, with an empty `HOME` and
+`THREADS=4`, it passed in 1,023 s.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis to GDS
 (`make final`), the full `signoff run signoff/erding_lrc.toml`, and every
 project check. A project check that fails counts as open only under its own
 name in `signoff/pending`, a key without a colon, which the sign-off command
 reads as the project's own; anything else fails the target. On a clean
-checkout of commit `2292f57` it took 97 minutes with `THREADS=8`.
+checkout of commit `edf3dfd` it took 82 minutes with `THREADS=8`.
 
 The release run is `signoff run signoff/erding_lrc.toml --release` on the
 build of `make signoff`, with `HOME` set (LVS's Magic stops at start-up
@@ -218,6 +251,9 @@ fault of the power-loads check runs too.
 | `make power-loads` | idle and partial-load power against full load at slow, typical beside it, from their bench runs on the final netlist with parasitics |
 | `make power-breakdown` | standard-cell power of the same runs by class: trunk, tap trees, clock gates and registers by unit |
 | `make gate-mbist` | `test=mbist` on the final netlist with all twelve macros |
+| `make power-cts`, `make clock-tree-cts` | the three power runs and the clock report on the clock-tree stage's netlist with placement-estimated parasitics, to judge a clock structure before routing |
+| `make ambient-saturation` | the extra bench with every ambient counter preloaded near 0xFFFFFF through the hierarchy |
+| `make gate-idle` | the extra bench counting every new root gate's edges in idle windows through the hierarchy |
 | `make check-views` | every arc of each corner's Liberty view against flat timing of the routed chip, and the abstract's pins against the GDS |
 | `make test-checks`, `make test-checks-final` | every project check against its bad input in `tests/cases/` |
 | `make outline` | the outline from the synthesized netlist (run at RTL freeze) |
