@@ -248,9 +248,12 @@ report_clock_skew_figures $skew_report "after clock tree synthesis"
 # a register that is early gets buffers of its own on its clock pin, one at a
 # time, until it is within half the target. The reset synchronizer's first
 # stage, a port register of core_rst_n in scan (PORT_SKEW_REGISTERS), is
-# taken as well. The command input registers are not: buffers on their
-# clock pins made hold repair put 5 ns of delay cells on cmd_data, which
-# then missed setup at slow.
+# taken as well, and so are the registers that the command input reaches
+# (PORT_SKEW_INPUTS): free-running, they were clocked 0.755 ns ahead of the
+# link clock's mean in the chip of commit edf3dfd. While the link test clock
+# mux hung below the free-running root stages (commit 952eb31), buffers on
+# these clock pins made the scan round's hold repair put 5 ns of delay cells
+# on cmd_data; the mux now hangs on the trunk.
 proc clock_pins_of {pins} {
   set clock_pins {}
   foreach pin $pins {
@@ -271,6 +274,9 @@ proc port_registers {} {
   set registers {}
   foreach port [get_ports -quiet [all_outputs]] {
     lappend registers {*}[clock_pins_of [get_fanin -to $port -startpoints_only -flat]]
+  }
+  foreach port [get_ports -quiet $::env(PORT_SKEW_INPUTS)] {
+    lappend registers {*}[clock_pins_of [get_fanout -from $port -endpoints_only -flat]]
   }
   foreach pattern $::env(PORT_SKEW_REGISTERS) {
     lappend registers {*}[clock_pins_of [get_pins -quiet -of_objects [get_cells -quiet $pattern]]]
@@ -474,6 +480,12 @@ if {$::env(SRAM_CLOCK_ADVANCE) > 0} {
   estimate_parasitics -placement
   report_clock_skew_figures $skew_report "after SRAM clock advance"
 }
+
+# ----------------------------------------------------------------------------
+# pixel hit paths on the built tree
+# ----------------------------------------------------------------------------
+source flow/hit_tree_balance.tcl
+report_clock_skew_figures $skew_report "after the hit paths' balance"
 
 # ----------------------------------------------------------------------------
 # scan enable and resets

@@ -269,6 +269,13 @@ foreach net [$block getNets] {
   }
   set touched [expr {![dict exists $nets_before $name] ||
                      [dict get $nets_before $name] ne [dict get $nets_after $name]}]
+  # A repair that the resizer undoes (its journal) leaves the net's pins as
+  # they were but its wire gone: such a net is routed again too.
+  if {!$touched && [$net getWire] eq "NULL" && ![$net isSpecial] &&
+      [$net getSigType] ni {POWER GROUND} &&
+      [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    set touched 1
+  }
   if {!$touched} {
     foreach iterm [$net getITerms] {
       if {[dict exists $changed_cells [[$iterm getInst] getName]]} {

@@ -161,10 +161,22 @@ CLOCK_ROOT_INSET        ?= 20
 CLOCK_PASS_CELLS        ?= sg13g2_buf_* sg13g2_inv_* sg13g2_mux2_*
 CLOCK_MUX_CELLS         ?= sg13g2_mux2_*
 
+# Pixel hit paths on the built tree (flow/hit_tree_balance.tcl): the six
+# converters' clocks within HIT_TREE_CLOCK_MATCH of the latest at slow, and
+# each synchronizer HIT_TREE_LEAD_MARGIN behind its later converter, each
+# counted from its own clock. hit_skew.tcl allows no lead under zero and a
+# converter difference of 0.136 ns at typical; the chip of commit edf3dfd
+# moved by up to 0.2 ns between this stage's estimate and the routed chip.
+HIT_TREE_CLOCK_MATCH    ?= 0.04
+HIT_TREE_LEAD_MARGIN    ?= 0.30
+HIT_TREE_CLOCK_BUFFER   ?= sg13g2_buf_1
+
 # Registers on port paths of these clocks are brought within half the
-# target of the clock's mean arrival by buffers on their clock pins. The
-# link registers of the readout outputs follow the forwarded clock instead.
-PORT_SKEW_CLOCKS        ?= core_clk
+# target of the clock's mean arrival by buffers on their clock pins: those
+# behind the outputs, those that the PORT_SKEW_INPUTS reach and the
+# PORT_SKEW_REGISTERS.
+PORT_SKEW_CLOCKS        ?= core_clk link_clk
+PORT_SKEW_INPUTS        ?= cmd_data*
 PORT_SKEW_REGISTERS     ?= *u_core_sync.u_first
 PORT_SKEW_TARGET        ?= 0.5
 PORT_CLOCK_BUFFER       ?= sg13g2_buf_2
