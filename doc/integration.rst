@@ -213,7 +213,7 @@ fast       1.32 V    3.6 V      -40 C
 
 The table below gives the power of the three bench workloads on the final
 netlist with extracted parasitics (``make power-loads`` on the ``make
-signoff`` build of release 1.1, commit ``edf3dfd``), in mW. Standard-cell
+signoff`` build of release 1.1, commit ``624aab6``), in mW. Standard-cell
 power is split into the clock network (buffers and gates) and the rest, and
 core is everything but the pads. Converter power is an estimate from the
 project's Liberty of the black box, which the analog team's views replace,
@@ -224,16 +224,16 @@ gives the figures of release 1.0 beside these.
 =========  =======  =====  ======  ========  =====  =========  ======  ======  ======
 Run        Corner   Clock  Other   Standard  SRAM   Converter  Core    Pads    Total
 =========  =======  =====  ======  ========  =====  =========  ======  ======  ======
-full load  slow     8.054  8.992   17.046    5.902  0.017      22.965  10.768  33.733
-idle       slow     1.063  0.805   1.868     0.011  0.000      1.879   8.785   10.665
-partial    slow     3.876  4.131   8.007     1.975  0.006      9.988   9.534   19.522
-full load  typical  9.916  10.680  20.596    7.153  0.020      27.770  13.574  41.343
-idle       typical  1.285  0.968   2.253     0.002  0.000      2.255   11.145  13.400
-partial    typical  4.753  4.892   9.646     2.386  0.007      12.039  12.063  24.101
+full load  slow     8.169  9.055   17.224    5.902  0.018      23.144  10.767  33.911
+idle       slow     1.121  0.805   1.926     0.011  0.000      1.938   8.786   10.724
+partial    slow     3.993  4.151   8.145     1.975  0.006      10.126  9.533   19.660
+full load  typical  10.053 10.750  20.804    7.153  0.021      27.978  13.574  41.552
+idle       typical  1.359  0.968   2.327     0.002  0.000      2.329   11.145  13.475
+partial    typical  4.897  4.915   9.812     2.386  0.007      12.206  12.062  24.268
 =========  =======  =====  ======  ========  =====  =========  ======  ======  ======
 
-Idle is 11.0% of full load at slow, within its limit of 15%. Partial load is
-43.5%, over its limit of 40%. The static IR drop limit is derived in the
+Idle is 11.2% of full load at slow, within its limit of 15%. Partial load is
+43.8%, over its limit of 40%. The static IR drop limit is derived in the
 specification, section 9.7.
 
 Clocks
@@ -660,10 +660,11 @@ typ     157       0.01 ps              0         2.9053 ns, 3.0653 ns
 fast    157       0.01 ps              0         2.0283 ns, 2.0049 ns
 ======  ========  ===================  ========  =========================================
 
-On the build of the release 1.1 candidate (commit ``edf3dfd``, its ``make
-signoff`` run), whose views flow/timing_model.tcl wrote itself, the check
-passed with 157 arcs compared at each corner, the largest difference
-0.01 ps and no failure, and the abstract's 74 pins and 88 shapes each equal
+On the build of release 1.1 (commit ``624aab6``, its ``make signoff``
+run), whose views flow/timing_model.tcl wrote itself, the check passed with
+157 arcs compared at each corner, the largest difference 0.01 ps and no
+failure (``link_clk`` to ``readout_clk`` at 5 pF: 4.7415 and 5.3487 ns at
+slow), and the abstract's 74 pins and 88 shapes each equal
 to their GDS pin shapes (largest offset 0 um, die 2,495 x 2,495 um).
 
 The views released with 1.0 fail the check with 6 failures a corner: the
@@ -680,22 +681,19 @@ Open items
 ==========
 
 Release 1.0 is commit ``2292f57``, signed off with SIGNOFF PASS but for
-idle and partial-load power (21.3% and 48.2% at slow). Release 1.1 is not
-declared. Its candidate, commit ``edf3dfd``, was built and checked by ``make
-signoff`` on a clean clone, which ended in SIGNOFF FAIL, and the items below
-are open at that commit.
+idle and partial-load power (21.3% and 48.2% at slow). Release 1.1 is
+commit ``624aab6``: ``make signoff`` on a clean clone gave SIGNOFF PASS and
+every project check but power_loads, which stays open in signoff/pending.
+The release run (``signoff run --release``) on that build ended in SIGNOFF
+FAIL on that open item alone (README, section Release 1.1). Open at that
+commit:
 
-- Partial-load core power is 43.5% of full load at slow, against the
-  specification's 40% (specification, section 9.9). Idle is 11.0%, within
+- Partial-load core power is 43.8% of full load at slow, against the
+  specification's 40% (specification, section 9.9). Idle is 11.2%, within
   its 15%.
-- The port skew of ``link_clk`` in func and mbist is 0.755 ns, against
-  0.5 ns: the free-running command input registers reach their clock
-  1.41 ns after the edge at the pad, the readout registers behind the link
-  gate about 2.4 ns.
-- The hit-path skew check fails for 29 of 36 pixels at typical. The two
-  converters of pixels 0 to 5 and 12 to 17 take their clock up to 0.175 ns
-  apart, and several converters take it after the pixel's synchronizer.
-- The release run (``signoff run --release``) was not made.
+- The late skew of ``core_clk`` is 1.818 ns, against 1.76 ns in 1.0; hold
+  buffers fell from 1,612 to 1,532 (specification, section Clock
+  distribution).
 - The converters are black boxes. Their timing, power and pin positions come
   from the project's views (section Converter views), so every figure that
   rests on them is an estimate until the analog team's views replace them,

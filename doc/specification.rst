@@ -1149,7 +1149,7 @@ their loads                                                             across t
 
 The power of the three bench runs on the final netlist with extracted
 parasitics (``make power-loads``) is given below for release 1.1 (commit
-``edf3dfd``, its ``make signoff`` run) and release 1.0 (commit ``2292f57``)
+``624aab6``, its ``make signoff`` run) and release 1.0 (commit ``2292f57``)
 at the slow corner, where the limits are judged, and at the typical corner,
 in mW. Converter power is an estimate from the project's own Liberty of the
 black box, and SRAM power rests on the kit's Liberty of the macro.
@@ -1157,23 +1157,28 @@ black box, and SRAM power rests on the kit's Liberty of the macro.
 =======  =========  =======  =====  ======  ========  =====  =========  ======  ======
 Release  Run        Corner   Clock  Other   Standard  SRAM   Converter  Core    Pads
 =======  =========  =======  =====  ======  ========  =====  =========  ======  ======
-1.1      full load  slow     8.054  8.992   17.046    5.902  0.017      22.965  10.768
-1.1      idle       slow     1.063  0.805   1.868     0.011  0.000      1.879   8.785
-1.1      partial    slow     3.876  4.131   8.007     1.975  0.006      9.988   9.534
-1.1      full load  typical  9.916  10.680  20.596    7.153  0.020      27.770  13.574
-1.1      idle       typical  1.285  0.968   2.253     0.002  0.000      2.255   11.145
-1.1      partial    typical  4.753  4.892   9.646     2.386  0.007      12.039  12.063
+1.1      full load  slow     8.169  9.055   17.224    5.902  0.018      23.144  10.767
+1.1      idle       slow     1.121  0.805   1.926     0.011  0.000      1.938   8.786
+1.1      partial    slow     3.993  4.151   8.145     1.975  0.006      10.126  9.533
+1.1      full load  typical  10.053 10.750  20.804    7.153  0.021      27.978  13.574
+1.1      idle       typical  1.359  0.968   2.327     0.002  0.000      2.329   11.145
+1.1      partial    typical  4.897  4.915   9.812     2.386  0.007      12.206  12.062
 1.0      full load  slow     7.853  9.262   17.114    5.901  0.013      23.029  10.763
 1.0      idle       slow     2.317  1.324   3.641     0.011  0.000      3.653   8.783
 1.0      partial    slow     4.691  4.439   9.129     1.975  0.005      11.108  9.529
 =======  =========  =======  =====  ======  ========  =====  =========  ======  ======
 
-Idle is 11.0% of full-load standard-cell power and partial load 43.5% of
-full-load core power at slow (10.9% and 43.4% at typical), against 21.3% and
+Idle is 11.2% of full-load standard-cell power and partial load 43.8% of
+full-load core power at slow (11.2% and 43.6% at typical), against 21.3% and
 48.2% for release 1.0. Idle meets its limit and partial load does not. The
 routed idle figure is above the clock-tree stage estimate of 9.4%, since the
 routed clock nets, the ECO clock round's larger buffers and the three
-buffers at the root of the free-running tree add to it.
+buffers at the root of the free-running tree add to it. Against the
+candidate of commit ``edf3dfd`` (11.0% and 43.5%), the clock network of
+release 1.1 draws 0.06 mW more at idle and 0.12 mW more in partial load; the
+flow added the command input registers' port buffers and the hit-path
+balance's converter clock buffers (section Clock distribution) between the
+two, and the runs were not broken down further.
 
 Clock distribution
 ------------------
@@ -1205,6 +1210,23 @@ laser strobe and laser block registers, the command input registers and
 the first stage of the core reset synchronizer. The tree builder works
 below the root gates only.
 
+The hit paths of section 9.6 are balanced twice. At placement, with ideal
+clocks, each pixel gets a split buffer halfway between its two converters
+and delay cells ahead of its synchronizer (``flow/hit_balance.tcl``). Once
+the tree is built, ``flow/hit_tree_balance.tcl`` counts each arrival from
+its own cell's clock, as the hit-path check does: a converter clocked more
+than 0.04 ns before the latest converter at slow gets a ``buf_1`` on its
+clock pin, one a pass, and a synchronizer that leads its later converter by
+less than 0.30 ns at slow or fast gets a further delay cell. Without this
+step the chip of commit ``edf3dfd`` failed the check for 29 of 36 pixels at
+typical, since the root stages of the free-running tree clock the
+synchronizers after the converters and the converters of groups 0 and 1
+were clocked 0.17 ns after the others. On release 1.1 the step put 21
+buffers on converter clock pins and 56 delay cells ahead of synchronizers,
+and the routed chip's least lead is 0.620, 0.317 and 0.162 ns at slow,
+typical and fast, with the two converters of a pixel at most 0.089 ns apart
+at typical.
+
 The SRAM clock pins hang one buffer level below their group gate's drive,
 ahead of the engine's registers, which sit below a further gate. The read
 path of section 9.8 leaves 1.69 ns for the wire and the capturing flop's
@@ -1216,16 +1238,22 @@ path from the engine's data flop to port A takes about 3.7 ns of the
 8.435 ns cycle, so the advance must stay under about 4 ns. The routed chip
 of release 1.1 advances every macro by at least 0.43 ns.
 
-The routed chip of release 1.1 has a late insertion delay of 2.09 to 3.79 ns
-(mean 3.00 ns) and a late skew of 1.70 ns for ``core_clk`` in every mode
-(1.76 ns in 1.0), 1.02 ns for ``link_clk`` (0.25 ns in 1.0, since its
-readout registers now sit behind ``u_link_gate``) and 0.65 ns for ``tck``,
-with 28 trunk buffers and gate drives, 1,617 clock buffers in all and
-1,529 hold buffers (1,612 in 1.0), by ``make clock-tree`` at slow. The
-free-running registers are still the early end and the engines' registers
-behind two gates the late end. The gated trees are not balanced against the
-free-running tree, which is delayed at its root only as far as the port
-budget of scan needs.
+The routed chip of release 1.1 (commit ``624aab6``) has a late insertion
+delay of 1.92 to 3.73 ns (mean 2.84 ns) and a late skew of 1.82 ns for
+``core_clk`` in every mode (1.76 ns in 1.0), 1.02 ns for ``link_clk``
+(0.25 ns in 1.0, since its readout registers now sit behind ``u_link_gate``)
+and 0.66 ns for ``tck``, with 28 trunk buffers and gate drives, 1,667 clock
+buffers in all and 1,532 hold buffers (1,612 in 1.0), by ``make
+clock-tree`` at slow. The early end is the MBIST controller's free-running
+settle registers (1.92 ns); the late end is the 174 snapshot registers of
+``pixel_capture`` (3.6 to 3.73 ns), which sit behind the register gate on
+the spine and the select gate in the capture strip, each with a tree of its
+own. Feeding the select gate straight from the register gate's drive
+(commit ``5307a6a``) took the late skew to 1.74 ns and the hold buffers to
+1,063 on a routed chip, but that chip's least hit-path lead at fast was
+-0.061 ns, so the change was reverted. The gated trees are not balanced
+against the free-running tree, which is delayed at its root only as far as
+the port budget of scan needs.
 
 Protocol models
 ===============

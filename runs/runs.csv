@@ -30,3 +30,6 @@ attempt_3_converter_gates_at_loads,2026-12-25,756bb69,final (working build; sign
 release_1_1_try_2119c73,2026-12-25,2119c73,final (clean clone; signoff stopped after clocks),+0.428 (flow),0.000,+0.051 (flow),0,not run,not recorded,not recorded,2026-12-25-release-1.1.rst
 release_1_1_try_952eb31,2026-12-25,952eb31,signoff (clean clone; stopped in DRC),-0.745 (cmd_data[1]),-0.745,not recorded,0,not run,not recorded,not recorded,2026-12-25-release-1.1.rst
 release_1_1_candidate_signoff,2026-12-25,edf3dfd,signoff (make signoff on a clean clone; SIGNOFF FAIL in clocks: link_clk port skew 0.755 ns),+0.459,0.000,+0.052 (fast),0,0,540470,19328 synthesized / 29205 placed,2026-12-25-release-1.1.rst
+release_1_1_signoff_65e448b,2026-12-25,65e448b,signoff (make signoff on a clean clone; failed only on the two pending rows that no longer failed),+0.358,0.000,+0.051 (fast),0,0,541749,19328 synthesized / 29313 placed,2026-12-25-release-1.1.rst
+release_1_1_signoff,2026-12-25,624aab6,signoff (make signoff on a clean clone; SIGNOFF PASS; power_loads open; release run on the same build),+0.358,0.000,+0.051 (fast),0,0,541749,19328 synthesized / 29313 placed,2026-12-25-release-1.1.rst
+lifted_select_gate_5307a6a,2026-12-25,5307a6a,signoff (make signoff on a clean clone; SIGNOFF PASS but hit_skew 12 of 36 pixels at fast; reverted),+0.382,0.000,+0.050 (fast),0,0,533484,19328 synthesized / 28799 placed,2026-12-25-release-1.1.rst

@@ -12,52 +12,49 @@ BIST runs from a JTAG TAP. The chip is one flat level, `erding_lrc`, with a
 
 ![Routed chip](doc/images/erding_lrc_routed.png)
 
-The picture shows the GDS of the release 1.1 candidate, built by `make
-signoff` from a clean checkout of commit `edf3dfd` (`make picture-route`):
+The picture shows the GDS of release 1.1, built by `make signoff` from a
+clean checkout of commit `624aab6` (drawn by `scripts/picture_routed.py`, the
+script of `make picture-route`):
 the pad ring with bond pads and seal ring, the six converters in the west
 capture strip, the three rows of SRAM pairs with the power grid's straps
 over them, the fill, and the empty keep-out of the converter-trim fuse bank
 in the core's northeast corner.
 
-## Release 1.1 candidate
+## Release 1.1
 
-Release 1.1 is not declared. Its candidate, commit `edf3dfd`, cuts the
-registers on free-running clocks from 315 clock pins to 136, gives the
-control, link and ambient units root gates of their own, splits the
-converter allocator and the binner by converter and group, and builds the
-clock structure again from the floorplan (specification, sections 4.2 to
-4.4, 9.9 and 9.10). Every figure of 1.1 in this README comes from `make
-signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean clone of that commit
-(runs/2026-12-25-release-1.1.rst). It ended in **`SIGNOFF FAIL`**: 29
-checks passed, DRC and LVS among them, and the clocks item failed on the
-port skew of `link_clk`. Its project checks gave 9 passes (scan shift, four-state on both netlists, clock gating on both, floorplan and routing rules, clock tree, MBIST on the final netlist, the views against the layout), power_loads open and hit_skew failed. The release run
-(`signoff run --release`) was not made, since the sign-off run already
-fails.
+Release 1.1 is commit `624aab6`. It cuts the registers on free-running
+clocks from 315 clock pins to 136, gives the control, link and ambient units
+root gates of their own, splits the converter allocator and the binner by
+converter and group, and builds the clock structure again from the
+floorplan (specification, sections 4.2 to 4.4, 9.9 and 9.10). Every figure
+of 1.1 in this README comes from `make signoff THREADS=8
+SIGNOFF_ARGS=--record` on a clean clone of that commit and from the release
+run on the same build (runs/2026-12-25-release-1.1.rst). The commits after
+it add only this record, its figures in `runs/signoff.csv`, the picture, and
+the revert of a later clock-tree change that was not taken (`5307a6a`,
+reverted by `f0b9940`, whose tree equals that of `624aab6`).
 
-The chip of 1.1 misses three targets, each a row of `signoff/pending` with
-its figure and cause:
+- `make signoff` ended in **`SIGNOFF PASS`** with 30 checks passed, among
+  them DRC, LVS, slack in every mode and corner, clocks, electrical,
+  crossings, IR drop, gatesim, coverage, mutants and faults. Its project
+  checks gave 10 passes (scan shift, four-state on both netlists, clock
+  gating on both, floorplan and routing rules, clock tree, hit-path skew,
+  MBIST on the final netlist, the views against the layout) and
+  power_loads open, as listed in `signoff/pending`.
+- The release run, `signoff run signoff/erding_lrc.toml --release`, ended
+  in `SIGNOFF FAIL` with 30 items passed and one failed: the faults
+  check's planted fault of power-loads, a release-only fault, cannot be
+  judged because `make power-loads` already fails on the design without it,
+  partial load being open. Nothing else failed.
 
-- Partial-load core power is 43.5% of full load at slow, against 40%, after
-  three recorded attempts (runs/2026-12-25-always-on-set-attempts.rst).
-  About 2.4 mW runs in every frame whatever the groups do (trunk and
-  free-running tree, the 108 pixel flops, the frame controller, the
-  binner's shot history and per-converter coarse-time logic, the
-  acquisition tree), and converters 5 and 1 run for one active group each.
-  Idle is 11.0% of full load, within its 15%.
-- The port skew of `link_clk` is 0.755 ns, against 0.5 ns: the free-running
-  command input registers reach their clock ahead of the readout registers
-  behind the link gate. Buffers on the command registers' clock pins met it
-  on the chip of commit `2119c73`.
-- The hit-path skew check fails for 29 of 36 pixels at typical: the
-  buffers at the root of the free-running tree delay the synchronizers'
-  clock past the converters', and the trunk regrouped within the fanout
-  limit reaches the converter gates at depths up to 0.175 ns apart. The
-  chip of commit `2119c73` passed it.
-
-The chip of commit `2119c73` passed slack, electrical, crossings and every
-project check but power_loads, and failed the clock slew (181 ps at
-typical) and the port skew of scan (1.378 ns), which the two later commits
-fixed. No commit of this session signs the chip off.
+One target of the specification is missed, a row of `signoff/pending` with
+its figure and cause: partial-load core power is 43.8% of full load at slow,
+against 40%, after three recorded attempts
+(runs/2026-12-25-always-on-set-attempts.rst). About 2.4 mW runs in every
+frame whatever the groups do (trunk and free-running tree, the 108 pixel
+flops, the frame controller, the binner's shot history and per-converter
+coarse-time logic, the acquisition tree), and converters 5 and 1 run for
+one active group each. Idle is 11.2% of full load, within its 15%.
 
 Release 1.0 stays buildable at commit `2292f57`, signed off with `SIGNOFF
 PASS` but for idle at 21.3% and partial load at 48.2%
@@ -79,15 +76,15 @@ Closed:
   changes after freeze for power (below): scan chains, a clock structure
   designed from the floorplan, routing, ECO repair, fill, seal ring, GDS
   and the hand-off views.
-- Sign-off items of the 1.1 candidate: DRC with no violation, LVS,
-  equivalence, crossings, slack in every mode and corner, electrical
-  limits, clock slew, power, IR drop, the bench on RTL and both netlists,
-  coverage, mutants, the rebuilt converter views and the planted faults of
-  the project's own checks.
+- `SIGNOFF PASS` of release 1.1: DRC with no violation, LVS, equivalence,
+  crossings, slack in every mode and corner, clocks (slew and port skew,
+  `link_clk` at 0.194 ns), electrical limits, power, IR drop, the bench on
+  RTL and both netlists, coverage, mutants, the rebuilt converter views and
+  the planted faults of the project's own checks.
 - The project's checks: scan shift, four-state on both netlists, clock
   gating, floorplan and routing rules, clock tree, hit-path skew, MBIST on
   the final netlist and the hand-off views against the layout.
-- Idle power, 11.0% of full load at slow against 15%.
+- Idle power, 11.2% of full load at slow against 15%.
 - Two reviews of the change (doc/design_review.rst, cases 36 to 40), each
   finding fixed, and directed runs of the extra bench
   (`tb/erding_lrc_extra_tb.sv`): register access at idle, commands in the
@@ -103,12 +100,19 @@ Closed:
 
 Open:
 
-- Partial-load power, the port skew of `link_clk` and the hit-path skew, as
-  above. The sign-off of 1.1 and its release run are open with them.
-- The late skew of `core_clk` is 1.70 ns (1.76 ns in 1.0) and hold buffers
-  1,529 (1,612): the gated trees are not balanced against the free-running
-  tree, which is delayed at its root only as far as the scan port budget
-  needs.
+- Partial-load power, 43.8% of full load at slow, as above; the release
+  run fails on it.
+- The late skew of `core_clk` is 1.82 ns, above the 1.76 ns of 1.0, so it
+  did not fall as the release asked; hold buffers fell from 1,612 to 1,532.
+  The late end is the 174 snapshot registers of `pixel_capture` behind two
+  gates, the early end the MBIST controller's free-running settle
+  registers. Feeding the select gate from the register gate's drive
+  (`5307a6a`) gave 1.74 ns and 1,063 hold buffers but broke the hit-path
+  lead at fast, so it was reverted (specification, section Clock
+  distribution).
+- The hit-path balance after the tree leaves a least lead of 0.162 ns at
+  fast on the routed chip, from 0.314 ns in the tree's estimate; the loss
+  between the two stages is not modelled.
 - Mutants that survive, each with a written reason in the design review:
   registers never reset that take their value in the first edges of every
   reset, a saturated sum that reaches every threshold, a clear counter
@@ -169,32 +173,32 @@ in doc/specification.rst, section Sizing.
 
 The table gives every target of the specification against its measured
 figure for both releases. For 1.1 "signoff" is `make signoff` on a clean
-checkout of commit `edf3dfd`, "checks" its project checks and "release"
+checkout of commit `624aab6`, "checks" its project checks and "release"
 the `--release` run on the same build (runs/2026-12-25-release-1.1.rst);
 for 1.0 the same runs of commit `2292f57` (runs/2026-12-25-release-1.0.rst).
 
 | Target | Specification | 1.0 | 1.1 | Run |
 |---|---|---|---|---|
 | Events per core cycle / frame drain | at least 1.5 / at most 3,072 link cycles | 1.5 / 3,072 | 1.5 / 3,072 | signoff |
-| Setup at slow, `func` and `mbist` | at least 0 | +0.321 ns | +0.459 ns | signoff |
-| Setup at slow, `scan` | at least 0 | +5.756 ns, +3.179 ns at `tdo` | +5.965 ns, +3.201 ns at `tdo` | signoff |
-| Hold, every mode and corner | at least 0 | +0.051 ns | +0.052 ns | signoff |
-| Clock slew at typical | at most 150 ps | 139.5 ps | 111.2 ps | signoff |
-| Port skew, `scan` / `link_clk` in `func` | at most 1.2 ns / 0.5 ns | 0.902 ns / within | 0.868 ns / **0.755 ns (not met)** | signoff |
+| Setup at slow, `func` and `mbist` | at least 0 | +0.321 ns | +0.358 ns | signoff |
+| Setup at slow, `scan` | at least 0 | +5.756 ns, +3.179 ns at `tdo` | +3.196 ns at `tdo` | signoff |
+| Hold, every mode and corner | at least 0 | +0.051 ns | +0.051 ns | signoff |
+| Clock slew at typical | at most 150 ps | 139.5 ps | 106.1 ps | signoff |
+| Port skew, `scan` / `link_clk` in `func` | at most 1.2 ns / 0.5 ns | 0.902 ns / within | 0.888 ns / 0.194 ns | signoff |
 | DRC / LVS | clean | clean / clean | clean / clean | signoff |
 | Static IR drop at full-load power | at most 1.6% (2% at 1.25 times the power) | 0.29% | 0.30% | signoff |
 | Mutants (all / control) | 26 of 30 / 14 of 20 | 28 / 17 | 28 / 16 | signoff |
 | Line and branch coverage | at least 90% | 99.5% / 96.1% | 99.5% / 96.0% | signoff |
 | Die area | at most 6,225,025 um2 | 6,225,025 um2 | 6,225,025 um2 | signoff |
-| Full-load power (`test=workload`) | recorded | 31.86 mW typical; 23.03 mW core at slow | 31.53 mW typical; 22.97 mW core at slow | signoff; checks |
-| Idle standard-cell power, at slow | at most 15% of full load | **21.3% (not met)** | 11.0% | checks |
-| Partial-load core power, at slow | at most 40% of full load | **48.2% (not met)** | **43.5% (not met)** | checks |
+| Full-load power (`test=workload`) | recorded | 31.86 mW typical; 23.03 mW core at slow | 31.71 mW typical; 23.14 mW core at slow | signoff; checks |
+| Idle standard-cell power, at slow | at most 15% of full load | **21.3% (not met)** | 11.2% | checks |
+| Partial-load core power, at slow | at most 40% of full load | **48.2% (not met)** | **43.8% (not met)** | checks |
 | Flops behind clock gates | at least 90% | 94.5% | 96.0% of 4,593 | checks |
 | Scan shift, four-state, MBIST on the final netlist | pass | pass | pass (16 chains of 275 to 276 flops), pass on both netlists, pass with 12 macros | checks |
-| Hit-path skew (routed) | every pixel within 136 ps | pass | **29 of 36 pixels fail at typical (not met)** | checks |
-| SRAM clock ahead of its flops | at least 0 | 0.416 ns | 0.429 ns | checks |
-| Cells | about 30,000 | 19,343 synthesized, 29,252 placed | 19,328 synthesized, 29,205 placed | signoff |
-| Verdict | `SIGNOFF PASS` | `SIGNOFF PASS`; release run `SIGNOFF FAIL` (power open) | **`SIGNOFF FAIL`** (clocks); release run not made | signoff; release |
+| Hit-path skew (routed) | every pixel within 136 ps | pass | pass (least lead 0.162 ns at fast, converters 0.089 ns apart at typical) | checks |
+| SRAM clock ahead of its flops | at least 0 | 0.416 ns | 0.432 ns | checks |
+| Cells | about 30,000 | 19,343 synthesized, 29,252 placed | 19,328 synthesized, 29,313 placed | signoff |
+| Verdict | `SIGNOFF PASS` | `SIGNOFF PASS`; release run `SIGNOFF FAIL` (power open) | `SIGNOFF PASS`; release run `SIGNOFF FAIL` (power open) | signoff; release |
 
 ## Layout of the repository
 
@@ -221,15 +225,16 @@ that matches nothing, an illegal macro, an unconnected supply), detailed
 placement with the scan chains, `signoff run --early` on the placed
 database, the floorplan and scan rules on it, and the two directed runs
 that reach into the design's hierarchy (`make ambient-saturation`, `make
-gate-idle`). On a clean clone of commit `2119c73`, with an empty `HOME` and
-`THREADS=4`, it passed in 1,023 s.
+gate-idle`). On a clean clone of commit `5307a6a`, with an empty `HOME` and
+`THREADS=4`, it passed in 1,331 s.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis to GDS
 (`make final`), the full `signoff run signoff/erding_lrc.toml`, and every
 project check. A project check that fails counts as open only under its own
 name in `signoff/pending`, a key without a colon, which the sign-off command
 reads as the project's own; anything else fails the target. On a clean
-checkout of commit `edf3dfd` it took 82 minutes with `THREADS=8`.
+checkout of commit `624aab6` it took 103 minutes with `THREADS=8`, on a
+machine that ran a second such build beside it.
 
 The release run is `signoff run signoff/erding_lrc.toml --release` on the
 build of `make signoff`, with `HOME` set (LVS's Magic stops at start-up
