@@ -131,6 +131,28 @@ gave the same figures in a clean clone (101 minutes on a loaded machine):
    IR drop 0.30%, mutants 28 of 30 and 16 of 20, coverage 99.5% lines and 96.0% branches,
    faults 23 of 23, 29,313 cells placed, 31.71 mW at typical
 
+Standard cells of the release build by class (``make power-breakdown``,
+slow, mW, full / idle / partial), in the classes of the attempts record:
+
+.. code-block:: text
+
+   free-running tree                0.559    0.559    0.559
+   trunk and gate drives            0.755    0.307    0.547
+   top-level leaf buffers           3.241    0.206    1.504
+   leaf buffers in units            2.755    0.010    1.016
+   clock gates                      0.702    0.026    0.300
+   registers, pixel_capture         0.904    0.496    0.634
+   registers, control and link      1.076    0.290    0.672
+   registers, binner, allocator     1.238    0.001    0.636
+   registers, groups, engines       3.114    0.005    1.078
+   other cells                      2.880    0.026    1.199
+   standard cells                  17.224    1.926    8.145
+
+The free-running tree draws 0.559 mW routed against 0.285 mW in the
+clock-tree stage estimate of attempt 3. That estimate had neither the three
+root stages, added in ``952eb31``, nor routed wires; the difference was not
+split between the two.
+
 ``5307a6a`` fed the ambient select gate of ``pixel_capture`` from the
 register gate's drive, since its 174 snapshot registers are the late end of
 ``core_clk``. Its clean ``make signoff`` passed sign-off with a late skew of

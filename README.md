@@ -42,7 +42,7 @@ reverted by `f0b9940`, whose tree equals that of `624aab6`).
   MBIST on the final netlist, the views against the layout) and
   power_loads open, as listed in `signoff/pending`.
 - The release run, `signoff run signoff/erding_lrc.toml --release`, ended
-  in `SIGNOFF FAIL` with 30 items passed and one failed: the faults
+  in `SIGNOFF FAIL` with 30 checks passed and one failed: the faults
   check's planted fault of power-loads, a release-only fault, cannot be
   judged because `make power-loads` already fails on the design without it,
   partial load being open. Nothing else failed.
