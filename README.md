@@ -47,7 +47,9 @@ reverted by `f0b9940`, whose tree equals that of `624aab6`).
   judged because `make power-loads` already fails on the design without it,
   partial load being open. Nothing else failed.
 
-One target of the specification is missed, a row of `signoff/pending` with
+Release 1.1 is therefore declared as not signed off at the partial-load
+target, as release 1.0 was at its two power targets. One target of the
+specification is missed, a row of `signoff/pending` with
 its figure and cause: partial-load core power is 43.8% of full load at slow,
 against 40%, after three recorded attempts
 (runs/2026-12-25-always-on-set-attempts.rst). About 2.4 mW runs in every
