@@ -227,8 +227,9 @@ that matches nothing, an illegal macro, an unconnected supply), detailed
 placement with the scan chains, `signoff run --early` on the placed
 database, the floorplan and scan rules on it, and the two directed runs
 that reach into the design's hierarchy (`make ambient-saturation`, `make
-gate-idle`). On a clean clone of commit `5307a6a`, with an empty `HOME` and
-`THREADS=4`, it passed in 1,331 s.
+gate-idle`). On a clean clone of commit `23c1872`, with an empty `HOME` and
+`THREADS=4`, it passed in 1,093 s; the commits after it change only the
+README and runs/.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis to GDS
 (`make final`), the full `signoff run signoff/erding_lrc.toml`, and every
