@@ -30,10 +30,11 @@ Runs
                            cmd_data[1] (hold delay cells behind port buffers),     on the trunk, no port
                            scan port skew 1.656 ns (link domain late behind        buffers on the command
                            the new root delay); clock slew passed                  input (edf3dfd)
-   edf3dfd  clean clone    link_clk port skew 0.755 ns; hit_skew 29 of 36       hit paths balanced on the
+   edf3dfd  clean clone    link_clk port skew 0.755 ns; hit_skew 29 of 36          hit paths balanced on the
                            pixels at typical (see below)                           built tree, port pass over
                                                                                    the command input back, ECO
-                                                                                   routes wireless nets (65e448b)
+                                                                                   routes nets left without
+                                                                                   wire (65e448b)
    65e448b  clean clone    none but the two pending rows that no longer            rows removed (624aab6)
                            failed (clocks 30 of 31, hit_skew passed)
    624aab6  clean clone    SIGNOFF PASS, project checks 10 passed and              release 1.1
