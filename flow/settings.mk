@@ -165,8 +165,9 @@ CLOCK_MUX_CELLS         ?= sg13g2_mux2_*
 # converters' clocks within HIT_TREE_CLOCK_MATCH of the latest at slow, and
 # each synchronizer HIT_TREE_LEAD_MARGIN behind its later converter, each
 # counted from its own clock. hit_skew.tcl allows no lead under zero and a
-# converter difference of 0.136 ns at typical; the chip of commit edf3dfd
-# moved by up to 0.2 ns between this stage's estimate and the routed chip.
+# converter difference of 0.136 ns at typical. The chip of commit 624aab6
+# kept a least lead of 0.162 ns at fast after routing, from 0.314 ns in this
+# stage's estimate.
 HIT_TREE_CLOCK_MATCH    ?= 0.04
 HIT_TREE_LEAD_MARGIN    ?= 0.30
 HIT_TREE_CLOCK_BUFFER   ?= sg13g2_buf_1
