@@ -228,8 +228,9 @@ placement with the scan chains, `signoff run --early` on the placed
 database, the floorplan and scan rules on it, and the two directed runs
 that reach into the design's hierarchy (`make ambient-saturation`, `make
 gate-idle`). On a clean clone of commit `23c1872`, with an empty `HOME` and
-`THREADS=4`, it passed in 1,093 s; the commits after it change only the
-README and runs/.
+`THREADS=4`, it passed in 1,093 s, and on a clean clone of `bf7c93e` in
+1,193 s; the commits after it change only runs/, this README and a comment
+in flow/settings.mk.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis to GDS
 (`make final`), the full `signoff run signoff/erding_lrc.toml`, and every
