@@ -154,6 +154,14 @@ clock-tree stage estimate of attempt 3. That estimate had neither the three
 root stages, added in ``952eb31``, nor routed wires; the difference was not
 split between the two.
 
+Two clock-tree stage trials on the build of ``624aab6`` came first (``make
+cts``, 4 threads). Hanging the ambient gate on the root buffer, ahead of the
+trunk's levels, left the latest pins at 3.88 ns: they are not behind that
+gate. Feeding the select gate of ``pixel_capture`` from the register gate's
+drive took the late skew at that stage from 1.703 to 1.287 ns and the hold
+buffers from 276 to 265, with the same func timing, so it went to a full
+run.
+
 ``5307a6a`` fed the ambient select gate of ``pixel_capture`` from the
 register gate's drive, since its 174 snapshot registers are the late end of
 ``core_clk``. Its clean ``make signoff`` passed sign-off with a late skew of

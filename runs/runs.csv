@@ -33,3 +33,8 @@ release_1_1_candidate_signoff,2026-12-25,edf3dfd,signoff (make signoff on a clea
 release_1_1_signoff_65e448b,2026-12-25,65e448b,signoff (make signoff on a clean clone; failed only on the two pending rows that no longer failed),+0.358,0.000,+0.051 (fast),0,0,541749,19328 synthesized / 29313 placed,2026-12-25-release-1.1.rst
 release_1_1_signoff,2026-12-25,624aab6,signoff (make signoff on a clean clone; SIGNOFF PASS; power_loads open; release run on the same build),+0.358,0.000,+0.051 (fast),0,0,541749,19328 synthesized / 29313 placed,2026-12-25-release-1.1.rst
 lifted_select_gate_5307a6a,2026-12-25,5307a6a,signoff (make signoff on a clean clone; SIGNOFF PASS but hit_skew 12 of 36 pixels at fast; reverted),+0.382,0.000,+0.050 (fast),0,0,533484,19328 synthesized / 28799 placed,2026-12-25-release-1.1.rst
+port_pass_trial_edf3dfd,2026-12-25,edf3dfd + port pass and ECO wire fix (branch state; became 65e448b without the hit balance),final (clone; signoff --only clocks and slack),+0.081,0.000,+0.039 (fast),0,not run,not recorded,not recorded,2026-12-25-release-1.1.rst
+release_run_65e448b,2026-12-25,624aab6 on the 65e448b build,signoff --release (before its figures were recorded; failed faults and record),+0.358,0.000,+0.051 (fast),0,0,541749,19328 synthesized / 29313 placed,2026-12-25-release-1.1.rst
+cts_trial_ambient_on_root,2026-12-25,624aab6 + ambient gate on the root buffer (working tree; not landed),cts (late max 3.88 ns; the late pins are not behind that gate),not recorded,not recorded,not recorded,not run,not run,not recorded,not recorded,2026-12-25-release-1.1.rst
+cts_trial_lifted_select_gate,2026-12-25,624aab6 + select gate on the register gate's drive (became 5307a6a),cts (late skew 1.703 -> 1.287 ns; hold buffers 276 -> 265),-2.728 (recovery; as at 624aab6),-40.527,not recorded,not run,not run,not recorded,not recorded,2026-12-25-release-1.1.rst
+release_1_1_release_run,2026-12-25,624aab6,signoff --release on the make signoff build (SIGNOFF FAIL: faults; power-loads fails without its planted fault),+0.358,0.000,+0.051 (fast),0,0,541749,19328 synthesized / 29313 placed,2026-12-25-release-1.1.rst

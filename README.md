@@ -30,9 +30,10 @@ floorplan (specification, sections 4.2 to 4.4, 9.9 and 9.10). Every figure
 of 1.1 in this README comes from `make signoff THREADS=8
 SIGNOFF_ARGS=--record` on a clean clone of that commit and from the release
 run on the same build (runs/2026-12-25-release-1.1.rst). The commits after
-it add only this record, its figures in `runs/signoff.csv`, the picture, and
-the revert of a later clock-tree change that was not taken (`5307a6a`,
-reverted by `f0b9940`, whose tree equals that of `624aab6`).
+it add only this record, its figures in `runs/signoff.csv`, the picture, a
+comment in `flow/settings.mk`, and the revert of a later clock-tree change
+that was not taken (`5307a6a`, reverted by `f0b9940`, whose tree equals that
+of `624aab6`).
 
 - `make signoff` ended in **`SIGNOFF PASS`** with 30 checks passed, among
   them DRC, LVS, slack in every mode and corner, clocks, electrical,
