@@ -229,6 +229,38 @@ dict for {gate buffer} $drives {
   place_at $buffer [inst_center $gate]
 }
 
+# A gate below a root gate (CLOCK_LIFTED_GATES) is taken off the leaf tree
+# and fed from its root gate's drive, ahead of the tree's levels. The
+# ambient select gate of pixel_capture clocks 174 snapshot registers spread
+# over the capture strip; below the register gate's tree and its own, they
+# were the latest of core_clk on the chip of commit 65e448b (3.73 ns at
+# slow, against a bulk of 2.6 to 3.2 ns).
+set drive_buffers [dict values $drives]
+set lifted 0
+foreach inst [$block getInsts] {
+  if {![is_gate_inst $inst] || ![matches_any [$inst getName] $::env(CLOCK_LIFTED_GATES)]} {
+    continue
+  }
+  set clock_iterm [$inst findITerm CLK]
+  if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+    utl::error FLW 116 "[$inst getName] has no connected clock pin"
+  }
+  set driver [net_driver [$clock_iterm getNet]]
+  while {$driver ne "" && [is_buffer_inst [$driver getInst]] && [$driver getInst] ni $drive_buffers} {
+    set driver [net_driver [input_net [$driver getInst]]]
+  }
+  if {$driver eq "" || [$driver getInst] ni $drive_buffers} {
+    utl::error FLW 117 "[$inst getName] is not below a root gate's drive"
+  }
+  $clock_iterm disconnect
+  $clock_iterm connect [$driver getNet]
+  incr lifted
+  utl::info FLW 118 "[$inst getName] fed from [[$driver getInst] getName]"
+}
+if {$lifted == 0 && [llength $::env(CLOCK_LIFTED_GATES)] > 0} {
+  utl::error FLW 119 "no gate matches CLOCK_LIFTED_GATES"
+}
+
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0

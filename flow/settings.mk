@@ -147,6 +147,8 @@ CLOCK_ROOT_GATES        ?= *u_group_gate.u_gate *u_converter_gate.u_gate *u_acqu
 ROOT_GATES_AT_LOADS     ?= *u_converter_gate.u_gate
 CLOCK_TRUNK_BUFFER      ?= sg13g2_buf_16
 CLOCK_TRUNK_FANOUT      ?= 4
+# Gates below a root gate fed from its drive, ahead of its tree (cts.tcl).
+CLOCK_LIFTED_GATES      ?= *u_pixel_capture.u_select_gate.u_gate
 
 # The free-running tree: leaves of buf_4 over at most ALWAYS_ON_LEAF_DIAMETER
 # (width plus height) and branches of buf_8 over at most
