@@ -131,15 +131,27 @@ while {[llength $nodes] > 1} {
 # which sit a root gate, its drive and often a fine gate deeper. In scan
 # every register with a reset is a port register of core_rst_n, and the
 # earliest free-running one came 1.38 ns ahead of their mean, against a
-# budget of 1.2 ns, so a chain of ALWAYS_ON_ROOT_STAGES buffers at the root
-# of the free-running tree delays it as a whole.
-for {set stage 1} {$stage <= $::env(ALWAYS_ON_ROOT_STAGES)} {incr stage} {
-  set points [lmap iterm $nodes {inst_center [$iterm getInst]}]
-  set buffer [buffer_loads $root_net $nodes $::env(ALWAYS_ON_BRANCH_BUFFER) clock_always_on_root_$stage \
-    [centroid $points]]
-  set nodes  [list [buffer_input $buffer]]
-  incr always_on_buffers
+# budget of 1.2 ns, so a chain of ALWAYS_ON_ROOT_STAGES buffers delays the
+# free-running tree. Each top node gets a chain of its own, placed at it,
+# and hangs on the trunk. One chain for all of them, at their centre, drove
+# the capture strip and the control region over one net of about 2 mm
+# (0.48 to 0.57 pF routed on the chips of commits 624aab6 and 5307a6a),
+# whose routed delay at fast differed between the two by 0.21 ns and took
+# the pixel synchronizers' lead over their converters with it.
+set tops {}
+set chain 0
+foreach node $nodes {
+  set point [inst_center [$node getInst]]
+  incr chain
+  for {set stage 1} {$stage <= $::env(ALWAYS_ON_ROOT_STAGES)} {incr stage} {
+    set buffer [buffer_loads $root_net [list $node] $::env(ALWAYS_ON_BRANCH_BUFFER) \
+      clock_always_on_root_${chain}_$stage $point]
+    set node   [buffer_input $buffer]
+    incr always_on_buffers
+  }
+  lappend tops $node
 }
+set nodes $tops
 utl::info FLW 77 "[llength $always_on] free-running clock pins on $always_on_buffers buffers, [llength $nodes] on the trunk"
 
 # ----------------------------------------------------------------------------

@@ -153,11 +153,16 @@ CLOCK_LIFTED_GATES      ?= *u_pixel_capture.u_select_gate.u_gate
 # The free-running tree: leaves of buf_4 over at most ALWAYS_ON_LEAF_DIAMETER
 # (width plus height) and branches of buf_8 over at most
 # ALWAYS_ON_BRANCH_DIAMETER. The tree builder's 60 um gave the scattered
-# control registers leaves of two pins on average.
+# control registers leaves of two pins on average. At 800 um the capture
+# strip, about 1,400 um tall, was split in halves level by level: six
+# branch levels, two to six buffers deep, and the deepest pixel
+# synchronizers were the latest clock pins of core_clk on the chip of
+# commit 5307a6a (3.59 ns at slow). 1,200 um gives every leaf one or two
+# branch levels above it.
 ALWAYS_ON_LEAF_BUFFER     ?= sg13g2_buf_4
 ALWAYS_ON_BRANCH_BUFFER   ?= sg13g2_buf_8
 ALWAYS_ON_LEAF_DIAMETER   ?= 200
-ALWAYS_ON_BRANCH_DIAMETER ?= 800
+ALWAYS_ON_BRANCH_DIAMETER ?= 1200
 ALWAYS_ON_ROOT_STAGES     ?= 3
 CLOCK_ROOT_INSET        ?= 20
 CLOCK_PASS_CELLS        ?= sg13g2_buf_* sg13g2_inv_* sg13g2_mux2_*
@@ -167,11 +172,14 @@ CLOCK_MUX_CELLS         ?= sg13g2_mux2_*
 # converters' clocks within HIT_TREE_CLOCK_MATCH of the latest at slow, and
 # each synchronizer HIT_TREE_LEAD_MARGIN behind its later converter, each
 # counted from its own clock. hit_skew.tcl allows no lead under zero and a
-# converter difference of 0.136 ns at typical. The chip of commit 624aab6
-# kept a least lead of 0.162 ns at fast after routing, from 0.314 ns in this
-# stage's estimate.
+# converter difference of 0.136 ns at typical. From this stage's estimate
+# to the routed chip the least lead at fast fell by 0.15 to 0.18 ns on the
+# chip of commit 624aab6 and by 0.25 to 0.41 ns on that of commit 5307a6a,
+# most of it in the free-running tree's root net, a 2 mm net whose routed
+# delay at fast differed by 0.21 ns between the two chips. cts.tcl now
+# builds no such net; the margin still covers the larger loss.
 HIT_TREE_CLOCK_MATCH    ?= 0.04
-HIT_TREE_LEAD_MARGIN    ?= 0.30
+HIT_TREE_LEAD_MARGIN    ?= 0.45
 HIT_TREE_CLOCK_BUFFER   ?= sg13g2_buf_1
 
 # Registers on port paths of these clocks are brought within half the
