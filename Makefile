@@ -104,11 +104,11 @@ $(PLACE_DIR)/global_place.key: $(FLOORPLAN_DIR)/floorplan.key FORCE
 	  --vars $(foreach v,$(GLOBAL_VARS),"$(v)=$($(v))")
 
 $(PLACE_DIR)/place.key: $(PLACE_DIR)/global_place.key FORCE
-	@$(STAGE_KEY) $@ --files $(PLACE_DIR)/global_place.key flow/place.tcl flow/synchronizer_fence.tcl flow/scan_stitch.tcl flow/hit_balance.tcl $(FLOW_LIB) \
+	@$(STAGE_KEY) $@ --files $(PLACE_DIR)/global_place.key flow/place.tcl flow/synchronizer_fence.tcl flow/scan_stitch.tcl flow/hit_balance.tcl flow/hit_paths.tcl $(FLOW_LIB) \
 	  $(SDC_FILES) --vars $(foreach v,$(PLACE_VARS),"$(v)=$($(v))")
 
 $(CTS_DIR)/cts.key: $(PLACE_DIR)/place.key FORCE
-	@$(STAGE_KEY) $@ --files $(PLACE_DIR)/place.key flow/cts.tcl flow/hit_tree_balance.tcl flow/scan_hold.tcl scripts/clock_skew.tcl \
+	@$(STAGE_KEY) $@ --files $(PLACE_DIR)/place.key flow/cts.tcl flow/hit_tree_balance.tcl flow/hit_paths.tcl flow/scan_hold.tcl scripts/clock_skew.tcl \
 	  $(FLOW_LIB) $(SDC_FILES) \
 	  --vars $(foreach v,$(CTS_VARS),"$(v)=$($(v))")
 

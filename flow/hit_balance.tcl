@@ -6,6 +6,7 @@
 # converters. The synchronizer must see an edge after both converters, and
 # the two converters must see it at the same time.
 source flow/lib/netlist.tcl
+source flow/hit_paths.tcl
 
 # The margins leave room for the clock tree's skew between a synchronizer
 # and its converters, and for routed wires that differ from the estimate.
@@ -16,10 +17,6 @@ set hit_match_most  0.05
 # ----------------------------------------------------------------------------
 # pixel nets
 # ----------------------------------------------------------------------------
-proc hit_sta_pin {iterm} {
-  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-}
-
 proc is_hit_buffer {inst} {
   set master [[$inst getMaster] getName]
   return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
@@ -100,16 +97,11 @@ utl::info FLW 73 "[llength $repeated] repair buffers removed from the pixel nets
 # One buffer for each pixel, placed halfway between its two hit pins, drives
 # both of them over wires of equal length. Pixels of groups 0 and 5, whose
 # converters lie far apart, are then matched like the others.
-proc pin_location {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-}
-
 set hit_split_cell sg13g2_buf_4
 dict for {pixel pins} $pixels {
   lassign [dict get $pins converters] first second
-  lassign [pin_location $first] x0 y0
-  lassign [pin_location $second] x1 y1
+  lassign [hit_pin_location $first] x0 y0
+  lassign [hit_pin_location $second] x1 y1
   set middle [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
   insert_buffer -buffer_cell $hit_split_cell -net [[[dict get $pins pad] getNet] getName] \
     -load_pins [list [hit_sta_pin $first] [hit_sta_pin $second]] -location $middle \
@@ -132,7 +124,7 @@ proc sync_delay {pixel pins cell} {
   set sync  [dict get $pins sync]
   set count [incr ::sync_delays($pixel)]
   insert_buffer -buffer_cell $cell -load_pins [list [hit_sta_pin $sync]] \
-    -location [pin_location $sync] \
+    -location [hit_pin_location $sync] \
     -buffer_name pixel_sync_delay_${pixel}_${count}_ -net_name pixel_sync_${pixel}_${count}_
 
   # A delay cell joins the synchronizer's fence, so that it is legalized
@@ -143,22 +135,13 @@ proc sync_delay {pixel pins cell} {
   }
 }
 
-proc rise_arrival {iterm scene} {
-  set paths [sta::find_timing_paths -rise_to [hit_sta_pin $iterm] -unconstrained \
-    -scenes [sta::find_scene $scene] -path_delay max]
-  if {[llength $paths] == 0} {
-    utl::error FLW 74 "no arrival at [[$iterm getInst] getName]"
-  }
-  return [expr {[[lindex $paths 0] data_arrival_time] * 1e9}]
-}
-
 # Lead of the synchronizer over the later converter, its lead over the
 # earlier one, and the difference of the two converters, in ns at a corner.
 proc hit_figures {pins scene} {
-  set sync [rise_arrival [dict get $pins sync] $scene]
+  set sync [hit_rise_arrival [dict get $pins sync] $scene]
   set hits {}
   foreach iterm [dict get $pins converters] {
-    lappend hits [rise_arrival $iterm $scene]
+    lappend hits [hit_rise_arrival $iterm $scene]
   }
   set latest   [tcl::mathfunc::max {*}$hits]
   set earliest [tcl::mathfunc::min {*}$hits]

@@ -18,6 +18,7 @@
 #      converter by less than HIT_TREE_LEAD_MARGIN, counted from each cell's
 #      own clock, gets another delay cell ahead of the synchronizer.
 source flow/lib/netlist.tcl
+source flow/hit_paths.tcl
 
 set hit_tree_corners      {slow fast}
 set hit_tree_clock_match  $::env(HIT_TREE_CLOCK_MATCH)
@@ -54,21 +55,10 @@ proc hit_iterm {inst pin} {
   return $iterm
 }
 
-# Latest rising arrival at a pin at one corner, in ns. A clock pin's arrival
-# is its clock's propagated latency, since the clock enters at 0.
-proc hit_rise_time {iterm corner} {
-  set paths [sta::find_timing_paths -rise_to [sta_pin $iterm] -unconstrained \
-    -scenes [sta::find_scene $corner] -path_delay max]
-  if {[llength $paths] == 0} {
-    utl::error FLW 112 "no arrival at [[$iterm getInst] getName]/[[$iterm getMTerm] getName] at $corner"
-  }
-  return [expr {[[lindex $paths 0] data_arrival_time] * 1e9}]
-}
-
 proc converter_clock_times {corner} {
   set times {}
   dict for {index inst} $::hit_converters {
-    dict set times $index [hit_rise_time [hit_iterm $inst clk] $corner]
+    dict set times $index [hit_rise_arrival [hit_iterm $inst clk] $corner]
   }
   return $times
 }
@@ -81,18 +71,13 @@ proc pixel_hit_figures {pixel corner clock_times} {
   set index [expr {$pixel % 6}]
   set other [expr {($group + 5) % 6}]
   set sync  [dict get $::hit_first_stages $pixel]
-  set sync_time [expr {[hit_rise_time [hit_iterm $sync D] $corner] - [hit_rise_time [hit_iterm $sync CLK] $corner]}]
-  set own_time [expr {[hit_rise_time [hit_iterm [dict get $::hit_converters $group] "hit\[$index\]"] $corner] -
+  set sync_time [expr {[hit_rise_arrival [hit_iterm $sync D] $corner] - [hit_rise_arrival [hit_iterm $sync CLK] $corner]}]
+  set own_time [expr {[hit_rise_arrival [hit_iterm [dict get $::hit_converters $group] "hit\[$index\]"] $corner] -
                       [dict get $clock_times $group]}]
-  set other_time [expr {[hit_rise_time [hit_iterm [dict get $::hit_converters $other] "hit\[[expr {$index + 6}]\]"] $corner] -
+  set other_time [expr {[hit_rise_arrival [hit_iterm [dict get $::hit_converters $other] "hit\[[expr {$index + 6}]\]"] $corner] -
                         [dict get $clock_times $other]}]
   set latest [expr {max($own_time, $other_time)}]
   return [list [expr {$sync_time - $latest}] [expr {abs($own_time - $other_time)}]]
-}
-
-proc hit_location {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
 # ----------------------------------------------------------------------------
@@ -120,7 +105,7 @@ for {set pass 0} {$pass < $hit_tree_passes} {incr pass} {
     set clock_iterm [hit_iterm [dict get $hit_converters $index] clk]
     set name converter_clock_delay_${index}_[incr converter_buffers]
     insert_buffer -buffer_cell $hit_tree_clock_buffer -net [[$clock_iterm getNet] getName] \
-      -load_pins [list [sta_pin $clock_iterm]] -location [hit_location $clock_iterm] \
+      -load_pins [list [hit_sta_pin $clock_iterm]] -location [hit_pin_location $clock_iterm] \
       -buffer_name $name -net_name ${name}_net
   }
 }
@@ -149,7 +134,7 @@ for {set pass 0} {$pass < $hit_tree_passes} {incr pass} {
     set sync [hit_iterm [dict get $hit_first_stages $pixel] D]
     set cell [expr {$deficit > $hit_tree_long_step ? $hit_tree_long_delay : $hit_tree_short_delay}]
     set name pixel_sync_tree_delay_${pixel}_[incr lead_delays]
-    insert_buffer -buffer_cell $cell -load_pins [list [sta_pin $sync]] -location [hit_location $sync] \
+    insert_buffer -buffer_cell $cell -load_pins [list [hit_sta_pin $sync]] -location [hit_pin_location $sync] \
       -buffer_name $name -net_name ${name}_net
     incr short
   }
