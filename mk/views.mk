@@ -73,13 +73,14 @@ CHECK_VIEWS_OUT       ?= $(BUILD_DIR)/check_views
 CHECK_VIEWS_TOLERANCE ?= 0.010
 CHECK_VIEWS_CORNERS   ?= slow typ fast
 
-.PHONY: check-views check-views-timing check-views-abstract
+.PHONY: check-views check-views-timing check-views-abstract check-views-spef
 
-# Both checks run, whichever fails.
+# All three checks run, whichever fails.
 check-views:
 	@status=0; \
 	$(MAKE) --no-print-directory check-views-timing || status=1; \
 	$(MAKE) --no-print-directory check-views-abstract || status=1; \
+	$(MAKE) --no-print-directory check-views-spef || status=1; \
 	exit $$status
 
 # One corner a session, as the views were written.
@@ -117,27 +118,56 @@ endef
 check-views-abstract:
 	$(call check_views_abstract_run,$(CHECK_VIEWS_LEF),$(CHECK_VIEWS_DIR)/$(DESIGN).gds,$(CHECK_VIEWS_OUT))
 
+# Each corner's SPEF view against sign-off's own extraction of the layout at
+# that corner, which the sign-off run of make signoff leaves in its
+# parasitics folder: the same nets, each with the same total capacitance and
+# summed resistance within CHECK_VIEWS_SPEF_TOLERANCE.
+CHECK_VIEWS_SPEF_REFERENCE ?= $(SIGNOFF_OUT)/parasitics
+CHECK_VIEWS_SPEF_TOLERANCE ?= 0.001
+CHECK_VIEWS_SPEF_slow      ?= $(CHECK_VIEWS_DIR)/$(DESIGN)_slow.spef
+CHECK_VIEWS_SPEF_typ       ?= $(CHECK_VIEWS_DIR)/$(DESIGN)_typ.spef
+CHECK_VIEWS_SPEF_fast      ?= $(CHECK_VIEWS_DIR)/$(DESIGN)_fast.spef
+SIGNOFF_CORNER_slow        := slow_1p08V_125C
+SIGNOFF_CORNER_typ         := typ_1p20V_25C
+SIGNOFF_CORNER_fast        := fast_1p32V_m40C
+
+check-views-spef: scripts/check_views_spef.py
+	@mkdir -p $(CHECK_VIEWS_OUT); status=0; \
+	$(foreach corner,$(CHECK_VIEWS_CORNERS), \
+	  python3 scripts/check_views_spef.py --view $(CHECK_VIEWS_SPEF_$(corner)) \
+	    --reference $(CHECK_VIEWS_SPEF_REFERENCE)/$(SIGNOFF_CORNER_$(corner)).spef --corner $(corner) \
+	    --tolerance $(CHECK_VIEWS_SPEF_TOLERANCE) --report $(CHECK_VIEWS_OUT)/spef_$(corner).rpt \
+	    > $(CHECK_VIEWS_OUT)/spef_$(corner).log 2>&1 || status=1; \
+	  grep -E "^(FAIL|spef )" $(CHECK_VIEWS_OUT)/spef_$(corner).log | head -20; \
+	  grep -q "^spef $(corner):" $(CHECK_VIEWS_OUT)/spef_$(corner).log || \
+	    { echo "FAIL spef $(corner): no summary, see $(CHECK_VIEWS_OUT)/spef_$(corner).log"; status=1; };) \
+	exit $$status
+
 # ----------------------------------------------------------------------------
 # bad inputs
 # ----------------------------------------------------------------------------
-# A slow view with the setup of tdi 50 ps late, and an abstract with tdo
-# moved 5 um. Passes only when each check fails and names the changed pin.
+# A slow view with the setup of tdi 50 ps late, an abstract with tdo moved
+# 5 um, and a slow SPEF view with 10% more capacitance on tdo_core. Passes
+# only when each check fails and names the changed pin or net.
 VIEWS_CASE_DIR := $(CHECK_VIEWS_OUT)/case
-VIEWS_CASES    := tests/cases/views_setup_shifted.awk tests/cases/views_pin_moved.awk
+VIEWS_CASES    := tests/cases/views_setup_shifted.awk tests/cases/views_pin_moved.awk tests/cases/views_cap_changed.awk
 
 .PHONY: check-views-case
 
-check-views-case: scripts/check_views_timing.tcl scripts/check_views_abstract.py $(VIEWS_CASES)
+check-views-case: scripts/check_views_timing.tcl scripts/check_views_abstract.py scripts/check_views_spef.py $(VIEWS_CASES)
 	@mkdir -p $(VIEWS_CASE_DIR)
 	@awk -f tests/cases/views_setup_shifted.awk $(CHECK_VIEWS_DIR)/$(DESIGN)_slow.lib > $(VIEWS_CASE_DIR)/$(DESIGN)_slow.lib
 	@awk -f tests/cases/views_pin_moved.awk $(CHECK_VIEWS_DIR)/$(DESIGN).lef > $(VIEWS_CASE_DIR)/$(DESIGN).lef
+	@awk -f tests/cases/views_cap_changed.awk $(CHECK_VIEWS_DIR)/$(DESIGN)_slow.spef > $(VIEWS_CASE_DIR)/$(DESIGN)_slow.spef
 	@status=0; \
-	for name in views_setup_shifted views_pin_moved; do \
+	for name in views_setup_shifted views_pin_moved views_cap_changed; do \
 	  case $$name in \
 	    views_setup_shifted) copy=$(VIEWS_CASE_DIR)/$(DESIGN)_slow.lib; original=$(CHECK_VIEWS_DIR)/$(DESIGN)_slow.lib; \
 	      target="check-views-timing CHECK_VIEWS_CORNERS=slow CHECK_VIEWS_MODEL_SLOW=$$copy";; \
 	    views_pin_moved) copy=$(VIEWS_CASE_DIR)/$(DESIGN).lef; original=$(CHECK_VIEWS_DIR)/$(DESIGN).lef; \
 	      target="check-views-abstract CHECK_VIEWS_LEF=$$copy";; \
+	    views_cap_changed) copy=$(VIEWS_CASE_DIR)/$(DESIGN)_slow.spef; original=$(CHECK_VIEWS_DIR)/$(DESIGN)_slow.spef; \
+	      target="check-views-spef CHECK_VIEWS_CORNERS=slow CHECK_VIEWS_SPEF_slow=$$copy";; \
 	  esac; \
 	  if cmp -s $$original $$copy; then echo "$$name: case left $$original unchanged"; status=1; continue; fi; \
 	  want="$$(sed -n 's/^# expect: //p' tests/cases/$$name.awk)"; \

@@ -1,0 +1,14 @@
+# ============================================================================
+# views_cap_changed.awk : total capacitance of net tdo_core in a SPEF view 10% up
+# ============================================================================
+# expect: FAIL spef slow: tdo_core:
+/^\*NAME_MAP/                { in_map = 1 }
+in_map && $2 == "tdo_core"   { tdo_core_index = $1 }
+/^\*PORTS/                   { in_map = 0 }
+$1 == "*D_NET" && tdo_core_index != "" && $2 == tdo_core_index {
+  $3 = sprintf("%.6g", $3 * 1.1)
+}
+$1 == "*D_NET" && tdo_core_index == "" && $2 == "tdo_core" {
+  $3 = sprintf("%.6g", $3 * 1.1)
+}
+{ print }
