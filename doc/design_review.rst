@@ -623,8 +623,9 @@ Surviving mutants
 
 The sign-off mutant run draws 30 mutants over all modules and 20 more in
 control logic. On the RTL of release 1.1 the testbench catches 28 of 30 and
-16 of 20 (``make signoff`` of commit ``624aab6``), against 28 and 17 on the
-RTL of release 1.0. The table below lists every mutant that survived that run
+16 of 20 (``make signoff`` of commits ``624aab6`` and ``78253e6``, which
+drew the same mutants and left the same survivors), against 28 and 17 on
+the RTL of release 1.0. The table below lists every mutant that survived that run
 or the run before it, with the directed case that now catches it or the reason
 why no test at the pins can tell it from the design. A mutant is named by its
 line and change, since its number in a run follows the draw.

@@ -213,7 +213,7 @@ fast       1.32 V    3.6 V      -40 C
 
 The table below gives the power of the three bench workloads on the final
 netlist with extracted parasitics (``make power-loads`` on the ``make
-signoff`` build of release 1.1, commit ``624aab6``), in mW. Standard-cell
+signoff`` build of release 1.1, commit ``78253e6``), in mW. Standard-cell
 power is split into the clock network (buffers and gates) and the rest, and
 core is everything but the pads. Converter power is an estimate from the
 project's Liberty of the black box, which the analog team's views replace,
@@ -224,16 +224,16 @@ gives the figures of release 1.0 beside these.
 =========  =======  =====  ======  ========  =====  =========  ======  ======  ======
 Run        Corner   Clock  Other   Standard  SRAM   Converter  Core    Pads    Total
 =========  =======  =====  ======  ========  =====  =========  ======  ======  ======
-full load  slow     8.169  9.055   17.224    5.902  0.018      23.144  10.767  33.911
-idle       slow     1.121  0.805   1.926     0.011  0.000      1.938   8.786   10.724
-partial    slow     3.993  4.151   8.145     1.975  0.006      10.126  9.533   19.660
-full load  typical  10.053 10.750  20.804    7.153  0.021      27.978  13.574  41.552
-idle       typical  1.359  0.968   2.327     0.002  0.000      2.329   11.145  13.475
-partial    typical  4.897  4.915   9.812     2.386  0.007      12.206  12.062  24.268
+full load  slow     8.069  9.039   17.108    5.902  0.019      23.028  10.768  33.796
+idle       slow     1.078  0.804   1.882     0.011  0.000      1.894   8.786   10.680
+partial    slow     3.890  4.152   8.042     1.975  0.007      10.024  9.534   19.558
+full load  typical  9.938  10.735  20.673    7.153  0.021      27.847  13.574  41.421
+idle       typical  1.314  0.968   2.282     0.002  0.000      2.284   11.146  13.430
+partial    typical  4.776  4.919   9.695     2.386  0.008      12.089  12.063  24.152
 =========  =======  =====  ======  ========  =====  =========  ======  ======  ======
 
-Idle is 11.2% of full load at slow, within its limit of 15%. Partial load is
-43.8%, over its limit of 40%. The static IR drop limit is derived in the
+Idle is 11.0% of full load at slow, within its limit of 15%. Partial load is
+43.5%, over its limit of 40%. The static IR drop limit is derived in the
 specification, section 9.7.
 
 Clocks
@@ -571,8 +571,8 @@ View                            Made by                                         
                                 corner a session, each with its corner's Liberty,
                                 the functional constraints and the extraction at
                                 its corner's scale
-``erding_lrc_CORNER.spef``      extract_parasitics in flow/final.tcl with the         not compared
-                                platform's rules, with C_UNIT scaled by 1.12, 1.0
+``erding_lrc_CORNER.spef``      extract_parasitics in flow/final.tcl with the         sign-off's own extraction of the same corner, by
+                                platform's rules, with C_UNIT scaled by 1.12, 1.0     ``make check-views`` (section View checks)
                                 and 0.88 in mk/views.mk
 ``sdc/MODE.sdc``                copies of constraints/, with the files that each      sign-off's sdc, constrained and exceptions items, on
                                 mode sources                                          constraints/
@@ -582,9 +582,7 @@ The sign-off items and the project's runs read the final stage's files, of
 which the GDS, the netlist and the constraints in views/ are copies. Several
 relations are not checked by any run. The abstract is not compared with the
 netlist. The Liberty views are not compared with each other across corners.
-The SPEF files are not
-compared with sign-off's own extraction, which sign-off makes from the
-layout at the same scales. Sign-off's equivalence check proves the netlist
+Sign-off's equivalence check proves the netlist
 that it writes from the routed database equal to the synthesized one, but
 not this file. The converters are empty cells in the GDS and the fuse bank is
 absent, so DRC and LVS do not cover them.
@@ -660,12 +658,27 @@ typ     157       0.01 ps              0         2.9053 ns, 3.0653 ns
 fast    157       0.01 ps              0         2.0283 ns, 2.0049 ns
 ======  ========  ===================  ========  =========================================
 
-On the build of release 1.1 (commit ``624aab6``, its ``make signoff``
+On the build of release 1.1 (commit ``78253e6``, its ``make signoff``
 run), whose views flow/timing_model.tcl wrote itself, the check passed with
 157 arcs compared at each corner, the largest difference 0.01 ps and no
-failure (``link_clk`` to ``readout_clk`` at 5 pF: 4.7415 and 5.3487 ns at
+failure (``link_clk`` to ``readout_clk`` at 5 pF: 4.7417 and 5.3487 ns at
 slow), and the abstract's 74 pins and 88 shapes each equal
-to their GDS pin shapes (largest offset 0 um, die 2,495 x 2,495 um).
+to their GDS pin shapes (largest offset 0 um, die 2,495 x 2,495 um). The
+first cut of 1.1 (commit ``624aab6``) gave the same counts and 4.7415 and
+5.3487 ns.
+
+The SPEF comparison (``make check-views-spef``, part of ``make
+check-views`` from commit ``190d7bb``) reads each corner's view and the
+file that sign-off's parasitics item extracted from the layout at that
+corner, net by net after each file's own C_UNIT: the same nets, each with
+the same total capacitance and summed resistance within 0.1%, or the check
+fails and names the net. Both are written by OpenRCX with the kit's rules
+from the same database, so any difference means another layout or another
+extraction. Run after the ``make signoff`` of ``78253e6`` on its build, it
+found 28,678 nets in each file at every corner, none missing and no
+difference (total capacitance 389.27, 347.56 and 305.85 pF at slow,
+typical and fast). The case ``tests/cases/views_cap_changed.awk`` (10% more
+capacitance on ``tdo_core`` at slow) makes it fail on that net.
 
 The views released with 1.0 fail the check with 6 failures a corner: the
 four arcs of ``readout_clk`` related to itself have no flat path, and the two
@@ -682,25 +695,20 @@ Open items
 
 Release 1.0 is commit ``2292f57``, signed off with SIGNOFF PASS but for
 idle and partial-load power (21.3% and 48.2% at slow). Release 1.1 is
-commit ``624aab6``: ``make signoff`` on a clean clone gave SIGNOFF PASS and
+commit ``78253e6``: ``make signoff`` on a clean clone gave SIGNOFF PASS and
 every project check but power_loads, which stays open in signoff/pending.
 The release run (``signoff run --release``) on that build ended in SIGNOFF
 FAIL on that open item alone (README, section Release 1.1). Open at that
 commit:
 
-- Partial-load core power is 43.8% of full load at slow, against the
-  specification's 40% (specification, section 9.9). Idle is 11.2%, within
+- Partial-load core power is 43.5% of full load at slow, against the
+  specification's 40% (specification, section 9.9). Idle is 11.0%, within
   its 15%.
-- The late skew of ``core_clk`` is 1.818 ns, against 1.76 ns in 1.0; hold
-  buffers fell from 1,612 to 1,532 (specification, section Clock
-  distribution).
 - The converters are black boxes. Their timing, power and pin positions come
   from the project's views (section Converter views), so every figure that
   rests on them is an estimate until the analog team's views replace them,
   and DRC and LVS do not cover their inside.
 - The fuse bank is absent from the GDS. Its keep-out is empty but for the
   shapes that section Fuse-bank keep-out lists.
-- The SPEF files of the views are not compared with sign-off's own
-  extraction (section Hand-off views).
 - SRAM power rests on the kit's Liberty of the macro, and power comes from
   gate-level activity without cell delays, so glitch power is left out.

@@ -1149,7 +1149,7 @@ their loads                                                             across t
 
 The power of the three bench runs on the final netlist with extracted
 parasitics (``make power-loads``) is given below for release 1.1 (commit
-``624aab6``, its ``make signoff`` run) and release 1.0 (commit ``2292f57``)
+``78253e6``, its ``make signoff`` run) and release 1.0 (commit ``2292f57``)
 at the slow corner, where the limits are judged, and at the typical corner,
 in mW. Converter power is an estimate from the project's own Liberty of the
 black box, and SRAM power rests on the kit's Liberty of the macro.
@@ -1157,28 +1157,26 @@ black box, and SRAM power rests on the kit's Liberty of the macro.
 =======  =========  =======  =====  ======  ========  =====  =========  ======  ======
 Release  Run        Corner   Clock  Other   Standard  SRAM   Converter  Core    Pads
 =======  =========  =======  =====  ======  ========  =====  =========  ======  ======
-1.1      full load  slow     8.169  9.055   17.224    5.902  0.018      23.144  10.767
-1.1      idle       slow     1.121  0.805   1.926     0.011  0.000      1.938   8.786
-1.1      partial    slow     3.993  4.151   8.145     1.975  0.006      10.126  9.533
-1.1      full load  typical  10.053 10.750  20.804    7.153  0.021      27.978  13.574
-1.1      idle       typical  1.359  0.968   2.327     0.002  0.000      2.329   11.145
-1.1      partial    typical  4.897  4.915   9.812     2.386  0.007      12.206  12.062
+1.1      full load  slow     8.069  9.039   17.108    5.902  0.019      23.028  10.768
+1.1      idle       slow     1.078  0.804   1.882     0.011  0.000      1.894   8.786
+1.1      partial    slow     3.890  4.152   8.042     1.975  0.007      10.024  9.534
+1.1      full load  typical  9.938  10.735  20.673    7.153  0.021      27.847  13.574
+1.1      idle       typical  1.314  0.968   2.282     0.002  0.000      2.284   11.146
+1.1      partial    typical  4.776  4.919   9.695     2.386  0.008      12.089  12.063
 1.0      full load  slow     7.853  9.262   17.114    5.901  0.013      23.029  10.763
 1.0      idle       slow     2.317  1.324   3.641     0.011  0.000      3.653   8.783
 1.0      partial    slow     4.691  4.439   9.129     1.975  0.005      11.108  9.529
 =======  =========  =======  =====  ======  ========  =====  =========  ======  ======
 
-Idle is 11.2% of full-load standard-cell power and partial load 43.8% of
-full-load core power at slow (11.2% and 43.6% at typical), against 21.3% and
+Idle is 11.0% of full-load standard-cell power and partial load 43.5% of
+full-load core power at slow (11.0% and 43.4% at typical), against 21.3% and
 48.2% for release 1.0. Idle meets its limit and partial load does not. The
 routed idle figure is above the clock-tree stage estimate of 9.4%, since the
-routed clock nets, the ECO clock round's larger buffers and the three
-buffers at the root of the free-running tree add to it. Against the
-candidate of commit ``edf3dfd`` (11.0% and 43.5%), the clock network of
-release 1.1 draws 0.06 mW more at idle and 0.12 mW more in partial load; the
-flow added the command input registers' port buffers and the hit-path
-balance's converter clock buffers (section Clock distribution) between the
-two, and the runs were not broken down further.
+routed clock nets, the ECO clock round's larger buffers and the root chains
+of the free-running tree add to it. The first cut of 1.1 (commit
+``624aab6``) gave 11.2% and 43.8%; the free-running tree of section Clock
+distribution draws 0.054 mW less than its tree in every run (0.505 against
+0.559 mW at slow, ``make power-breakdown``).
 
 Clock distribution
 ------------------
@@ -1198,17 +1196,29 @@ built from its loads up, about four to a ``buf_16`` at their centre, level
 by level, and a root buffer just inside the core above the pad drives the
 last one.
 
-The 137 free-running clock pins get a tree of their own, built from their
-locations: leaves of ``sg13g2_buf_4`` with at most eight pins within 200 um,
-branches of ``sg13g2_buf_8`` with at most eight loads within 800 um, and a
-chain of three ``buf_8`` at its root, which delays the free-running
-registers toward the gated ones so that the port registers of
-``core_rst_n`` in scan lie within the port budget. Registers on port paths
-that still reach their clock more than a quarter of a nanosecond ahead of
-their clock's mean get buffers of their own on their clock pins: the
-laser strobe and laser block registers, the command input registers and
+The 136 free-running register clock pins get a tree of their own, built
+from their locations: leaves of ``sg13g2_buf_4`` with at most eight pins
+within 200 um, and branches of ``sg13g2_buf_8`` with at most eight loads
+within 1,200 um (width plus height), which puts one or two branch levels
+above every leaf. The nodes left at the top, three on release 1.1 (the
+main part of the capture strip, a small group beside it and the control
+region), each get a chain of three ``buf_8`` at their own location and hang
+on the trunk, whose ``buf_16`` span the distance between them. The chains
+delay the free-running registers toward the gated ones, so that the port
+registers of ``core_rst_n`` in scan lie within the port budget. The first
+cut of release 1.1 grouped branches within 800 um, which split the
+1,400 um capture strip in halves level by level (leaves one to five levels
+deep), and drove all top nodes from one chain at their centre over a net of
+about 2 mm, whose routed delay at fast moved by 0.21 ns between two chips
+built with it and took the hit-path lead with it. Registers on port
+paths that still reach their clock more than a quarter of a nanosecond
+ahead of their clock's mean get buffers of their own on their clock pins:
+the laser strobe and laser block registers, the command input registers and
 the first stage of the core reset synchronizer. The tree builder works
-below the root gates only.
+below the root gates only. The ambient select gate of ``pixel_capture``,
+below the register gate, is fed from the register gate's drive ahead of
+that gate's tree (``CLOCK_LIFTED_GATES``), since its 174 snapshot registers
+were the late end of ``core_clk`` behind two trees.
 
 The hit paths of section 9.6 are balanced twice. At placement, with ideal
 clocks, each pixel gets a split buffer halfway between its two converters
@@ -1217,15 +1227,17 @@ the tree is built, ``flow/hit_tree_balance.tcl`` counts each arrival from
 its own cell's clock, as the hit-path check does: a converter clocked more
 than 0.04 ns before the latest converter at slow gets a ``buf_1`` on its
 clock pin, one a pass, and a synchronizer that leads its later converter by
-less than 0.30 ns at slow or fast gets a further delay cell. Without this
+less than 0.45 ns at slow or fast gets a further delay cell. Without this
 step the chip of commit ``edf3dfd`` failed the check for 29 of 36 pixels at
-typical, since the root stages of the free-running tree clock the
+typical, since the root stages of the free-running tree clocked the
 synchronizers after the converters and the converters of groups 0 and 1
-were clocked 0.17 ns after the others. On release 1.1 the step put 21
-buffers on converter clock pins and 56 delay cells ahead of synchronizers,
-and the routed chip's least lead is 0.620, 0.317 and 0.162 ns at slow,
-typical and fast, with the two converters of a pixel at most 0.089 ns apart
-at typical.
+were clocked 0.17 ns after the others. The margin of 0.45 ns lies above the
+largest loss of lead from this stage's estimate to a routed chip that was
+measured with the earlier tree (0.41 ns at fast). On release 1.1 the step
+put 18 buffers on converter clock pins and 11 delay cells ahead of
+synchronizers; the routed chip's least lead is 0.963, 0.607 and 0.414 ns at
+slow, typical and fast, within -0.07 to +0.04 ns of the estimate at fast,
+with the two converters of a pixel at most 0.064 ns apart at typical.
 
 The SRAM clock pins hang one buffer level below their group gate's drive,
 ahead of the engine's registers, which sit below a further gate. The read
@@ -1236,24 +1248,22 @@ hold margin of A plus the launching flop's clock-to-output less 0.85 ns, and
 an advance above about 0.7 ns would need no hold padding. The increment
 path from the engine's data flop to port A takes about 3.7 ns of the
 8.435 ns cycle, so the advance must stay under about 4 ns. The routed chip
-of release 1.1 advances every macro by at least 0.43 ns.
+of release 1.1 advances every macro by at least 0.317 ns (0.432 ns on the
+first cut of 1.1), and sign-off's hold at the macro inputs passes.
 
-The routed chip of release 1.1 (commit ``624aab6``) has a late insertion
-delay of 1.92 to 3.73 ns (mean 2.84 ns) and a late skew of 1.82 ns for
-``core_clk`` in every mode (1.76 ns in 1.0), 1.02 ns for ``link_clk``
-(0.25 ns in 1.0, since its readout registers now sit behind ``u_link_gate``)
-and 0.66 ns for ``tck``, with 28 trunk buffers and gate drives, 1,667 clock
-buffers in all and 1,532 hold buffers (1,612 in 1.0), by ``make
-clock-tree`` at slow. The early end is the MBIST controller's free-running
-settle registers (1.92 ns); the late end is the 174 snapshot registers of
-``pixel_capture`` (3.6 to 3.73 ns), which sit behind the register gate on
-the spine and the select gate in the capture strip, each with a tree of its
-own. Feeding the select gate straight from the register gate's drive
-(commit ``5307a6a``) took the late skew to 1.74 ns and the hold buffers to
-1,063 on a routed chip, but that chip's least hit-path lead at fast was
--0.061 ns, so the change was reverted. The gated trees are not balanced
-against the free-running tree, which is delayed at its root only as far as
-the port budget of scan needs.
+The routed chip of release 1.1 (commit ``78253e6``) has a late insertion
+delay of 1.85 to 3.21 ns (mean 2.80 ns) and a late skew of 1.36 ns for
+``core_clk`` in every mode (1.76 ns in 1.0, 1.82 ns on the first cut of
+1.1), 1.02 ns for ``link_clk`` (0.25 ns in 1.0, since its readout registers
+now sit behind ``u_link_gate``) and 0.65 ns for ``tck``, with 28 trunk
+buffers and gate drives, 1,657 clock buffers in all and 1,058 hold buffers
+(1,612 in 1.0), by ``make clock-tree`` at slow. The late end is the MBIST
+compare registers of bank 3, behind their group gate and their own capture
+gate (3.21 ns); the early end is the free-running edge-detect registers of
+pixels 0 and 3 (1.85 ns), whose leaf has one branch level fewer above it
+than its neighbours. The gated trees are not balanced against the free-running
+tree, which is delayed at its root chains only as far as the port budget
+of scan needs.
 
 Protocol models
 ===============

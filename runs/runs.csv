@@ -38,3 +38,8 @@ release_run_65e448b,2026-12-25,624aab6 on the 65e448b build,signoff --release (b
 cts_trial_ambient_on_root,2026-12-25,624aab6 + ambient gate on the root buffer (working tree; not landed),cts (late max 3.88 ns; the late pins are not behind that gate),not recorded,not recorded,not recorded,not run,not run,not recorded,not recorded,2026-12-25-release-1.1.rst
 cts_trial_lifted_select_gate,2026-12-25,624aab6 + select gate on the register gate's drive (became 5307a6a),cts (late skew 1.703 -> 1.287 ns; hold buffers 276 -> 265),-2.728 (recovery; as at 624aab6),-40.527,not recorded,not run,not run,not recorded,not recorded,2026-12-25-release-1.1.rst
 release_1_1_release_run,2026-12-25,624aab6,signoff --release on the make signoff build (SIGNOFF FAIL: faults; power-loads fails without its planted fault),+0.358,0.000,+0.051 (fast),0,0,541749,19328 synthesized / 29313 placed,2026-12-25-release-1.1.rst
+cts_trial_free_running_a,2026-12-25,624aab6 build + lifted select gate + 1200 um branches + root chain per top node + lead margin 0.45 (became 3ffe08e),cts (late skew 1.585 ns at slow in the estimate; free-running pins 2.04 to 2.93 ns; 11 synchronizer delay cells; power-cts 11.3% / 43.5%),not recorded,not recorded,not recorded,not run,not run,not recorded,not recorded,2026-12-25-release-1.1-free-running-tree.rst
+cts_trial_free_running_b,2026-12-25,624aab6 build + lifted select gate + 1200 um branches + one root chain + lead margin 0.45 (working tree; not landed),cts (late skew 1.300 ns at slow in the estimate; keeps the 2 mm root net; 45 synchronizer delay cells),not recorded,not recorded,not recorded,not run,not run,not recorded,not recorded,2026-12-25-release-1.1-free-running-tree.rst
+route_trial_3ffe08e,2026-12-25,3ffe08e (copied build from cts on),final (hit-skew-route passed at every corner; clock-tree late skew 1.355 ns; signoff --only clocks and slack passed),+0.371,0.000,+0.054 (fast),0,not run,not recorded,not recorded,2026-12-25-release-1.1-free-running-tree.rst
+release_1_1_signoff_78253e6,2026-12-25,78253e6,signoff (make signoff on a clean clone; SIGNOFF PASS; power_loads open),+0.433,0.000,+0.054 (fast),0,0,532927,19328 synthesized / 28784 placed,2026-12-25-release-1.1-free-running-tree.rst
+release_1_1_release_run_78253e6,2026-12-25,78253e6,signoff --release on the make signoff build (SIGNOFF FAIL: faults; power-loads fails without its planted fault; record 35 of 35),+0.433,0.000,+0.054 (fast),0,0,532927,19328 synthesized / 28784 placed,2026-12-25-release-1.1-free-running-tree.rst

@@ -13,7 +13,7 @@ BIST runs from a JTAG TAP. The chip is one flat level, `erding_lrc`, with a
 ![Routed chip](doc/images/erding_lrc_routed.png)
 
 The picture shows the GDS of release 1.1, built by `make signoff` from a
-clean checkout of commit `624aab6` (drawn by `scripts/picture_routed.py`, the
+clean checkout of commit `78253e6` (drawn by `scripts/picture_routed.py`, the
 script of `make picture-route`):
 the pad ring with bond pads and seal ring, the six converters in the west
 capture strip, the three rows of SRAM pairs with the power grid's straps
@@ -22,18 +22,27 @@ in the core's northeast corner.
 
 ## Release 1.1
 
-Release 1.1 is commit `624aab6`. It cuts the registers on free-running
+Release 1.1 is commit `78253e6`. It cuts the registers on free-running
 clocks from 315 clock pins to 136, gives the control, link and ambient units
 root gates of their own, splits the converter allocator and the binner by
 converter and group, and builds the clock structure again from the
 floorplan (specification, sections 4.2 to 4.4, 9.9 and 9.10). Every figure
-of 1.1 in this README comes from `make signoff THREADS=8
+of 1.1 in this README comes from `make signoff THREADS=7
 SIGNOFF_ARGS=--record` on a clean clone of that commit and from the release
-run on the same build (runs/2026-12-25-release-1.1.rst). The commits after
-it add only this record, its figures in `runs/signoff.csv`, the picture, a
-comment in `flow/settings.mk`, and the revert of a later clock-tree change
-that was not taken (`5307a6a`, reverted by `f0b9940`, whose tree equals that
-of `624aab6`).
+run on the same build (runs/2026-12-25-release-1.1-free-running-tree.rst).
+
+A first cut of 1.1, commit `624aab6` (runs/2026-12-25-release-1.1.rst),
+signed off the same way but left the late skew of `core_clk` at 1.82 ns,
+above the 1.76 ns of 1.0. `78253e6` feeds the ambient select gate from the
+register gate's drive, builds the free-running tree with branches over
+1,200 um instead of 800 um and a chain of root buffers at each of its top
+nodes instead of one chain at its centre, raises the hit-path lead margin
+after the tree from 0.30 to 0.45 ns, and lets the two hit-path balances
+share their pin lookups. The late skew is now 1.36 ns and the hold buffers
+1,058. The commits after it add a comparison of the SPEF views with
+sign-off's extraction (`make check-views-spef`, run on this build
+afterwards), this record, its figures in `runs/signoff.csv` and the
+picture.
 
 - `make signoff` ended in **`SIGNOFF PASS`** with 30 checks passed, among
   them DRC, LVS, slack in every mode and corner, clocks, electrical,
@@ -46,18 +55,19 @@ of `624aab6`).
   in `SIGNOFF FAIL` with 30 checks passed and one failed: the faults
   check's planted fault of power-loads, a release-only fault, cannot be
   judged because `make power-loads` already fails on the design without it,
-  partial load being open. Nothing else failed.
+  partial load being open. Nothing else failed; the record item passed 35
+  of 35 against the figures that this build recorded.
 
 Release 1.1 is therefore declared as not signed off at the partial-load
 target, as release 1.0 was at its two power targets. One target of the
 specification is missed, a row of `signoff/pending` with
-its figure and cause: partial-load core power is 43.8% of full load at slow,
+its figure and cause: partial-load core power is 43.5% of full load at slow,
 against 40%, after three recorded attempts
 (runs/2026-12-25-always-on-set-attempts.rst). About 2.4 mW runs in every
 frame whatever the groups do (trunk and free-running tree, the 108 pixel
 flops, the frame controller, the binner's shot history and per-converter
 coarse-time logic, the acquisition tree), and converters 5 and 1 run for
-one active group each. Idle is 11.2% of full load, within its 15%.
+one active group each. Idle is 11.0% of full load, within its 15%.
 
 Release 1.0 stays buildable at commit `2292f57`, signed off with `SIGNOFF
 PASS` but for idle at 21.3% and partial load at 48.2%
@@ -67,9 +77,10 @@ in the targets table below.
 The hand-off views come from `make views` (GDS with seal ring and fill,
 abstract LEF, netlist, Liberty and SPEF at slow, typical and fast, the SDC of
 each mode). `make check-views` compares every arc of each corner's Liberty
-view with flat timing of the routed chip and the abstract's pins with the
-GDS, and doc/integration.rst gives the figures. The power table of the three
-workloads is in the specification, section 9.9, and in doc/integration.rst.
+view with flat timing of the routed chip, the abstract's pins with the
+GDS and each SPEF view with sign-off's extraction, and doc/integration.rst
+gives the figures. The power table of the three workloads is in the
+specification, section 9.9, and in doc/integration.rst.
 
 ## Status
 
@@ -81,13 +92,24 @@ Closed:
   and the hand-off views.
 - `SIGNOFF PASS` of release 1.1: DRC with no violation, LVS, equivalence,
   crossings, slack in every mode and corner, clocks (slew and port skew,
-  `link_clk` at 0.194 ns), electrical limits, power, IR drop, the bench on
+  `link_clk` at 0.195 ns), electrical limits, power, IR drop, the bench on
   RTL and both netlists, coverage, mutants, the rebuilt converter views and
   the planted faults of the project's own checks.
 - The project's checks: scan shift, four-state on both netlists, clock
   gating, floorplan and routing rules, clock tree, hit-path skew, MBIST on
   the final netlist and the hand-off views against the layout.
-- Idle power, 11.2% of full load at slow against 15%.
+- Idle power, 11.0% of full load at slow against 15%.
+- The clock structure's late skew and hold buffers, both below 1.0: late
+  skew of `core_clk` 1.36 ns (1.76 ns in 1.0) and 1,058 hold buffers
+  (1,612), with every SRAM clocked at least 0.317 ns ahead of its flops.
+  The late end is the MBIST compare registers of bank 3, the early end the
+  free-running edge-detect registers of pixels 0 and 3.
+- The hit-path lead's loss between the tree's estimate and the routed chip,
+  traced to the free-running tree's 2 mm root net, which the tree no
+  longer has: on release 1.1 the lead at fast moved by -0.07 to +0.04 ns
+  from the estimate (runs/2026-12-25-release-1.1-free-running-tree.rst).
+- The SPEF views against sign-off's extraction (`make check-views-spef`),
+  each of 28,678 nets equal at every corner on the release build.
 - Two reviews of the change (doc/design_review.rst, cases 36 to 40), each
   finding fixed, and directed runs of the extra bench
   (`tb/erding_lrc_extra_tb.sv`): register access at idle, commands in the
@@ -103,19 +125,13 @@ Closed:
 
 Open:
 
-- Partial-load power, 43.8% of full load at slow, as above; the release
+- Partial-load power, 43.5% of full load at slow, as above; the release
   run fails on it.
-- The late skew of `core_clk` is 1.82 ns, above the 1.76 ns of 1.0, so it
-  did not fall as the release asked; hold buffers fell from 1,612 to 1,532.
-  The late end is the 174 snapshot registers of `pixel_capture` behind two
-  gates, the early end the MBIST controller's free-running settle
-  registers. Feeding the select gate from the register gate's drive
-  (`5307a6a`) gave 1.74 ns and 1,063 hold buffers but broke the hit-path
-  lead at fast, so it was reverted (specification, section Clock
-  distribution).
-- The hit-path balance after the tree leaves a least lead of 0.162 ns at
-  fast on the routed chip, from 0.314 ns in the tree's estimate; the loss
-  between the two stages is not modelled.
+- Clock slew at typical rose from 106.1 ps on the first cut of 1.1 to
+  138.8 ps, within the 150 ps limit. The worst pin is on one leaf net of
+  the frame controller's swap-gate tree: seven registers on 0.25 pF behind
+  a `buf_16`. Why the tree builder formed that leaf on this chip and not on
+  the first cut was not traced.
 - Mutants that survive, each with a written reason in the design review:
   registers never reset that take their value in the first edges of every
   reset, a saturated sum that reaches every threshold, a clear counter
@@ -123,13 +139,13 @@ Open:
   ambient-saturation` outside the mutant build, which cannot compile a
   hierarchical name), and busy terms that only hold a gate open (caught by
   `make gate-idle`).
-- The locked bench's twelve runs take about 50 s together, where sign-off
-  asks for under 40 s.
+- The locked bench's twelve runs took 40.4 s on the sign-off run of
+  release 1.1 (about 50 s on earlier runs); sign-off notes that over 40 s
+  slows its gatesim and mutants items.
 - The reference model judges a coincidence in a frame's first cycle with
   the previous frame's group enables. The extra bench's `first_cycle` run
   checks the chip against the specification there; the model is not
   changed.
-- The SPEF views are not compared with sign-off's own extraction.
 
 ## RTL freeze and outline
 
@@ -176,31 +192,33 @@ in doc/specification.rst, section Sizing.
 
 The table gives every target of the specification against its measured
 figure for both releases. For 1.1 "signoff" is `make signoff` on a clean
-checkout of commit `624aab6`, "checks" its project checks and "release"
-the `--release` run on the same build (runs/2026-12-25-release-1.1.rst);
-for 1.0 the same runs of commit `2292f57` (runs/2026-12-25-release-1.0.rst).
+checkout of commit `78253e6`, "checks" its project checks and "release"
+the `--release` run on the same build
+(runs/2026-12-25-release-1.1-free-running-tree.rst); for 1.0 the same runs
+of commit `2292f57` (runs/2026-12-25-release-1.0.rst). The first cut of 1.1,
+`624aab6`, has its figures in runs/2026-12-25-release-1.1.rst.
 
 | Target | Specification | 1.0 | 1.1 | Run |
 |---|---|---|---|---|
 | Events per core cycle / frame drain | at least 1.5 / at most 3,072 link cycles | 1.5 / 3,072 | 1.5 / 3,072 | signoff |
-| Setup at slow, `func` and `mbist` | at least 0 | +0.321 ns | +0.358 ns | signoff |
-| Setup at slow, `scan` | at least 0 | +5.756 ns, +3.179 ns at `tdo` | +3.196 ns at `tdo` | signoff |
-| Hold, every mode and corner | at least 0 | +0.051 ns | +0.051 ns | signoff |
-| Clock slew at typical | at most 150 ps | 139.5 ps | 106.1 ps | signoff |
-| Port skew, `scan` / `link_clk` in `func` | at most 1.2 ns / 0.5 ns | 0.902 ns / within | 0.888 ns / 0.194 ns | signoff |
+| Setup at slow, `func` and `mbist` | at least 0 | +0.321 ns | +0.433 ns | signoff |
+| Setup at slow, `scan` | at least 0 | +5.756 ns, +3.179 ns at `tdo` | +3.152 ns at `tdo` | signoff |
+| Hold, every mode and corner | at least 0 | +0.051 ns | +0.054 ns | signoff |
+| Clock slew at typical | at most 150 ps | 139.5 ps | 138.8 ps | signoff |
+| Port skew, `scan` / `link_clk` in `func` | at most 1.2 ns / 0.5 ns | 0.902 ns / within | 0.909 ns / 0.195 ns | signoff |
 | DRC / LVS | clean | clean / clean | clean / clean | signoff |
 | Static IR drop at full-load power | at most 1.6% (2% at 1.25 times the power) | 0.29% | 0.30% | signoff |
 | Mutants (all / control) | 26 of 30 / 14 of 20 | 28 / 17 | 28 / 16 | signoff |
 | Line and branch coverage | at least 90% | 99.5% / 96.1% | 99.5% / 96.0% | signoff |
 | Die area | at most 6,225,025 um2 | 6,225,025 um2 | 6,225,025 um2 | signoff |
-| Full-load power (`test=workload`) | recorded | 31.86 mW typical; 23.03 mW core at slow | 31.71 mW typical; 23.14 mW core at slow | signoff; checks |
-| Idle standard-cell power, at slow | at most 15% of full load | **21.3% (not met)** | 11.2% | checks |
-| Partial-load core power, at slow | at most 40% of full load | **48.2% (not met)** | **43.8% (not met)** | checks |
+| Full-load power (`test=workload`) | recorded | 31.86 mW typical; 23.03 mW core at slow | 31.58 mW typical; 23.03 mW core at slow | signoff; checks |
+| Idle standard-cell power, at slow | at most 15% of full load | **21.3% (not met)** | 11.0% | checks |
+| Partial-load core power, at slow | at most 40% of full load | **48.2% (not met)** | **43.5% (not met)** | checks |
 | Flops behind clock gates | at least 90% | 94.5% | 96.0% of 4,593 | checks |
 | Scan shift, four-state, MBIST on the final netlist | pass | pass | pass (16 chains of 275 to 276 flops), pass on both netlists, pass with 12 macros | checks |
-| Hit-path skew (routed) | every pixel within 136 ps | pass | pass (least lead 0.162 ns at fast, converters 0.089 ns apart at typical) | checks |
-| SRAM clock ahead of its flops | at least 0 | 0.416 ns | 0.432 ns | checks |
-| Cells | about 30,000 | 19,343 synthesized, 29,252 placed | 19,328 synthesized, 29,313 placed | signoff |
+| Hit-path skew (routed) | every pixel within 136 ps | pass | pass (least lead 0.414 ns at fast, converters 0.064 ns apart at typical) | checks |
+| SRAM clock ahead of its flops | at least 0 | 0.416 ns | 0.317 ns | checks |
+| Cells | about 30,000 | 19,343 synthesized, 29,252 placed | 19,328 synthesized, 28,784 placed | signoff |
 | Verdict | `SIGNOFF PASS` | `SIGNOFF PASS`; release run `SIGNOFF FAIL` (power open) | `SIGNOFF PASS`; release run `SIGNOFF FAIL` (power open) | signoff; release |
 
 ## Layout of the repository
@@ -228,18 +246,18 @@ that matches nothing, an illegal macro, an unconnected supply), detailed
 placement with the scan chains, `signoff run --early` on the placed
 database, the floorplan and scan rules on it, and the two directed runs
 that reach into the design's hierarchy (`make ambient-saturation`, `make
-gate-idle`). On a clean clone of commit `23c1872`, with an empty `HOME` and
-`THREADS=4`, it passed in 1,093 s, and on a clean clone of `bf7c93e` in
-1,193 s; the commits after it change only runs/, this README and a comment
-in flow/settings.mk.
+gate-idle`). On a clean clone of commit `190d7bb`, with an empty `HOME` and
+`THREADS=4`, it passed in 1,153 s, beside a `make signoff` run; the
+commits after it change only runs/, doc/, signoff/pending, the picture and
+this README.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis to GDS
 (`make final`), the full `signoff run signoff/erding_lrc.toml`, and every
 project check. A project check that fails counts as open only under its own
 name in `signoff/pending`, a key without a colon, which the sign-off command
 reads as the project's own; anything else fails the target. On a clean
-checkout of commit `624aab6` it took 103 minutes with `THREADS=8`, on a
-machine that ran a second such build beside it.
+checkout of commit `78253e6` it took 85 minutes with `THREADS=7`, with CI
+running beside it for 19 of them.
 
 The release run is `signoff run signoff/erding_lrc.toml --release` on the
 build of `make signoff`, with `HOME` set (LVS's Magic stops at start-up
@@ -264,7 +282,7 @@ fault of the power-loads check runs too.
 | `make power-cts`, `make clock-tree-cts` | the three power runs and the clock report on the clock-tree stage's netlist with placement-estimated parasitics, to judge a clock structure before routing |
 | `make ambient-saturation` | the extra bench with every ambient counter preloaded near 0xFFFFFF through the hierarchy |
 | `make gate-idle` | the extra bench counting every new root gate's edges in idle windows through the hierarchy |
-| `make check-views` | every arc of each corner's Liberty view against flat timing of the routed chip, and the abstract's pins against the GDS |
+| `make check-views` | every arc of each corner's Liberty view against flat timing of the routed chip, the abstract's pins against the GDS, and each corner's SPEF view against sign-off's extraction (`make check-views-spef`) |
 | `make test-checks`, `make test-checks-final` | every project check against its bad input in `tests/cases/` |
 | `make outline` | the outline from the synthesized netlist (run at RTL freeze) |
 | `make model` | the two Murphi models and their broken variants (outside CI) |
