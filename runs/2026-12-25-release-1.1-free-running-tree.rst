@@ -165,8 +165,14 @@ full-load core power at slow (11.0% and 43.4% at typical). The rebuilt
 free-running tree draws 0.054 mW less in every run; partial load is still
 over its limit, for the causes of runs/2026-12-25-always-on-set-attempts.rst.
 
-The clock slew rose from 106.1 to 138.8 ps at typical, within 150 ps, at a
-leaf of the frame controller's tree; its cause was not traced. The SRAM
+The clock slew rose from 106.1 to 138.8 ps at typical, within 150 ps, at
+``accumulate_bank[4]`` of the frame controller, on a leaf net of its
+swap-gate tree (seven registers, 0.25 pF, behind a ``buf_16``). The ECO
+clock round judges its target of 0.11 ns before it routes its changes again
+(``eco_figures_clock_typ.rpt``): on this build 3 pins stayed over it after
+the reroute (0.127 ns at worst), where the first cut had none, and the
+later rounds took the worst to 0.139 ns. On the first cut the same register
+had a split buffer of its own from that round. The SRAM
 advance fell from 0.432 to 0.317 ns at bank 2, macro 0; the window of the
 specification (section Clock distribution) is 0 to about 4 ns, and hold at
 the macros is in sign-off's slack item, which passed.
@@ -202,7 +208,6 @@ Not checked
 
 The inspection scripts that sorted clock arrivals by tree and printed the
 root net's stages were run from outside the repository and are not part of
-the flow or its checks. Trial B was judged at the clock-tree stage only. The
-rise of the clock slew from 106.1 to 138.8 ps was located (a leaf net of the
-frame controller's swap-gate tree, seven registers on 0.25 pF behind a
-``buf_16``) but not traced to its cause.
+the flow or its checks. Trial B was judged at the clock-tree stage only.
+The ECO clock round's missing check after its reroute, which let the clock
+slew rise, is not mended in this release.

@@ -130,8 +130,11 @@ Open:
 - Clock slew at typical rose from 106.1 ps on the first cut of 1.1 to
   138.8 ps, within the 150 ps limit. The worst pin is on one leaf net of
   the frame controller's swap-gate tree: seven registers on 0.25 pF behind
-  a `buf_16`. Why the tree builder formed that leaf on this chip and not on
-  the first cut was not traced.
+  a `buf_16`. The ECO clock round (flow/eco.tcl) judges its slew target of
+  0.11 ns before it routes its changes again and does not look after. On
+  this chip 3 pins stayed over the target after that reroute (0.127 ns at
+  worst), and the later rounds took the worst to 0.139 ns. On the first
+  cut none stayed over. The round is not changed in release 1.1.
 - Mutants that survive, each with a written reason in the design review:
   registers never reset that take their value in the first edges of every
   reset, a saturated sum that reaches every threshold, a clear counter
