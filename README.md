@@ -250,9 +250,9 @@ placement with the scan chains, `signoff run --early` on the placed
 database, the floorplan and scan rules on it, and the two directed runs
 that reach into the design's hierarchy (`make ambient-saturation`, `make
 gate-idle`). On a clean clone of commit `190d7bb`, with an empty `HOME` and
-`THREADS=4`, it passed in 1,153 s, beside a `make signoff` run; the
-commits after it change only runs/, doc/, signoff/pending, the picture and
-this README.
+`THREADS=4`, it passed in 1,153 s, beside a `make signoff` run, and on a
+clean clone of `c3f56dd` in 939 s on an otherwise idle machine; the commits
+after it change only runs/ and this README.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis to GDS
 (`make final`), the full `signoff run signoff/erding_lrc.toml`, and every
