@@ -10,7 +10,6 @@
 # applied before the comparison. A file that cannot be read, or holds no
 # net, fails.
 import argparse
-import re
 import sys
 
 UNIT_SCALE = {"F": 1e12, "PF": 1.0, "NF": 1e3, "FF": 1e-3, "OHM": 1.0, "KOHM": 1e3}
@@ -81,15 +80,15 @@ def read_spef(path):
     return caps, res
 
 
-def largest_difference(view, reference, floor):
-    """Largest relative difference over the common nets, with its net."""
-    worst = (0.0, "", 0.0, 0.0)
-    for net, value in view.items():
-        other = reference[net]
-        difference = abs(value - other) / max(abs(other), floor)
-        if difference > worst[0]:
-            worst = (difference, net, value, other)
-    return worst
+# Floors under which a net's reference value counts as this value, so that
+# nets of almost no capacitance or resistance do not give huge ratios.
+CAP_FLOOR_PF = 1e-4
+RES_FLOOR_OHM = 1.0
+
+
+def relative(value, reference, floor):
+    """Difference of a value from its reference, relative to the reference."""
+    return abs(value - reference) / max(abs(reference), floor)
 
 
 def main():
@@ -116,12 +115,20 @@ def main():
         failures.append(f"{net}: in the view, not in sign-off's extraction")
     for net in only_ref[:10]:
         failures.append(f"{net}: in sign-off's extraction, not in the view")
-    common = set(view_caps) & set(ref_caps)
-    caps = largest_difference({n: view_caps[n] for n in common}, ref_caps, 1e-4)
-    ress = largest_difference({n: view_res[n] for n in common}, ref_res, 1.0)
-    over = [n for n in sorted(common)
-            if abs(view_caps[n] - ref_caps[n]) / max(abs(ref_caps[n]), 1e-4) > args.tolerance
-            or abs(view_res[n] - ref_res[n]) / max(abs(ref_res[n]), 1.0) > args.tolerance]
+    # One pass over the common nets: each net's two differences, the largest
+    # of each with its net, and the nets over the tolerance.
+    caps = (0.0, "")
+    ress = (0.0, "")
+    over = []
+    for net in sorted(set(view_caps) & set(ref_caps)):
+        cap_difference = relative(view_caps[net], ref_caps[net], CAP_FLOOR_PF)
+        res_difference = relative(view_res[net], ref_res[net], RES_FLOOR_OHM)
+        if cap_difference > caps[0]:
+            caps = (cap_difference, net)
+        if res_difference > ress[0]:
+            ress = (res_difference, net)
+        if cap_difference > args.tolerance or res_difference > args.tolerance:
+            over.append(net)
     for net in over[:20]:
         failures.append(f"{net}: capacitance {view_caps[net]:.6g} pF against {ref_caps[net]:.6g} pF, "
                         f"resistance {view_res[net]:.6g} ohm against {ref_res[net]:.6g} ohm")

@@ -5,10 +5,8 @@
 /^\*NAME_MAP/                { in_map = 1 }
 in_map && $2 == "tdo_core"   { tdo_core_index = $1 }
 /^\*PORTS/                   { in_map = 0 }
-$1 == "*D_NET" && tdo_core_index != "" && $2 == tdo_core_index {
-  $3 = sprintf("%.6g", $3 * 1.1)
-}
-$1 == "*D_NET" && tdo_core_index == "" && $2 == "tdo_core" {
+# The net by its name-map index, or by its name in a file without a map.
+$1 == "*D_NET" && ($2 == "tdo_core" || (tdo_core_index != "" && $2 == tdo_core_index)) {
   $3 = sprintf("%.6g", $3 * 1.1)
 }
 { print }
