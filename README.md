@@ -251,10 +251,9 @@ database, the floorplan and scan rules on it, and the two directed runs
 that reach into the design's hierarchy (`make ambient-saturation`, `make
 gate-idle`). On a clean clone of commit `190d7bb`, with an empty `HOME` and
 `THREADS=4`, it passed in 1,153 s, beside a `make signoff` run, and on a
-clean clone of `c3f56dd` in 939 s on an otherwise idle machine. The
-commits after it change only runs/, this README and
-scripts/check_views_spef.py with its case (one pass over the nets, same
-limits), which CI does not run.
+clean clone of `c3f56dd` in 939 s on an otherwise idle machine, and on a
+clean clone of `11d5158` in 935 s; the commit after it changes only this
+README.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis to GDS
 (`make final`), the full `signoff run signoff/erding_lrc.toml`, and every
