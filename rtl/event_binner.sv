@@ -32,15 +32,6 @@ module event_binner (
   // least eight cycles, so the shot that holds the edge is always one of
   // the last three. Before the first shot every counter reads 255.
   logic [2:0][7:0] shot_elapsed;
-  logic            shot_clk;
-
-  clock_gate u_shot_gate (
-    .clk         (clk),
-    .enable      (shot_start | ~(&shot_elapsed[0])),
-    .test_enable (test_enable),
-    .gated_clk   (shot_clk)
-  );
-
   logic [2:0][7:0] shot_next;
 
   always_comb begin
@@ -55,11 +46,24 @@ module event_binner (
 
   assign shot_after = shot_start ? {shot_next[1], shot_next[0], 8'd1} : shot_next;
 
-  always_ff @(posedge shot_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      shot_elapsed <= {3{8'hFF}};
-    end else begin
-      shot_elapsed <= shot_after;
+  // Each counter has its own gate, so a saturated one sees no edge until
+  // the next shot start.
+  for (genvar i = 0; i < 3; i++) begin : g_shot
+    logic shot_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (shot_start | ~(&shot_elapsed[i])),
+      .test_enable (test_enable),
+      .gated_clk   (shot_clk)
+    );
+
+    always_ff @(posedge shot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        shot_elapsed[i] <= 8'hFF;
+      end else begin
+        shot_elapsed[i] <= shot_after[i];
+      end
     end
   end
 
@@ -123,7 +127,12 @@ module event_binner (
     logic [3:0]      spacing;
 
     // start edge less detection cycle, modulo 16
-    assign spacing = cycle_count[3:0] + 4'd1 - grant_stamp[k];
+    // The cycle count is held off the adder between starts, since it moves
+    // in every cycle and the slots take the sum only at a start.
+    logic [3:0] start_cycle;
+
+    assign start_cycle = cycle_count[3:0] & {4{tdc_start[k]}};
+    assign spacing     = start_cycle + 4'd1 - grant_stamp[k];
 
     clock_gate u_flag_gate (
       .clk         (converter_clk[k]),
@@ -190,12 +199,18 @@ module event_binner (
     // The subtraction is made in the converter's done cycle against the
     // shot counters of the next cycle and registered with the result, which
     // keeps it off the path into the group's bin.
+    // The shot counters reach the subtraction only in the done cycle, in
+    // which result_coarse takes it, so the arithmetic is still between
+    // results.
+    logic [2:0][7:0] shot_seen;
     logic [2:0][8:0] offset;
     logic [7:0]      coarse;
 
+    assign shot_seen = shot_after & {3{{8{tdc_done[k]}}}};
+
     always_comb begin
       for (int i = 0; i < 3; i++) begin
-        offset[i] = {1'b0, shot_after[i]} - 9'd6 - {6'd0, tdc_age[k]};
+        offset[i] = {1'b0, shot_seen[i]} - 9'd6 - {6'd0, tdc_age[k]};
       end
       if (!offset[0][8]) begin
         coarse_next = offset[0][7:0];
