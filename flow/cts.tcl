@@ -190,9 +190,50 @@ while {[llength [input_loads $root_net]] > 1} {
 }
 buffer_loads $root_net [input_loads $root_net] $::env(CLOCK_TRUNK_BUFFER) clock_root $start
 
+# ----------------------------------------------------------------------------
+# shared branches
+# ----------------------------------------------------------------------------
+# The frame and acquisition branches pass every edge of a frame, in partial
+# load as in full load, and clock 23 and 10 pins (unit gates and a few
+# registers) 500 to 640 um from the spine. The tree builder gave them 11
+# and 10 buffers, nearly all buf_8, in separate trees for registers and
+# gates, 0.12 and 0.15 mW at slow on the 1.1 chip. Their drive feeds leaves
+# of SHARED_BRANCH_BUFFER built here from the pin locations instead, and
+# the tree builder starts below the unit gates.
+set shared_nets {}
+dict for {gate buffer} $drives {
+  if {![matches_any [$gate getName] $::env(SHARED_BRANCH_GATES)]} {
+    continue
+  }
+  set net    [[inst_output $buffer] getNet]
+  set loads  [input_loads $net]
+  set points [lmap iterm $loads {inst_center [$iterm getInst]}]
+  set groups [split_by_location $points [lsearch -all $loads *] $::env(CTS_CLUSTER_SIZE) $::env(SHARED_BRANCH_DIAMETER)]
+  set name   [regsub -all {[^a-z]+} [lindex [split [$gate getName] .] end-1] _]
+  set index  0
+  foreach group $groups {
+    set leaf [buffer_loads $net [lmap i $group {lindex $loads $i}] $::env(SHARED_BRANCH_BUFFER) \
+      clock_shared_${name}_[incr index] [centroid [lmap i $group {lindex $points $i}]]]
+    lappend shared_nets [[inst_output $leaf] getNet]
+  }
+  lappend shared_nets $net
+  utl::info FLW 120 "[$gate getName]: [llength $loads] clock pins on $index leaf buffers"
+}
+
 set leaf_roots {}
 dict for {gate buffer} $drives {
+  if {[matches_any [$gate getName] $::env(SHARED_BRANCH_GATES)]} {
+    continue
+  }
   lappend leaf_roots [[inst_output $buffer] getNet]
+}
+foreach net $shared_nets {
+  foreach iterm [input_loads $net] {
+    set inst [$iterm getInst]
+    if {[is_gate_inst $inst]} {
+      lappend leaf_roots [[inst_output $inst] getNet]
+    }
+  }
 }
 
 set_placement_padding -global -left 1 -right 1

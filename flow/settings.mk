@@ -164,6 +164,11 @@ ALWAYS_ON_BRANCH_BUFFER   ?= sg13g2_buf_8
 ALWAYS_ON_LEAF_DIAMETER   ?= 200
 ALWAYS_ON_BRANCH_DIAMETER ?= 1200
 ALWAYS_ON_ROOT_STAGES     ?= 3
+# Root gates whose drive feeds leaves built by the flow from their pin
+# locations (cts.tcl, shared branches).
+SHARED_BRANCH_GATES       ?= *u_frame_gate.u_gate *u_acquisition_gate.u_gate
+SHARED_BRANCH_BUFFER      ?= sg13g2_buf_4
+SHARED_BRANCH_DIAMETER    ?= 200
 CLOCK_ROOT_INSET        ?= 20
 CLOCK_PASS_CELLS        ?= sg13g2_buf_* sg13g2_inv_* sg13g2_mux2_*
 CLOCK_MUX_CELLS         ?= sg13g2_mux2_*

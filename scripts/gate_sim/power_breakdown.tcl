@@ -131,7 +131,7 @@ foreach inst [get_cells *] {
     add_power trunk 1 $milliwatts
   } elseif {[is_free_running_tree_cell $name] || [regexp {^clkbuf_.*clock_tap_[0-9]+_net} $name]} {
     add_power taptree 1 $milliwatts
-  } elseif {[regexp {^(clkbuf_|clock_gate_buffer|port_clock_buffer|clock_split)|_clock_advance$} $name]} {
+  } elseif {[regexp {^(clkbuf_|clock_gate_buffer|port_clock_buffer|clock_split|clock_shared_)|_clock_advance$} $name]} {
     set unit [unit_of $name]
     if {$unit eq "top"} {
       add_power leafbuf:top:[root_gate_of $inst] 1 $milliwatts
