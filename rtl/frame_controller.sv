@@ -62,11 +62,27 @@ module frame_controller (
   logic mbist_seen;
   logic mbist_start;
   logic mbist_end;
+  logic clear_request;
+  logic clear_issue;
+  logic clear_running;
+  logic [9:0] clear_count;
+  logic hold;
 
   assign mbist_start = mbist_active & ~mbist_active_last;
   assign mbist_end   = mbist_seen & (mbist_done | ~mbist_active);
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  // The MBIST and clear flags change only around an MBIST run and a clear,
+  // so they share a gate that is open while any of them is set.
+  logic flag_clk;
+
+  clock_gate u_flag_gate (
+    .clk         (gated_clk),
+    .enable      (mbist_active | mbist_active_last | mbist_seen | clear_request | clear_start),
+    .test_enable (test_enable),
+    .gated_clk   (flag_clk)
+  );
+
+  always_ff @(posedge flag_clk or negedge rst_n) begin
     if (!rst_n) begin
       mbist_active_last <= 1'b0;
       mbist_seen        <= 1'b0;
@@ -79,12 +95,6 @@ module frame_controller (
   // --------------------------------------------------------------------------
   // bank clear after reset and after MBIST
   // --------------------------------------------------------------------------
-  logic       clear_request;
-  logic       clear_issue;
-  logic       clear_running;
-  logic [9:0] clear_count;
-  logic       hold;
-
   // Every engine clears its banks in the 512 cycles after clear_start, so
   // the clear is counted here rather than gathered from the six engines'
   // busy flags across the core, which missed setup into the frame start.
@@ -95,7 +105,7 @@ module frame_controller (
 
   // The request is set by reset, so every bank is cleared before the first
   // shot after the core reset is released.
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  always_ff @(posedge flag_clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_request <= 1'b1;
       clear_start   <= 1'b0;
@@ -209,11 +219,31 @@ module frame_controller (
 
   always_ff @(posedge timer_clk or negedge rst_n) begin
     if (!rst_n) begin
-      shot_timer <= 16'd0;
+      shot_timer[7:0] <= 8'd0;
     end else if (shot_begin) begin
-      shot_timer <= 16'd0;
+      shot_timer[7:0] <= 8'd0;
     end else if (shot_timer != 16'hFFFF) begin
-      shot_timer <= shot_timer + 16'd1;
+      shot_timer[7:0] <= shot_timer[7:0] + 8'd1;
+    end
+  end
+
+  // The upper byte moves once in 256 cycles, on a gate of its own.
+  logic timer_upper_clk;
+
+  clock_gate u_timer_upper_gate (
+    .clk         (gated_clk),
+    .enable      ((frame_running | frame_start) & (shot_begin | ((&shot_timer[7:0]) & ~(&shot_timer[15:8])))),
+    .test_enable (test_enable),
+    .gated_clk   (timer_upper_clk)
+  );
+
+  always_ff @(posedge timer_upper_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shot_timer[15:8] <= 8'd0;
+    end else if (shot_begin) begin
+      shot_timer[15:8] <= 8'd0;
+    end else begin
+      shot_timer[15:8] <= shot_timer[15:8] + 8'd1;
     end
   end
 
@@ -357,7 +387,20 @@ module frame_controller (
     end
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  // The drain start and the group flags change only at frame ends, drains
+  // and clears, so their gate opens on the frame end, the drain start and
+  // any change of a group flag.
+  logic       active_clk;
+  logic [5:0] group_active_next;
+
+  clock_gate u_active_gate (
+    .clk         (gated_clk),
+    .enable      (frame_done | drain_start | (|(group_active_next ^ group_active))),
+    .test_enable (test_enable),
+    .gated_clk   (active_clk)
+  );
+
+  always_ff @(posedge active_clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_start <= 1'b0;
     end else begin
@@ -404,11 +447,13 @@ module frame_controller (
   assign drain_mask_next = frame_done ? group_enable : drain_mask;
   assign drain_pending   = frame_done | drain_start | drain_busy;
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  assign group_active_next = group_enable_next | (drain_mask_next & {6{drain_pending}}) | {6{clearing}};
+
+  always_ff @(posedge active_clk or negedge rst_n) begin
     if (!rst_n) begin
       group_active <= 6'h3F;
     end else begin
-      group_active <= group_enable_next | (drain_mask_next & {6{drain_pending}}) | {6{clearing}};
+      group_active <= group_active_next;
     end
   end
 

@@ -5,7 +5,8 @@
 # the netlist, parasitics and activity of make power-loads, at one corner.
 # Pads, SRAMs and converters are left out. Each standard cell falls in one
 # class:
-#   trunk         the flow's trunk of core_clk, its taps and gate drives
+#   trunk         the flow's trunk of core_clk and its taps
+#   trunk:drive:GATE  the drive beside each root gate
 #   taptree       clock buffers of the free-running tree (or below its taps)
 #   leafbuf:UNIT  other clock buffers (below a gate, or added after the tree)
 #   gate:UNIT     clock gates
@@ -48,7 +49,7 @@ proc root_gate_of {inst} {
     set input [lindex [get_pins -quiet -of_objects $inst -filter "direction == input"] 0]
     set driver [expr {$input eq "" ? "" : [driver_of $input]}]
     if {$driver eq ""} {
-      return none
+      return port
     }
     set inst [get_cells -of_objects $driver]
     set name [get_full_name $inst]
@@ -60,6 +61,12 @@ proc root_gate_of {inst} {
     }
     if {[is_clock_trunk_cell $name] && ![string match clock_gate_drive_* $name]} {
       return trunk
+    }
+    if {[is_free_running_tree_cell $name]} {
+      return free_running
+    }
+    if {[string match sg13g2_IOPad* [get_property $inst ref_name]]} {
+      return $name
     }
   }
   return none
@@ -127,7 +134,9 @@ foreach inst [get_cells *] {
   }
   set name [get_full_name $inst]
   set milliwatts [expr {[lindex [sta::instance_power $inst [sta::cmd_scene]] 3] * 1e3}]
-  if {[is_clock_trunk_cell $name]} {
+  if {[string match clock_gate_drive_* $name]} {
+    add_power trunk:drive:[root_gate_of $inst] 1 $milliwatts
+  } elseif {[is_clock_trunk_cell $name]} {
     add_power trunk 1 $milliwatts
   } elseif {[is_free_running_tree_cell $name] || [regexp {^clkbuf_.*clock_tap_[0-9]+_net} $name]} {
     add_power taptree 1 $milliwatts
