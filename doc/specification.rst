@@ -539,7 +539,14 @@ The MBIST gate follows a change of the synchronized request, not its level,
 because the request can stay high with ``tck`` stopped after the run, and
 the gate would then stay open until the next JTAG access. The frame
 controller's shot count and bank-clear counter have fine gates of their
-own, since they change once a shot and during clears only.
+own, since they change once a shot and during clears only. So do three
+more sets of its flops, which change at frame events only. The MBIST and
+clear flags are clocked while ``mbist_active`` or any of them is set. The
+group flags and ``drain_start`` are clocked on ``frame_done``, on
+``drain_start`` and whenever a group flag's next value differs from its
+own. The shot timer's upper byte is clocked at a shot begin and at a carry
+out of its lower byte. The strobe, ``shot_start`` and ``frame_running``
+stay on the frame clock.
 
 The link gate's terms are listed below.
 
@@ -721,7 +728,7 @@ Branch                  Registers                                    Fine gate e
 ``converter_clk[k]``    binner: both start records (group, spacing)  start into that record
 ``acquisition_clk``     allocator: rotating pointer                  any candidate
 ``acquisition_clk``     allocator: DROP_BUSY                         ``counters_clear``, any drop flag
-``acquisition_clk``     binner: shot history                         ``shot_start``, a count below 255
+``acquisition_clk``     binner: shot history, a gate per counter     ``shot_start``, that counter below 255
 ``acquisition_clk``     binner: DROP_AGE, DROP_RANGE, EVENTS         ``counters_clear``, any flag counted
 ======================  ===========================================  ================================================
 
@@ -1049,9 +1056,9 @@ of their own, and splits the allocator and binner by converter and group
 
 The branches that run in each workload are listed below.
 
-==============================  ============  ============================  ==========
+==============================  ============  ============================  ========================
 Branch                          Idle          Partial load (groups 0, 1)    Full load
-==============================  ============  ============================  ==========
+==============================  ============  ============================  ========================
 ``core_clk`` trunk and free-    runs          runs                          runs
 running tree
 ``acquisition_clk``             stopped       runs                          runs
@@ -1063,7 +1070,7 @@ running tree
 ``ambient_clk``                 stopped       cycles with a pixel edge      cycles with a pixel edge
 link clock, free-running part   runs          runs                          runs
 ``link_gated_clk``              stopped       while words are sent          while words are sent
-==============================  ============  ============================  ==========
+==============================  ============  ============================  ========================
 
 At idle ``run`` is low and every group has been parked after its last drain
 and clear, so every root gate is closed. Only the trunk, the free-running
@@ -1077,75 +1084,91 @@ macros of groups 2 to 5 receive no clock edge.
 Power budget
 ------------
 
-Partial load is the power shared by every run, I, plus the power of the
-frame-shared units, S, plus a third of the power that scales with the
-groups and half of the power that scales with the converters. With F the
-full-load core power, 40% holds only while 0.6 (I + S) plus a tenth of the
-converter power stays under a fifteenth of the group-scaled power, about
-1.0 mW here. Every cut of I or S therefore counts at 60% against the limit,
-and a cut of full-load power alone counts against it. Idle at 15% needs the
-idle standard-cell power under about 2.3 mW.
+Partial load is I + (F - I) / 3 + E, where F is the full-load core power,
+I the idle core power and E the power that partial load draws beyond a
+third of what full load adds to idle. E comes from power that runs in every
+frame whatever the groups do, and from converters 1 and 5, which run for
+one active group each. The limit of 40% holds while (2/3) I + E stays at or
+under F / 15. On the 1.1 chip (F = 23.03 mW and I = 1.90 mW at slow) E must
+stay under about 0.27 mW, and each 0.1 mW cut from idle gives about
+0.067 mW more room. A cut of power that scales with the groups lowers
+F / 15 as well, so it does not help. Idle at 15% needs the idle
+standard-cell power under about 2.3 mW.
 
-The table below gives each class of standard-cell power of the three runs at
-slow for release 1.0 (``make power-breakdown`` on the routed chip), the
-change made at its cause, and the estimate of the clock-tree stage with the
-bench's activity for the chip of attempt 3 below (``make power-cts``, netlist
-of the clock-tree stage with placement-estimated parasitics), in mW as full
-/ idle / partial.
+The table below splits the standard-cell power of the three runs at slow on
+the routed chip of release 1.1 (commit ``78253e6``, ``make
+power-breakdown``) by root-gate branch and by unit, in mW as full / idle /
+partial. Top-level leaf buffers count for the root gate above them, and a
+logic cell counts for the unit whose registers, gates or macros it feeds.
+The last columns name the change of release 1.2 aimed at each class and
+the cut of E that it was expected to bring.
 
-===============================  =====================  ================================================  =====================
-Class                            1.0                    Change                                            1.1, clock-tree stage
-===============================  =====================  ================================================  =====================
-free-running tree                1.478 / 1.478 / 1.478  315 free-running clock pins cut to 137, the       0.285 / 0.285 / 0.285
-                                                        pixel flops fenced into one block, a designed
-                                                        tree of 30 buffers in place of 114
-trunk and gate drives            0.513 / 0.335 / 0.406  root gates on a spine between the SRAM columns,   0.646 / 0.261 / 0.457
-                                                        converter gates at their loads
-top-level leaf buffers           2.490 / 0.260 / 1.283  link side behind ``u_link_gate``, control units  2.905 / 0.157 / 1.321
-                                                        on gates of their own, the allocator and binner
-                                                        split onto converter and group branches
-leaf buffers in units            2.562 / 0.032 / 1.048  none planned                                      2.763 / 0.010 / 1.021
-clock gates                      0.740 / 0.183 / 0.431  119 unit gates moved off the free-running tree    0.695 / 0.026 / 0.296
-registers of ``pixel_capture``   0.909 / 0.501 / 0.639  none: 108 flops see every edge (below)            0.957 / 0.494 / 0.646
-registers of the control,        1.210 / 0.576 / 0.887  behind the register, frame, drain, MBIST and      1.086 / 0.289 / 0.673
-readout and link units                                  link gates, shot count and clear count behind
-                                                        fine gates
-registers of the binner and      1.229 / 0.104 / 0.683  ``cycle_count`` on ``acquisition_clk``, per-     1.247 / 0.001 / 0.637
-allocator                                               converter and per-group registers on their
-                                                        branches
-registers of groups and engines  3.128 / 0.057 / 1.084  none planned                                      3.117 / 0.005 / 1.082
-other cells                      2.856 / 0.115 / 1.190  ``cycle_count`` stopped at idle                   2.776 / 0.028 / 1.157
-standard cells                   17.115 / 3.641 / 9.129                                                   16.478 / 1.556 / 7.577
-===============================  =====================  ================================================  =====================
+==========================================  =====================  =====  ========  ========
+Class                                       1.1, routed            E      Change    Expected
+==========================================  =====================  =====  ========  ========
+free-running tree                           0.505 / 0.505 / 0.505  0.000
+trunk                                       0.307 / 0.307 / 0.307  0.000
+drives of the acquisition and frame gates   0.083 / 0.000 / 0.083  0.055  2         0.02
+drives of the group and converter gates     0.267 / 0.000 / 0.107  0.018
+drives of the other root gates              0.065 / 0.000 / 0.027  0.005
+acquisition branch                          0.151 / 0.000 / 0.151  0.101  2         0.07
+frame branch                                0.123 / 0.000 / 0.123  0.082  2         0.05
+group branches                              1.888 / 0.001 / 0.609  -0.021
+converter branches                          0.435 / 0.000 / 0.208  0.064
+ambient branch                              0.197 / 0.000 / 0.099  0.033
+drain branch                                0.185 / 0.000 / 0.062  0.001
+link clock tree                             0.178 / 0.178 / 0.178  0.000
+other top-level leaf buffers                0.066 / 0.038 / 0.041  -0.007
+leaf buffers of ``event_binner``            0.538 / 0.001 / 0.233  0.053  1         0.01
+leaf buffers of ``frame_controller``        0.049 / 0.000 / 0.049  0.033  3         0.01
+leaf buffers of other units                 2.176 / 0.009 / 0.739  0.008
+clock gates                                 0.703 / 0.026 / 0.300  0.049
+registers of ``pixel_capture``              0.903 / 0.496 / 0.633  0.002
+registers of ``frame_controller``           0.193 / 0.039 / 0.192  0.101  3         0.05
+registers of ``event_binner``               0.806 / 0.001 / 0.468  0.198  1         0.12
+registers of groups, engines, allocator     3.537 / 0.005 / 1.243  0.061
+registers of control, readout and link      0.884 / 0.252 / 0.480  0.018
+logic of ``event_binner``                   0.693 / 0.001 / 0.382  0.151  1         0.08
+logic of ``frame_controller``               0.026 / 0.000 / 0.025  0.016
+logic of groups, engines, allocator         1.170 / 0.004 / 0.423  0.031
+other logic                                 0.980 / 0.019 / 0.373  0.033
+standard cells                              17.108 / 1.882 / 8.041 1.084
+==========================================  =====================  =====  ========  ========
 
-The plan aimed the changes at 2.0 mW of idle power, which would bring idle to
-about 10% and partial load to about 41%, and the estimate gives 9.4% and
-42.7%. Idle is met with room. Partial load stays over its limit because the
-power that runs in every frame whatever the groups do is still about 2.4 mW
-(trunk and free-running tree, frame controller, shot history and coarse-time
-logic of the binner, acquisition tree, pixel flops), and converters 5 and 1
-run for one active group each.
+Each change was made at the class that the table measures, and judged with
+the bench's activity at the clock-tree stage (``make power-cts``, netlist
+of the clock-tree stage with placement-estimated parasitics, slow). The
+changes are:
 
-Registers that stay free-running at idle, and their power at slow in the
-estimate, are the 108 synchronizer and edge-detect flops of the pixels
-(0.49 mW), since a pixel edge can come in any cycle, the reset, request,
-pointer and start synchronizers with the laser block (0.24 mW together),
-and ``jtag_tap`` on ``tck`` (0.02 mW).
+1. ``event_binner``: the cycle count reaches the start records' spacing
+   adder only in a start cycle, the shot counters reach each converter's
+   coarse-time subtraction only in its done cycle, and each shot counter
+   has its own gate. Its start records and results had taken a new value
+   at their D pins in every cycle, although they load only at a start or a
+   result, and the saturated third counter saw every edge.
+2. ``flow/cts.tcl``: the frame and acquisition branches get leaves of
+   ``buf_4`` built from their pin locations (section Clock distribution).
+3. ``frame_controller``: the MBIST and clear flags, the group flags with
+   ``drain_start``, and the shot timer's upper byte move behind fine gates
+   (section 4.2), since these 19 flops saw every edge of a frame.
 
-The three attempts of release 1.1, each a different change at a measured
-cause and each judged at the clock-tree stage with the bench's activity, are
-listed below (``make power-cts``, slow).
+The changes are cumulative, and the figures below are the estimates of the
+clock-tree stage after each.
 
-=====================================================  ======  =======  ==============================
-Attempt                                                Idle    Partial  Measured cause it answered
-=====================================================  ======  =======  ==============================
-1.0 flow on the RTL with the always-on set cut and     11.1%   46.0%    315 free-running pins and their
-the allocator and binner split                                          114-buffer tree
-control units on gates of their own, root gates on a   9.3%    43.4%    one control gate held open by
-spine, designed free-running tree, pixel flops fenced                   ``run``, 0.81 mW in its tree
-shot count behind a fine gate, converter gates at      9.4%    42.7%    converter trees of 0.61 mW
-their loads                                                             across the SRAM column
-=====================================================  ======  =======  ==============================
+============  =====  =======  =====  =========  ======
+Chip          Idle   Partial  E      (2/3) I    F / 15
+============  =====  =======  =====  =========  ======
+1.1 flow      11.3%  43.5%    1.046  1.265      1.510
+change 1      11.3%  42.9%    0.901  1.240      1.490
+change 2      11.3%  42.6%    0.817  1.240      1.482
+change 3      11.4%  42.3%    0.732  1.229      1.466
+============  =====  =======  =====  =========  ======
+
+The three changes cut E by about 0.31 mW, close to the 0.41 mW that they
+were expected to bring, and partial load stays over its limit. What is
+left of E lies spread over the frame-shared units and the converter
+branches, none of them above 0.1 mW, while (2/3) I alone takes most of the
+room under F / 15.
 
 The power of the three bench runs on the final netlist with extracted
 parasitics (``make power-loads``) is given below for release 1.1 (commit
@@ -1169,14 +1192,9 @@ Release  Run        Corner   Clock  Other   Standard  SRAM   Converter  Core    
 =======  =========  =======  =====  ======  ========  =====  =========  ======  ======
 
 Idle is 11.0% of full-load standard-cell power and partial load 43.5% of
-full-load core power at slow (11.0% and 43.4% at typical), against 21.3% and
-48.2% for release 1.0. Idle meets its limit and partial load does not. The
-routed idle figure is above the clock-tree stage estimate of 9.4%, since the
-routed clock nets, the ECO clock round's larger buffers and the root chains
-of the free-running tree add to it. The first cut of 1.1 (commit
-``624aab6``) gave 11.2% and 43.8%; the free-running tree of section Clock
-distribution draws 0.054 mW less than its tree in every run (0.505 against
-0.559 mW at slow, ``make power-breakdown``).
+full-load core power at slow for release 1.1 (11.0% and 43.4% at typical),
+against 21.3% and 48.2% for release 1.0. The history of the 1.0 and 1.1
+changes is in their run records.
 
 Clock distribution
 ------------------
@@ -1195,6 +1213,14 @@ column and ran for three converters of six in partial load. The trunk is
 built from its loads up, about four to a ``buf_16`` at their centre, level
 by level, and a root buffer just inside the core above the pad drives the
 last one.
+
+The tree builder gave the frame and acquisition branches, which run in
+every cycle of a frame, separate trees for their registers and their unit
+gates, 10 and 11 buffers of mostly ``buf_8`` for 33 clock pins 500 to
+640 um east and west of the spine. Their drives feed leaves of
+``sg13g2_buf_4`` instead, with at most eight pins within 200 um, built by
+the flow from the pin locations (``SHARED_BRANCH_GATES``), and the tree
+builder starts below the unit gates on them.
 
 The 136 free-running register clock pins get a tree of their own, built
 from their locations: leaves of ``sg13g2_buf_4`` with at most eight pins
