@@ -1066,7 +1066,8 @@ running tree
 ``converter_clk``               all stopped   converters 0, 1 and 5         all six
 ``frame_clk``                   stopped       runs                          runs
 ``drain_clk``                   stopped       while the frame drains        while the frame drains
-``register_clk``, ``mbist_clk`` stopped       stopped between commands      stopped between commands
+``register_clk`` and            stopped       stopped between commands      stopped between commands
+``mbist_clk``
 ``ambient_clk``                 stopped       cycles with a pixel edge      cycles with a pixel edge
 link clock, free-running part   runs          runs                          runs
 ``link_gated_clk``              stopped       while words are sent          while words are sent
