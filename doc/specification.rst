@@ -1104,37 +1104,37 @@ logic cell counts for the unit whose registers, gates or macros it feeds.
 The last columns name the change of release 1.2 aimed at each class and
 the cut of E that it was expected to bring.
 
-==========================================  =====================  =====  ========  ========
-Class                                       1.1, routed            E      Change    Expected
-==========================================  =====================  =====  ========  ========
-free-running tree                           0.505 / 0.505 / 0.505  0.000
-trunk                                       0.307 / 0.307 / 0.307  0.000
-drives of the acquisition and frame gates   0.083 / 0.000 / 0.083  0.055  2         0.02
-drives of the group and converter gates     0.267 / 0.000 / 0.107  0.018
-drives of the other root gates              0.065 / 0.000 / 0.027  0.005
-acquisition branch                          0.151 / 0.000 / 0.151  0.101  2         0.07
-frame branch                                0.123 / 0.000 / 0.123  0.082  2         0.05
-group branches                              1.888 / 0.001 / 0.609  -0.021
-converter branches                          0.435 / 0.000 / 0.208  0.064
-ambient branch                              0.197 / 0.000 / 0.099  0.033
-drain branch                                0.185 / 0.000 / 0.062  0.001
-link clock tree                             0.178 / 0.178 / 0.178  0.000
-other top-level leaf buffers                0.066 / 0.038 / 0.041  -0.007
-leaf buffers of ``event_binner``            0.538 / 0.001 / 0.233  0.053  1         0.01
-leaf buffers of ``frame_controller``        0.049 / 0.000 / 0.049  0.033  3         0.01
-leaf buffers of other units                 2.176 / 0.009 / 0.739  0.008
-clock gates                                 0.703 / 0.026 / 0.300  0.049
-registers of ``pixel_capture``              0.903 / 0.496 / 0.633  0.002
-registers of ``frame_controller``           0.193 / 0.039 / 0.192  0.101  3         0.05
-registers of ``event_binner``               0.806 / 0.001 / 0.468  0.198  1         0.12
-registers of groups, engines, allocator     3.537 / 0.005 / 1.243  0.061
-registers of control, readout and link      0.884 / 0.252 / 0.480  0.018
-logic of ``event_binner``                   0.693 / 0.001 / 0.382  0.151  1         0.08
-logic of ``frame_controller``               0.026 / 0.000 / 0.025  0.016
-logic of groups, engines, allocator         1.170 / 0.004 / 0.423  0.031
-other logic                                 0.980 / 0.019 / 0.373  0.033
-standard cells                              17.108 / 1.882 / 8.041 1.084
-==========================================  =====================  =====  ========  ========
+==========================================  ======================  ======  ======  ========
+Class                                       1.1, routed             E       Change  Expected
+==========================================  ======================  ======  ======  ========
+free-running tree                           0.505 / 0.505 / 0.505   0.000
+trunk                                       0.307 / 0.307 / 0.307   0.000
+drives of the acquisition and frame gates   0.083 / 0.000 / 0.083   0.055   2       0.02
+drives of the group and converter gates     0.267 / 0.000 / 0.107   0.018
+drives of the other root gates              0.065 / 0.000 / 0.027   0.005
+acquisition branch                          0.151 / 0.000 / 0.151   0.101   2       0.07
+frame branch                                0.123 / 0.000 / 0.123   0.082   2       0.05
+group branches                              1.888 / 0.001 / 0.609   -0.021
+converter branches                          0.435 / 0.000 / 0.208   0.064
+ambient branch                              0.197 / 0.000 / 0.099   0.033
+drain branch                                0.185 / 0.000 / 0.062   0.001
+link clock tree                             0.178 / 0.178 / 0.178   0.000
+other top-level leaf buffers                0.066 / 0.038 / 0.041   -0.007
+leaf buffers of ``event_binner``            0.538 / 0.001 / 0.233   0.053   1       0.01
+leaf buffers of ``frame_controller``        0.049 / 0.000 / 0.049   0.033   3       0.01
+leaf buffers of other units                 2.176 / 0.009 / 0.739   0.008
+clock gates                                 0.703 / 0.026 / 0.300   0.049
+registers of ``pixel_capture``              0.903 / 0.496 / 0.633   0.002
+registers of ``frame_controller``           0.193 / 0.039 / 0.192   0.101   3       0.05
+registers of ``event_binner``               0.806 / 0.001 / 0.468   0.198   1       0.12
+registers of groups, engines, allocator     3.537 / 0.005 / 1.243   0.061
+registers of control, readout and link      0.884 / 0.252 / 0.480   0.018
+logic of ``event_binner``                   0.693 / 0.001 / 0.382   0.151   1       0.08
+logic of ``frame_controller``               0.026 / 0.000 / 0.025   0.016
+logic of groups, engines, allocator         1.170 / 0.004 / 0.423   0.031
+other logic                                 0.980 / 0.019 / 0.373   0.033
+standard cells                              17.108 / 1.882 / 8.041  1.084
+==========================================  ======================  ======  ======  ========
 
 Each change was made at the class that the table measures, and judged with
 the bench's activity at the clock-tree stage (``make power-cts``, netlist
