@@ -49,16 +49,24 @@ foreach corner $corners {
 # ----------------------------------------------------------------------------
 # Sign-off holds every clock pin to 150 ps of slew at the typical corner.
 # Leaf nets of the tree that span far, or that routing made long, miss it,
-# so the clock round, at the typical corner alone, lists the clock pins over
-# ECO_CLOCK_SLEW with the cell that drives each.
-set clock_drivers [concat $::env(ECO_CLOCK_BUFFERS) $::env(CLOCK_GATE_CELLS)]
+# so the clock round, at the typical corner alone, repairs the drivers of
+# the clock pins over ECO_CLOCK_SLEW.
+set timed_masters [dict create]
 
-# The clock input pins of one net over ECO_CLOCK_SLEW, each as its iterm,
-# STA pin and slew.
-proc slow_clock_loads {net} {
+# Bond pads have no Liberty cell, and STA cannot query their pins.
+proc is_timed {inst} {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $::timed_masters $master]} {
+    dict set ::timed_masters $master [expr {[llength [get_lib_cells -quiet */$master]] > 0}]
+  }
+  return [dict get $::timed_masters $master]
+}
+
+# The clock input pins of one net, each as its iterm, STA pin and slew.
+proc clock_loads {net} {
   set found {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
+    if {![$iterm isInputSignal] || ![is_timed [$iterm getInst]]} {
       continue
     }
     set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -66,14 +74,25 @@ proc slow_clock_loads {net} {
       continue
     }
     set slew [get_property $pin slew_max]
-    if {$slew ne "" && $slew > $::env(ECO_CLOCK_SLEW)} {
+    if {$slew ne ""} {
       lappend found [list $iterm $pin $slew]
     }
   }
   return $found
 }
 
+proc slow_clock_loads {net} {
+  return [lmap load [clock_loads $net] {
+    expr {[lindex $load 2] > $::env(ECO_CLOCK_SLEW) ? $load : [continue]}
+  }]
+}
+
+# Every clock pin over ECO_CLOCK_SLEW, as its name, slew, net and driving
+# instance (empty for a port). The worst slew of all clock pins is left in
+# clock_worst_slew.
 proc slow_clock_pins {} {
+  sta::find_delays
+  set ::clock_worst_slew 0.0
   set found {}
   foreach net [$::block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
@@ -85,12 +104,12 @@ proc slow_clock_pins {} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || [[$driver getMaster] getName] ni $::clock_drivers} {
-      continue
-    }
-    foreach load [slow_clock_loads $net] {
+    foreach load [clock_loads $net] {
       lassign $load iterm pin slew
-      lappend found [list [get_full_name $pin] $slew $driver]
+      set ::clock_worst_slew [expr {max($::clock_worst_slew, $slew)}]
+      if {$slew > $::env(ECO_CLOCK_SLEW)} {
+        lappend found [list [get_full_name $pin] $slew $net $driver]
+      }
     }
   }
   return $found
@@ -102,28 +121,31 @@ proc clock_figures {} {
     return {}
   }
   set pins [slow_clock_pins]
-  set worst 0.0
-  foreach entry $pins {
-    set worst [expr {max($worst, [lindex $entry 1])}]
-  }
-  return [dict create clock_pins_over_slew [llength $pins] clock_worst_slew_ns [format %.3f $worst]]
+  return [dict create clock_pins_over_slew [llength $pins] clock_worst_slew_ns [format %.3f $::clock_worst_slew]]
 }
 
 # A net that stays slow behind the largest buffer is long: its slow pins get
-# buffers of their own, ECO_CLOCK_SPLIT_BUFFER, one at the centre of each
-# group of them within CTS_CLUSTER_DIAMETER. One buffer at the centre of all
-# of them left a result register of converter 4 at 181 ps, 690 um from it.
+# buffers of their own, ECO_CLOCK_SPLIT_BUFFER, one for each group of them
+# within CTS_CLUSTER_DIAMETER. One buffer at the centre of all of them left
+# a result register of converter 4 at 181 ps, 690 um from it. Each buffer
+# goes halfway from the driver to its group: at the group it would leave
+# the whole wire ahead of its own input, which would then be as slow as the
+# pins that it took over.
 set clock_splits 0
-proc split_clock_net {driver} {
-  set net ""
-  foreach iterm [$driver getITerms] {
+proc split_clock_net {net} {
+  sta::find_delays
+  set dbu    [$::block getDbUnitsPerMicron]
+  set origin ""
+  foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set net [$iterm getNet]
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        set origin [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      }
     }
   }
   set pins   {}
   set points {}
-  set dbu    [$::block getDbUnitsPerMicron]
   foreach load [slow_clock_loads $net] {
     lassign $load iterm pin slew
     lassign [$iterm getAvgXY] found x y
@@ -132,20 +154,62 @@ proc split_clock_net {driver} {
       lappend points [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     }
   }
-  if {[llength $pins] == 0} {
+  if {[llength $pins] == 0 || $origin eq ""} {
     return
   }
   foreach group [split_by_location $points [lsearch -all $pins *] $::env(CTS_CLUSTER_SIZE) $::env(CTS_CLUSTER_DIAMETER)] {
     set name [format "clock_split_%d" [incr ::clock_splits]]
+    set location [centroid [list $origin [centroid [lmap i $group {lindex $points $i}]]]]
     insert_buffer -buffer_cell $::env(ECO_CLOCK_SPLIT_BUFFER) -net [$net getName] \
-      -load_pins [lmap i $group {lindex $pins $i}] -location [centroid [lmap i $group {lindex $points $i}]] \
+      -load_pins [lmap i $group {lindex $pins $i}] -location $location \
       -buffer_name $name -net_name ${name}_net
     utl::info FLW 95 "[$net getName]: [llength $group] slow clock pins behind $name"
   }
 }
 
+# The driver of each net with a slow clock pin gets the next larger buffer
+# of ECO_CLOCK_BUFFERS, and a net behind the largest, a clock gate or any
+# other cell is split. The pins are measured again after each step, since a
+# larger buffer loads the net above it, but on the wires of the last
+# extraction, so a changed net is judged for certain only once it is routed
+# and extracted again. The number of changes is returned.
+proc repair_clock_drivers {} {
+  set ladder  $::env(ECO_CLOCK_BUFFERS)
+  set changes 0
+  for {set step 1} {$step <= 4} {incr step} {
+    set nets [dict create]
+    foreach entry [slow_clock_pins] {
+      lassign $entry name slew net driver
+      if {$driver eq ""} {
+        utl::warn FLW 93 "$name: slow clock pin on a net driven from a port"
+        continue
+      }
+      dict set nets [$net getName] [list $net $driver]
+    }
+    set resized 0
+    set split 0
+    dict for {name entry} $nets {
+      lassign $entry net driver
+      set index [lsearch -exact $ladder [[$driver getMaster] getName]]
+      if {$index >= 0 && $index < [llength $ladder] - 1} {
+        replace_cell [get_cells [$driver getName]] [lindex $ladder [expr {$index + 1}]]
+        incr resized
+      } else {
+        split_clock_net $net
+        incr split
+      }
+    }
+    utl::info FLW 94 "clock repair step $step: [dict size $nets] nets with slow clock pins, $resized drivers resized, $split nets split"
+    if {$resized + $split == 0} {
+      break
+    }
+    incr changes [expr {$resized + $split}]
+  }
+  return $changes
+}
+
 # ----------------------------------------------------------------------------
-# cells and connections before the round
+# cells and connections before a change
 # ----------------------------------------------------------------------------
 proc cell_state {} {
   set state [dict create]
@@ -170,6 +234,138 @@ proc net_state {} {
   return $state
 }
 
+proc begin_changes {} {
+  remove_fillers
+  set ::cells_before [cell_state]
+  set ::nets_before  [net_state]
+  global_route -start_incremental
+}
+
+# ----------------------------------------------------------------------------
+# placement and routing of a change
+# ----------------------------------------------------------------------------
+# Places the new and resized cells, routes the nets that they touch, writes
+# the database and reads its extraction at every corner. The label names
+# the change in the log; the number of nets routed again is returned.
+proc route_changes {label} {
+  set report_dir $::report_dir
+
+  # Only new and resized cells move: every other placed cell is locked for
+  # the legalization and set back afterwards.
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $::cells_before $name]} {
+      continue
+    }
+    if {[lindex [dict get $::cells_before $name] 0] ne [[$inst getMaster] getName]} {
+      continue
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  set_placement_padding -global -left 1 -right 1
+  detailed_placement
+  set_placement_padding -global -left 0 -right 0
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # nets to route again
+  set cells_after [cell_state]
+  set nets_after  [net_state]
+  set changed_cells [dict create]
+  dict for {name state} $cells_after {
+    if {![dict exists $::cells_before $name] || [dict get $::cells_before $name] ne $state} {
+      dict set changed_cells $name 1
+    }
+  }
+  set rerouted 0
+  foreach net [$::block getNets] {
+    set name [$net getName]
+    if {![dict exists $nets_after $name]} {
+      continue
+    }
+    set touched [expr {![dict exists $::nets_before $name] ||
+                       [dict get $::nets_before $name] ne [dict get $nets_after $name]}]
+    # A repair that the resizer undoes (its journal) leaves the net's pins
+    # as they were but its wire gone: such a net is routed again too.
+    if {!$touched && [$net getWire] eq "NULL" && ![$net isSpecial] &&
+        [$net getSigType] ni {POWER GROUND} &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      set touched 1
+    }
+    if {!$touched} {
+      foreach iterm [$net getITerms] {
+        if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+          set touched 1
+          break
+        }
+      }
+    }
+    if {$touched} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr rerouted
+    }
+  }
+  utl::info FLW 90 "$label: [dict size $changed_cells] cells new, resized or moved, $rerouted nets to route again"
+  global_route -end_incremental -congestion_report_file $report_dir/eco_congestion_$::round.rpt
+
+  # detailed route
+  set drc_report $report_dir/eco_drc_$::round.rpt
+  file delete -force $drc_report
+  set route_args [detailed_route_args $drc_report]
+  if {$rerouted > 0} {
+    detailed_route {*}$route_args
+  }
+
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  global_connect
+
+  repair_antenna_rounds $route_args $report_dir/eco_antennas_$::round.rpt
+  set antenna_nets [check_antennas -report_file $report_dir/eco_antennas_$::round.rpt]
+  set violations   [route_violations $drc_report]
+
+  set channel [open $::figures a]
+  report_line $channel changed_cells    [dict size $changed_cells]
+  report_line $channel rerouted_nets    $rerouted
+  report_line $channel router_violations $violations
+  report_line $channel antenna_nets     $antenna_nets
+  close $channel
+
+  check_supplies $report_dir
+  check_macros
+  if {![design_is_routed]} {
+    save_stage eco unrouted_$::round
+    utl::error FLW 91 "$label left nets unrouted, see eco/unrouted_$::round.odb"
+  }
+  if {$violations > 0} {
+    save_stage eco unclean_$::round
+    utl::error FLW 92 "$label: $violations router violations, see eco/eco_drc_$::round.rpt"
+  }
+  write_db $::build_dir/$::target.odb
+
+  # Extraction drops the router's patches from the database in memory, and
+  # a clock pass changes and writes the database again after it, so the
+  # database written is extracted in a session of its own.
+  set spef $::build_dir/$::target.spef
+  exec openroad -no_init -exit << [join [list \
+    "source flow/lib/setup.tcl" \
+    "source flow/parasitics.tcl" \
+    "read_db $::build_dir/$::target.odb" \
+    "extract_routed_parasitics $spef"] "\n"] >@ stdout 2>@ stderr
+  foreach corner $::corners {
+    read_corner_spef $corner $spef
+  }
+  return $rerouted
+}
+
+# ----------------------------------------------------------------------------
+# repair
+# ----------------------------------------------------------------------------
 # The forwarded clock's ports are timed at each corner alone by the reports,
 # as in the tree stage.
 set forwarded_ports [forwarded_clock_ports]
@@ -178,164 +374,62 @@ if {[llength $forwarded_ports] > 0 && [llength $corners] > 1} {
 }
 write_figures $figures $round "before repair" $corners clock_figures
 
-remove_fillers
-set cells_before [cell_state]
-set nets_before  [net_state]
+# A clock round that writes back to the database that it read stops where
+# no clock pin is over the target.
+if {$mode eq "clock" && $source eq $target && [llength [slow_clock_pins]] == 0} {
+  exit
+}
+begin_changes
 
-# ----------------------------------------------------------------------------
-# repair
-# ----------------------------------------------------------------------------
 # Electrical limits and setup are repaired in the functional rounds; hold in
 # every round but the clock round, on the extracted parasitics.
-global_route -start_incremental
 if {$mode eq "func"} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 }
-
-# The clock round gives the driver of each slow clock pin the next larger
-# buffer of ECO_CLOCK_BUFFERS, or splits its net behind the largest, and
-# measures again, since a larger buffer loads the net above it.
 if {$mode eq "clock"} {
-  set ladder $::env(ECO_CLOCK_BUFFERS)
-  for {set pass 1} {$pass <= 4} {incr pass} {
-    set drivers [dict create]
-    foreach entry [slow_clock_pins] {
-      dict set drivers [[lindex $entry 2] getName] [lindex $entry 2]
-    }
-    set resized 0
-    set split 0
-    dict for {name inst} $drivers {
-      set index [lsearch -exact $ladder [[$inst getMaster] getName]]
-      if {$index >= 0 && $index < [llength $ladder] - 1} {
-        replace_cell [get_cells $name] [lindex $ladder [expr {$index + 1}]]
-        incr resized
-      } elseif {$index == [llength $ladder] - 1} {
-        split_clock_net $inst
-        incr split
-      } else {
-        utl::warn FLW 93 "$name, a clock gate, drives a slow clock pin"
-      }
-    }
-    utl::info FLW 94 "clock round pass $pass: [dict size $drivers] drivers of slow clock pins, $resized resized, $split nets split"
-    if {$resized + $split == 0} {
-      break
-    }
-  }
+  repair_clock_drivers
 }
+
 # Hold buffers keep the setup margin, since routing them again moves setup
 # by a few tenths. The clock round, at the typical corner, repairs no hold.
 if {$mode ne "clock"} {
   repair_hold $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
 }
 
-# Only new and resized cells move: every other placed cell is locked for the
-# legalization and set back afterwards.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} {
-    continue
-  }
-  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
-    continue
-  }
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-set_placement_padding -global -left 0 -right 0
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# ----------------------------------------------------------------------------
-# nets to route again
-# ----------------------------------------------------------------------------
-set cells_after [cell_state]
-set nets_after  [net_state]
-set changed_cells [dict create]
-dict for {name state} $cells_after {
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
-    dict set changed_cells $name 1
-  }
-}
-set rerouted 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![dict exists $nets_after $name]} {
-    continue
-  }
-  set touched [expr {![dict exists $nets_before $name] ||
-                     [dict get $nets_before $name] ne [dict get $nets_after $name]}]
-  # A repair that the resizer undoes (its journal) leaves the net's pins as
-  # they were but its wire gone: such a net is routed again too.
-  if {!$touched && [$net getWire] eq "NULL" && ![$net isSpecial] &&
-      [$net getSigType] ni {POWER GROUND} &&
-      [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    set touched 1
-  }
-  if {!$touched} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
-        set touched 1
-        break
-      }
-    }
-  }
-  if {$touched} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-  }
-}
-utl::info FLW 90 "$round round: [dict size $changed_cells] cells new, resized or moved, $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion_$round.rpt
-
-# ----------------------------------------------------------------------------
-# detailed route
-# ----------------------------------------------------------------------------
-set route_args [detailed_route_args $report_dir/eco_drc_$round.rpt]
-if {$rerouted > 0} {
-  detailed_route {*}$route_args
-}
-
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
-
-repair_antenna_rounds $route_args $report_dir/eco_antennas_$round.rpt
-set antenna_nets [check_antennas -report_file $report_dir/eco_antennas_$round.rpt]
-set violations   [route_violations $report_dir/eco_drc_$round.rpt]
-
-set channel [open $figures a]
-report_line $channel changed_cells    [dict size $changed_cells]
-report_line $channel rerouted_nets    $rerouted
-report_line $channel router_violations $violations
-report_line $channel antenna_nets     $antenna_nets
-close $channel
-
-check_supplies $report_dir
-check_macros
-if {![design_is_routed]} {
-  save_stage eco unrouted_$round
-  utl::error FLW 91 "$round round left nets unrouted, see eco/unrouted_$round.odb"
-}
-if {$violations > 0} {
-  save_stage eco unclean_$round
-  utl::error FLW 92 "$round round: $violations router violations, see eco/eco_drc_$round.rpt"
-}
-write_db $::build_dir/$target.odb
-
-# ----------------------------------------------------------------------------
-# figures on the new extraction
-# ----------------------------------------------------------------------------
-# Extraction drops the router's patches in memory, so it runs after the
-# database is written.
-extract_routed_parasitics $::build_dir/$target.spef
-foreach corner $corners {
-  read_corner_spef $corner $::build_dir/$target.spef
-}
+set rerouted [route_changes "$round round"]
 write_figures $figures $round "after repair" $corners clock_figures
+
+# ----------------------------------------------------------------------------
+# clock pin slew on the routed chip
+# ----------------------------------------------------------------------------
+# Routing moves clock slew both ways. A resized driver's net takes a new
+# path, so the clock round measures its pins again on its own extraction
+# and repairs and routes the nets still over ECO_CLOCK_SLEW, at most
+# clock_passes times. Nets routed beside a clock wire add coupling
+# capacitance to it: the functional rounds took a swap register of the
+# frame controller from 0.127 to 0.139 ns with its own wire unchanged. So
+# every other round that routes nets ends with a clock round on its own
+# database, in a session of its own at the typical corner.
+if {$mode eq "clock"} {
+  set clock_passes 3
+  set passes 0
+  for {set pass 1} {$pass <= $clock_passes && [llength [slow_clock_pins]] > 0} {incr pass} {
+    incr passes
+    begin_changes
+    set changes [repair_clock_drivers]
+    route_changes "$round clock pass $pass"
+    write_figures $figures $round "after clock pass $pass" $corners clock_figures
+    if {$changes == 0} {
+      break
+    }
+  }
+  set slow_pins [slow_clock_pins]
+  if {[llength $slow_pins] > 0} {
+    utl::warn FLW 96 "$round round: [llength $slow_pins] clock pins over $::env(ECO_CLOCK_SLEW) ns after $passes passes, the worst [format %.3f $clock_worst_slew] ns"
+  }
+} elseif {$rerouted > 0} {
+  exec env ECO_MODE=clock ECO_CORNER=typ ECO_ROUND=${round}_clock ECO_SDC=$::env(FUNC_SDC) \
+    ECO_FROM=$target ECO_FROM_SPEF=$::build_dir/$target.spef ECO_TO=$target \
+    openroad -no_init -exit flow/eco.tcl >@ stdout 2>@ stderr
+}

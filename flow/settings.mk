@@ -258,14 +258,16 @@ ECO_CAP_MARGIN          ?= 35
 ECO_HOLD_MARGIN         ?= 0.05
 
 # The clock round, at the typical corner, gives the driver of each clock pin
-# over ECO_CLOCK_SLEW (sign-off's limit is 0.15 ns) the next larger buffer.
+# over ECO_CLOCK_SLEW (sign-off's limit is 0.15 ns) the next larger buffer,
+# or splits its net behind the largest, and measures again after routing.
 ECO_CLOCK_SLEW          ?= 0.11
 ECO_CLOCK_BUFFERS       ?= sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 ECO_CLOCK_SPLIT_BUFFER  ?= sg13g2_buf_8
 
 # Rounds: clock (typical), func twice, scan at both corners and at fast
 # alone, then func and scan at fast once more on the extraction that the
-# scan rounds left.
+# scan rounds left. Each round that routes nets ends with a clock round on
+# its own database.
 
 # ----------------------------------------------------------------------------
 # final views
