@@ -325,7 +325,15 @@ proc port_registers {} {
   foreach pattern $::env(PORT_SKEW_REGISTERS) {
     lappend registers {*}[clock_pins_of [get_pins -quiet -of_objects [get_cells -quiet $pattern]]]
   }
-  return [lsort -unique $registers]
+
+  # A pin handle prints as its address, which changes from run to run, so
+  # the pins are kept once each and ordered by full name. The buffers below
+  # are inserted and numbered in this order.
+  set by_name [dict create]
+  foreach pin $registers {
+    dict set by_name [get_full_name $pin] $pin
+  }
+  return [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
 }
 
 proc clock_iterm_of {pin} {
