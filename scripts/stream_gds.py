@@ -317,7 +317,10 @@ layout, top_cell = read_design()
 add_seal_ring(layout, top_cell)
 if fill == "1":
     add_fill(layout, top_cell, black_box_outlines(layout))
+# KLayout stamps the library and every cell with the time of writing, so
+# two streams of one layout would differ. The stamps are written as zero.
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
+options.gds2_write_timestamps = False
 layout.write(out_file, options)
 log(f"wrote {out_file}")
