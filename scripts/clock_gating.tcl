@@ -151,7 +151,7 @@ foreach clock [all_clocks] {
 
 set total       0
 set total_gated 0
-foreach source [array names flops] {
+foreach source [lsort [array names flops]] {
   incr total       $flops($source)
   incr total_gated $gated($source)
   if {![dict exists $ports $source]} {
