@@ -274,6 +274,7 @@ fault of the power-loads check runs too.
 | `make final` | clock trees, scan hold, routing, the ECO rounds, fill, GDS with seal ring and the hand-off views |
 | `make signoff` | `make final`, the sign-off run and the project checks below; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make views` | hand-off views: GDS, abstract LEF, netlist, Liberty and SPEF at slow, typical and fast, SDC of each mode |
+| `make checksums` | md5 of every stage output and hand-off view in `checksums.txt` of the build folder, in flow order, so that two builds compare with `diff` |
 | `make scan-shift` | shifts a pattern through all sixteen chains of the final netlist (Icarus) |
 | `make four-state` | four-state Icarus run of a netlist: no control output unknown after reset |
 | `make clock-gating` | share of flops behind clock gates over every clock, per clock beside it (at least 90%) |
