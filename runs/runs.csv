@@ -43,3 +43,4 @@ cts_trial_free_running_b,2026-12-25,624aab6 build + lifted select gate + 1200 um
 route_trial_3ffe08e,2026-12-25,3ffe08e (copied build from cts on),final (hit-skew-route passed at every corner; clock-tree late skew 1.355 ns; signoff --only clocks and slack passed),+0.371,0.000,+0.054 (fast),0,not run,not recorded,not recorded,2026-12-25-release-1.1-free-running-tree.rst
 release_1_1_signoff_78253e6,2026-12-25,78253e6,signoff (make signoff on a clean clone; SIGNOFF PASS; power_loads open),+0.433,0.000,+0.054 (fast),0,0,532927,19328 synthesized / 28784 placed,2026-12-25-release-1.1-free-running-tree.rst
 release_1_1_release_run_78253e6,2026-12-25,78253e6,signoff --release on the make signoff build (SIGNOFF FAIL: faults; power-loads fails without its planted fault; record 35 of 35),+0.433,0.000,+0.054 (fast),0,0,532927,19328 synthesized / 28784 placed,2026-12-25-release-1.1-free-running-tree.rst
+reproducible_build_b168582,2026-12-25,b168582 (two builds from one place.odb),final (checksums.txt of both builds equal: 70 files),+0.348,0.000,+0.058 (fast),0,0 router violations; decks not run,not recorded,not recorded,2026-12-25-reproducible-build.rst
