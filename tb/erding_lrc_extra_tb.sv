@@ -1022,6 +1022,161 @@ module erding_lrc_extra_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // shot history of the binner
+  // --------------------------------------------------------------------------
+  // Every expected bin follows the specification's formula, bin =
+  // floor(4 (t_h - t(L)) / T), where L is the latest shot start before the
+  // edge's cycle and t(L) the core edge at which the strobe rises.
+  int shot_bins [3][NUM_GROUPS][NUM_BINS];
+  int shot_events;
+  int shot_range_drops;
+
+  // coincidence of `group` on pixels `first` and `first`+1, rising `offset`
+  // ps into cycle L+`coarse` of the shot that starts at edge L
+  task automatic shot_event(int frame, int group, int first, longint shot, int coarse, longint offset);
+    longint rise;
+    rise = edge_time(shot + coarse) + offset;
+    pulse_at(6 * group + first, rise);
+    pulse_at(6 * group + first + 1, rise + 100);
+    if (coarse < COARSE_RANGE) begin
+      shot_bins[frame][group][int'((4 * (rise - edge_time(shot))) / period_ps)]++;
+      shot_events++;
+    end else begin
+      shot_range_drops++;
+    end
+  endtask
+
+  function automatic void check_shot_bins(int index, logic [5:0] mask);
+    int slot;
+    int wrong;
+    if (index >= frames.size()) return;
+    expect_equal($sformatf("header of frame packet %0d", index), frames[index].header, frame_header(index, mask));
+    if (frames[index].header[5:0] != mask) return;
+    slot = 0;
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      if (!mask[g]) continue;
+      wrong = 0;
+      for (int b = 0; b < NUM_BINS; b++) begin
+        int seen;
+        seen = frames[index].words[slot * NUM_BINS + b];
+        if (seen != shot_bins[index][g][b]) begin
+          wrong++;
+          if (wrong <= 4) $display("  frame %0d group %0d bin %0d: %0d, expected %0d", index, g, b, seen, shot_bins[index][g][b]);
+        end
+      end
+      expect_equal($sformatf("bins of group %0d in frame %0d that differ", g, index), wrong, 0);
+      slot++;
+    end
+  endfunction
+
+  // Frame A, from idle with every count saturated since the reset, has 16
+  // shots of 16 cycles. Each group has one coincidence a shot, at coarse
+  // time 7j + start modulo 16 in shot j, so it meets every coarse time
+  // once, and every done lies before, on and after the next shot start as
+  // the coarse time passes 6 to 8. An edge at coarse time 15 lies in the
+  // cycle before the next shot and its done after it. Groups 0 and 1, 2 and
+  // 3, 4 and 5 fire in the same cycles, so their converters finish
+  // together. Frame B follows at A's swap edge, where the latest count is
+  // 144, with two shots 400 cycles apart, between which every count
+  // saturates. Frame C follows B with three shots of 128 cycles, so from
+  // its second shot on count 2 is saturated and its gate closed while count
+  // 1 still counts, and the edges at coarse times 119 to 127 have their done
+  // up to 10 cycles after the next shot start.
+  task automatic run_shots();
+    localparam int PERIOD_A = 16;
+    localparam int SHOTS_A  = 16;
+    localparam int PERIOD_B = 400;
+    localparam int SHOTS_B  = 2;
+    localparam int PERIOD_C = 128;
+    localparam int SHOTS_C  = 3;
+    int          starts  [NUM_GROUPS] = '{0, 0, 5, 5, 11, 11};
+    longint      offsets [NUM_GROUPS] = '{1000, 3200, 5400, 7000, 3200, 5400};
+    logic [3:0]  nibbles[$];
+    longint      complete;
+    longint      first;
+    longint      frame_b;
+    longint      frame_c;
+    longint      limit;
+    int          rises;
+    logic [15:0] value;
+    bit          ok;
+    shot_events      = 0;
+    shot_range_drops = 0;
+    configure_short_frames(6'h3F);
+    write_register(REG_FRAME_SHOTS, 16'(SHOTS_A));
+    write_register(REG_CONTROL, 16'h0004);
+
+    // frame A
+    complete = plan_complete(0, 12);
+    first    = command_cycle(complete) + 2;
+    frame_b  = first + (SHOTS_A - 1) * PERIOD_A + FRAME_GUARD;
+    for (int j = 0; j < SHOTS_A; j++) begin
+      for (int g = 0; g < NUM_GROUPS; g++) begin
+        shot_event(0, g, 2 * (j % 2), first + j * PERIOD_A, (7 * j + starts[g]) % PERIOD_A, offsets[g]);
+      end
+    end
+
+    // frame B: group 0 at coarse time 3 after the restart from 144 and after
+    // the restart from saturation, group 1 at the ends of the range and with
+    // its done after the second shot, group 2 in the cycle before the first
+    // shot of B and in its first cycle
+    shot_event(1, 0, 0, frame_b, 3, 1000);
+    shot_event(1, 0, 2, frame_b + PERIOD_B, 3, 3200);
+    shot_event(1, 1, 0, frame_b, 128, 1000);
+    shot_event(1, 1, 2, frame_b, PERIOD_B - 4, 3200);
+    shot_event(1, 1, 4, frame_b + PERIOD_B, 127, 5400);
+    shot_event(0, 2, 4, first + (SHOTS_A - 1) * PERIOD_A, FRAME_GUARD - 1, 7000);
+    shot_event(1, 2, 0, frame_b, 0, 5400);
+
+    rises = strobe_rises.size();
+    nibbles.delete();
+    encode_write(REG_CONTROL, 16'h0001, nibbles);
+    send_nibbles_at(nibbles, complete);
+    expect_first_shot("of frame A", complete, rises);
+    write_register(REG_SHOT_PERIOD, 16'(PERIOD_B));
+    write_register(REG_FRAME_SHOTS, 16'(SHOTS_B));
+    write_register(REG_GROUP_ENABLE, 16'h0007);
+    wait_edge(frame_b + 2);
+    write_register(REG_SHOT_PERIOD, 16'(PERIOD_C));
+    write_register(REG_FRAME_SHOTS, 16'(SHOTS_C));
+    write_register(REG_GROUP_ENABLE, 16'h0003);
+
+    // frame C starts at B's swap edge, which waits for A's drain, so its
+    // edges are placed once its first shot is seen
+    limit = now_ps() + 100_000_000;
+    while (strobe_rises.size() < rises + SHOTS_A + SHOTS_B + 1 && now_ps() < limit) @(posedge core_clk);
+    frame_c = strobe_rises[rises + SHOTS_A + SHOTS_B];
+    for (int j = 0; j < 2; j++) begin
+      longint shot;
+      shot = frame_c + j * PERIOD_C;
+      shot_event(2, 0, 2 * j, shot, PERIOD_C - 9 + j, 1000);
+      shot_event(2, 1, 2 * j, shot, PERIOD_C - 7 + j, 3200);
+      shot_event(2, 0, 4, shot, PERIOD_C - 4 + j, 5400);
+      shot_event(2, 1, 4, shot, PERIOD_C - 2 + j, 7000);
+    end
+    shot_event(2, 0, 0, frame_c + 2 * PERIOD_C, 5, 3200);
+    write_register(REG_CONTROL, 16'h0000);
+    wait_frames(3, 120_000);
+
+    // shot starts as planned
+    for (int j = 0; j < SHOTS_A; j++) expect_equal($sformatf("start of shot %0d of frame A", j), strobe_rises[rises + j], first + j * PERIOD_A);
+    for (int j = 0; j < SHOTS_B; j++) expect_equal($sformatf("start of shot %0d of frame B", j), strobe_rises[rises + SHOTS_A + j], frame_b + j * PERIOD_B);
+    for (int j = 0; j < SHOTS_C; j++) expect_equal($sformatf("start of shot %0d of frame C", j), strobe_rises[rises + SHOTS_A + SHOTS_B + j], frame_c + j * PERIOD_C);
+    expect_equal("shots of frames A, B and C", strobe_rises.size(), rises + SHOTS_A + SHOTS_B + SHOTS_C);
+
+    $display("shots: %0d events binned and %0d out of range expected", shot_events, shot_range_drops);
+    check_shot_bins(0, 6'h3F);
+    check_shot_bins(1, 6'h07);
+    check_shot_bins(2, 6'h03);
+    check_register(REG_EVENTS, 16'(shot_events), "after frames A, B and C");
+    check_register(REG_DROP_RANGE, 16'(shot_range_drops), "after frames A, B and C");
+    check_register(REG_DROP_AGE, 16'd0, "after frames A, B and C");
+    check_register(REG_DROP_BUSY, 16'd0, "after frames A, B and C");
+    read_register(REG_BAD_COMMANDS, value, ok);
+    expect_true("BAD_COMMANDS answered and 0", ok && value == 0);
+  endtask
+
+  // --------------------------------------------------------------------------
   // register access and frame start at idle
   // --------------------------------------------------------------------------
   // The read of an ambient counter includes every edge detected up to cycle
@@ -1474,6 +1629,7 @@ module erding_lrc_extra_tb;
       "idle":        run_idle();
       "meet":        run_meet();
       "resets":      run_resets();
+      "shots":       run_shots();
       "mbist":       run_mbist();
       "test_mode":   run_test_mode();
       default:       fail({"unknown run ", test_name});
