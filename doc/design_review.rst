@@ -618,6 +618,138 @@ locked reference model judges that cycle with the previous frame's group
 enables. The model is not changed, so its handling of that cycle stays a
 listed weakness.
 
+Review of the binner's partial-load change
+==========================================
+
+Commit ``451c9e2`` changes ``event_binner`` alone, after RTL freeze, to cut
+partial-load power. The cycle count reaches each converter's spacing adder
+only in a cycle with ``tdc_start[k]``, the shot counts reach each
+converter's coarse-time subtraction only in its ``tdc_done[k]`` cycle, and
+each of the three shot counts has a clock gate of its own, enabled by
+``shot_start`` or by its own count below 255. One reviewer, who had no part
+in the change, worked it against the specification (sections 2.4, 2.5, 3.1
+and 4.4) and the interface description.
+
+Each mask is taken only by registers whose gate opens on the same term. The
+start records load only through a gate enabled by ``tdc_start[k]``, and
+``result_coarse`` only through a gate enabled by ``tdc_done[k]``, so in every
+cycle in which either loads, the masked and the unmasked sums are equal. The
+shot counts keep the order count 0 <= count 1 <= count 2 from the reset on,
+so every count was saturated whenever the single gate before the change was
+closed, and a count whose own gate is now closed is saturated too. Its next
+value is then 255, which is what ``shot_after`` gives the subtraction. The table below works
+one case per row for a 16-cycle shot period, an edge at coarse time c of
+the shot that starts in cycle L (so E\ :sub:`h` = L+c+1), age 4, and the next
+shot in cycle L+16. ``done`` then comes in cycle L+c+9, the only cycle in
+which that converter's subtraction sees the counts.
+
+====  ==========  ====================================  ==========  ===========
+c     ``done``    ``shot_after`` (count 0, count 1)     Selected    Coarse time
+====  ==========  ====================================  ==========  ===========
+6     L+15        16, 17 or more                        count 0     16-6-4 = 6
+7     L+16        1 (shot start in the done cycle), 17  count 1     17-6-4 = 7
+8     L+17        2, 18                                 count 1     18-6-4 = 8
+15    L+24        9, 25                                 count 1     25-6-4 = 15
+====  ==========  ====================================  ==========  ===========
+
+The other cases worked were: a grant with no wait, where ``tdc_start[k]`` is
+high in cycle D+2 with ``grant_stamp`` of cycle D and the record holds
+3 = (S - D) modulo 16; a waiting grant and a stamp that changes with the
+start; the counts after the reset (all 255, every gate closed until the
+first shot, then 1, 255, 255), at the 16-cycle floor (1, 17, 33, each gate
+open), after a gap of more than 255 cycles inside a frame (every gate
+closed, then 1, 255, 255 at the next shot), at a swap edge that starts the
+next frame (count 1 takes 145) and at a frame from idle; two or more converters
+with ``done`` in one cycle, each masked by its own ``done``; a core reset
+during a conversion, whose ``done`` meets registers held in reset; MBIST,
+where no converter is started; and test mode. In scan capture
+``scan_enable`` is low, so every fine gate follows its enable as in
+function. In shift every fine gate is open, and the start records of the
+RTL then take the masked sum, which the scan flops of the netlist replace
+with their scan input. Every case holds, the cycle of every result is
+unchanged and no port changes.
+
+The same cases were run in a lockstep simulation of the binner before and
+after the change, on one clock with random inputs (shots from every cycle to
+none for 2,000 cycles, starts, ``done``, ages, stamps, counter clears and
+asynchronous resets): 3 million cycles with no difference in the outputs,
+the shot counts, the results or the start records. It differed within 1,200
+cycles on each copy with a planted fault of the table below. With the third
+arm of finding 41 replaced by a constant it showed no difference when shots
+were kept at least 12 or 16 cycles apart, and differed without that floor.
+
+Timing was judged on the clock-tree stage databases of ``451c9e2`` and of
+the commit before it, built for this review (``make cts`` and an OpenSTA
+session on the placement estimate, slow corner, mode ``func``). ``done``
+leaves converter 4 1.33 ns after its clock pin, and the masked sums settle
+at 5.29 ns on the path through ``done`` and at 6.71 ns on the path from the
+shot counts, so the paths through ``done`` keep at least 1.260 ns of slack
+(converter 3). The worst path into a result register has 0.389 ns after the
+change and 0.29 ns before it, both on converter 5. The start records keep
+at least 3.637 ns, and the enables of the three shot count gates at least
+5.47 ns. The routed chip was not built. The findings below concern logic
+that serves no result, and the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 32 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 41
+     - The third shot count is never selected. Shot starts are at least 16
+       cycles apart, so in any ``done`` cycle ``shot_after`` of count 1 is at
+       least 17, and its offset is at least 17 - 6 - 7 = 4, never negative.
+       The count's 8 flops, the gate that this change adds for it, six 9-bit
+       subtractions and the last arm of the select serve no result, yet at
+       the clock-tree stage the worst path into converter 4's result starts
+       at ``shot_elapsed[2]`` (0.689 ns). Both benches pass in every run on a
+       copy with that arm replaced by 8'hFF. The header comment of the RTL
+       still gives an 8-cycle shot and three counts.
+     - low
+     - Count 2, its gate and the third arm are removed, and count 1 is taken
+       whenever the offset of count 0 is negative. The comment follows the
+       16-cycle floor of section 2.5. Left to the change's author.
+     - ``test=shots`` and every other run of both benches, which pass on
+       the copy
+   * - 42
+     - With a 200-cycle shot period, 100 cycles into a shot count 2 is
+       saturated and its gate closed while count 0 holds 100. The RTL
+       comment says that while a gate is closed every count is saturated,
+       and section 4.4 lists one enable for the whole shot history.
+     - low
+     - The comment and the row of section 4.4 name each count's own gate
+       (``shot_start`` or that count below 255). Left to the change's
+       author.
+     - document only
+
+The directed case of the change is a run of the extra bench, of 0.3 s. It
+fails on each copy of the RTL below, each also caught by the workload run of
+the testbench, and passes on the RTL of ``451c9e2``.
+
+=================  ==================================================  =================================================
+Run                Checks                                              Fails on a copy with
+=================  ==================================================  =================================================
+``test=shots``     a frame from idle of 16 shots of 16 cycles, each    the shot count gates without the ``shot_start``
+                   group at every coarse time once, with ``done``      term (all events dropped), the same for counts 1
+                   before, on and after the next shot start and pairs  and 2 only (events of the previous shot dropped),
+                   of converters finishing together, then at its swap  the gate of count 1 enabled by count 2 below 255
+                   edge a frame of two shots 400 cycles apart with     (events of the previous shot binned against a
+                   coarse times 0, 3, 127 and 128, an edge in the      frozen count), the subtraction masked with the
+                   cycle before the swap edge and its ``done`` after   ``done`` of the cycle before, the spacing masked
+                   it, and an edge 4 cycles before a shot after a      with the start of converter k+1
+                   saturated gap, then a frame of three shots of 128
+                   cycles, where count 2 saturates while count 1
+                   counts and edges at coarse times 119 to 127 have
+                   their ``done`` after the next shot start, all
+                   5,632 bins checked against the specification's
+                   bin formula, EVENTS, DROP_RANGE, DROP_AGE and
+                   DROP_BUSY
+=================  ==================================================  =================================================
+
 Surviving mutants
 =================
 
