@@ -710,9 +710,11 @@ that serves no result, and the documents.
        copy with that arm replaced by 8'hFF. The header comment of the RTL
        still gives an 8-cycle shot and three counts.
      - low
-     - Count 2, its gate and the third arm are removed, and count 1 is taken
-       whenever the offset of count 0 is negative. The comment follows the
-       16-cycle floor of section 2.5. Left to the change's author.
+     - None in release 1.2. Section 2.5 keeps three counts, and count 2
+       draws little, since its gate is closed while it is saturated. Its
+       removal, with count 1 taken whenever the offset of count 0 is
+       negative, is left for a later change, as is the path from it. The
+       comment now follows the 16-cycle floor of section 2.5.
      - ``test=shots`` and every other run of both benches, which pass on
        the copy
    * - 42
@@ -722,8 +724,7 @@ that serves no result, and the documents.
        and section 4.4 lists one enable for the whole shot history.
      - low
      - The comment and the row of section 4.4 name each count's own gate
-       (``shot_start`` or that count below 255). Left to the change's
-       author.
+       (``shot_start`` or that count below 255).
      - document only
 
 The directed case of the change is a run of the extra bench, of 0.3 s. It

@@ -27,10 +27,10 @@ module event_binner (
   // shot history
   // --------------------------------------------------------------------------
   // shot_elapsed[i] counts the cycles since the start of the i-th latest
-  // shot, saturated at 255, far beyond the last coarse time. The registered
-  // result is seen six cycles after the start cycle and a shot lasts at
-  // least eight cycles, so the shot that holds the edge is always one of
-  // the last three. Before the first shot every counter reads 255.
+  // shot, saturated at 255, far beyond the last coarse time. A shot lasts
+  // at least sixteen cycles, so the shot that holds the edge is the latest
+  // or the one before it, and the third count is never selected. Before
+  // the first shot every counter reads 255.
   logic [2:0][7:0] shot_elapsed;
   logic [2:0][7:0] shot_next;
 
@@ -40,8 +40,8 @@ module event_binner (
     end
   end
 
-  // shot_after is what shot_elapsed holds in the next cycle, also while its
-  // gate is closed, since then every counter is saturated.
+  // shot_after is what shot_elapsed holds in the next cycle, also for a
+  // counter whose gate is closed, since that counter is then saturated.
   logic [2:0][7:0] shot_after;
 
   assign shot_after = shot_start ? {shot_next[1], shot_next[0], 8'd1} : shot_next;
