@@ -603,8 +603,8 @@ Run                        Checks                                              F
                            both resets, the laser block released after it
 ``test=first_cycle``       first cycle of a frame whose group enables differ   groups that take their enable one cycle late
                            from the frame before (section 4.3)
-``make ambient-saturation``  all 36 ambient counters preloaded near 0xFFFFFF  ``count_full`` stuck at 0
-                           through the hierarchy and driven across
+``make``                   all 36 ambient counters preloaded near 0xFFFFFF     ``count_full`` stuck at 0
+``ambient-saturation``     through the hierarchy and driven across
 ``make gate-idle``         edges of every new root gate output over idle       the busy term of each of the register, frame,
                            windows after the clear, a write, a read, a pixel   drain and MBIST units stuck at 1, the link and
                            edge, a frame and its drain, each reset, test-mode  ambient enables stuck at 1, and the MBIST busy
