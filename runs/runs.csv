@@ -44,3 +44,8 @@ route_trial_3ffe08e,2026-12-25,3ffe08e (copied build from cts on),final (hit-ske
 release_1_1_signoff_78253e6,2026-12-25,78253e6,signoff (make signoff on a clean clone; SIGNOFF PASS; power_loads open),+0.433,0.000,+0.054 (fast),0,0,532927,19328 synthesized / 28784 placed,2026-12-25-release-1.1-free-running-tree.rst
 release_1_1_release_run_78253e6,2026-12-25,78253e6,signoff --release on the make signoff build (SIGNOFF FAIL: faults; power-loads fails without its planted fault; record 35 of 35),+0.433,0.000,+0.054 (fast),0,0,532927,19328 synthesized / 28784 placed,2026-12-25-release-1.1-free-running-tree.rst
 reproducible_build_b168582,2026-12-25,b168582 (two builds from one place.odb),final (checksums.txt of both builds equal: 70 files),+0.348,0.000,+0.058 (fast),0,0 router violations; decks not run,not recorded,not recorded,2026-12-25-reproducible-build.rst
+power_cts_base_78253e6,2026-12-25,78253e6 (clock-tree stage database of the release build),power-cts (partial 43.5% idle 11.3% at slow; E 1.046 mW),not recorded,not recorded,not recorded,not run,not run,not recorded,not recorded,2026-12-25-release-1.2.rst
+power_cts_change_1,2026-12-25,451c9e2,power-cts (binner time base held off; partial 42.9% idle 11.3%; E 0.901 mW),not recorded,not recorded,not recorded,not run,not run,527187,28273,2026-12-25-release-1.2.rst
+power_cts_change_2,2026-12-25,4ef09db,power-cts (frame and acquisition branches on flow-built leaves; partial 42.6% idle 11.3%; E 0.817 mW; 928 hold buffers),not recorded,not recorded,not recorded,not run,not run,527323,28287,2026-12-25-release-1.2.rst
+power_cts_change_3,2026-12-25,5bc6b87,power-cts (frame controller fine gates; partial 42.3% idle 11.4%; E 0.732 mW; 646 hold buffers),not recorded,not recorded,not recorded,not run,not run,523106,28145,2026-12-25-release-1.2.rst
+route_trial_change_3,2026-12-25,5bc6b87 through routing and the ECO stage of f7049e2 (clock passes),final (power-loads 42.1% partial 11.3% idle at slow; worst clock pin 0.106 ns typical),+0.480,0.000,+0.053 (fast),0,0 router violations; decks not run,not recorded,not recorded,2026-12-25-release-1.2.rst
