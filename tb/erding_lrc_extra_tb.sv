@@ -1435,6 +1435,304 @@ module erding_lrc_extra_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // long shot periods, enables changed between frames, MBIST and its clear
+  // --------------------------------------------------------------------------
+  localparam int FRAME_TIMER_WIDTH = 5;
+
+  longint strobe_falls[$];
+
+  always @(negedge laser_strobe) begin
+    if (monitors_on) strobe_falls.push_back((now_ps() - CORE_ORIGIN_PS) / period_ps);
+  end
+
+  // core edge of strobe rise `index`, waited for up to `limit` core cycles
+  task automatic wait_strobe(int index, longint limit, output longint rise);
+    longint last;
+    last = core_edge + limit;
+    while (strobe_rises.size() <= index && core_edge < last) @(posedge core_clk);
+    if (strobe_rises.size() <= index) begin
+      fail($sformatf("strobe rise %0d not seen within %0d cycles", index, limit));
+      rise = core_edge;
+    end else begin
+      rise = strobe_rises[index];
+    end
+  endtask
+
+  // every strobe rise from `first` on against the expected shot edges, and
+  // each fall `width` edges after its rise
+  function automatic void check_shots(string when, int first, longint shots[$], int width);
+    expect_equal($sformatf("strobe pulses %s", when), strobe_rises.size() - first, shots.size());
+    foreach (shots[i]) begin
+      if (first + i >= strobe_rises.size()) break;
+      expect_equal($sformatf("edge of shot %0d %s", i, when), strobe_rises[first + i], shots[i]);
+      if (first + i < strobe_falls.size()) begin
+        expect_equal($sformatf("strobe width of shot %0d %s", i, when), strobe_falls[first + i] - strobe_rises[first + i], width);
+      end
+    end
+  endfunction
+
+  // header, and the bins of every group in the mask: one count for each
+  // entry of `hits` (group * NUM_BINS + bin), every other bin zero
+  function automatic void check_frame_hits(int index, int number, logic [5:0] mask, int hits[$]);
+    int slot;
+    if (index >= frames.size()) return;
+    expect_equal($sformatf("header of frame packet %0d", index), frames[index].header, frame_header(number, mask));
+    if (frames[index].header[5:0] != mask) return;
+    slot = 0;
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      int differ;
+      if (!mask[g]) continue;
+      differ = 0;
+      for (int b = 0; b < NUM_BINS; b++) begin
+        int expected;
+        expected = 0;
+        foreach (hits[i]) if (hits[i] == g * NUM_BINS + b) expected++;
+        if (frames[index].words[slot * NUM_BINS + b] != expected) begin
+          differ++;
+          if (differ <= 3) $display("  frame %0d group %0d bin %0d: 0x%04h, expected %0d", number, g, b, frames[index].words[slot * NUM_BINS + b], expected);
+        end
+      end
+      expect_equal($sformatf("bins of group %0d in frame %0d that differ", g, number), differ, 0);
+      slot++;
+    end
+  endfunction
+
+  // a coincidence planned for a later cycle, which must still lie ahead
+  task automatic coincidence_ahead(int group, int first, longint cycle);
+    expect_true($sformatf("coincidence of group %0d in cycle %0d planned ahead of cycle %0d", group, cycle, core_edge), core_edge < cycle);
+    coincidence(group, first, cycle);
+  endtask
+
+  function automatic int hit(int group, int coarse);
+    return group * NUM_BINS + bin_of(coarse);
+  endfunction
+
+  // MBIST_STATUS polled until done. A read returns the value of cycle C+3,
+  // so done rose in a cycle D with last_clear + 3 < D <= first_done + 3. The
+  // fail bits are judged only for a run started with the chip stopped.
+  task automatic poll_mbist_done(string when, bit stopped, output longint last_clear, output longint first_done);
+    logic [15:0] value;
+    bit          ok;
+    longint      complete;
+    longint      limit;
+    int          previous;
+    last_clear = -1;
+    first_done = -1;
+    limit      = now_ps() + 300_000_000;
+    while (now_ps() < limit) begin
+      previous = register_count;
+      send_read(REG_MBIST_STATUS, complete);
+      wait_register(previous, value, ok);
+      if (!ok) break;
+      if (value[0]) begin
+        first_done = command_cycle(complete);
+        break;
+      end
+      last_clear = command_cycle(complete);
+    end
+    expect_true({"MBIST done seen ", when}, first_done >= 0 && last_clear >= 0);
+    if (first_done >= 0 && stopped) expect_equal({"MBIST_STATUS at done ", when}, value, 16'h0001);
+  endtask
+
+  // Done rises in cycle D = M+4 and clear_start is high in cycle M+6, so the
+  // clear runs to cycle M+518 and a frame held by it starts its first shot
+  // at edge M+520 = D+516.
+  localparam int MBIST_DONE_TO_SHOT = 516;
+
+  function automatic void expect_shot_after_clear(string when, longint shot, longint last_clear, longint first_done);
+    $display("first shot %s at edge %0d, done read clear in cycle %0d and set in cycle %0d", when, shot, last_clear + 3, first_done + 3);
+    expect_true($sformatf("first shot %s at edge %0d, expected between %0d and %0d", when, shot,
+                          last_clear + 4 + MBIST_DONE_TO_SHOT, first_done + 3 + MBIST_DONE_TO_SHOT),
+                shot >= last_clear + 4 + MBIST_DONE_TO_SHOT && shot <= first_done + 3 + MBIST_DONE_TO_SHOT);
+  endfunction
+
+  // Frames A, B and C run back to back with run set: shot periods 300, 256
+  // and 513, so the shot timer's upper byte carries within shots, and at
+  // period 256 a shot starts in the cycle of the carry. Groups 0 and 1 run
+  // in A, 2 and 3 in B and 0 and 1 again in C. Groups 0 and 1 must park once
+  // the drain of A ends, while B runs, and come back in C with clean banks.
+  // A last frame of period 0xFFFF has an MBIST run across its end, so the
+  // timer stops at 0xFFFF, and the swap waits for the clear after the run.
+  // That start lies outside the conditions for MBIST, so only the shot
+  // timing is judged there, which the specification fixes, and not the fail
+  // bits.
+  task automatic run_frame_timer();
+    longint     shots[$];
+    int         hits_a[$];
+    int         hits_b[$];
+    int         hits_c[$];
+    longint     complete;
+    longint     a;
+    longint     b;
+    longint     c;
+    longint     s;
+    longint     w;
+    longint     last_clear;
+    longint     first_done;
+    logic [3:0] nibbles[$];
+    pin_count_t first;
+    pin_count_t last;
+
+    for (int g = 0; g < NUM_GROUPS; g++) write_register(REG_GROUP_CONFIG + g, group_config_value(2, 2));
+    write_register(REG_SHOT_PERIOD, 16'd300);
+    write_register(REG_FRAME_SHOTS, 16'd3);
+    write_register(REG_LASER, 16'h0001 | (FRAME_TIMER_WIDTH << 4));
+    write_register(REG_GROUP_ENABLE, 16'h0003);
+    write_register(REG_CONTROL, 16'h0004);
+
+    // frame A from idle, first shot at edge C+2 of the write of run
+    complete = plan_complete(0, 8);
+    nibbles.delete();
+    encode_write(REG_CONTROL, 16'h0001, nibbles);
+    send_nibbles_at(nibbles, complete);
+    a = command_cycle(complete) + 2;
+    coincidence_ahead(0, 0, a + 40);
+    coincidence_ahead(0, 2, a + 200);
+    coincidence_ahead(1, 0, a + 300 + 10);
+    coincidence_ahead(1, 2, a + 300 + 280);
+    coincidence_ahead(0, 4, a + 600 + 127);
+    hits_a = {hit(0, 40), hit(1, 10), hit(0, 127)};
+    for (int i = 0; i < 3; i++) shots.push_back(a + 300 * i);
+
+    // frame B at the swap edge of A
+    write_register(REG_SHOT_PERIOD, 16'd256);
+    write_register(REG_FRAME_SHOTS, 16'd7);
+    write_register(REG_GROUP_ENABLE, 16'h000C);
+    b = a + 900;
+    coincidence_ahead(3, 0, b + 127);
+    coincidence_ahead(2, 0, b + 256);
+    coincidence_ahead(2, 2, b + 512 + 255);
+    coincidence_ahead(3, 2, b + 6 * 256 + 60);
+    hits_b = {hit(3, 127), hit(2, 0), hit(3, 60)};
+    for (int i = 0; i < 7; i++) shots.push_back(b + 256 * i);
+    expect_true("settings of frame B written during frame A", core_edge < b - 2);
+
+    // groups 0 and 1 parked once the packet of A is out, 2 and 3 running
+    wait_frames(1, 40_000);
+    core_cycles(10);
+    count_pins(first);
+    core_cycles(200);
+    count_pins(last);
+    expect_pins("for groups 0 and 1 in frame B after the drain of A", 6'h03, 6'h00, STOPPED, first, last);
+    expect_pins("for groups 2 and 3 in frame B", 6'h0C, 6'h00, OPEN, first, last);
+    expect_pins("for groups 4 and 5 in frame B", 6'h30, 6'h00, STOPPED, first, last);
+
+    // frame C at the swap edge of B, the last one
+    write_register(REG_SHOT_PERIOD, 16'd513);
+    write_register(REG_FRAME_SHOTS, 16'd3);
+    write_register(REG_GROUP_ENABLE, 16'h0003);
+    c = b + 7 * 256;
+    expect_true("settings of frame C written during frame B", core_edge < c - 2);
+    coincidence_ahead(0, 0, c + 300);
+    coincidence_ahead(1, 0, c + 513 + 64);
+    coincidence_ahead(0, 2, c + 2 * 513 + 100);
+    hits_c = {hit(1, 64), hit(0, 100)};
+    for (int i = 0; i < 3; i++) shots.push_back(c + 513 * i);
+    wait_edge(c + 4);
+    write_register(REG_CONTROL, 16'h0000);
+
+    wait_frames(3, 80_000);
+    core_cycles(100);
+    check_shots("of frames A to C", 0, shots, FRAME_TIMER_WIDTH);
+    check_frame_hits(0, 0, 6'h03, hits_a);
+    check_frame_hits(1, 1, 6'h0C, hits_b);
+    check_frame_hits(2, 2, 6'h03, hits_c);
+    check_register(REG_EVENTS, 16'd8, "after frames A to C");
+    check_register(REG_DROP_RANGE, 16'd4, "after frames A to C");
+    check_register(REG_DROP_AGE, 16'd0, "after frames A to C");
+    check_register(REG_DROP_BUSY, 16'd0, "after frames A to C");
+    check_register(REG_STATUS, {8'd2, 8'h00}, "after frames A to C");
+    expect_pins_over("after frames A to C", 64, STOPPED);
+
+    // frame S of period 0xFFFF with MBIST across its end, then a short frame
+    write_register(REG_SHOT_PERIOD, 16'hFFFF);
+    write_register(REG_FRAME_SHOTS, 16'd1);
+    write_register(REG_GROUP_ENABLE, 16'h0000);
+    write_register(REG_CONTROL, 16'h0001);
+    wait_strobe(shots.size(), 2000, s);
+    write_register(REG_SHOT_PERIOD, 16'd16);
+    wait_edge(s + 16'hFFFE - 1500);
+    mbist_request();
+    core_cycles(300);
+    check_register(REG_MBIST_STATUS, 16'h0004, "during MBIST across the end of frame S");
+    wait_edge(s + 16'hFFFE + 10);
+    check_register(REG_STATUS, {8'd2, 8'h09}, "at the end of frame S during MBIST");
+    poll_mbist_done("across the end of frame S", 0, last_clear, first_done);
+    wait_strobe(shots.size() + 1, 2000, w);
+    write_register(REG_CONTROL, 16'h0000);
+    expect_shot_after_clear("of the frame after S", w, last_clear, first_done);
+    wait_frames(5, 40_000);
+    hits_c.delete();
+    check_frame_hits(3, 3, 6'h00, hits_c);
+    check_frame_hits(4, 4, 6'h00, hits_c);
+    expect_equal("strobe width of frame S", strobe_falls[shots.size()] - s, FRAME_TIMER_WIDTH);
+    expect_equal("strobe width of the frame after S", strobe_falls[shots.size() + 1] - w, FRAME_TIMER_WIDTH);
+    check_register(REG_BAD_COMMANDS, 16'd0, "after the timer run");
+  endtask
+
+  // MBIST at idle with run, the group enables and a shot period of 272
+  // written during the run: STATUS shows the clear after it, the first shot
+  // comes at the end of the clear, and the frame bins its events. A second
+  // run with run low is followed by a frame from idle.
+  task automatic run_frame_flags();
+    logic [15:0] value;
+    bit          ok;
+    longint      last_clear;
+    longint      first_done;
+    longint      l;
+    longint      shots[$];
+    int          hits[$];
+    expect_pins_over("at idle before MBIST", 64, STOPPED);
+    for (int g = 0; g < NUM_GROUPS; g++) write_register(REG_GROUP_CONFIG + g, group_config_value(2, 2));
+    write_register(REG_SHOT_PERIOD, 16'd272);
+    write_register(REG_FRAME_SHOTS, 16'd2);
+    write_register(REG_LASER, 16'h0001 | (FRAME_TIMER_WIDTH << 4));
+    write_register(REG_GROUP_ENABLE, 16'h0000);
+
+    mbist_request();
+    core_cycles(60);
+    check_register(REG_MBIST_STATUS, 16'h0004, "during the first MBIST run");
+    write_register(REG_GROUP_ENABLE, 16'h0030);
+    write_register(REG_CONTROL, 16'h0001);
+    check_register(REG_STATUS, 16'h0008, "during the first MBIST run with run set");
+    poll_mbist_done("of the first run", 1, last_clear, first_done);
+    read_register(REG_STATUS, value, ok);
+    expect_true($sformatf("STATUS 0x%04h shows the clear after the first MBIST run", value), ok && value[3:0] == 4'b0010);
+    expect_equal("strobe pulses before the clear ends", strobe_rises.size(), 0);
+
+    wait_strobe(0, 2000, l);
+    expect_shot_after_clear("after the first MBIST run", l, last_clear, first_done);
+    coincidence_ahead(4, 0, l + 5);
+    coincidence_ahead(4, 2, l + 272 + 20);
+    coincidence_ahead(5, 0, l + 272 + 100);
+    write_register(REG_CONTROL, 16'h0000);
+    hits = {hit(4, 5), hit(4, 20), hit(5, 100)};
+    wait_frames(1, 40_000);
+    core_cycles(100);
+    shots = {l, l + 272};
+    check_shots("of the frame after the first MBIST run", 0, shots, FRAME_TIMER_WIDTH);
+    check_frame_hits(0, 0, 6'h30, hits);
+    check_register(REG_EVENTS, 16'd3, "after the frame that follows MBIST");
+    expect_pins_over("after the frame that follows MBIST", 64, STOPPED);
+
+    // chip stopped: MBIST, its clear, then a frame from idle
+    mbist_request();
+    core_cycles(60);
+    check_register(REG_MBIST_STATUS, 16'h0004, "during the second MBIST run");
+    poll_mbist_done("of the second run", 1, last_clear, first_done);
+    read_register(REG_STATUS, value, ok);
+    expect_true($sformatf("STATUS 0x%04h shows the clear after the second MBIST run", value), ok && value[3:0] == 4'b0010);
+    core_cycles(600);
+    check_register(REG_STATUS, 16'h0000, "after the second MBIST run and its clear");
+    expect_pins_over("at idle after the second MBIST run", 64, STOPPED);
+    write_register(REG_SHOT_PERIOD, 16'd16);
+    write_register(REG_FRAME_SHOTS, 16'd1);
+    write_register(REG_GROUP_ENABLE, 16'h0021);
+    frame_from_idle("after the second MBIST run", 6'h21, 1);
+    check_register(REG_BAD_COMMANDS, 16'd0, "after the flag run");
+  endtask
+
+  // --------------------------------------------------------------------------
   // main
   // --------------------------------------------------------------------------
   initial begin : main
@@ -1470,6 +1768,8 @@ module erding_lrc_extra_tb;
     case (test_name)
       "ambient":     run_ambient();
       "first_cycle": run_first_cycle();
+      "frame_flags": run_frame_flags();
+      "frame_timer": run_frame_timer();
       "gate_idle":   run_gate_idle();
       "idle":        run_idle();
       "meet":        run_meet();
