@@ -618,6 +618,156 @@ locked reference model judges that cycle with the previous frame's group
 enables. The model is not changed, so its handling of that cycle stays a
 listed weakness.
 
+Review of the frame controller's fine gates
+===========================================
+
+After release 1.1 the frame controller's MBIST and clear flags
+(``mbist_active_last``, ``mbist_seen``, ``clear_request``, ``clear_start``)
+moved from ``frame_clk`` to the gate ``u_flag_gate``, ``drain_start`` and
+``group_active`` to ``u_active_gate``, and the upper byte of the shot timer to
+``u_timer_upper_gate``, to cut the frame controller's power in a running
+frame. The specification is unchanged by it. The change was reviewed by a
+reviewer who had no part in it and saw the requirements, the specification,
+the interface description and the changed RTL. No fault was found: in every
+case below the registers change at the same edges as before, and the ports
+show what the specification states.
+
+The cases were worked cycle by cycle with the rule of section 4.3 that a
+gate passes edge n+1 when its enable is high in cycle n. A fine gate passes
+an edge only when ``u_frame_gate`` passes it as well, so each case also
+checks the frame gate's enable (``busy``, ``run``, ``mbist_active``,
+``test_mode``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - What holds
+   * - Release of the core reset and the first clear
+     - ``clear_request`` resets high and opens the flag gate, so
+       ``clear_start`` is high in cycle 1 and falls at edge 2.
+       ``group_active`` resets to all ones and equals its next value
+       through the clear, so the active gate stays closed until the clear
+       ends. The next value is then 0 with ``run`` low, which opens the
+       gate for the edge that parks every group, and ``busy`` holds the
+       frame gate open for that edge.
+   * - MBIST start and end
+     - ``mbist_active`` is a term of both the flag gate and the frame gate,
+       so ``mbist_active_last`` and ``mbist_seen`` are set at edge S+2. In
+       cycle M+4 ``mbist_seen`` is still set, so edge M+5 clears it, sets
+       ``clear_request`` and lowers ``mbist_active_last``. ``clear_start``
+       is high in cycle M+6 and the group flags are set from edge M+6, as
+       section 4.3 gives.
+   * - MBIST during a clear, and a clear request during MBIST
+     - The flags change only while one of the five terms is set, and
+       ``clear_issue`` waits for ``mbist_active`` and the running clear as
+       before. The clear counter keeps its own gate.
+   * - MBIST across a frame boundary
+     - The hold stops the swap and the due shot. The lower byte holds at
+       0xFF by its own compare with 0xFFFF and the upper gate is closed at
+       0xFF, so the timer stays at 0xFFFF, and the swap or shot falls at
+       edge M+520, after the clear.
+   * - ``run`` set in the first cycle that the gates are closed
+     - ``run`` opens the frame gate. ``frame_start`` in cycle F is a term of
+       the upper gate, which clears the upper byte at edge F+1, and the new
+       group flags differ from the old, which opens the active gate for edge
+       F+1.
+   * - Swap edge with ``run`` set and with ``run`` cleared
+     - ``frame_done`` opens the active gate in either case, so
+       ``drain_start`` is high in cycle W and the group flags take the drain
+       mask and the new enables at edge W. ``drain_start`` itself opens the
+       gate for edge W+1, which lowers it.
+   * - Drain end, parking, and enables changed between frames
+     - When ``drain_busy`` falls, the next group flags drop every drained
+       group that is not enabled, which differs from the flags and opens
+       the gate. ``busy`` holds the frame gate open while any group flag is
+       set. Every change of a group flag opens the gate in the cycle before
+       it.
+   * - Shot periods above 255 and up to 0xFFFF
+     - The upper byte counts at each carry of the lower byte and is cleared
+       at each shot start. At period 256 the shot falls due in the cycle of
+       the carry, and the shot start wins, as in the full-width counter.
+   * - Strobe against a carry
+     - The strobe holds only while bits 15 to 4 of the timer are 0, at most
+       15 cycles from the shot start, so no pulse spans a carry. The upper
+       byte is 0 from the first edge of every shot.
+   * - Test mode and scan capture
+     - ``test_mode`` holds the frame gate open. With ``scan_enable`` low the
+       fine gates follow their enables, which are high at every edge where
+       one of their registers changes, so capture loads the same values as
+       on ``frame_clk``. In shift every gate is held open.
+   * - Each reset alone
+     - A core reset clears all 19 flops at once, and the gates' enables are
+       then a function of the reset values. A link reset or a TAP reset
+       alone reaches none of them.
+
+The frame controller before and after the change was also compared as a
+whole. A miter of both, each under its own frame and acquisition gate
+modelled as a latch gate on a free clock, was proved equal in every
+register and output by k-induction (SymbiYosys, smtbmc with Yices, depth 6,
+from any common state), with ``scan_enable`` held low, and a random
+lockstep simulation of 27 million cycles, with the timer at 0xFFFF in 2,611
+of them, showed no difference. The proof fails in its base case on copies
+without the ``mbist_active``, carry, ``shot_begin`` or ``drain_start`` terms.
+With ``scan_enable`` free it fails, because the upper byte loads its count
+plus one at every edge in the RTL's scan shift, where the netlist shifts its
+chain instead, so this is no case at the ports.
+
+The flops now behind the fine gates feed the enables of the frame, drain,
+acquisition, group and converter root gates, and the new gate enables are
+fed from the frame's compare logic. The table below gives the worst setup
+slack of these paths at the clock-tree stage (``make cts``, slow corner,
+mode ``func``, placement-estimated parasitics) for the RTL before the change
+(``4ef09db``) and with it, in ns. Every path meets setup with a margin of
+more than 5% of the period. The path from ``group_active`` to the
+acquisition gate lost 1.8 ns, 0.55 ns of it in the later clock of the
+launching flops, and the rest in a placement whose ``group_active`` drives
+a slower buffer. The routed chip of the change was not built.
+
+=========================================================  ======  ======
+Path                                                       Before  After
+=========================================================  ======  ======
+any register to ``u_flag_gate``                            --      4.912
+any register to ``u_active_gate`` (from ``drain_start``)   --      0.559
+any register to ``u_timer_upper_gate``                     --      0.725
+``group_active`` to ``u_acquisition_gate``                 2.845   1.074
+``group_active`` to the group gates                        3.315   2.691
+``group_active`` to the converter gates                    3.309   2.942
+``group_active`` to ``u_frame_gate``                       2.944   1.853
+``drain_start`` to ``u_drain_gate``                        2.086   2.430
+``clear_start`` to ``u_frame_gate``                        2.804   2.805
+``mbist_seen`` to ``u_frame_gate``                         4.031   4.594
+=========================================================  ======  ======
+
+One point was raised without a failing case. The specification still names
+only the shot count and the clear counter as the frame controller's fine
+gates (section 4.2), and its power tables predate the change.
+
+The directed cases of the change are two runs of the extra bench. Each was
+seen to fail on a copy of the RTL with a planted fault and to pass on the
+RTL, and ``make gate-idle`` passes on the change (263 checks). The MBIST run
+inside a running frame lies outside the interface's conditions for an MBIST
+start, so that part judges only the shot timing, which section 3.1 fixes,
+and not the fail bits.
+
+=========================  ==================================================  =================================================
+Run                        Checks                                              Fails on a copy with
+=========================  ==================================================  =================================================
+``test=frame_timer``       frames of shot periods 300, 256 and 513 back to     the upper gate without its carry term, without
+                           back: every strobe edge and width, bins at coarse   ``shot_begin`` or without its stop at 0xFF,
+                           times 0 to 127 and range drops past 127 across      ``u_active_gate`` without ``drain_start`` or
+                           carries, groups 0 and 1 parked during the next      without the change of a group flag,
+                           frame once their drain ends and back with clean     ``u_flag_gate`` without ``mbist_active``
+                           banks, and a frame of period 0xFFFF with MBIST
+                           across its end, swapped at edge D+516 after done
+``test=frame_flags``       MBIST at idle with ``run``, enables and a period    the same faults but the stop at 0xFF
+                           of 272 written during the run, STATUS showing the
+                           clear after it, the first shot at edge D+516, the
+                           frame's bins, and a second run with the chip
+                           stopped followed by a frame from idle
+=========================  ==================================================  =================================================
+
 Surviving mutants
 =================
 
