@@ -113,10 +113,52 @@ proc drop_unreached_tables {written path unreached} {
   return $dropped
 }
 
+# The writer orders a pin's timing groups by clock object, which changed
+# from run to run (link_rst_n's core_clk and link_clk groups swapped places
+# between two builds of one commit), so each pin's groups are written
+# sorted by related pin and timing type.
+proc sort_timing_groups {written path} {
+  set input  [open $written r]
+  set output [open $path w]
+  set groups {}
+  set group  {}
+  set depth  0
+  while {[gets $input line] >= 0} {
+    if {$depth > 0} {
+      lappend group $line
+      incr depth [expr {[regexp -all "\{" $line] - [regexp -all "\}" $line]}]
+      if {$depth == 0} {
+        set key {}
+        foreach text $group {
+          if {[regexp {^\s*(related_pin|timing_type) : (.*)$} $text all name value]} {
+            lappend key $value
+          }
+        }
+        lappend groups [list $key [join $group "\n"]]
+      }
+      continue
+    }
+    if {[regexp {^\s*timing\(\)\s*\{\s*$} $line]} {
+      set group [list $line]
+      set depth 1
+      continue
+    }
+    foreach entry [lsort -index 0 $groups] {
+      puts $output [lindex $entry 1]
+    }
+    set groups {}
+    puts $output $line
+  }
+  close $input
+  close $output
+}
+
 set written $::env(MODEL_LIB).written
 write_timing_model -library_name ${design}_$corner -cell_name $design $written
-set dropped [drop_unreached_tables $written $::env(MODEL_LIB) $unreached]
+sort_timing_groups $written $written.sorted
 file delete $written
+set dropped [drop_unreached_tables $written.sorted $::env(MODEL_LIB) $unreached]
+file delete $written.sorted
 puts "timing model: [dict size $unreached] output transitions with no path, $dropped tables dropped"
 if {$dropped != 2 * [dict size $unreached]} {
   utl::error FLW 21 "timing model: $dropped tables dropped for [dict size $unreached] output transitions"
