@@ -614,7 +614,6 @@ repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN) \
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
-optimize_mirroring
 check_placement -verbose
 
 global_connect

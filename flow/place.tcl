@@ -46,7 +46,9 @@ detailed_placement
 source flow/hit_balance.tcl
 detailed_placement
 set_placement_padding -global -left 0 -right 0
-optimize_mirroring
+# No optimize_mirroring here or after the tree: it visits nets of equal
+# length in the order of their addresses, and two builds of one commit
+# mirrored 12,721 and 12,722 cells from the same placement.
 check_placement -verbose
 
 global_connect

@@ -34,7 +34,6 @@ repair_hold $::env(CTS_HOLD_MARGIN)
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
-optimize_mirroring
 check_placement -verbose
 global_connect
 check_supplies $report_dir
