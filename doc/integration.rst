@@ -213,27 +213,27 @@ fast       1.32 V    3.6 V      -40 C
 
 The table below gives the power of the three bench workloads on the final
 netlist with extracted parasitics (``make power-loads`` on the ``make
-signoff`` build of release 1.1, commit ``78253e6``), in mW. Standard-cell
+signoff`` build of release 1.2, commit ``a08c68e``), in mW. Standard-cell
 power is split into the clock network (buffers and gates) and the rest, and
 core is everything but the pads. Converter power is an estimate from the
 project's Liberty of the black box, which the analog team's views replace,
 and SRAM power rests on the kit's Liberty of the macro. Workload by
 workload, the specification (section 9.9) says which clock branches run, and
-gives the figures of release 1.0 beside these.
+gives the figures of releases 1.0 and 1.1 beside these.
 
 =========  =======  =====  ======  ========  =====  =========  ======  ======  ======
 Run        Corner   Clock  Other   Standard  SRAM   Converter  Core    Pads    Total
 =========  =======  =====  ======  ========  =====  =========  ======  ======  ======
-full load  slow     8.069  9.039   17.108    5.902  0.019      23.028  10.768  33.796
-idle       slow     1.078  0.804   1.882     0.011  0.000      1.894   8.786   10.680
-partial    slow     3.890  4.152   8.042     1.975  0.007      10.024  9.534   19.558
-full load  typical  9.938  10.735  20.673    7.153  0.021      27.847  13.574  41.421
-idle       typical  1.314  0.968   2.282     0.002  0.000      2.284   11.146  13.430
-partial    typical  4.776  4.919   9.695     2.386  0.008      12.089  12.063  24.152
+full load  slow     7.346  8.870   16.216    5.903  0.016      22.135  10.766  32.902
+idle       slow     1.041  0.802   1.843     0.011  0.000      1.854   8.786   10.641
+partial    slow     3.499  3.852   7.351     1.975  0.006      9.333   9.533   18.866
+full load  typical  9.085  10.548  19.633    7.155  0.019      26.806  13.573  40.379
+idle       typical  1.257  0.967   2.224     0.002  0.000      2.226   11.146  13.372
+partial    typical  4.310  4.577   8.888     2.386  0.007      11.281  12.062  23.343
 =========  =======  =====  ======  ========  =====  =========  ======  ======  ======
 
-Idle is 11.0% of full load at slow, within its limit of 15%. Partial load is
-43.5%, over its limit of 40%. The static IR drop limit is derived in the
+Idle is 11.4% of full load at slow, within its limit of 15%. Partial load is
+42.2%, over its limit of 40%. The static IR drop limit is derived in the
 specification, section 9.7.
 
 Clocks
@@ -658,25 +658,21 @@ typ     157       0.01 ps              0         2.9053 ns, 3.0653 ns
 fast    157       0.01 ps              0         2.0283 ns, 2.0049 ns
 ======  ========  ===================  ========  =========================================
 
-On the build of release 1.1 (commit ``78253e6``, its ``make signoff``
-run), whose views flow/timing_model.tcl wrote itself, the check passed with
-157 arcs compared at each corner, the largest difference 0.01 ps and no
-failure (``link_clk`` to ``readout_clk`` at 5 pF: 4.7417 and 5.3487 ns at
-slow), and the abstract's 74 pins and 88 shapes each equal
-to their GDS pin shapes (largest offset 0 um, die 2,495 x 2,495 um). The
-first cut of 1.1 (commit ``624aab6``) gave the same counts and 4.7415 and
-5.3487 ns.
+On the build of release 1.2 (commit ``a08c68e``, its ``make signoff``
+run) the check passed with 157 arcs compared at each corner, the largest
+difference 0.01 ps and no failure, and the abstract's 74 pins and 88
+shapes each equal to their GDS pin shapes (largest offset 0 um, die
+2,495 x 2,495 um). Release 1.1 (commit ``78253e6``) gave the same counts.
 
 The SPEF comparison (``make check-views-spef``, part of ``make
-check-views`` from commit ``190d7bb``) reads each corner's view and the
-file that sign-off's parasitics item extracted from the layout at that
-corner, net by net after each file's own C_UNIT: the same nets, each with
-the same total capacitance and summed resistance within 0.1%, or the check
-fails and names the net. Both are written by OpenRCX with the kit's rules
-from the same database, so any difference means another layout or another
-extraction. Run after the ``make signoff`` of ``78253e6`` on its build, it
-found 28,678 nets in each file at every corner, none missing and no
-difference (total capacitance 389.27, 347.56 and 305.85 pF at slow,
+check-views``) reads each corner's view and the file that sign-off's
+parasitics item extracted from the layout at that corner, net by net after
+each file's own C_UNIT: the same nets, each with the same total capacitance
+and summed resistance within 0.1%, or the check fails and names the net.
+Both are written by OpenRCX with the kit's rules from the same database, so
+any difference means another layout or another extraction. On the build of
+``a08c68e`` it found 28,865 nets in each file at every corner, none missing
+and no difference (total capacitance 369.23, 329.67 and 290.11 pF at slow,
 typical and fast). The case ``tests/cases/views_cap_changed.awk`` (10% more
 capacitance on ``tdo_core`` at slow) makes it fail on that net.
 
@@ -694,15 +690,15 @@ Open items
 ==========
 
 Release 1.0 is commit ``2292f57``, signed off with SIGNOFF PASS but for
-idle and partial-load power (21.3% and 48.2% at slow). Release 1.1 is
-commit ``78253e6``: ``make signoff`` on a clean clone gave SIGNOFF PASS and
-every project check but power_loads, which stays open in signoff/pending.
-The release run (``signoff run --release``) on that build ended in SIGNOFF
-FAIL on that open item alone (README, section Release 1.1). Open at that
-commit:
+idle and partial-load power (21.3% and 48.2% at slow), and release 1.1 is
+commit ``78253e6`` (partial load 43.5%). Release 1.2 is commit ``a08c68e``:
+``make signoff`` on a clean clone gave SIGNOFF PASS and every project check
+but power_loads, which stays open in signoff/pending, and the release run
+on that build ended in SIGNOFF FAIL on that open item alone
+(runs/2026-12-25-release-1.2.rst). Open at that commit:
 
-- Partial-load core power is 43.5% of full load at slow, against the
-  specification's 40% (specification, section 9.9). Idle is 11.0%, within
+- Partial-load core power is 42.2% of full load at slow, against the
+  specification's 40% (specification, section 9.9). Idle is 11.4%, within
   its 15%.
 - The converters are black boxes. Their timing, power and pin positions come
   from the project's views (section Converter views), so every figure that

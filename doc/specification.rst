@@ -1172,15 +1172,21 @@ branches, none of them above 0.1 mW, while (2/3) I alone takes most of the
 room under F / 15.
 
 The power of the three bench runs on the final netlist with extracted
-parasitics (``make power-loads``) is given below for release 1.1 (commit
-``78253e6``, its ``make signoff`` run) and release 1.0 (commit ``2292f57``)
-at the slow corner, where the limits are judged, and at the typical corner,
-in mW. Converter power is an estimate from the project's own Liberty of the
+parasitics (``make power-loads``) is given below for release 1.2 (commit
+``a08c68e``), release 1.1 (commit ``78253e6``) and release 1.0 (commit
+``2292f57``), each from its ``make signoff`` run, at the slow corner, where
+the limits are judged, and at the typical corner, in mW. Converter power is an estimate from the project's own Liberty of the
 black box, and SRAM power rests on the kit's Liberty of the macro.
 
 =======  =========  =======  =====  ======  ========  =====  =========  ======  ======
 Release  Run        Corner   Clock  Other   Standard  SRAM   Converter  Core    Pads
 =======  =========  =======  =====  ======  ========  =====  =========  ======  ======
+1.2      full load  slow     7.346  8.870   16.216    5.903  0.016      22.135  10.766
+1.2      idle       slow     1.041  0.802   1.843     0.011  0.000      1.854   8.786
+1.2      partial    slow     3.499  3.852   7.351     1.975  0.006      9.333   9.533
+1.2      full load  typical  9.085  10.548  19.633    7.155  0.019      26.806  13.573
+1.2      idle       typical  1.257  0.967   2.224     0.002  0.000      2.226   11.146
+1.2      partial    typical  4.310  4.577   8.888     2.386  0.007      11.281  12.062
 1.1      full load  slow     8.069  9.039   17.108    5.902  0.019      23.028  10.768
 1.1      idle       slow     1.078  0.804   1.882     0.011  0.000      1.894   8.786
 1.1      partial    slow     3.890  4.152   8.042     1.975  0.007      10.024  9.534
@@ -1192,10 +1198,12 @@ Release  Run        Corner   Clock  Other   Standard  SRAM   Converter  Core    
 1.0      partial    slow     4.691  4.439   9.129     1.975  0.005      11.108  9.529
 =======  =========  =======  =====  ======  ========  =====  =========  ======  ======
 
-Idle is 11.0% of full-load standard-cell power and partial load 43.5% of
-full-load core power at slow for release 1.1 (11.0% and 43.4% at typical),
-against 21.3% and 48.2% for release 1.0. The history of the 1.0 and 1.1
-changes is in their run records.
+Idle is 11.4% of full-load standard-cell power and partial load 42.2% of
+full-load core power at slow for release 1.2 (11.3% and 42.1% at typical),
+against 11.0% and 43.5% for release 1.1 and 21.3% and 48.2% for release
+1.0. On the routed chip of 1.2, E is 0.719 mW, (2/3) I 1.236 mW and F / 15
+1.476 mW, so idle meets its limit and partial load does not. The history of
+each release's changes is in its run record.
 
 Clock distribution
 ------------------

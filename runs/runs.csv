@@ -49,3 +49,7 @@ power_cts_change_1,2026-12-25,451c9e2,power-cts (binner time base held off; part
 power_cts_change_2,2026-12-25,4ef09db,power-cts (frame and acquisition branches on flow-built leaves; partial 42.6% idle 11.3%; E 0.817 mW; 928 hold buffers),not recorded,not recorded,not recorded,not run,not run,527323,28287,2026-12-25-release-1.2.rst
 power_cts_change_3,2026-12-25,5bc6b87,power-cts (frame controller fine gates; partial 42.3% idle 11.4%; E 0.732 mW; 646 hold buffers),not recorded,not recorded,not recorded,not run,not run,523106,28145,2026-12-25-release-1.2.rst
 route_trial_change_3,2026-12-25,5bc6b87 through routing and the ECO stage of f7049e2 (clock passes),final (power-loads 42.1% partial 11.3% idle at slow; worst clock pin 0.106 ns typical),+0.480,0.000,+0.053 (fast),0,0 router violations; decks not run,not recorded,not recorded,2026-12-25-release-1.2.rst
+signoff_544736a,2026-12-25,544736a,signoff (make signoff on a clean clone; SIGNOFF PASS; power_loads open at 42.2%; its twin build differed in cts_func.odb and the slow view),+0.463,0.000,+0.051 (fast),0,0,530999,19726 synthesized / 28959 placed,2026-12-25-release-1.2.rst
+release_1_2_signoff_a08c68e,2026-12-25,a08c68e,signoff (make signoff on a clean clone; SIGNOFF PASS; power_loads open at 42.2% partial and 11.4% idle at slow),+0.462,0.000,+0.051 (fast),0,0,531000,19726 synthesized / 28944 placed,2026-12-25-release-1.2.rst
+reproducible_build_a08c68e,2026-12-25,a08c68e (second clean clone beside the release build),final (checksums.txt equal to the release build's: 70 of 70 files),+0.462,0.000,+0.051 (fast),0,0,531000,19726 synthesized / 28944 placed,2026-12-25-release-1.2.rst
+release_1_2_release_run_a08c68e,2026-12-25,a08c68e,signoff --release on the make signoff build (SIGNOFF FAIL: faults; power-loads fails without its planted fault; record 35 of 35),+0.462,0.000,+0.051 (fast),0,0,531000,19726 synthesized / 28944 placed,2026-12-25-release-1.2.rst

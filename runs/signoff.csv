@@ -18,17 +18,17 @@ erding_lrc,bench_same_bin_pairs_two_apart,39
 erding_lrc,bench_steady_end_ns,69434
 erding_lrc,bench_steady_start_ns,38271
 erding_lrc,bench_waited_grants,45
-erding_lrc,cell_area_um2,532927
+erding_lrc,cell_area_um2,531000
 erding_lrc,core_area_um2,3.00322e+06
 erding_lrc,die_area_um2,6.22502e+06
-erding_lrc,excepted_endpoints,1934
+erding_lrc,excepted_endpoints,1818
 erding_lrc,exceptions,23
-erding_lrc,hold_slack_ns,0.054451
+erding_lrc,hold_slack_ns,0.051028
 erding_lrc,max_delays_ns,8
 erding_lrc,multicycles,3
 erding_lrc,period_ns,8.695
-erding_lrc,power_mw,31.5768
-erding_lrc,setup_slack_ns,0.433311
-erding_lrc,synth_cells,19328
-erding_lrc,timed_endpoints,42239
-erding_lrc,wire_length_um,2.17263e+06
+erding_lrc,power_mw,30.5228
+erding_lrc,setup_slack_ns,0.461599
+erding_lrc,synth_cells,19726
+erding_lrc,timed_endpoints,42196
+erding_lrc,wire_length_um,2.07359e+06
