@@ -104,8 +104,8 @@ chains, `signoff run --early` on the placed database, the floorplan and scan
 rules, and the two directed runs that reach into the design's hierarchy
 (`make ambient-saturation`, `make gate-idle`). On a clean clone of commit
 `a08c68e`, with an empty `HOME` and `THREADS=4`, it passed in 1,713 s, of
-which 894 s went to building and running `make gate-idle` while the release
-run shared the machine. The commits after it change only documents and
+which 894 s went to `make gate-idle`, nearly all of it one compile unit of
+the extra bench, which grew with the three new runs of release 1.2. The commits after it change only documents and
 records.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis to GDS
