@@ -29,7 +29,7 @@ came from:
   own GDS, so ``make checksums`` hashes that file with its dates set to
   zero.
 * Two clean builds of ``544736a`` side by side at ``THREADS=7`` then agreed
-  in 68 of the 70 files of ``make checksums``. The tree stage's
+  in 67 of the 70 files of ``make checksums``. The tree stage's
   ``cts_func.odb`` differed in one register of the FIFO: the mirror
   optimization at the end of that stage mirrored 12,721 cells in one build
   and 12,722 in the other from equal placements (``DPL-0020``), since it
@@ -37,16 +37,16 @@ came from:
   stage's own mirroring happened to agree. ``a08c68e`` removes the pass
   from placement, the tree stage and scan hold. It had shortened the placed
   wire by 1.2%.
-* The slow Liberty view held the two timing groups of ``link_rst_n``
-  (``core_clk`` and ``link_clk``) in opposite order in the two builds, the
-  groups being equal otherwise. ``flow/timing_model.tcl`` now writes each
+* The slow Liberty view, and its copy among the views, held the two
+  timing groups of ``link_rst_n`` (``core_clk`` and ``link_clk``) in
+  opposite order in the two builds, the groups being equal otherwise. ``flow/timing_model.tcl`` now writes each
   pin's groups sorted by related pin and timing type (``4400a39``). Three
   runs of that stage on one database wrote the same file.
 
 The flow and the scripts that feed it were read for every other sort,
 dictionary, array and file list ordered by an object handle, and for hash
-order, globbing and time. None was left. ``make place THREADS=4`` of ``97f1d81``
-from an empty folder gave the four checksums of the clean build that did
+order, globbing and time. None was left. ``make place THREADS=4`` of
+``97f1d81`` from an empty folder gave the four checksums of the clean build that did
 not reproduce the release (synthesis netlist ``91789b8c``, floorplan
 ``ead11039``, global placement ``e8540516``, placement ``9b5bbe17``), so
 nothing before the tree stage depended on the build.
