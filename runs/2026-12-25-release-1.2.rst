@@ -43,9 +43,11 @@ came from:
   pin's groups sorted by related pin and timing type (``4400a39``). Three
   runs of that stage on one database wrote the same file.
 
-The flow and the scripts that feed it were read for every other sort,
+The flow and the scripts that feed it were read for every sort,
 dictionary, array and file list ordered by an object handle, and for hash
-order, globbing and time. None was left. ``make place THREADS=4`` of
+order, globbing and time, and no other was found. The two orders inside the
+tools (mirroring and the timing model writer) showed only in the twin
+builds. ``make place THREADS=4`` of
 ``97f1d81`` from an empty folder gave the four checksums of the clean build that did
 not reproduce the release (synthesis netlist ``91789b8c``, floorplan
 ``ead11039``, global placement ``e8540516``, placement ``9b5bbe17``), so
