@@ -422,26 +422,37 @@ module erding_lrc_extra_tb;
     if (frames.size() < count) fail($sformatf("frame packet %0d not received within %0d ns", count - 1, timeout_ns));
   endtask
 
-  // header, and the bins of every group in the mask: one count in `bin` of
-  // the groups in `hits`, every other bin zero
-  function automatic void check_frame(int index, int number, logic [5:0] mask, logic [5:0] hits, int bin);
+  // header, and the bins of every group in the mask against `expected`
+  function automatic void check_frame_bins(int index, int number, logic [5:0] mask, int expected[NUM_GROUPS][NUM_BINS]);
     int slot;
     if (index >= frames.size()) return;
     expect_equal($sformatf("header of frame packet %0d", index), frames[index].header, frame_header(number, mask));
     if (frames[index].header[5:0] != mask) return;
     slot = 0;
     for (int g = 0; g < NUM_GROUPS; g++) begin
-      int count;
+      int differ;
       if (!mask[g]) continue;
-      count = 0;
+      differ = 0;
       for (int b = 0; b < NUM_BINS; b++) begin
-        logic [15:0] word;
-        word = frames[index].words[slot * NUM_BINS + b];
-        if (word != ((hits[g] && b == bin) ? 1 : 0)) count++;
+        int seen;
+        seen = frames[index].words[slot * NUM_BINS + b];
+        if (seen != expected[g][b]) begin
+          differ++;
+          if (differ <= 3) $display("  frame %0d group %0d bin %0d: %0d, expected %0d", number, g, b, seen, expected[g][b]);
+        end
       end
-      expect_equal($sformatf("bins of group %0d in frame %0d that differ", g, number), count, 0);
+      expect_equal($sformatf("bins of group %0d in frame %0d that differ", g, number), differ, 0);
       slot++;
     end
+  endfunction
+
+  // one count in `bin` of the groups in `hits`, every other bin zero
+  function automatic void check_frame(int index, int number, logic [5:0] mask, logic [5:0] hits, int bin);
+    int expected [NUM_GROUPS][NUM_BINS];
+    for (int g = 0; g < NUM_GROUPS; g++) begin
+      if (hits[g]) expected[g][bin] = 1;
+    end
+    check_frame_bins(index, number, mask, expected);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -1047,26 +1058,7 @@ module erding_lrc_extra_tb;
   endtask
 
   function automatic void check_shot_bins(int index, logic [5:0] mask);
-    int slot;
-    int wrong;
-    if (index >= frames.size()) return;
-    expect_equal($sformatf("header of frame packet %0d", index), frames[index].header, frame_header(index, mask));
-    if (frames[index].header[5:0] != mask) return;
-    slot = 0;
-    for (int g = 0; g < NUM_GROUPS; g++) begin
-      if (!mask[g]) continue;
-      wrong = 0;
-      for (int b = 0; b < NUM_BINS; b++) begin
-        int seen;
-        seen = frames[index].words[slot * NUM_BINS + b];
-        if (seen != shot_bins[index][g][b]) begin
-          wrong++;
-          if (wrong <= 4) $display("  frame %0d group %0d bin %0d: %0d, expected %0d", index, g, b, seen, shot_bins[index][g][b]);
-        end
-      end
-      expect_equal($sformatf("bins of group %0d in frame %0d that differ", g, index), wrong, 0);
-      slot++;
-    end
+    check_frame_bins(index, index, mask, shot_bins[index]);
   endfunction
 
   // Frame A, from idle with every count saturated since the reset, has 16
@@ -1626,30 +1618,14 @@ module erding_lrc_extra_tb;
     end
   endfunction
 
-  // header, and the bins of every group in the mask: one count for each
-  // entry of `hits` (group * NUM_BINS + bin), every other bin zero
+  // one count for each entry of `hits` (group * NUM_BINS + bin), every
+  // other bin zero
   function automatic void check_frame_hits(int index, int number, logic [5:0] mask, int hits[$]);
-    int slot;
-    if (index >= frames.size()) return;
-    expect_equal($sformatf("header of frame packet %0d", index), frames[index].header, frame_header(number, mask));
-    if (frames[index].header[5:0] != mask) return;
-    slot = 0;
-    for (int g = 0; g < NUM_GROUPS; g++) begin
-      int differ;
-      if (!mask[g]) continue;
-      differ = 0;
-      for (int b = 0; b < NUM_BINS; b++) begin
-        int expected;
-        expected = 0;
-        foreach (hits[i]) if (hits[i] == g * NUM_BINS + b) expected++;
-        if (frames[index].words[slot * NUM_BINS + b] != expected) begin
-          differ++;
-          if (differ <= 3) $display("  frame %0d group %0d bin %0d: 0x%04h, expected %0d", number, g, b, frames[index].words[slot * NUM_BINS + b], expected);
-        end
-      end
-      expect_equal($sformatf("bins of group %0d in frame %0d that differ", g, number), differ, 0);
-      slot++;
+    int expected [NUM_GROUPS][NUM_BINS];
+    foreach (hits[i]) begin
+      if (hits[i] >= 0 && hits[i] < NUM_GROUPS * NUM_BINS) expected[hits[i] / NUM_BINS][hits[i] % NUM_BINS]++;
     end
+    check_frame_bins(index, number, mask, expected);
   endfunction
 
   // a coincidence planned for a later cycle, which must still lie ahead
