@@ -105,8 +105,10 @@ rules, and the two directed runs that reach into the design's hierarchy
 (`make ambient-saturation`, `make gate-idle`). On a clean clone of commit
 `a08c68e`, with an empty `HOME` and `THREADS=4`, it passed in 1,713 s, of
 which 894 s went to `make gate-idle`, nearly all of it one compile unit of
-the extra bench, which grew with the three new runs of release 1.2. The commits after it change only documents and
-records.
+the extra bench, which grew with the three new runs of release 1.2. On a
+clean clone of `e228102`, which shares the extra bench's frame comparison
+among its runs, it passed in 1,751 s. The commits after it change only this
+README.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis to GDS
 (`make final`), the full `signoff run signoff/erding_lrc.toml`, and every
