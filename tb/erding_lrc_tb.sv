@@ -545,11 +545,13 @@ module erding_lrc_tb;
   end
 
   // LOST_FRAMES counts every frame packet that a link reset cut or
-  // discarded, so every gap in frame numbers and every cut packet. The link
-  // may have read the last word of a packet from the FIFO, which then counts
-  // as delivered, while the host has not yet seen it.
-  int lost_certain;
-  int lost_possible;
+  // discarded, so every gap in frame numbers and every cut packet. The host
+  // captures a word at the rising edge of readout_clk after its launch, and
+  // this bench decodes it at the falling edge before, so a packet whose last
+  // word was decoded after the last rising edge is still cut.
+  int     lost_certain;
+  longint readout_rise_ps;
+  longint packet_end_ps;
 
   // histogram increments in the frames received whole since EVENTS was cleared
   longint events_binned;
@@ -557,10 +559,13 @@ module erding_lrc_tb;
 
   initial begin
     lost_certain    = 0;
-    lost_possible   = 0;
+    readout_rise_ps = 0;
+    packet_end_ps   = -1;
     events_binned   = 0;
     binned_complete = 1;
   end
+
+  always @(posedge readout_clk) readout_rise_ps = now_ps();
 
   int words_received;
   int headers_received;
@@ -697,6 +702,7 @@ module erding_lrc_tb;
 
   function automatic void frame_done();
     frame_received[packet_frame] = 1;
+    packet_end_ps                = now_ps();
     if (model.frame_known(packet_frame) && !core_reset_grace) events_binned += frame_sum[packet_frame];
   endfunction
 
@@ -712,9 +718,12 @@ module erding_lrc_tb;
       binned_complete = 0;
       if (lost) begin
         cut_frames++;
-        if (decoder.remaining > 2) lost_certain++;
-        else lost_possible++;
+        lost_certain++;
       end
+    end else if (lost && packet_end_ps > readout_rise_ps) begin
+      $display("at %0.3f ns the last word of frame %0d was cut before the host captured it", real'(now_ps()) / 1000.0, packet_frame);
+      cut_frames++;
+      lost_certain++;
     end
     decoder.abandon();
   endfunction
@@ -941,7 +950,6 @@ module erding_lrc_tb;
         missing_frames  = 0;
         cut_frames      = 0;
         lost_certain    = 0;
-        lost_possible   = 0;
         link_reset_seen = 0;
         events_binned   = 0;
         binned_complete = 1;
@@ -1015,20 +1023,17 @@ module erding_lrc_tb;
   task automatic check_lost_frames();
     logic [15:0] value;
     bit          ok;
-    int          low;
-    int          high;
-    low  = model.lost_frames + lost_certain;
-    high = low + lost_possible;
+    int          expected;
+    expected = model.lost_frames + lost_certain;
     read_register(REG_LOST_FRAMES, value, ok);
     checks++;
     if (!ok) begin
       fail("no answer to the read of LOST_FRAMES");
-    end else if (value < low || value > high) begin
-      fail($sformatf("LOST_FRAMES %0d, expected %0d to %0d (frame-number gaps %0d, cut packets %0d)", value, low, high, missing_frames, cut_frames));
+    end else if (value != expected) begin
+      fail($sformatf("LOST_FRAMES %0d, expected %0d (frame-number gaps %0d, cut packets %0d)", value, expected, missing_frames, cut_frames));
     end
     if (ok) model.lost_frames = value;
     lost_certain   = 0;
-    lost_possible  = 0;
     missing_frames = 0;
     cut_frames     = 0;
   endtask
