@@ -151,7 +151,6 @@ module frame_controller (
   logic [15:0] guard_last;
   logic [15:0] shots_in_frame;
   logic [3:0]  width_last;
-  logic        frame_strobe_enable;
 
   assign period_clamped = (shot_period < MIN_PERIOD) ? MIN_PERIOD : shot_period;
 
@@ -181,7 +180,6 @@ module frame_controller (
       guard_last          <= GUARD_LAST;
       shots_in_frame      <= 16'd1;
       width_last          <= 4'd1;
-      frame_strobe_enable <= 1'b0;
       frame_window        <= {6{5'd1}};
       frame_threshold     <= {6{3'd2}};
     end else begin
@@ -189,7 +187,6 @@ module frame_controller (
       guard_last          <= (period_clamped > GUARD_LAST + 16'd1) ? period_clamped - 16'd1 : GUARD_LAST;
       shots_in_frame      <= (frame_shots == 16'd0) ? 16'd1 : frame_shots;
       width_last          <= width_clamped - 4'd1;
-      frame_strobe_enable <= strobe_enable;
       frame_window        <= window;
       frame_threshold     <= threshold;
     end
@@ -285,25 +282,34 @@ module frame_controller (
   // --------------------------------------------------------------------------
   logic strobe;
   logic strobe_hold;
+  logic strobe_armed;
 
   assign strobe_hold = (shot_timer[15:4] == 12'd0) && (shot_timer[3:0] < width_last);
 
   // An enable takes effect at the next frame, a disable at the next shot. A
-  // pulse already started always runs its full width, so that the strobe
-  // keeps its two-cycle output path.
-
+  // disable also disarms the rest of the frame, so that enabling again waits
+  // for the next frame. A pulse already started always runs its full width,
+  // so that the strobe keeps its two-cycle output path.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      strobe     <= 1'b0;
-      shot_start <= 1'b0;
+      strobe_armed <= 1'b0;
+      strobe       <= 1'b0;
+      shot_start   <= 1'b0;
     end else begin
+      if (frame_start) begin
+        strobe_armed <= strobe_enable;
+      end else if (!strobe_enable) begin
+        strobe_armed <= 1'b0;
+      end
+
       if (frame_start) begin
         strobe <= strobe_enable;
       end else if (shot_due) begin
-        strobe <= frame_strobe_enable & strobe_enable;
+        strobe <= strobe_armed & strobe_enable;
       end else begin
         strobe <= strobe & strobe_hold;
       end
+
       shot_start <= shot_begin;
     end
   end
