@@ -25,9 +25,13 @@ set_output_delay -clock readout_clk -min 0.0 $readout_ports
 set_output_delay -clock core_clk -max 4.5 [get_ports laser_strobe]
 set_output_delay -clock core_clk -min 0.0 [get_ports laser_strobe]
 
-# The strobe is held for at least two core cycles, as the testbench asserts
-# on every pulse (laser strobe check in tb/erding_lrc_tb.sv), so its setup
-# path to the board spans two cycles.
+# Two paths reach the pin, and the pin moves at most once in two cycles on
+# either. The strobe register holds each level for at least two core cycles,
+# as the testbench asserts on every pulse (laser strobe check in
+# tb/erding_lrc_tb.sv). The laser block clears only while the strobe
+# register is low, so its edge never reaches the pin, as the laser-block run
+# of the extra bench asserts at every clock edge (make laser-block). Test
+# mode sets the block asynchronously, and this mode holds test_mode low.
 set_multicycle_path 2 -setup -to [get_ports laser_strobe]
 set_multicycle_path 1 -hold  -to [get_ports laser_strobe]
 

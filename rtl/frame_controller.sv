@@ -342,7 +342,9 @@ module frame_controller (
 
   // Test mode sets the block at once. It clears only after both resets have
   // been asserted with test mode low and released, so a scan load can never
-  // fire the laser.
+  // fire the laser. It clears only while the strobe register is low, so the
+  // pin never shows part of a pulse, and the two-cycle exception on the pin
+  // also holds for the path from the block.
   always_ff @(posedge clk or posedge test_mode) begin
     if (test_mode) begin
       laser_blocked   <= 1'b1;
@@ -355,7 +357,7 @@ module frame_controller (
       if (!link_released) begin
         seen_link_reset <= 1'b1;
       end
-      if (seen_core_reset && seen_link_reset && core_released && link_released && !link_reset_in_core) begin
+      if (seen_core_reset && seen_link_reset && core_released && link_released && !link_reset_in_core && !strobe) begin
         laser_blocked <= 1'b0;
       end
     end
