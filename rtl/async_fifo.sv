@@ -18,6 +18,7 @@ module async_fifo #(
   input  logic                  read_rst_n,
   input  logic                  read_clear,
   input  logic                  read_enable,
+  input  logic                  read_held,
   output logic [WIDTH-1:0]      read_data,
   output logic                  read_empty,
   output logic                  read_busy
@@ -140,8 +141,9 @@ module async_fifo #(
     end
   end
 
-  // The pointer sent to the write side keeps its value for the first two
-  // link edges of a read-side reset. A read just before a link reset then
+  // The pointer sent to the write side leaves out a word that the reader
+  // still holds, so the write side sees it as read only once delivered. It
+  // keeps its value for the first two link edges of a read-side reset. A read just before a link reset then
   // reaches the write side ahead of the pointer's return to zero, so the
   // core can tell whether the last word of a frame left before the reset.
   logic                read_running;
@@ -149,6 +151,7 @@ module async_fifo #(
   logic                reset_edge_two;
   logic                read_gray_hold;
   logic [DEPTH_BITS:0] read_binary_after;
+  logic [DEPTH_BITS:0] read_released;
 
   always_ff @(posedge read_gated_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
@@ -175,6 +178,8 @@ module async_fifo #(
     end
   end
 
+  assign read_released = read_binary_after - (DEPTH_BITS + 1)'(read_held);
+
   logic read_gray_clk;
 
   clock_gate u_read_gray_gate (
@@ -185,7 +190,7 @@ module async_fifo #(
   );
 
   always_ff @(posedge read_gray_clk) begin
-    read_gray <= read_binary_after ^ (read_binary_after >> 1);
+    read_gray <= read_released ^ (read_released >> 1);
   end
 
   // --------------------------------------------------------------------------

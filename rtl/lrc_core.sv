@@ -551,6 +551,7 @@ module lrc_core #(
   logic [17:0] fifo_wdata;
   logic [4:0]  fifo_space;
   logic        fifo_read;
+  logic        fifo_read_held;
   logic [17:0] fifo_rdata;
   logic        fifo_empty;
 
@@ -595,6 +596,7 @@ module lrc_core #(
     .read_rst_n        (link_rst_sync_n),
     .read_clear        (core_reset_in_link),
     .read_enable       (fifo_read),
+    .read_held         (fifo_read_held),
     .read_data         (fifo_rdata),
     .read_empty        (fifo_empty),
     .read_busy         (fifo_read_busy)
@@ -612,6 +614,7 @@ module lrc_core #(
     .readout_data       (readout_data),
     .readout_valid      (readout_valid),
     .readout_clk        (readout_clk),
+    .word_held          (fifo_read_held),
     .busy               (readout_busy)
   );
 

@@ -376,8 +376,9 @@ module readout_drain (
   // last frame word still in the FIFO
   // --------------------------------------------------------------------------
   // A frame whose last word has been written is still cut by a link reset
-  // until the link has read that word. The word is read once no more words
-  // are left in the FIFO than were written after it.
+  // until the host has taken that word. The FIFO's read pointer counts a
+  // word only once taken, so the word is taken once no more words are left
+  // in the FIFO than were written after it.
   logic       tail_clk;
   logic       tail_pending;
   logic [4:0] words_after_tail;

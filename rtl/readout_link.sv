@@ -13,6 +13,7 @@ module readout_link (
   output logic [15:0] readout_data,
   output logic        readout_valid,
   output logic        readout_clk,
+  output logic        word_held,
   output logic        busy
 );
 
@@ -40,25 +41,41 @@ module readout_link (
   // never leave a gap inside the packet.
   assign header_send = (header_hold == 2'd1);
 
+  // next state
+  logic       valid_next;
+  logic [1:0] header_hold_next;
+
+  always_comb begin
+    valid_next       = 1'b0;
+    header_hold_next = 2'd0;
+    if (!core_reset_in_link) begin
+      valid_next = (send & ~first_word) | header_send;
+      if (send && first_word) begin
+        header_hold_next = 2'd3;
+      end else if (header_hold != 2'd0) begin
+        header_hold_next = header_hold - 2'd1;
+      end
+    end
+  end
+
+  // A popped word counts as read by the FIFO only once the host has taken
+  // it at the rising edge after its launch. Until then a link reset still
+  // cuts its packet.
+  assign word_held = valid_next | (header_hold_next != 2'd0);
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_packet     <= 1'b0;
       header_hold   <= 2'd0;
       readout_valid <= 1'b0;
-    end else if (core_reset_in_link) begin
-      in_packet     <= 1'b0;
-      header_hold   <= 2'd0;
-      readout_valid <= 1'b0;
     end else begin
-      if (send) begin
+      if (core_reset_in_link) begin
+        in_packet <= 1'b0;
+      end else if (send) begin
         in_packet <= ~last_word;
       end
-      if (send && first_word) begin
-        header_hold <= 2'd3;
-      end else if (header_hold != 2'd0) begin
-        header_hold <= header_hold - 2'd1;
-      end
-      readout_valid <= (send & ~first_word) | header_send;
+      header_hold   <= header_hold_next;
+      readout_valid <= valid_next;
     end
   end
 

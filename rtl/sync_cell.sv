@@ -10,8 +10,9 @@ module sync_cell (
 
   logic first;
 
-  // The first stage is a kit flop that nothing else maps to, so the flow can
-  // keep it untouched and the bench can swap in a late-resolving model.
+  // The first stage is a kit flop that nothing else maps to, so the
+  // floorplan check can find it by cell and the bench can swap in a
+  // late-resolving model.
   sg13g2_dfrbpq_2 u_first (
     .CLK     (clk),
     .D       (d),
