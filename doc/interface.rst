@@ -147,7 +147,8 @@ Address    Name            Access  Reset      Fields
 0x05       LASER           RW      0x0040     [0] strobe_enable, [7:4] strobe_width in cycles, below 2 acts
                                               as 2, above the shot period less 2 acts as the period less 2
 0x10+g     GROUP_CONFIG g  RW      0x0208     [4:0] window W, 0 acts as 1, above ``HISTORY_DEPTH`` (16) as
-                                              16. [10:8] threshold T, 0 and 1 act as 2, 7 as 6
+                                              16. [10:8] threshold T, 0 and 1 act as 2, 7 as 6. The reset value
+                                              is 0x0200 + ``HISTORY_DEPTH`` below a depth of 8
 0x20       STATUS          RO      0x0002     [0] running (a frame in progress), [1] clearing, [2] draining,
                                               [3] mbist_active, [15:8] frame number as in a register packet
 0x21       LOST_FRAMES     RO      0          frame packets cut by a link reset
@@ -172,7 +173,8 @@ The known addresses are 0x00 to 0x05, 0x10 to 0x15, 0x20 to 0x26, 0x28 to
 counted in BAD_COMMANDS. Writes to read-only registers are ignored and not
 counted. The clearing bit of STATUS is set from the core reset until the
 clear that follows it ends. The LASER fields apply from the next frame,
-except that clearing strobe_enable stops the strobe from the next shot on.
+except that clearing strobe_enable stops the strobe of every shot that
+starts after edge C+1 of the write.
 A pulse already started runs its full width, so that both phases of the
 strobe last at least two cycles.
 
@@ -215,16 +217,22 @@ register read and a hardware update             the read returns the value held 
                                                 edge C+4 is not seen
 counter increment and ``counters_clear``        the clear wins, and the increments of that cycle are lost
 pixel edge and ``ambient_clear``                the clear wins, and the edge of that cycle is not counted
-second read while one is outstanding            dropped and counted in BAD_COMMANDS. A read is outstanding from
-                                                the cycle it is accepted until the cycle in which its value
-                                                word is written toward the FIFO, that cycle included, so a read
-                                                sent after the previous response has arrived is always accepted
-register read during a frame packet             its response follows the end of the frame packet
+second read while one is outstanding            dropped, with no effect but its count in BAD_COMMANDS. A read is
+                                                outstanding from the cycle it is accepted until the cycle in
+                                                which its value word is written toward the FIFO, that cycle
+                                                included, so a read sent after the previous response has arrived
+                                                is always accepted
+register read during a frame packet             its response follows the end of that frame packet, or of the
+                                                next frame packet when that frame's drain starts before the
+                                                response is written
 ``drain_start`` and a new response in one       the frame packet goes first
 cycle
 ``drain_start`` during a register response      held, and the frame packet follows the response
 command during a drain                          accepted as at any other time
-command during a reset                          discarded, see section 7
+command during a reset                          discarded when it completes while ``core_rst_n`` or
+                                                ``link_rst_n`` is low. One that completes after ``core_rst_n``
+                                                rises, with its first nibble before the 8th ``link_clk`` edge
+                                                after it, may be executed or discarded
 setting changed mid-frame                       applied from the next frame. The header of each frame packet
                                                 carries the mask of that frame
 ``run`` written 0 mid-frame                     the frame runs all its shots and is drained

@@ -80,7 +80,9 @@ Pixel to converter start
 A pixel edge at time t is first sampled at edge E, the first ``core_clk``
 edge at or after t. The pipeline below gives every stage with no contention.
 The "late" column applies when the first synchronizer stage resolves late,
-which the testbench's model of that stage does at random.
+which the testbench's model of that stage does at random in about half of
+the cases when its input changed, or its reset was released, less than 1 ns
+before the sampling edge.
 
 =====================================  ===============  ==============  ============
 Stage                                  Edge or cycle    Late            Unit
@@ -138,11 +140,11 @@ last three cycles.
 A pointer P, reset to 0, sets the priority. Groups are visited in the order
 P, P+1, ... P+5 modulo 6. Each visited group with a candidate takes its own
 converter if free, else its other converter if free, else nothing. After a
-cycle with at least one grant, P becomes the last granted group plus one,
-modulo 6, and is otherwise unchanged. A group receives at most one grant per
-cycle and a converter at most one start per cycle. Because every conversion
-takes exactly four cycles, each group's histogram then receives at most one
-event per cycle.
+cycle with at least one grant, P becomes one past the last group granted in
+the visiting order, modulo 6, and is otherwise unchanged. A group receives
+at most one grant per cycle and a converter at most one start per cycle.
+Because every conversion takes exactly four cycles, each group's histogram
+then receives at most one event per cycle.
 
 Converters and the age check
 ----------------------------
@@ -168,9 +170,10 @@ must arrive at both of its converters' hit pins no later than at its
 synchronizer's first flop, and less than half a cycle (4.3 ns) earlier. The
 two hit paths of a pixel must also match within one fine-code step (136 ps)
 at the typical corner, so the hit nets of groups 0 and 5 are split at a point
-equally far from converters 0, 4 and 5 or balanced with delay cells. A
-hit-path skew script is to check both on the extracted layout. It is not yet
-written.
+equally far from converters 0, 4 and 5 or balanced with delay cells. The
+project check ``hit_skew`` (``make hit-skew-route``, which runs
+``scripts/hit_skew.tcl``) checks both on the routed chip, extracted at the
+slow, typical and fast corners.
 
 Event binner
 ------------
@@ -758,11 +761,13 @@ Synchronizers
 
 Every synchronizer is a ``sync_cell`` of two flops. Its first stage is the
 kit flop ``sg13g2_dfrbpq_2``, instantiated by name in the wrapper. Nothing
-else maps to that cell, since it is on the synthesis don't-use list, and the
-flow marks every instance of it dont_touch, so repair never resizes or
-replaces it. The scan step leaves it plain (section 4.2). The testbench
-compiles its own model of that cell, which resolves one cycle late at
-random, so that the late column of section 2.1 is exercised.
+else maps to that cell, since it is on the synthesis don't-use list. The
+floorplan and scan check (``scripts/check_floorplan.tcl``) finds every first
+stage by its instance name on the placed database (``make check-floorplan``)
+and on the routed database (``make check-floorplan-route``), and fails when
+one is not ``sg13g2_dfrbpq_2``. The scan step leaves it plain (section
+4.2). The testbench compiles its own model of that cell, which resolves one
+cycle late at random, so that the late column of section 2.1 is exercised.
 
 Resets
 ------
