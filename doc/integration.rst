@@ -326,7 +326,9 @@ Scan is left in the order below, so that no scan state can fire the laser.
    ``test_mode`` has fallen, then release them.
 
 The laser block clears only at the first ``core_clk`` edge at which both
-resets have been asserted with ``test_mode`` low and both are released.
+resets have been asserted with ``test_mode`` low, both are released and no
+strobe pulse is under way, so the first pulse on the pin starts at a shot
+with its full width.
 Leaving scan with either reset released keeps the strobe blocked until both
 have been applied.
 

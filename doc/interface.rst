@@ -174,7 +174,8 @@ counted in BAD_COMMANDS. Writes to read-only registers are ignored and not
 counted. The clearing bit of STATUS is set from the core reset until the
 clear that follows it ends. The LASER fields apply from the next frame,
 except that clearing strobe_enable stops the strobe of every shot that
-starts after edge C+1 of the write.
+starts after edge C+1 of the write, and for the rest of that frame. Setting
+strobe_enable again applies from the next frame.
 A pulse already started runs its full width, so that both phases of the
 strobe last at least two cycles.
 
@@ -182,7 +183,7 @@ The counters at 0x21 to 0x26 saturate at 0xFFFF. ``counters_clear`` sets
 DROP_AGE, DROP_RANGE, DROP_BUSY and EVENTS to 0, and only the core reset
 clears LOST_FRAMES and BAD_COMMANDS. LOST_FRAMES counts every frame packet
 cut by a link reset, both a frame being drained and a finished frame whose
-last word is still in the FIFO, so one reset can add 2. A packet cut by a
+last word the host has not captured, so one reset can add 2. A packet cut by a
 core reset is not counted, since the core reset clears the counter. An event
 that fails the age check is counted in DROP_AGE alone.
 
@@ -273,9 +274,9 @@ Reset             Effect
                   reset state, and ``readout_valid`` goes low. ``readout_clk`` keeps running. The core sees
                   the reset through its synchronizer. It ends the frame packet in progress, reads and clears
                   the rest of the bank without writing the FIFO, counts the frame in LOST_FRAMES together
-                  with a finished frame whose last word is still in the FIFO, and cancels every register
-                  read accepted but not fully answered. Every frame packet that starts while the core sees
-                  the link in reset is discarded whole and counted. Shots and accumulation go on.
+                  with a finished frame whose last word the host has not captured, and cancels every
+                  register read accepted but not fully answered. Every frame packet that starts while the
+                  core sees the link in reset is discarded whole and counted. Shots and accumulation go on.
 ``trst_n``        The TAP returns to Test-Logic-Reset with IDCODE selected, and an MBIST request pulse in
                   progress is cut short and may be missed. A run in progress goes on, and the core is not
                   affected.

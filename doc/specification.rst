@@ -257,7 +257,9 @@ next shot, so both phases last at least two core cycles.
 Every setting (``SHOT_PERIOD``, ``FRAME_SHOTS``, ``LASER``, ``GROUP_ENABLE``
 and each ``GROUP_CONFIG``) is taken from its register in the cycle before the
 frame's first shot starts, so a frame runs with one setting throughout. The
-one exception is a disable of the strobe, which takes effect at the next shot.
+one exception is a disable of the strobe, which takes effect at the next shot
+and holds for the rest of the frame. An enable written within a frame applies
+from the next frame.
 A started frame always runs all its shots and is drained, and ``run`` is looked
 at only for the next frame.
 
@@ -315,9 +317,12 @@ and a response whose header has been written finishes first, with the
 ``drain_start`` held until then. A reset of either side of the readout
 crossing ends the packet in progress on both sides, and the interface
 description gives what the host then sees. A link reset also cuts a finished
-frame whose last word the core still sees in the FIFO. The read pointer seen
-by the core keeps its value for two link edges into a link reset, so a last
-word read just before the reset counts as delivered.
+frame whose last word the host has not yet captured. The read pointer that
+the core sees counts a word only after the ``link_clk`` edge at which the
+host captures it, so a header held by ``readout_link`` or a word on the pins
+still belongs to the FIFO. That pointer keeps its value for two link edges
+into a link reset, so the core judges every packet by the words the host
+captured before the reset.
 
 Group enable and parking
 ------------------------
@@ -794,7 +799,9 @@ been asserted while ``test_mode`` was low, and ``test_mode`` clears both.
 The link flag takes the ``link_rst_n`` pin through a ``sync_cell`` of its
 own, because the crossing's view of the link reset is also asserted by every
 core reset. The block is released at the first ``core_clk`` edge at which
-both flags are set and neither reset is in effect. A scan load can leave
+both flags are set, neither reset is in effect and the strobe flop is low, so
+the first pulse after the release starts at a shot and runs its full width.
+A scan load can leave
 ``command_link`` holding a complete or partial write to the LASER register,
 and only a link reset clears the parser, which is why both resets are
 required.
@@ -854,9 +861,14 @@ clock's edge at its own pad pin. The constraints name the clock alone and
 add no mean arrival of the clock tree. The budgets are given with the ports
 in the interface description. Pixel and reset inputs have no clock, and each
 has a written maximum delay of 8.0 ns from its pad and no hold check. The
-``laser_strobe`` output has a two-cycle setup path, which holds because both
-phases of the strobe last at least two core cycles (section 3.1), as a
-testbench assertion checks on every pulse. The output pads' Liberty
+``laser_strobe`` output has a two-cycle setup path. It holds for the path
+from the strobe flop because both phases of the strobe last at least two
+core cycles (section 3.1), as a testbench assertion checks on every pulse.
+It holds for the path from the laser block because the block clears only
+while the strobe flop is low (section 4.7), so its edge never reaches the pin,
+as the extra bench's laser-block run asserts at every ``core_clk`` edge.
+Test mode sets the block asynchronously and is held low in the modes that
+use this path. The output pads' Liberty
 capacitance limits (2.1 pF at 16 mA, 2.6 pF at 30 mA) lie below the board
 loads, while their delay tables reach 15 pF and 30 pF, and the sign-off
 configuration records this as the reason for those pins.
