@@ -209,6 +209,53 @@ proc repair_clock_drivers {} {
 }
 
 # ----------------------------------------------------------------------------
+# SRAM input slew
+# ----------------------------------------------------------------------------
+# A weak gate behind a slow net can hold an SRAM pin over the view's slew
+# limit where repair_design finds nothing to resize. The SRAM pins of such
+# a net get a buffer of their own, halfway between the driver and the pins.
+proc buffer_slow_sram_inputs {round} {
+  sta::find_delays
+  set dbu  [$::block getDbUnitsPerMicron]
+  set slow [dict create]
+  foreach inst [$::block getInsts] {
+    if {![string match $::env(ECO_SRAM_MASTERS) [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} {
+        continue
+      }
+      set pin [sta_pin $iterm]
+      if {$pin eq "" || [get_property $pin is_clock]} {
+        continue
+      }
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $::env(ECO_SRAM_SLEW)} {
+        dict lappend slow [$net getName] $iterm
+      }
+    }
+  }
+
+  set count 0
+  dict for {name iterms} $slow {
+    set net    [$::block findNet $name]
+    set points {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      lappend points [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+    lassign [[net_driver $net] getAvgXY] found x y
+    set driver [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set buffer_name [format "sram_input_%s_%d" $round [incr count]]
+    buffer_loads $net $iterms $::env(ECO_SRAM_BUFFER) $buffer_name [centroid [list $driver [centroid $points]]]
+    utl::info FLW 121 "$name: [llength $iterms] SRAM pins over $::env(ECO_SRAM_SLEW) ns behind $buffer_name"
+  }
+  return $count
+}
+
+# ----------------------------------------------------------------------------
 # cells and connections before a change
 # ----------------------------------------------------------------------------
 proc cell_state {} {
@@ -385,6 +432,7 @@ begin_changes
 # every round but the clock round, on the extracted parasitics.
 if {$mode eq "func"} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  buffer_slow_sram_inputs $round
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 }
 if {$mode eq "clock"} {

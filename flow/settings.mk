@@ -269,6 +269,13 @@ ECO_CLOCK_SLEW          ?= 0.11
 ECO_CLOCK_BUFFERS       ?= sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 ECO_CLOCK_SPLIT_BUFFER  ?= sg13g2_buf_8
 
+# The SRAM view limits its inputs to 0.5952 ns of slew at slow. repair_design
+# leaves a pin over that where the slew comes from its driver's input, so
+# the functional rounds buffer every SRAM input over ECO_SRAM_SLEW.
+ECO_SRAM_MASTERS        ?= RM_IHPSG13_*
+ECO_SRAM_SLEW           ?= 0.45
+ECO_SRAM_BUFFER         ?= sg13g2_buf_2
+
 # Rounds: clock (typical), func twice, scan at both corners and at fast
 # alone, then func and scan at fast once more on the extraction that the
 # scan rounds left. Each round that routes nets ends with a clock round on
