@@ -9,6 +9,7 @@ source flow/lib/repair.tcl
 source flow/parasitics.tcl
 source scripts/clock_skew.tcl
 source flow/lib/clock_trunk.tcl
+source flow/hit_paths.tcl
 
 set mode   $::env(ECO_MODE)
 set source $::env(ECO_FROM)
@@ -209,6 +210,52 @@ proc repair_clock_drivers {} {
 }
 
 # ----------------------------------------------------------------------------
+# converter clocks
+# ----------------------------------------------------------------------------
+# hit_skew.tcl counts each hit arrival from its converter's own clock, and
+# the two converters of a pixel must agree within 0.136 ns at typical. The
+# tree stage matches the converter clocks on its placement estimate, which
+# routing can undo: converter 5 of the chip of commit 72d3f9f was clocked
+# 0.15 ns after the others at typical on its extraction, while the tree
+# stage had matched all six within 0.04 ns at slow. So the clock round
+# gives each converter clocked more than ECO_CONVERTER_CLOCK_MATCH before
+# the latest one another buffer on its clock pin, a pass at a time.
+proc converter_clock_pins {} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(TDC_MASTER)} {
+      lappend found [$inst findITerm clk]
+    }
+  }
+  return $found
+}
+
+proc early_converter_clocks {} {
+  set times {}
+  foreach iterm [converter_clock_pins] {
+    lappend times $iterm [hit_rise_arrival $iterm $::corners]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $times]]
+  set ::converter_clock_spread [expr {$latest - [tcl::mathfunc::min {*}[dict values $times]]}]
+  return [dict keys [dict filter $times script {iterm time} {
+    expr {$latest - $time > $::env(ECO_CONVERTER_CLOCK_MATCH)}
+  }]]
+}
+
+proc match_converter_clocks {round} {
+  set count 0
+  foreach iterm [early_converter_clocks] {
+    set name [format "converter_clock_%s_%d" [string map {" " _} $round] [incr ::converter_clock_buffers]]
+    insert_buffer -buffer_cell $::env(HIT_TREE_CLOCK_BUFFER) -net [[$iterm getNet] getName] \
+      -load_pins [list [sta_pin $iterm]] -location [hit_pin_location $iterm] \
+      -buffer_name $name -net_name ${name}_net
+    incr count
+  }
+  utl::info FLW 122 "$round: $count converter clocks delayed, spread [format %.3f $::converter_clock_spread] ns before"
+  return $count
+}
+
+# ----------------------------------------------------------------------------
 # SRAM input slew
 # ----------------------------------------------------------------------------
 # A weak gate behind a slow net can hold an SRAM pin over the view's slew
@@ -249,7 +296,8 @@ proc buffer_slow_sram_inputs {round} {
     lassign [[net_driver $net] getAvgXY] found x y
     set driver [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     set buffer_name [format "sram_input_%s_%d" $round [incr count]]
-    buffer_loads $net $iterms $::env(ECO_SRAM_BUFFER) $buffer_name [centroid [list $driver [centroid $points]]]
+    insert_buffer -buffer_cell $::env(ECO_SRAM_BUFFER) -net $name -load_pins [lmap iterm $iterms {sta_pin $iterm}] \
+      -location [centroid [list $driver [centroid $points]]] -buffer_name $buffer_name -net_name ${buffer_name}_net
     utl::info FLW 121 "$name: [llength $iterms] SRAM pins over $::env(ECO_SRAM_SLEW) ns behind $buffer_name"
   }
   return $count
@@ -422,8 +470,10 @@ if {[llength $forwarded_ports] > 0 && [llength $corners] > 1} {
 write_figures $figures $round "before repair" $corners clock_figures
 
 # A clock round that writes back to the database that it read stops where
-# no clock pin is over the target.
-if {$mode eq "clock" && $source eq $target && [llength [slow_clock_pins]] == 0} {
+# no clock pin is over the target and the converter clocks match.
+set converter_clock_buffers 0
+if {$mode eq "clock" && $source eq $target && [llength [slow_clock_pins]] == 0 &&
+    [llength [early_converter_clocks]] == 0} {
   exit
 }
 begin_changes
@@ -437,6 +487,7 @@ if {$mode eq "func"} {
 }
 if {$mode eq "clock"} {
   repair_clock_drivers
+  match_converter_clocks $round
 }
 
 # Hold buffers keep the setup margin, since routing them again moves setup
@@ -462,10 +513,11 @@ write_figures $figures $round "after repair" $corners clock_figures
 if {$mode eq "clock"} {
   set clock_passes 3
   set passes 0
-  for {set pass 1} {$pass <= $clock_passes && [llength [slow_clock_pins]] > 0} {incr pass} {
+  for {set pass 1} {$pass <= $clock_passes &&
+                    ([llength [slow_clock_pins]] > 0 || [llength [early_converter_clocks]] > 0)} {incr pass} {
     incr passes
     begin_changes
-    set changes [repair_clock_drivers]
+    set changes [expr {[repair_clock_drivers] + [match_converter_clocks "$round pass $pass"]}]
     route_changes "$round clock pass $pass"
     write_figures $figures $round "after clock pass $pass" $corners clock_figures
     if {$changes == 0} {
@@ -475,6 +527,10 @@ if {$mode eq "clock"} {
   set slow_pins [slow_clock_pins]
   if {[llength $slow_pins] > 0} {
     utl::warn FLW 96 "$round round: [llength $slow_pins] clock pins over $::env(ECO_CLOCK_SLEW) ns after $passes passes, the worst [format %.3f $clock_worst_slew] ns"
+  }
+  set early [early_converter_clocks]
+  if {[llength $early] > 0} {
+    utl::warn FLW 123 "$round round: [llength $early] converter clocks still more than $::env(ECO_CONVERTER_CLOCK_MATCH) ns early, spread [format %.3f $converter_clock_spread] ns"
   }
 } elseif {$rerouted > 0} {
   exec env ECO_MODE=clock ECO_CORNER=typ ECO_ROUND=${round}_clock ECO_SDC=$::env(FUNC_SDC) \

@@ -269,6 +269,12 @@ ECO_CLOCK_SLEW          ?= 0.11
 ECO_CLOCK_BUFFERS       ?= sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 ECO_CLOCK_SPLIT_BUFFER  ?= sg13g2_buf_8
 
+# The clock round also brings the six converter clocks within
+# ECO_CONVERTER_CLOCK_MATCH of the latest at typical, with
+# HIT_TREE_CLOCK_BUFFER cells on the early clock pins. One cell adds about
+# 0.06 ns there, so a closer match would overshoot and delay the others.
+ECO_CONVERTER_CLOCK_MATCH ?= 0.06
+
 # The SRAM view limits its inputs to 0.5952 ns of slew at slow. repair_design
 # leaves a pin over that where the slew comes from its driver's input, so
 # the functional rounds buffer every SRAM input over ECO_SRAM_SLEW.
