@@ -1864,6 +1864,71 @@ module erding_lrc_extra_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // strobe enable cleared and set again within a frame
+  // --------------------------------------------------------------------------
+  // write whose edge C+1 lies from `earliest` to `latest`
+  task automatic write_between(logic [7:0] addr, logic [15:0] data, longint earliest, longint latest);
+    logic [3:0] nibbles[$];
+    longint     complete;
+    longint     effect;
+    complete = plan_complete(earliest - 1, 8);
+    effect   = command_cycle(complete) + 1;
+    expect_true($sformatf("write of 0x%04h to 0x%02h at edge %0d, planned from %0d to %0d", data, addr, effect, earliest, latest),
+                effect >= earliest && effect <= latest);
+    nibbles.delete();
+    encode_write(addr, data, nibbles);
+    send_nibbles_at(nibbles, complete);
+  endtask
+
+  // Frame A clears strobe_enable between its shots 1 and 2 and sets it again
+  // between shots 2 and 3. Frame B clears and sets it between its shots 0
+  // and 1, and frame C runs with the enable set during B. A clear stops every
+  // shot after its edge C+1, and a set waits for the next frame.
+  task automatic run_strobe_reenable();
+    localparam int PERIOD = 40;
+    localparam int SHOTS  = 8;
+    localparam int WIDTH  = 3;
+    localparam int FRAME  = (SHOTS - 1) * PERIOD + FRAME_GUARD;
+    logic [3:0]  nibbles[$];
+    longint      complete;
+    longint      a;
+    longint      b;
+    longint      c;
+    longint      shots[$];
+    logic [15:0] values [4] = '{16'h0030, 16'h0031, 16'h0030, 16'h0031};
+    longint      earliest [4];
+    longint      latest [4];
+    write_register(REG_GROUP_ENABLE, 16'h0000);
+    write_register(REG_SHOT_PERIOD, 16'(PERIOD));
+    write_register(REG_FRAME_SHOTS, 16'(SHOTS));
+    write_register(REG_LASER, 16'h0031);
+
+    // frame A from idle
+    complete = plan_complete(0, 8);
+    nibbles.delete();
+    encode_write(REG_CONTROL, 16'h0001, nibbles);
+    send_nibbles_at(nibbles, complete);
+    a = command_cycle(complete) + 2;
+    b = a + FRAME;
+    c = b + FRAME;
+
+    // LASER writes of frames A and B, each taking effect between two shots
+    earliest = '{a + PERIOD + 25, a + 2 * PERIOD + 22, b + 8, b + 26};
+    latest   = '{a + 2 * PERIOD - 1, a + 3 * PERIOD - 1, b + 16, b + PERIOD - 1};
+    for (int i = 0; i < 4; i++) write_between(REG_LASER, values[i], earliest[i], latest[i]);
+
+    // frame C, the last
+    wait_edge(c + 2);
+    write_register(REG_CONTROL, 16'h0000);
+    shots = {a, a + PERIOD, b};
+    for (int i = 0; i < SHOTS; i++) shots.push_back(c + i * PERIOD);
+    wait_edge(c + FRAME + PERIOD);
+    check_shots("with strobe_enable cleared and set again", 0, shots, WIDTH);
+    wait_frames(3, 10_000);
+    for (int i = 0; i < 3; i++) check_frame(i, i, 6'h00, 6'h00, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
   // main
   // --------------------------------------------------------------------------
   initial begin : main
@@ -1897,18 +1962,19 @@ module erding_lrc_extra_tb;
     $display("run %s seed %0d core period %0d ps", test_name, seed, period_ps);
 
     case (test_name)
-      "ambient":     run_ambient();
-      "first_cycle": run_first_cycle();
-      "frame_flags": run_frame_flags();
-      "frame_timer": run_frame_timer();
-      "gate_idle":   run_gate_idle();
-      "idle":        run_idle();
-      "meet":        run_meet();
-      "resets":      run_resets();
-      "shots":       run_shots();
-      "mbist":       run_mbist();
-      "test_mode":   run_test_mode();
-      default:       fail({"unknown run ", test_name});
+      "ambient":         run_ambient();
+      "first_cycle":     run_first_cycle();
+      "frame_flags":     run_frame_flags();
+      "frame_timer":     run_frame_timer();
+      "gate_idle":       run_gate_idle();
+      "idle":            run_idle();
+      "meet":            run_meet();
+      "resets":          run_resets();
+      "shots":           run_shots();
+      "strobe_reenable": run_strobe_reenable();
+      "mbist":           run_mbist();
+      "test_mode":       run_test_mode();
+      default:           fail({"unknown run ", test_name});
     endcase
 
     $display("checks %0d errors %0d", checks, errors);
