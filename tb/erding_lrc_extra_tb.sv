@@ -322,6 +322,7 @@ module erding_lrc_extra_tb;
     logic [15:0] words[$];
     int          length;
     int          order;
+    longint      end_ps;
   endclass
 
   readout_packet current;
@@ -358,7 +359,8 @@ module erding_lrc_extra_tb;
         current.words.push_back(readout_data);
       end
       if (current != null && current.words.size() + 1 == current.length) begin
-        current.order = packet_sequence++;
+        current.order  = packet_sequence++;
+        current.end_ps = now_ps();
         if (current.header[15:14] == PACKET_REGISTER) begin
           register_header   = current.header;
           register_value    = current.words[0];
@@ -374,6 +376,20 @@ module erding_lrc_extra_tb;
       current = null;
     end else begin
       fail("readout_valid unknown");
+    end
+  end
+
+  // The host captures a word at the rising edge of readout_clk after the
+  // falling edge at which it is decoded here. A link reset between the two
+  // lowers readout_valid first, so that frame packet never reaches the host.
+  longint readout_rise_ps = 0;
+
+  always @(posedge readout_clk) readout_rise_ps = now_ps();
+
+  always @(negedge link_rst_n) begin
+    if (monitors_on && frames.size() > 0 && frames[$].end_ps > readout_rise_ps) begin
+      $display("at %0.3f ns the link reset cut frame packet 0x%04h before the host captured its last word", real'(now_ps()) / 1000.0, frames[$].header);
+      void'(frames.pop_back());
     end
   end
 
@@ -1929,6 +1945,54 @@ module erding_lrc_extra_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // link resets across packets of a header alone
+  // --------------------------------------------------------------------------
+  // Frames of one shot and no group follow every 144 cycles, each drained as
+  // a header alone. A link reset falls 7.5 to 14.5 link cycles after each
+  // swap, while the header waits in the FIFO or in readout_link, is on the
+  // pins or has been captured. LOST_FRAMES must count every frame whose
+  // header the host did not capture.
+  task automatic run_header_cut();
+    localparam int RESETS = 15;
+    longint      swap;
+    longint      limit;
+    int          total;
+    int          number;
+    int          skipped;
+    logic [15:0] value;
+    bit          ok;
+    configure_short_frames(6'h00);
+    write_register(REG_CONTROL, 16'h0001);
+    for (int i = 0; i < RESETS; i++) begin
+      wait_strobe(i + 1, 2 * FRAME_GUARD, swap);
+      wait_ps(edge_time(swap) + 75_000 + i * 5_000 - now_ps());
+      link_rst_n = 1'b0;
+      wait_ps(LINK_RESET_PS);
+      release_link();
+    end
+    wait_first_command();
+    write_register(REG_CONTROL, 16'h0000);
+    core_cycles(3 * FRAME_GUARD);
+
+    // every frame ends with a header, captured or cut
+    total = strobe_rises.size();
+    limit = now_ps() + 20_000_000;
+    while ((frames.size() == 0 || frames[$].header[13:6] != 8'(total - 1)) && now_ps() < limit) @(posedge link_clk);
+    number = -1;
+    foreach (frames[i]) begin
+      expect_equal($sformatf("type and mask of frame packet %0d", i), {frames[i].header[15:14], frames[i].header[5:0]}, {PACKET_FRAME, 6'h00});
+      expect_true($sformatf("frame number %0d after %0d", frames[i].header[13:6], number), int'(frames[i].header[13:6]) > number);
+      number = frames[i].header[13:6];
+    end
+    expect_equal("number of the last frame", number, total - 1);
+    skipped = total - frames.size();
+    $display("header_cut: %0d frames, %0d headers captured, %0d frame numbers skipped", total, frames.size(), skipped);
+    read_register(REG_LOST_FRAMES, value, ok);
+    expect_true("LOST_FRAMES answered", ok);
+    if (ok) expect_equal("LOST_FRAMES against the frame numbers skipped", value, skipped);
+  endtask
+
+  // --------------------------------------------------------------------------
   // main
   // --------------------------------------------------------------------------
   initial begin : main
@@ -1967,6 +2031,7 @@ module erding_lrc_extra_tb;
       "frame_flags":     run_frame_flags();
       "frame_timer":     run_frame_timer();
       "gate_idle":       run_gate_idle();
+      "header_cut":      run_header_cut();
       "idle":            run_idle();
       "meet":            run_meet();
       "resets":          run_resets();
