@@ -66,7 +66,7 @@ top       = "erding_lrc_extra_tb"
 files     = ["model/lrc_model_pkg.sv", "tb/erding_lrc_extra_tb.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=first_cycle", "+test=idle", "+test=meet", "+test=resets", "+test=mbist", "+test=test_mode", "+test=shots", "+test=frame_timer", "+test=frame_flags",
-             "+test=strobe_reenable", "+test=header_cut"]
+             "+test=strobe_reenable", "+test=header_cut", "+test=laser_release"]
 
 # ----------------------------------------------------------------------------
 # corners, with the pad ring's Liberty

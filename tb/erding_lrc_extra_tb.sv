@@ -1993,6 +1993,199 @@ module erding_lrc_extra_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // laser block against the strobe register
+  // --------------------------------------------------------------------------
+  // The path from laser_blocked to the pin shares the strobe's two-cycle
+  // exception, which holds because the block changes on core_clk only while
+  // the strobe register is low. Both are read through the hierarchy, which
+  // the sign-off mutant build flattens, so this check is built with
+  // LRC_GATE_PROBE alone.
+  int block_changes        = 0;
+  int block_changes_strobe = 0;
+
+`ifdef LRC_GATE_PROBE
+  logic block_before;
+  logic strobe_before;
+  bit   block_set_by_test_mode;
+
+  always @(posedge test_mode) block_set_by_test_mode = 1;
+
+  always @(posedge core_clk) begin
+    block_before           = dut.u_core.u_frame_controller.laser_blocked;
+    strobe_before          = dut.u_core.u_frame_controller.strobe;
+    block_set_by_test_mode = test_mode;
+  end
+
+  always @(negedge core_clk) begin
+    if (monitors_on && !block_set_by_test_mode && dut.u_core.u_frame_controller.laser_blocked !== block_before) begin
+      block_changes++;
+      checks++;
+      if (strobe_before !== 1'b0) begin
+        block_changes_strobe++;
+        fail($sformatf("laser_blocked changed at edge %0d with the strobe register high", core_edge));
+      end
+    end
+  end
+`endif
+
+  // --------------------------------------------------------------------------
+  // laser block released while shots run
+  // --------------------------------------------------------------------------
+  localparam int RELEASE_PERIOD = 17;
+  localparam int RELEASE_SHOTS  = 8;
+
+  // how the block is released after test mode
+  localparam int RELEASE_BY_LINK = 0;
+  localparam int RELEASE_BY_CORE = 1;
+  localparam int RELEASE_BY_BOTH = 2;
+
+  typedef struct {
+    int          order;
+    logic [15:0] laser;
+    int          phase;
+    longint      offset;
+  } release_case_t;
+
+  // Test mode is left with either reset or both. It rises away from the
+  // falling edge at which the strobe monitor looks, since a pulse may be on.
+  task automatic scan_exit(bit core, bit link);
+    @(negedge core_clk);
+    wait_ps(period_ps / 4);
+    readout_ignored = 1;
+    test_mode       = 1'b1;
+    core_cycles(4);
+    if (core) core_rst_n = 1'b0;
+    if (link) link_rst_n = 1'b0;
+    wait_ps(20_000);
+    test_mode = 1'b0;
+    wait_ps(CORE_RESET_PS + 5000);
+    @(negedge core_clk);
+    if (core) release_core();
+    @(negedge link_clk);
+    if (link) release_link();
+    link_cycles(2);
+    readout_ignored = 0;
+    wait_first_command();
+    if (core) wait_clear();
+  endtask
+
+  // a frame of many shots from idle, first shot at edge `first`
+  task automatic start_shots(logic [15:0] laser, output longint first);
+    logic [3:0] nibbles[$];
+    longint     complete;
+    write_register(REG_GROUP_ENABLE, 16'h0000);
+    write_register(REG_SHOT_PERIOD, 16'(RELEASE_PERIOD));
+    write_register(REG_FRAME_SHOTS, 16'd60000);
+    write_register(REG_LASER, laser);
+    complete = plan_complete(0, 8);
+    nibbles.delete();
+    encode_write(REG_CONTROL, 16'h0001, nibbles);
+    send_nibbles_at(nibbles, complete);
+    first = command_cycle(complete) + 2;
+  endtask
+
+  // `phase` cycles and `offset` ps into the third shot from now
+  function automatic longint shot_phase_ps(longint first, int phase, longint offset);
+    return edge_time(first + ((core_edge - first) / RELEASE_PERIOD + 3) * RELEASE_PERIOD + phase) + offset;
+  endfunction
+
+  // Every pulse from rise `rises` on starts at a shot start and runs its full
+  // width, and the first comes within two shots of edge `release_edge`.
+  task automatic expect_full_pulses(string when, longint first, int rises, longint release_edge, int width);
+    longint shot;
+    longint last;
+    longint shots[$];
+    last = first + ((release_edge - first) / RELEASE_PERIOD + 3 + RELEASE_SHOTS) * RELEASE_PERIOD - 1;
+    wait_edge(last);
+    if (strobe_rises.size() == rises) begin
+      fail({"no strobe pulse ", when});
+      return;
+    end
+    if (rises < strobe_falls.size()) begin
+      $display("first pulse %s: %0d cycles into a shot, %0d cycles long", when, (strobe_rises[rises] - first) % RELEASE_PERIOD,
+               strobe_falls[rises] - strobe_rises[rises]);
+    end
+    expect_true($sformatf("first pulse %s at edge %0d, within two shots of edge %0d", when, strobe_rises[rises], release_edge),
+                strobe_rises[rises] <= release_edge + 2 * RELEASE_PERIOD);
+    shot = first + (strobe_rises[rises] - first + RELEASE_PERIOD - 1) / RELEASE_PERIOD * RELEASE_PERIOD;
+    for (longint s = shot; s < last; s += RELEASE_PERIOD) shots.push_back(s);
+    check_shots(when, rises, shots, width);
+  endtask
+
+  // Test mode is left with one reset alone, so the block holds while shots
+  // run, and the other reset alone then falls at a phase of a shot. A link
+  // reset leaves the shots running. A core reset stops them, so it needs the
+  // shots of the case before, and the next frame is started after its clear.
+  task automatic release_laser(release_case_t c);
+    string  names [3] = '{"link reset", "core reset", "scan exit with both resets"};
+    string  when;
+    longint first;
+    longint release_edge;
+    int     rises;
+    when = $sformatf("after a %s %0d cycles and %0d ps into a shot, width %0d", names[c.order], c.phase, c.offset, c.laser[7:4]);
+    if (c.order == RELEASE_BY_CORE) wait_strobe(strobe_rises.size(), 2 * RELEASE_PERIOD, first);
+    scan_exit(c.order != RELEASE_BY_CORE, c.order != RELEASE_BY_LINK);
+    if (c.order == RELEASE_BY_CORE) begin
+      rises = strobe_rises.size();
+      wait_ps(shot_phase_ps(first, c.phase, c.offset) - now_ps());
+      expect_equal({"strobe pulses blocked before the ", when}, strobe_rises.size(), rises);
+      core_rst_n = 1'b0;
+      wait_ps(CORE_RESET_PS);
+      release_core();
+      wait_first_command();
+      wait_clear();
+    end
+    start_shots(c.laser, first);
+    rises        = strobe_rises.size();
+    release_edge = first;
+    if (c.order == RELEASE_BY_LINK) begin
+      wait_ps(shot_phase_ps(first, c.phase, c.offset) - now_ps());
+      expect_equal({"strobe pulses blocked before the ", when}, strobe_rises.size(), rises);
+      link_rst_n = 1'b0;
+      wait_ps(LINK_RESET_PS);
+      release_link();
+      release_edge = core_edge;
+    end
+    expect_full_pulses(when, first, rises, release_edge, effective_strobe_width(c.laser[7:4], RELEASE_PERIOD));
+  endtask
+
+  // The short list runs in the extra bench. The sweep, with the block
+  // checked against the strobe register, needs the probe build.
+  task automatic run_laser_release(bit sweep);
+    release_case_t cases[$];
+    int            changes;
+    if (sweep) begin
+`ifndef LRC_GATE_PROBE
+      fail("run laser_block needs a build with LRC_GATE_PROBE");
+      return;
+`endif
+      for (int phase = 0; phase < RELEASE_PERIOD; phase++) cases.push_back('{RELEASE_BY_LINK, 16'h00F1, phase, 1500 + 400 * phase});
+      for (int phase = 6; phase < 12; phase++) cases.push_back('{RELEASE_BY_LINK, 16'h0031, phase, 1500 + 400 * phase});
+      for (int phase = 0; phase < RELEASE_PERIOD; phase += 8) cases.push_back('{RELEASE_BY_CORE, 16'h00F1, phase, 2000});
+      cases.push_back('{RELEASE_BY_BOTH, 16'h00F1, 0, 0});
+    end else begin
+      cases = '{'{RELEASE_BY_LINK, 16'h00F1, 0, 1500},
+                '{RELEASE_BY_LINK, 16'h00F1, 4, 3100},
+                '{RELEASE_BY_LINK, 16'h00F1, 12, 6300},
+                '{RELEASE_BY_LINK, 16'h0031, 8, 4700},
+                '{RELEASE_BY_LINK, 16'h0031, 9, 5100},
+                '{RELEASE_BY_LINK, 16'h0031, 10, 5500}};
+    end
+    foreach (cases[i]) begin
+      changes = block_changes;
+      release_laser(cases[i]);
+`ifdef LRC_GATE_PROBE
+      expect_equal($sformatf("laser block changes in release case %0d", i), block_changes - changes, 1);
+`endif
+    end
+`ifdef LRC_GATE_PROBE
+    $display("laser block: %0d releases, %0d changes of the block, %0d of them with the strobe register high", cases.size(),
+             block_changes, block_changes_strobe);
+`endif
+    check_register(REG_BAD_COMMANDS, 16'd0, "after the laser releases");
+  endtask
+
+  // --------------------------------------------------------------------------
   // main
   // --------------------------------------------------------------------------
   initial begin : main
@@ -2039,6 +2232,7 @@ module erding_lrc_extra_tb;
       "strobe_reenable": run_strobe_reenable();
       "mbist":           run_mbist();
       "test_mode":       run_test_mode();
+      "laser_block", "laser_release": run_laser_release(test_name == "laser_block");
       default:           fail({"unknown run ", test_name});
     endcase
 
