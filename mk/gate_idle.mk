@@ -1,5 +1,5 @@
 # ============================================================================
-# gate_idle.mk : root gate activity at idle, a directed RTL run
+# gate_idle.mk : root gate activity and laser block, directed RTL runs
 # ============================================================================
 
 # The run counts the edges at the root gate outputs through the design's
@@ -12,7 +12,7 @@ GATE_IDLE_BENCH   := $(GATE_IDLE_DIR)/obj/bench
 GATE_IDLE_THREADS := 4
 GATE_RTL_FILES    := $(patsubst rtl/%,$(GATE_RTL_DIR)/%,$(RTL_FILES))
 
-.PHONY: gate-idle
+.PHONY: gate-idle laser-block
 
 # ----------------------------------------------------------------------------
 # build
@@ -43,4 +43,18 @@ gate-idle: $(GATE_IDLE_BENCH)
 	  echo "gate-idle PASS"; \
 	else \
 	  echo "gate-idle FAIL, see $(GATE_IDLE_DIR)/gate_idle.log"; exit 1; \
+	fi
+
+# The laser block run checks the block flop against the strobe register
+# through the hierarchy, on the same build.
+laser-block: $(GATE_IDLE_BENCH)
+	@start=$$(date +%s); \
+	$(GATE_IDLE_BENCH) +test=laser_block +period_ns=$(AMBIENT_PERIOD) > $(GATE_IDLE_DIR)/laser_block.log 2>&1; \
+	status=$$?; \
+	grep -E '^(run|checks|ERROR)' $(GATE_IDLE_DIR)/laser_block.log | head -40; \
+	echo "run time $$(( $$(date +%s) - start )) s"; \
+	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(GATE_IDLE_DIR)/laser_block.log && ! grep -q '^BENCH FAIL' $(GATE_IDLE_DIR)/laser_block.log; then \
+	  echo "laser-block PASS"; \
+	else \
+	  echo "laser-block FAIL, see $(GATE_IDLE_DIR)/laser_block.log"; exit 1; \
 	fi

@@ -16,6 +16,7 @@ PROJECT_CHECKS ?= scan_shift=scan-shift \
                   hit_skew=hit-skew-route \
                   power_loads=power-loads \
                   gate_mbist=gate-mbist \
+                  laser_block=laser-block \
                   views=check-views
 
 .PHONY: signoff signoff-run project-checks four-state-final clock-gating-final hit-skew-route

@@ -36,6 +36,9 @@ step ambient make ambient-saturation
 # root gate activity at idle, counted through the RTL hierarchy
 step gate_idle make gate-idle
 
+# laser block against the strobe register, through the RTL hierarchy
+step laser_block make laser-block
+
 # flow through global placement, with its own stops
 step flow make ci-flow
 

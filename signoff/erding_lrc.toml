@@ -59,8 +59,9 @@ models = ["tb/sync_stage_model.sv"]
 # ----------------------------------------------------------------------------
 # directed cases at idle, frame boundaries, resets, MBIST and test mode
 # ----------------------------------------------------------------------------
-# Its ambient saturation run preloads counters through the hierarchy, which
-# the mutant build flattens, so make ambient-saturation runs it instead.
+# Its ambient, gate_idle and laser_block runs reach into the hierarchy, which
+# the mutant build flattens, so make ambient-saturation, gate-idle and
+# laser-block run them instead.
 [[extra_bench]]
 top       = "erding_lrc_extra_tb"
 files     = ["model/lrc_model_pkg.sv", "tb/erding_lrc_extra_tb.sv"]
