@@ -213,27 +213,27 @@ fast       1.32 V    3.6 V      -40 C
 
 The table below gives the power of the three bench workloads on the final
 netlist with extracted parasitics (``make power-loads`` on the ``make
-signoff`` build of release 1.2, commit ``a08c68e``), in mW. Standard-cell
+signoff`` build of release 1.3, commit ``@RELEASE@``), in mW. Standard-cell
 power is split into the clock network (buffers and gates) and the rest, and
 core is everything but the pads. Converter power is an estimate from the
 project's Liberty of the black box, which the analog team's views replace,
 and SRAM power rests on the kit's Liberty of the macro. Workload by
 workload, the specification (section 9.9) says which clock branches run, and
-gives the figures of releases 1.0 and 1.1 beside these.
+gives the figures of releases 1.0 to 1.2 beside these.
 
 =========  =======  =====  ======  ========  =====  =========  ======  ======  ======
 Run        Corner   Clock  Other   Standard  SRAM   Converter  Core    Pads    Total
 =========  =======  =====  ======  ========  =====  =========  ======  ======  ======
-full load  slow     7.346  8.870   16.216    5.903  0.016      22.135  10.766  32.902
-idle       slow     1.041  0.802   1.843     0.011  0.000      1.854   8.786   10.641
-partial    slow     3.499  3.852   7.351     1.975  0.006      9.333   9.533   18.866
-full load  typical  9.085  10.548  19.633    7.155  0.019      26.806  13.573  40.379
-idle       typical  1.257  0.967   2.224     0.002  0.000      2.226   11.146  13.372
-partial    typical  4.310  4.577   8.888     2.386  0.007      11.281  12.062  23.343
+full load  slow     7.267  8.809   16.076    5.901  0.017      21.994  10.763  32.757
+idle       slow     0.999  0.802   1.800     0.011  0.000      1.812   8.786   10.598
+partial    slow     3.441  3.806   7.247     1.975  0.006      9.228   9.531   18.759
+full load  typical  9.004  10.490  19.494    7.152  0.019      26.665  13.569  40.234
+idle       typical  1.215  0.966   2.182     0.002  0.000      2.184   11.145  13.329
+partial    typical  4.250  4.528   8.778     2.385  0.007      11.170  12.060  23.230
 =========  =======  =====  ======  ========  =====  =========  ======  ======  ======
 
-Idle is 11.4% of full load at slow, within its limit of 15%. Partial load is
-42.2%, over its limit of 40%. The static IR drop limit is derived in the
+Idle is 11.2% of full load at slow, within its limit of 15%. Partial load is
+42.0%, over its limit of 40%. The static IR drop limit is derived in the
 specification, section 9.7.
 
 Clocks

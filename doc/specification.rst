@@ -1189,15 +1189,22 @@ branches, none of them above 0.1 mW, while (2/3) I alone takes most of the
 room under F / 15.
 
 The power of the three bench runs on the final netlist with extracted
-parasitics (``make power-loads``) is given below for release 1.2 (commit
-``a08c68e``), release 1.1 (commit ``78253e6``) and release 1.0 (commit
-``2292f57``), each from its ``make signoff`` run, at the slow corner, where
+parasitics (``make power-loads``) is given below for release 1.3 (commit
+``@RELEASE@``), release 1.2 (commit ``a08c68e``), release 1.1 (commit
+``78253e6``) and release 1.0 (commit ``2292f57``), each from its ``make
+signoff`` run, at the slow corner, where
 the limits are judged, and at the typical corner, in mW. Converter power is an estimate from the project's own Liberty of the
 black box, and SRAM power rests on the kit's Liberty of the macro.
 
 =======  =========  =======  =====  ======  ========  =====  =========  ======  ======
 Release  Run        Corner   Clock  Other   Standard  SRAM   Converter  Core    Pads
 =======  =========  =======  =====  ======  ========  =====  =========  ======  ======
+1.3      full load  slow     7.267  8.809   16.076    5.901  0.017      21.994  10.763
+1.3      idle       slow     0.999  0.802   1.800     0.011  0.000      1.812   8.786
+1.3      partial    slow     3.441  3.806   7.247     1.975  0.006      9.228   9.531
+1.3      full load  typical  9.004  10.490  19.494    7.152  0.019      26.665  13.569
+1.3      idle       typical  1.215  0.966   2.182     0.002  0.000      2.184   11.145
+1.3      partial    typical  4.250  4.528   8.778     2.385  0.007      11.170  12.060
 1.2      full load  slow     7.346  8.870   16.216    5.903  0.016      22.135  10.766
 1.2      idle       slow     1.041  0.802   1.843     0.011  0.000      1.854   8.786
 1.2      partial    slow     3.499  3.852   7.351     1.975  0.006      9.333   9.533
@@ -1215,10 +1222,10 @@ Release  Run        Corner   Clock  Other   Standard  SRAM   Converter  Core    
 1.0      partial    slow     4.691  4.439   9.129     1.975  0.005      11.108  9.529
 =======  =========  =======  =====  ======  ========  =====  =========  ======  ======
 
-Idle is 11.4% of full-load standard-cell power and partial load 42.2% of
-full-load core power at slow for release 1.2 (11.3% and 42.1% at typical),
-against 11.0% and 43.5% for release 1.1 and 21.3% and 48.2% for release
-1.0. On the routed chip of 1.2, E is 0.719 mW, (2/3) I 1.236 mW and F / 15
+Idle is 11.2% of full-load standard-cell power and partial load 42.0% of
+full-load core power at slow for release 1.3 (11.2% and 41.9% at typical),
+against 11.4% and 42.2% for release 1.2, 11.0% and 43.5% for release 1.1
+and 21.3% and 48.2% for release 1.0. On the routed chip of 1.2, E is 0.719 mW, (2/3) I 1.236 mW and F / 15
 1.476 mW, so idle meets its limit and partial load does not. The history of
 each release's changes is in its run record.
 
