@@ -7,28 +7,28 @@ erding_lrc,bench_frame0_events_per_cycle,1.5
 erding_lrc,bench_idle_end_ns,37219
 erding_lrc,bench_idle_start_ns,6056
 erding_lrc,bench_lost_headers,20
-erding_lrc,bench_overload_drop_busy,62
+erding_lrc,bench_overload_drop_busy,61
 erding_lrc,bench_partial_drain_link_cycles,1024
 erding_lrc,bench_partial_end_ns,69434
 erding_lrc,bench_partial_events_per_cycle,0.5
 erding_lrc,bench_partial_start_ns,38271
 erding_lrc,bench_review_late_pairs,8
-erding_lrc,bench_same_bin_pairs,68
-erding_lrc,bench_same_bin_pairs_two_apart,39
+erding_lrc,bench_same_bin_pairs,66
+erding_lrc,bench_same_bin_pairs_two_apart,36
 erding_lrc,bench_steady_end_ns,69434
 erding_lrc,bench_steady_start_ns,38271
-erding_lrc,bench_waited_grants,45
-erding_lrc,cell_area_um2,531000
+erding_lrc,bench_waited_grants,43
+erding_lrc,cell_area_um2,535277
 erding_lrc,core_area_um2,3.00322e+06
 erding_lrc,die_area_um2,6.22502e+06
-erding_lrc,excepted_endpoints,1818
+erding_lrc,excepted_endpoints,1858
 erding_lrc,exceptions,23
-erding_lrc,hold_slack_ns,0.051028
+erding_lrc,hold_slack_ns,0.059187
 erding_lrc,max_delays_ns,8
 erding_lrc,multicycles,3
 erding_lrc,period_ns,8.695
-erding_lrc,power_mw,30.5228
-erding_lrc,setup_slack_ns,0.461599
-erding_lrc,synth_cells,19726
-erding_lrc,timed_endpoints,42196
-erding_lrc,wire_length_um,2.07359e+06
+erding_lrc,power_mw,30.4161
+erding_lrc,setup_slack_ns,0.478518
+erding_lrc,synth_cells,19665
+erding_lrc,timed_endpoints,42206
+erding_lrc,wire_length_um,2.03418e+06
