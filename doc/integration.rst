@@ -660,11 +660,11 @@ typ     157       0.01 ps              0         2.9053 ns, 3.0653 ns
 fast    157       0.01 ps              0         2.0283 ns, 2.0049 ns
 ======  ========  ===================  ========  =========================================
 
-On the build of release 1.2 (commit ``a08c68e``, its ``make signoff``
+On the build of release 1.3 (commit ``71ba96d``, its ``make signoff``
 run) the check passed with 157 arcs compared at each corner, the largest
 difference 0.01 ps and no failure, and the abstract's 74 pins and 88
 shapes each equal to their GDS pin shapes (largest offset 0 um, die
-2,495 x 2,495 um). Release 1.1 (commit ``78253e6``) gave the same counts.
+2,495 x 2,495 um). Releases 1.1 and 1.2 gave the same counts.
 
 The SPEF comparison (``make check-views-spef``, part of ``make
 check-views``) reads each corner's view and the file that sign-off's
@@ -673,8 +673,8 @@ each file's own C_UNIT: the same nets, each with the same total capacitance
 and summed resistance within 0.1%, or the check fails and names the net.
 Both are written by OpenRCX with the kit's rules from the same database, so
 any difference means another layout or another extraction. On the build of
-``a08c68e`` it found 28,865 nets in each file at every corner, none missing
-and no difference (total capacitance 369.23, 329.67 and 290.11 pF at slow,
+``71ba96d`` it found 29,031 nets in each file at every corner, none missing
+and no difference (total capacitance 357.28, 319.00 and 280.72 pF at slow,
 typical and fast). The case ``tests/cases/views_cap_changed.awk`` (10% more
 capacitance on ``tdo_core`` at slow) makes it fail on that net.
 

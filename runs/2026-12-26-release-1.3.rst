@@ -114,7 +114,8 @@ Release build
 -------------
 
 ``make signoff THREADS=7 SIGNOFF_ARGS=--record`` on a clean clone of
-``71ba96d`` took 135 minutes beside the trials and a CI run. Its ECO stage and GDS are equal (md5)
+``71ba96d`` took 155 minutes, beside the trials and a CI run: 107 to the end of the
+sign-off run, and 33 of the rest in the build of the laser-block run. Its ECO stage and GDS are equal (md5)
 to those of the ECO trial above, which had run at ``THREADS=6`` on the
 routed database of the first trial, and its synthesis to routing equal to
 that trial's.
@@ -122,8 +123,7 @@ that trial's.
 .. code-block:: text
 
    SIGNOFF PASS erding_lrc: 30 passed; not applicable: lock, frozen, levels, record
-   project checks: 9 of 12 passed and power_loads open when this was written;
-                    laser_block and views still running
+   project checks: 11 passed, 1 open, 0 failed      (power_loads 42.0% partial at slow)
    setup    func, mbist +0.479 ns at slow   event_binner.g_converter[3].age_drop -> g_count[0].count[11]
    setup    scan        +2.977 ns at slow   jtag_tap.tdo -> tdo
    hold     every mode  +0.059 ns at fast   converter_allocator.g_converter[0].select[1] -> g_tdc[0].u_tdc

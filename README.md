@@ -107,7 +107,8 @@ Open:
 - `make ci` took 3,250 s on a clean clone of `71ba96d`, against an aim of
   about 20 minutes. 1,843 s of it went to the build of the extra bench with
   the hierarchy probes (`make gate-idle`), which ran beside the release
-  build.
+  build. The same build took 1,997 s of the release's project checks
+  (`make laser-block`).
 
 ## Building and testing
 
