@@ -95,6 +95,9 @@ Open:
 - The third shot count of the binner is never selected (review finding 41);
   it is left for a later change.
 - `flow/hit_paths.tcl` repeats the pin lookup of `flow/lib/clock_trunk.tcl`.
+- The extra bench repeats the write that starts a run from idle in three
+  tasks, and the laser-block recipe of `mk/gate_idle.mk` repeats that of
+  `make gate-idle`.
 - Mutants that survive, each with a written reason in the design review.
 - The locked bench's runs took 61 s on the sign-off run of 1.3 (39.4 s on
   1.2, on another machine); sign-off notes that over 40 s slows its gatesim
