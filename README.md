@@ -122,8 +122,9 @@ chains, `signoff run --early` on the placed database, the floorplan and scan
 rules, and the three directed runs that reach into the design's hierarchy
 (`make ambient-saturation`, `make gate-idle`, `make laser-block`). On a
 clean clone of commit `71ba96d`, with an empty `HOME` and `THREADS=4`, it
-passed in 3,250 s. The commits after it change only documents, records and
-the reason text of `signoff/pending`.
+passed in 3,250 s, beside the release build. On a clean clone of
+`634985d`, which adds the release's records and documents, it passed in
+2,974 s. The commits after it change only this README.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis to GDS
 (`make final`), the full `signoff run signoff/erding_lrc.toml`, and every
