@@ -33,28 +33,25 @@ $(GATE_IDLE_BENCH): $(AMBIENT_DIR)/cells.v $(AMBIENT_DIR)/pads.v $(GATE_RTL_FILE
 # ----------------------------------------------------------------------------
 # run
 # ----------------------------------------------------------------------------
-gate-idle: $(GATE_IDLE_BENCH)
-	@start=$$(date +%s); \
-	$(GATE_IDLE_BENCH) +test=gate_idle +period_ns=$(AMBIENT_PERIOD) > $(GATE_IDLE_DIR)/gate_idle.log 2>&1; \
+# One run of the probe build: its log is build/gate_idle/TEST.log, and the
+# target passes only on BENCH PASS with no BENCH FAIL.
+define gate_probe_run
+	start=$$(date +%s); \
+	$(GATE_IDLE_BENCH) +test=$(1) +period_ns=$(AMBIENT_PERIOD) > $(GATE_IDLE_DIR)/$(1).log 2>&1; \
 	status=$$?; \
-	grep -E '^(run|checks|ERROR)' $(GATE_IDLE_DIR)/gate_idle.log | head -40; \
+	grep -E '^(run|checks|ERROR)' $(GATE_IDLE_DIR)/$(1).log | head -40; \
 	echo "run time $$(( $$(date +%s) - start )) s"; \
-	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(GATE_IDLE_DIR)/gate_idle.log && ! grep -q '^BENCH FAIL' $(GATE_IDLE_DIR)/gate_idle.log; then \
-	  echo "gate-idle PASS"; \
+	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(GATE_IDLE_DIR)/$(1).log && ! grep -q '^BENCH FAIL' $(GATE_IDLE_DIR)/$(1).log; then \
+	  echo "$(2) PASS"; \
 	else \
-	  echo "gate-idle FAIL, see $(GATE_IDLE_DIR)/gate_idle.log"; exit 1; \
+	  echo "$(2) FAIL, see $(GATE_IDLE_DIR)/$(1).log"; exit 1; \
 	fi
+endef
+
+gate-idle: $(GATE_IDLE_BENCH)
+	@$(call gate_probe_run,gate_idle,gate-idle)
 
 # The laser block run checks the block flop against the strobe register
 # through the hierarchy, on the same build.
 laser-block: $(GATE_IDLE_BENCH)
-	@start=$$(date +%s); \
-	$(GATE_IDLE_BENCH) +test=laser_block +period_ns=$(AMBIENT_PERIOD) > $(GATE_IDLE_DIR)/laser_block.log 2>&1; \
-	status=$$?; \
-	grep -E '^(run|checks|ERROR)' $(GATE_IDLE_DIR)/laser_block.log | head -40; \
-	echo "run time $$(( $$(date +%s) - start )) s"; \
-	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(GATE_IDLE_DIR)/laser_block.log && ! grep -q '^BENCH FAIL' $(GATE_IDLE_DIR)/laser_block.log; then \
-	  echo "laser-block PASS"; \
-	else \
-	  echo "laser-block FAIL, see $(GATE_IDLE_DIR)/laser_block.log"; exit 1; \
-	fi
+	@$(call gate_probe_run,laser_block,laser-block)
