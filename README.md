@@ -96,8 +96,9 @@ Open:
   it is left for a later change.
 - `flow/hit_paths.tcl` repeats the pin lookup of `flow/lib/clock_trunk.tcl`.
 - The extra bench repeats the write that starts a run from idle in three
-  tasks, and the laser-block recipe of `mk/gate_idle.mk` repeats that of
-  `make gate-idle`.
+  tasks. flow/eco.tcl finds the converters again rather than sharing the
+  lookup of flow/hit_tree_balance.tcl, and its clock round measures the
+  converter clocks twice a pass.
 - Mutants that survive, each with a written reason in the design review.
 - The locked bench's runs took 61 s on the sign-off run of 1.3 (39.4 s on
   1.2, on another machine); sign-off notes that over 40 s slows its gatesim
@@ -124,7 +125,9 @@ rules, and the three directed runs that reach into the design's hierarchy
 clean clone of commit `71ba96d`, with an empty `HOME` and `THREADS=4`, it
 passed in 3,250 s, beside the release build. On a clean clone of
 `634985d`, which adds the release's records and documents, it passed in
-2,974 s. The commits after it change only this README.
+2,974 s. The commits after it change this README and, in `e5bb4e5`, merge
+the recipes of `make gate-idle` and `make laser-block` into one, checked on
+the release build's probe binary.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis to GDS
 (`make final`), the full `signoff run signoff/erding_lrc.toml`, and every
