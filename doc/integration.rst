@@ -213,7 +213,7 @@ fast       1.32 V    3.6 V      -40 C
 
 The table below gives the power of the three bench workloads on the final
 netlist with extracted parasitics (``make power-loads`` on the ``make
-signoff`` build of release 1.3, commit ``@RELEASE@``), in mW. Standard-cell
+signoff`` build of release 1.3, commit ``71ba96d``), in mW. Standard-cell
 power is split into the clock network (buffers and gates) and the rest, and
 core is everything but the pads. Converter power is an estimate from the
 project's Liberty of the black box, which the analog team's views replace,
