@@ -108,11 +108,11 @@ Open:
   against the specification there.
 - The converters are black boxes and the fuse bank is absent from the GDS
   (doc/integration.rst).
-- `make ci` took 3,250 s on a clean clone of `71ba96d`, against an aim of
-  about 20 minutes. 1,843 s of it went to the build of the extra bench with
-  the hierarchy probes (`make gate-idle`), which ran beside the release
-  build. The same build took 1,997 s of the release's project checks
-  (`make laser-block`).
+- `make ci` took 3,250 s on a clean clone of `71ba96d` and 2,901 s on one of
+  `e137db5`, against an aim of about 20 minutes. 1,843 s and 1,570 s of it
+  went to the build of the extra bench with the hierarchy probes
+  (`make gate-idle`); the first ran beside the release build. The same
+  build took 1,997 s of the release's project checks (`make laser-block`).
 
 ## Building and testing
 
@@ -125,9 +125,11 @@ rules, and the three directed runs that reach into the design's hierarchy
 clean clone of commit `71ba96d`, with an empty `HOME` and `THREADS=4`, it
 passed in 3,250 s, beside the release build. On a clean clone of
 `634985d`, which adds the release's records and documents, it passed in
-2,974 s. The commits after it change this README and, in `e5bb4e5`, merge
-the recipes of `make gate-idle` and `make laser-block` into one, checked on
-the release build's probe binary.
+2,974 s. On a clean clone of `e137db5`, which adds the merge of the
+recipes of `make gate-idle` and `make laser-block` into one (`e5bb4e5`) and
+release 1.3's commit and figures in the power paragraphs of the documents,
+it passed in 2,901 s (`make gate-idle` 1,570 s, `make laser-block` 2 s on
+the same probe binary). The commit after it changes this README only.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis to GDS
 (`make final`), the full `signoff run signoff/erding_lrc.toml`, and every
