@@ -1192,9 +1192,10 @@ The power of the three bench runs on the final netlist with extracted
 parasitics (``make power-loads``) is given below for release 1.3 (commit
 ``71ba96d``), release 1.2 (commit ``a08c68e``), release 1.1 (commit
 ``78253e6``) and release 1.0 (commit ``2292f57``), each from its ``make
-signoff`` run, at the slow corner, where
-the limits are judged, and at the typical corner, in mW. Converter power is an estimate from the project's own Liberty of the
-black box, and SRAM power rests on the kit's Liberty of the macro.
+signoff`` run, at the slow corner, where the limits are judged, and at the
+typical corner, in mW. Converter power is an estimate from the project's
+own Liberty of the black box, and SRAM power rests on the kit's Liberty of
+the macro.
 
 =======  =========  =======  =====  ======  ========  =====  =========  ======  ======
 Release  Run        Corner   Clock  Other   Standard  SRAM   Converter  Core    Pads
@@ -1225,9 +1226,10 @@ Release  Run        Corner   Clock  Other   Standard  SRAM   Converter  Core    
 Idle is 11.2% of full-load standard-cell power and partial load 42.0% of
 full-load core power at slow for release 1.3 (11.2% and 41.9% at typical),
 against 11.4% and 42.2% for release 1.2, 11.0% and 43.5% for release 1.1
-and 21.3% and 48.2% for release 1.0. On the routed chip of 1.3, E is 0.689 mW, (2/3) I 1.208 mW and F / 15
-1.466 mW, so idle meets its limit and partial load does not. The history of
-each release's changes is in its run record.
+and 21.3% and 48.2% for release 1.0. On the routed chip of 1.3, E is
+0.689 mW, (2/3) I 1.208 mW and F / 15 1.466 mW, so idle meets its limit and
+partial load does not. The history of each release's changes is in its run
+record.
 
 Clock distribution
 ------------------

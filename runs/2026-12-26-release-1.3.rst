@@ -1,5 +1,5 @@
 Release 1.3: three faults at the pins, the strobe's two-cycle exception, and a new layout
-======================================================================================
+=========================================================================================
 
 Three faults of release 1.2 showed at the chip's ports with legal input. A
 strobe disable followed by an enable within one frame turned the strobe
@@ -44,21 +44,21 @@ Directed runs
 
 Each new run was seen to fail on the 1.2 RTL and to pass on the mended RTL.
 
-=======================  =========================================================  ================
-Run                      Failure on the 1.2 RTL                                     Mended RTL
-=======================  =========================================================  ================
-``test=strobe_reenable`` 23 strobe pulses against 11; shot 2 of the second frame    pass, 48 checks
-                         fired at edge 857 instead of 1161
-``test=header_cut``      16 frames, 5 headers captured, 11 numbers skipped,         pass, 31 checks
-                         LOST_FRAMES 3 against 11
-``test=laser_release``   first pulses after the release of 6, 1 and 10 cycles at   pass, 166 checks
-                         width 15, and 2 and 1 cycles at width 3; 63 errors
-``make laser-block``     18 of 27 block changes with the strobe register high;      pass, 688 checks
-                         204 errors
-locked bench,            LOST_FRAMES 7 against 8, and 10 against 11                 pass
+=========================  =========================================================  ================
+Run                        Failure on the 1.2 RTL                                     Mended RTL
+=========================  =========================================================  ================
+``test=strobe_reenable``   23 strobe pulses against 11; shot 2 of the second frame    pass, 48 checks
+                           fired at edge 857 instead of 1161
+``test=header_cut``        16 frames, 5 headers captured, 11 numbers skipped,         pass, 31 checks
+                           LOST_FRAMES 3 against 11
+``test=laser_release``     first pulses after the release of 6, 1 and 10 cycles at    pass, 166 checks
+                           width 15, and 2 and 1 cycles at width 3; 63 errors
+``make laser-block``       18 of 27 block changes with the strobe register high;      pass, 688 checks
+                           204 errors
+locked bench,              LOST_FRAMES 7 against 8, and 10 against 11                 pass
 ``test=resets`` and
 ``test=reset_length``
-=======================  =========================================================  ================
+=========================  =========================================================  ================
 
 The first three are runs of the extra bench under ``[[extra_bench]]``. The
 laser-block run asserts the exception's reason at every ``core_clk`` edge
@@ -187,7 +187,11 @@ Not checked
   release's, and was not compared class by class with 1.2.
 * ``make ci`` on ``71ba96d`` took 3,250 s, 1,843 s of it in the build of
   the extra bench with the hierarchy probes, which ran beside the release
-  build. The commits after it change documents, records and the reason
-  text of the pending row.
+  build. Of the commits after it, ``e5bb4e5`` merges the run recipes of
+  ``make gate-idle`` and ``make laser-block`` into one; the others change
+  documents, records and the reason text of the pending row. ``make ci``
+  on a clean clone of ``e137db5``, which holds them all, passed in 2,901 s
+  (``make gate-idle`` 1,570 s, ``make laser-block`` 2 s on the same probe
+  binary).
 * The probe build's define ``LRC_GATE_PROBE`` now also serves the
   laser-block run.

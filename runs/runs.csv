@@ -57,3 +57,4 @@ base_07d5da3_new_machine,2026-12-26,07d5da3,signoff (make signoff THREADS=6 on a
 trial_72d3f9f,2026-12-26,72d3f9f,signoff (make final THREADS=6 and make signoff on a clean clone; SIGNOFF FAIL on electrical: A_WEN and A_MEN of bank 2 macro 0 at 0.6025 ns against 0.5952; hit_skew failed 12 pixels at typical up to 0.203 ns; power_loads 42.0% partial and 11.2% idle),+0.480,0.000,+0.063 (fast),0,0,534943,19665 synthesized / 29099 placed,2026-12-26-release-1.3.rst
 eco_trial_5f837bd,2026-12-26,5f837bd (ECO and final stages on the routed database of trial_72d3f9f),final (electrical slack and clocks pass; hit_skew pass with converters 0.044 ns apart; power_loads 42.0%),+0.479,0.000,+0.059 (fast),0,not run,535277,19665 synthesized / 29130 placed,2026-12-26-release-1.3.rst
 release_1_3_signoff_71ba96d,2026-12-26,71ba96d,signoff (make signoff on a clean clone; SIGNOFF PASS; power_loads open at 42.0% partial and 11.2% idle at slow; ECO stage and GDS equal to eco_trial_5f837bd),+0.479,0.000,+0.059 (fast),0,0,535277,19665 synthesized / 29130 placed,2026-12-26-release-1.3.rst
+ci_e137db5,2026-12-26,e137db5,ci (.ci/run on a clean clone with an empty HOME and THREADS=4; passed in 2901 s; make gate-idle 1570 s; make laser-block 2 s),not recorded,not recorded,not recorded,not run,not run,not recorded,not recorded,2026-12-26-release-1.3.rst

@@ -129,7 +129,8 @@ passed in 3,250 s, beside the release build. On a clean clone of
 recipes of `make gate-idle` and `make laser-block` into one (`e5bb4e5`) and
 release 1.3's commit and figures in the power paragraphs of the documents,
 it passed in 2,901 s (`make gate-idle` 1,570 s, `make laser-block` 2 s on
-the same probe binary). The commit after it changes this README only.
+the same probe binary). The commits after it change this README, the
+run records and the line wrapping of two specification paragraphs.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis to GDS
 (`make final`), the full `signoff run signoff/erding_lrc.toml`, and every
