@@ -283,8 +283,9 @@ Reset             Pad         ``core_clk`` edges     ``link_clk`` edges     ``tc
 
 A command is accepted when its first nibble is sampled at the 8th
 ``link_clk`` rising edge after the later of ``core_rst_n`` and ``link_rst_n``
-rises, or later. The TAP accepts TMS from the 3rd ``tck`` rising edge after
-``trst_n`` rises. A reset of one domain alone may be applied at any time with
+rises, or later. The ``tck`` edge from which the TAP accepts TMS after
+``trst_n`` rises is given in the interface description, section 7.3. A reset
+of one domain alone may be applied at any time with
 the same minimum length, and its effect on packets in flight is given in the
 interface description, section 7.
 

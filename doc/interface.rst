@@ -331,7 +331,8 @@ late. Edge detection starts from a low level, so a pixel that is high at the
 pixel held high through the reset. A pulse that ends before the 4th edge is
 counted when it is high at the 3rd edge and the reset synchronizer resolves
 in time, and is never counted otherwise. The TAP accepts TMS from the 3rd
-``tck`` rising edge after ``trst_n`` rises.
+``tck`` rising edge after ``trst_n`` rises, or from the 4th when its reset
+synchronizer resolves late.
 
 Test mode and laser block
 =========================
