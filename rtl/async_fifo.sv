@@ -39,12 +39,26 @@ module async_fifo #(
   logic [DEPTH_BITS:0]   read_binary_seen;
   logic [DEPTH_BITS:0]   write_used;
 
-  assign write_accept      = write_enable & ~write_clear & (write_space != '0);
+  // A clear empties the pointer sent to the read side at once, and the
+  // binary pointer one cycle later, so that the space seen in the second
+  // cycle of a clear still counts from the last word written before it. No
+  // word is taken in that cycle or in the one after the clear.
+  logic write_clear_late;
+
+  assign write_accept      = write_enable & ~write_clear & ~write_clear_late & (write_space != '0);
   assign write_binary_next = write_binary + (DEPTH_BITS + 1)'(1);
+
+  always_ff @(posedge write_gated_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_clear_late <= 1'b0;
+    end else begin
+      write_clear_late <= write_clear;
+    end
+  end
 
   clock_gate u_write_pointer_gate (
     .clk         (write_gated_clk),
-    .enable      (write_accept | write_clear),
+    .enable      (write_accept | write_clear | write_clear_late),
     .test_enable (write_test_enable),
     .gated_clk   (write_pointer_clk)
   );
@@ -53,12 +67,17 @@ module async_fifo #(
     if (!write_rst_n) begin
       write_binary <= '0;
       write_gray   <= '0;
-    end else if (write_clear) begin
-      write_binary <= '0;
-      write_gray   <= '0;
     end else begin
-      write_binary <= write_binary_next;
-      write_gray   <= write_binary_next ^ (write_binary_next >> 1);
+      if (write_clear_late) begin
+        write_binary <= '0;
+      end else if (write_accept) begin
+        write_binary <= write_binary_next;
+      end
+      if (write_clear) begin
+        write_gray <= '0;
+      end else if (write_accept) begin
+        write_gray <= write_binary_next ^ (write_binary_next >> 1);
+      end
     end
   end
 
@@ -143,9 +162,10 @@ module async_fifo #(
 
   // The pointer sent to the write side leaves out a word that the reader
   // still holds, so the write side sees it as read only once delivered. It
-  // keeps its value for the first two link edges of a read-side reset. A read just before a link reset then
-  // reaches the write side ahead of the pointer's return to zero, so the
-  // core can tell whether the last word of a frame left before the reset.
+  // keeps its value for the first two link edges of a read-side reset, so a
+  // read just before a link reset reaches the write side ahead of the
+  // pointer's return to zero, and the core can tell whether the last word of
+  // a frame left before the reset.
   logic                read_running;
   logic                reset_edge_one;
   logic                reset_edge_two;

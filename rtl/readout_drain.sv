@@ -379,16 +379,32 @@ module readout_drain (
   // until the host has taken that word. The FIFO's read pointer counts a
   // word only once taken, so the word is taken once no more words are left
   // in the FIFO than were written after it.
+  //
+  // The read pointer and the link reset cross into the core through separate
+  // synchronizers, so a word taken just before the reset can reach the core
+  // one cycle after the reset does. The tail is judged in the second cycle
+  // in which the core sees the reset, when the pointer that the link side
+  // holds into its reset has arrived and the FIFO's space still counts from
+  // the write pointer before the reset.
   logic       tail_clk;
   logic       tail_pending;
   logic [4:0] words_after_tail;
   logic       tail_written;
   logic       tail_read;
   logic       tail_lost;
+  logic       link_reset_seen;
 
   assign tail_written = fifo_write & fifo_frame_word & fifo_wdata[17];
   assign tail_read    = ({1'b0, fifo_space} + {1'b0, words_after_tail}) >= 6'd16;
-  assign tail_lost    = link_reset_in_core & tail_pending & ~tail_read;
+  assign tail_lost    = link_reset_seen & tail_pending & ~tail_read;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_reset_seen <= 1'b0;
+    end else begin
+      link_reset_seen <= link_reset_in_core;
+    end
+  end
 
   clock_gate u_tail_gate (
     .clk         (clk),
@@ -405,8 +421,8 @@ module readout_drain (
       tail_pending     <= ~link_reset_in_core;
       words_after_tail <= 5'd0;
     end else begin
-      tail_pending     <= ~tail_read & ~link_reset_in_core;
-      if (fifo_write && words_after_tail != 5'd16) begin
+      tail_pending     <= ~tail_read & ~link_reset_seen;
+      if (fifo_write && !link_reset_in_core && words_after_tail != 5'd16) begin
         words_after_tail <= words_after_tail + 5'd1;
       end
     end
@@ -440,7 +456,9 @@ module readout_drain (
   // work in progress, for its clock gate
   // --------------------------------------------------------------------------
   // The tail term holds the gate open until the link has read the last word
-  // of a frame, so that a link reset before then still counts the frame.
+  // of a frame, so that a link reset before then still counts the frame. The
+  // seen reset holds it for the edge after the reset, which also ends the
+  // FIFO's late clear.
   assign busy = (frame_state != FRAME_IDLE)
               | stage1_valid
               | stage2_valid
@@ -448,6 +466,7 @@ module readout_drain (
               | fifo_write
               | response_pending
               | response_busy
-              | tail_pending;
+              | tail_pending
+              | link_reset_seen;
 
 endmodule
