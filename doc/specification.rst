@@ -317,12 +317,20 @@ and a response whose header has been written finishes first, with the
 ``drain_start`` held until then. A reset of either side of the readout
 crossing ends the packet in progress on both sides, and the interface
 description gives what the host then sees. A link reset also cuts a finished
-frame whose last word the host has not yet captured. The read pointer that
-the core sees counts a word only after the ``link_clk`` edge at which the
-host captures it, so a header held by ``readout_link`` or a word on the pins
-still belongs to the FIFO. That pointer keeps its value for two link edges
-into a link reset, so the core judges every packet by the words the host
-captured before the reset.
+frame whose last word the host has not yet captured. The read pointer that the
+core sees counts a word only after the ``link_clk`` edge at which the host
+captures it, so a header held by ``readout_link`` or a word on the pins still
+belongs to the FIFO. That pointer keeps its value for two link edges into a
+link reset. It crosses into the core through synchronizers of its own, apart
+from the reset's, so a word captured just before the reset can reach the core
+one cycle after the reset does. The core therefore judges a finished frame in
+the second cycle in which it sees the link reset, against the write pointer
+from before the reset: the FIFO clears the write pointer that it sends to the
+link side in the first cycle, and the one from which it counts its space one
+cycle later. The held pointer has reached the core by then and does not change
+before the third link edge after ``link_rst_n`` falls, so the core judges
+every packet by the words the host captured before the reset, whichever
+synchronizer resolves late.
 
 Group enable and parking
 ------------------------
