@@ -1,5 +1,5 @@
 # ============================================================================
-# gate_idle.mk : root gate activity and laser block, directed RTL runs
+# gate_idle.mk : directed RTL runs through the design hierarchy
 # ============================================================================
 
 # The run counts the edges at the root gate outputs through the design's
@@ -12,7 +12,7 @@ GATE_IDLE_BENCH   := $(GATE_IDLE_DIR)/obj/bench
 GATE_IDLE_THREADS := 4
 GATE_RTL_FILES    := $(patsubst rtl/%,$(GATE_RTL_DIR)/%,$(RTL_FILES))
 
-.PHONY: gate-idle laser-block
+.PHONY: gate-idle laser-block tail-cut
 
 # ----------------------------------------------------------------------------
 # build
@@ -55,3 +55,8 @@ gate-idle: $(GATE_IDLE_BENCH)
 # through the hierarchy, on the same build.
 laser-block: $(GATE_IDLE_BENCH)
 	@$(call gate_probe_run,laser_block,laser-block)
+
+# The tail run forces the first synchronizer stages of the FIFO read pointer
+# and of the link reset in the core through the hierarchy, on the same build.
+tail-cut: $(GATE_IDLE_BENCH)
+	@$(call gate_probe_run,tail_cut,tail-cut)

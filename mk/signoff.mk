@@ -17,6 +17,7 @@ PROJECT_CHECKS ?= scan_shift=scan-shift \
                   power_loads=power-loads \
                   gate_mbist=gate-mbist \
                   laser_block=laser-block \
+                  tail_cut=tail-cut \
                   views=check-views
 
 .PHONY: signoff signoff-run project-checks four-state-final clock-gating-final hit-skew-route

@@ -39,6 +39,10 @@ step gate_idle make gate-idle
 # laser block against the strobe register, through the RTL hierarchy
 step laser_block make laser-block
 
+# link resets at the tail of a frame packet, with synchronizer stages forced
+# through the RTL hierarchy
+step tail_cut make tail-cut
+
 # flow through global placement, with its own stops
 step flow make ci-flow
 

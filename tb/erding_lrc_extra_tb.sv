@@ -327,6 +327,7 @@ module erding_lrc_extra_tb;
 
   readout_packet current;
   readout_packet frames[$];
+  event          frame_received;
   int            register_count = 0;
   logic [15:0]   register_value;
   logic [15:0]   register_header;
@@ -368,6 +369,7 @@ module erding_lrc_extra_tb;
           register_count++;
         end else begin
           frames.push_back(current);
+          ->frame_received;
         end
         current = null;
       end
@@ -1993,6 +1995,259 @@ module erding_lrc_extra_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // link resets at the tail of a frame packet
+  // --------------------------------------------------------------------------
+  // Frames of three 100-cycle shots in group 0 give 513-word packets back to
+  // back, since each drain outlasts a frame. At the link edge n at which the
+  // host captures the last word of a packet, readout_link takes the next
+  // header into its hold and the read pointer counts that last word. A link
+  // reset 3 ps after n then cuts the next packet alone, whichever of the two
+  // crossings into the core resolves late at the first core edge after n.
+  // The first stages of the pointer bit that moved and of the link reset's
+  // crossing are forced to resolve at that edge or one edge later, and only
+  // at a packet end whose core edge lies less than 1 ns after n, where the
+  // synchronizer model could resolve either way. The last case places the
+  // reset just before edge n+1 and lets it resolve late, so the core judges
+  // the tail as late as it can against the pointer that the link side holds.
+  // LOST_FRAMES must rise by the frame numbers that the host missed.
+  localparam int     TAIL_PERIOD    = 100;
+  localparam int     TAIL_SHOTS     = 3;
+  localparam int     TAIL_CASES     = 5;
+  localparam int     TAIL_SEARCH    = 24;
+  localparam longint TAIL_AFTER_PS  = 3;
+  localparam longint TAIL_BEFORE_PS = 5;
+  localparam longint FORCE_GAP_PS   = 10;
+  localparam longint RESOLUTION_PS  = 1000;
+  localparam int     POINTER_BITS   = 5;
+
+  typedef struct {
+    bit pointer_forced;
+    bit pointer_late;
+    bit reset_late;
+    bit before_next_edge;
+  } tail_case_t;
+
+  // First stages of the read-pointer bits and of the link reset in the
+  // core. The time of the last input change is the model's own, taken at
+  // each clock edge, which is the time against which it resolves late.
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] pointer_first;
+  logic                    reset_first;
+  logic [1:0]              header_hold;
+  logic                    header_next;
+  longint                  pointer_changed [POINTER_BITS];
+  longint                  pointer_sampled [POINTER_BITS];
+  longint                  reset_changed;
+  longint                  reset_sampled;
+  int                      pointer_bit;
+  logic                    pointer_value;
+  logic                    reset_value;
+  event                    pointer_force;
+  event                    pointer_release;
+  event                    reset_force;
+  event                    reset_release;
+
+`ifdef LRC_GATE_PROBE
+  for (genvar k = 0; k < POINTER_BITS; k++) begin : g_pointer_first
+    assign pointer_first[k] = dut.u_core.u_async_fifo.g_read_sync[k].u_sync.u_first.Q;
+
+    always @(posedge dut.u_core.u_async_fifo.g_read_sync[k].u_sync.u_first.CLK) begin
+      pointer_sampled[k] = now_ps();
+      pointer_changed[k] = $rtoi(dut.u_core.u_async_fifo.g_read_sync[k].u_sync.u_first.d_changed * 1000.0 + 0.5);
+    end
+
+    always @(pointer_force) begin
+      if (pointer_bit == k && pointer_value) force dut.u_core.u_async_fifo.g_read_sync[k].u_sync.u_first.Q = 1'b1;
+      if (pointer_bit == k && !pointer_value) force dut.u_core.u_async_fifo.g_read_sync[k].u_sync.u_first.Q = 1'b0;
+    end
+
+    always @(pointer_release) begin
+      if (pointer_bit == k) release dut.u_core.u_async_fifo.g_read_sync[k].u_sync.u_first.Q;
+    end
+  end
+
+  assign read_pointer      = dut.u_core.u_async_fifo.read_gray;
+  assign reset_first       = dut.u_core.u_clock_reset.u_link_in_core_sync.u_first.Q;
+  assign header_hold       = dut.u_core.u_readout_link.header_hold;
+  assign header_next       = dut.u_core.u_readout_link.fifo_read & dut.u_core.u_readout_link.fifo_data[16]
+                           & (dut.u_core.u_readout_link.fifo_data[15:14] == PACKET_FRAME);
+
+  always @(posedge dut.u_core.u_clock_reset.u_link_in_core_sync.u_first.CLK) begin
+    reset_sampled = now_ps();
+    reset_changed = $rtoi(dut.u_core.u_clock_reset.u_link_in_core_sync.u_first.d_changed * 1000.0 + 0.5);
+  end
+
+  always @(reset_force) begin
+    if (reset_value) force dut.u_core.u_clock_reset.u_link_in_core_sync.u_first.Q = 1'b1;
+    else force dut.u_core.u_clock_reset.u_link_in_core_sync.u_first.Q = 1'b0;
+  end
+
+  always @(reset_release) release dut.u_core.u_clock_reset.u_link_in_core_sync.u_first.Q;
+`endif
+
+  // the rising link edge after now, at which the host captures the word
+  // that the monitor has just decoded
+  function automatic longint next_link_edge();
+    return LINK_ORIGIN_PS + ((now_ps() - LINK_ORIGIN_PS) / LINK_PERIOD_PS + 1) * LINK_PERIOD_PS;
+  endfunction
+
+  task automatic tail_reset(string name, tail_case_t c, inout int lost, inout int done);
+    longint      capture;
+    longint      assertion;
+    longint      first_edge;
+    longint      gap;
+    int          searched;
+    bit          found;
+    int          number;
+    int          received;
+    int          skipped;
+    logic [4:0]  pointer_before;
+    logic        pointer_new;
+    logic        pointer_old;
+    logic        pointer_forced_first;
+    logic [15:0] value;
+    bit          ok;
+
+    // packet end with the next core edge inside the model's window
+    found    = 0;
+    searched = 0;
+    while (!found && searched < TAIL_SEARCH) begin
+      @(frame_received);
+      searched++;
+      capture    = next_link_edge();
+      assertion  = capture + (c.before_next_edge ? LINK_PERIOD_PS - TAIL_BEFORE_PS : TAIL_AFTER_PS);
+      first_edge = edge_after(assertion);
+      gap        = edge_time(first_edge) - (c.before_next_edge ? assertion : capture);
+      found      = frames[$].header[5:0] == 6'h01 && header_next === 1'b1 && gap >= FORCE_GAP_PS && gap < RESOLUTION_PS;
+    end
+    if (!found) begin
+      fail($sformatf("%s: no packet end in the window within %0d packets", name, TAIL_SEARCH));
+      return;
+    end
+    number         = frames[$].header[13:6];
+    received       = frames.size();
+    pointer_before = read_pointer;
+
+    // capture edge n: the next header is held and one pointer bit moves
+    wait_ps(capture + 1 - now_ps());
+    expect_equal({name, ": host capture edge of the last word"}, readout_rise_ps, capture);
+    expect_equal({name, ": header hold after the capture edge"}, header_hold, 3);
+    expect_equal({name, ": read-pointer bits moved at the capture edge"}, $countones(read_pointer ^ pointer_before), 1);
+    pointer_bit = 0;
+    for (int k = 0; k < POINTER_BITS; k++) begin
+      if (read_pointer[k] != pointer_before[k]) pointer_bit = k;
+    end
+    pointer_new          = read_pointer[pointer_bit];
+    pointer_old          = ~pointer_new;
+    pointer_forced_first = c.pointer_late ? pointer_old : pointer_new;
+    if (c.pointer_forced && c.pointer_late) begin
+      pointer_value = pointer_old;
+      ->pointer_force;
+    end
+
+    // the reset, and the late resolution of its crossing
+    wait_ps(assertion - now_ps());
+    link_rst_n = 1'b0;
+    fork
+      begin
+        wait_ps(LINK_RESET_PS);
+        release_link();
+      end
+    join_none
+    wait_ps(1);
+    expect_equal({name, ": frame packets kept by the host at the reset"}, frames.size(), received);
+    expect_equal({name, ": link reset's first stage before the core edge"}, reset_first, 1);
+    if (c.reset_late) begin
+      reset_value = 1'b1;
+      ->reset_force;
+    end
+
+    // in-time resolutions just after the first core edge
+    wait_ps(edge_time(first_edge) + 1 - now_ps());
+    if (c.pointer_forced && !c.pointer_late) begin
+      pointer_value = pointer_new;
+      ->pointer_force;
+    end
+    if (!c.reset_late) begin
+      reset_value = 1'b0;
+      ->reset_force;
+    end
+    wait_ps(1);
+    expect_equal({name, ": first core edge at the link reset's first stage"}, reset_sampled, edge_time(first_edge));
+    expect_equal({name, ": time of the link reset's change in the core"}, reset_changed, assertion);
+    expect_equal({name, ": time of the pointer bit's change"}, pointer_changed[pointer_bit], capture);
+    expect_true($sformatf("%s: link reset changed %0d ps before the core edge, less than %0d ps", name,
+                          edge_time(first_edge) - reset_changed, RESOLUTION_PS),
+                edge_time(first_edge) - reset_changed > 0 && edge_time(first_edge) - reset_changed < RESOLUTION_PS);
+    expect_equal({name, ": link reset's first stage after the core edge"}, reset_first, c.reset_late);
+    if (c.pointer_forced) begin
+      expect_equal({name, ": first core edge at the pointer bit's first stage"}, pointer_sampled[pointer_bit], edge_time(first_edge));
+      expect_true($sformatf("%s: pointer bit changed %0d ps before the core edge, less than %0d ps", name,
+                            edge_time(first_edge) - pointer_changed[pointer_bit], RESOLUTION_PS),
+                  edge_time(first_edge) - pointer_changed[pointer_bit] > 0
+                  && edge_time(first_edge) - pointer_changed[pointer_bit] < RESOLUTION_PS);
+      expect_equal({name, ": pointer bit's first stage after the core edge"}, pointer_first[pointer_bit], pointer_forced_first);
+    end else begin
+      expect_true($sformatf("%s: pointer bit changed %0d ps before its first core edge, so it resolves in time", name,
+                            edge_time(edge_after(capture)) - capture),
+                  edge_time(edge_after(capture)) - capture >= RESOLUTION_PS);
+      expect_equal({name, ": pointer bit's first stage at the reset's core edge"}, pointer_first[pointer_bit], pointer_new);
+    end
+
+    // released before the next core edge, which takes the new values
+    wait_ps(edge_time(first_edge) + period_ps / 2 - now_ps());
+    if (c.pointer_forced) ->pointer_release;
+    ->reset_release;
+    wait_ps(edge_time(first_edge + 1) + 1 - now_ps());
+    expect_equal({name, ": link reset's first stage after the second core edge"}, reset_first, 0);
+    expect_equal({name, ": pointer bit's first stage after the second core edge"}, pointer_first[pointer_bit], pointer_new);
+
+    // the next frame packet, and LOST_FRAMES against the frames skipped
+    wait_frames(received + 1, 200_000);
+    if (frames.size() <= received) return;
+    check_frame(received - 1, number, 6'h01, 6'h00, 0);
+    skipped = (int'(frames[received].header[13:6]) - number - 1 + 256) % 256;
+    expect_true($sformatf("%s: frame %0d, held at the reset, not received", name, (number + 1) % 256), skipped >= 1);
+    read_register(REG_LOST_FRAMES, value, ok);
+    expect_true({name, ": LOST_FRAMES answered"}, ok);
+    if (!ok) return;
+    expect_equal({name, ": LOST_FRAMES rise against the frame numbers skipped"}, int'(value) - lost, skipped);
+    $display("tail_cut %s: frame %0d captured whole at %0.3f ns, reset %0d ps later, core edge %0d ps after the reset, pointer bit %0d, %0d frame numbers skipped, LOST_FRAMES %0d to %0d, %0d packet ends searched",
+             name, number, real'(capture) / 1000.0, assertion - capture, edge_time(first_edge) - assertion, pointer_bit, skipped,
+             lost, value, searched);
+    lost = value;
+    done++;
+  endtask
+
+  task automatic run_tail_cut();
+    string       names [TAIL_CASES] = '{"pointer late, reset in time", "pointer in time, reset late", "both in time",
+                                        "both late", "reset late before the next link edge"};
+    tail_case_t  cases [TAIL_CASES];
+    logic [15:0] value;
+    bit          ok;
+    int          lost;
+    int          done;
+`ifndef LRC_GATE_PROBE
+    fail("run tail_cut needs a build with LRC_GATE_PROBE");
+    return;
+`endif
+    cases = '{'{1, 1, 0, 0}, '{1, 0, 1, 0}, '{1, 0, 0, 0}, '{1, 1, 1, 0}, '{0, 0, 1, 1}};
+    write_register(REG_GROUP_ENABLE, 16'h0001);
+    write_register(REG_SHOT_PERIOD, 16'(TAIL_PERIOD));
+    write_register(REG_FRAME_SHOTS, 16'(TAIL_SHOTS));
+    write_register(REG_CONTROL, 16'h0001);
+    read_register(REG_LOST_FRAMES, value, ok);
+    expect_true("LOST_FRAMES answered before the tail resets", ok);
+    expect_equal("LOST_FRAMES before the tail resets", value, 0);
+    lost = value;
+    done = 0;
+    for (int i = 0; i < TAIL_CASES; i++) tail_reset(names[i], cases[i], lost, done);
+    expect_equal("tail cases run", done, TAIL_CASES);
+    write_register(REG_CONTROL, 16'h0000);
+    check_register(REG_BAD_COMMANDS, 16'd0, "after the tail resets");
+  endtask
+
+  // --------------------------------------------------------------------------
   // laser block against the strobe register
   // --------------------------------------------------------------------------
   // The path from laser_blocked to the pin shares the strobe's two-cycle
@@ -2230,6 +2485,7 @@ module erding_lrc_extra_tb;
       "resets":          run_resets();
       "shots":           run_shots();
       "strobe_reenable": run_strobe_reenable();
+      "tail_cut":        run_tail_cut();
       "mbist":           run_mbist();
       "test_mode":       run_test_mode();
       "laser_block", "laser_release": run_laser_release(test_name == "laser_block");

@@ -120,8 +120,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's lock, design, bench, coverage and mutant checks, the flow through
 global placement with its own stops, detailed placement with the scan
 chains, `signoff run --early` on the placed database, the floorplan and scan
-rules, and the three directed runs that reach into the design's hierarchy
-(`make ambient-saturation`, `make gate-idle`, `make laser-block`). On a
+rules, and the four directed runs that reach into the design's hierarchy
+(`make ambient-saturation`, `make gate-idle`, `make laser-block`,
+`make tail-cut`). On a
 clean clone of commit `71ba96d`, with an empty `HOME` and `THREADS=4`, it
 passed in 3,250 s, beside the release build. On a clean clone of
 `634985d`, which adds the release's records and documents, it passed in
@@ -152,7 +153,7 @@ them.
 | `make power-cts`, `make clock-tree-cts` | the same power runs and the clock report at the clock-tree stage, to judge a change before routing |
 | `make clock-tree`, `make hit-skew-route` | skew, insertion delay and SRAM clock advance; hit paths of every pixel on the extracted layout |
 | `make scan-shift`, `make four-state`, `make clock-gating`, `make gate-mbist` | scan chains, four-state reset, share of gated flops, MBIST on the final netlist |
-| `make ambient-saturation`, `make gate-idle`, `make laser-block` | directed runs of the extra bench through the hierarchy |
+| `make ambient-saturation`, `make gate-idle`, `make laser-block`, `make tail-cut` | directed runs of the extra bench through the hierarchy |
 | `make test-checks`, `make test-checks-final` | every project check against its bad input in `tests/cases/` |
 | `make outline`, `make model` | the outline from the synthesized netlist; the Murphi models (outside CI) |
 
