@@ -83,7 +83,7 @@ ROUTE_VARS     := FILL_CELLS DETAILED_ROUTE_END_ITERATION ANTENNA_DIODE ANTENNA_
                   ANTENNA_ROUTE_ITERATIONS MIN_ROUTING_LAYER MAX_ROUTING_LAYER RCX_RULES FLOW_SDC
 ECO_VARS       := ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_HOLD_MARGIN SETUP_SLACK_MARGIN HOLD_MAX_BUFFER_PERCENT \
                   ECO_CLOCK_SLEW ECO_CLOCK_BUFFERS ECO_CLOCK_SPLIT_BUFFER ECO_SRAM_MASTERS ECO_SRAM_SLEW \
-                  ECO_SRAM_BUFFER ECO_CONVERTER_CLOCK_MATCH HIT_TREE_CLOCK_BUFFER TDC_MASTER CLOCK_GATE_CELLS TYP_LIB_FILES \
+                  ECO_SRAM_BUFFER ECO_ELECTRICAL_BUFFER ECO_CONVERTER_CLOCK_MATCH HIT_TREE_CLOCK_BUFFER TDC_MASTER CLOCK_GATE_CELLS TYP_LIB_FILES \
                   FILL_CELLS DETAILED_ROUTE_END_ITERATION ANTENNA_DIODE ANTENNA_MARGIN ANTENNA_ROUTE_ITERATIONS \
                   RCX_RULES FUNC_SDC SCAN_SDC
 FINAL_VARS     := RCX_RULES KLAYOUT_TECH KLAYOUT_MAP GDS_FILES GDS_EMPTY_CELLS FILL_FREE_CELLS UPPER_FILL_CELLS GDS_FILL \
@@ -167,7 +167,9 @@ $(ROUTED_ODB): $(ROUTE_DIR)/route.key $(GLOBAL_ROUTE_ODB)
 # Repair rounds on the extracted routed chip, one mode a session: electrical
 # limits, setup and hold in func, twice, since routing the first round's
 # changes moves slack by a few tenths, then hold in scan, then hold in scan
-# at the fast corner alone, where the scan outputs meet the forwarded clock.
+# at the fast corner alone, where the scan outputs meet the forwarded clock,
+# functional repair once more, the electrical round on the extraction, and
+# scan at fast last.
 eco: $(ROUTE_ODB)
 $(ROUTE_ODB): $(ECO_DIR)/eco.key $(ROUTED_ODB)
 	$(call run_stage,$(ECO_DIR),ECO_MODE=clock ECO_CORNER=typ ECO_SDC=$(FUNC_SDC) ECO_FROM=route/final \
@@ -182,8 +184,10 @@ $(ROUTE_ODB): $(ECO_DIR)/eco.key $(ROUTED_ODB)
 	  ECO_FROM_SPEF=$(ECO_DIR)/scan.spef ECO_TO=eco/scan_fast $(OPENROAD) flow/eco.tcl,eco_scan_fast)
 	$(call run_stage,$(ECO_DIR),ECO_MODE=func ECO_ROUND=func_last ECO_SDC=$(FUNC_SDC) ECO_FROM=eco/scan_fast \
 	  ECO_FROM_SPEF=$(ECO_DIR)/scan_fast.spef ECO_TO=eco/func_last $(OPENROAD) flow/eco.tcl,eco_func_last)
+	$(call run_stage,$(ECO_DIR),ECO_MODE=electrical ECO_SDC=$(FUNC_SDC) ECO_FROM=eco/func_last \
+	  ECO_FROM_SPEF=$(ECO_DIR)/func_last.spef ECO_TO=eco/electrical $(OPENROAD) flow/eco.tcl,eco_electrical)
 	$(call run_stage,$(ECO_DIR),ECO_MODE=scan ECO_CORNER=fast ECO_ROUND=scan_fast_last ECO_SDC=$(SCAN_SDC) \
-	  ECO_FROM=eco/func_last ECO_FROM_SPEF=$(ECO_DIR)/func_last.spef ECO_TO=eco/final \
+	  ECO_FROM=eco/electrical ECO_FROM_SPEF=$(ECO_DIR)/electrical.spef ECO_TO=eco/final \
 	  $(OPENROAD) flow/eco.tcl,eco_scan_fast_last)
 
 # ----------------------------------------------------------------------------

@@ -304,6 +304,114 @@ proc buffer_slow_sram_inputs {round} {
 }
 
 # ----------------------------------------------------------------------------
+# electrical limits on the extraction
+# ----------------------------------------------------------------------------
+# repair_design judges the nets that it builds without their wires: the last
+# functional round of the chip of commit e09575c gave a new fanout net a
+# sg13g2_buf_1 that routed to 362 fF against 300, and the two o21ai gates
+# behind it drove SRAM address pins at 0.696 ns against 0.5952. An SRAM
+# output there also drove 70 fF against 64. The electrical round reads the
+# extraction of the rounds before it, and mends every net with a pin over
+# its slew or capacitance limit at the corners loaded: a buffer or inverter
+# driver gets the next larger size, and any other driver, an SRAM output
+# among them, a buffer of its own that takes over the whole net beside it.
+# The pads' board-side pins, whose limits sign-off does not judge, and the
+# clock nets, which the clock round repairs, are left out.
+set electrical_ladders [list \
+  {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}]
+set electrical_buffers 0
+
+# The nets with a pin over a limit, each as its odb net and driving odb
+# instance, from report_check_types on the parasitics read.
+proc electrical_violations {} {
+  sta::find_delays
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set found [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^\s*(\S+)\s+.*\(VIOLATED\)\s*$} $line all name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      utl::warn FLW 128 "$name: over its limit, but no such pin is found"
+      continue
+    }
+    if {[get_property $pin is_clock]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || $driver eq ""} {
+      utl::warn FLW 124 "$name: over its limit on a net without a driving cell"
+      continue
+    }
+    dict set found [$net getName] [list $net [$driver getInst]]
+  }
+  return $found
+}
+
+# One step on the nets over a limit; returns the number of changes. The
+# buffer and inverter drivers are resized first, and the nets are measured
+# again on their old wires, since a stronger driver upstream also mends the
+# slew of the gates behind it. Each net still over a limit whose driver
+# cannot grow then gets its buffer.
+proc repair_electrical {label} {
+  set changes 0
+  dict for {name entry} [electrical_violations] {
+    lassign $entry net driver
+    set larger [larger_driver [[$driver getMaster] getName]]
+    if {$larger ne ""} {
+      utl::info FLW 125 "$label: $name over a limit, driver [$driver getName] from [[$driver getMaster] getName] to $larger"
+      replace_cell [get_cells [$driver getName]] $larger
+      incr changes
+    }
+  }
+  set dbu [$::block getDbUnitsPerMicron]
+  dict for {name entry} [electrical_violations] {
+    lassign $entry net driver
+    if {[larger_driver [[$driver getMaster] getName]] ne ""} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [is_timed [$iterm getInst]]} {
+        lappend loads [sta_pin $iterm]
+      }
+    }
+    lassign [[net_driver $net] getAvgXY] found x y
+    set buffer_name [format "electrical_%d" [incr ::electrical_buffers]]
+    insert_buffer -buffer_cell $::env(ECO_ELECTRICAL_BUFFER) -net $name -load_pins $loads \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net
+    utl::info FLW 126 "$label: $name over a limit, [llength $loads] loads of [[$driver getMaster] getName] [$driver getName] behind $buffer_name"
+    incr changes
+  }
+  return $changes
+}
+
+# The next larger size of a buffer or inverter, or "" for any other cell
+# and for the largest.
+proc larger_driver {master} {
+  foreach ladder $::electrical_ladders {
+    set index [lsearch -exact $ladder $master]
+    if {$index >= 0 && $index < [llength $ladder] - 1} {
+      return [lindex $ladder [expr {$index + 1}]]
+    }
+  }
+  return ""
+}
+
+# ----------------------------------------------------------------------------
 # cells and connections before a change
 # ----------------------------------------------------------------------------
 proc cell_state {} {
@@ -489,6 +597,10 @@ if {$mode eq "clock"} {
   repair_clock_drivers
   match_converter_clocks $round
 }
+if {$mode eq "electrical"} {
+  repair_electrical $round
+  buffer_slow_sram_inputs $round
+}
 
 # Hold buffers keep the setup margin, since routing them again moves setup
 # by a few tenths. The clock round, at the typical corner, repairs no hold.
@@ -498,6 +610,27 @@ if {$mode ne "clock"} {
 
 set rerouted [route_changes "$round round"]
 write_figures $figures $round "after repair" $corners clock_figures
+
+# A mended net is judged for certain only on its own extraction, so the
+# electrical round repeats on each new one, at most electrical_passes times.
+if {$mode eq "electrical"} {
+  set electrical_passes 2
+  for {set pass 1} {$pass <= $electrical_passes && [dict size [electrical_violations]] > 0} {incr pass} {
+    begin_changes
+    set changes [repair_electrical "$round pass $pass"]
+    incr changes [buffer_slow_sram_inputs "${round}_pass_$pass"]
+    repair_hold $::env(ECO_HOLD_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN)
+    incr rerouted [route_changes "$round pass $pass"]
+    write_figures $figures $round "after pass $pass" $corners clock_figures
+    if {$changes == 0} {
+      break
+    }
+  }
+  set left [electrical_violations]
+  if {[dict size $left] > 0} {
+    utl::warn FLW 127 "$round round: [dict size $left] nets still over a slew or capacitance limit: [join [dict keys $left] {, }]"
+  }
+}
 
 # ----------------------------------------------------------------------------
 # clock pin slew on the routed chip

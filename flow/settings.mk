@@ -282,10 +282,15 @@ ECO_SRAM_MASTERS        ?= RM_IHPSG13_*
 ECO_SRAM_SLEW           ?= 0.45
 ECO_SRAM_BUFFER         ?= sg13g2_buf_2
 
+# The electrical round mends every net over a slew or capacitance limit on
+# the extraction: a buffer or inverter driver gets the next larger size, and
+# any other driver an ECO_ELECTRICAL_BUFFER beside it.
+ECO_ELECTRICAL_BUFFER   ?= sg13g2_buf_4
+
 # Rounds: clock (typical), func twice, scan at both corners and at fast
-# alone, then func and scan at fast once more on the extraction that the
-# scan rounds left. Each round that routes nets ends with a clock round on
-# its own database.
+# alone, then func once more on the extraction that the scan rounds left,
+# the electrical round, and scan at fast last. Each round that routes nets
+# ends with a clock round on its own database.
 
 # ----------------------------------------------------------------------------
 # final views

@@ -6,7 +6,7 @@
 # such, so that the files of two builds compare with diff. The list expands
 # when the target runs, after views.mk has named the hand-off views.
 CHECKSUM_FILE  ?= $(BUILD_DIR)/checksums.txt
-ECO_ROUNDS     := clock func func_second scan scan_fast func_last final
+ECO_ROUNDS     := clock func func_second scan scan_fast func_last electrical final
 CHECKSUM_FILES  = $(SYNTH_NETLIST) \
                   $(FLOORPLAN_ODB) \
                   $(GLOBAL_PLACE_ODB) $(PLACE_ODB) $(PLACE_DIR)/scan_chains.txt \
