@@ -265,7 +265,9 @@ specification.
        frame being drained and a finished frame whose last word is still in
        the FIFO, so one reset can add 2.
      - ``test=resets`` and ``test=reset_length`` (LOST_FRAMES against the
-       gaps in frame numbers)
+       gaps in frame numbers), ``make tail-cut`` (a link reset at the capture
+       edge of a packet's last word, with the read pointer's and the reset's
+       synchronizers forced to resolve in time or late)
    * - 20
      - Pipeline model: without forwarding, with the newest write only, or
        with the oldest write first, one bin hit on consecutive cycles, two

@@ -545,7 +545,8 @@ frame     ``run``, ``frame_running``, ``group_active``,           frame starts a
 drain     ``frame_state``, the three stage valid flags,           the frame packet from ``drain_start``, a
           ``fifo_write``, ``response_pending``,                   register response from ``response_valid``, the
           ``response_busy``, ``tail_pending``, ``drain_start``,   tail word until the link has read it, the link
-          ``response_valid``, ``link_reset_in_core``              reset's clears of the drain and FIFO write side
+          ``response_valid``, ``link_reset_in_core``,             reset's clears of the drain and FIFO write side
+          ``link_reset_seen``                                     and the edge after them
 MBIST     ``active``, ``start_seen`` differs from                 the start on the request's rising edge, the
           ``start_last``, ``settle`` not yet full                 run, the request's falling edge, and the three
                                                                   edges after reset before a start is taken
@@ -676,7 +677,9 @@ drain meets a response      The drain and the register file keep their own gates
                             of section 3.2
 link reset alone            ``link_reset_in_core`` opens the register and drain gates for the clears
                             of the command link, register file, drain and FIFO write side, from the third
-                            core edge of the reset until it is released. In the link domain every
+                            core edge of the reset until it is released, and ``link_reset_seen`` holds the
+                            drain gate for one edge more, which ends the late clear of the FIFO's write
+                            pointer. In the link domain every
                             gated flop is reset at once, and ``read_running`` low opens the link gate,
                             so the read pointer sent to the core is held for two edges and then
                             cleared, as without the gate
