@@ -58,3 +58,7 @@ trial_72d3f9f,2026-12-26,72d3f9f,signoff (make final THREADS=6 and make signoff 
 eco_trial_5f837bd,2026-12-26,5f837bd (ECO and final stages on the routed database of trial_72d3f9f),final (electrical slack and clocks pass; hit_skew pass with converters 0.044 ns apart; power_loads 42.0%),+0.479,0.000,+0.059 (fast),0,not run,535277,19665 synthesized / 29130 placed,2026-12-26-release-1.3.rst
 release_1_3_signoff_71ba96d,2026-12-26,71ba96d,signoff (make signoff on a clean clone; SIGNOFF PASS; power_loads open at 42.0% partial and 11.2% idle at slow; ECO stage and GDS equal to eco_trial_5f837bd),+0.479,0.000,+0.059 (fast),0,0,535277,19665 synthesized / 29130 placed,2026-12-26-release-1.3.rst
 ci_e137db5,2026-12-26,e137db5,ci (.ci/run on a clean clone with an empty HOME and THREADS=4; passed in 2901 s; make gate-idle 1570 s; make laser-block 2 s),not recorded,not recorded,not recorded,not run,not run,not recorded,not recorded,2026-12-26-release-1.3.rst
+trial_e09575c,2026-12-27,e09575c,signoff (make signoff THREADS=8 on a clean clone; sign-off run stopped during DRC after 26 checks passed and electrical failed: 4 SRAM address pins up to 0.696 ns against 0.5952 and fanout7429/X 362.3 fF against 300 and an SRAM A_DOUT at 70.3 fF against 64; setup and hold from the flow's last functional round),+0.576,0.000,+0.051 (fast),0,not run,not recorded,not recorded,2026-12-27-release-1.4.rst
+eco_electrical_trial_faaf265,2026-12-27,faaf265 (electrical round of flow/eco.tcl on eco/func_last of trial_e09575c),eco (electrical round; 20 slew and 20 capacitance pins over a limit left; all on pads that face the board),+0.576,0.000,+0.051 (fast),0,not run,not recorded,not recorded,2026-12-27-release-1.4.rst
+release_1_4_signoff_22dab08,2026-12-27,22dab08,signoff (make signoff on a clean clone; SIGNOFF PASS; synthesis to routing equal to trial_e09575c and eco/electrical.odb equal to eco_electrical_trial_faaf265 by md5),+0.576,0.000,+0.051 (fast),0,0,533441,19761 synthesized / 29154 placed,2026-12-27-release-1.4.rst
+ci_22dab08,2026-12-27,22dab08,ci (.ci/run on a clean clone with an empty HOME and THREADS=4 beside the release build; passed in 3624 s; make gate-idle 2048 s; make laser-block and make tail-cut 2 s each),not recorded,not recorded,not recorded,not run,not run,not recorded,not recorded,2026-12-27-release-1.4.rst
