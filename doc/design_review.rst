@@ -907,13 +907,16 @@ Surviving mutants
 =================
 
 The sign-off mutant run draws 30 mutants over all modules and 20 more in
-control logic. On the RTL of release 1.1 the testbench catches 28 of 30 and
-16 of 20 (``make signoff`` of commits ``624aab6`` and ``78253e6``, which
-drew the same mutants and left the same survivors), against 28 and 17 on
-the RTL of release 1.0. The table below lists every mutant that survived that run
-or the run before it, with the directed case that now catches it or the reason
-why no test at the pins can tell it from the design. A mutant is named by its
-line and change, since its number in a run follows the draw.
+control logic. On the RTL of release 1.1 the testbench catches 28 of 30 and 16
+of 20 (``make signoff`` of commits ``624aab6`` and ``78253e6``, which drew the
+same mutants and left the same survivors), against 28 and 17 on the RTL of
+release 1.0. The ``make signoff`` runs of releases 1.3 (``71ba96d``) and 1.4
+(``22dab08``) caught 28 and 16, and their six survivors are the first six rows
+below, at the lines given there. The table below lists every mutant that
+survived the run of release 1.1 or the run before it, with the directed case
+that now catches it or the reason why no test at the pins can tell it from the
+design. A mutant is named by its line and change, since its number in a run
+follows the draw.
 
 .. list-table::
    :header-rows: 1
@@ -922,7 +925,7 @@ line and change, since its number in a run follows the draw.
    * - Mutant
      - Draw
      - Outcome
-   * - ``sync_cell.sv:22``, output flop of the pixel 3 synchronizer never
+   * - ``sync_cell.sv:23``, output flop of the pixel 3 synchronizer never
        reset
      - all
      - Equal at the pins. ``core_clk`` runs through every core reset, which
@@ -948,7 +951,7 @@ line and change, since its number in a run follows the draw.
        window that holds a saturated sum counts at least 5 + 1 = 6 with the
        mutant, which reaches every threshold (2 to 6), and the sums below it
        are unchanged.
-   * - ``frame_controller.sv:123``, bit 4 of ``clear_count - 1`` inverted
+   * - ``frame_controller.sv:133``, bit 4 of ``clear_count - 1`` inverted
      - control
      - Equal at the pins. From 512 the mutated count takes every value from
        511 down to 0 once, in another order, so the clear still lasts 512
