@@ -12,8 +12,8 @@ BIST runs from a JTAG TAP. The chip is one flat level, `erding_lrc`, with a
 
 ![Routed chip](doc/images/erding_lrc_routed.png)
 
-The picture shows the GDS of release 1.3, built by `make signoff` from a
-clean checkout of commit `71ba96d` (`make picture-route`): the pad ring with
+The picture shows the GDS of release 1.4, built by `make signoff` from a
+clean checkout of commit `22dab08` (`make picture-route`): the pad ring with
 bond pads and seal ring, the six converters in the west capture strip, the
 three rows of SRAM pairs with the power grid's straps over them, the fill,
 and the empty keep-out of the converter-trim fuse bank in the core's
@@ -21,77 +21,82 @@ northeast corner.
 
 ## Targets
 
-Release 1.3 is commit `71ba96d` and release 1.2 commit `a08c68e`; releases
-1.1 (`78253e6`) and 1.0 (`2292f57`) are given in their records. Each stays
-buildable. For every release, "signoff" is `make signoff` on a clean
-checkout of its commit with `SIGNOFF_ARGS=--record` and "checks" its project
-checks. The records are runs/2026-12-26-release-1.3.rst and
-runs/2026-12-25-release-1.2.rst.
+Release 1.4 is commit `22dab08` and release 1.3 commit `71ba96d`; releases
+1.2 (`a08c68e`), 1.1 (`78253e6`) and 1.0 (`2292f57`) are given in their
+records. Each stays buildable. For every release, "signoff" is `make
+signoff` on a clean checkout of its commit with `SIGNOFF_ARGS=--record` and
+"checks" its project checks. The records are runs/2026-12-27-release-1.4.rst
+and runs/2026-12-26-release-1.3.rst.
 
-| Target | Specification | 1.2 | 1.3 | Run |
+| Target | Specification | 1.3 | 1.4 | Run |
 |---|---|---|---|---|
 | Events per core cycle / frame drain | at least 1.5 / at most 3,072 link cycles | 1.5 / 3,072 | 1.5 / 3,072 | signoff |
-| Setup at slow, `func` and `mbist` | at least 0 | +0.462 ns | +0.479 ns | signoff |
-| Setup at slow, `scan` | at least 0 | +3.090 ns at `tdo` | +2.977 ns at `tdo` | signoff |
-| Hold, every mode and corner | at least 0 | +0.051 ns | +0.059 ns | signoff |
-| Clock slew at typical | at most 150 ps | 105.8 ps | 102.5 ps | signoff |
-| Port skew, `scan` / `link_clk` in `func` | at most 1.2 ns / 0.5 ns | 0.883 ns / 0.236 ns | 0.808 ns / 0.275 ns | signoff |
+| Setup at slow, `func` and `mbist` | at least 0 | +0.479 ns | +0.576 ns | signoff |
+| Setup at slow, `scan` | at least 0 | +2.977 ns at `tdo` | +2.966 ns at `tdo` | signoff |
+| Hold, every mode and corner | at least 0 | +0.059 ns | +0.051 ns | signoff |
+| Clock slew at typical | at most 150 ps | 102.5 ps | 105.3 ps | signoff |
+| Port skew, `scan` / `link_clk` in `func` | at most 1.2 ns / 0.5 ns | 0.808 ns / 0.275 ns | 0.871 ns / 0.287 ns | signoff |
+| Slew and capacitance limits | every pin | pass | pass (the first layout of the mended RTL failed, see below) | signoff |
 | DRC / LVS | clean | clean / clean | clean / clean | signoff |
-| Static IR drop at full-load power | at most 1.6% (2% at 1.25 times the power) | 0.26% | 0.26% | signoff |
+| Static IR drop at full-load power | at most 1.6% (2% at 1.25 times the power) | 0.26% | 0.27% | signoff |
 | Mutants (all / control) | 26 of 30 / 14 of 20 | 28 / 16 | 28 / 16 | signoff |
-| Line and branch coverage | at least 90% | 99.5% / 96.3% | 99.5% / 96.3% | signoff |
+| Line and branch coverage | at least 90% | 99.5% / 96.3% | 99.5% / 96.4% | signoff |
 | Die area | at most 6,225,025 um2 | 6,225,025 um2 | 6,225,025 um2 | signoff |
-| Full-load power (`test=workload`) | recorded | 30.52 mW typical; 22.14 mW core at slow | 30.42 mW typical; 21.99 mW core at slow | signoff; checks |
-| Idle standard-cell power, at slow | at most 15% of full load | 11.4% | 11.2% | checks |
-| Partial-load core power, at slow | at most 40% of full load | **42.2% (not met)** | **42.0% (not met)** | checks |
-| Flops behind clock gates | at least 90% | 96.0% of 4,593 | 96.0% of 4,593 | checks |
-| Scan shift, four-state, MBIST on the final netlist | pass | pass | pass (16 chains of 275 to 276 flops), pass on both netlists, pass with 12 macros | checks |
-| Hit-path skew (routed) | every pixel within 136 ps | pass (least lead 0.457 ns at fast, converters 0.103 ns apart at typical) | pass (least lead 0.487 ns at fast, converters 0.044 ns apart at typical) | checks |
-| SRAM clock ahead of its flops | at least 0 | 0.390 ns | 0.461 ns | checks |
-| Laser block changes only while the strobe register is low | reason of the strobe's two-cycle path (section 6) | not asserted | pass, 688 checks | checks |
-| Cells | about 30,000 | 19,726 synthesized, 28,944 placed | 19,665 synthesized, 29,130 placed | signoff |
+| Full-load power (`test=workload`) | recorded | 30.42 mW typical; 21.99 mW core at slow | 30.75 mW typical; 22.33 mW core at slow | signoff; checks |
+| Idle standard-cell power, at slow | at most 15% of full load | 11.2% | 11.4% | checks |
+| Partial-load core power, at slow | at most 40% of full load | **42.0% (not met)** | **42.4% (not met)** | checks |
+| Flops behind clock gates | at least 90% | 96.0% of 4,593 | 96.0% of 4,595 | checks |
+| Scan shift, four-state, MBIST on the final netlist | pass | pass (16 chains of 275 to 276 flops), pass on both netlists, pass with 12 macros | pass (16 chains of 275 to 276 flops), pass on both netlists, pass with 12 macros | checks |
+| Hit-path skew (routed) | every pixel within 136 ps | pass (least lead 0.487 ns at fast, converters 0.044 ns apart at typical) | pass (least lead 0.468 ns at fast, converters 0.058 ns apart at typical) | checks |
+| SRAM clock ahead of its flops | at least 0 | 0.461 ns | 0.386 ns | checks |
+| Laser block changes only while the strobe register is low | reason of the strobe's two-cycle path (section 6) | pass, 688 checks | pass, 688 checks | checks |
+| LOST_FRAMES at a link reset after the capture of a packet's last word, with either synchronizer late | the packets the host did not receive whole | not run (miscounts, see below) | pass, 5 cases, 122 checks | checks |
+| Cells | about 30,000 | 19,665 synthesized, 29,130 placed | 19,761 synthesized, 29,154 placed | signoff |
 | Verdict | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | signoff |
 
 ## Closed and open
 
-Closed in release 1.3:
+Closed in release 1.4:
 
-- A disable of the laser strobe holds for the rest of its frame, so an
-  enable written within the frame waits for the next one
-  (`test=strobe_reenable`).
-- LOST_FRAMES counts every frame packet that the host did not capture
-  whole: the FIFO's read pointer counts a word only after the host's
-  capture edge (`test=header_cut`, and the locked bench's exact check in
-  `test=resets` and `test=reset_length`).
-- The laser block clears only while the strobe register is low, so the
-  first pulse after leaving scan starts at a shot and runs its full width
-  (`test=laser_release`). The strobe's two-cycle exception covers both
-  paths to the pin, each with its reason in constraints/ports_func.tcl and
-  the specification (section 6), and `make laser-block` asserts the
-  block's reason at every clock edge.
-- The locked bench passes every run, and no row of it stands in
-  `signoff/pending`.
-- The documents state the GROUP_CONFIG reset at every history depth, the
-  commands that meet a reset in pin terms, the allocator's pointer, the
-  strobe disable's edge, a dropped AMBIENT_LO read, a read that meets a
-  frame packet, the synchronizer model's late window, and the checks that
-  protect the synchronizers and the hit paths.
-- The ECO's functional rounds buffer SRAM inputs whose slew repair cannot
-  reach, and its clock round matches the six converter clocks at typical
-  on the extraction. The first layout of the mended RTL failed on both
-  (runs/2026-12-26-release-1.3.rst).
-- `SIGNOFF PASS` on a clean checkout of `71ba96d`, with every project check
-  but `power_loads` passing. Release 1.3 is a new layout run from the mended
-  RTL; no ECO or metal change was made on the 1.2 layout, so no patch of one
+- LOST_FRAMES counts only the packets that the host did not receive whole
+  when `link_rst_n` falls just after the capture edge of a packet's last
+  word, whichever of the read pointer's and the reset's synchronizers
+  resolves late: the core judges a finished frame in the second cycle in
+  which it sees the link reset (`make tail-cut`, which forces the first
+  synchronizer stages through the hierarchy; on the 1.3 RTL it counted 2
+  where 1 was due).
+- The ECO stage ends its functional repair with an electrical round that
+  mends every net over a slew or capacitance limit on the extraction. The
+  first layout of the mended RTL failed sign-off's electrical check on two
+  nets that the last functional round's repair had built
+  (runs/2026-12-27-release-1.4.rst).
+- The TAP's first TMS edge after `trst_n` (the 3rd `tck` rising edge, or
+  the 4th when its reset synchronizer resolves late) is stated once, in the
+  interface description (section 7.3).
+- `SIGNOFF PASS` on a clean checkout of `22dab08`, with every project check
+  but `power_loads` passing. Release 1.4 is a new layout run from the mended
+  RTL; no ECO or metal change was made on the 1.3 layout, so no patch of one
   stands in the tree.
-- A clean build of `07d5da3` (the 1.2 design and flow) on this release's
-  machine wrote the 70 stage outputs listed for release 1.2.
+
+What release 1.3 closed is listed in its record.
 
 Open:
 
-- Partial-load power, 42.0% of full load at slow against 40%. The excess
-  over a group-scaled partial load is 0.69 mW where about 0.26 mW would meet
-  the limit, spread over many small classes (signoff/pending).
+- Partial-load power, 42.4% of full load at slow against 40% (42.0% on
+  1.3). The excess over a group-scaled partial load is 0.77 mW where about
+  0.23 mW would meet the limit (signoff/pending). No change of 1.4 aimed at
+  power.
+- Found by reasoning, not simulated: the link side holds the read pointer
+  sent to the core by a clock gate whose enable falls with the link reset's
+  asynchronous assertion, and the flop's input changes at the same moment.
+  A `link_rst_n` that falls within the gate's setup time before a
+  `link_clk` edge may let that edge load the cleared pointer, or a mix of
+  bits, into the pointer the core judges against. The testbench's models
+  resolve no flop late but the synchronizers' first stages, so no run can
+  show it.
+- The held pointer lasts at least 1.6 ns beyond the latest sample of the
+  core's judgement at the nominal clock periods (1.9 ns in the last case of
+  `make tail-cut`); a `link_clk` faster than 100 MHz would shorten that.
 - The third shot count of the binner is never selected (review finding 41);
   it is left for a later change.
 - `flow/hit_paths.tcl` repeats the pin lookup of `flow/lib/clock_trunk.tcl`.
@@ -100,19 +105,17 @@ Open:
   lookup of flow/hit_tree_balance.tcl, and its clock round measures the
   converter clocks twice a pass.
 - Mutants that survive, each with a written reason in the design review.
-- The locked bench's runs took 61 s on the sign-off run of 1.3 (39.4 s on
-  1.2, on another machine); sign-off notes that over 40 s slows its gatesim
-  and mutants items.
+- The locked bench's runs took 62 s on the sign-off run of 1.4 (61 s on
+  1.3); sign-off notes that over 40 s slows its gatesim and mutants items.
 - The reference model judges a coincidence in a frame's first cycle with
   the previous frame's group enables; the extra bench checks the chip
   against the specification there.
 - The converters are black boxes and the fuse bank is absent from the GDS
   (doc/integration.rst).
-- `make ci` took 3,250 s on a clean clone of `71ba96d` and 2,901 s on one of
-  `e137db5`, against an aim of about 20 minutes. 1,843 s and 1,570 s of it
-  went to the build of the extra bench with the hierarchy probes
-  (`make gate-idle`); the first ran beside the release build. The same
-  build took 1,997 s of the release's project checks (`make laser-block`).
+- `make ci` took 3,624 s on a clean clone of `22dab08`, beside the release
+  build, against an aim of about 20 minutes; 2,048 s of it went to the
+  build of the extra bench with the hierarchy probes (`make gate-idle`),
+  on which `make laser-block` and `make tail-cut` then took 2 s each.
 
 ## Building and testing
 
@@ -121,17 +124,13 @@ command's lock, design, bench, coverage and mutant checks, the flow through
 global placement with its own stops, detailed placement with the scan
 chains, `signoff run --early` on the placed database, the floorplan and scan
 rules, and the four directed runs that reach into the design's hierarchy
-(`make ambient-saturation`, `make gate-idle`, `make laser-block`,
-`make tail-cut`). On a
-clean clone of commit `71ba96d`, with an empty `HOME` and `THREADS=4`, it
-passed in 3,250 s, beside the release build. On a clean clone of
-`634985d`, which adds the release's records and documents, it passed in
-2,974 s. On a clean clone of `e137db5`, which adds the merge of the
-recipes of `make gate-idle` and `make laser-block` into one (`e5bb4e5`) and
-release 1.3's commit and figures in the power paragraphs of the documents,
-it passed in 2,901 s (`make gate-idle` 1,570 s, `make laser-block` 2 s on
-the same probe binary). The commits after it change this README, the
-run records and the line wrapping of two specification paragraphs.
+(`make ambient-saturation`, `make gate-idle`, `make laser-block`, `make
+tail-cut`). On a clean clone of commit `22dab08`, with an empty `HOME` and
+`THREADS=4`, it passed in 3,624 s, beside the release build (`make
+gate-idle` 2,048 s, `make laser-block` and `make tail-cut` 2 s each on the
+same probe binary). The commits after it change this README, the run
+records, the picture, the reason of the pending row and the design review's
+text.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis to GDS
 (`make final`), the full `signoff run signoff/erding_lrc.toml`, and every
