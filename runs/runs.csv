@@ -62,3 +62,4 @@ trial_e09575c,2026-12-27,e09575c,signoff (make signoff THREADS=8 on a clean clon
 eco_electrical_trial_faaf265,2026-12-27,faaf265 (electrical round of flow/eco.tcl on eco/func_last of trial_e09575c),eco (electrical round; 20 slew and 20 capacitance pins over a limit left; all on pads that face the board),+0.576,0.000,+0.051 (fast),0,not run,not recorded,not recorded,2026-12-27-release-1.4.rst
 release_1_4_signoff_22dab08,2026-12-27,22dab08,signoff (make signoff on a clean clone; SIGNOFF PASS; synthesis to routing equal to trial_e09575c and eco/electrical.odb equal to eco_electrical_trial_faaf265 by md5),+0.576,0.000,+0.051 (fast),0,0,533441,19761 synthesized / 29154 placed,2026-12-27-release-1.4.rst
 ci_22dab08,2026-12-27,22dab08,ci (.ci/run on a clean clone with an empty HOME and THREADS=4 beside the release build; passed in 3624 s; make gate-idle 2048 s; make laser-block and make tail-cut 2 s each),not recorded,not recorded,not recorded,not run,not run,not recorded,not recorded,2026-12-27-release-1.4.rst
+ci_e7c5f0f,2026-12-27,e7c5f0f,ci (.ci/run on a clean clone with an empty HOME and THREADS=4; passed in 3518 s; make gate-idle 1863 s; make laser-block and make tail-cut 2 s each),not recorded,not recorded,not recorded,not run,not run,not recorded,not recorded,2026-12-27-release-1.4.rst

@@ -113,9 +113,10 @@ Open:
 - The converters are black boxes and the fuse bank is absent from the GDS
   (doc/integration.rst).
 - `make ci` took 3,624 s on a clean clone of `22dab08`, beside the release
-  build, against an aim of about 20 minutes; 2,048 s of it went to the
-  build of the extra bench with the hierarchy probes (`make gate-idle`),
-  on which `make laser-block` and `make tail-cut` then took 2 s each.
+  build, and 3,518 s on one of `e7c5f0f`, against an aim of about 20
+  minutes; 2,048 s and 1,863 s of it went to the build of the extra bench
+  with the hierarchy probes (`make gate-idle`), on which `make laser-block`
+  and `make tail-cut` then took 2 s each.
 
 ## Building and testing
 
@@ -128,9 +129,10 @@ rules, and the four directed runs that reach into the design's hierarchy
 tail-cut`). On a clean clone of commit `22dab08`, with an empty `HOME` and
 `THREADS=4`, it passed in 3,624 s, beside the release build (`make
 gate-idle` 2,048 s, `make laser-block` and `make tail-cut` 2 s each on the
-same probe binary). The commits after it change this README, the run
-records, the picture, the reason of the pending row and the design review's
-text.
+same probe binary). On a clean clone of `e7c5f0f`, which adds the
+release's records, the picture, the pending row's reason and the design
+review's text, it passed in 3,518 s alone (`make gate-idle` 1,863 s). The
+commit after it adds this sentence and its row in runs/runs.csv.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis to GDS
 (`make final`), the full `signoff run signoff/erding_lrc.toml`, and every
