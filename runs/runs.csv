@@ -63,3 +63,6 @@ eco_electrical_trial_faaf265,2026-12-27,faaf265 (electrical round of flow/eco.tc
 release_1_4_signoff_22dab08,2026-12-27,22dab08,signoff (make signoff on a clean clone; SIGNOFF PASS; synthesis to routing equal to trial_e09575c and eco/electrical.odb equal to eco_electrical_trial_faaf265 by md5),+0.576,0.000,+0.051 (fast),0,0,533441,19761 synthesized / 29154 placed,2026-12-27-release-1.4.rst
 ci_22dab08,2026-12-27,22dab08,ci (.ci/run on a clean clone with an empty HOME and THREADS=4 beside the release build; passed in 3624 s; make gate-idle 2048 s; make laser-block and make tail-cut 2 s each),not recorded,not recorded,not recorded,not run,not run,not recorded,not recorded,2026-12-27-release-1.4.rst
 ci_e7c5f0f,2026-12-27,e7c5f0f,ci (.ci/run on a clean clone with an empty HOME and THREADS=4; passed in 3518 s; make gate-idle 1863 s; make laser-block and make tail-cut 2 s each),not recorded,not recorded,not recorded,not run,not run,not recorded,not recorded,2026-12-27-release-1.4.rst
+bench_e09575c,2026-12-27,e09575c,bench (signoff run --only bench on the mended RTL before any layout run; 17 of 17 items passed; the locked bench's runs took 63 s),not run,not run,not run,not run,not run,not run,not run,2026-12-27-release-1.4.rst
+tail_cut_1535e3f,2026-12-27,2293ed5 bench on the RTL of 1535e3f (GATE_RTL_DIR),directed run (make tail-cut on the probe build; BENCH FAIL as intended: pointer late and reset in time gave LOST_FRAMES 0 to 2 against 1; 1 error of 122 checks; build 2073 s),not run,not run,not run,not run,not run,not run,not run,2026-12-27-release-1.4.rst
+tail_cut_e09575c,2026-12-27,2293ed5 (bench) on e09575c (RTL),directed run (make tail-cut on the probe build; BENCH PASS with 122 checks in five cases; build 2085 s),not run,not run,not run,not run,not run,not run,not run,2026-12-27-release-1.4.rst
