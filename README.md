@@ -132,7 +132,7 @@ gate-idle` 2,048 s, `make laser-block` and `make tail-cut` 2 s each on the
 same probe binary). On a clean clone of `e7c5f0f`, which adds the
 release's records, the picture, the pending row's reason and the design
 review's text, it passed in 3,518 s alone (`make gate-idle` 1,863 s). The
-commit after it adds this sentence and its row in runs/runs.csv.
+commits after it add this sentence and rows of runs/runs.csv.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis to GDS
 (`make final`), the full `signoff run signoff/erding_lrc.toml`, and every
