@@ -195,7 +195,8 @@ IOVSS    4      west 12, south 14, north 20, east 22            pad ground
 
 The ten core supply pads are the only feeds of the core grid. They join the
 pad ring's rails, which feed a VSS ring and a VDD ring of 10 um on TopMetal1
-and TopMetal2 around the core. The west edge has no core supply pad, so the
+and TopMetal2 around the core, 5.0 um apart, the least TopMetal2 space beside
+lines over 5 um wide (rule TM2.bR). The west edge has no core supply pad, so the
 capture strip is fed across the core from the north and south pairs placed
 next to the last pixel pads. Each VDD pad should have its own decoupling to
 VSS on the board or in the package.
@@ -421,10 +422,10 @@ south       the top standard-cell row below the box, whose NWell and pSD reach t
             Fill comes within 0.6 um, the ends of the TopMetal1 grid stripes within
             1.8 um, and other wiring within 2.1 um.
 north       fill on Metal1, Metal3 and TopMetal1 up to the edge, then the VSS ring on
-            TopMetal2 from y = 2,117.52 to 2,127.52 um and the VDD ring from 2,129.52 to
-            2,139.52 um
+            TopMetal2 from y = 2,117.52 to 2,127.52 um and the VDD ring from 2,132.52 to
+            2,142.52 um
 east        fill on GatPoly and TopMetal2 up to the edge, then the VSS ring on TopMetal1
-            from x = 2,119.38 to 2,129.38 um and the VDD ring from 2,131.38 to 2,141.38 um
+            from x = 2,119.38 to 2,129.38 um and the VDD ring from 2,134.38 to 2,144.38 um
 ==========  ================================================================================
 
 The nearest supply for the bank is the core ring just north and east of the

@@ -18,9 +18,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # core grid
 # ----------------------------------------------------------------------------
 # The ring takes its supply from the pad ring's rails, which only the VDD and
-# VSS pads of the north, south and east edges feed.
+# VSS pads of the north, south and east edges feed. Its VDD and VSS lines are
+# 10 um wide and run the core's length side by side, so they lie 5.0 um apart:
+# the least TopMetal2 space beside a line wider than 5.0 um over a parallel
+# run of more than 50 um (SG13G2 layout rules, section 5.25, TM2.bR). The
+# TopMetal1 sides take the same space.
 define_pdn_grid -name core_grid -voltage_domains CORE
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths {10.0} -spacings {2.0} \
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths {10.0} -spacings {5.0} \
   -core_offsets {4.5} -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1    -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 3.2  -pitch 75.6 -offset 13.6 -extend_to_core_ring
