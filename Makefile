@@ -31,7 +31,7 @@ ROUTE_ODB        := $(ECO_DIR)/final.odb
 FINAL_GDS        := $(FINAL_DIR)/$(DESIGN).gds
 
 .PHONY: all synth floorplan global_place place cts global_route route eco final views reports \
-        reports-cts reports-route reports-eco ci ci-flow check-floorplan test-checks picture \
+        reports-cts reports-route reports-eco ci ci-flow check-floorplan test-checks deck-cases picture \
         picture-route run-tcl outline clean-flow FORCE
 .DEFAULT_GOAL := place
 
@@ -296,6 +296,10 @@ check-floorplan: $(CHECK_ODB)
 # Every case must make its check fail, and only through that check.
 test-checks: $(PLACE_ODB)
 	@bash tests/run_check_cases.sh
+
+# Sign-off's own DRC decks on cases of known marker count.
+deck-cases:
+	@bash tests/run_deck_cases.sh
 
 # Hit paths of every pixel against its synchronizer, at each corner, on the
 # latest placed or routed database.

@@ -43,6 +43,9 @@ step laser_block make laser-block
 # through the RTL hierarchy
 step tail_cut make tail-cut
 
+# sign-off's own DRC deck on cases of known marker count
+step deck_cases make deck-cases
+
 # flow through global placement, with its own stops
 step flow make ci-flow
 

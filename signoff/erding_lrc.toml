@@ -44,6 +44,17 @@ committed = "views/erding_tdc/*.lib"
 built     = "build/erding_lrc/erding_tdc/*.lib"
 
 # ----------------------------------------------------------------------------
+# own DRC deck
+# ----------------------------------------------------------------------------
+# TopMetal2 space beside lines wider than 5 um (TM2.bR). The kit's deck
+# holds the rule, but its measurement between the wide lines and the rest
+# of TopMetal2 is shielded where a wide line lies on both layers, and it
+# reported no marker on the core ring at 2.0 um spacing, which this deck
+# does (make deck-cases).
+[decks]
+own = ["signoff/decks/topmetal2.drc"]
+
+# ----------------------------------------------------------------------------
 # SRAM model with faults that the MBIST run injects
 # ----------------------------------------------------------------------------
 [[macro]]
@@ -352,3 +363,10 @@ command = "make -s power-loads"
 says    = "idle standard-cell power 100.0% of full load, over its limit of 15%"
 needs   = ["build/erding_lrc/final/erding_lrc.v", "build/erding_lrc/final/erding_lrc.spef"]
 release = true
+
+# the own DRC deck with the space of TM2.bR narrowed to 4.0 um
+[[fault]]
+name    = "topmetal2_space_narrowed"
+build   = "sed -i 's/^space_um     = 5.0$/space_um     = 4.0/' signoff/decks/topmetal2.drc"
+command = "make -s deck-cases"
+says    = "ring_4p99um        WRONG: 0 markers (exit 0), expected 1"
