@@ -66,3 +66,8 @@ ci_e7c5f0f,2026-12-27,e7c5f0f,ci (.ci/run on a clean clone with an empty HOME an
 bench_e09575c,2026-12-27,e09575c,bench (signoff run --only bench on the mended RTL before any layout run; 17 of 17 items passed; the locked bench's runs took 63 s),not run,not run,not run,not run,not run,not run,not run,2026-12-27-release-1.4.rst
 tail_cut_1535e3f,2026-12-27,2293ed5 bench on the RTL of 1535e3f (GATE_RTL_DIR),directed run (make tail-cut on the probe build; BENCH FAIL as intended: pointer late and reset in time gave LOST_FRAMES 0 to 2 against 1; 1 error of 122 checks; build 2073 s),not run,not run,not run,not run,not run,not run,not run,2026-12-27-release-1.4.rst
 tail_cut_e09575c,2026-12-27,2293ed5 (bench) on e09575c (RTL),directed run (make tail-cut on the probe build; BENCH PASS with 122 checks in five cases; build 2085 s),not run,not run,not run,not run,not run,not run,not run,2026-12-27-release-1.4.rst
+tm2_floorplan_cff8758,2026-12-27,cff8758,floorplan (floorplan database written as DEF and streamed with the kit's cells and seal ring and no fill; own deck signoff/decks/topmetal2.drc of 60e0978 by hand: 2 markers of TM2.bR at (1247.52; 366.28) and (1247.52; 2128.52); the kit's deck table topmetal2 with recommended rules on: 0 markers),not run,not run,not run,not run,TM2.bR 2 (own deck); kit deck 0,not run,not run,2026-12-27-release-1.5.rst
+signoff_drc_floorplan_cff8758,2026-12-27,60e0978 (deck and configuration) on the floorplan of cff8758,signoff run --only drc (copy of the configuration with that floorplan database and GDS; SIGNOFF FAIL as intended: own/topmetal2/TM2.bR 2 markers at the reported places; gds/cells and density rules failed since the GDS has no standard cells or fill; no rule/TM2.bR item; 601 s),not run,not run,not run,not run,own/topmetal2/TM2.bR 2,not run,not run,2026-12-27-release-1.5.rst
+deck_cases_60e0978,2026-12-27,60e0978,make deck-cases (12 cases as expected; the first draft of the deck failed 5 and the deck with a 4.0 um space fails 2),not run,not run,not run,not run,not run,not run,not run,2026-12-27-release-1.5.rst
+release_1_5_signoff_60e0978,2026-12-27,60e0978,signoff (make signoff THREADS=8 SIGNOFF_ARGS=--record on a clean clone; SIGNOFF PASS; project checks 12 passed and power_loads open at 42.4%; 6482 s),+0.562,0.000,+0.051 (fast),0,0 (own/topmetal2 included),533573,19761 synthesized / 29164 placed,2026-12-27-release-1.5.rst
+ci_60e0978,2026-12-27,60e0978,ci (.ci/run on a clean clone with an empty HOME and THREADS=4 beside the release build; passed in 2316 s; make gate-idle 1190 s; make deck-cases 27 s),not recorded,not recorded,not recorded,not run,not run,not recorded,not recorded,2026-12-27-release-1.5.rst
