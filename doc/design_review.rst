@@ -912,7 +912,9 @@ of 20 (``make signoff`` of commits ``624aab6`` and ``78253e6``, which drew the
 same mutants and left the same survivors), against 28 and 17 on the RTL of
 release 1.0. The ``make signoff`` runs of releases 1.3 (``71ba96d``) and 1.4
 (``22dab08``) caught 28 and 16, and their six survivors are the first six rows
-below, at the lines given there. The table below lists every mutant that
+below, at the lines given there. The run of release 1.5 (``60e0978``, the
+same RTL as 1.4) caught 28 and 17: it proved the second row's mutant
+equivalent, and the other five survived. The table below lists every mutant that
 survived the run of release 1.1 or the run before it, with the directed case
 that now catches it or the reason why no test at the pins can tell it from the
 design. A mutant is named by its line and change, since its number in a run

@@ -12,8 +12,8 @@ BIST runs from a JTAG TAP. The chip is one flat level, `erding_lrc`, with a
 
 ![Routed chip](doc/images/erding_lrc_routed.png)
 
-The picture shows the GDS of release 1.4, built by `make signoff` from a
-clean checkout of commit `22dab08` (`make picture-route`): the pad ring with
+The picture shows the GDS of release 1.5, built by `make signoff` from a
+clean checkout of commit `60e0978` (`make picture-route`): the pad ring with
 bond pads and seal ring, the six converters in the west capture strip, the
 three rows of SRAM pairs with the power grid's straps over them, the fill,
 and the empty keep-out of the converter-trim fuse bank in the core's
@@ -21,71 +21,69 @@ northeast corner.
 
 ## Targets
 
-Release 1.4 is commit `22dab08` and release 1.3 commit `71ba96d`; releases
-1.2 (`a08c68e`), 1.1 (`78253e6`) and 1.0 (`2292f57`) are given in their
-records. Each stays buildable. For every release, "signoff" is `make
-signoff` on a clean checkout of its commit with `SIGNOFF_ARGS=--record` and
-"checks" its project checks. The records are runs/2026-12-27-release-1.4.rst
-and runs/2026-12-26-release-1.3.rst.
+Release 1.5 is commit `60e0978` and release 1.4 commit `22dab08`; releases
+1.3 (`71ba96d`), 1.2 (`a08c68e`), 1.1 (`78253e6`) and 1.0 (`2292f57`) are
+given in their records. Each stays buildable. For every release, "signoff"
+is `make signoff` on a clean checkout of its commit with
+`SIGNOFF_ARGS=--record` and "checks" its project checks. The records are
+runs/2026-12-27-release-1.5.rst and runs/2026-12-27-release-1.4.rst.
 
-| Target | Specification | 1.3 | 1.4 | Run |
+| Target | Specification | 1.4 | 1.5 | Run |
 |---|---|---|---|---|
 | Events per core cycle / frame drain | at least 1.5 / at most 3,072 link cycles | 1.5 / 3,072 | 1.5 / 3,072 | signoff |
-| Setup at slow, `func` and `mbist` | at least 0 | +0.479 ns | +0.576 ns | signoff |
-| Setup at slow, `scan` | at least 0 | +2.977 ns at `tdo` | +2.966 ns at `tdo` | signoff |
-| Hold, every mode and corner | at least 0 | +0.059 ns | +0.051 ns | signoff |
-| Clock slew at typical | at most 150 ps | 102.5 ps | 105.3 ps | signoff |
-| Port skew, `scan` / `link_clk` in `func` | at most 1.2 ns / 0.5 ns | 0.808 ns / 0.275 ns | 0.871 ns / 0.287 ns | signoff |
-| Slew and capacitance limits | every pin | pass | pass (the first layout of the mended RTL failed, see below) | signoff |
-| DRC / LVS | clean | clean / clean | clean / clean | signoff |
-| Static IR drop at full-load power | at most 1.6% (2% at 1.25 times the power) | 0.26% | 0.27% | signoff |
-| Mutants (all / control) | 26 of 30 / 14 of 20 | 28 / 16 | 28 / 16 | signoff |
-| Line and branch coverage | at least 90% | 99.5% / 96.3% | 99.5% / 96.4% | signoff |
+| Setup at slow, `func` and `mbist` | at least 0 | +0.576 ns | +0.562 ns | signoff |
+| Setup at slow, `scan` | at least 0 | +2.966 ns at `tdo` | +2.977 ns at `tdo` | signoff |
+| Hold, every mode and corner | at least 0 | +0.051 ns | +0.051 ns | signoff |
+| Clock slew at typical | at most 150 ps | 105.3 ps | 98.6 ps | signoff |
+| Port skew, `scan` / `link_clk` in `func` | at most 1.2 ns / 0.5 ns | 0.871 ns / 0.287 ns | 0.873 ns / 0.301 ns | signoff |
+| Slew and capacitance limits | every pin | pass (the first layout of its RTL failed, see its record) | pass | signoff |
+| DRC / LVS | clean | clean by sign-off's deck, but 2 markers of TM2.bR on the core ring, which it did not report / clean | clean, TM2.bR included through the own deck / clean | signoff |
+| Static IR drop at full-load power | at most 1.6% (2% at 1.25 times the power) | 0.27% | 0.27% | signoff |
+| Mutants (all / control) | 26 of 30 / 14 of 20 | 28 / 16 | 28 / 17 | signoff |
+| Line and branch coverage | at least 90% | 99.5% / 96.4% | 99.5% / 96.4% | signoff |
 | Die area | at most 6,225,025 um2 | 6,225,025 um2 | 6,225,025 um2 | signoff |
-| Full-load power (`test=workload`) | recorded | 30.42 mW typical; 21.99 mW core at slow | 30.75 mW typical; 22.33 mW core at slow | signoff; checks |
-| Idle standard-cell power, at slow | at most 15% of full load | 11.2% | 11.4% | checks |
-| Partial-load core power, at slow | at most 40% of full load | **42.0% (not met)** | **42.4% (not met)** | checks |
-| Flops behind clock gates | at least 90% | 96.0% of 4,593 | 96.0% of 4,595 | checks |
+| Full-load power (`test=workload`) | recorded | 30.75 mW typical; 22.33 mW core at slow | 30.77 mW typical; 22.36 mW core at slow | signoff; checks |
+| Idle standard-cell power, at slow | at most 15% of full load | 11.4% | 11.4% | checks |
+| Partial-load core power, at slow | at most 40% of full load | **42.4% (not met)** | **42.4% (not met)** | checks |
+| Flops behind clock gates | at least 90% | 96.0% of 4,595 | 96.0% of 4,595 | checks |
 | Scan shift, four-state, MBIST on the final netlist | pass | pass (16 chains of 275 to 276 flops), pass on both netlists, pass with 12 macros | pass (16 chains of 275 to 276 flops), pass on both netlists, pass with 12 macros | checks |
-| Hit-path skew (routed) | every pixel within 136 ps | pass (least lead 0.487 ns at fast, converters 0.044 ns apart at typical) | pass (least lead 0.468 ns at fast, converters 0.058 ns apart at typical) | checks |
-| SRAM clock ahead of its flops | at least 0 | 0.461 ns | 0.386 ns | checks |
+| Hit-path skew (routed) | every pixel within 136 ps | pass (least lead 0.468 ns at fast, converters 0.058 ns apart at typical) | pass (least lead 0.467 ns at fast, converters 0.058 ns apart at typical) | checks |
+| SRAM clock ahead of its flops | at least 0 | 0.386 ns | 0.383 ns | checks |
 | Laser block changes only while the strobe register is low | reason of the strobe's two-cycle path (section 6) | pass, 688 checks | pass, 688 checks | checks |
-| LOST_FRAMES at a link reset after the capture of a packet's last word, with either synchronizer late | the packets the host did not receive whole | not run (miscounts, see below) | pass, 5 cases, 122 checks | checks |
-| Cells | about 30,000 | 19,665 synthesized, 29,130 placed | 19,761 synthesized, 29,154 placed | signoff |
+| LOST_FRAMES at a link reset after the capture of a packet's last word, with either synchronizer late | the packets the host did not receive whole | pass, 5 cases, 122 checks | pass, 5 cases, 122 checks | checks |
+| Cells | about 30,000 | 19,761 synthesized, 29,154 placed | 19,761 synthesized, 29,164 placed | signoff |
 | Verdict | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | signoff |
 
 ## Closed and open
 
-Closed in release 1.4:
+Closed in release 1.5:
 
-- LOST_FRAMES counts only the packets that the host did not receive whole
-  when `link_rst_n` falls just after the capture edge of a packet's last
-  word, whichever of the read pointer's and the reset's synchronizers
-  resolves late: the core judges a finished frame in the second cycle in
-  which it sees the link reset (`make tail-cut`, which forces the first
-  synchronizer stages through the hierarchy; on the 1.3 RTL it counted 2
-  where 1 was due).
-- The ECO stage ends its functional repair with an electrical round that
-  mends every net over a slew or capacitance limit on the extraction. The
-  first layout of the mended RTL failed sign-off's electrical check on two
-  nets that the last functional round's repair had built
-  (runs/2026-12-27-release-1.4.rst).
-- The TAP's first TMS edge after `trst_n` (the 3rd `tck` rising edge, or
-  the 4th when its reset synchronizer resolves late) is stated once, in the
-  interface description (section 7.3).
-- `SIGNOFF PASS` on a clean checkout of `22dab08`, with every project check
-  but `power_loads` passing. Release 1.4 is a new layout run from the mended
-  RTL; no ECO or metal change was made on the 1.3 layout, so no patch of one
-  stands in the tree.
+- The core ring's VDD and VSS lines, 10 um wide, lie 5.0 um apart, the
+  least TopMetal2 space beside a line wider than 5.0 um over a run of more
+  than 50 um (rule TM2.bR of the SG13G2 layout rules, section 5.25). They
+  lay 2.0 um apart in 1.4: two markers of the rule, at (1247.52, 366.28) and
+  (1247.52, 2128.52) um; the outer (VDD) ring moved 3 um outward.
+- Sign-off's DRC did not report TM2.bR: the kit's deck holds it among its
+  recommended rules, and run by hand with them on, it reported no marker on
+  the 2.0 um ring. Sign-off now runs the own deck
+  `signoff/decks/topmetal2.drc` beside the kit's (`[decks] own` in
+  `signoff/erding_lrc.toml`, item `own/topmetal2`). On the floorplan of
+  1.4 it gave the two markers at the places above; `make deck-cases` runs
+  it on twelve cases of known marker count, and a planted fault narrows its
+  space (runs/2026-12-27-release-1.5.rst).
+- `SIGNOFF PASS` on a clean checkout of `60e0978`, with every project check
+  but `power_loads` passing. Release 1.5 is a new layout run of the RTL of
+  1.4 from the changed ring; no ECO or metal change was made on the 1.4
+  layout.
 
-What release 1.3 closed is listed in its record.
+What releases 1.4 and 1.3 closed is listed in their records.
 
 Open:
 
-- Partial-load power, 42.4% of full load at slow against 40% (42.0% on
-  1.3). The excess over a group-scaled partial load is 0.77 mW where about
-  0.23 mW would meet the limit (signoff/pending). No change of 1.4 aimed at
-  power.
+- Partial-load power, 42.4% of full load at slow against 40% (42.4% on
+  1.4, 42.0% on 1.3). The excess over a group-scaled partial load is
+  0.77 mW where about 0.23 mW would meet the limit (signoff/pending). No
+  change of 1.4 or 1.5 aimed at power.
 - Found by reasoning, not simulated: the link side holds the read pointer
   sent to the core by a clock gate whose enable falls with the link reset's
   asynchronous assertion, and the flop's input changes at the same moment.
@@ -105,34 +103,35 @@ Open:
   lookup of flow/hit_tree_balance.tcl, and its clock round measures the
   converter clocks twice a pass.
 - Mutants that survive, each with a written reason in the design review.
-- The locked bench's runs took 62 s on the sign-off run of 1.4 (61 s on
-  1.3); sign-off notes that over 40 s slows its gatesim and mutants items.
+- The locked bench's runs took 42 s on the sign-off run of 1.5 (62 s on
+  1.4); sign-off notes that over 40 s slows its
+  gatesim and mutants items.
 - The reference model judges a coincidence in a frame's first cycle with
   the previous frame's group enables; the extra bench checks the chip
   against the specification there.
 - The converters are black boxes and the fuse bank is absent from the GDS
   (doc/integration.rst).
-- `make ci` took 3,624 s on a clean clone of `22dab08`, beside the release
-  build, and 3,518 s on one of `e7c5f0f`, against an aim of about 20
-  minutes; 2,048 s and 1,863 s of it went to the build of the extra bench
-  with the hierarchy probes (`make gate-idle`), on which `make laser-block`
-  and `make tail-cut` then took 2 s each.
+- `make ci` took 2,316 s on a clean clone of `60e0978`, beside the release
+  build, against an aim of about 20 minutes; 1,190 s of it went to the
+  build of the extra bench with the hierarchy probes (`make gate-idle`), on
+  which `make laser-block` and `make tail-cut` then took 1 s and 2 s.
+- The spec's section 9.9 and the integration notes give the power rows of
+  release 1.3; those of 1.4 and 1.5 are in their records.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design, bench, coverage and mutant checks, the flow through
-global placement with its own stops, detailed placement with the scan
-chains, `signoff run --early` on the placed database, the floorplan and scan
-rules, and the four directed runs that reach into the design's hierarchy
-(`make ambient-saturation`, `make gate-idle`, `make laser-block`, `make
-tail-cut`). On a clean clone of commit `22dab08`, with an empty `HOME` and
-`THREADS=4`, it passed in 3,624 s, beside the release build (`make
-gate-idle` 2,048 s, `make laser-block` and `make tail-cut` 2 s each on the
-same probe binary). On a clean clone of `e7c5f0f`, which adds the
-release's records, the picture, the pending row's reason and the design
-review's text, it passed in 3,518 s alone (`make gate-idle` 1,863 s). The
-commits after it add this sentence and rows of runs/runs.csv.
+command's lock, design, bench, coverage and mutant checks, the four directed
+runs that reach into the design's hierarchy (`make ambient-saturation`,
+`make gate-idle`, `make laser-block`, `make tail-cut`), sign-off's own DRC
+deck on its cases (`make deck-cases`), the flow through global placement
+with its own stops, detailed placement with the scan chains, `signoff run
+--early` on the placed database, and the floorplan and scan rules. On a
+clean clone of commit `60e0978`, with an empty `HOME` and `THREADS=4`, it
+passed in 2,316 s, beside the release build (`make gate-idle` 1,190 s,
+`make deck-cases` 27 s). The commits after it change documents and records
+only: the README, the release record, runs.csv and signoff.csv, the picture,
+the pending row's reason and the design review's text.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis to GDS
 (`make final`), the full `signoff run signoff/erding_lrc.toml`, and every
@@ -156,6 +155,7 @@ them.
 | `make scan-shift`, `make four-state`, `make clock-gating`, `make gate-mbist` | scan chains, four-state reset, share of gated flops, MBIST on the final netlist |
 | `make ambient-saturation`, `make gate-idle`, `make laser-block`, `make tail-cut` | directed runs of the extra bench through the hierarchy |
 | `make test-checks`, `make test-checks-final` | every project check against its bad input in `tests/cases/` |
+| `make deck-cases` | sign-off's own DRC deck (`signoff/decks/`) on cases of known marker count |
 | `make outline`, `make model` | the outline from the synthesized netlist; the Murphi models (outside CI) |
 
 A stage is redone only when the content of its inputs or settings changes.
@@ -169,4 +169,6 @@ built-in slang front end, OpenROAD and OpenSTA, Verilator, Icarus Verilog,
 KLayout, the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2` and the platform files
 of `$FLOW_HOME/platforms/ihp-sg13g2`, and, outside CI, `rumur` for the
 Murphi models. Only a `SIGNOFF PASS` of `signoff run signoff/erding_lrc.toml`
-signs the chip off.
+signs the chip off. Its DRC runs the kit's deck, which did not report rule
+TM2.bR on this chip (see release 1.5), and the project's own deck for that
+rule, `signoff/decks/topmetal2.drc`, which it lists under `[decks] own`.
