@@ -5,8 +5,10 @@
 # 5.0 um faces another TopMetal2 shape over a parallel run of more than
 # 50 um, the two lie at least 5.0 um apart. Lines inside the inductor
 # marker are not judged as the wide line. The kit's deck holds the rule
-# among its recommended rules, which sign-off's DRC does not run; sign-off
-# runs this deck beside its own ([decks] own in signoff/erding_lrc.toml).
+# among its recommended rules, but run with them on it reported no marker
+# on the core ring at 2.0 um spacing, and sign-off's DRC did not report one
+# either; sign-off runs this deck beside the kit's ([decks] own in
+# signoff/erding_lrc.toml).
 # make deck-cases runs it on the cases written by
 # tests/cases/topmetal2_cases.py.
 #
