@@ -158,10 +158,15 @@ Not checked
   npn13G2.bR, Pad.fR and MIM.gR: the chip has no npn or MIM devices of its
   own, and sign-off notes the Pad.fR markers where the kit's bond pad meets
   its I/O cell.
+* Of the chip shapes along the fuse-bank box that the integration notes
+  list, only the ring coordinates were read again (from the floorplan
+  database of ``60e0978``); the fill and wiring distances there were
+  measured on an earlier GDS and not again on that of 1.5.
 * The own deck was not compared with the kit's rule on shapes other than
   those of the cases and the chip; its handling of a wide line that ends
   inside a narrow one, or of non-Manhattan shapes, was not tried.
 * ``make ci`` on ``60e0978`` passed in 2,316 s beside the release build.
   The commits after it change the README, this record, runs.csv and
-  signoff.csv, the picture, the reason of the pending row and the design
-  review's text.
+  signoff.csv, the picture, the reason of the pending row, the design
+  review's text and a header comment of the own deck; on ``7b0b5ec``, which
+  holds them all, ``make ci`` passed in 2,092 s.

@@ -71,3 +71,4 @@ signoff_drc_floorplan_cff8758,2026-12-27,60e0978 (deck and configuration) on the
 deck_cases_60e0978,2026-12-27,60e0978,make deck-cases (12 cases as expected; the first draft of the deck failed 5 and the deck with a 4.0 um space fails 2),not run,not run,not run,not run,not run,not run,not run,2026-12-27-release-1.5.rst
 release_1_5_signoff_60e0978,2026-12-27,60e0978,signoff (make signoff THREADS=8 SIGNOFF_ARGS=--record on a clean clone; SIGNOFF PASS; project checks 12 passed and power_loads open at 42.4%; 6482 s),+0.562,0.000,+0.051 (fast),0,0 (own/topmetal2 included),533573,19761 synthesized / 29164 placed,2026-12-27-release-1.5.rst
 ci_60e0978,2026-12-27,60e0978,ci (.ci/run on a clean clone with an empty HOME and THREADS=4 beside the release build; passed in 2316 s; make gate-idle 1190 s; make deck-cases 27 s),not recorded,not recorded,not recorded,not run,not run,not recorded,not recorded,2026-12-27-release-1.5.rst
+ci_7b0b5ec,2026-12-27,7b0b5ec,ci (.ci/run on a clean clone with an empty HOME and THREADS=4; passed in 2092 s; make gate-idle 1143 s; make deck-cases 26 s),not recorded,not recorded,not recorded,not run,not run,not recorded,not recorded,2026-12-27-release-1.5.rst

@@ -112,9 +112,10 @@ Open:
 - The converters are black boxes and the fuse bank is absent from the GDS
   (doc/integration.rst).
 - `make ci` took 2,316 s on a clean clone of `60e0978`, beside the release
-  build, against an aim of about 20 minutes; 1,190 s of it went to the
-  build of the extra bench with the hierarchy probes (`make gate-idle`), on
-  which `make laser-block` and `make tail-cut` then took 1 s and 2 s.
+  build, and 2,092 s on one of `7b0b5ec`, against an aim of about 20
+  minutes; 1,190 s and 1,143 s of it went to the build of the extra bench
+  with the hierarchy probes (`make gate-idle`), on which `make laser-block`
+  and `make tail-cut` then took 1 s and 2 s.
 - The spec's section 9.9 and the integration notes give the power rows of
   release 1.3; those of 1.4 and 1.5 are in their records.
 
@@ -129,9 +130,11 @@ with its own stops, detailed placement with the scan chains, `signoff run
 --early` on the placed database, and the floorplan and scan rules. On a
 clean clone of commit `60e0978`, with an empty `HOME` and `THREADS=4`, it
 passed in 2,316 s, beside the release build (`make gate-idle` 1,190 s,
-`make deck-cases` 27 s). The commits after it change documents and records
-only: the README, the release record, runs.csv and signoff.csv, the picture,
-the pending row's reason and the design review's text.
+`make deck-cases` 27 s). On a clean clone of `7b0b5ec`, which adds the
+release's records, the picture, the pending row's reason, the design
+review's text and a header comment of the own deck, it passed in 2,092 s
+alone (`make gate-idle` 1,143 s). The commit after it adds this sentence,
+a row of runs/runs.csv and two items of the release record's Not checked.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis to GDS
 (`make final`), the full `signoff run signoff/erding_lrc.toml`, and every
