@@ -72,3 +72,8 @@ deck_cases_60e0978,2026-12-27,60e0978,make deck-cases (12 cases as expected; the
 release_1_5_signoff_60e0978,2026-12-27,60e0978,signoff (make signoff THREADS=8 SIGNOFF_ARGS=--record on a clean clone; SIGNOFF PASS; project checks 12 passed and power_loads open at 42.4%; 6482 s),+0.562,0.000,+0.051 (fast),0,0 (own/topmetal2 included),533573,19761 synthesized / 29164 placed,2026-12-27-release-1.5.rst
 ci_60e0978,2026-12-27,60e0978,ci (.ci/run on a clean clone with an empty HOME and THREADS=4 beside the release build; passed in 2316 s; make gate-idle 1190 s; make deck-cases 27 s),not recorded,not recorded,not recorded,not run,not run,not recorded,not recorded,2026-12-27-release-1.5.rst
 ci_7b0b5ec,2026-12-27,7b0b5ec,ci (.ci/run on a clean clone with an empty HOME and THREADS=4; passed in 2092 s; make gate-idle 1143 s; make deck-cases 26 s),not recorded,not recorded,not recorded,not run,not run,not recorded,not recorded,2026-12-27-release-1.5.rst
+final_abe0b76_main,2026-12-27,abe0b76 (uncommitted at the start),make final THREADS=8 in the working build (stopped after cts when the release build of 60e0978 started; its floorplan gave the new ring coordinates and 0 markers of the own deck on its GDS without fill),not run,not run,not run,not run,TM2.bR 0 (own deck; floorplan),not run,not run,2026-12-27-release-1.5.rst
+tm2_gds_60e0978,2026-12-27,60e0978,final GDS of the release build by hand: own deck 0 markers; the kit's deck table topmetal2 with recommended rules on 0 markers (38 s),not run,not run,not run,not run,TM2.bR 0 (own deck and kit table),not run,not run,2026-12-27-release-1.5.rst
+ci_62808fa,2026-12-27,62808fa,ci (.ci/run on a clean clone; stopped during its first step when a header comment of the own deck was corrected in 7b0b5ec),not recorded,not recorded,not recorded,not run,not run,not recorded,not recorded,2026-12-27-release-1.5.rst
+ci_dc511d4,2026-12-27,dc511d4,ci (.ci/run on a clean clone with an empty HOME and THREADS=4; passed in 2325 s; make gate-idle 1288 s; make deck-cases 30 s),not recorded,not recorded,not recorded,not run,not run,not recorded,not recorded,2026-12-27-release-1.5.rst
+final_cff8758_main,2026-12-27,cff8758,make final THREADS=8 in the working build before the ring change (stopped in global placement once the cause was known; nothing taken from it),not run,not run,not run,not run,not run,not run,not run,2026-12-27-release-1.5.rst

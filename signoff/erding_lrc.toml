@@ -46,11 +46,8 @@ built     = "build/erding_lrc/erding_tdc/*.lib"
 # ----------------------------------------------------------------------------
 # own DRC deck
 # ----------------------------------------------------------------------------
-# TopMetal2 space beside lines wider than 5 um (TM2.bR). The kit's deck
-# holds the rule, but its measurement between the wide lines and the rest
-# of TopMetal2 is shielded where a wide line lies on both layers, and it
-# reported no marker on the core ring at 2.0 um spacing, which this deck
-# does (make deck-cases).
+# TopMetal2 space beside lines wider than 5 um (TM2.bR); its header says
+# why the kit's deck does not serve, and make deck-cases tries it.
 [decks]
 own = ["signoff/decks/topmetal2.drc"]
 

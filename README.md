@@ -112,8 +112,9 @@ Open:
 - The converters are black boxes and the fuse bank is absent from the GDS
   (doc/integration.rst).
 - `make ci` took 2,316 s on a clean clone of `60e0978`, beside the release
-  build, and 2,092 s on one of `7b0b5ec`, against an aim of about 20
-  minutes; 1,190 s and 1,143 s of it went to the build of the extra bench
+  build, and 2,092 s and 2,325 s on ones of `7b0b5ec` and `dc511d4`,
+  against an aim of about 20 minutes; 1,190 s, 1,143 s and 1,288 s of it
+  went to the build of the extra bench
   with the hierarchy probes (`make gate-idle`), on which `make laser-block`
   and `make tail-cut` then took 1 s and 2 s.
 - The spec's section 9.9 and the integration notes give the power rows of
@@ -133,8 +134,10 @@ passed in 2,316 s, beside the release build (`make gate-idle` 1,190 s,
 `make deck-cases` 27 s). On a clean clone of `7b0b5ec`, which adds the
 release's records, the picture, the pending row's reason, the design
 review's text and a header comment of the own deck, it passed in 2,092 s
-alone (`make gate-idle` 1,143 s). The commit after it adds this sentence,
-a row of runs/runs.csv and two items of the release record's Not checked.
+alone (`make gate-idle` 1,143 s), and on one of `dc511d4`, which adds its
+figure, in 2,325 s alone. The commit after that shortens the comment on the
+own deck in signoff/erding_lrc.toml to a pointer to the deck's header, adds
+rows of runs/runs.csv and this sentence.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis to GDS
 (`make final`), the full `signoff run signoff/erding_lrc.toml`, and every
